@@ -88,8 +88,10 @@ clock-check-faults:
 clock-check-on:
 	$(call clock_check,$(CLOCK_CHECK_DB),,$(BACKEND_BUILD)/faults/clock_report.log)
 
-# picture
+# pictures
 .PHONY: layout-picture
 layout-picture:
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/layout_picture.py --gds $(BACKEND_BUILD)/uaru_fec.gds \
-	    --out doc/layout.png
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BACKEND_BUILD)/11_eco.def \
+	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --gds $(BACKEND_BUILD)/uaru_fec.gds \
+	    --out doc/layout.png --routed-out doc/layout_routed.png
