@@ -66,11 +66,25 @@ Decoding rule
 A locator reads a word and does nothing when its syndrome (bits 30:0) is zero.
 Otherwise it looks for the error set E of at most three positions from 0 to
 1023 whose syndromes equal the word's S1, S3, S5 and P. The extended code has
-minimum distance 8, so there is at most one such set. The decode is committed
-when all of these hold:
+minimum distance 8, so there is at most one such set.
+
+E is merged into the record by toggling each of its positions, since a flip
+that undoes an earlier one removes that entry. The merged set M holds the old
+entries that stay, in their order, and then the new positions in ascending
+order, up to six entries in all.
+
+An entry of M is held when its position is 512 or above and its boundary is
+not yet carried, which means that the carry-in from this boundary into the
+next one has not ended. That carry-in still has to read the entry from the
+record. Every other entry is free: all positions below 512, and every
+position once the boundary is carried. A boundary stays carried until its
+slot takes a new ingest or is reset (Window store and control, section Record
+spill).
+
+The decode is committed when all of these hold:
 
 1. E exists.
-2. The record after merging E has at most three entries.
+2. M holds at most three held entries.
 3. E has no position below 512, or the boundary may flip the block before it.
 
 The first boundary of a stream may not flip the block before it when that
@@ -84,13 +98,43 @@ neighbour must set the flag if the block before may already be final.
 
 Otherwise the decode is rejected and counted, and the word is not written.
 
-The merge toggles each position of E in the record, since a flip that undoes
-an earlier one removes that entry. Entries of the old record that stay keep
-their order and come first, and the new positions follow in ascending order.
-A committed word is written as {new record, zero syndrome}.
+A committed decode keeps at most three entries of M in its record. It spills
+free entries, taken in M's order, into its unit's spill register, which sends
+them to the retire port as flip records:
+
+========= ============================================== ==========================================
+spill     when                                           free entries spilled
+========= ============================================== ==========================================
+mandatory M holds more than three entries                as many as leave three in the record
+eager     the spill register is empty and is not being   all of them, up to three
+          loaded in the same cycle
+========= ============================================== ==========================================
+
+The entries that are not spilled form the new record, in M's order, with zero
+to three entries. A committed word is written as {new record, zero syndrome}.
+At most three entries of M are held, so there are always enough free entries
+for a mandatory spill.
+
+For example, take a component of a boundary that is not yet carried, with the
+record {700, 12, 300}, and E = {12, 40, 900}. Position 12 cancels, so M is
+{700, 300, 40, 900}, and of these 700 and 900 are held. The decode is
+committed. When the unit's spill register is still loaded, the mandatory spill
+sends 300 and the record becomes {700, 40, 900}. When the register is empty,
+300 and 40 are spilled and the record becomes {700, 900}.
+
+Held entries are never spilled, and an entry stops being held only at the end
+of a carry-in, while its boundary is not swept. The held entries of every
+record, and with them the outcome of rule 2, are therefore the same whichever
+free entries have been spilled and when. For the same order of phases and
+carry-ins the RTL makes the same decodes whatever the timing of its spills,
+and so does the reference model, however often it takes a spill register to
+be empty. The spill changes only what the retire port sends and when. Note that a
+spilled entry is no longer in the record, so a later decode that undoes it
+adds the position as a new entry, and the position is sent twice.
 
 Each flip at position p of component r in boundary k is recorded once, by that
-component, and its crossing component only gets the syndrome change:
+component (in its record or in a spill), and its crossing component only gets
+the syndrome change:
 
 * p < 512: component p of boundary k-1 at position 512 + r.
 * p >= 512: component p - 512 of boundary k+1 at position r.
@@ -113,7 +157,9 @@ Error locator
 
 ``uaru_locator`` is a pipeline of eight register stages (cycles 3 to 10 of the
 locator loop). Every stage moves when ``advance`` is high and holds otherwise,
-so a stall freezes the whole unit.
+so a stall freezes the whole unit. Stage 7 marks each old entry and each
+position of E as held or free, and stage 8 makes one decision from which both
+the spilled entries and the written record follow.
 
 ============================ === =====================================================
 port                         dir meaning
@@ -124,18 +170,63 @@ in_valid                     in  a component enters (the return register, cycle 
 in_slot[2:0]                 in  its slot, carried through
 in_component[8:0]            in  its component number r, carried through
 in_zero_start                in  flips below position 512 are forbidden (rule 3)
+in_carried                   in  the boundary is carried, so its entries of 512 and
+                                 above are free (constant for a slot within a
+                                 phase), carried through to stage 7
 in_word[63:0]                in  the bank word
+in_spill_free                in  the unit's spill register is empty and is not being
+                                 loaded, taken by stage 8 for the eager spill
 out_valid                    out the component leaves (cycle 10), LATENCY = 8 moves later
 out_slot, out_component      out carried through
 out_decoded                  out the syndrome was not zero, so a decode was tried
 out_commit                   out the decode is committed: write {out_record, 32'b0}
 out_reject                   out the decode was tried and rejected
-out_record[31:0]             out the merged record (bits 63:32 of the new word)
+out_record[31:0]             out the new record after the spill (bits 63:32 of the
+                                 new word)
 out_flip_count[1:0]          out size of E when committed, else 0
 out_flip_position[3][9:0]    out E in ascending order, unused entries zero
+out_spill_count[1:0]         out number of spilled entries when committed, else 0
+out_spill_position[3][9:0]   out spilled entries in M's order, unused entries zero
 out_update_previous[31:0]    out syndrome change for k-1, target position 512 + r
 out_update_next[31:0]        out syndrome change for k+1, target position r
 ============================ === =====================================================
+
+The decision of stage 8 cannot go stale before the output is taken, because
+only the unit's own output stage loads its spill register. A decode whose
+mandatory spill finds the register still loaded stops the unit: ``advance``
+is low while the output stage holds a committed decode with spilled entries
+and the register is not empty.
+
+Spill queue
+~~~~~~~~~~~
+
+``uaru_spill`` holds one spill register of up to three entries per unit. A
+register is loaded from its unit's output stage when that output is taken
+with spilled entries, so its entries share one slot and component, and it
+offers them to the retire unit one at a time. Registers of held units are
+offered first, then the other loaded registers, and within each of these
+classes the units take turns (round-robin).
+
+================================ === =========================================================
+port                             dir meaning
+================================ === =========================================================
+clk, rst                         in  group clock, synchronous reset
+unit_take[LOCATORS]              in  the unit's output is taken (``out_valid`` and ``advance``)
+unit_valid[LOCATORS]             in  the unit's ``out_valid``
+unit_slot, unit_component        in  the unit's ``out_slot`` and ``out_component``
+unit_spill_count                 in  the unit's ``out_spill_count``
+unit_spill_position              in  the unit's ``out_spill_position``
+spill_free[LOCATORS]             out to the unit's ``in_spill_free``
+held[LOCATORS]                   out the unit waits on its register for a mandatory spill,
+                                     so its ``advance`` falls
+spill_valid                      out an entry is offered
+spill_slot[2:0]                  out its slot
+spill_component[8:0]             out its component r
+spill_position[9:0]              out its position p
+spill_urgent                     out the offered entry belongs to a held unit
+spill_take                       in  the retire unit takes the offered entry
+spill_pending[5:0]               out a spill register holds an entry of that slot
+================================ === =========================================================
 
 SRAM wrapper
 ~~~~~~~~~~~~
