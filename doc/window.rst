@@ -67,15 +67,18 @@ Final sweeps, retire and the epoch
 
 An epoch starts when the window admits a syndrome packet. The epoch timer
 counts cycles from there, and every slot counts the phases in which it was
-swept during the epoch, up to two.
+swept during the epoch, up to two. The timer skips every cycle in which a
+unit is held for a mandatory spill (section Record spill). A long stall of
+the retire port can then delay phase ends, but it never makes the cap cut a
+sweep that it would not cut with ``ret_ready`` high.
 
 When the window holds six boundaries, or while a flush is running, the oldest
 ACTIVE boundary is made final. In steady state this happens at the admission
 that fills the window, so its final sweeps are the first two phases of its
 parity in the new epoch. When two of those phases have ended since it was
 made final (counting a phase that was running when it was made final), it
-moves to DRAIN and the next boundary can be made final. The retire port takes
-the oldest slot when it is in DRAIN and the port is idle, and its retire runs
+moves to DRAIN and the next boundary can be made final. The retire walk
+takes the oldest slot when it is in DRAIN and the walk is idle, and it runs
 while the other boundaries are swept.
 
 The window admits the header of the next syndrome packet when all of these
@@ -117,6 +120,56 @@ holds the other port only once the buffer is full. Each port keeps
 alpha^r, alpha^3r and alpha^5r of the record at its pointer and steps them
 once per record. The carry-in posts straight into the two banks of j+1,
 which take no other crossing update while it runs.
+
+Record spill
+------------
+
+A committed decode keeps at most three entries in its record. It spills what
+does not fit to the retire port, and more free entries whenever its unit's
+spill register is empty (Uaru-FEC specification, section Decoding rule). A
+record can then merge up to six entries, and most flips go out while their
+boundary is still being swept, so the final walk of the oldest boundary has
+less left to send.
+
+Every slot has a carried flag. It is set in the cycle in which the carry-in
+from the slot's boundary into its successor ends, and it is cleared when the
+slot takes a new ingest and at reset. While the flag is clear, the slot's
+entries of 512 and above are held, because that carry-in has yet to read
+them. The newest boundary, and the last boundary of a stream, are never
+carried. The flag changes only while neither end of the carry-in is swept
+(Replay rules, rule 2), so it is constant for all decodes of a phase. It
+enters the locator with each component (``in_carried``).
+
+Every unit has a spill register of three entries in ``uaru_spill``. The
+register is loaded only from its unit's output stage, when that output is
+taken, and only while it is empty, so it holds the entries of one decode at a
+time (one slot and component, up to three positions). Locator stage 8 sees
+``in_spill_free``, which is high when the register is empty and is not being
+loaded in that cycle, and chooses the spill:
+
+============== ===============================================================
+register       free entries spilled, in M's order
+============== ===============================================================
+free           every free entry, up to three (eager), which always leaves at
+               most three entries in the record
+loaded         only as many as leave three in the record (mandatory), usually
+               none
+============== ===============================================================
+
+Between stage 8 and the load the register can only empty, since no other
+unit loads it, so the choice never goes stale. A decode with a mandatory
+spill that finds the register still loaded waits in the output stage, and
+the unit is held (``held``) until the register is empty and takes the
+entries. The own write and the crossing updates of that decode leave with
+the load. A held unit stops its phase from ending, but it never holds up the
+retire port, which keeps taking spilled entries whenever ``ret_ready`` is
+high.
+
+Note that entries of 512 and above are mostly committed while their
+boundary is the newest, when they are held. They become free at the
+carry-in, but they leave the record only when their component is decoded
+again or at the final walk. The length of that walk is discussed under
+Retire port.
 
 Crossing updates and drop rules
 -------------------------------
@@ -183,6 +236,19 @@ and the sweep control asserts each of them.
    every update into it is dropped.
 4. Drop decisions are taken at the grant from the slot state, as described
    above, and not when the locator posts the update.
+5. An entry of 512 and above stays held, and so in its record, until the
+   carry-in from its boundary ends, and the carried flag is set only at that
+   end, while neither end of the carry-in is swept. The carry-in therefore
+   reads every such entry that it must post, and no decode in flight sees
+   the flag change.
+6. The end record of a slot is formed only when no spill register holds an
+   entry of the slot, and the slot becomes EMPTY only after its end record
+   has been accepted. A spilled entry therefore always belongs to the
+   boundary resident in its slot, which stands in for a boundary tag in the
+   spill registers.
+
+A spilled entry carries no crossing update of its own, since its decode
+posted the update at commit, so rules 1 to 4 cover the spill as they stand.
 
 Locator loop
 ------------
@@ -210,10 +276,11 @@ cycle register or stage                        where
 ===== ======================================== ===========================
 
 The own write of the decode stands in the macro input registers in cycle 12.
-When a unit is held, its locator stops and read data arriving for it is
-dropped. The reader then reissues the reads from the first component that
-did not enter the locator, so a held unit still takes its components in
-order.
+A unit is held while lanes wait in its skid register, or while a mandatory
+spill waits for its spill register. When a unit is held, its locator stops
+and read data arriving for it is dropped. The reader then reissues the reads
+from the first component that did not enter the locator, so a held unit
+still takes its components in order.
 
 Bank controller
 ---------------
@@ -280,19 +347,68 @@ beats until the next header.
 Retire port
 -----------
 
-Retire reads the slot's 512 records in component order and sends one flip
-record per entry, in entry order, then the end record. Records without
-entries are skipped, and the others wait in a four-entry queue. The output
-stage is the output register with a skid register behind it, and a record
-is formed only while the skid register is empty. ``ret_ready`` therefore
-only loads the output register, which keeps the port's 450 ps of input
-budget clear of the queue and the counters. The counts in the end record
-are those seen up to the cycle in which the end record is formed, and they
-restart from zero after it. A rejected decode reaches the count one cycle
-after it leaves its locator. Rejected decodes count every decode that a
-unit rejects, cut sweeps come from admissions by the cap and malformed
-packets from the ingest port. The end record has the last-of-stream flag
-when the boundary was the newest one and a flush was running.
+The retire port sends one flip record per cycle. Its records come from the
+spill registers of the units and from the walk of the retiring slot. The
+walk takes the oldest slot when it is in DRAIN and the walk is idle. It reads
+the slot's 512 records in component order and sends one flip record per
+entry, in entry order, then the end record. Records without entries are
+skipped, and the others wait in a four-entry queue.
+
+In every cycle the port takes one record from the first of these sources
+that has one ready:
+
+======== ============================================ ===========================
+priority source                                       signal
+======== ============================================ ===========================
+1        spill register of a held unit                ``spill_urgent``
+2        walk of the retiring slot                    flip or end record ready
+3        any other loaded spill register              ``spill_valid``
+======== ============================================ ===========================
+
+Within priorities 1 and 3 the units take turns (round-robin). A mandatory
+spill goes ahead of the walk because its unit, and with it the phase, waits
+on it, while an eager spill can wait for cycles that the walk leaves free.
+The end record of a slot is formed only when its walk is done and no spill
+register holds an entry of that slot (``spill_pending``). While it waits for
+them, the walk leaves the port to priority 3.
+
+A flip record names its block from the number b of the boundary resident in
+the entry's slot. Position p of component r gives (block b-1, row p, column
+r) when p < 512 and (block b, row r, column p-512) otherwise. The walk uses
+the retiring boundary's number. For a spilled entry, b is the newest
+boundary's number less the distance from the entry's slot to the newest
+boundary's slot (modulo 6). An oldest-boundary register, loaded at the
+stream's first admission and incremented when an end record is accepted,
+plus the distance from the oldest slot, gives the same number. Either source
+is valid from a stream's first admission, long before its first walk. The
+entry's slot still holds its boundary when the entry is sent, because the
+slot's end record waits for it.
+
+For example, boundaries 10 to 15 sit in slots 4, 5, 0, 1, 2 and 3. The end
+record of 10 has been accepted, so slot 4 is EMPTY, and 11 in slot 5 is now
+the oldest and still takes its final sweeps. An entry of slot 1 that is
+spilled now belongs to boundary 15 - 2 = 13, and its position 600 goes to
+block 13, row r, column 88. The number of the last walk (10) with the
+distance from the new oldest slot would have given block 12.
+
+The walk sends only what is left in the records. These are entries of 512
+and above that were held until the carry-in and were not decoded again, free
+entries committed while the unit's spill register was loaded, and the final
+sweeps' own commits that found it loaded. A walk therefore takes about the
+larger of 512 cycles and the number of entries left, plus the cycles that
+held units take from it.
+
+The output stage is the output register with a skid register behind it, and
+a record is formed only while the skid register is empty. ``ret_ready``
+therefore only loads the output register, which keeps the port's 450 ps of
+input budget clear of the queue, the spill selection and the counters. The
+counts in the end record are those seen up to the cycle in which the end
+record is formed, and they restart from zero after it. A rejected decode
+reaches the count one cycle after it leaves its locator. Rejected decodes
+count every decode that a unit rejects, cut sweeps come from admissions by
+the cap and malformed packets from the ingest port. The end record has the
+last-of-stream flag when the boundary was the newest one and a flush was
+running.
 
 Stream start, flush and BIST
 ----------------------------
@@ -309,13 +425,19 @@ ended stream.
 
 During a flush every resident boundary keeps its sweeps. The oldest is made
 final, gets its two final sweeps and retires, then the next, until the window
-is empty. The stream then ends.
+is empty. The stream then ends. Every end record waits for the spilled
+entries of its slot, so once the window is empty no spill is pending either.
+A BIST run and the new stream after a numbering break, which both wait for
+the flush, therefore start with every spill register empty.
 
 Resets
 ------
 
-The synchronized ``rst_n`` clears every state register. ``ing_ready`` and
-``ret_valid`` are forced low by the synchronized reset itself.
+The synchronized ``rst_n`` clears every state register, the spill registers
+and carried flags included. ``ing_ready`` and ``ret_valid`` are forced low by
+the synchronized reset itself. Spilled entries that were not yet sent are
+lost, and the frame buffer is left with tentative flips in every block that
+is not final (Uaru-FEC interface, section Where requests meet).
 
 Assertions
 ----------
@@ -353,6 +475,20 @@ The RTL checks these in simulation:
 * The carry-in and a slot update bus never post into one bank in the same
   cycle.
 * A held retire record keeps its data.
+* A carry-in ends only when every update to its target has been written.
+* No held entry is spilled. A committed record keeps at most three entries,
+  and its merged set holds at most three held ones.
+* A spill register is loaded only from its own unit's output stage, and only
+  when it is empty.
+* A unit is held for the spill only while its output stage holds a committed
+  decode with spilled entries and its spill register is loaded, and the
+  epoch timer does not count a cycle in which a unit is held.
+* A spill register never holds an entry of a slot that is EMPTY, INGEST or
+  CARRY, and an entry of 512 and above is spilled only from a carried slot.
+* The carried flag of a slot is set only in the cycle in which the carry-in
+  from it ends (rule 5).
+* An end record is formed only when its walk is done and no spill register
+  holds an entry of its slot (rule 6).
 
 Each of these new checks was seen to fail in the four-state simulator on
 the workload run of a copy of the RTL with one rule broken: updates queued
@@ -363,10 +499,16 @@ boundaries made final in any state, carry-in reads issued without credits
 (both carry-in checks), and the drop rules off with the carry-in source
 swept (the bank shared by the carry-in and a bus). The check on own writes
 failed on the inflight run with seed 4 against the RTL before the rule on
-bank halves.
+bank halves. The last seven checks were added with the record spill. None
+of them has yet been seen to fail on a broken copy of the RTL, so they count
+as unchecked until that run is recorded here.
 
 Timing of the carry-in and the epoch
 ------------------------------------
+
+The figures in this section were measured on the RTL before the record
+spill, with the workload at the threshold of that RTL (0.00239). The figures
+at the new threshold will follow in this section once they are measured.
 
 An admission finds the window with five ACTIVE boundaries. The oldest is
 made final at once and takes its two final sweeps in the first two phases of
@@ -406,6 +548,10 @@ cycles and raised block_cycles to 2587.
 
 Area
 ----
+
+The figures in this section come from the RTL before the record spill. The
+synthesis of the RTL with the spill will follow in this section once it has
+run.
 
 The trial synthesis of the flow (``tools/synthesis.tcl``) at LOCATORS = 4 and
 QUEUE_DEPTH = 2 gives 55,091 cells and 9,845 registers for the whole block.
