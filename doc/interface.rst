@@ -101,11 +101,36 @@ bits     field
 8:1      end: malformed packets since the previous end record, saturating
 ======== ===================================================================
 
-Unused bits are zero. Retire emits the record entries of boundary k in
-component order, p < 512 as (block k-1, row p, column r) and p >= 512 as
-(block k, row r, column p-512), and then its end record. Block k is final after
-the end record of boundary k+1, or after that of boundary k when it has the
-last-of-stream flag.
+Unused bits are zero. A flip of boundary b at position p of component r is
+sent as (block b-1, row p, column r) when p < 512 and as (block b, row r,
+column p-512) otherwise. Flips leave in two ways. A decode can spill them at
+once, while its boundary is still being swept, and the retire walk of the
+oldest boundary sends the flips left in its records, in component order,
+followed by its end record. End records come in boundary order.
+
+With boundaries k to k+5 resident, flip records of blocks k-1 to k+5
+therefore interleave, and one position can be sent more than once (a flip
+and later its undo). The frame buffer XORs every flip record into its block,
+so the order of flip records is free, and it must hold every block that is
+not yet final (up to seven). Block k is final after the end record of boundary k+1, or
+after that of boundary k when it has the last-of-stream flag. The one rule
+on order is that every flip record of block k arrives before the end record
+that makes block k final. It holds because block k gets flips only from
+boundaries k and k+1, and every spilled flip of a boundary is sent before
+that boundary's end record.
+
+For example, component 40 of boundary 12 commits a flip at position 300 and
+spills it at once as (block 11, row 300, column 40). A later decode of
+component 40 undoes the flip. The position is no longer in the record, so
+the undo is sent as a second record (block 11, row 300, column 40), and the
+two cancel in the frame buffer. Both arrive before the end record of
+boundary 12, which makes block 11 final.
+
+The decodes themselves can depend on the timing of ``ret_ready``, because a
+stall moves phase ends, and with them the order in which neighbouring
+boundaries are swept after an admission or a carry-in. The outcome that
+verification checks is therefore each block's XOR of the flip records that
+arrive before the end record that makes it final.
 
 Port timing
 -----------
@@ -166,36 +191,70 @@ state is the same in every order.
        one has been written.
    * - Ingest and retire on one slot
      - Ingest writes only into an EMPTY slot, and a slot becomes EMPTY only
-       after its end record has been accepted. The next header waits.
+       after its end record has been accepted. The end record waits until
+       every spilled flip of the slot has been sent. The next header waits.
    * - Carry-in and sweeps
      - Neither j nor j+1 is swept until the carry-in into j+1 has been
        written. Updates from j into j+1 before the carry-in starts are
-       dropped, because the carry-in posts every one of them.
+       dropped, because the carry-in posts every one of them. Entries of j
+       at 512 and above are never spilled before the carry-in ends, so the
+       carry-in finds every one of them in j's records.
    * - Crossing update into a boundary that is absent, ingesting, waiting
        for its carry-in, draining or retiring
      - Dropped.
+   * - A spilled flip and the retire walk on the port
+     - One record per cycle, in this order: a spilled flip whose unit waits
+       on it, the walk, then other spilled flips. Units take turns within a
+       class. The order of flip records is free, because the frame buffer
+       XORs them. The walk's end record waits for every spilled flip of its
+       slot.
+   * - Spilled flips of two units
+     - One per cycle. A unit that waits on its flip goes first, otherwise
+       the units take turns. The order is free.
+   * - A spilled flip and a later decode that undoes it
+     - Both records are sent and cancel in the frame buffer. The order is
+       free, since both precede the end record that makes their block final.
+   * - A spilled flip of block k and the end record that makes k final
+     - The flip comes first. Block k gets flips only from boundaries k and
+       k+1, each boundary's spilled flips precede its own end record, and end
+       records come in boundary order.
    * - BIST packet and traffic
      - The window is flushed first (every resident boundary gets its final
-       sweeps and retires), then BIST runs alone. ``ing_ready`` is low until
-       BIST has ended, and the window is empty afterwards.
+       sweeps and retires, and every spilled flip is sent before the end
+       record of its boundary), then BIST runs alone. ``ing_ready`` is low
+       until BIST has ended, and the window and the spill registers are
+       empty afterwards.
    * - Configuration write in mid-stream
      - Takes effect in the cycle after its header. A new EPOCH_CAP applies to
        the running epoch.
    * - Flush in mid-stream
      - Every resident boundary keeps its sweeps and retires after its two
-       final sweeps, oldest first. The last end record has the
+       final sweeps, oldest first. The spilled flips of each boundary are
+       sent before its end record. The last end record has the
        last-of-stream flag. The next syndrome packet starts a new stream.
    * - Numbering break
      - Acts as a flush, then the packet starts a new stream.
-   * - Retire held off
+   * - Retire held off (``ret_ready`` low)
      - The retiring slot stays full, so no header is admitted and
-       ``ing_ready`` stays low once a syndrome header is waiting. Sweeps of
-       the other boundaries go on.
+       ``ing_ready`` stays low once a syndrome header is waiting. Sweeps go
+       on until a unit needs a mandatory spill. The spill registers stay
+       loaded, units keep committing into their records without eager
+       spills, and a unit whose decode must spill is held until the port
+       moves again. Its phase waits, but nothing is lost or reordered. The
+       epoch timer does not count while a unit is held, so a stall cuts no
+       sweep that the cap would not cut otherwise.
    * - ``rst_n`` in mid-transfer
      - The beat or record in flight is not transferred in the cycle in
        which the synchronized reset takes effect, since ``ing_ready`` and
        ``ret_valid`` fall in that cycle. Everything behind them restarts
        empty, and the ingest parser discards beats until ``ing_first``.
+   * - ``rst_n`` with flips spilled
+     - The spill registers clear, and flips spilled but not sent are lost.
+       Up to seven blocks (k-1 to k+5 with k the oldest resident boundary)
+       can hold tentative flips, among them flips whose undo was never
+       sent. The frame buffer must treat every block that no end record has
+       made final as unknown. The neighbour must restart the stream with the
+       zero-block flag clear, as after any reset of this block alone.
    * - ``test_rst_n`` in mid-transfer
      - No effect on functional transfers. It clears the shift ring and the
        capture controller.
