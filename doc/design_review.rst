@@ -3,11 +3,14 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and again in a second pass on the ports, the stream rules and the clock cells.
-Each row gives the failing case, its severity, the fix that the specification
-now carries (or the reason for none), and the test or run that covers it. A
-covering run named here has run on the final database (runs, record 17)
-unless the row says otherwise, and what is still open is kept in the open
-items list (signoff/pending).
+A third review covered the record spill that fixes S1, and its rows continue
+the second review's numbering. Each row gives the failing case, its severity,
+the fix that the specification now carries (or the reason for none), and the
+test or run that covers it. A covering run named here has run on the final
+database (runs, record 17) unless the row says otherwise, and what is still
+open is kept in the open items list (signoff/pending). The runs that cover
+S1, S10 and S11 to S20 belong to the RTL with the record spill, and none of
+them has run yet.
 
 First review
 ------------
@@ -128,18 +131,17 @@ Second review
        and the merged record for the last three would need six entries, so
        the component is rejected in every later sweep.
      - serious
-     - Open. The reference model shows that this error floor sets the
-       decoding threshold at a raw bit error rate of 0.00239, where the same
-       window without the record limit reaches 0.00440. A trial of a spill
-       rule (old entries leave early on the retire port, which the frame
-       buffer's XOR allows) reached 0.00440, but at that rate the oldest
-       boundary's retire of about 1,200 records runs after its final sweeps,
-       and the block period came to 3,192 cycles at four units. The fix
-       therefore needs a schedule that overlaps the retire with the next
-       final sweeps, which is a change of the architecture with its own
-       review.
-     - Reference model threshold and full-record study; listed in
-       signoff/pending.
+     - Fixed by the record spill. Rule 2 now limits only held entries,
+       which the carry-in has still to read, and free entries leave the
+       record on the retire port (specification, Decoding rule; Window store
+       and control, section Record spill). The reference model put the
+       threshold at 0.00239 with the three-entry rule and at 0.00440 without
+       a record limit, and the spill rule must come within 2% of the latter.
+       The block period that the spill costs is still open (S12, S13).
+     - Testbench runs ``s1_undo``, ``threshold``, ``workload`` and
+       ``carry_hold`` (held entries reach the carry-in); reference model
+       threshold (30 blocks of errors and 5 zero blocks, seeds 1 to 3, two
+       sweeps per epoch, six slots). Not yet run.
    * - S2
      - After a lost packet or a reset, a live block is taken for the known
        zero block, and correct low-half flips of the first boundary are
@@ -211,7 +213,157 @@ Second review
        decoder as specified corrects every block only up to about 626 errors
        per block (0.00239), because of S1.
      - minor
-     - The workload runs at the measured threshold. The figure returns to
-       the plan's once S1 is fixed.
-     - Reference model threshold; testbench run ``workload``.
+     - Fixed with S1. The workload runs at the threshold that the reference
+       model gives for the spill rule.
+     - Reference model threshold; testbench run ``workload`` at the new
+       threshold. Not yet run.
 
+Review of the record spill
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S11
+     - A spilled flip took its block number from the last walk. With
+       boundaries 10 to 15 in slots 4, 5, 0, 1, 2 and 3, after the end
+       record of 10 and before the walk of 11, a flip of slot 1 (boundary
+       13) at 512 or above goes out as block 12. A new stream spills long
+       before its first walk, when there is no walk number at all.
+     - serious
+     - A flip names the block of the boundary resident in its slot. The
+       retire unit takes that number from the newest boundary's number and
+       the slot distance, or from an oldest-boundary register loaded at the
+       stream's first admission and incremented at every accepted end
+       record (Window store and control, section Retire port).
+     - Testbench runs ``workload`` and ``threshold``, which check the block
+       of every flip record and must show both cases: a spill from a slot
+       that is not the oldest between an end record and the next walk, and
+       spills of a new stream before its first walk. Not yet run.
+   * - S12
+     - Entries of 512 and above are held until the carry-in, which is 500
+       to 565 of about 630 flips per block at 0.00239. Once free, they
+       leave the record only when their component is decoded again, so the
+       final walk is not about 512 cycles. At 0.0044, with 1,150 to 1,300
+       flips per block, 50 to 80% of them left would make it 600 to 1,000.
+     - serious
+     - Open until measured. The walk takes about the larger of 512 cycles
+       and the entries left (Window store and control, section Retire port).
+       The reference model counts the entries left at the final walk, and
+       the testbench measures the block period. If four units miss 2,432
+       cycles at the threshold workload, the next step is a schedule change
+       with a review of its own, for example a drain of the records of
+       carried boundaries, and not more units.
+     - Reference model count of the entries left at the final walk;
+       testbench run ``workload`` at the new threshold. Not yet run.
+   * - S13
+     - The final sweeps and the walk of the trial spill (about 1,000 and
+       1,500 cycles) do not explain its period of 3,192 cycles. The chain of
+       ingest, carry-in and two sweeps each of j and j+1 takes 2,371 cycles
+       at 0.00239 and grows with the carry-in's entry count, and neither the
+       spill nor more units shorten the carry-in, which is bound by the
+       banks.
+     - serious
+     - Open until measured. The block period is decided by the testbench's
+       workload run at the new threshold, against a target of 2,432 cycles
+       (limit 2,560) at four units with no cut sweep. The run prints the
+       epoch timeline (admission, final sweeps done, walk start and end,
+       last phase end) as notes.
+     - Testbench run ``workload`` at the new threshold, with its timeline
+       notes. Not yet run.
+   * - S14
+     - A fallback to five to eight units adds about 8,100 cells per unit,
+       against an outline fixed at RTL freeze from the measured cells at
+       52%, and it would not speed up the carry-in or the retire port.
+     - serious
+     - The spill adds about 200 flops (four spill registers and six carried
+       flags) and some hundred cells of logic. The outline is sized again
+       from the synthesis of the RTL with the spill when that RTL is frozen.
+       More units stay a fallback that changes the outline and is sized as
+       such.
+     - Synthesis and outline sizing of the RTL with the spill. Not yet run.
+   * - S15
+     - With spills ahead of the walk and the lowest unit first, units 0 to
+       2 can keep the port busy after a carry-in. Unit 3 then waits on a
+       mandatory spill, and the oldest boundary's walk, which the next
+       admission needs, gets no cycles.
+     - minor
+     - The port serves a held unit's spill register first, then the walk,
+       then the other spill registers, and the units take turns within each
+       class. The walk gives way to the third class only while its end
+       record waits for spills of its slot (Window store and control,
+       section Retire port).
+     - Testbench runs ``workload`` (block period) and ``retire_stall``; RTL
+       assertion that a unit is held only while its mandatory spill waits.
+       Not yet run.
+   * - S16
+     - A long ``ret_ready`` stall fills the spill registers, a unit is held
+       and its phase stops. With a non-zero cap the sweep chain slips, and
+       an admission by the cap cuts a sweep that the same input with
+       ``ret_ready`` high would not cut. The interface row that said sweeps
+       go on while retire is held off was no longer true.
+     - serious
+     - The epoch timer skips every cycle in which a unit is held for a
+       mandatory spill (Window store and control, section Final sweeps,
+       retire and the epoch). The interface row now says that sweeps go on
+       until a unit needs a mandatory spill, and the checked outcome is each
+       block's XOR of the flip records before the end record that makes it
+       final (interface, Retire records).
+     - Testbench run ``retire_stall``; RTL assertion that the epoch timer
+       does not count while a unit is held. Not yet run.
+   * - S17
+     - A reset while flips are spilled leaves tentative flips in up to seven
+       blocks, among them flips whose undo was never sent. Before the spill
+       a reset left partial flips only in blocks k-1 and k, and all of them
+       final.
+     - minor
+     - The interface states the outcome (Where requests meet, rst_n with
+       flips spilled). The frame buffer must treat every block that no end
+       record has made final as unknown, and the neighbour restarts the
+       stream with the zero-block flag clear. The integration notes do not
+       say it yet.
+     - Testbench run ``spill_reset``. Not yet run.
+   * - S18
+     - The retire port no longer streams only the oldest boundary's flips,
+       as the requirements describe it. Flips of blocks k-1 to k+5
+       interleave and a position can be sent twice, so the frame buffer
+       must handle young blocks and a flip followed by its undo.
+     - minor
+     - The interface records the changed contract (Retire records, and the
+       rows of Where requests meet on spilled flips and the order rule per
+       block). Open: the frame buffer side has not agreed to it yet, and the
+       integration notes do not yet say that it must hold every block that
+       is not final and that the order of flip records is free.
+     - Testbench runs ``workload``, ``threshold`` and ``s1_undo`` (each
+       block's XOR and the order rule), ``spill_flush``, ``spill_bist`` and
+       ``spill_break`` (no spill left behind an end record or a stream's
+       end). Not yet run.
+   * - S19
+     - A miscorrection that is spilled at once and undone by the next decode
+       of its component costs two port records and a record entry, where
+       the undo used to cancel inside the record.
+     - note
+     - The reference model counts the pairs of a flip and its undo per
+       block, and the port budget of S12 and S13 includes them.
+     - Reference model threshold run (pair count); testbench run
+       ``s1_undo``. Not yet run.
+   * - S20
+     - The locator had no ports for the carried flag, the spill register's
+       state or the spilled entries, and the eager choice and the written
+       record must come from one decision. The worst path of the flat trial
+       synthesis is already inside the locator (-83 ps before placement).
+     - note
+     - New ports ``in_carried``, ``in_spill_free``, ``out_spill_count`` and
+       ``out_spill_position`` (specification, Unit interfaces). Stage 7
+       marks entries held or free, so stage 8 only selects, and ``advance``
+       falls while a mandatory spill waits for a loaded register.
+     - RTL assertions (no held entry spilled, at most three entries kept, a
+       register loaded only when empty); testbench runs ``s1_undo`` and
+       ``threshold``; timing of the synthesis with the spill. The locator's
+       own testbench has no case for the new ports yet. Not yet run.
