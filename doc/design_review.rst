@@ -133,10 +133,11 @@ Second review
      - serious
      - Fixed by the record spill. Rule 2 now limits only held entries,
        which the carry-in has still to read, and free entries leave the
-       record on the retire port (specification, Decoding rule; Window store
-       and control, section Record spill). The reference model put the
-       threshold at 0.00239 with the three-entry rule and at 0.00440 without
-       a record limit, and the spill rule must come within 2% of the latter.
+       record on the retire port (Uaru-FEC specification, section Decoding
+       rule; Window store and control, section Record spill). The reference
+       model put the threshold at 0.00239 with the three-entry rule and at
+       0.00440 without a record limit, and the spill rule must come within
+       2% of the latter.
        The block period that the spill costs is still open (S12, S13).
      - Testbench runs ``s1_undo``, ``threshold``, ``workload`` and
        ``carry_hold`` (held entries reach the carry-in); reference model
@@ -259,7 +260,7 @@ Review of the record spill
        the testbench measures the block period. If four units miss 2,432
        cycles at the threshold workload, the next step is a schedule change
        with a review of its own, for example a drain of the records of
-       carried boundaries, and not more units.
+       carried boundaries. More units are then only the fallback of S14.
      - Reference model count of the entries left at the final walk;
        testbench run ``workload`` at the new threshold. Not yet run.
    * - S13
@@ -314,7 +315,7 @@ Review of the record spill
        retire and the epoch). The interface row now says that sweeps go on
        until a unit needs a mandatory spill, and the checked outcome is each
        block's XOR of the flip records before the end record that makes it
-       final (interface, Retire records).
+       final (Uaru-FEC interface, section Retire records).
      - Testbench run ``retire_stall``; RTL assertion that the epoch timer
        does not count while a unit is held. Not yet run.
    * - S17
@@ -323,8 +324,8 @@ Review of the record spill
        a reset left partial flips only in blocks k-1 and k, and all of them
        final.
      - minor
-     - The interface states the outcome (Where requests meet, rst_n with
-       flips spilled). The frame buffer must treat every block that no end
+     - The interface states the outcome (Uaru-FEC interface, section Where
+       requests meet). The frame buffer must treat every block that no end
        record has made final as unknown, and the neighbour restarts the
        stream with the zero-block flag clear. The integration notes do not
        say it yet.
@@ -360,9 +361,10 @@ Review of the record spill
        synthesis is already inside the locator (-83 ps before placement).
      - note
      - New ports ``in_carried``, ``in_spill_free``, ``out_spill_count`` and
-       ``out_spill_position`` (specification, Unit interfaces). Stage 7
-       marks entries held or free, so stage 8 only selects, and ``advance``
-       falls while a mandatory spill waits for a loaded register.
+       ``out_spill_position`` (Uaru-FEC specification, section Unit
+       interfaces). Stage 7 marks entries held or free, so stage 8 only
+       selects, and ``advance`` falls while a mandatory spill waits for a
+       loaded register.
      - RTL assertions (no held entry spilled, at most three entries kept, a
        register loaded only when empty); testbench runs ``s1_undo`` and
        ``threshold``; timing of the synthesis with the spill. The locator's
