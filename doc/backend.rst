@@ -55,8 +55,9 @@ theirs is one size larger.
 The nets from both clock pins to the group cells are the trunks. They get a
 routing rule of twice the width and spacing on M6 and M7, and are routed on
 those two layers. Clock wires are estimated as M5 until they are routed.
-The finish stage writes ``reports/trunks.rpt``, and in run 13 all 26 trunk
-nets stayed on M6 and M7, the two trunks side by side over about 190 um.
+The finish stage writes ``reports/trunks.rpt``. In run 13 all 26 trunk nets
+stayed on M6 and M7, the two trunks side by side over about 190 um, and in
+run 17 all 28 did.
 
 The plan's budget against what run 13 measured at SS on extracted wires,
 along the clock path of the worst setup path (a locator flop of group 1):
@@ -181,41 +182,74 @@ reached a GDS on a run-time copy of the floorplan stage with the macros on
 the track grid, and found the port buffers and the GDS rows that run 13
 starts with. Run 14 is the same flow on the RTL with a group clock per unit,
 and its ECO round mended the last hold miss (0.4 ps in shift mode at FF).
-Slack is on the tool's own extraction of the ECO database.
+Run 17 rebuilt every stage of the final RTL, grid and die in an empty build
+folder at ``THREADS=8``. Extraction at the finish stage left hold at FF
+3.9 ps short, and its ECO round mended that with 209 hold buffers and 15
+resized cells. Slack in the table is on the tool's own extraction of the ECO
+database.
 
-============================================ =============== ===============
-figure                                       run 13          run 14
-============================================ =============== ===============
-setup WNS at SS, func and capture            +28.9 ps        +43.2 ps
-setup WNS at SS, shift                       +286.4 ps       +287.2 ps
-hold WNS at FF, every mode                   +6.7 ps         +7.4 ps
-hold WNS at SS, every mode                   +20.9 ps        +24.5 ps
-TNS, setup and hold                          0 and 0         0 and 0
-global route overflow                        0               0
-gcell edges over the derated capacity        25              6
-router markers, route and ECO                0 and 0         0 and 0
-clock insertion from ``clk``                 325.1 ps        317.5 ps
-clock insertion through the shift path       339.1 ps        331.9 ps
-clock skew, ``clk``                          29.1 ps         33.8 ps
-clock skew, shift clocks                     25.7 ps         26.4 ps
-cells, taps and fill aside                   62,464          63,894
-SLVT share of the cells                      3.6%            6.3%
-design area, cells and macros                17,837 um2      18,011 um2
-============================================ =============== ===============
+============================================ =============== =============== ===============
+figure                                       run 13          run 14          run 17
+============================================ =============== =============== ===============
+setup WNS at SS, func and capture            +28.9 ps        +43.2 ps        +59.1 ps
+setup WNS at SS, shift                       +286.4 ps       +287.2 ps       +307.0 ps
+hold WNS at FF, every mode                   +6.7 ps         +7.4 ps         +6.2 ps
+hold WNS at SS, every mode                   +20.9 ps        +24.5 ps        +20.2 ps
+TNS, setup and hold                          0 and 0         0 and 0         0 and 0
+global route overflow                        0               0               0
+gcell edges over the derated capacity        25              6               20
+router markers, route and ECO                0 and 0         0 and 0         0 and 0
+clock insertion from ``clk``                 325.1 ps        317.5 ps        343.9 ps
+clock insertion through the shift path       339.1 ps        331.9 ps        335.9 ps
+clock skew, ``clk``                          29.1 ps         33.8 ps         33.9 ps
+clock skew, shift clocks                     25.7 ps         26.4 ps         30.6 ps
+cells, taps and fill aside                   62,464          63,894          63,608
+SLVT share of the cells                      3.6%            6.3%            4.8%
+design area, cells and macros                17,837 um2      18,011 um2      17,966 um2
+============================================ =============== =============== ===============
 
-A partial sign-off run on run 13's DEF and GDS (placement, grid, macros,
-LVS, electrical, parasitics, slack, clocks, routing and DRC) passed every
-check it ran, with setup +42.0 ps and hold +6.6 ps on its own extraction.
-The layout picture is from run 14.
+The tool's design area counts the tap cells as well, 179 um2 in run 17,
+which the sign-off figure of 17,787 um2 leaves out.
+
+The whole sign-off passed on run 17's database, 28 checks passed and six
+not applicable, with setup +64.2 ps at SS and hold +6.2 ps at FF on its own
+extraction and a static IR drop of 1.51% against 2.4%. Its worst paths, the
+global route's congestion and the figures closest to their limits are given
+in the run record "Whole sign-off on the final database", section Worst
+paths and margins. The whole run before it, on run 14's database and the
+first grid, had failed on IR drop, on two allowances that the sign-off
+configuration still lacked, on two stale pending rows and on the missing
+run table. A partial run on run 13's DEF and GDS had passed every check it
+ran.
+
+The layout pictures are drawn from run 17's ECO DEF and GDS by
+``make layout-picture``. ``doc/layout.png`` shows the placement, with every
+standard cell coloured by its unit, the macros, the channel sides that carry
+the macro pins, the clock trunks and the top two levels of each group's
+tree. Only flops, clock gates and a few named cells keep their unit's name
+through flat synthesis, so every numbered gate takes the unit of its nearest
+named cells on the netlist, and 268 cells that reach no named cell stay
+grey. ``doc/layout_routed.png`` shows the signal and clock wires of each
+layer from M2 to M7 in a panel of its own. The power grid is left out of it,
+because at the size of the picture its straps would cover the wires.
 
 Known limits
 ------------
 
 * The ECO round's figures rest on the tool's own extraction. The sign-off
-  command extracts again and is the judge of timing. The whole sign-off has
-  not been run on any back-end database.
-* 1,382 drivers have no parasitics in the SPEF. They are the unused ``CON``
-  outputs of full adders, whose nets have no load and no wire.
+  command extracts again and is the judge of timing. On run 17's database
+  it found 5.1 ps more setup slack at SS (+64.2 against +59.1 ps) and the
+  same hold slack at FF (+6.2 ps).
+* Hold at FF has 6.2 ps of margin, on a scan connection from one flop's QN
+  straight into the next one's SI in locator 1, and clock insertion from
+  ``clk`` is 343.9 ps against the limit of 350 ps.
+* 1,267 nets have no parasitics in the SPEF of run 17 (64,647 of its 65,914
+  nets are in it). They are exactly the unused ``CON`` outputs of the full
+  adders, whose nets have no load and no wire.
+* The sign-off layout checks are partial. Its DRC deck ran on 77 of the
+  die's 384 windows. The kit has no LVS deck, so the GDS's metal and vias
+  were traced to the cells' pins without device extraction. In both,
+  ``fakeram_256x64`` is a black box taken as its LEF pins.
 * ``u_clk_latch`` of each group cell came out of placement as an LVT latch.
   It is a sink of ``clk`` and drives only the enable of the AO22, so no
   clock passes through it.
