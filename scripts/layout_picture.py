@@ -348,7 +348,7 @@ def placement_picture(design, out, width):
             own[MACROS].insert(box)
             bank = re.match(r"g_bank\[(\d+)\]", name)
             add_text(own[TEXT], f"bank {bank.group(1)}" if bank else name, box.center().x,
-                     box.center().y, 3.2 * um, db.HAlign.HAlignCenter)
+                     box.center().y, 2.6 * um, db.HAlign.HAlignCenter)
     for box in design.channels():
         line(own[CHANNELS], box.left, box.bottom, box.left, box.top, 0.25 * um)
         line(own[CHANNELS], box.right, box.bottom, box.right, box.top, 0.25 * um)
@@ -396,7 +396,7 @@ def placement_picture(design, out, width):
     add_text(own[TEXT], "group clock cells", left + 5.5 * um, y, 2.8 * um)
     y -= 9 * um
     add_text(own[TEXT], "Numbered gates go with the unit of", left, y, 2.6 * um)
-    add_text(own[TEXT], "their nearest named flops on the netlist.", left, y - 4 * um, 2.6 * um)
+    add_text(own[TEXT], "their nearest named cells on the netlist.", left, y - 4 * um, 2.6 * um)
 
     styles = [(ROWS, 0xefefef, 0xefefef, 0)]
     styles += [(number, colour, colour, 0) for number, (_, _, colour) in enumerate(UNITS, 1)]
