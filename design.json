@@ -65,13 +65,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=three_flips",
-      "+test=diagonal",
-      "+test=inflight",
+      "+test=three_flips,diagonal",
+      "+test=inflight,backpressure",
       "+test=stream",
       "+test=zero_block",
       "+test=malformed",
-      "+test=backpressure",
       "+test=reset",
       "+test=bist",
       "+test=bist +sram_stuck_bank=7 +sram_stuck_bit=31 +sram_stuck_value=1",

@@ -110,6 +110,7 @@ module uaru_fec_tb;
     bit finished;
     bit open_difference[longint];
     int block_difference[int];
+    int records_at[longint];
 
     function new(Plan stream_plan, int number, bit zero_flag);
       plan = stream_plan;
@@ -140,6 +141,24 @@ module uaru_fec_tb;
       end
     endfunction
 
+    function void count_record(int block, int row, int column);
+      longint key;
+      key = longint'({block[15:0], row[8:0], column[8:0]});
+      records_at[key] = records_at.exists(key) ? records_at[key] + 1 : 1;
+    endfunction
+
+    // Positions of a block that were sent more than once
+    function int repeated_in(int block);
+      int count;
+      count = 0;
+      foreach (records_at[key]) begin
+        if (int'(key[33:18]) == block && records_at[key] > 1) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
     function void load_block(int block);
       if (plan.block_size.exists(block)) begin
         for (int i = plan.block_start[block]; i < plan.block_start[block] + plan.block_size[block]; i++) begin
@@ -159,10 +178,13 @@ module uaru_fec_tb;
   class ResidentBoundary;
     int number;
     Stream stream;
+    int ingest_end;
   endclass
 
   // Run options
   string test_name;
+  string run_names[$];
+  string run_name;
   string case_name;
   real period_ns = 0.0;
   real test_period_ns = 0.0;
@@ -214,6 +236,7 @@ module uaru_fec_tb;
   );
 
   // Miss reporting
+  int cycle = 0;
   int misses = 0;
   int max_cycles = 100000;
 
@@ -224,9 +247,16 @@ module uaru_fec_tb;
     end
   endfunction
 
+  // Observers of the make builds report at this event, one cycle before the
+  // verdict, over the busy window of the workload
+  event report_due;
+  real busy_from_ns = 0.0;
+  real busy_to_ns = 0.0;
+
   task automatic finish_run();
-    $display("RESULT test=%s misses=%0d cycles=%0d boundaries=%0d flips=%0d", test_name, misses, cycle,
-             boundaries_retired, flips_retired);
+    -> report_due;
+    @(negedge clk);
+    $display("RESULT test=%s misses=%0d cycles=%0d", test_name, misses, cycle);
     if (misses != 0) begin
       $display("BENCH FAIL");
       $error("%0d misses", misses);
@@ -344,7 +374,6 @@ module uaru_fec_tb;
   end
 
   // Scoreboard state
-  int cycle = 0;
   int reset_low_run = 0;
   int reset_high_run = 0;
   bit in_reset = 1'b0;
@@ -357,13 +386,12 @@ module uaru_fec_tb;
   Plan current_plan;
   Stream streams[$];
   ResidentBoundary resident[$];
-  int retire_component = 0;
-  int retire_positions[$];
 
   bit packet_open = 1'b0;
   logic [63:0] packet_header;
   int packet_payload = 0;
-  real packet_header_time;
+  int packet_admit_cycle = 0;
+  real packet_admit_time = 0.0;
 
   int last_retired = -1;
   bit previous_end_dirty = 1'b0;
@@ -383,8 +411,14 @@ module uaru_fec_tb;
   int flips_retired = 0;
   int ingest_beats = 0;
   int resets_seen = 0;
+  int retired_before_reset = -1;
+  int young_flips = 0;
+  int cut_per_end[$];
 
-  real header_times[$];
+  int admit_cycles[$];
+  real admit_times[$];
+  int ingest_end_cycles[$];
+  int end_cycles[$];
   int interval_retire[$];
   int interval_ingest[$];
 
@@ -429,7 +463,7 @@ module uaru_fec_tb;
   function automatic void count_malformed(string reason);
     malformed_sent++;
     malformed_pending++;
-    if (test_name == "malformed" && malformed_sent <= 20) begin
+    if (run_name == "malformed" && malformed_sent <= 20) begin
       $display("NOTE %0d ns: malformed packet (%s)", $time, reason);
     end
   endfunction
@@ -469,9 +503,12 @@ module uaru_fec_tb;
     boundary = new;
     boundary.number = number;
     boundary.stream = stream;
+    boundary.ingest_end = cycle;
     resident.push_back(boundary);
     boundaries_accepted++;
-    header_times.push_back(packet_header_time);
+    admit_cycles.push_back(packet_admit_cycle);
+    admit_times.push_back(packet_admit_time);
+    ingest_end_cycles.push_back(cycle);
   endfunction
 
   function automatic void accept_config(logic [63:0] header);
@@ -542,10 +579,7 @@ module uaru_fec_tb;
       packet_open = 1'b1;
       packet_header = data;
       packet_payload = 0;
-      packet_header_time = $realtime;
       if (data[3:0] == TYPE_SYNDROMES) begin
-        interval_retire.push_back(0);
-        interval_ingest.push_back(0);
         if (int'(data[31:16]) != ((stream_newest() + 1) & 16'hFFFF)) begin
           end_stream();
         end
@@ -555,9 +589,15 @@ module uaru_fec_tb;
       end
     end else if (packet_open) begin
       // The first payload beat is written into a free slot
-      if (packet_payload == 0 && packet_header[3:0] == TYPE_SYNDROMES && resident.size() >= SLOTS) begin
-        miss($sformatf("payload of boundary %0d accepted with %0d boundaries resident", int'(packet_header[31:16]),
-                       resident.size()));
+      if (packet_payload == 0 && packet_header[3:0] == TYPE_SYNDROMES) begin
+        packet_admit_cycle = cycle;
+        packet_admit_time = $realtime;
+        interval_retire.push_back(0);
+        interval_ingest.push_back(0);
+        if (resident.size() >= SLOTS) begin
+          miss($sformatf("payload of boundary %0d accepted with %0d boundaries resident", int'(packet_header[31:16]),
+                         resident.size()));
+        end
       end
       packet_payload++;
       if (last) begin
@@ -590,14 +630,21 @@ module uaru_fec_tb;
     stream.block_difference.delete(block);
   endfunction
 
+  // Flip records
+  // Flips of blocks k-1 to k+5 interleave, and a position can come twice (a
+  // spilled flip and its later undo). The frame model XORs each one into its
+  // block and judges the block when an end record makes it final. The walk's
+  // old per-record checks (component order, at most three flips and no
+  // repeated position per component) no longer hold for what the port sends,
+  // so they are gone.
   function automatic void retire_flip(logic [47:0] record);
-    ResidentBoundary boundary;
+    ResidentBoundary owner;
+    Stream stream;
     int block;
     int row;
     int column;
-    int component;
-    int position;
-    int k;
+    int oldest;
+    int offset;
     block = int'(record[45:30]);
     row = int'(record[29:21]);
     column = int'(record[20:12]);
@@ -605,43 +652,52 @@ module uaru_fec_tb;
       miss($sformatf("flip record %h has unused bits set", record));
     end
     if (resident.size() == 0) begin
-      miss($sformatf("flip record %h with no boundary resident", record));
+      miss($sformatf("flip record of block %h row %0d column %0d with no boundary resident", 16'(block), row, column));
       return;
     end
-    boundary = resident[0];
-    k = boundary.number;
-    if (block == k) begin
-      component = row;
-    end else if (block == ((k - 1) & 16'hFFFF)) begin
-      component = column;
-      if (k == boundary.stream.first && boundary.stream.keep_before) begin
-        miss($sformatf("boundary %h, first of its stream, flips block %h row %0d column %0d, which must stay as it is",
-                       16'(k), 16'(block), row, column));
-      end
-    end else begin
-      miss($sformatf("boundary %0d retires a flip in block %0d (row %0d column %0d)", k, block, row, column));
-      return;
-    end
-    if (component < retire_component) begin
-      miss($sformatf("boundary %0d retires component %0d after component %0d", k, component, retire_component));
-    end
-    if (component != retire_component) begin
-      retire_positions.delete();
-    end
-    retire_component = component;
 
-    // A record is a set of at most three positions
-    position = (block == k) ? 512 + column : row;
-    foreach (retire_positions[i]) begin
-      if (retire_positions[i] == position) begin
-        miss($sformatf("boundary %0d component %0d retires position %0d twice", k, component, position));
+    // Only blocks k-1 to the newest are not final
+    oldest = resident[0].number;
+    offset = (block - oldest + 1) & 16'hFFFF;
+    if (offset > resident.size()) begin
+      if (((oldest - 1 - block) & 16'hFFFF) < 16'h8000) begin
+        miss($sformatf("flip of block %h row %0d column %0d arrives after the end record that made the block final",
+                       16'(block), row, column));
+      end else begin
+        miss($sformatf("flip of block %h row %0d column %0d, beyond the newest resident boundary %h", 16'(block), row,
+                       column, 16'(resident[resident.size() - 1].number)));
+      end
+      return;
+    end
+    owner = resident[(offset == 0) ? 0 : offset - 1];
+    stream = owner.stream;
+    if (offset == 0 && oldest == stream.first && stream.keep_before) begin
+      miss($sformatf("boundary %h, first of its stream, flips block %h row %0d column %0d, which must stay as it is",
+                     16'(oldest), 16'(block), row, column));
+    end
+
+    // Block b gets flips from boundary b at 512 and above, held until the
+    // carry-in into b+1 has ended, and from b+1 below 512, which is swept
+    // only after that carry-in. The carry-in reads 512 records at one per
+    // cycle from the end of b+1's ingest, which is the bound seen here.
+    // Without a successor only the final walk of a stream's last boundary
+    // may send the block.
+    if (!(offset == 0 && oldest == stream.first)) begin
+      if (offset < resident.size() && resident[offset].stream == stream) begin
+        if (cycle - resident[offset].ingest_end <= COMPONENTS) begin
+          miss($sformatf("flip of block %h row %0d column %0d %0d cycles after the ingest of boundary %h ended, before its carry-in can end",
+                         16'(block), row, column, cycle - resident[offset].ingest_end, 16'(resident[offset].number)));
+        end
+      end else if (!(stream.ended && owner == resident[0] && owner.number == stream.newest)) begin
+        miss($sformatf("flip of block %h row %0d column %0d while boundary %h has no carried successor and is not retiring",
+                       16'(block), row, column, 16'(owner.number)));
       end
     end
-    retire_positions.push_back(position);
-    if (retire_positions.size() > 3) begin
-      miss($sformatf("boundary %0d component %0d retires %0d flips", k, component, retire_positions.size()));
+    if (offset >= 2) begin
+      young_flips++;
     end
-    boundary.stream.toggle(block, row, column);
+    stream.toggle(block, row, column);
+    stream.count_record(block, row, column);
     flips_retired++;
   endfunction
 
@@ -668,8 +724,6 @@ module uaru_fec_tb;
     end
     boundary = resident.pop_front();
     stream = boundary.stream;
-    retire_component = 0;
-    retire_positions.delete();
     boundaries_retired++;
     if (number != boundary.number) begin
       miss($sformatf("end record of boundary %0d where boundary %0d is the oldest", number, boundary.number));
@@ -698,6 +752,8 @@ module uaru_fec_tb;
     end
     malformed_reported += malformed;
     cut_reported += cut;
+    cut_per_end.push_back(cut);
+    end_cycles.push_back(cycle);
     rejected_reported += rejected;
     stream.rejected += rejected;
     if (boundary.number == stream.first) begin
@@ -788,9 +844,8 @@ module uaru_fec_tb;
       end
     end
     resident.delete();
-    retire_component = 0;
-    retire_positions.delete();
     packet_open = 1'b0;
+    retired_before_reset = last_retired;
     last_retired = -1;
     epoch_cap = EPOCH_CAP_RESET;
     cut_zero_armed = 1'b0;
@@ -1252,33 +1307,51 @@ module uaru_fec_tb;
   endfunction
 
   // Figures of the workload
-  // Steady state runs from the first header that needs a retired slot to the
-  // last boundary that sees an error; the case ends in zero blocks, whose
-  // boundaries have nothing to decode and would shorten the mean.
+  // Steady state runs from the seventh admission, the first that needs a
+  // retired slot, to the last boundary that sees an error. The case ends in
+  // zero blocks, whose boundaries have nothing to decode and would shorten
+  // the mean.
   task automatic report_throughput(Plan plan);
     real mean;
     int from;
     int last;
+    int worst;
+    int least;
     int best;
     int best_records;
     from = SLOTS;
     last = int'(plan.errors[plan.errors.size() - 1][33:18]) + 1 - plan.first;
-    if (last > header_times.size() - 1) begin
-      last = header_times.size() - 1;
+    if (last > admit_cycles.size() - 1) begin
+      last = admit_cycles.size() - 1;
     end
     if (last - from < 2) begin
       miss($sformatf("only %0d loaded boundaries accepted, too few for a steady state", last + 1));
       return;
     end
-    for (int i = 1; i < header_times.size(); i++) begin
-      $display("NOTE boundary %h admitted %0d cycles after the one before, %0d records retired in between",
-               16'(plan.first + i), int'((header_times[i] - header_times[i - 1]) / period_ns), interval_retire[i - 1]);
+
+    // Epoch timeline at the ports
+    for (int i = 0; i < admit_cycles.size(); i++) begin
+      $display("NOTE boundary %h admitted at cycle %0d (%0d after the one before), ingest ended at %0d, end record at %0d, %0d records retired until the next header",
+               16'(plan.first + i), admit_cycles[i], (i == 0) ? 0 : admit_cycles[i] - admit_cycles[i - 1],
+               ingest_end_cycles[i], (i < end_cycles.size()) ? end_cycles[i] : -1,
+               (i < interval_retire.size()) ? interval_retire[i] : -1);
     end
-    mean = (header_times[last] - header_times[from]) / period_ns / real'(last - from);
+
+    mean = real'(admit_cycles[last] - admit_cycles[from]) / real'(last - from);
+    worst = 0;
+    least = admit_cycles[last];
+    for (int i = from; i < last; i++) begin
+      int period;
+      period = admit_cycles[i + 1] - admit_cycles[i];
+      worst = (period > worst) ? period : worst;
+      least = (period < least) ? period : least;
+    end
     $display("FIGURE block_cycles %0d", int'($ceil(mean)));
-    if (mean > 2560.0) begin
-      $display("NOTE mean block period %.1f cycles is over the 2,560 of the goal", mean);
-    end
+    $display("FIGURE block_cycles_worst %0d", worst);
+    $display("FIGURE block_cycles_least %0d", least);
+    $display("FIGURE cut_sweeps %0d", cut_reported);
+    $display("NOTE steady block period %.1f cycles on average, %0d to %0d, over boundaries %h to %h; aim 2,432, limit 2,560",
+             mean, least, worst, 16'(plan.first + from), 16'(plan.first + last));
 
     // Busiest block period: most retire records while a packet is written
     best = from;
@@ -1291,9 +1364,11 @@ module uaru_fec_tb;
     end
     begin
       real length;
-      length = (header_times[best + 1] - header_times[best]) / period_ns;
-      $display("FIGURE busy_start_ns %0d", int'($floor(header_times[best])));
-      $display("FIGURE busy_end_ns %0d", int'($ceil(header_times[best + 1])));
+      length = real'(admit_cycles[best + 1] - admit_cycles[best]);
+      busy_from_ns = $floor(admit_times[best]);
+      busy_to_ns = $ceil(admit_times[best + 1]);
+      $display("FIGURE busy_start_ns %0d", int'(busy_from_ns));
+      $display("FIGURE busy_end_ns %0d", int'(busy_to_ns));
       $display("FIGURE busy_retire_pct %0d", int'(100.0 * real'(interval_retire[best]) / length));
       $display("FIGURE busy_ingest_pct %0d", int'(100.0 * real'(interval_ingest[best]) / length));
       $display("FIGURE busy_resident %0d", SLOTS);
@@ -1301,8 +1376,29 @@ module uaru_fec_tb;
   endtask
 
   // Runs
+  // Each run reseeds the generators from its own name and clears the
+  // scoreboard's counts, so that it drives and judges the same whether it
+  // runs alone or in a list.
   task automatic start_run(int cycles_allowed);
-    max_cycles = cycles_allowed;
+    longint start;
+    max_cycles = cycle + cycles_allowed;
+    start = longint'(seed);
+    for (int i = 0; i < run_name.len(); i++) begin
+      start = start * 31 + longint'(run_name.getc(i));
+    end
+    ingest_random = new(start * 3 + 1);
+    retire_random = new(start * 5 + 2);
+    scan_random = new(start * 7 + 3);
+    plan_random = new(start * 11 + 4);
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    test_clock_running = (run_name == "reset" || run_name == "spill_reset");
+    test_clock_level = (run_name == "test_clock");
+    retire_policy = 0;
+    retire_ready_percent = 100;
+    gap_percent = 0;
+    gap_longest = 1;
     rst_n = 1'b0;
     test_rst_n = 1'b0;
     ing_valid = 1'b0;
@@ -1313,6 +1409,41 @@ module uaru_fec_tb;
     rst_n = 1'b1;
     test_rst_n = 1'b1;
     wait_cycles(4);
+
+    streams.delete();
+    current_plan = null;
+    expect_no_rejects = 1'b1;
+    previous_end_dirty = 1'b0;
+    malformed_sent = 0;
+    malformed_pending = 0;
+    malformed_reported = 0;
+    malformed_saturated = 0;
+    cut_reported = 0;
+    rejected_reported = 0;
+    boundaries_accepted = 0;
+    boundaries_retired = 0;
+    flips_retired = 0;
+    ingest_beats = 0;
+    resets_seen = 0;
+    bist_runs = 0;
+    bist_cycles = 0;
+    admit_cycles.delete();
+    admit_times.delete();
+    ingest_end_cycles.delete();
+    end_cycles.delete();
+    interval_retire.delete();
+    interval_ingest.delete();
+  endtask
+
+  // Every stream of the run ended and every block checked
+  task automatic end_run();
+    foreach (streams[i]) begin
+      if (!streams[i].abandoned && !streams[i].finished) begin
+        miss($sformatf("stream from boundary %h never retired its last boundary", 16'(streams[i].first)));
+      end
+    end
+    $display("RESULT run=%s misses=%0d cycles=%0d boundaries=%0d flips=%0d", run_name, misses, cycle,
+             boundaries_retired, flips_retired);
   endtask
 
   task automatic run_workload();
@@ -1806,7 +1937,285 @@ module uaru_fec_tb;
     wait_cycles(4);
   endtask
 
+  // Spill runs
+  // The bench cannot see the spill registers, so it times a trigger from the
+  // port: once a flip of a block above the oldest boundary's has been taken
+  // (a spill, since the walk sends only blocks k-1 and k), ret_ready is held
+  // low, so the output stage stops and the units' next spills stay in their
+  // registers. The trigger comes after settle cycles of that stall.
+  task automatic stall_in_spill(int settle, int limit = 30000, bit required = 1'b1);
+    int seen;
+    int waited;
+    seen = young_flips;
+    waited = 0;
+    while (young_flips == seen && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (young_flips == seen) begin
+      if (required) begin
+        miss($sformatf("no spilled flip within %0d cycles", limit));
+      end
+      return;
+    end
+    retire_policy = 2;
+    wait_cycles(settle);
+  endtask
+
+  task automatic send_case(Plan plan, bit cap_off = 1'b1);
+    current_plan = plan;
+    if (cap_off) begin
+      send_config(8'h00, 16'd0);
+    end
+    send_stream(plan, plan.first, plan.first + plan.count - 1, 1'b1);
+    send_flush();
+  endtask
+
+  // The wrong triples that the grid rows commit are undone by the next
+  // boundary and spilled once the rows may merge six entries, so each of
+  // their positions is sent twice
+  task automatic run_s1_undo();
+    Plan plan;
+    int repeated;
+    start_run(60000);
+    plan = case_plan("wrong_triple");
+    if (plan == null) begin
+      return;
+    end
+    expect_no_rejects = 1'b0;
+    send_case(plan);
+    wait_retired(30000);
+    repeated = (streams.size() == 0) ? 0 : streams[0].repeated_in(plan.first + 2);
+    $display("FIGURE undone_positions %0d", repeated);
+    if (repeated < 12) begin
+      miss($sformatf("%0d positions of block %h sent twice, expected the 12 of the four rows' wrong triples",
+                     repeated, 16'(plan.first + 2)));
+    end
+  endtask
+
+  task automatic run_threshold();
+    Plan plan;
+    start_run(120000);
+    plan = case_plan("between_thresholds");
+    if (plan == null) begin
+      return;
+    end
+    expect_no_rejects = 1'b0;
+    send_case(plan);
+    wait_retired(40000);
+    $display("FIGURE threshold_rejected_decodes %0d", rejected_reported);
+  endtask
+
+  // Entries of 512 and above committed before the carry-in, and a wrong
+  // triple held until it; the carry-in bound of every flip record is the
+  // check that matters here
+  task automatic run_carry_hold();
+    Plan plan;
+    int repeated;
+    start_run(60000);
+    plan = case_plan("held_entries");
+    if (plan == null) begin
+      return;
+    end
+    expect_no_rejects = 1'b0;
+    send_case(plan);
+    wait_retired(30000);
+    repeated = (streams.size() == 0) ? 0 : streams[0].repeated_in(plan.first + 2);
+    $display("FIGURE carry_hold_undone_positions %0d", repeated);
+    if (repeated < 3) begin
+      miss($sformatf("%0d positions of block %h sent twice, expected the wrong triple and its undo", repeated,
+                     16'(plan.first + 2)));
+    end
+  endtask
+
+  // The full-records case twice, with EPOCH_CAP at its reset value: first
+  // with ret_ready high, then with ret_ready low for long stretches whenever
+  // a spill has just been sent. Both must correct every block and count the
+  // same cut sweeps.
+  task automatic run_retire_stall();
+    Plan plan;
+    int first_cuts[$];
+    int first_retired;
+    int stalls;
+    start_run(200000);
+    plan = case_plan("full_records");
+    if (plan == null) begin
+      return;
+    end
+    expect_no_rejects = 1'b0;
+    cut_per_end.delete();
+    send_case(plan, 1'b0);
+    wait_retired(30000);
+    first_cuts = cut_per_end;
+    first_retired = boundaries_retired;
+
+    reset_both(8, 1'b1, 1'b0);
+    wait_cycles(4);
+    cut_per_end.delete();
+    stalls = 0;
+    fork
+      send_case(plan, 1'b0);
+      begin
+        while (stalls < 6 && boundaries_retired < first_retired + plan.count - 2) begin
+          stall_in_spill(2500, 5000, 1'b0);
+          if (retire_policy == 2) begin
+            stalls++;
+          end
+          retire_policy = 0;
+          wait_cycles(200);
+        end
+      end
+    join
+    retire_policy = 0;
+    wait_retired(30000);
+    $display("FIGURE retire_stalls %0d", stalls);
+    if (cut_per_end != first_cuts) begin
+      miss($sformatf("cut sweeps per end record %p with the stalls, %p without", cut_per_end, first_cuts));
+    end
+    if (boundaries_retired != 2 * first_retired) begin
+      miss($sformatf("%0d boundaries retired with the stalls, %0d without", boundaries_retired - first_retired,
+                     first_retired));
+    end
+  endtask
+
+  // A stream whose trigger comes while spills wait: a flush, a BIST packet
+  // or a numbering break, then a short stream after it
+  task automatic spill_trigger_stream(string kind);
+    Plan plan;
+    Plan later_plan;
+    int first;
+    first = 16'h1200;
+    plan = random_plan({"spill_", kind}, first, 8, 1'b1, 300);
+    current_plan = plan;
+    send_stream(plan, first, first + 7, 1'b1);
+    if (kind == "break") begin
+      later_plan = random_plan({"spill_", kind, "_later"}, first + 16'h0100, 3, 1'b0, 300, 200);
+    end else begin
+      later_plan = random_plan({"spill_", kind, "_later"}, first + 8, 3, 1'b0, 300, 0, plan);
+    end
+    stall_in_spill(300);
+
+    // The break's payload waits for the flush, so the stall ends beside it
+    fork
+      case (kind)
+        "flush": send_flush();
+        "bist": send_bist();
+        default: begin
+          current_plan = later_plan;
+          send_syndromes(later_plan, later_plan.first, 1'b0);
+        end
+      endcase
+      begin
+        wait_cycles(300);
+        retire_policy = 0;
+      end
+    join
+    if (kind != "break") begin
+      wait_retired(30000);
+    end
+    if (kind == "bist") begin
+      wait (bist_state == 2);
+    end
+    current_plan = later_plan;
+    if (kind == "break") begin
+      send_stream(later_plan, later_plan.first + 1, later_plan.first + later_plan.count - 1);
+    end else begin
+      send_stream(later_plan, later_plan.first, later_plan.first + later_plan.count - 1);
+    end
+    send_flush();
+    wait_retired(20000);
+    if (streams.size() != 2) begin
+      miss($sformatf("%0d streams seen, expected 2", streams.size()));
+    end
+  endtask
+
+  task automatic run_spill_flush();
+    start_run(80000);
+    spill_trigger_stream("flush");
+  endtask
+
+  task automatic run_spill_bist();
+    start_run(80000);
+    spill_trigger_stream("bist");
+    if (bist_runs != 1) begin
+      miss($sformatf("%0d BIST runs seen, expected 1", bist_runs));
+    end
+  endtask
+
+  task automatic run_spill_break();
+    start_run(80000);
+    spill_trigger_stream("break");
+  endtask
+
+  // test_rst_n while spills wait leaves the stream alone. rst_n while they
+  // wait loses them, so the frame buffer holds tentative flips in every
+  // block that is not final. The stream restarts at the boundary after the
+  // last one retired, without the zero-block flag, with syndromes computed
+  // from what the frame buffer holds, and every block from there on must
+  // come out right. The blocks that the reset left are not judged.
+  task automatic run_spill_reset();
+    Plan plan;
+    Plan restart;
+    Stream left;
+    int first;
+    int restart_first;
+    int left_errors;
+    int test_reset_cycles;
+    start_run(120000);
+    test_reset_cycles = int'($ceil(8.0 * test_period_ns / period_ns));
+    if (test_reset_cycles < 8) begin
+      test_reset_cycles = 8;
+    end
+    first = 16'h1300;
+    plan = random_plan("spill_reset", first, 14, 1'b1, 300);
+    current_plan = plan;
+    send_stream(plan, first, first + 7, 1'b1);
+    stall_in_spill(300);
+    reset_both(test_reset_cycles, 1'b0, 1'b1);
+    wait_cycles(100);
+    retire_policy = 0;
+    send_stream(plan, first + 8, first + 10);
+    stall_in_spill(300);
+    left = streams[streams.size() - 1];
+    reset_both(8, 1'b1, 1'b0);
+    retire_policy = 0;
+    if (resets_seen != 1 || retired_before_reset < 0) begin
+      miss($sformatf("%0d functional resets seen, last boundary retired before it %0d", resets_seen,
+                     retired_before_reset));
+      return;
+    end
+
+    // Frame content of the blocks that are not final, then the plan's own
+    restart_first = (retired_before_reset + 1) & 16'hFFFF;
+    restart = new("spill_reset_restart", restart_first, ((first + plan.count) - restart_first) & 16'hFFFF, 1'b0);
+    restart.clean = 1'b0;
+    left_errors = 0;
+    foreach (left.open_difference[key]) begin
+      if (((int'(key[33:18]) - retired_before_reset) & 16'hFFFF) < 16'h8000) begin
+        restart.add(int'(key[33:18]), int'(key[17:9]), int'(key[8:0]));
+        left_errors++;
+      end
+    end
+    foreach (plan.errors[i]) begin
+      if (((int'(plan.errors[i][33:18]) - left.newest - 1) & 16'hFFFF) < 16'h8000) begin
+        restart.errors.push_back(plan.errors[i]);
+      end
+    end
+    restart.index();
+    $display("NOTE restart from boundary %h with %0d errors, %0d of them in blocks %h to %h", 16'(restart_first),
+             restart.errors.size(), left_errors, 16'(retired_before_reset),
+             16'(left.newest));
+    current_plan = restart;
+    send_stream(restart, restart_first, first + plan.count - 1, 1'b0);
+    send_flush();
+    wait_retired(30000);
+    if (streams.size() != 2 || !streams[1].finished) begin
+      miss("the restarted stream did not finish");
+    end
+  endtask
+
   // Run selection
+  // +test= takes one run or a comma-separated list, which runs in order
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1825,18 +2234,23 @@ module uaru_fec_tb;
     if ($value$plusargs("sram_stuck_bank=%d", stuck_bank)) begin
       bist_expected[stuck_bank] = 1'b1;
     end
-    ingest_random = new(longint'(seed) * 3 + 1);
-    retire_random = new(longint'(seed) * 5 + 2);
-    scan_random = new(longint'(seed) * 7 + 3);
-    plan_random = new(longint'(seed) * 11 + 4);
-    for (int i = 0; i < test_name.len(); i++) begin
-      void'(plan_random.next());
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          run_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
     end
+    run_name = run_names[0];
+    scan_random = new(longint'(seed));
 
     // test_clk is parked high from time 0 in the test_clock run, runs at its
-    // own period in the reset run and is stopped low otherwise
-    test_clock_level = (test_name == "test_clock");
-    test_clock_running = (test_name == "reset");
+    // own period in the reset runs and is stopped low otherwise
+    test_clock_level = (run_name == "test_clock");
+    test_clock_running = (run_name == "reset" || run_name == "spill_reset");
     test_clk = test_clock_level;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1850,26 +2264,31 @@ module uaru_fec_tb;
     ing_data = 64'd0;
     @(negedge clk);
 
-    case (test_name)
-      "workload": run_workload();
-      "three_flips": run_three_flips();
-      "diagonal": run_diagonal();
-      "inflight": run_inflight();
-      "stream": run_stream();
-      "zero_block": run_zero_block();
-      "malformed": run_malformed();
-      "backpressure": run_backpressure();
-      "reset": run_reset();
-      "bist": run_bist();
-      "test_clock": run_test_clock();
-      default: miss($sformatf("unknown test %s", test_name));
-    endcase
-
-    // Every stream ended and every block checked
-    foreach (streams[i]) begin
-      if (!streams[i].abandoned && !streams[i].finished) begin
-        miss($sformatf("stream from boundary %0d never retired its last boundary", streams[i].first));
-      end
+    foreach (run_names[i]) begin
+      run_name = run_names[i];
+      case (run_name)
+        "workload": run_workload();
+        "three_flips": run_three_flips();
+        "diagonal": run_diagonal();
+        "inflight": run_inflight();
+        "stream": run_stream();
+        "zero_block": run_zero_block();
+        "malformed": run_malformed();
+        "backpressure": run_backpressure();
+        "reset": run_reset();
+        "bist": run_bist();
+        "test_clock": run_test_clock();
+        "s1_undo": run_s1_undo();
+        "threshold": run_threshold();
+        "retire_stall": run_retire_stall();
+        "spill_flush": run_spill_flush();
+        "spill_bist": run_spill_bist();
+        "spill_break": run_spill_break();
+        "spill_reset": run_spill_reset();
+        "carry_hold": run_carry_hold();
+        default: miss($sformatf("unknown test %s", run_name));
+      endcase
+      end_run();
     end
     finish_run();
   end
