@@ -10,6 +10,7 @@ import sys
 
 ASPECT = 1.5
 UTILIZATION = (0.40, 0.52)
+FINAL_UTILIZATION = (0.51, 0.53)
 MACRO = 'fakeram_256x64'
 MACRO_SIZE = (16.72, 42.0)
 CHANNEL = 15.0
@@ -108,7 +109,7 @@ class Report:
             self.failures += 1
 
 
-def check_outline(report, design, sizes):
+def check_outline(report, design, sizes, final=False):
     x0, y0, x1, y1 = design['die']
     width, height = x1 - x0, y1 - y0
     report.check(abs(width / height - ASPECT) < 0.005 * ASPECT,
@@ -130,9 +131,11 @@ def check_outline(report, design, sizes):
         cell_area += w * h
     report.check(not unplaced, f'{len(unplaced)} unplaced components')
     utilization = cell_area / core_area
-    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+    low, high = FINAL_UTILIZATION if final else UTILIZATION
+    stage = 'final, with the tree and repair' if final else 'placed, before the tree'
+    report.check(low <= utilization <= high,
                  f'utilization {100 * utilization:.1f}% of a {core_area:.0f} um2 core '
-                 f'(placed, before the tree: {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%)')
+                 f'({stage}: {100 * low:.0f} to {100 * high:.0f}%)')
     return core
 
 
@@ -329,6 +332,7 @@ def main():
     parser.add_argument('--chains', required=True, help='chain and stagger-group definitions (JSON)')
     parser.add_argument('--flow', required=True, help='folder of the flow stages')
     parser.add_argument('--lef', action='append', default=[], help='LEF files, default the kit\'s')
+    parser.add_argument('--final', action='store_true', help='the DEF is the final database')
     args = parser.parse_args()
     lefs = args.lef
     if not lefs:
@@ -342,7 +346,7 @@ def main():
     report = Report()
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_path)
-    core = check_outline(report, design, sizes)
+    core = check_outline(report, design, sizes, args.final)
     check_macros(report, design, sizes, core)
     check_pins(report, design, core)
     check_chains(report, design, args.chains)
