@@ -17,6 +17,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tests/tests.mk
 -include flow/flow.mk
+-include flow/outline.mk
 -include tools/backend.mk
 -include flow/backend.mk
 -include signoff/signoff.mk

@@ -9,45 +9,35 @@ foreach sdc $::env(FLOW_SDC) {
 }
 
 # outline
-# A 3:2 die at 52% utilization once the tree and repair are in. The cells are measured here:
-# their area now, the growth of every flop into its scan twin, and 15% for tree and repair.
-# The die grows to whole bump columns, rows and sites; the derivation is in the floorplan document.
-set db [ord::get_db]
+# generated outline
+# Written by scripts/size_outline.py (make outline) from the synthesized netlist and the
+# growth measured on run 17, for 52% utilization. Do not edit.
+set outline_cell_area 7875.4
+set core_rows 561
+set core_sites 4228
+# end of generated outline
+
 set cell_area 0.0
 set macro_area 0.0
-set scan_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        continue
-    }
-    set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^DFF([HL])QN(x[123])_ASAP7_75t_(L|SL)$} [$master getName] -> edge size flavor]} {
-        set twin [$db findMaster SDF$edge${size}_ASAP7_75t_$flavor]
-        set scan_growth [expr {$scan_growth + [$twin getWidth] * [$twin getHeight] / 1e6 - $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.52
-set tree_and_repair 1.15
-set core_target [expr {(($cell_area + $scan_growth) * $tree_and_repair + $macro_area) / $utilization}]
+# A netlist whose cells moved more than 1% from the area that the outline was sized for would
+# take the final utilization out of its 51 to 53% band, so the stage stops and asks for a new outline.
+if {abs($cell_area - $outline_cell_area) > 0.01 * $outline_cell_area} {
+    error [format "the outline was sized for %.0f um2 of cells and the netlist has %.0f: run make outline" \
+        $outline_cell_area $cell_area]
+}
 
 set row_height 0.270
 set site_width 0.054
 set margin 1.080
-
-# frozen outline
-# Fixed at RTL freeze from the rule below, which gave 575 rows and 4,333 sites: the 52% core,
-# widened to the outer edge of the fifth bump column (bumps 20 um across on a 50 um grid from
-# (25, 25) um) and kept at 3:2. The stage stops if the netlist ever needs more.
-set core_rows 575
-set core_sites 4333
-set needed_rows [expr {int(ceil(sqrt($core_target / 1.5) / $row_height))}]
-if {$needed_rows > $core_rows} {
-    error "the frozen outline of $core_rows rows is smaller than the $needed_rows rows that 52% needs"
-}
-
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {$core_sites * $site_width}]
@@ -56,8 +46,8 @@ set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
-puts [format "outline: cells %.0f um2, scan growth %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $scan_growth $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]

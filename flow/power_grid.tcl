@@ -22,7 +22,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.000 -offset 3.000
 # The kit allows M8 and M9 at most 2 um wide, and wires that wide keep 1 um apart, so the top
 # straps get more conductance from a denser pitch rather than a greater width. M9 straps of
 # each net repeat every 5 um, VSS from 1.25 um and VDD from 3.75 um off the die origin, so that
-# every 20 um bump on the 50 um grid from (25, 25) um lies over four whole straps of its net.
+# every 20 um bump on the 50 um grid from (25, 25) um lies over four whole straps of its net, or
+# over fewer where it overhangs the die edge. The sign-off sources are derived from this line.
 set core [[ord::get_db_block] getCoreArea]
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
 set core_left [expr {double([$core xMin]) / $unit}]

@@ -65,14 +65,16 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # Bumps stand on a 50 um grid from (25, 25) um, VDD and VSS as a checkerboard, 20 um across.
-# Each bump feeds the four M9 straps of its net that run wholly beneath it, at its centre line.
-# Five columns and three rows of bumps fit the die.
+# Each bump feeds the M9 straps of its net that run wholly beneath it, at its centre line. A bump
+# over the die edge feeds only the straps beneath it that lie inside the die.
 [power]
 mode = "func"
 # IR is judged at the workload's busiest window, where every unit issues and every update
 # queue is occupied, as the testbench marks it with these figures.
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+# Sources written by scripts/size_outline.py (make outline) from the die and the M9 straps.
+# 5 columns and 3 rows of bumps, 3 of them over the die edge, one line for each bump.
 sources.VDD = [
     ["M9", 18.75, 25.0], ["M9", 23.75, 25.0], ["M9", 28.75, 25.0], ["M9", 33.75, 25.0],
     ["M9", 18.75, 125.0], ["M9", 23.75, 125.0], ["M9", 28.75, 125.0], ["M9", 33.75, 125.0],
@@ -80,8 +82,8 @@ sources.VDD = [
     ["M9", 118.75, 25.0], ["M9", 123.75, 25.0], ["M9", 128.75, 25.0], ["M9", 133.75, 25.0],
     ["M9", 118.75, 125.0], ["M9", 123.75, 125.0], ["M9", 128.75, 125.0], ["M9", 133.75, 125.0],
     ["M9", 168.75, 75.0], ["M9", 173.75, 75.0], ["M9", 178.75, 75.0], ["M9", 183.75, 75.0],
-    ["M9", 218.75, 25.0], ["M9", 223.75, 25.0], ["M9", 228.75, 25.0], ["M9", 233.75, 25.0],
-    ["M9", 218.75, 125.0], ["M9", 223.75, 125.0], ["M9", 228.75, 125.0], ["M9", 233.75, 125.0],
+    ["M9", 218.75, 25.0], ["M9", 223.75, 25.0], ["M9", 228.75, 25.0],
+    ["M9", 218.75, 125.0], ["M9", 223.75, 125.0], ["M9", 228.75, 125.0],
 ]
 sources.VSS = [
     ["M9", 16.25, 75.0], ["M9", 21.25, 75.0], ["M9", 26.25, 75.0], ["M9", 31.25, 75.0],
@@ -90,7 +92,7 @@ sources.VSS = [
     ["M9", 116.25, 75.0], ["M9", 121.25, 75.0], ["M9", 126.25, 75.0], ["M9", 131.25, 75.0],
     ["M9", 166.25, 25.0], ["M9", 171.25, 25.0], ["M9", 176.25, 25.0], ["M9", 181.25, 25.0],
     ["M9", 166.25, 125.0], ["M9", 171.25, 125.0], ["M9", 176.25, 125.0], ["M9", 181.25, 125.0],
-    ["M9", 216.25, 75.0], ["M9", 221.25, 75.0], ["M9", 226.25, 75.0], ["M9", 231.25, 75.0],
+    ["M9", 216.25, 75.0], ["M9", 221.25, 75.0], ["M9", 226.25, 75.0],
 ]
 
 [[inserted]]

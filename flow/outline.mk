@@ -1,0 +1,54 @@
+# Outline and bump sources
+#
+# make outline sizes the die from the synthesized netlist and rewrites the outline block of
+# flow/floorplan.tcl and the sources of the sign-off configuration.
+
+OUTLINE_NETLIST ?= $(FLOW_BUILD)/synth/uaru_fec.v
+OUTLINE_FINAL_DEF ?= $(BACKEND_BUILD)/11_eco.def
+GROWTH_BUILD ?= $(BUILD)
+
+.PHONY: outline check-outline check-outline-final outline-growth check-outline-faults
+
+outline: $(OUTLINE_NETLIST)
+	python3 scripts/size_outline.py write --netlist $(OUTLINE_NETLIST)
+
+# The committed outline and sources are what the netlist gives, and every source lies on a strap
+# of its net in the placed grid.
+check-outline: $(FLOW_BUILD)/6_place.odb
+	python3 scripts/size_outline.py write --check --netlist $(OUTLINE_NETLIST)
+	python3 scripts/size_outline.py verify --def $(FLOW_BUILD)/6_place.def
+
+# Utilization band of the final database. Only the outline and utilization lines count here,
+# because the chain trace follows buffers alone and repair puts inverter pairs into the chains
+# after placement. The scan shift simulation checks the chains of the final netlist instead.
+check-outline-final:
+	@mkdir -p $(FLOW_BUILD)
+	@python3 scripts/check_floorplan.py --final --def $(OUTLINE_FINAL_DEF) \
+	    --chains $(FLOW_BUILD)/scan_chains.json --flow flow > $(FLOW_BUILD)/outline_final.log || true
+	@grep -E '^(PASS|FAIL) (outline|utilization)' $(FLOW_BUILD)/outline_final.log
+	@grep -q '^PASS outline' $(FLOW_BUILD)/outline_final.log && grep -q '^PASS utilization' $(FLOW_BUILD)/outline_final.log
+
+# growth of a finished build, for the figures in scripts/size_outline.py
+outline-growth:
+	python3 scripts/size_outline.py measure --netlist $(GROWTH_BUILD)/flow/synth/uaru_fec.v \
+	    --placed $(GROWTH_BUILD)/flow/6_place.def --final $(GROWTH_BUILD)/backend/11_eco.def
+
+# Each check must fail on a bad input: a final database at 49.3%, an outline block that the
+# netlist does not give, and a source moved onto a strap of the other net.
+OUTLINE_FAULTS := $(FLOW_BUILD)/outline_faults
+check-outline-faults: $(OUTLINE_NETLIST) $(FLOW_BUILD)/6_place.odb
+	@rm -rf $(OUTLINE_FAULTS) && mkdir -p $(OUTLINE_FAULTS)/flow $(OUTLINE_FAULTS)/signoff
+	@if python3 scripts/check_floorplan.py --final --def tests/cases/floorplan/low_utilization.def \
+	    --chains tests/cases/floorplan/broken_chains.json --flow flow > $(OUTLINE_FAULTS)/utilization.log; then \
+	    echo "final utilization check passed 49.3%"; exit 1; fi
+	@grep -q 'FAIL utilization' $(OUTLINE_FAULTS)/utilization.log || { echo "missed: final utilization"; exit 1; }
+	@cp flow/power_grid.tcl $(OUTLINE_FAULTS)/flow/
+	@sed 's/^set core_rows \([0-9]*\)/set core_rows 1\1/' flow/floorplan.tcl > $(OUTLINE_FAULTS)/flow/floorplan.tcl
+	@sed 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec.toml > $(OUTLINE_FAULTS)/signoff/uaru_fec.toml
+	@if python3 scripts/size_outline.py --root $(OUTLINE_FAULTS) write --check --netlist $(OUTLINE_NETLIST) \
+	    > $(OUTLINE_FAULTS)/stale.log; then echo "outline check passed a changed outline"; exit 1; fi
+	@grep -q 'FAIL flow/floorplan.tcl' $(OUTLINE_FAULTS)/stale.log || { echo "missed: stale outline"; exit 1; }
+	@if python3 scripts/size_outline.py --root $(OUTLINE_FAULTS) verify --def $(FLOW_BUILD)/6_place.def \
+	    > $(OUTLINE_FAULTS)/sources.log; then echo "source check passed a source off its net"; exit 1; fi
+	@grep -q 'VDD sources off the M9 straps of VDD' $(OUTLINE_FAULTS)/sources.log || { echo "missed: source off its strap"; exit 1; }
+	@echo "outline checks: every planted fault found"
