@@ -28,8 +28,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-# A netlist whose cells moved more than 1% from the area that the outline was sized for would
-# take the final utilization out of its 51 to 53% band, so the stage stops and asks for a new outline.
+# Stop when the cells have moved more than 1% from the area that the outline was sized for, so
+# that the outline is redone long before the final utilization can leave its 51 to 53% band.
 if {abs($cell_area - $outline_cell_area) > 0.01 * $outline_cell_area} {
     error [format "the outline was sized for %.0f um2 of cells and the netlist has %.0f: run make outline" \
         $outline_cell_area $cell_area]
