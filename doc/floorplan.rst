@@ -11,47 +11,99 @@ tools that run them are listed in the tools document, "Tools".
 Outline
 -------
 
-The die is a 3:2 rectangle. Its core is sized for 52% utilization once the
-clock tree and timing repair are in, from the synthesized netlist:
+The die is a 3:2 rectangle of 230.472 x 153.630 um (35,407.4 um2). Its core
+keeps a 1.08 um margin to the die edge on every side and measures 228.312 x
+151.470 um (34,582.4 um2), which is 561 rows of 0.27 um and 4,228 sites of
+0.054 um.
+
+The outline is sized for 52% utilization of the final database. Utilization
+is the area of every placed standard cell (clock tree, repair buffers and taps
+included, fill and decap cells left out) plus the macros, over the core area,
+as ``scripts/check_floorplan.py`` measures it. We size the core from the
+synthesized netlist and the growth that the last whole run measured after
+synthesis:
 
 .. math::
 
-   A_{core} = \frac{1.15\,(A_{cells} + A_{scan}) + A_{macros}}{0.52}
+   A_{core} = \frac{(A_{cells} + A_{scan})(1 + g) + A_{macros}}{u - t}
 
-where A_cells is the cell area of the netlist, A_scan is what every flop
-grows by when it becomes its scan twin (SDFHx1 is 0.3645 um2 against 0.2916
-for DFFHQNx1), and 1.15 covers the tree and repair, as in the plan. The
-floorplan stage measures these itself, rounds the core up to whole rows
-(0.27 um) and sites (0.054 um), and keeps a 1.08 um margin to the die edge.
-The outline was written into the stage as constants at RTL freeze (575 rows of
-4,333 sites), and the stage stops if a netlist ever needs more.
+where A_cells is the cell area of the synthesized netlist by the LEF sizes,
+A_scan is what every flop grows by when it becomes its scan twin (SDFHx1 is
+0.3645 um2 against 0.2916 for DFFHQNx1), g is the growth that placement, the
+clock tree and every repair round add to these cells, u is 0.52 and t is the
+share of the core taken by tap cells. g and t come from run 17's synthesized
+netlist, placed DEF and ECO DEF (``make outline-growth``), and the design
+area of each stage's report splits g by stage:
 
-The core is then widened to the outer edge of the next bump column, and its
-height follows to keep 3:2. Bumps 20 um across stand on a 50 um grid from
-(25, 25) um, so the columns end at 35 + 50k um. At 52% the core would end at
-231.8 um, and the east 47 um of the die would have only one VDD bump, at
-(175, 75) um, so VDD dropped most along the east edge (see Power grid). With
-the core reaching 235 um a fifth column of bumps fits, at the cost of 3.2 um
-of width and 2.2 um of height. Utilization at the formula's area then comes
-to 50.2% in place of 52%.
+=============================== ============ ============================
+item                            area um2     share
+=============================== ============ ============================
+synthesized cells               7,875.4
+scan growth (9,837 flops)       717.1        every DFFHQN and DFFLQN
+placement and its repair        272.6        3.17% of cells and scan
+clock tree and post-CTS repair  372          4.33%
+repair after global routing     107          1.25%
+ECO round                       16           0.19%
+all growth, g                   767.7        8.93%
+taps                            179.2        0.493% of the core, t
+macros (12 x 16.72 x 42 um)     8,426.9
+=============================== ============ ============================
 
-The latest placement (run 16 in the runs table, LOCATORS = 4) measured:
+The scan growth counts every flop of the netlist, although the 13 flops that
+make the shift and capture clocks stay plain. g is measured against the same
+count, so the two agree. The stage rows are differences of the design area
+in the placement, post-CTS, final and ECO summaries, which are rounded to
+1 um2, so they add up to g only within a few um2. For the netlist above the
+formula gives 34,533 um2. The generator then picks the row count whose 3:2 die, rounded to
+whole sites, comes closest to 52%, and checks that the macro pairs keep gaps
+of at least 14 um and that a central band is left. It expects 51.93% at 561
+rows. The die is no longer rounded up to take a whole bump column, because a
+bump over the die edge still feeds the straps beneath it (see Power grid).
 
-================================ =====================
-item                             value
-================================ =====================
-cells                            7,828 um2
-scan growth (9,824 flops)        717 um2
-macros (12 x 16.72 x 42 um)      8,427 um2
-core target                      35,103 um2
-core                             233.982 x 155.250 um
-die                              236.142 x 157.410 um
-placed utilization               48%
-================================ =====================
+``scripts/size_outline.py`` does all of this, and ``make outline`` runs it on
+the synthesized netlist (synthesizing first if the RTL changed). It rewrites
+the outline block of ``flow/floorplan.tcl`` (the cell area it was sized for,
+the rows and the sites) and the bump sources of the sign-off configuration.
+The floorplan stage measures the netlist again and stops with "run make
+outline" if its cell area has moved more than 1% from the area in the block.
+A 1% change moves the final utilization by a quarter of a point, so the
+outline is redone well before the band of 51 to 53% is at risk.
 
-The plan's 216 x 144 um came from 6,600 um2 of cells, against 7,828 here.
-Without the bump column the die was 232.902 x 155.250 um (run 11). At
-six locator units the die was 266.112 x 177.390 um (run 03).
+The outline trial placed and routed the current RTL with this outline
+(``make backend THREADS=8`` on an export of commit 8b6917b with the new
+outline, then ``signoff run --only slack,placement`` and ``--only ir`` on its
+ECO database):
+
+================================ ============== ================
+item                             run 17         outline trial
+================================ ============== ================
+die                              236.142 x      230.472 x
+                                 157.410 um     153.630 um
+core area                        36,326 um2     34,582 um2
+cells after placement, no taps   8,864.6 um2    8,868.1 um2
+cells at the end, no taps        9,359.7 um2    9,326.8 um2
+taps                             179.2 um2      176.6 um2
+placed utilization               48.1%          50.5%
+final utilization                49.5%          51.85%
+global route overflow            0 (12)         0 (8)
+setup slack, SS (sign-off)       +64.2 ps       +41.4 ps
+hold slack, FF (sign-off)        +6.2 ps        +7.4 ps
+static IR, VDD and VSS           1.23%, 1.51%   1.20%, 1.53%
+================================ ============== ================
+
+Overflow is counted on the real capacity, with the edges over the derated
+capacity in brackets. The final utilization is 0.08 points under the
+generator's figure, because repair added 33 um2 less than in run 17. The
+setup slack fell from +64.2 to +41.4 ps. Its worst path now lies inside
+locator 0 (from ``stage1_determinant_fifth`` to
+``stage2_determinant_fifth_inverse``), and we have not yet traced why it lost
+slack. The worst IR pins stay in the north row (bank 10 for VDD, bank 9 for VSS).
+
+``make check-outline-final`` holds the final database to the band of 51 to
+53%. ``make check-outline`` checks that the committed outline and sources are
+what the netlist gives and that every source lies on a strap of its net in
+the placed DEF. ``make check-outline-faults`` shows each of these checks
+failing on a bad input.
 
 Macros
 ------
@@ -77,15 +129,15 @@ core width with four equal gaps, one at each end and two between the pairs:
 
 .. math::
 
-   g = \frac{233.982 - 3 \times 48.44}{4} = 22.17\ \mathrm{um}
+   g = \frac{228.312 - 3 \times 48.44}{4} = 20.75\ \mathrm{um}
 
 Rows narrower than 14 um beside a macro get no tap cell, so the backs of
-neighbouring pairs either abut or keep at least 14 um. At 22.17 um the gaps
+neighbouring pairs either abut or keep at least 14 um. At 20.75 um the gaps
 hold rows with taps and give the channel mouths room for the crossbar's wires.
 Macro positions are snapped to the site grid, so a channel measures 14.98 to
 15.03 um.
 
-The central band is 155.250 - 2 x 42 = 71.25 um tall. The locator units, the
+The central band is 151.470 - 2 x 42 = 67.47 um tall. The locator units, the
 sweep control and the crossbar are placed there by the placer, with ingest
 near its pins at the west end and retire at the east end.
 
@@ -149,16 +201,28 @@ M9 one of 0.114 um, because pdngen's default arrays break the kit's V6
 spacing and the cut rules above M7. Each M8 to M9 crossing is a 2.0 x 1.5 um
 array, and each M7 to M8 crossing 0.544 x 2.0 um.
 
-Bumps stand on a 50 um grid from (25, 25) um, 20 um across, with VDD and VSS
-as a checkerboard (VDD where the column and row numbers add up to an even
-number). On the current die that is five columns and three rows, 8 VDD and
-7 VSS bumps. The M9 straps are placed from the die origin, VSS at 1.25 um
-and VDD at 3.75 um plus multiples of 5 um, so that every bump lies over four
-whole straps of its own net (for the VDD bump at (25, 25) um, the straps at
-18.75, 23.75, 28.75 and 33.75 um). The sign-off configuration takes the M9
-point of each such strap at the bump's centre line as a source, 32 for VDD
-and 28 for VSS. A fourth row of bumps would come at a die height of 185 um,
-and the source list in ``signoff/uaru_fec.toml`` must then follow.
+Bumps stand on the chip's 50 um grid from (25, 25) um, 20 um across, with
+VDD and VSS as a checkerboard (VDD where the column and row numbers add up to
+an even number). Over this die that is five columns and three rows, 8 VDD
+and 7 VSS bumps. The east column, centred at x = 225 um, spans 215 to 235 um
+and so overhangs the die edge at 230.472 um.
+
+The M9 straps are placed from the die origin, VSS at 1.25 um and VDD at
+3.75 um plus multiples of 5 um, so that every bump lies over four whole
+straps of its own net (for the VDD bump at (25, 25) um, the straps at 18.75,
+23.75, 28.75 and 33.75 um). A bump that overhangs the die edge still feeds
+the straps beneath it that lie inside the die, which is three for each east
+bump (218.75, 223.75 and 228.75 um for VDD, 216.25, 221.25 and 226.25 um for
+VSS). The sign-off configuration takes the M9 point of each such strap at the
+bump's centre line as a source, 30 for VDD and 27 for VSS. For a bump over
+the top edge, the point would lie at the middle of the part of the bump that
+is over the core. The VDD strap at 228.75 um reaches 0.11 um past the core
+edge, and the grid still draws it, as the trial's DEF shows.
+
+``make outline`` writes the source list from the die size and the M9 line of
+``flow/power_grid.tcl``, so it follows the outline. ``make check-outline``
+compares each source with the straps of the placed DEF. A fourth row of
+bumps, centred at y = 175 um, would reach a die taller than 165 um.
 
 Sizing
 ~~~~~~
@@ -186,7 +250,9 @@ column they still hold 0.91 of VDD's 1.25% and 1.08 of VSS's 1.34%. The rest
 lies in M7 and below. Once M8 and M9 are ideal, an ideal M7 takes off only
 0.02% more, so M7 is not widened. The four-column grid passes with only 11%
 margin on VDD, because the east strip of the die has a single VDD bump, so
-the fifth column is kept. On the same database the shift estimate falls from
+the fifth column is kept. On the present die it overhangs the east edge and
+feeds three straps a bump, and the outline trial's IR on that die is in the
+table under Outline. On the same database the shift estimate falls from
 1.12% and 0.70% to 0.37% and 0.36%.
 
 These are estimates, since they rest on an assumed SRAM power. The worst
@@ -211,8 +277,8 @@ tree and clock gate             190       SLVT, under 80 ps of skew
 total                           330       limit 350 from clk, 420 from test_clk
 =============================== ========= =================================
 
-From the southwest corner to the centre of the current die is 118 + 79 =
-197 um of Manhattan wire, against about 180 um on the plan's die. The trunk's
+From the southwest corner to the centre of the current die is 115 + 77 =
+192 um of Manhattan wire, against about 180 um on the plan's die. The trunk's
 100 ps must now cover this longer run, which is the first thing the clock
 tree stage has to check.
 
@@ -278,6 +344,8 @@ Checks
 
 The flow stops on any of these, in the stage that makes them:
 
+* a netlist whose cell area has moved more than 1% from the area that the
+  outline was sized for (floorplan),
 * a macro outside the core, off the site grid, overlapping another, or turned
   away from its channel (floorplan),
 * a supply pin of any instance not on its supply net, or a supply net in
@@ -295,7 +363,15 @@ macro rows, orientations, channels, gaps and keep-outs, the pin sides, 16
 chains within 5% of each other in their groups with no clock-control flop,
 unbroken chain connections from each ``scan_in`` to its ``scan_out``, and no
 signal, clock or pin layer above M7. Each of these checks is seen to fail on
-the bad inputs in ``tests/cases``.
+the bad inputs in ``tests/cases``. On the final database,
+``make check-outline-final`` holds utilization to 51 to 53% and fails on
+``tests/cases/floorplan/low_utilization.def`` (49.3%). It reads only the
+outline and utilization lines of the check, because the chain trace follows
+buffers alone and repair adds inverter pairs to the chains after placement.
+
+The stop on a changed netlist has no planted case in ``make
+check-flow-faults``. It was seen to fail once, on a copy of the floorplan
+stage sized for 7,700 um2 of cells against the netlist's 7,875 um2.
 
 Equivalence
 -----------
