@@ -20,4 +20,6 @@ include tools/tools.mk
 -include flow/outline.mk
 -include tools/backend.mk
 -include flow/backend.mk
+-include tools/handoff.mk
+-include flow/handoff.mk
 -include signoff/signoff.mk

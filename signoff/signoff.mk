@@ -10,6 +10,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
+# The hand-off views are made first, because the sign-off holds the committed ones equal to them.
+signoff: handoff
+
 # The whole sign-off and the project's own checks, after every stage to the GDS
 signoff: backend
 	@bash scripts/signoff_all.sh $(THREADS) $(BACKEND_BUILD)
