@@ -9,7 +9,6 @@ later for each group.
 
 import argparse
 import json
-import re
 import sys
 
 import liberty
@@ -82,8 +81,8 @@ def convert(text, mode, corner, source, chains):
     else:
         liberty.walk(lines)
     body = '\n'.join(lines)
-    if re.search(r'laypnr|gatesyn|eqcheck|poppy', body, re.IGNORECASE):
-        raise views.ViewError('the model still names a tool')
+    if 'generated-by' in body:
+        raise views.ViewError('the model still carries the stamp of the program that wrote it')
     header = '/* ' + '\n   '.join(notes) + ' */'
     return header + '\n' + body
 
