@@ -1,0 +1,1551 @@
+# uaru_fec abstract, made by flow/handoff_lef.tcl from run 17, commit aace737 (database key 6791d651171f)
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO uaru_fec
+  CLASS BLOCK ;
+  FOREIGN uaru_fec 0 0 ;
+  ORIGIN 0 0 ;
+  SIZE 236.142 BY 157.410 ;
+  SYMMETRY X Y ;
+  PIN bist_done
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 23.136 0.000 23.160 0.084 ;
+    END
+  END bist_done
+  PIN bist_fail[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 22.944 0.000 22.968 0.084 ;
+    END
+  END bist_fail[0]
+  PIN bist_fail[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 22.368 0.000 22.392 0.084 ;
+    END
+  END bist_fail[1]
+  PIN bist_fail[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 22.176 0.000 22.200 0.084 ;
+    END
+  END bist_fail[2]
+  PIN bist_fail[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.984 0.000 22.008 0.084 ;
+    END
+  END bist_fail[3]
+  PIN bist_fail[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.792 0.000 21.816 0.084 ;
+    END
+  END bist_fail[4]
+  PIN bist_fail[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.600 0.000 21.624 0.084 ;
+    END
+  END bist_fail[5]
+  PIN bist_fail[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.408 0.000 21.432 0.084 ;
+    END
+  END bist_fail[6]
+  PIN bist_fail[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.216 0.000 21.240 0.084 ;
+    END
+  END bist_fail[7]
+  PIN bist_fail[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 21.024 0.000 21.048 0.084 ;
+    END
+  END bist_fail[8]
+  PIN bist_fail[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 20.832 0.000 20.856 0.084 ;
+    END
+  END bist_fail[9]
+  PIN bist_fail[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 22.752 0.000 22.776 0.084 ;
+    END
+  END bist_fail[10]
+  PIN bist_fail[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 22.560 0.000 22.584 0.084 ;
+    END
+  END bist_fail[11]
+  PIN clk
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M5 ;
+        RECT 3.984 0.000 4.008 0.084 ;
+    END
+  END clk
+  PIN ing_data[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 99.360 0.084 99.384 ;
+    END
+  END ing_data[0]
+  PIN ing_data[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 99.744 0.084 99.768 ;
+    END
+  END ing_data[1]
+  PIN ing_data[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 99.552 0.084 99.576 ;
+    END
+  END ing_data[2]
+  PIN ing_data[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 100.704 0.084 100.728 ;
+    END
+  END ing_data[3]
+  PIN ing_data[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 98.592 0.084 98.616 ;
+    END
+  END ing_data[4]
+  PIN ing_data[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 106.272 0.084 106.296 ;
+    END
+  END ing_data[5]
+  PIN ing_data[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 109.920 0.084 109.944 ;
+    END
+  END ing_data[6]
+  PIN ing_data[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 107.232 0.084 107.256 ;
+    END
+  END ing_data[7]
+  PIN ing_data[8]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 100.896 0.084 100.920 ;
+    END
+  END ing_data[8]
+  PIN ing_data[9]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 101.472 0.084 101.496 ;
+    END
+  END ing_data[9]
+  PIN ing_data[10]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 100.128 0.084 100.152 ;
+    END
+  END ing_data[10]
+  PIN ing_data[11]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 100.320 0.084 100.344 ;
+    END
+  END ing_data[11]
+  PIN ing_data[12]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 103.968 0.084 103.992 ;
+    END
+  END ing_data[12]
+  PIN ing_data[13]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 104.544 0.084 104.568 ;
+    END
+  END ing_data[13]
+  PIN ing_data[14]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 104.160 0.084 104.184 ;
+    END
+  END ing_data[14]
+  PIN ing_data[15]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 104.352 0.084 104.376 ;
+    END
+  END ing_data[15]
+  PIN ing_data[16]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 97.440 0.084 97.464 ;
+    END
+  END ing_data[16]
+  PIN ing_data[17]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 97.248 0.084 97.272 ;
+    END
+  END ing_data[17]
+  PIN ing_data[18]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 97.824 0.084 97.848 ;
+    END
+  END ing_data[18]
+  PIN ing_data[19]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 98.976 0.084 99.000 ;
+    END
+  END ing_data[19]
+  PIN ing_data[20]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 100.512 0.084 100.536 ;
+    END
+  END ing_data[20]
+  PIN ing_data[21]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 101.280 0.084 101.304 ;
+    END
+  END ing_data[21]
+  PIN ing_data[22]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 101.664 0.084 101.688 ;
+    END
+  END ing_data[22]
+  PIN ing_data[23]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 102.240 0.084 102.264 ;
+    END
+  END ing_data[23]
+  PIN ing_data[24]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 102.048 0.084 102.072 ;
+    END
+  END ing_data[24]
+  PIN ing_data[25]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 102.432 0.084 102.456 ;
+    END
+  END ing_data[25]
+  PIN ing_data[26]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 102.624 0.084 102.648 ;
+    END
+  END ing_data[26]
+  PIN ing_data[27]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 101.088 0.084 101.112 ;
+    END
+  END ing_data[27]
+  PIN ing_data[28]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 99.936 0.084 99.960 ;
+    END
+  END ing_data[28]
+  PIN ing_data[29]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 98.400 0.084 98.424 ;
+    END
+  END ing_data[29]
+  PIN ing_data[30]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 98.208 0.084 98.232 ;
+    END
+  END ing_data[30]
+  PIN ing_data[31]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 97.056 0.084 97.080 ;
+    END
+  END ing_data[31]
+  PIN ing_data[32]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 63.648 0.084 63.672 ;
+    END
+  END ing_data[32]
+  PIN ing_data[33]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 63.456 0.084 63.480 ;
+    END
+  END ing_data[33]
+  PIN ing_data[34]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 63.072 0.084 63.096 ;
+    END
+  END ing_data[34]
+  PIN ing_data[35]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 63.840 0.084 63.864 ;
+    END
+  END ing_data[35]
+  PIN ing_data[36]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 64.416 0.084 64.440 ;
+    END
+  END ing_data[36]
+  PIN ing_data[37]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 64.608 0.084 64.632 ;
+    END
+  END ing_data[37]
+  PIN ing_data[38]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 64.992 0.084 65.016 ;
+    END
+  END ing_data[38]
+  PIN ing_data[39]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 65.568 0.084 65.592 ;
+    END
+  END ing_data[39]
+  PIN ing_data[40]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 66.336 0.084 66.360 ;
+    END
+  END ing_data[40]
+  PIN ing_data[41]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 67.104 0.084 67.128 ;
+    END
+  END ing_data[41]
+  PIN ing_data[42]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 67.872 0.084 67.896 ;
+    END
+  END ing_data[42]
+  PIN ing_data[43]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 68.448 0.084 68.472 ;
+    END
+  END ing_data[43]
+  PIN ing_data[44]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 69.024 0.084 69.048 ;
+    END
+  END ing_data[44]
+  PIN ing_data[45]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 70.176 0.084 70.200 ;
+    END
+  END ing_data[45]
+  PIN ing_data[46]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 70.944 0.084 70.968 ;
+    END
+  END ing_data[46]
+  PIN ing_data[47]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 70.368 0.084 70.392 ;
+    END
+  END ing_data[47]
+  PIN ing_data[48]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 49.632 0.084 49.656 ;
+    END
+  END ing_data[48]
+  PIN ing_data[49]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 50.400 0.084 50.424 ;
+    END
+  END ing_data[49]
+  PIN ing_data[50]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 49.440 0.084 49.464 ;
+    END
+  END ing_data[50]
+  PIN ing_data[51]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 50.976 0.084 51.000 ;
+    END
+  END ing_data[51]
+  PIN ing_data[52]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 48.480 0.084 48.504 ;
+    END
+  END ing_data[52]
+  PIN ing_data[53]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 47.520 0.084 47.544 ;
+    END
+  END ing_data[53]
+  PIN ing_data[54]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 49.248 0.084 49.272 ;
+    END
+  END ing_data[54]
+  PIN ing_data[55]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 108.384 0.084 108.408 ;
+    END
+  END ing_data[55]
+  PIN ing_data[56]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 49.056 0.084 49.080 ;
+    END
+  END ing_data[56]
+  PIN ing_data[57]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 106.080 0.084 106.104 ;
+    END
+  END ing_data[57]
+  PIN ing_data[58]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 50.208 0.084 50.232 ;
+    END
+  END ing_data[58]
+  PIN ing_data[59]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 48.864 0.084 48.888 ;
+    END
+  END ing_data[59]
+  PIN ing_data[60]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 46.944 0.084 46.968 ;
+    END
+  END ing_data[60]
+  PIN ing_data[61]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 51.552 0.084 51.576 ;
+    END
+  END ing_data[61]
+  PIN ing_data[62]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 45.600 0.084 45.624 ;
+    END
+  END ing_data[62]
+  PIN ing_data[63]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 43.104 0.084 43.128 ;
+    END
+  END ing_data[63]
+  PIN ing_first
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 98.784 0.084 98.808 ;
+    END
+  END ing_first
+  PIN ing_last
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 99.168 0.084 99.192 ;
+    END
+  END ing_last
+  PIN ing_ready
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 98.016 0.084 98.040 ;
+    END
+  END ing_ready
+  PIN ing_valid
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 97.632 0.084 97.656 ;
+    END
+  END ing_valid
+  PIN ret_data[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 94.944 236.142 94.968 ;
+    END
+  END ret_data[0]
+  PIN ret_data[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 93.792 236.142 93.816 ;
+    END
+  END ret_data[1]
+  PIN ret_data[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 93.600 236.142 93.624 ;
+    END
+  END ret_data[2]
+  PIN ret_data[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 93.984 236.142 94.008 ;
+    END
+  END ret_data[3]
+  PIN ret_data[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 92.064 236.142 92.088 ;
+    END
+  END ret_data[4]
+  PIN ret_data[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 92.832 236.142 92.856 ;
+    END
+  END ret_data[5]
+  PIN ret_data[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 94.560 236.142 94.584 ;
+    END
+  END ret_data[6]
+  PIN ret_data[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 92.640 236.142 92.664 ;
+    END
+  END ret_data[7]
+  PIN ret_data[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 92.256 236.142 92.280 ;
+    END
+  END ret_data[8]
+  PIN ret_data[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 94.752 236.142 94.776 ;
+    END
+  END ret_data[9]
+  PIN ret_data[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 93.216 236.142 93.240 ;
+    END
+  END ret_data[10]
+  PIN ret_data[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 93.408 236.142 93.432 ;
+    END
+  END ret_data[11]
+  PIN ret_data[12]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 90.912 236.142 90.936 ;
+    END
+  END ret_data[12]
+  PIN ret_data[13]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 91.488 236.142 91.512 ;
+    END
+  END ret_data[13]
+  PIN ret_data[14]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 91.680 236.142 91.704 ;
+    END
+  END ret_data[14]
+  PIN ret_data[15]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 89.952 236.142 89.976 ;
+    END
+  END ret_data[15]
+  PIN ret_data[16]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 91.104 236.142 91.128 ;
+    END
+  END ret_data[16]
+  PIN ret_data[17]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 91.296 236.142 91.320 ;
+    END
+  END ret_data[17]
+  PIN ret_data[18]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 90.528 236.142 90.552 ;
+    END
+  END ret_data[18]
+  PIN ret_data[19]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 89.760 236.142 89.784 ;
+    END
+  END ret_data[19]
+  PIN ret_data[20]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 89.568 236.142 89.592 ;
+    END
+  END ret_data[20]
+  PIN ret_data[21]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 90.720 236.142 90.744 ;
+    END
+  END ret_data[21]
+  PIN ret_data[22]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 90.336 236.142 90.360 ;
+    END
+  END ret_data[22]
+  PIN ret_data[23]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 91.872 236.142 91.896 ;
+    END
+  END ret_data[23]
+  PIN ret_data[24]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 89.376 236.142 89.400 ;
+    END
+  END ret_data[24]
+  PIN ret_data[25]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 89.184 236.142 89.208 ;
+    END
+  END ret_data[25]
+  PIN ret_data[26]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 88.992 236.142 89.016 ;
+    END
+  END ret_data[26]
+  PIN ret_data[27]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 90.144 236.142 90.168 ;
+    END
+  END ret_data[27]
+  PIN ret_data[28]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 88.800 236.142 88.824 ;
+    END
+  END ret_data[28]
+  PIN ret_data[29]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 88.608 236.142 88.632 ;
+    END
+  END ret_data[29]
+  PIN ret_data[30]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 95.712 236.142 95.736 ;
+    END
+  END ret_data[30]
+  PIN ret_data[31]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 95.520 236.142 95.544 ;
+    END
+  END ret_data[31]
+  PIN ret_data[32]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 95.328 236.142 95.352 ;
+    END
+  END ret_data[32]
+  PIN ret_data[33]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 95.904 236.142 95.928 ;
+    END
+  END ret_data[33]
+  PIN ret_data[34]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 96.480 236.142 96.504 ;
+    END
+  END ret_data[34]
+  PIN ret_data[35]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 97.632 236.142 97.656 ;
+    END
+  END ret_data[35]
+  PIN ret_data[36]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 97.824 236.142 97.848 ;
+    END
+  END ret_data[36]
+  PIN ret_data[37]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 97.440 236.142 97.464 ;
+    END
+  END ret_data[37]
+  PIN ret_data[38]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 98.016 236.142 98.040 ;
+    END
+  END ret_data[38]
+  PIN ret_data[39]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 98.208 236.142 98.232 ;
+    END
+  END ret_data[39]
+  PIN ret_data[40]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 98.400 236.142 98.424 ;
+    END
+  END ret_data[40]
+  PIN ret_data[41]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 97.248 236.142 97.272 ;
+    END
+  END ret_data[41]
+  PIN ret_data[42]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 97.056 236.142 97.080 ;
+    END
+  END ret_data[42]
+  PIN ret_data[43]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 96.864 236.142 96.888 ;
+    END
+  END ret_data[43]
+  PIN ret_data[44]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 96.672 236.142 96.696 ;
+    END
+  END ret_data[44]
+  PIN ret_data[45]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 96.288 236.142 96.312 ;
+    END
+  END ret_data[45]
+  PIN ret_data[46]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 94.176 236.142 94.200 ;
+    END
+  END ret_data[46]
+  PIN ret_data[47]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 94.368 236.142 94.392 ;
+    END
+  END ret_data[47]
+  PIN ret_ready
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 93.024 236.142 93.048 ;
+    END
+  END ret_ready
+  PIN ret_valid
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 236.058 92.448 236.142 92.472 ;
+    END
+  END ret_valid
+  PIN rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 0.000 6.000 0.084 6.024 ;
+    END
+  END rst_n
+  PIN scan_en
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 20.640 0.000 20.664 0.084 ;
+    END
+  END scan_en
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 2.016 0.000 2.040 0.084 ;
+    END
+  END scan_in[0]
+  PIN scan_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 3.360 0.000 3.384 0.084 ;
+    END
+  END scan_in[1]
+  PIN scan_in[2]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 3.552 0.000 3.576 0.084 ;
+    END
+  END scan_in[2]
+  PIN scan_in[3]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 3.744 0.000 3.768 0.084 ;
+    END
+  END scan_in[3]
+  PIN scan_in[4]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 3.936 0.000 3.960 0.084 ;
+    END
+  END scan_in[4]
+  PIN scan_in[5]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 4.128 0.000 4.152 0.084 ;
+    END
+  END scan_in[5]
+  PIN scan_in[6]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 232.608 0.000 232.632 0.084 ;
+    END
+  END scan_in[6]
+  PIN scan_in[7]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 232.800 0.000 232.824 0.084 ;
+    END
+  END scan_in[7]
+  PIN scan_in[8]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 232.992 0.000 233.016 0.084 ;
+    END
+  END scan_in[8]
+  PIN scan_in[9]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 233.184 0.000 233.208 0.084 ;
+    END
+  END scan_in[9]
+  PIN scan_in[10]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 2.208 0.000 2.232 0.084 ;
+    END
+  END scan_in[10]
+  PIN scan_in[11]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 2.400 0.000 2.424 0.084 ;
+    END
+  END scan_in[11]
+  PIN scan_in[12]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 2.592 0.000 2.616 0.084 ;
+    END
+  END scan_in[12]
+  PIN scan_in[13]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 2.784 0.000 2.808 0.084 ;
+    END
+  END scan_in[13]
+  PIN scan_in[14]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 2.976 0.000 3.000 0.084 ;
+    END
+  END scan_in[14]
+  PIN scan_in[15]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 3.168 0.000 3.192 0.084 ;
+    END
+  END scan_in[15]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 159.072 0.000 159.096 0.084 ;
+    END
+  END scan_out[0]
+  PIN scan_out[1]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 213.408 0.000 213.432 0.084 ;
+    END
+  END scan_out[1]
+  PIN scan_out[2]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 213.600 0.000 213.624 0.084 ;
+    END
+  END scan_out[2]
+  PIN scan_out[3]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 213.792 0.000 213.816 0.084 ;
+    END
+  END scan_out[3]
+  PIN scan_out[4]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 213.984 0.000 214.008 0.084 ;
+    END
+  END scan_out[4]
+  PIN scan_out[5]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 214.176 0.000 214.200 0.084 ;
+    END
+  END scan_out[5]
+  PIN scan_out[6]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 214.368 0.000 214.392 0.084 ;
+    END
+  END scan_out[6]
+  PIN scan_out[7]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 214.560 0.000 214.584 0.084 ;
+    END
+  END scan_out[7]
+  PIN scan_out[8]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 214.752 0.000 214.776 0.084 ;
+    END
+  END scan_out[8]
+  PIN scan_out[9]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 214.944 0.000 214.968 0.084 ;
+    END
+  END scan_out[9]
+  PIN scan_out[10]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 163.488 0.000 163.512 0.084 ;
+    END
+  END scan_out[10]
+  PIN scan_out[11]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 156.384 0.000 156.408 0.084 ;
+    END
+  END scan_out[11]
+  PIN scan_out[12]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 156.576 0.000 156.600 0.084 ;
+    END
+  END scan_out[12]
+  PIN scan_out[13]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 164.256 0.000 164.280 0.084 ;
+    END
+  END scan_out[13]
+  PIN scan_out[14]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 213.024 0.000 213.048 0.084 ;
+    END
+  END scan_out[14]
+  PIN scan_out[15]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 213.216 0.000 213.240 0.084 ;
+    END
+  END scan_out[15]
+  PIN scan_phase
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 20.448 0.000 20.472 0.084 ;
+    END
+  END scan_phase
+  PIN test_clk
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M5 ;
+        RECT 6.000 0.000 6.024 0.084 ;
+    END
+  END test_clk
+  PIN test_mode
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 20.256 0.000 20.280 0.084 ;
+    END
+  END test_mode
+  PIN test_rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M5 ;
+        RECT 20.064 0.000 20.088 0.084 ;
+    END
+  END test_rst_n
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER M9 ;
+        RECT 3.000 1.071 4.500 156.339 ;
+        RECT 8.000 1.071 9.500 156.339 ;
+        RECT 13.000 1.071 14.500 156.339 ;
+        RECT 18.000 1.071 19.500 156.339 ;
+        RECT 23.000 1.071 24.500 156.339 ;
+        RECT 28.000 1.071 29.500 156.339 ;
+        RECT 33.000 1.071 34.500 156.339 ;
+        RECT 38.000 1.071 39.500 156.339 ;
+        RECT 43.000 1.071 44.500 156.339 ;
+        RECT 48.000 1.071 49.500 156.339 ;
+        RECT 53.000 1.071 54.500 156.339 ;
+        RECT 58.000 1.071 59.500 156.339 ;
+        RECT 63.000 1.071 64.500 156.339 ;
+        RECT 68.000 1.071 69.500 156.339 ;
+        RECT 73.000 1.071 74.500 156.339 ;
+        RECT 78.000 1.071 79.500 156.339 ;
+        RECT 83.000 1.071 84.500 156.339 ;
+        RECT 88.000 1.071 89.500 156.339 ;
+        RECT 93.000 1.071 94.500 156.339 ;
+        RECT 98.000 1.071 99.500 156.339 ;
+        RECT 103.000 1.071 104.500 156.339 ;
+        RECT 108.000 1.071 109.500 156.339 ;
+        RECT 113.000 1.071 114.500 156.339 ;
+        RECT 118.000 1.071 119.500 156.339 ;
+        RECT 123.000 1.071 124.500 156.339 ;
+        RECT 128.000 1.071 129.500 156.339 ;
+        RECT 133.000 1.071 134.500 156.339 ;
+        RECT 138.000 1.071 139.500 156.339 ;
+        RECT 143.000 1.071 144.500 156.339 ;
+        RECT 148.000 1.071 149.500 156.339 ;
+        RECT 153.000 1.071 154.500 156.339 ;
+        RECT 158.000 1.071 159.500 156.339 ;
+        RECT 163.000 1.071 164.500 156.339 ;
+        RECT 168.000 1.071 169.500 156.339 ;
+        RECT 173.000 1.071 174.500 156.339 ;
+        RECT 178.000 1.071 179.500 156.339 ;
+        RECT 183.000 1.071 184.500 156.339 ;
+        RECT 188.000 1.071 189.500 156.339 ;
+        RECT 193.000 1.071 194.500 156.339 ;
+        RECT 198.000 1.071 199.500 156.339 ;
+        RECT 203.000 1.071 204.500 156.339 ;
+        RECT 208.000 1.071 209.500 156.339 ;
+        RECT 213.000 1.071 214.500 156.339 ;
+        RECT 218.000 1.071 219.500 156.339 ;
+        RECT 223.000 1.071 224.500 156.339 ;
+        RECT 228.000 1.071 229.500 156.339 ;
+        RECT 233.000 1.071 234.500 156.339 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M9 ;
+        RECT 0.500 1.071 2.000 156.339 ;
+        RECT 5.500 1.071 7.000 156.339 ;
+        RECT 10.500 1.071 12.000 156.339 ;
+        RECT 15.500 1.071 17.000 156.339 ;
+        RECT 20.500 1.071 22.000 156.339 ;
+        RECT 25.500 1.071 27.000 156.339 ;
+        RECT 30.500 1.071 32.000 156.339 ;
+        RECT 35.500 1.071 37.000 156.339 ;
+        RECT 40.500 1.071 42.000 156.339 ;
+        RECT 45.500 1.071 47.000 156.339 ;
+        RECT 50.500 1.071 52.000 156.339 ;
+        RECT 55.500 1.071 57.000 156.339 ;
+        RECT 60.500 1.071 62.000 156.339 ;
+        RECT 65.500 1.071 67.000 156.339 ;
+        RECT 70.500 1.071 72.000 156.339 ;
+        RECT 75.500 1.071 77.000 156.339 ;
+        RECT 80.500 1.071 82.000 156.339 ;
+        RECT 85.500 1.071 87.000 156.339 ;
+        RECT 90.500 1.071 92.000 156.339 ;
+        RECT 95.500 1.071 97.000 156.339 ;
+        RECT 100.500 1.071 102.000 156.339 ;
+        RECT 105.500 1.071 107.000 156.339 ;
+        RECT 110.500 1.071 112.000 156.339 ;
+        RECT 115.500 1.071 117.000 156.339 ;
+        RECT 120.500 1.071 122.000 156.339 ;
+        RECT 125.500 1.071 127.000 156.339 ;
+        RECT 130.500 1.071 132.000 156.339 ;
+        RECT 135.500 1.071 137.000 156.339 ;
+        RECT 140.500 1.071 142.000 156.339 ;
+        RECT 145.500 1.071 147.000 156.339 ;
+        RECT 150.500 1.071 152.000 156.339 ;
+        RECT 155.500 1.071 157.000 156.339 ;
+        RECT 160.500 1.071 162.000 156.339 ;
+        RECT 165.500 1.071 167.000 156.339 ;
+        RECT 170.500 1.071 172.000 156.339 ;
+        RECT 175.500 1.071 177.000 156.339 ;
+        RECT 180.500 1.071 182.000 156.339 ;
+        RECT 185.500 1.071 187.000 156.339 ;
+        RECT 190.500 1.071 192.000 156.339 ;
+        RECT 195.500 1.071 197.000 156.339 ;
+        RECT 200.500 1.071 202.000 156.339 ;
+        RECT 205.500 1.071 207.000 156.339 ;
+        RECT 210.500 1.071 212.000 156.339 ;
+        RECT 215.500 1.071 217.000 156.339 ;
+        RECT 220.500 1.071 222.000 156.339 ;
+        RECT 225.500 1.071 227.000 156.339 ;
+        RECT 230.500 1.071 232.000 156.339 ;
+    END
+  END VSS
+  OBS
+    LAYER M1 ;
+      RECT 0.000 0.000 236.142 157.410 ;
+    LAYER M2 ;
+      RECT 0.000 0.000 236.142 157.410 ;
+    LAYER M3 ;
+      RECT 0.000 0.000 236.142 157.410 ;
+    LAYER M4 ;
+      RECT 0.000 0.000 236.142 157.410 ;
+    LAYER M5 ;
+      RECT 0.000 0.000 236.142 157.410 ;
+    LAYER M6 ;
+      RECT 0.000 0.000 236.142 157.410 ;
+    LAYER M7 ;
+      RECT 0.000 0.000 236.142 157.410 ;
+    LAYER M8 ;
+      RECT 1.080 1.580 234.352 3.580 ;
+      RECT 3.000 4.580 234.500 6.580 ;
+      RECT 1.080 7.580 234.352 9.580 ;
+      RECT 3.000 10.580 234.500 12.580 ;
+      RECT 1.080 13.580 234.352 15.580 ;
+      RECT 3.000 16.580 234.500 18.580 ;
+      RECT 1.080 19.580 234.352 21.580 ;
+      RECT 3.000 22.580 234.500 24.580 ;
+      RECT 1.080 25.580 234.352 27.580 ;
+      RECT 3.000 28.580 234.500 30.580 ;
+      RECT 1.080 31.580 234.352 33.580 ;
+      RECT 3.000 34.580 234.500 36.580 ;
+      RECT 1.080 37.580 234.352 39.580 ;
+      RECT 3.000 40.580 234.500 42.580 ;
+      RECT 1.080 43.580 234.352 45.580 ;
+      RECT 3.000 46.580 234.500 48.580 ;
+      RECT 1.080 49.580 234.352 51.580 ;
+      RECT 3.000 52.580 234.500 54.580 ;
+      RECT 1.080 55.580 234.352 57.580 ;
+      RECT 3.000 58.580 234.500 60.580 ;
+      RECT 1.080 61.580 234.352 63.580 ;
+      RECT 3.000 64.580 234.500 66.580 ;
+      RECT 1.080 67.580 234.352 69.580 ;
+      RECT 3.000 70.580 234.500 72.580 ;
+      RECT 1.080 73.580 234.352 75.580 ;
+      RECT 3.000 76.580 234.500 78.580 ;
+      RECT 1.080 79.580 234.352 81.580 ;
+      RECT 3.000 82.580 234.500 84.580 ;
+      RECT 1.080 85.580 234.352 87.580 ;
+      RECT 3.000 88.580 234.500 90.580 ;
+      RECT 1.080 91.580 234.352 93.580 ;
+      RECT 3.000 94.580 234.500 96.580 ;
+      RECT 1.080 97.580 234.352 99.580 ;
+      RECT 3.000 100.580 234.500 102.580 ;
+      RECT 1.080 103.580 234.352 105.580 ;
+      RECT 3.000 106.580 234.500 108.580 ;
+      RECT 1.080 109.580 234.352 111.580 ;
+      RECT 3.000 112.580 234.500 114.580 ;
+      RECT 1.080 115.580 234.352 117.580 ;
+      RECT 3.000 118.580 234.500 120.580 ;
+      RECT 1.080 121.580 234.352 123.580 ;
+      RECT 3.000 124.580 234.500 126.580 ;
+      RECT 1.080 127.580 234.352 129.580 ;
+      RECT 3.000 130.580 234.500 132.580 ;
+      RECT 1.080 133.580 234.352 135.580 ;
+      RECT 3.000 136.580 234.500 138.580 ;
+      RECT 1.080 139.580 234.352 141.580 ;
+      RECT 3.000 142.580 234.500 144.580 ;
+      RECT 1.080 145.580 234.352 147.580 ;
+      RECT 3.000 148.580 234.500 150.580 ;
+      RECT 1.080 151.580 234.352 153.580 ;
+      RECT 3.000 154.580 234.500 156.580 ;
+  END
+END uaru_fec
+
+END LIBRARY
