@@ -147,6 +147,50 @@ window. On the first grid it read 4.35% on VDD and 2.69% on VSS, which showed
 that the straps of M8 and M9 carried about 90% of the drop, and led to the
 grid of run 16 (floorplan document, section on the power grid).
 
+Maps
+----
+
+``make ir-maps`` draws the drop of each rail over the die from the voltage of
+every supply pin that the analyses wrote: the sign-off run's functional
+check (``VDD.voltage.csv`` and ``VSS.voltage.csv`` of its ``ir`` folder) and
+``make shift-ir`` (``build/ir/shift``). Each 2 um square shows the worst drop
+of the pins in it, and each macro the drop at its own supply pin. The scale
+runs from white at no drop through yellow and red to dark red at the worst
+pin of the map, as the bar on the right shows, and grey squares hold no pin.
+The macros are outlined. Before it draws, the script requires the worst drop
+in the voltage file to equal the one that the analysis reported, and ``make
+ir-maps`` passes only if a copy of the functional VDD file with one pin 20 mV
+lower stops it.
+
+The maps below are of run 17's database. Every figure is an estimate, because
+it rests on an assumed SRAM power (3.5 mW a macro in the workload, 0.7 mW in
+shift).
+
+.. figure:: ir_func_vdd.png
+
+   Functional VDD at the workload's busiest window (94.7 mW): worst 8.58 mV
+   (1.23%) at the supply pin of bank 10 in the north row, estimate.
+
+.. figure:: ir_func_vss.png
+
+   Functional VSS, same window: worst 10.56 mV (1.51%) at bank 9 in the north
+   row, estimate. This is the figure that sign-off holds to 2.4%.
+
+.. figure:: ir_shift_vdd.png
+
+   VDD in chain shift (28.5 mW): worst 2.37 mV (0.34%) at a buffer near the
+   south edge at (73.2, 14.8) um, estimate.
+
+.. figure:: ir_shift_vss.png
+
+   VSS in chain shift: worst 2.94 mV (0.42%) at the first ``test_clk`` clock
+   buffer at (41.7, 11.9) um, estimate.
+
+The light spots lie under the bumps of each rail, and in the functional maps
+the drop is largest in the macros between them. In shift the worst pin of
+each rail is a single buffer near the south edge (for VSS the first buffer of
+the ``test_clk`` trunk), and the macros come close behind.
+
 Not covered
 -----------
 
