@@ -94,7 +94,7 @@ def colour(fraction):
     return SCALE[-1][1]
 
 
-def write_png(path, pixels):
+def write_png(path, pixels, note):
     height = len(pixels)
     width = len(pixels[0])
     raw = b''.join(b'\x00' + bytes(value for pixel in row for value in pixel) for row in pixels)
@@ -104,6 +104,7 @@ def write_png(path, pixels):
         return struct.pack('>I', len(data)) + body + struct.pack('>I', zlib.crc32(body) & 0xffffffff)
 
     data = (b'\x89PNG\r\n\x1a\n' + chunk(b'IHDR', struct.pack('>IIBBBBB', width, height, 8, 2, 0, 0, 0))
+            + chunk(b'tEXt', b'Comment\x00' + note.encode('latin-1'))
             + chunk(b'IDAT', zlib.compress(raw, 9)) + chunk(b'IEND', b''))
     with open(path + '.new', 'wb') as stream:
         stream.write(data)
@@ -180,7 +181,7 @@ def draw(args):
         shade = colour(1.0 - y / (map_height - 1))
         for x in range(BAR):
             pixels[MARGIN + y][bar_left + x] = shade
-    write_png(args.out, pixels)
+    write_png(args.out, pixels, f'{args.name}: static IR drop, made by scripts/handoff/ir_map.py')
 
     drop_mv = worst[0] * 1000
     share = figures['percent']
