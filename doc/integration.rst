@@ -2,70 +2,273 @@ Integration notes
 =================
 
 Uaru-FEC is one of eight identical slices, one per 100 Gb/s of line. Each
-slice talks to the syndrome generator of its lane on the west edge and to the
-frame buffer on the east edge, and has its test pins on the south edge. These
-notes are for the chip team that places the slices.
+slice takes syndromes from the syndrome generator of its lane on the west
+edge, returns flips to the frame buffer on the east edge, and has its clock
+at the southwest corner and its test pins on the south edge. The chip places
+the slices as hard blocks, feeds them from bumps over their M9 straps and
+routes over them only on M8 and M9. These notes say what the chip team
+receives and how to use it.
 
-Clock
+Views
 -----
 
-``clk`` enters at the southwest corner, where the chip's clock spine ends.
-The block's tree has at most 350 ps of insertion from that pin at SS, and at
-most 420 ps from ``test_clk`` through the shift divider, so that neighbouring
-slices can be balanced to it. Skew inside the block is at most 80 ps. The
-port budgets count from the mean clock arrival at the port registers, so the
-chip tree must deliver ``clk`` to the syndrome generator and the frame buffer
-balanced with that mean arrival. The abstract's timing models carry the
-latency for both modes.
+``make handoff`` makes every view from the ECO database that ``make backend``
+leaves, into ``build/handoff``. The abstract, the timing models and the
+constraints are also committed in ``handoff/``, and the sign-off holds the
+committed files equal to the ones just built. ``build/handoff/MANIFEST``
+lists the checksum of every view.
 
-``test_clk`` enters on the south edge next to ``clk`` and must run at most at
-800 MHz. It is needed only in test mode. In func mode it may be stopped at
-either level or run freely.
+=============== ================================= =================================================== =========
+view            file in ``build/handoff``         made by                                             committed
+=============== ================================= =================================================== =========
+layout          ``uaru_fec.gds``                  the back end's GDS merge, the file sign-off judges  no
+abstract        ``uaru_fec.lef``                  ``flow/handoff_lef.tcl``                            yes
+pin map         ``uaru_fec_pins.txt``             ``flow/handoff_lef.tcl``                            no
+timing models   ``uaru_fec_func_ss.lib``,         ``flow/handoff_model.tcl``, one corner a session,   yes
+                ``_func_ff``, ``_shift_ss``,      and ``scripts/handoff/liberty_view.py``
+                ``_shift_ff``
+netlist         ``uaru_fec.v``                    the ECO round, scan chains included                 no
+parasitics      ``uaru_fec_SS.spef``, ``_TT``,    the ECO round's extraction                          no
+                ``_FF``
+constraints     ``uaru_fec_func.sdc``,            ``flow/handoff_sdc.tcl`` and                        yes
+                ``_shift``, ``_capture``          ``scripts/handoff/sdc_view.py``
+scan chains     ``uaru_fec_chains.txt``           ``scripts/handoff/scan_view.py``                    no
+shift groups    ``uaru_fec_groups.txt``           ``scripts/handoff/scan_view.py``                    no
+IR maps         ``doc/ir_*.png``                  ``make ir-maps``, ``scripts/handoff/ir_map.py``     yes
+=============== ================================= =================================================== =========
 
-Syndrome generator side
------------------------
+The views and every figure below come from the final sign-off run (run 17 in
+the runs table), whose database was built from commit aace737 and has the
+stage key ``6791d651171f``. Each view names the run, the commit and the key
+in its first lines. ``handoff/source.txt`` records which key belongs to which
+run and commit, and a view made from any other database says that it comes
+from an unrecorded database, so the sign-off then finds the committed views
+stale.
 
-The neighbour sends each boundary as one syndrome packet of 257 beats, with
-``ing_first`` on the header and ``ing_last`` on the last beat (see the
-interface description, section Ingest packets). It must mark the first
-boundary of a stream with the zero-block flag only when the block before it
-is known to be all zero, for example after a link start with a zero preamble.
-After a lost packet, a reset of this block alone or a restart of the line,
-the flag must be left clear, so that the first boundary can still correct
-the block before it.
+The outline is being resized for 52% utilization, so the die size, the pin
+positions, the strap counts and the IR figures here are those of run 17. The
+abstract and the pin map of ``build/handoff`` always carry the figures of the
+database they were made from.
 
-A boundary number that is not the previous plus one ends the stream and
-starts a new one. The block then flushes, which holds ``ing_ready`` low for
-a few thousand cycles, so a neighbour that skips a number on purpose should
-expect that gap.
+Outline and pins
+----------------
 
-Frame buffer side
------------------
+In run 17 the die is 236.142 x 157.410 um, with its origin at the southwest
+corner. Every signal pin is a box on the die edge, 0.024 um wide and 0.084 um
+deep. ``uaru_fec_pins.txt`` gives the side, layer and centre of each.
 
-The frame buffer applies each flip record by XOR into the block and row that
-it names, in any order. A block is final after the end record of the next
-boundary, or after the end record of its own boundary when that record has
-the last-of-stream flag. The frame buffer may hold off ``ret_ready`` for any
-time. While it does, the oldest slot stays full and ``ing_ready`` falls once
-the next syndrome header waits, so back-pressure reaches the neighbour and no
-data is lost.
+======================================= ====== ====== =====================================
+ports                                   side   layer  place in run 17 (um)
+======================================= ====== ====== =====================================
+``clk``                                 south  M5     x = 4.0
+``test_clk``                            south  M5     x = 6.0
+``rst_n``                               west   M4     y = 6.0
+``ing_valid``, ``ing_ready``,           west   M4     y = 43.1 to 109.9
+``ing_data``, ``ing_first``,
+``ing_last``
+``ret_valid``, ``ret_ready``,           east   M4     y = 88.6 to 98.4
+``ret_data``
+``test_rst_n``, ``test_mode``,          south  M5     x = 20.1 to 23.1
+``scan_en``, ``scan_phase``, ``bist_*``
+``scan_in``                             south  M5     x = 2.0 to 4.1 and 232.6 to 233.2
+``scan_out``                            south  M5     x = 156.4 to 164.3 and 213.0 to 215.0
+``VDD``, ``VSS``                        over   M9     47 straps each, 1.5 um wide
+======================================= ====== ====== =====================================
+
+The abstract closes M1 to M7 over the whole die, as the kit's macros do over
+their pins, so the chip reaches each pin from outside the die edge. The M8
+straps are obstructions and the M9 straps are the block's ``VDD`` and ``VSS``
+pins. M8 and M9 are otherwise open.
+
+Clocks
+------
+
+``clk`` enters at the southwest corner, where the chip's clock spine ends,
+and ``test_clk`` next to it. Both trunks run on M6 and M7 to four group clock
+cells at the centre of the block, and a tree below each cell reaches the
+registers and macros. ``test_clk`` runs at up to 800 MHz and only in test
+mode. In func mode it may be stopped at either level or run freely.
+
+The specification allows at most 350 ps of insertion from ``clk``, 420 ps
+through the shift path and 80 ps of skew, all at SS. The project's clock check
+measures them on the ECO database with the 5% OCV derate (late arrivals):
+
+=================================== ================= ==========
+figure                              run 17            limit
+=================================== ================= ==========
+insertion from ``clk``              343.9 ps          350 ps
+insertion through the shift path    335.9 ps          420 ps
+skew, ``clk``                       33.9 ps           80 ps
+skew, within each shift clock       30.6 ps           80 ps
+=================================== ================= ==========
+
+For balancing with the neighbouring slices, the timing models carry the
+nominal insertion of the block as clock tree arcs (rising edge, zero slew at
+the pin):
+
+========================== ============ ============ ============ ============
+clock tree arc             func, SS     func, FF     shift, SS    shift, FF
+========================== ============ ============ ============ ============
+``clk``, earliest          249.7 ps     163.6 ps
+``clk``, latest            298.7 ps     190.3 ps
+``test_clk``, earliest                               249.1 ps     162.2 ps
+``test_clk``, latest                                 297.3 ps     188.4 ps
+========================== ============ ============ ============ ============
+
+The port budgets count from the mean clock arrival at the block's registers.
+The chip's clock must therefore reach the syndrome generator's and the frame
+buffer's registers at the same time as that mean: 299.8 ps after the ``clk``
+pin at SS and 185.6 ps at FF in run 17.
+
+Port budgets and timing models
+------------------------------
+
+The budgets themselves are in "Uaru-FEC interface", section "Port timing".
+The hand-off constraints write them out as numbers against their clocks, and
+place each at the register nearest the mean arrival of its clock with
+``-reference_pin``, so the file reads nothing but itself. The header of each
+file names the reference registers and their arrivals at both corners. A
+check in ``make handoff`` times the final database with the hand-off
+constraints and with the project's own, and requires the worst slack of
+every port path to agree at both corners (1,960 port slacks in run 17).
+
+The timing models are written from the routed database with its extracted
+parasitics and the mode's constraints, one corner per session. The functional
+model carries the ingest, retire and BIST ports against ``clk``. The shift
+model carries the scan ports and ``scan_phase`` against ``test_clk``.
+
+=================================== ========================================================
+part of the model                   holds
+=================================== ========================================================
+setup and hold arcs                 the block's paths with the mode's OCV derates (5% on
+                                    cells and wires, 10% on the macros)
+clock-to-output arcs                nominal delays, an early and a late arc (the early one
+                                    in the group with an ``sdf_cond``)
+clock tree arcs                     nominal earliest and latest insertion, as above
+pin capacitances, limits            from the netlist and the cell libraries
+not included                        clock uncertainty, port budgets, port drivers and loads,
+                                    the chip's own OCV on the delays
+=================================== ========================================================
+
+The chip should derate the clock-to-output and clock tree arcs as it derates
+its own cells, and add its own uncertainty.
+
+Each scan port is clocked by one of the four shift clocks, and its arcs are
+measured from the ``test_clk`` rise that shift group 0 passes. Group g passes
+the rise 1.25 g ns later, so the arcs of ``scan_in[k]`` and ``scan_out[k]``
+include 1.25 (k / 4) ns. For example, ``scan_out[15]`` changes 4.17 ns after
+group 0's rise at SS, which is 0.42 ns after the rise that its own group
+passes. The functional ports also have arcs in the shift model, counted from
+the rise of their own group, because the tester holds them still in shift.
+
+``make handoff`` compares 46 arcs of each functional model and 38 of each
+shift model with the block's own timing of the same paths, at the model's
+corner. In run 17 the setup, hold and clock tree arcs agreed within 0.01 ps,
+and the late clock-to-output arcs read up to 1.0 ps above the block's timing.
+The check fails on a copy of the FF functional model with one arc moved by
+20 ps, and on the SS model offered as the FF one.
 
 Test
 ----
 
-The tester protocol is in the specification, section Tester protocol. In
-short, ``test_clk`` must be low at every edge of ``scan_en`` and
-``test_mode``, ``scan_en`` must stay low for at least 8 ``clk`` periods in
-capture, and ``scan_phase`` tells the tester which ``test_clk`` period ends
-with the shift pulse of group 0. The chains, their groups and their lengths
-are in the scan hand-off file.
+The tester protocol is in "Clocking, test modes and resets", section "Tester
+protocol". In short:
+
+1. ``test_mode`` rises with ``test_clk`` low and stays high for the whole test.
+2. ``test_rst_n`` is held low for at least 8 periods of both ``test_clk`` and
+   ``clk``, with both clocks running and ``scan_en`` high.
+3. Shift with ``scan_en`` high and ``test_clk`` at up to 800 MHz. A chain of N
+   flops needs 4N ``test_clk`` periods, so the longest chain of run 17 (617
+   flops) loads in 2,468 periods, 3.1 us.
+4. Capture: with ``test_clk`` stopped low, ``scan_en`` falls and stays low for
+   at least 8 ``clk`` periods. The group cells pass the fourth and fifth
+   ``clk`` rises after the fall as the launch and capture pulses.
+5. ``scan_en`` rises with ``test_clk`` still low, and shifting resumes.
+
+``test_clk`` must be low at every edge of ``scan_en`` and ``test_mode``.
+
+========= ============== ======================== ============
+group     shift clock    ``test_clk`` rise in 4   chains
+========= ============== ======================== ============
+0         ``shift_clk0`` 0 (0 ns)                 0 to 3
+1         ``shift_clk1`` 1 (1.25 ns)              4 to 7
+2         ``shift_clk2`` 2 (2.50 ns)              8 to 11
+3         ``shift_clk3`` 3 (3.75 ns)              12 to 15
+========= ============== ======================== ============
+
+``scan_phase`` is high in the ``test_clk`` period that ends with the rise
+that group 0 passes, so the tester can find the phase of the divider at the
+pins. After ``test_rst_n`` rises, group 0 pulses first, on the fourth
+``test_clk`` rise. Each scan input changes at the falling edge after its
+group's rise and is timed against its own shift clock, and each scan output
+is sampled before its group's next rise. The chain and group files, whose
+form is in "Scan chains and netlist checks", section "Chain and group
+definitions", give every chain's ports, length, group and flops in order.
+
+``rst_n`` must be held low for at least 8 ``clk`` periods. It acts on the
+third ``clk`` rise after it falls, and from then until it is released
+``ing_ready`` and ``ret_valid`` stay low. ``test_rst_n`` is needed only in
+test mode.
+
+Memory BIST is started by a BIST packet on the ingest port (header type 3,
+one beat). On an empty window it starts at once, and ``bist_done`` rises at
+most 2,574 cycles after the packet was taken. On a window that holds
+boundaries the block flushes first, and ``ing_ready`` stays low until BIST has
+ended. ``bist_fail[b]`` is high when macro b read a wrong word, and both
+outputs hold until the next BIST packet or reset. The packet format is in
+"Uaru-FEC interface", section "Ingest packets".
 
 Power
 -----
 
-Power comes from bumps on a 50 um grid starting at (25, 25) um from the
-block's origin, VDD and VSS alternating as a checkerboard, 20 um across, on
-M9. The block's own grid uses M1 to M9. Signals stay on M1 to M7, so the chip
-can route over the block only on M8 and M9 between the power straps. The
-IR figures of the block are estimates, because they rest on 3.5 mW per SRAM
-macro accessed every cycle, and the chip's own drop adds to them.
+Power comes from bumps 20 um across on a 50 um grid from (25, 25) um of the
+block's origin, VDD and VSS as a checkerboard. In run 17 five columns and
+three rows stand over the block, 8 VDD and 7 VSS bumps. Each bump feeds the
+four M9 straps of its net that run beneath it.
+
+===== ========== ========== ========== =========================================
+layer direction  width      pitch      in the abstract
+===== ========== ========== ========== =========================================
+M9    vertical   1.5 um     5.0 um     ``VDD`` and ``VSS`` pins, VSS at
+                                       1.25 um and VDD at 3.75 um plus 5k um
+M8    horizontal 2.0 um     6.0 um     obstructions, one VDD and one VSS strap
+                                       in each pitch
+===== ========== ========== ========== =========================================
+
+The gap between neighbouring straps is 1.0 um on both layers. The chip may
+route over the block only in those gaps, and never on M7 or below.
+
+The IR figures are estimates, because they rest on an assumed SRAM power of
+3.5 mW per macro accessed every cycle in the workload, and 0.7 mW per macro in
+shift. The pictures are in "Static IR drop", section "Maps". The sign-off
+source points sit on the M9 straps under the bumps and are ideal, so the
+chip's own drop from the supply down to the straps adds to the block's.
+
+====================== ============== ============== ==================================
+workload               block's drop   limit          share of the limit
+====================== ============== ============== ==================================
+functional, busiest    1.51% (VSS)    3% at 1.25     1.89% of 3%, 63%
+window, 94.7 mW                       times power
+chain shift, 28.5 mW   0.42% (VSS)    3%             14%
+====================== ============== ============== ==================================
+
+The functional drop scales with power, so at 1.25 times the workload's power
+the block uses 1.89% of the 3%, and the chip's own drop may be at most 1.11%
+there. In shift it may be at most 2.58%.
+
+Known limits
+------------
+
+* The SPEF files are the flow's own extraction, one extraction under three
+  corner names, since one set of rules serves every corner. The sign-off
+  extracts again with its own tool: on run 17 its wire capacitance was
+  76.7 pF, against 84.3 pF in the flow's extraction of the same nets, so the
+  hand-off parasitics and the models made from them are about 10% heavier on
+  the wires than what the sign-off timed.
+* The macro ``fakeram_256x64`` has only a typical timing view and no layout.
+  Paths through it are estimates, and it is an empty cell in the GDS.
+* In run 17 ``clk`` sits between ``scan_in[4]`` and ``scan_in[5]`` at the
+  M5 pitch of 0.048 um, closer than the four tracks that the floorplan
+  intends between pins. The chip should keep its wires to these pins apart.
+* The IR figures are static. Neither the peak current of a shift pulse nor
+  the drop inside a macro is seen.

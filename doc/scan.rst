@@ -51,6 +51,78 @@ field                    meaning
 The flop names are written as the netlist writes them, without the
 database's escapes.
 
+Chain and group definitions
+---------------------------
+
+For the tester, ``make handoff`` writes the chains and the shift groups of the
+final netlist as plain text, ``uaru_fec_chains.txt`` and
+``uaru_fec_groups.txt`` in ``build/handoff``. The chains are traced through
+the ECO round's netlist with the same tracer as ``make scan-shift`` and held to
+``scan_chains.json``, so a chain that the ECO round changed stops the views.
+The groups are held to the shift clocks of the hand-off constraints. Each line
+is a keyword and then words separated by spaces, and lines that start with
+``#`` are comments.
+
+The chain file has one block per chain:
+
+.. code-block:: text
+
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] length 613 group 0 clock shift_clk0 out_invert 1
+   flop 0 0 u_reset_sync.meta$_DFF_P_
+   flop 1 1 u_reset_sync.q$_DFF_P_
+   flop 2 0 g_bank[0].u_bank.sram_wdata[20]$_DFF_P_
+   ...
+   end
+
+============================ ==========================================================
+field                        meaning
+============================ ==========================================================
+``chain``                    chain number, 0 to 15
+``scan_in``, ``scan_out``    its ports
+``length``                   number of flops
+``group``, ``clock``         its shift group and that group's shift clock
+``out_invert``               1 where ``scan_out`` shows the complement of the state of
+                             the last flop
+``flop`` position            0 for the flop next to ``scan_in``
+``flop`` invert              1 where the flop holds the complement of the bit that
+                             entered at ``scan_in``
+``flop`` instance            the name as the netlist writes it, without escapes
+============================ ==========================================================
+
+A bit applied at ``scan_in`` before the first of N pulses of the chain's group
+is in the flop at position N-1 after the last of them. Every SDFH passes its
+state on inverted, so with no inverter between the flops the invert column
+alternates and ``out_invert`` is 1.
+
+The group file gives the clocking of the shift and the capture:
+
+.. code-block:: text
+
+   test_clock test_clk period 1.250 high 0.625
+   shift_period 5.000 pulses 4
+   scan_phase high_before_pulse 0
+   test_reset test_rst_n low_min_test_clk_periods 8 low_min_clk_periods 8 first_pulse_test_clk_rise 4
+   group 0 clock shift_clk0 pulse 0 rise 0.000 chains 0 1 2 3
+   group 1 clock shift_clk1 pulse 1 rise 1.250 chains 4 5 6 7
+   group 2 clock shift_clk2 pulse 2 rise 2.500 chains 8 9 10 11
+   group 3 clock shift_clk3 pulse 3 rise 3.750 chains 12 13 14 15
+   capture clock clk pulses 2 first_clk_rise_after_scan_en_fall 4 scan_en_low_min_clk_periods 8 test_clk low
+
+Times are in ns. The ``test_clk`` rises are counted 0 to 3 in each shift
+period, from the rise that group 0 passes, and ``pulse`` is the rise that a
+group passes. ``scan_phase`` is high in the ``test_clk`` period that ends with
+pulse 0. After ``test_rst_n`` rises, the fourth ``test_clk`` rise is group 0's
+first pulse. In capture, with ``test_clk`` low, the group cells pass the
+fourth and fifth ``clk`` rises after ``scan_en`` falls, and ``scan_en`` stays
+low for at least 8 ``clk`` periods. Both files name the run, commit and
+database key that they come from in their first line.
+
+``make handoff-test`` gives the chain views two bad chain files, one with
+two flops of chain 5 swapped and one with group 1 at the rise of group 2, and
+passes only if the views stop with that chain or group named. On run 17's
+database both stopped, and the views listed 16 chains of 612 to 617 flops,
+9,824 scan flops in all.
+
 Shift protocol
 --------------
 

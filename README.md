@@ -100,6 +100,34 @@ the synthesis, place-and-route, simulation and equivalence tools that
 kit is ASAP7 with its fakeram macros as the OpenROAD flow scripts install it.
 `build/` may be a link to a cache folder.
 
+## Hand-off
+
+`make handoff` makes the views that the chip team takes from the ECO database
+that `make backend` leaves, into `build/handoff`, and checks them: the
+constraints must time every port path as the project's own do, and 168 arcs
+of the timing models must match the block's own timing of the same paths.
+`make signoff` makes them first. The abstract, the timing models and the
+constraints are also committed in `handoff/`, and each view names the run and
+commit of its database, which `handoff/source.txt` records. The views in
+`handoff/` are those of run 17 (commit aace737).
+
+| view | file in `build/handoff` | committed in `handoff/` |
+|---|---|---|
+| GDS, the one that sign-off judges | `uaru_fec.gds` | no |
+| abstract, and a pin map with sides and layers | `uaru_fec.lef`, `uaru_fec_pins.txt` | LEF |
+| timing models, func and shift mode at SS and FF | `uaru_fec_{func,shift}_{ss,ff}.lib` | yes |
+| scan-inserted netlist after the ECO round | `uaru_fec.v` | no |
+| parasitics at SS, TT and FF | `uaru_fec_{SS,TT,FF}.spef` | no |
+| constraints of func, shift and capture mode | `uaru_fec_{func,shift,capture}.sdc` | yes |
+| scan chains and shift groups for the tester | `uaru_fec_chains.txt`, `uaru_fec_groups.txt` | no |
+| IR maps at both workloads (estimates) | `make ir-maps`, into `doc/ir_*.png` | yes |
+
+`make handoff HANDOFF_BACKEND=DIR HANDOFF_FLOW=DIR` takes the database from
+other folders. After a new back-end run, `handoff/source.txt` gets the new
+database's key (the first 12 characters of `build/backend/11_eco.key`), run
+and commit, and the views made by `make handoff` are copied into `handoff/`.
+How to use the views is in the integration notes.
+
 ## Documents
 
 The specification starts in `doc/specification.rst` and lists its chapters.
