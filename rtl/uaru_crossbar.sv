@@ -4,7 +4,8 @@
 // transposed address. The two banks of a slot share one update bus, which
 // takes one update per cycle with a priority that rotates over the units.
 // Updates that lose, or that find no room, wait in the unit's skid register
-// while its locator is held. The carry-in posts straight into its target's
+// while its locator is held, and a unit that waits on its spill register is
+// held the same way. The carry-in posts straight into its target's
 // two banks. The skid and return registers of unit u run on lane_clk[u],
 // which the top drives with a group clock of its choice, and the rest on clk.
 module uaru_crossbar #(
@@ -45,6 +46,7 @@ module uaru_crossbar #(
   input  logic [LOCATORS-1:0][2:0][9:0]        out_flip_position,
   input  logic [LOCATORS-1:0][31:0]            out_update_previous,
   input  logic [LOCATORS-1:0][31:0]            out_update_next,
+  input  logic [LOCATORS-1:0]                  unit_held,
   output logic [LOCATORS-1:0]                  advance,
   output logic [LOCATORS-1:0]                  unit_reject,
 
@@ -151,7 +153,7 @@ module uaru_crossbar #(
   logic [LOCATORS-1:0][29:0]      delta_previous;
   logic [LOCATORS-1:0][29:0]      delta_next;
 
-  assign advance = ~skid_busy;
+  assign advance = ~skid_busy & ~unit_held;
 
   for (genvar u = 0; u < LOCATORS; u++) begin : g_lanes
     // With one bank sweep per phase the slot follows from the task

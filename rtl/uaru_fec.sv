@@ -1,8 +1,8 @@
 // Uaru-FEC: staircase decoder slice. Six boundaries stay in twelve banks,
 // the locator units sweep them, the crossbar applies every flip to the
-// crossing component, and the oldest boundary's flips leave on the retire
-// port. Scan is inserted after synthesis, so the scan ports are only tied
-// off here.
+// crossing component, and the flips leave on the retire port, spilled
+// record entries as they come and the rest with the oldest boundary's walk.
+// Scan is inserted after synthesis, so the scan ports are only tied off here.
 module uaru_fec #(
   parameter int LOCATORS = 4,
   parameter int QUEUE_DEPTH = 2
@@ -146,9 +146,13 @@ module uaru_fec #(
   logic [LOCATORS-1:0]       in_valid;
   logic [LOCATORS-1:0][8:0]  in_component;
   logic [LOCATORS-1:0]       in_zero_start;
+  logic [LOCATORS-1:0]       in_carried;
+  logic [LOCATORS-1:0]       unit_held;
+  logic [5:0]                slot_carried;
   logic [11:0]                   bank_quiet;
   logic [11:0]                   bank_update_push;
   logic [11:0]                   bank_update_written;
+  logic [11:0]                   bank_update_empty;
   logic [11:0]                   update_carry;
   logic [11:0][SOURCE_WIDTH-1:0] update_poster;
   logic                      posting_idle;
@@ -176,6 +180,8 @@ module uaru_fec #(
   logic [LOCATORS-1:0][31:0]     out_record;
   logic [LOCATORS-1:0][1:0]      out_flip_count;
   logic [LOCATORS-1:0][2:0][9:0] out_flip_position;
+  logic [LOCATORS-1:0][1:0]      out_spill_count;
+  logic [LOCATORS-1:0][2:0][9:0] out_spill_position;
   logic [LOCATORS-1:0][31:0]     out_update_previous;
   logic [LOCATORS-1:0][31:0]     out_update_next;
 
@@ -208,11 +214,15 @@ module uaru_fec #(
     .in_valid(in_valid),
     .in_component(in_component),
     .in_zero_start(in_zero_start),
+    .in_carried(in_carried),
+    .unit_held(unit_held),
+    .slot_carried(slot_carried),
     .unit_posting_idle(posting_idle),
     .bank_quiet(bank_quiet),
     .bank_update_push(bank_update_push),
     .bank_update_carry(update_carry),
     .bank_update_written(bank_update_written),
+    .bank_update_empty(bank_update_empty),
     .carry_start(carry_start),
     .carry_source(carry_source),
     .carry_target(carry_target),
@@ -231,6 +241,19 @@ module uaru_fec #(
 
   // Locator units
 
+  logic [LOCATORS-1:0] spill_load;
+  logic [LOCATORS-1:0] spill_busy;
+  logic [LOCATORS-1:0] spill_free;
+  logic [LOCATORS-1:0] spill_hold_request;
+
+  for (genvar u = 0; u < LOCATORS; u++) begin : g_spill_load
+    assign spill_hold_request[u] = out_commit[u] & (out_spill_count[u] != 2'd0);
+    assign spill_load[u] = spill_hold_request[u] & advance[u];
+    // Stage 8 only moves together with the output stage, whose spill then
+    // loads the register, so the advance is left out of this term
+    assign spill_free[u] = ~spill_busy[u] & ~spill_hold_request[u];
+  end
+
   for (genvar u = 0; u < LOCATORS; u++) begin : g_locator
     uaru_locator u_locator (
       .clk(group_clk[u % 4]),
@@ -240,7 +263,9 @@ module uaru_fec #(
       .in_slot(unit_slot[u]),
       .in_component(in_component[u]),
       .in_zero_start(in_zero_start[u]),
+      .in_carried(in_carried[u]),
       .in_word(unit_word[u]),
+      .in_spill_free(spill_free[u]),
       .out_valid(out_valid[u]),
       .out_slot(out_slot[u]),
       .out_component(out_component[u]),
@@ -250,6 +275,8 @@ module uaru_fec #(
       .out_record(out_record[u]),
       .out_flip_count(out_flip_count[u]),
       .out_flip_position(out_flip_position[u]),
+      .out_spill_count(out_spill_count[u]),
+      .out_spill_position(out_spill_position[u]),
       .out_update_previous(out_update_previous[u]),
       .out_update_next(out_update_next[u])
     );
@@ -296,6 +323,58 @@ module uaru_fec #(
     .busy(carry_busy)
   );
 
+  // Spill queue
+  // Each unit's register runs on the group clock of its unit, and the head
+  // and turns on group 2, which keeps the shift groups balanced.
+
+  logic [LOCATORS-1:0] unit_clk;
+  logic                spill_valid;
+  logic                spill_urgent;
+  logic [2:0]          spill_slot;
+  logic [8:0]          spill_component;
+  logic [9:0]          spill_position;
+  logic                spill_take;
+  logic [5:0]          spill_pending;
+
+  for (genvar u = 0; u < LOCATORS; u++) begin : g_unit_clock
+    assign unit_clk[u] = group_clk[u % 4];
+  end
+
+  uaru_spill #(
+    .LOCATORS(LOCATORS)
+  ) u_spill (
+    .clk(group_clk[2]),
+    .unit_clk(unit_clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .load(spill_load),
+    .load_slot(out_slot),
+    .load_component(out_component),
+    .load_count(out_spill_count),
+    .load_position(out_spill_position),
+    .hold_request(spill_hold_request),
+    .busy(spill_busy),
+    .held(unit_held),
+    .entry_valid(spill_valid),
+    .entry_urgent(spill_urgent),
+    .entry_slot(spill_slot),
+    .entry_component(spill_component),
+    .entry_position(spill_position),
+    .entry_take(spill_take),
+    .pending_slot(spill_pending)
+  );
+
+  // A spilled entry at p >= 512 comes only from a carried boundary, and a
+  // unit with a mandatory spill stays put while its register is loaded
+  for (genvar u = 0; u < LOCATORS; u++) begin : g_spill_check
+    for (genvar i = 0; i < 3; i++) begin : g_entry
+      assert property (@(posedge group_clk[0]) disable iff (rst !== 1'b0)
+        (spill_load[u] & (2'(i) < out_spill_count[u]) & out_spill_position[u][i][9]) |-> slot_carried[out_slot[u]]);
+    end
+    assert property (@(posedge group_clk[0]) disable iff (rst !== 1'b0)
+      (spill_hold_request[u] & spill_busy[u]) |-> ~advance[u]);
+  end
+
   // Retire
 
   logic        retire_request_valid;
@@ -334,7 +413,14 @@ module uaru_fec #(
     .unit_reject(unit_reject),
     .cut_valid(cut_valid),
     .cut_count(cut_count),
-    .malformed(malformed)
+    .malformed(malformed),
+    .spill_valid(spill_valid),
+    .spill_urgent(spill_urgent),
+    .spill_slot(spill_slot),
+    .spill_component(spill_component),
+    .spill_position(spill_position),
+    .spill_take(spill_take),
+    .spill_pending(spill_pending)
   );
 
   // Crossbar
@@ -353,7 +439,6 @@ module uaru_fec #(
   logic [11:0]                   bank_response_refused;
   logic [11:0][SOURCE_WIDTH-1:0] bank_response_source;
   logic [11:0]                   bank_response_generation;
-  logic [11:0]                   bank_update_empty;
   logic [11:0]                   bank_update_uncontended;
   logic [11:0]                   update_fresh;
   logic                          units_posting_idle;
@@ -401,6 +486,7 @@ module uaru_fec #(
     .out_flip_position(out_flip_position),
     .out_update_previous(out_update_previous),
     .out_update_next(out_update_next),
+    .unit_held(unit_held),
     .advance(advance),
     .unit_reject(unit_reject),
     .carry_request_valid(carry_request_valid),

@@ -1,9 +1,10 @@
 // Error locator: decodes one component per cycle in eight register stages.
 // The locator cubic of a triple-error BCH decode is solved in closed form
 // (Cardano over GF(2^10)), the roots are checked against the word's own
-// syndrome, and their logarithms give the positions. The last stage applies
-// the parity rule, merges the flips into the record and builds the crossing
-// update words of the component.
+// syndrome, and their logarithms give the positions. Stage 7 applies the
+// parity rule and sorts out which record entries E cancels and which are
+// held for the carry-in. The last stage decides rule 2 and the spill, writes
+// the record that stays and builds the crossing update words.
 module uaru_locator
   import uaru_gf_pkg::*;
 (
@@ -14,7 +15,9 @@ module uaru_locator
   input  logic [2:0]       in_slot,
   input  logic [8:0]       in_component,
   input  logic             in_zero_start,
+  input  logic             in_carried,
   input  logic [63:0]      in_word,
+  input  logic             in_spill_free,
   output logic             out_valid,
   output logic [2:0]       out_slot,
   output logic [8:0]       out_component,
@@ -24,6 +27,8 @@ module uaru_locator
   output logic [31:0]      out_record,
   output logic [1:0]       out_flip_count,
   output logic [2:0][9:0]  out_flip_position,
+  output logic [1:0]       out_spill_count,
+  output logic [2:0][9:0]  out_spill_position,
   output logic [31:0]      out_update_previous,
   output logic [31:0]      out_update_next
 );
@@ -82,6 +87,7 @@ module uaru_locator
   logic [2:0]  slot [1:LATENCY];
   logic [8:0]  component [1:LATENCY];
   logic        zero_start [1:LATENCY-1];
+  logic        carried [1:LATENCY-2];
   logic        decoded [1:LATENCY];
   logic [31:0] record [1:LATENCY-1];
   logic [29:0] syndrome [1:5];
@@ -92,6 +98,7 @@ module uaru_locator
       slot[1] <= in_slot;
       component[1] <= in_component;
       zero_start[1] <= in_zero_start;
+      carried[1] <= in_carried;
       decoded[1] <= |in_word[30:0];
       record[1] <= in_word[63:32];
       syndrome[1] <= in_word[29:0];
@@ -104,6 +111,9 @@ module uaru_locator
       for (int k = 2; k < LATENCY; k++) begin
         zero_start[k] <= zero_start[k-1];
         record[k] <= record[k-1];
+      end
+      for (int k = 2; k < LATENCY - 1; k++) begin
+        carried[k] <= carried[k-1];
       end
       for (int k = 2; k <= 5; k++) begin
         syndrome[k] <= syndrome[k-1];
@@ -335,10 +345,56 @@ module uaru_locator
 
   assign alpha_component = gf_multiply(ALPHA_HIGH[{2'b00, component[6][8:5]}], ALPHA_LOW[{1'b0, component[6][4:0]}]);
 
+  // Entries of the merged set M: the old entries 0 to 2, then E ascending as
+  // 3 to 5. A position in both toggles off. The compare runs on the unsorted
+  // roots beside the sort, and the rank moves its result to E's order.
+  // An entry at p >= 512 is held while the boundary is not carried, because
+  // the carry-in still has to read it from the record.
+  element_t [2:0] old_entry;
+  logic [2:0] old_valid;
+  logic [2:0] in_set;
+  logic [2:0][2:0] same;
+  logic [2:0] root_cancelled;
+  logic [5:0] member;
+  logic [5:0] held;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      old_entry[j] = record[6][10*j +: 10];
+      old_valid[j] = 2'(j) < record[6][31:30];
+    end
+    for (int i = 0; i < 3; i++) begin
+      in_set[i] = rank[i] < set_size;
+    end
+    for (int j = 0; j < 3; j++) begin
+      for (int i = 0; i < 3; i++) begin
+        same[j][i] = old_valid[j] && in_set[i] && old_entry[j] == sort_key[i];
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      root_cancelled[i] = same[0][i] | same[1][i] | same[2][i];
+    end
+    for (int j = 0; j < 3; j++) begin
+      member[j] = old_valid[j] && !(|same[j]);
+      held[j] = old_entry[j][9] && !carried[6];
+    end
+    for (int s = 0; s < 3; s++) begin
+      member[3 + s] = 2'(s) < set_size;
+      for (int i = 0; i < 3; i++) begin
+        if (rank[i] == 2'(s) && root_cancelled[i]) begin
+          member[3 + s] = 1'b0;
+        end
+      end
+      held[3 + s] = flip_position[s][9] && !carried[6];
+    end
+  end
+
   logic           stage7_found;
   logic [1:0]     stage7_set_size;
   element_t [2:0] stage7_flip_position;
   element_t       stage7_alpha_component;
+  logic [5:0]     stage7_member;
+  logic [5:0]     stage7_held;
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -346,53 +402,75 @@ module uaru_locator
       stage7_set_size <= set_size;
       stage7_flip_position <= flip_position;
       stage7_alpha_component <= alpha_component;
+      stage7_member <= member;
+      stage7_held <= held;
     end
   end
 
-  // Stage 8: merge into the record, accept rule, update words
+  // Stage 8: rule 2, spill and the new record. Free entries of M leave in
+  // M's order: as many as keep three in the record, or up to three when the
+  // spill register is free. The others stay in M's order.
 
   element_t [5:0] candidate;
-  logic [5:0] kept;
-  logic [2:0] prefix [6];
+  logic [5:0] free;
+  logic [2:0] held_count;
   logic [2:0] merged_count;
+  logic [2:0] needed;
+  logic [2:0] free_before [6];
+  logic [5:0] spill;
+  logic [5:0] stay;
+  logic [2:0] stay_before [6];
   logic [31:0] merged_record;
+  element_t [2:0] spill_position;
+  logic [1:0] spill_count;
   logic low_flip;
   logic commit;
 
-  // Old entries first in their order, then the new positions ascending;
-  // a position in both toggles off
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       candidate[j] = record[7][10*j +: 10];
       candidate[3 + j] = stage7_flip_position[j];
-      kept[j] = 2'(j) < record[7][31:30];
-      kept[3 + j] = 2'(j) < stage7_set_size;
     end
-    for (int j = 0; j < 3; j++) begin
-      for (int i = 0; i < 3; i++) begin
-        if (2'(j) < record[7][31:30] && 2'(i) < stage7_set_size && candidate[j] == candidate[3 + i]) begin
-          kept[j] = 1'b0;
-          kept[3 + i] = 1'b0;
-        end
-      end
+    free = stage7_member & ~stage7_held;
+    held_count = '0;
+    merged_count = '0;
+    for (int q = 0; q < 6; q++) begin
+      held_count = held_count + 3'(stage7_member[q] & stage7_held[q]);
+      merged_count = merged_count + 3'(stage7_member[q]);
     end
+    needed = (merged_count > 3'd3) ? merged_count - 3'd3 : 3'd0;
+    free_before[0] = '0;
+    for (int q = 1; q < 6; q++) begin
+      free_before[q] = free_before[q-1] + 3'(free[q-1]);
+    end
+    for (int q = 0; q < 6; q++) begin
+      spill[q] = free[q] && free_before[q] < (in_spill_free ? 3'd3 : needed);
+    end
+    stay = stage7_member & ~spill;
   end
 
   always_comb begin
-    prefix[0] = '0;
+    stay_before[0] = '0;
     for (int q = 1; q < 6; q++) begin
-      prefix[q] = prefix[q-1] + 3'(kept[q-1]);
+      stay_before[q] = stay_before[q-1] + 3'(stay[q-1]);
     end
-    merged_count = prefix[5] + 3'(kept[5]);
     merged_record = '0;
+    spill_position = '0;
+    spill_count = '0;
     for (int s = 0; s < 3; s++) begin
       for (int q = 0; q < 6; q++) begin
-        if (kept[q] && prefix[q] == 3'(s)) begin
+        if (stay[q] && stay_before[q] == 3'(s)) begin
           merged_record[10*s +: 10] = merged_record[10*s +: 10] | candidate[q];
+        end
+        if (spill[q] && free_before[q] == 3'(s)) begin
+          spill_position[s] = spill_position[s] | candidate[q];
         end
       end
     end
-    merged_record[31:30] = merged_count[1:0];
+    for (int q = 0; q < 6; q++) begin
+      spill_count = spill_count + 2'(spill[q]);
+    end
+    merged_record[31:30] = 2'(stay_before[5] + 3'(stay[5]));
   end
 
   always_comb begin
@@ -404,7 +482,7 @@ module uaru_locator
     end
   end
 
-  assign commit = decoded[7] && stage7_found && merged_count <= 3'd3 && !(zero_start[7] && low_flip);
+  assign commit = decoded[7] && stage7_found && held_count <= 3'd3 && !(zero_start[7] && low_flip);
 
   element_t next_cube;
   element_t next_fifth;
@@ -420,6 +498,8 @@ module uaru_locator
       out_record <= commit ? merged_record : record[7];
       out_flip_count <= commit ? stage7_set_size : 2'd0;
       out_flip_position <= commit ? stage7_flip_position : '0;
+      out_spill_count <= commit ? spill_count : 2'd0;
+      out_spill_position <= commit ? spill_position : '0;
       out_update_next[29:0] <= {next_fifth, next_cube, stage7_alpha_component};
       // Component 511 towards the previous boundary hits position 1023
       if (component[7] == 9'd511) begin

@@ -2,7 +2,11 @@
 // sends one flip record per entry, then the end record with the counts since
 // the previous end record. Records without entries are skipped as they
 // arrive, and the others wait in a four-entry queue in front of the port.
-// The slot, boundary number and last-of-stream flag hold from start to done.
+// Spilled entries of any resident boundary share the port. They go ahead of
+// the walk while a unit waits on its spill register, and after it otherwise.
+// A slot's end record waits until the spill queue holds no entry of it. The
+// slot, boundary number and last-of-stream flag hold from start to done, and
+// they always name the oldest resident boundary.
 module uaru_retire #(
   parameter int LOCATORS = 6
 ) (
@@ -33,7 +37,15 @@ module uaru_retire #(
   input  logic [LOCATORS-1:0] unit_reject,
   input  logic                cut_valid,
   input  logic [3:0]          cut_count,
-  input  logic [1:0]          malformed
+  input  logic [1:0]          malformed,
+
+  input  logic                spill_valid,
+  input  logic                spill_urgent,
+  input  logic [2:0]          spill_slot,
+  input  logic [8:0]          spill_component,
+  input  logic [9:0]          spill_position,
+  output logic                spill_take,
+  input  logic [5:0]          spill_pending
 );
 
   localparam int QUEUE = 4;
@@ -185,12 +197,27 @@ module uaru_retire #(
   logic        ret_data_valid;
   logic        ret_is_end;
 
+  // A spilled entry's boundary is the oldest one plus its slot's distance
+  // from the oldest slot, which holds between walks and in a new stream too,
+  // because the oldest slot and number change together.
+  logic       serve_spill;
+  logic       have_walk;
+  logic [2:0] spill_distance;
+  logic [3:0] block_offset;
+  logic [8:0] flip_component;
+
+  assign have_walk = (queue_count != 3'd0);
+  assign serve_spill = spill_valid & (spill_urgent | ~have_walk);
+
   assign head_component = queue_component[read_pointer];
   assign head_record = queue_record[read_pointer];
-  assign position = head_record[10 * entry +: 10];
-  assign block = position[9] ? boundary : boundary - 16'd1;
-  assign row = position[9] ? head_component : position[8:0];
-  assign column = position[9] ? position[8:0] : head_component;
+  assign spill_distance = (spill_slot >= slot) ? spill_slot - slot : spill_slot + 3'd6 - slot;
+  assign position = serve_spill ? spill_position : head_record[10 * entry +: 10];
+  assign flip_component = serve_spill ? spill_component : head_component;
+  assign block_offset = (serve_spill ? {1'b0, spill_distance} : 4'd0) - 4'(!position[9]);
+  assign block = boundary + {{12{block_offset[3]}}, block_offset};
+  assign row = position[9] ? flip_component : position[8:0];
+  assign column = position[9] ? position[8:0] : flip_component;
 
   // The output stage is the output register and a skid register behind it.
   // Beats are formed only while the skid is empty, so ret_ready drives
@@ -201,11 +228,12 @@ module uaru_retire #(
   logic        issue;
   logic        output_load;
 
-  assign have_flip = (queue_count != 3'd0);
-  assign have_end = walking & ~end_formed & ~reader_busy & ~start & (queue_count == 3'd0);
+  assign have_flip = spill_valid | have_walk;
+  assign have_end = walking & ~end_formed & ~reader_busy & ~start & ~have_walk & ~spill_pending[slot];
   assign load = ~skid_valid;
   assign issue = load & (have_flip | have_end);
-  assign pop = load & have_flip & (2'(entry + 2'd1) == head_record[31:30]);
+  assign spill_take = load & serve_spill;
+  assign pop = load & ~serve_spill & have_walk & (2'(entry + 2'd1) == head_record[31:30]);
   assign snapshot = load & ~have_flip & have_end;
   assign output_load = ~ret_data_valid | ret_ready;
 
@@ -233,12 +261,11 @@ module uaru_retire #(
         walking <= 1'b1;
         end_formed <= 1'b0;
       end
-      if (load) begin
-        if (have_flip) begin
-          entry <= pop ? 2'd0 : entry + 2'd1;
-        end else if (have_end) begin
-          end_formed <= 1'b1;
-        end
+      if (load & ~serve_spill & have_walk) begin
+        entry <= pop ? 2'd0 : entry + 2'd1;
+      end
+      if (snapshot) begin
+        end_formed <= 1'b1;
       end
 
       // Output register, fed from the skid first
@@ -282,6 +309,9 @@ module uaru_retire #(
   end
 
   assign ret_valid = ret_data_valid & ~rst;
+
+  // The end record of a slot follows every spilled entry of it
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) snapshot |-> ~spill_pending[slot]);
 
   // Held records stay put
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (ret_valid & ~ret_ready) |=> $stable(ret_data) & ret_valid);

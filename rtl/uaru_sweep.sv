@@ -38,11 +38,15 @@ module uaru_sweep #(
   output logic [LOCATORS-1:0]           in_valid,
   output logic [LOCATORS-1:0][8:0]      in_component,
   output logic [LOCATORS-1:0]           in_zero_start,
+  output logic [LOCATORS-1:0]           in_carried,
+  input  logic [LOCATORS-1:0]           unit_held,
+  output logic [5:0]                    slot_carried,
   input  logic                          unit_posting_idle,
   input  logic [11:0]                   bank_quiet,
   input  logic [11:0]                   bank_update_push,
   input  logic [11:0]                   bank_update_carry,
   input  logic [11:0]                   bank_update_written,
+  input  logic [11:0]                   bank_update_empty,
 
   // Carry-in
   output logic                          carry_start,
@@ -113,6 +117,7 @@ module uaru_sweep #(
   logic [15:0]       admitted_boundary;
   logic              admitted_zero;
   logic [15:0]       epoch_timer;
+  logic [5:0]        carried;
   logic              retire_busy;
   logic              designate;
 
@@ -347,14 +352,17 @@ module uaru_sweep #(
       admitted_zero <= 1'b0;
       ingest_slot <= '0;
       epoch_timer <= '0;
+      carried <= '0;
     end else begin
 
       // Epoch
+      // The timer stops while a unit waits on the retire port for a mandatory
+      // spill, so that ret_ready cannot make the cap cut a sweep.
       if (admit_now) begin
         epoch_timer <= '0;
         epoch_sweeps <= '0;
       end else begin
-        if (epoch_timer != 16'hffff) begin
+        if (epoch_timer != 16'hffff && !(|unit_held)) begin
           epoch_timer <= epoch_timer + 16'd1;
         end
         if (phase_end) begin
@@ -369,6 +377,7 @@ module uaru_sweep #(
       // Ingest
       if (admit_now) begin
         state[next_free] <= INGEST;
+        carried[next_free] <= 1'b0;
         ingest_slot <= next_free;
         admitted_boundary <= header_boundary;
         admitted_zero <= header_zero;
@@ -391,9 +400,11 @@ module uaru_sweep #(
         end
       end
 
-      // Carry-in done
+      // Carry-in done. From here on the source's entries at p >= 512 are
+      // free to spill.
       if (carry_end) begin
         state[carry_target] <= ACTIVE;
+        carried[carry_source] <= 1'b1;
       end
 
       // Final sweeps
@@ -599,6 +610,7 @@ module uaru_sweep #(
     assign in_valid[u] = take;
     assign in_component[u] = {expected, task_bank[u][0]};
     assign in_zero_start[u] = stream_zero & oldest_is_first & (task_bank[u][3:1] == oldest_slot);
+    assign in_carried[u] = carried[task_bank[u][3:1]];
 
     // Decodes in the locator pipeline
     always_ff @(posedge clk) begin
@@ -609,6 +621,8 @@ module uaru_sweep #(
       end
     end
   end
+
+  assign slot_carried = carried;
 
   // Slots that may hold crossing updates: ACTIVE ones and the target of a
   // running carry-in
@@ -639,6 +653,21 @@ module uaru_sweep #(
   // its source stays ACTIVE, so it cannot drain or retire under it
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     carry_running |-> (state[carry_target] == CARRY) & is_active[carry_source]);
+
+  // A carry-in ends only once its target's queues are empty and no update
+  // read into an RMW is left to write
+  for (genvar e = 0; e < 2; e++) begin : g_carry_written
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      carry_end |-> bank_update_empty[{carry_target, e[0]}]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $past(carry_end) |-> ~bank_update_written[{carry_target, e[0]}]);
+  end
+
+  // A swept slot is carried exactly when its successor has taken the carry-in
+  for (genvar s = 0; s < 6; s++) begin : g_carried_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      swept[s] |-> carried[s] == ((3'(s) != newest_slot) & is_active[next_slot(3'(s))]));
+  end
 
   // Headers wait for the carry-in, and only an ACTIVE boundary is made final
   assert property (@(posedge clk) disable iff (rst !== 1'b0) admit_now |-> ~carry_running & ~start_carry);
