@@ -64,35 +64,45 @@ Group clocks of the units
 
 Each unit runs on one group clock. In the crossbar the skid and return
 registers of unit u form its lane and run on ``lane_clk[u]``, and the rest
-of the crossbar runs on its ``clk``. The top gives each unit
-and lane the group below, so that at LOCATORS = 4 the four shift groups
-hold the same number of scan flops within 2% and the scan stage moves no
-clock pin. The equivalence check of the placed netlist then relates every
-register to its RTL partner.
+of the crossbar runs on its ``clk``. In the spill queue the register of
+unit u runs on the group clock of unit u, and the head register and the
+round-robin turns on ``clk``. The top gives each unit and lane the group
+below, so that at LOCATORS = 4 the four shift groups hold the same number of
+scan flops within 2% and the scan stage moves no clock pin. The equivalence
+check of the placed netlist then relates every register to its RTL partner.
 
-=============================== ===== =====================
-unit                            group scan flops (run 15)
-=============================== ===== =====================
+The counts are the registers of ``make synth`` at LOCATORS = 4 on the RTL of
+commit 9d23b35, counted per instance in the flat netlist. Every one of them
+becomes a scan flop.
+
+=============================== ===== ===========
+unit                            group scan flops
+=============================== ===== ===========
 ``u_reset_sync``                0     2
-``u_sweep``                     0     346
+``u_sweep``                     0     352
 ``u_mbist``                     0     61
 ``u_crossbar`` outside lanes    0     74
 ``u_retire``                    1     336
 ``u_carry``                     2     355
 ``u_ingest``                    2     126
-``g_locator[u]``                u     879 each
+``u_spill`` head and turns      2     31
+``g_locator[u]``                u     929 each
+``u_spill`` register of unit u  u     46 each
 ``g_bank[b]``                   b/3   363 each
 crossbar lanes 1 and 3          1, 3  163 each
 crossbar lanes 0 and 2          3     163 each
-=============================== ===== =====================
+=============================== ===== ===========
 
-This gives 2,451, 2,467, 2,449 and 2,457 scan flops in groups 0 to 3. No
-assignment of whole units, with the crossbar as one, comes within 2%, which
-is why the crossbar has a clock per lane. The lanes of units 0 and 2 sit on
-group 3 only to fill it. In func and capture mode every group clock is
-``clk``, so the choice changes only the shift stagger and the clock tree.
-At LOCATORS = 6 locators 4 and 5 and their lanes take groups 0 and 1, and
-the groups are no longer balanced.
+This gives 2,553, 2,563, 2,576 and 2,553 scan flops in groups 0 to 3, which
+lie 23 flops (0.9%) apart. No assignment of whole units, with the crossbar
+as one, comes within 2%, which is why the crossbar has a clock per lane.
+The lanes of units 0 and 2 sit on group 3 only to fill it, and the spill
+head sits on group 2 for the same reason. With the head on group 1, next to
+the retire port, group 1 would hold 2,594 and the groups would lie 1.9%
+apart. In func and capture mode every group clock is ``clk``, so the choice
+changes only the shift stagger and the clock tree. At LOCATORS = 6 locators 4
+and 5, their lanes and their spill registers take groups 0 and 1, and the
+groups are no longer balanced.
 
 Shift ring and stagger
 ----------------------
