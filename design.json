@@ -17,6 +17,7 @@
     "rtl/uaru_reader.sv",
     "rtl/uaru_retire.sv",
     "rtl/uaru_shift_clock_divider.sv",
+    "rtl/uaru_spill.sv",
     "rtl/uaru_sram_256x64.sv",
     "rtl/uaru_sweep.sv",
     "rtl/uaru_sync.sv",
@@ -69,11 +70,11 @@
       "+test=inflight,backpressure",
       "+test=stream",
       "+test=zero_block",
-      "+test=malformed",
-      "+test=reset",
-      "+test=bist",
+      "+test=malformed,spill_break",
+      "+test=reset,spill_reset",
+      "+test=bist,spill_bist",
       "+test=bist +sram_stuck_bank=7 +sram_stuck_bit=31 +sram_stuck_value=1",
-      "+test=test_clock"
+      "+test=test_clock,spill_flush"
     ]
   },
   "spec": "doc/specification.rst",

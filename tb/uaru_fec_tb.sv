@@ -353,6 +353,7 @@ module uaru_fec_tb;
   // Retire ready policy
   // 0 always ready, 1 ready with the given percentage, 2 held off
   int retire_policy = 0;
+  bit spill_stall = 1'b0;
   int retire_ready_percent = 100;
   Random retire_random;
 
@@ -418,9 +419,10 @@ module uaru_fec_tb;
   int admit_cycles[$];
   real admit_times[$];
   int ingest_end_cycles[$];
+  real ingest_end_times[$];
   int end_cycles[$];
-  int interval_retire[$];
-  int interval_ingest[$];
+  int retire_record_cycles[$];
+  int ingest_beat_cycles[$];
 
   logic held_valid = 1'b0;
   logic [47:0] held_data;
@@ -509,6 +511,7 @@ module uaru_fec_tb;
     admit_cycles.push_back(packet_admit_cycle);
     admit_times.push_back(packet_admit_time);
     ingest_end_cycles.push_back(cycle);
+    ingest_end_times.push_back($realtime);
   endfunction
 
   function automatic void accept_config(logic [63:0] header);
@@ -568,9 +571,7 @@ module uaru_fec_tb;
     if (bist_state == 1) begin
       miss("ingest beat accepted while a BIST packet waits for its run to end");
     end
-    if (interval_ingest.size() != 0) begin
-      interval_ingest[interval_ingest.size() - 1]++;
-    end
+    ingest_beat_cycles.push_back(cycle);
     if (first) begin
       header_cycle = cycle;
       if (packet_open) begin
@@ -592,8 +593,6 @@ module uaru_fec_tb;
       if (packet_payload == 0 && packet_header[3:0] == TYPE_SYNDROMES) begin
         packet_admit_cycle = cycle;
         packet_admit_time = $realtime;
-        interval_retire.push_back(0);
-        interval_ingest.push_back(0);
         if (resident.size() >= SLOTS) begin
           miss($sformatf("payload of boundary %0d accepted with %0d boundaries resident", int'(packet_header[31:16]),
                          resident.size()));
@@ -923,9 +922,7 @@ module uaru_fec_tb;
       end else begin
         miss($sformatf("record %h has kind %0d", ret_data, ret_data[47:46]));
       end
-      if (interval_retire.size() != 0) begin
-        interval_retire[interval_retire.size() - 1]++;
-      end
+      retire_record_cycles.push_back(cycle);
     end
     if (ing_valid && ing_ready) begin
       ingest_transfer(ing_data, ing_first, ing_last);
@@ -1229,6 +1226,37 @@ module uaru_fec_tb;
     plan.index();
   endfunction
 
+  // Rows of four errors in every other block, each column of such a block
+  // holding at most one of them. Boundary k cannot decode a row, so the
+  // columns of boundary k+1 take every error below 512 after their
+  // carry-in, and each of those decodes spills its free entry at once.
+  function automatic Plan relay_plan(string name, int first, int count, bit zero, int rows_per_block);
+    Plan plan;
+    plan = new(name, first, count, zero);
+    plan.clean = 1'b0;
+    for (int block = first; block < first + count - 1; block += 2) begin
+      bit row_used [int];
+      bit column_used [int];
+      for (int relay = 0; relay < rows_per_block; relay++) begin
+        int row;
+        do begin
+          row = plan_random.below(512);
+        end while (row_used.exists(row));
+        row_used[row] = 1'b1;
+        for (int i = 0; i < 4; i++) begin
+          int column;
+          do begin
+            column = plan_random.below(512);
+          end while (column_used.exists(column));
+          column_used[column] = 1'b1;
+          plan.add(block, row, column);
+        end
+      end
+    end
+    plan.index();
+    return plan;
+  endfunction
+
   // A first boundary that may not flip the block before, while every one of
   // its components sees three errors there and none in its own block, so
   // every decode of it is rejected for as long as it is resident. Random
@@ -1306,11 +1334,24 @@ module uaru_fec_tb;
     return plan;
   endfunction
 
+  function automatic int transfers_in(ref int cycles[$], input int from, input int to);
+    int count;
+    count = 0;
+    foreach (cycles[i]) begin
+      if (cycles[i] >= from && cycles[i] < to) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Figures of the workload
   // Steady state runs from the seventh admission, the first that needs a
   // retired slot, to the last boundary that sees an error. The case ends in
   // zero blocks, whose boundaries have nothing to decode and would shorten
   // the mean.
+  localparam int BUSY_CYCLES = 1500;
+
   task automatic report_throughput(Plan plan);
     real mean;
     int from;
@@ -1331,10 +1372,11 @@ module uaru_fec_tb;
 
     // Epoch timeline at the ports
     for (int i = 0; i < admit_cycles.size(); i++) begin
-      $display("NOTE boundary %h admitted at cycle %0d (%0d after the one before), ingest ended at %0d, end record at %0d, %0d records retired until the next header",
+      $display("NOTE boundary %h admitted at cycle %0d (%0d after the one before), ingest ended at %0d, end record at %0d, %0d records retired until the next admission",
                16'(plan.first + i), admit_cycles[i], (i == 0) ? 0 : admit_cycles[i] - admit_cycles[i - 1],
                ingest_end_cycles[i], (i < end_cycles.size()) ? end_cycles[i] : -1,
-               (i < interval_retire.size()) ? interval_retire[i] : -1);
+               transfers_in(retire_record_cycles, admit_cycles[i],
+                            (i + 1 < admit_cycles.size()) ? admit_cycles[i + 1] : cycle));
     end
 
     mean = real'(admit_cycles[last] - admit_cycles[from]) / real'(last - from);
@@ -1353,26 +1395,29 @@ module uaru_fec_tb;
     $display("NOTE steady block period %.1f cycles on average, %0d to %0d, over boundaries %h to %h; aim 2,432, limit 2,560",
              mean, least, worst, 16'(plan.first + from), 16'(plan.first + last));
 
-    // Busiest block period: most retire records while a packet is written
+    // Busy window for power: the carry-in into a new boundary starts soon
+    // after its ingest, and with the first sweeps after it the units issue
+    // and the update queues fill most. The window covers BUSY_CYCLES from
+    // the end of a steady ingest, the one with the most retire records.
     best = from;
     best_records = -1;
     for (int i = from; i < last; i++) begin
-      if (interval_retire[i] > best_records) begin
+      int records;
+      records = transfers_in(retire_record_cycles, ingest_end_cycles[i], ingest_end_cycles[i] + BUSY_CYCLES);
+      if (records > best_records) begin
         best = i;
-        best_records = interval_retire[i];
+        best_records = records;
       end
     end
-    begin
-      real length;
-      length = real'(admit_cycles[best + 1] - admit_cycles[best]);
-      busy_from_ns = $floor(admit_times[best]);
-      busy_to_ns = $ceil(admit_times[best + 1]);
-      $display("FIGURE busy_start_ns %0d", int'(busy_from_ns));
-      $display("FIGURE busy_end_ns %0d", int'(busy_to_ns));
-      $display("FIGURE busy_retire_pct %0d", int'(100.0 * real'(interval_retire[best]) / length));
-      $display("FIGURE busy_ingest_pct %0d", int'(100.0 * real'(interval_ingest[best]) / length));
-      $display("FIGURE busy_resident %0d", SLOTS);
-    end
+    busy_from_ns = $floor(ingest_end_times[best]);
+    busy_to_ns = busy_from_ns + real'(BUSY_CYCLES) * period_ns;
+    $display("FIGURE busy_start_ns %0d", int'(busy_from_ns));
+    $display("FIGURE busy_end_ns %0d", int'(busy_to_ns));
+    $display("FIGURE busy_retire_pct %0d", 100 * best_records / BUSY_CYCLES);
+    $display("FIGURE busy_ingest_pct %0d",
+             100 * transfers_in(ingest_beat_cycles, ingest_end_cycles[best], ingest_end_cycles[best] + BUSY_CYCLES) /
+             BUSY_CYCLES);
+    $display("FIGURE busy_resident %0d", SLOTS);
   endtask
 
   // Runs
@@ -1396,6 +1441,7 @@ module uaru_fec_tb;
     test_clock_running = (run_name == "reset" || run_name == "spill_reset");
     test_clock_level = (run_name == "test_clock");
     retire_policy = 0;
+    spill_stall = 1'b0;
     retire_ready_percent = 100;
     gap_percent = 0;
     gap_longest = 1;
@@ -1430,9 +1476,10 @@ module uaru_fec_tb;
     admit_cycles.delete();
     admit_times.delete();
     ingest_end_cycles.delete();
+    ingest_end_times.delete();
     end_cycles.delete();
-    interval_retire.delete();
-    interval_ingest.delete();
+    retire_record_cycles.delete();
+    ingest_beat_cycles.delete();
   endtask
 
   // Every stream of the run ended and every block checked
@@ -1960,6 +2007,12 @@ module uaru_fec_tb;
     end
     retire_policy = 2;
     wait_cycles(settle);
+    spill_stall = 1'b1;
+  endtask
+
+  task automatic end_stall();
+    retire_policy = 0;
+    spill_stall = 1'b0;
   endtask
 
   task automatic send_case(Plan plan, bit cap_off = 1'b1);
@@ -2058,15 +2111,15 @@ module uaru_fec_tb;
       begin
         while (stalls < 6 && boundaries_retired < first_retired + plan.count - 2) begin
           stall_in_spill(2500, 5000, 1'b0);
-          if (retire_policy == 2) begin
+          if (spill_stall) begin
             stalls++;
           end
-          retire_policy = 0;
+          end_stall();
           wait_cycles(200);
         end
       end
     join
-    retire_policy = 0;
+    end_stall();
     wait_retired(30000);
     $display("FIGURE retire_stalls %0d", stalls);
     if (cut_per_end != first_cuts) begin
@@ -2085,7 +2138,7 @@ module uaru_fec_tb;
     Plan later_plan;
     int first;
     first = 16'h1200;
-    plan = random_plan({"spill_", kind}, first, 8, 1'b1, 300);
+    plan = relay_plan({"spill_", kind}, first, 8, 1'b1, 100);
     current_plan = plan;
     send_stream(plan, first, first + 7, 1'b1);
     if (kind == "break") begin
@@ -2107,7 +2160,7 @@ module uaru_fec_tb;
       endcase
       begin
         wait_cycles(300);
-        retire_policy = 0;
+        end_stall();
       end
     join
     if (kind != "break") begin
@@ -2167,18 +2220,18 @@ module uaru_fec_tb;
       test_reset_cycles = 8;
     end
     first = 16'h1300;
-    plan = random_plan("spill_reset", first, 14, 1'b1, 300);
+    plan = relay_plan("spill_reset", first, 14, 1'b1, 100);
     current_plan = plan;
     send_stream(plan, first, first + 7, 1'b1);
     stall_in_spill(300);
     reset_both(test_reset_cycles, 1'b0, 1'b1);
     wait_cycles(100);
-    retire_policy = 0;
-    send_stream(plan, first + 8, first + 10);
+    end_stall();
+    send_stream(plan, first + 8, first + 9);
     stall_in_spill(300);
     left = streams[streams.size() - 1];
     reset_both(8, 1'b1, 1'b0);
-    retire_policy = 0;
+    end_stall();
     if (resets_seen != 1 || retired_before_reset < 0) begin
       miss($sformatf("%0d functional resets seen, last boundary retired before it %0d", resets_seen,
                      retired_before_reset));
