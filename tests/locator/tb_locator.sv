@@ -10,7 +10,9 @@ module tb_locator;
   logic [2:0]       in_slot;
   logic [8:0]       in_component;
   logic             in_zero_start;
+  logic             in_carried;
   logic [63:0]      in_word;
+  logic             in_spill_free;
   logic             out_valid;
   logic [2:0]       out_slot;
   logic [8:0]       out_component;
@@ -20,6 +22,8 @@ module tb_locator;
   logic [31:0]      out_record;
   logic [1:0]       out_flip_count;
   logic [2:0][9:0]  out_flip_position;
+  logic [1:0]       out_spill_count;
+  logic [2:0][9:0]  out_spill_position;
   logic [31:0]      out_update_previous;
   logic [31:0]      out_update_next;
 
@@ -174,6 +178,35 @@ module tb_locator;
     end
   endfunction
 
+  // Rule 2 and the spill: entries of 512 and above are held while the
+  // boundary is not carried. Free entries leave in M's order, up to three
+  // when the spill register is free, else only as many as keep three.
+  function automatic int held_in(input int merged [$], input bit carried);
+    int count;
+    count = 0;
+    foreach (merged[i]) begin
+      if (merged[i] >= 512 && !carried) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void split_spill(input int merged [$], input bit carried, input bit spill_free,
+                                      ref int kept [$], ref int spilled [$]);
+    int limit;
+    kept = {};
+    spilled = {};
+    limit = spill_free ? 3 : ((merged.size() > 3) ? merged.size() - 3 : 0);
+    foreach (merged[i]) begin
+      if (spilled.size() < limit && !(merged[i] >= 512 && !carried)) begin
+        spilled.push_back(merged[i]);
+      end else begin
+        kept.push_back(merged[i]);
+      end
+    end
+  endfunction
+
   // Items and what is expected of them
 
   typedef enum int {KNOWN_SET, NO_SET, ANY} kind_t;
@@ -182,6 +215,8 @@ module tb_locator;
     logic [2:0]  slot;
     logic [8:0]  component;
     logic        zero_start;
+    logic        carried;
+    logic        spill_free;
     logic [63:0] word;
     kind_t       kind;
     int          flips [$];
@@ -191,11 +226,14 @@ module tb_locator;
   item_t items [$];
 
   function automatic void add_item(input string label, input kind_t kind, input int flips [$],
-                                   input logic [30:0] syndrome, input logic [31:0] old_record, input logic zero_start);
+                                   input logic [30:0] syndrome, input logic [31:0] old_record, input logic zero_start,
+                                   input logic carried = 1'b0);
     item_t item;
     item.slot = 3'(random_below(6));
     item.component = 9'(random_below(512));
     item.zero_start = zero_start;
+    item.carried = carried;
+    item.spill_free = 1'b0;
     item.word = {old_record, 1'b0, syndrome};
     item.kind = kind;
     item.flips = flips;
@@ -223,6 +261,11 @@ module tb_locator;
   int seen_zero_start_commit = 0;
   int seen_parity_position = 0;
   int seen_four_reject = 0;
+  int seen_eager = 0;
+  int seen_mandatory = 0;
+  int seen_six = 0;
+  int seen_spill_commit = 0;
+  int seen_carried_commit = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -234,6 +277,8 @@ module tb_locator;
   task automatic check_output(input item_t item);
     int expected_flips [$];
     int merged [$];
+    int kept [$];
+    int spilled [$];
     int got_flips [$];
     bit expect_commit;
     logic decoded;
@@ -282,12 +327,34 @@ module tb_locator;
         fail($sformatf("%s: committed set does not give the syndrome", label));
       end
       merge(item.word[63:32], got_flips, merged);
-      if (merged.size() > 3 || out_record !== pack_record(merged)) begin
-        fail($sformatf("%s: record %h", label, out_record));
+      if (held_in(merged, item.carried) > 3) begin
+        fail($sformatf("%s: committed with %0d held entries", label, held_in(merged, item.carried)));
+      end
+      split_spill(merged, item.carried, item.spill_free, kept, spilled);
+      if (out_record !== pack_record(kept)) begin
+        fail($sformatf("%s: record %h, expected %h", label, out_record, pack_record(kept)));
+      end
+      if (int'(out_spill_count) != spilled.size()) begin
+        fail($sformatf("%s: %0d entries spilled, expected %p", label, out_spill_count, spilled));
+      end
+      for (int i = 0; i < 3; i++) begin
+        if (out_spill_position[i] !== ((i < spilled.size()) ? 10'(spilled[i]) : 10'd0)) begin
+          fail($sformatf("%s: spilled entry %0d is %0d, expected %p", label, i, out_spill_position[i], spilled));
+        end
+      end
+      if (spilled.size() > 0 && item.spill_free) begin
+        seen_eager++;
+      end
+      if (spilled.size() > 0 && !item.spill_free) begin
+        seen_mandatory++;
+      end
+      if (merged.size() == 6) begin
+        seen_six++;
       end
     end else if (out_commit === 1'b0) begin
-      if (out_record !== item.word[63:32] || out_flip_count !== 2'd0 || out_flip_position !== '0) begin
-        fail($sformatf("%s: rejected word changed", label));
+      if (out_record !== item.word[63:32] || out_flip_count !== 2'd0 || out_flip_position !== '0
+          || out_spill_count !== 2'd0 || out_spill_position !== '0) begin
+        fail($sformatf("%s: rejected word changed or spilled", label));
       end
     end else begin
       fail($sformatf("%s: commit unknown", label));
@@ -297,7 +364,7 @@ module tb_locator;
     expect_commit = 1'b0;
     if (item.kind == KNOWN_SET && decoded) begin
       merge(item.word[63:32], item.flips, merged);
-      expect_commit = merged.size() <= 3;
+      expect_commit = held_in(merged, item.carried) <= 3;
       foreach (item.flips[i]) begin
         if (item.zero_start && item.flips[i] < 512) begin
           expect_commit = 1'b0;
@@ -311,10 +378,16 @@ module tb_locator;
       if (merged.size() == 0 && out_commit === 1'b1) begin
         seen_emptied++;
       end
-      if (merged.size() > 3 && out_commit === 1'b0) begin
+      if (held_in(merged, item.carried) > 3 && out_commit === 1'b0) begin
         seen_overflow++;
       end
-      if (item.zero_start && merged.size() <= 3) begin
+      if (merged.size() > 3 && held_in(merged, item.carried) <= 3 && out_commit === 1'b1) begin
+        seen_spill_commit++;
+      end
+      if (item.carried && merged.size() > 3 && held_in(merged, 1'b0) > 3 && out_commit === 1'b1) begin
+        seen_carried_commit++;
+      end
+      if (item.zero_start && held_in(merged, item.carried) <= 3) begin
         if (expect_commit && out_commit === 1'b1) begin
           seen_zero_start_commit++;
         end else if (!expect_commit && out_commit === 1'b0) begin
@@ -343,12 +416,15 @@ module tb_locator;
   // edge, and holds checked while advance is low
 
   int in_flight [$];
+  int moves [$];
   int next_item = 0;
   int stall_percent = 0;
   int gap_percent = 0;
 
   logic [31:0]     held_record;
   logic [2:0][9:0] held_position;
+  logic [1:0]      held_spill_count;
+  logic [2:0][9:0] held_spill_position;
   logic [31:0]     held_update_previous;
   logic [31:0]     held_update_next;
   logic [17:0]     held_flags;
@@ -356,6 +432,8 @@ module tb_locator;
   task automatic hold_snapshot();
     held_record = out_record;
     held_position = out_flip_position;
+    held_spill_count = out_spill_count;
+    held_spill_position = out_spill_position;
     held_update_previous = out_update_previous;
     held_update_next = out_update_next;
     held_flags = {out_valid, out_slot, out_component, out_decoded, out_commit, out_reject, out_flip_count};
@@ -366,6 +444,7 @@ module tb_locator;
       @(negedge clk);
       if (!advance && !rst) begin
         if (out_record !== held_record || out_flip_position !== held_position
+            || out_spill_count !== held_spill_count || out_spill_position !== held_spill_position
             || out_update_previous !== held_update_previous || out_update_next !== held_update_next
             || {out_valid, out_slot, out_component, out_decoded, out_commit, out_reject, out_flip_count} !== held_flags) begin
           fail("outputs moved while advance was low");
@@ -374,17 +453,20 @@ module tb_locator;
       hold_snapshot();
       rst = 1'b0;
       advance = random_below(100) >= stall_percent;
+      in_spill_free = 1'(random_below(2));
       in_valid = 1'b0;
       if (next_item < last_item && random_below(100) >= gap_percent) begin
         in_valid = 1'b1;
         in_slot = items[next_item].slot;
         in_component = items[next_item].component;
         in_zero_start = items[next_item].zero_start;
+        in_carried = items[next_item].carried;
         in_word = items[next_item].word;
       end else begin
         in_slot = 3'(random_below(8));
         in_component = 9'(random_below(512));
         in_zero_start = 1'(random_below(2));
+        in_carried = 1'(random_below(2));
         in_word[63:32] = random_below(32'hffff_ffff);
         in_word[31:0] = random_below(32'hffff_ffff);
       end
@@ -394,12 +476,22 @@ module tb_locator;
             fail("output without an item");
           end else begin
             check_output(items[in_flight.pop_front()]);
+            void'(moves.pop_front());
           end
         end else if (out_valid !== 1'b0) begin
           fail("out_valid unknown");
         end
+
+        // The output stage takes in_spill_free with the item's eighth move
+        foreach (moves[i]) begin
+          moves[i]++;
+          if (moves[i] == LATENCY) begin
+            items[in_flight[i]].spill_free = in_spill_free;
+          end
+        end
         if (in_valid) begin
           in_flight.push_back(next_item);
+          moves.push_back(1);
           next_item++;
         end
       end
@@ -418,6 +510,7 @@ module tb_locator;
     repeat (cycles - 1) @(negedge clk);
     dropped += in_flight.size();
     in_flight = {};
+    moves = {};
   endtask
 
   // Watchdog, well above the 30,000 cycles that the run takes
@@ -442,7 +535,9 @@ module tb_locator;
     in_slot = '0;
     in_component = '0;
     in_zero_start = 1'b0;
+    in_carried = 1'b0;
     in_word = '0;
+    in_spill_free = 1'b0;
     #1;
     repeat (3) @(negedge clk);
     rst = 1'b0;
@@ -506,7 +601,7 @@ module tb_locator;
       syndrome = 31'(random_below(32'h8000_0000));
       old_record = n % 2 == 0 ? 32'd0 : random_record(int'(random_below(4)));
       zero_start = n % 2 == 0 ? 1'b0 : 1'(random_below(2));
-      add_item("random", ANY, flips, syndrome, old_record, zero_start);
+      add_item("random", ANY, flips, syndrome, old_record, zero_start, 1'(random_below(2)));
     end
     stall_percent = 20;
     gap_percent = 10;
@@ -534,17 +629,44 @@ module tb_locator;
       end
       old_record = pack_record(old_entries);
       zero_start = 1'(random_below(2));
-      add_item(n % 3 == 0 ? "merge high" : "merge", KNOWN_SET, entries, syndrome_of(entries), old_record, zero_start);
+      add_item(n % 3 == 0 ? "merge high" : "merge", KNOWN_SET, entries, syndrome_of(entries), old_record, zero_start,
+               1'(random_below(2)));
     end
     stall_percent = 25;
     gap_percent = 10;
     run_items(items.size());
     $display("merges done, %0d checked", checked);
 
-    $display("seen: %0d toggles, %0d emptied records, %0d overflows, %0d zero-start rejects, %0d zero-start commits, %0d sets with 1023, %0d four-error rejects",
+    // Held and free entries: records and sets drawn from one half each, so
+    // that merges of up to six entries hold anything from none to six
+    // entries of 512 and above, carried or not
+    // One draw per statement, since argument order is up to the simulator
+    for (int n = 0; n < 3000; n++) begin
+      int count;
+      int lowest;
+      count = int'(random_below(4));
+      lowest = 512 * int'(random_below(2));
+      distinct_positions(count, lowest, old_entries);
+      do begin
+        count = 1 + int'(random_below(3));
+        lowest = 512 * int'(random_below(2));
+        distinct_positions(count, lowest, flips);
+      end while (contains(flips, 1023) && flips.size() == 1);
+      old_record = pack_record(old_entries);
+      add_item("held", KNOWN_SET, flips, syndrome_of(flips), old_record, 1'b0, 1'(random_below(2)));
+    end
+    stall_percent = 25;
+    gap_percent = 10;
+    run_items(items.size());
+    $display("held and free entries done, %0d checked", checked);
+
+    $display("seen: %0d toggles, %0d emptied records, %0d held overflows, %0d zero-start rejects, %0d zero-start commits, %0d sets with 1023, %0d four-error rejects",
              seen_toggle, seen_emptied, seen_overflow, seen_zero_start_reject, seen_zero_start_commit, seen_parity_position, seen_four_reject);
+    $display("seen: %0d eager spills, %0d mandatory spills, %0d merges of six, %0d commits over three entries, %0d of them carried",
+             seen_eager, seen_mandatory, seen_six, seen_spill_commit, seen_carried_commit);
     if (seen_toggle == 0 || seen_emptied == 0 || seen_overflow == 0 || seen_zero_start_reject == 0
-        || seen_zero_start_commit == 0 || seen_parity_position == 0 || seen_four_reject == 0 || random_commits == 0) begin
+        || seen_zero_start_commit == 0 || seen_parity_position == 0 || seen_four_reject == 0 || random_commits == 0
+        || seen_eager == 0 || seen_mandatory == 0 || seen_six == 0 || seen_spill_commit == 0 || seen_carried_commit == 0) begin
       fail("a required case never occurred");
     end
     if (checked + dropped != items.size()) begin
@@ -552,9 +674,11 @@ module tb_locator;
     end
     $display("%0d items checked, %0d dropped by reset, %0d commits, %0d errors", checked, dropped, commits, errors);
     if (errors != 0) begin
-      $fatal(1, "locator test FAILED");
+      $display("BENCH FAIL");
+      $error("locator test: %0d errors", errors);
+    end else begin
+      $display("BENCH PASS");
     end
-    $display("locator test PASSED");
     $finish;
   end
 
