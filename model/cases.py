@@ -3,16 +3,21 @@
 import argparse
 import os
 import sys
+from multiprocessing import Pool
 
 import numpy as np
 
+import component
+import figures
 import patterns
 import window
 
+SIZE = 512
 FIRST = 0x0100
 TERMINATOR = "FFFFFFFFFF"
 
-WORKLOAD_RATE = 0.00239
+# first rate of the threshold bisection at which the spill rule fails
+WORKLOAD_RATE = 0.004418
 WORKLOAD_BOUNDARIES = 24
 WORKLOAD_TAIL = 5
 WORKLOAD_SEEDS = range(1, 50)
@@ -26,6 +31,18 @@ DIAGONAL_SEED = 31
 DIAGONAL_BOUNDARIES = 12
 DIAGONAL_GROUP = 8
 QUEUE_DEPTH = 16
+BETWEEN_RATE = 0.0035
+BETWEEN_SEEDS = range(1, 50)
+WRONG_TRIPLE_SEED = 41
+WRONG_TRIPLE_BOUNDARIES = 8
+HELD_SEED = 51
+HELD_BOUNDARIES = 8
+FULL_RECORDS_SEED = 61
+FULL_RECORDS_BOUNDARIES = 10
+GRID_ROWS = 4
+GRID_COLUMNS = 3
+# free columns kept back, so that wrong triples inside them are still found quickly
+GRID_SPARE = 200
 
 MARGINS = (None, (0, 0), (4, 1), "final")
 COMMAND = "make cases"
@@ -59,18 +76,183 @@ def diagonal_errors():
     return errors
 
 
-def corrected(errors, boundaries, **options):
+def uncorrected(errors, boundaries, **options):
     result = window.run_stream(errors, FIRST, boundaries, **options)
-    return all(not result.residual(block).any() for block in range(FIRST, FIRST + boundaries))
+    result.check_output_order()
+    return [block for block in range(FIRST, FIRST + boundaries) if result.residual(block).any()]
+
+
+def corrected(errors, boundaries, **options):
+    return not uncorrected(errors, boundaries, **options)
+
+
+def with_margins(errors, boundaries):
+    return all(corrected(errors, boundaries, skip=margin) for margin in MARGINS)
 
 
 def workload_seed():
     """First seed whose stream the model corrects in full, also with one sweep less per boundary."""
     for seed in WORKLOAD_SEEDS:
-        errors = workload_errors(seed)
-        if all(corrected(errors, WORKLOAD_BOUNDARIES, skip=margin) for margin in MARGINS):
+        if with_margins(workload_errors(seed), WORKLOAD_BOUNDARIES):
             return seed
     raise RuntimeError("no workload seed passes every margin run")
+
+
+def between_errors(seed):
+    blocks = WORKLOAD_BOUNDARIES - WORKLOAD_TAIL
+    return patterns.random_errors(patterns.uniforms(seed, blocks), BETWEEN_RATE, FIRST)
+
+
+def between_seed():
+    """First seed that the three-entry record leaves with errors and the spill rule corrects with margins."""
+    for seed in BETWEEN_SEEDS:
+        errors = between_errors(seed)
+        left = uncorrected(errors, WORKLOAD_BOUNDARIES, rule=component.RULE_THREE_ENTRIES)
+        if left and with_margins(errors, WORKLOAD_BOUNDARIES):
+            return seed, left
+    raise RuntimeError(f"no seed at {BETWEEN_RATE} separates the two rules")
+
+
+# Stall grids
+#
+# A grid is GRID_ROWS rows of one block with errors in the same GRID_COLUMNS
+# columns. Each row has two more errors, chosen so that its five errors
+# decode to a wrong triple in the row's own block. The row components commit
+# the triples while their boundary is the newest. After its carry-in, the
+# next boundary undoes the triples and fixes the two extra errors, and each
+# row is left with the grid's three errors on top of its three entries. The
+# column components see four errors and wait for the rows, so the grid is
+# corrected only if a row may commit six merged entries.
+
+def wrong_triple(generator, grid, free, tries=4000, rounds=25):
+    """(extra columns, triple columns) of one row, every column taken from free, or None."""
+    pool = np.array(sorted(free), dtype=np.int64)
+    for _ in range(rounds):
+        first = generator.integers(0, pool.size, tries)
+        second = generator.integers(0, pool.size - 1, tries)
+        second += second >= first
+        pairs = np.stack([pool[first], pool[second]], axis=1)
+        positions = component.HALF + np.concatenate([np.broadcast_to(grid, (tries, len(grid))), pairs], axis=1)
+        delta1, delta3, delta5 = component.update_syndromes(positions)
+        s1 = np.bitwise_xor.reduce(delta1, axis=1)
+        s3 = np.bitwise_xor.reduce(delta3, axis=1)
+        s5 = np.bitwise_xor.reduce(delta5, axis=1)
+        found, count = component.solve(s1, s3, s5, np.ones(tries, dtype=np.int64))
+        for index in np.flatnonzero(count == 3):
+            triple = found[index] - component.HALF
+            if (triple < 0).any():
+                continue
+            columns = set(int(column) for column in triple)
+            extra = set(int(column) for column in pairs[index])
+            if columns <= free - extra:
+                return sorted(extra), sorted(columns)
+    return None
+
+
+def stall_grid(generator, block, rows, columns, attempts=10):
+    """Place one grid in block, taking its indices out of the sets rows and columns."""
+    for _ in range(attempts):
+        grid_rows = sorted(int(row) for row in generator.choice(sorted(rows), GRID_ROWS, replace=False))
+        grid = sorted(int(column) for column in generator.choice(sorted(columns), GRID_COLUMNS, replace=False))
+        free = columns - set(grid)
+        layout = []
+        for row in grid_rows:
+            found = wrong_triple(generator, np.array(grid), free)
+            if found is None:
+                break
+            extra, triple = found
+            free -= set(extra) | set(triple)
+            layout.append((row, grid, extra, triple))
+        else:
+            for row, _, extra, _ in layout:
+                block[row, grid + extra] = True
+            rows -= set(grid_rows)
+            columns.intersection_update(free)
+            return layout
+    raise RuntimeError("no stall grid found")
+
+
+def check_grid_row(events, grid, triple):
+    """A grid row commits its wrong triple before the carry-in and the grid after it, spilling the triple."""
+    high = [component.HALF + column for column in triple]
+    columns = [component.HALF + column for column in grid]
+    wanted = [(False, high, [], high), (True, columns, high, columns)]
+    got = [(event["carried"], event["flips"], sorted(event["spill"]), event["record"]) for event in events]
+    if got != wanted:
+        raise RuntimeError(f"grid row commits {got}, expected {wanted}")
+
+
+def watched_run(errors, boundaries, watch):
+    result = window.run_stream(errors, FIRST, boundaries, watch=watch)
+    events = {}
+    for event in result.watched:
+        events.setdefault((event["boundary"], event["component"]), []).append(event)
+    return events
+
+
+def wrong_triple_errors():
+    """One stall grid in the third block."""
+    generator = np.random.default_rng(WRONG_TRIPLE_SEED)
+    block = np.zeros((SIZE, SIZE), dtype=bool)
+    layout = stall_grid(generator, block, set(range(SIZE)), set(range(SIZE)))
+    return {FIRST + 2: block}, layout
+
+
+def held_errors():
+    """Entries held through the carry-in of the third boundary, then spilled after it.
+
+    Row q of the second block has one error in each of four columns r, and
+    row r of the third block has two more, so component r of the third
+    boundary commits one free and two held entries in its first epoch. A
+    wrong triple in another row of the third block is held until the
+    carry-in and spilled after it, when that row decodes the grid columns
+    whose components in the fourth boundary see four errors until then.
+    """
+    generator = np.random.default_rng(HELD_SEED)
+    lower = np.zeros((SIZE, SIZE), dtype=bool)
+    middle = np.zeros((SIZE, SIZE), dtype=bool)
+    upper = np.zeros((SIZE, SIZE), dtype=bool)
+    indices = [int(index) for index in generator.permutation(SIZE)]
+    row_q = indices.pop()
+    mixed = [indices.pop() for _ in range(4)]
+    for row in mixed:
+        lower[row_q, row] = True
+        for _ in range(2):
+            middle[row, indices.pop()] = True
+    row = indices.pop()
+    grid = sorted(indices.pop() for _ in range(GRID_COLUMNS))
+    free = set(indices)
+    found = wrong_triple(generator, np.array(grid), free)
+    if found is None:
+        raise RuntimeError("no wrong triple found for the held-entry case")
+    extra, triple = found
+    free -= set(extra) | set(triple)
+    for column in grid + extra:
+        middle[row, column] = True
+    for column in grid:
+        spread = [int(index) for index in generator.choice(sorted(free), 3, replace=False)]
+        free -= set(spread)
+        upper[column, spread] = True
+    layout = {"row_q": row_q, "mixed": mixed, "row": row, "grid": grid, "extra": extra, "triple": triple}
+    return {FIRST + 1: lower, FIRST + 2: middle, FIRST + 3: upper}, layout
+
+
+def full_records_errors():
+    """As many stall grids as fit in every other block, so that rows spill three entries each at once."""
+    generator = np.random.default_rng(FULL_RECORDS_SEED)
+    errors = {}
+    grids = {}
+    for offset in range(1, FULL_RECORDS_BOUNDARIES - 2, 2):
+        block = np.zeros((SIZE, SIZE), dtype=bool)
+        columns = set(range(SIZE))
+        rows = set(range(SIZE))
+        count = 0
+        while len(columns) >= GRID_COLUMNS + GRID_ROWS * 5 + GRID_SPARE:
+            stall_grid(generator, block, rows, columns)
+            count += 1
+        errors[FIRST + offset] = block
+        grids[FIRST + offset] = count
+    return errors, grids
 
 
 def format_case(errors, boundaries, comments):
@@ -116,14 +298,30 @@ def parse_case(text):
     return first, boundaries, errors
 
 
-def build(out):
+def listed(values):
+    return ", ".join(str(value) for value in values)
+
+
+def left_with_errors(blocks):
+    if not blocks:
+        return "with the three-entry record (study) every block is corrected too"
+    named = ", ".join(f"{block:04X}" for block in blocks)
+    return f"with the three-entry record (study) block{'s' if len(blocks) > 1 else ''} {named} " \
+           f"{'are' if len(blocks) > 1 else 'is'} left with errors"
+
+
+def build(out, workers):
     os.makedirs(out, exist_ok=True)
     written = []
 
+    with Pool(workers) as pool:
+        low, high, _ = figures.threshold(pool)
+    if high != WORKLOAD_RATE:
+        raise RuntimeError(f"the spill rule's threshold bisection now fails first at {high}, not at {WORKLOAD_RATE}")
     seed = workload_seed()
     errors = workload_errors(seed)
     written.append(("workload", errors, WORKLOAD_BOUNDARIES, [
-        f"seed {seed}, rate {WORKLOAD_RATE}",
+        f"seed {seed}, rate {WORKLOAD_RATE}, the first rate above the threshold on the model's bisection grid",
         f"errors on blocks {FIRST:04X} to {FIRST + WORKLOAD_BOUNDARIES - WORKLOAD_TAIL - 1:04X}, "
         f"the last {WORKLOAD_TAIL} blocks are zero",
         "the model corrects every block, also with one sweep less for every boundary",
@@ -162,6 +360,64 @@ def build(out):
         "the model corrects every block",
     ]))
 
+    seed, left = between_seed()
+    errors = between_errors(seed)
+    written.append(("threshold", errors, WORKLOAD_BOUNDARIES, [
+        f"seed {seed}, rate {BETWEEN_RATE}",
+        f"errors on blocks {FIRST:04X} to {FIRST + WORKLOAD_BOUNDARIES - WORKLOAD_TAIL - 1:04X}, "
+        f"the last {WORKLOAD_TAIL} blocks are zero",
+        "the model corrects every block, also with one sweep less for every boundary",
+        left_with_errors(left),
+    ]))
+
+    errors, layout = wrong_triple_errors()
+    left = uncorrected(errors, WRONG_TRIPLE_BOUNDARIES, rule=component.RULE_THREE_ENTRIES)
+    if not with_margins(errors, WRONG_TRIPLE_BOUNDARIES) or left != [FIRST + 2]:
+        raise RuntimeError("wrong-triple case does not separate the two rules")
+    events = watched_run(errors, WRONG_TRIPLE_BOUNDARIES, [(FIRST + 2, row) for row, *_ in layout])
+    for row, grid, _, triple in layout:
+        check_grid_row(events.get((FIRST + 2, row), []), grid, triple)
+    rows = "; ".join(f"row {row}, extra columns {listed(extra)}, triple {listed(triple)}"
+                     for row, _, extra, triple in layout)
+    written.append(("s1_undo", errors, WRONG_TRIPLE_BOUNDARIES, [
+        f"seed {WRONG_TRIPLE_SEED}, one grid in block {FIRST + 2:04X}, columns {listed(layout[0][1])}",
+        f"the five errors of each grid row decode to a wrong triple in its own block: {rows}",
+        "the model corrects every block, also with one sweep less for every boundary",
+        left_with_errors(left),
+    ]))
+
+    errors, layout = held_errors()
+    if not with_margins(errors, HELD_BOUNDARIES):
+        raise RuntimeError("held-entry case is not corrected by the model")
+    events = watched_run(errors, HELD_BOUNDARIES, [(FIRST + 2, row) for row in layout["mixed"] + [layout["row"]]])
+    check_grid_row(events.get((FIRST + 2, layout["row"]), []), layout["grid"], layout["triple"])
+    for row in layout["mixed"]:
+        got = [(event["carried"], event["spill"], len(event["record"])) for event in events.get((FIRST + 2, row), [])]
+        if got != [(False, [layout["row_q"]], 2)]:
+            raise RuntimeError(f"component {row} of the held-entry case commits {got}")
+    written.append(("carry_hold", errors, HELD_BOUNDARIES, [
+        f"seed {HELD_SEED}, block {FIRST + 1:04X} row {layout['row_q']} has errors in columns "
+        f"{listed(layout['mixed'])}, and those rows of block {FIRST + 2:04X} have two more each",
+        f"so components {listed(layout['mixed'])} of boundary {FIRST + 2:04X} commit one free and two held entries "
+        "before its carry-in",
+        f"block {FIRST + 2:04X} row {layout['row']} decodes to the wrong triple {listed(layout['triple'])}, held "
+        f"until the carry-in and spilled after it, when the row decodes columns {listed(layout['grid'])}",
+        "the model corrects every block, also with one sweep less for every boundary",
+    ]))
+
+    errors, grids = full_records_errors()
+    left = uncorrected(errors, FULL_RECORDS_BOUNDARIES, rule=component.RULE_THREE_ENTRIES)
+    if not with_margins(errors, FULL_RECORDS_BOUNDARIES):
+        raise RuntimeError("full-records case is not corrected by the model")
+    result = window.run_stream(errors, FIRST, FULL_RECORDS_BOUNDARIES, spill="mandatory")
+    written.append(("retire_stall", errors, FULL_RECORDS_BOUNDARIES, [
+        f"seed {FULL_RECORDS_SEED}, " + ", ".join(f"{count} grids in block {block:04X}" for block, count in grids.items()),
+        f"{result.statistics['mandatory_spills']} commits merge six entries and spill three, "
+        f"{GRID_ROWS * sum(grids.values()) // len(grids)} of them in one phase of each boundary after its carry-in",
+        "the model corrects every block, also with one sweep less for every boundary",
+        left_with_errors(left),
+    ]))
+
     for name, errors, boundaries, comments in written:
         header = [f"generated by model/cases.py with '{COMMAND}', do not edit"] + comments
         text = format_case(errors, boundaries, header)
@@ -174,8 +430,9 @@ def build(out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--workers", type=int, default=3)
     arguments = parser.parse_args()
-    build(arguments.out)
+    build(arguments.out, arguments.workers)
 
 
 if __name__ == "__main__":

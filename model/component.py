@@ -13,6 +13,12 @@ REJECT_NO_SOLUTION = 1
 REJECT_RECORD_FULL = 2
 REJECT_ZERO_START = 3
 
+# rule 2 as built, and the two records of the threshold study
+RULE_SPILL = "spill"
+RULE_THREE_ENTRIES = "three_entries"
+RULE_UNLIMITED = "unlimited"
+RULES = (RULE_SPILL, RULE_THREE_ENTRIES, RULE_UNLIMITED)
+
 _CHIEN_EXPONENTS = np.arange(gf.ORDER, dtype=np.int64)
 
 
@@ -156,11 +162,25 @@ def merge_records(record, record_count, flips, flip_count):
     return merged, merged_count
 
 
-def decode(s1, s3, s5, parity, record, record_count, zero_start, record_limit=RECORD_SIZE):
+def _compact(entries, keep):
+    """Entries where keep is set, moved to the front in their order and padded with -1."""
+    order = np.argsort(~keep, axis=1, kind="stable")
+    compacted = np.take_along_axis(entries, order, axis=1)
+    count = keep.sum(axis=1)
+    compacted[np.arange(entries.shape[1])[None, :] >= count[:, None]] = -1
+    return compacted, count
+
+
+def decode(s1, s3, s5, parity, record, record_count, zero_start, carried=False, rule=RULE_SPILL,
+           spill_free=None):
     """Decoding rule over N words given as arrays. Returns a dict of arrays.
 
-    record_limit other than three only serves the study of full records; the
-    record array must then be that wide.
+    carried tells, per word, whether the boundary's carry-in into its
+    successor has ended, and spill_free whether the unit's spill register is
+    empty and not loading. With spill_free None the record keeps every
+    entry and grows by up to three columns. Otherwise free entries are
+    spilled as the unit does: up to three when its spill register is empty,
+    and only as many as keep three in the record when it is not.
     """
     s1 = np.asarray(s1, dtype=np.int64)
     s3 = np.asarray(s3, dtype=np.int64)
@@ -170,14 +190,25 @@ def decode(s1, s3, s5, parity, record, record_count, zero_start, record_limit=RE
     record = record.reshape(s1.size, record.shape[-1] if record.ndim > 1 else RECORD_SIZE)
     record_count = np.asarray(record_count, dtype=np.int64)
     zero_start = np.broadcast_to(np.asarray(zero_start, dtype=bool), s1.shape)
+    carried = np.broadcast_to(np.asarray(carried, dtype=bool), s1.shape)
+    if rule not in RULES:
+        raise ValueError(f"unknown decoding rule {rule!r}")
 
     decoded = (s1 | s3 | s5 | parity) != 0
     flips, flip_count = solve(s1, s3, s5, parity)
     exists = flip_count >= 0
     merged, merged_count = merge_records(record, record_count, np.where(flips >= 0, flips, -1), np.maximum(flip_count, 0))
+    valid = merged >= 0
+    held = valid & (merged >= HALF) & ~carried[:, None]
+    held_count = held.sum(axis=1)
     low_flip = ((flips >= 0) & (flips < HALF)).any(axis=1)
     zero_start_violation = exists & zero_start & low_flip
-    record_full = exists & (merged_count > record_limit)
+    if rule == RULE_SPILL:
+        record_full = exists & (held_count > RECORD_SIZE)
+    elif rule == RULE_THREE_ENTRIES:
+        record_full = exists & (merged_count > RECORD_SIZE)
+    else:
+        record_full = np.zeros(s1.shape, dtype=bool)
 
     reason = np.full(s1.shape, REJECT_NONE, dtype=np.int64)
     reason[decoded & record_full] = REJECT_RECORD_FULL
@@ -186,8 +217,22 @@ def decode(s1, s3, s5, parity, record, record_count, zero_start, record_limit=RE
     commit = decoded & (reason == REJECT_NONE)
     reject = decoded & ~commit
 
-    new_record = np.where(commit[:, None], merged[:, :record.shape[1]], record)
-    new_record_count = np.where(commit, merged_count, record_count)
+    # spill of free entries, in the merged order
+    spilled = np.zeros(merged.shape, dtype=bool)
+    if spill_free is not None:
+        spill_free = np.broadcast_to(np.asarray(spill_free, dtype=bool), s1.shape)
+        free = valid & ~held
+        mandatory = np.maximum(merged_count - RECORD_SIZE, 0)
+        wanted = np.where(spill_free, np.minimum(free.sum(axis=1), RECORD_SIZE), mandatory)
+        spilled = free & (np.cumsum(free, axis=1) <= wanted[:, None]) & commit[:, None]
+        if (merged_count - spilled.sum(axis=1) > RECORD_SIZE)[commit].any():
+            raise AssertionError("a committed record keeps more than three entries after its spill")
+    kept, kept_count = _compact(merged, valid & ~spilled)
+    spill, spill_count = _compact(merged, spilled)
+
+    width = merged.shape[1]
+    padded = np.full((s1.size, width), -1, dtype=np.int64)
+    padded[:, :record.shape[1]] = np.where(np.arange(record.shape[1])[None, :] < record_count[:, None], record, -1)
     return {
         "decoded": decoded,
         "commit": commit,
@@ -195,19 +240,26 @@ def decode(s1, s3, s5, parity, record, record_count, zero_start, record_limit=RE
         "reason": reason,
         "flips": np.where(commit[:, None], flips, -1),
         "flip_count": np.where(commit, flip_count, 0),
-        "record": new_record,
-        "record_count": new_record_count,
+        "held_count": np.where(commit, held_count, 0),
+        "merged_count": np.where(commit, merged_count, 0),
+        "record": np.where(commit[:, None], kept, padded),
+        "record_count": np.where(commit, kept_count, record_count),
+        "spill": spill[:, :RECORD_SIZE],
+        "spill_count": spill_count,
     }
 
 
-def decode_word(word, zero_start, component):
+def decode_word(word, zero_start, component, carried=False, spill_free=True, rule=RULE_SPILL):
     """Locator outputs for one bank word, as the unit interface names them."""
     s1, s3, s5, parity, record = unpack_word(word)
     padded = record + [0] * (RECORD_SIZE - len(record))
-    result = decode([s1], [s3], [s5], [parity], [padded], [len(record)], [zero_start])
+    result = decode([s1], [s3], [s5], [parity], [padded], [len(record)], [zero_start], [carried], rule,
+                    [spill_free])
     commit = bool(result["commit"][0])
     flip_count = int(result["flip_count"][0])
     flips = [int(position) for position in result["flips"][0][:flip_count]]
+    spill_count = int(result["spill_count"][0])
+    spill = [int(position) for position in result["spill"][0][:spill_count]]
     if commit:
         entries = [int(position) for position in result["record"][0][:int(result["record_count"][0])]]
         out_record = pack_word(0, 0, 0, 0, entries) >> 32
@@ -221,6 +273,8 @@ def decode_word(word, zero_start, component):
         "record": out_record,
         "flip_count": flip_count,
         "flip_position": flips + [0] * (RECORD_SIZE - flip_count),
+        "spill_count": spill_count,
+        "spill_position": spill + [0] * (RECORD_SIZE - spill_count),
         "update_previous": update_word(HALF + component),
         "update_next": update_word(component),
     }

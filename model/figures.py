@@ -7,6 +7,7 @@ from multiprocessing import Pool
 
 import numpy as np
 
+import component
 import patterns
 import window
 
@@ -14,29 +15,34 @@ FIRST = 0x0100
 BLOCKS = 30
 TAIL = 5
 SEEDS = (1, 2, 3)
-WIDE_RECORD = 12
+BISECTION = (1.0e-3, 8.0e-3, 9)
+RULE_NAMES = {
+    component.RULE_SPILL: "spill rule (as built)",
+    component.RULE_THREE_ENTRIES: "three-entry record (study only)",
+    component.RULE_UNLIMITED: "record without limit (study only)",
+}
 
 
-def uncorrected(draws, rate, record_limit=3, **options):
+def uncorrected(draws, rate, rule=component.RULE_SPILL, **options):
     """Blocks left with errors after a run of the stream."""
     errors = patterns.random_errors(draws, rate, FIRST)
-    result = window.run_stream(errors, FIRST, draws.shape[0] + TAIL, record_limit=record_limit, **options)
+    result = window.run_stream(errors, FIRST, draws.shape[0] + TAIL, rule=rule, **options)
     blocks = [block for block in range(FIRST, FIRST + draws.shape[0] + TAIL) if result.residual(block).any()]
     return blocks, result
 
 
 def _job(arguments):
-    seed, rate, record_limit = arguments
-    blocks, result = uncorrected(patterns.uniforms(seed, BLOCKS), rate, record_limit)
-    return seed, rate, record_limit, blocks, dict(result.statistics)
+    seed, rate, rule = arguments
+    blocks, result = uncorrected(patterns.uniforms(seed, BLOCKS), rate, rule)
+    return seed, rate, rule, blocks, dict(result.statistics)
 
 
-def bisect(pool, record_limit, low, high, steps):
+def bisect(pool, rule, low, high, steps):
     """Highest rate on a grid between low and high at which every seed corrects every block."""
     history = []
     for _ in range(steps):
         rate = round((low + high) / 2, 7)
-        outcomes = pool.map(_job, [(seed, rate, record_limit) for seed in SEEDS])
+        outcomes = pool.map(_job, [(seed, rate, rule) for seed in SEEDS])
         passed = all(not blocks for _, _, _, blocks, _ in outcomes)
         history.append((rate, passed, [len(blocks) for _, _, _, blocks, _ in outcomes]))
         if passed:
@@ -46,36 +52,52 @@ def bisect(pool, record_limit, low, high, steps):
     return low, high, history
 
 
+def threshold(pool, rule=component.RULE_SPILL, steps=BISECTION[2]):
+    """(highest passing rate, lowest failing rate, history) of the bisection."""
+    low, high, _ = BISECTION
+    return bisect(pool, rule, low, high, steps)
+
+
 def threshold_figures(pool, steps):
     print("Threshold, {} blocks of errors and {} zero blocks, seeds {}, two sweeps per epoch, "
           "six slots".format(BLOCKS, TAIL, ", ".join(str(seed) for seed in SEEDS)))
     results = {}
-    for limit, name in ((3, "three-entry record"), (WIDE_RECORD, "record without limit (study only)")):
-        low, high, history = bisect(pool, limit, 1.0e-3, 8.0e-3, steps)
-        results[limit] = low
-        print(f"  {name}: corrects every block at {low:.5f}, fails at {high:.5f}")
+    for rule in component.RULES:
+        low, high, history = threshold(pool, rule, steps)
+        results[rule] = low
+        print(f"  {RULE_NAMES[rule]}: corrects every block at {low:.7f}, fails at {high:.7f}")
         for rate, passed, counts in history:
-            print(f"    rate {rate:.5f}  {'pass' if passed else 'fail'}  uncorrected blocks per seed {counts}")
+            print(f"    rate {rate:.7f}  {'pass' if passed else 'fail'}  uncorrected blocks per seed {counts}")
+    spill, unlimited = results[component.RULE_SPILL], results[component.RULE_UNLIMITED]
+    print(f"  spill rule against the record without limit: {100 * (spill / unlimited - 1):+.1f}%")
     return results
 
 
 def record_figures(pool, rates):
-    print("Decodes rejected only because the merged record would exceed three entries, over all seeds;"
-          " a block counts as caused by the limit when it is left with errors only with the limit")
-    print("  rate      rejected  decodes  blocks uncorrected (limit 3)  (no limit)  caused by the limit")
+    print("Decodes rejected by rule 2 and blocks left with errors, summed over seeds {}".format(
+        ", ".join(str(seed) for seed in SEEDS)))
+    print("  rate      rejected (spill)  (three entries)  decodes  uncorrected (spill)  (three entries)  (no limit)")
     for rate in rates:
-        jobs = [(seed, rate, 3) for seed in SEEDS] + [(seed, rate, WIDE_RECORD) for seed in SEEDS]
+        jobs = [(seed, rate, rule) for rule in component.RULES for seed in SEEDS]
         outcomes = pool.map(_job, jobs)
-        limited = outcomes[:len(SEEDS)]
-        free = outcomes[len(SEEDS):]
-        rejected = sum(statistics["reject_record_full"] for *_, statistics in limited)
-        decodes = sum(statistics["decodes"] for *_, statistics in limited)
-        bad_limited = sum(len(blocks) for _, _, _, blocks, _ in limited)
-        bad_free = sum(len(blocks) for _, _, _, blocks, _ in free)
-        caused = sum(len(set(a[3]) - set(b[3])) for a, b in zip(limited, free))
-        print(f"  {rate:.5f}  {rejected:8d}  {decodes:7d}  {bad_limited:28d}  {bad_free:10d}  {caused:19d}")
-        repeat = sum(statistics["oldest_repeat_commits"] for *_, statistics in limited)
-        print(f"    commits in the oldest boundary's second final sweep: {repeat}")
+        by_rule = {rule: outcomes[index * len(SEEDS):(index + 1) * len(SEEDS)]
+                   for index, rule in enumerate(component.RULES)}
+
+        def total(rule, key):
+            return sum(statistics[key] for *_, statistics in by_rule[rule])
+
+        def bad(rule):
+            return sum(len(blocks) for _, _, _, blocks, _ in by_rule[rule])
+        print(f"  {rate:.5f}  {total(component.RULE_SPILL, 'reject_record_full'):16d}"
+              f"  {total(component.RULE_THREE_ENTRIES, 'reject_record_full'):15d}"
+              f"  {total(component.RULE_SPILL, 'decodes'):7d}"
+              f"  {bad(component.RULE_SPILL):19d}  {bad(component.RULE_THREE_ENTRIES):15d}"
+              f"  {bad(component.RULE_UNLIMITED):10d}")
+        print(f"    spill rule, eager: {total(component.RULE_SPILL, 'spilled_entries')} entries spilled,"
+              f" {total(component.RULE_SPILL, 'retired_entries')} left for the retire walk,"
+              f" {total(component.RULE_SPILL, 'mandatory_spills')} commits with more than three entries merged;"
+              f" commits in the oldest boundary's second final sweep:"
+              f" {total(component.RULE_SPILL, 'oldest_repeat_commits')}")
 
 
 def timeline_run(errors, count, units, depth, cap):
@@ -100,7 +122,9 @@ def describe_timeline(result, title):
         ("carry-in entries", mean("carry_entries")),
         ("ingest and carry-in end", mean("carry_end")),
         ("oldest boundary's two sweeps end", mean("oldest_end")),
+        ("entries spilled in the epoch", mean("spilled")),
         ("retire records, end record included", mean("retire_records")),
+        ("port records, spills and retire", _port_mean(epochs)),
         ("retire end", mean("retire_end")),
         ("other boundaries' sweeps start", mean("rest_start")),
         ("each of their phases", _phase_mean(epochs)),
@@ -112,6 +136,11 @@ def describe_timeline(result, title):
     for label, (average, largest) in rows:
         print(f"    {label:40s} {average:8.0f} {largest:8.0f}")
     return rows
+
+
+def _port_mean(epochs):
+    values = [step["spilled"] + step["retire_records"] for step in epochs]
+    return sum(values) / len(values), max(values)
 
 
 def _phase_mean(epochs):
@@ -148,14 +177,13 @@ def main():
         if "threshold" in parts:
             thresholds = threshold_figures(pool, arguments.steps)
         if "records" in parts:
-            import cases
-            rate = cases.WORKLOAD_RATE
-            record_figures(pool, [round(rate * factor, 5) for factor in (0.9, 1.0, 1.05, 1.1, 1.2, 1.4, 1.6, 1.8)])
+            record_figures(pool, RECORD_RATES)
     if "timing" in parts:
         timing_figures()
 
 
 PLAN_RATE = 1200 / (512 * 512)
+RECORD_RATES = (0.00239, 0.00300, 0.00350, 0.00400, 0.00420, 0.00440, 0.00460)
 
 
 def timing_figures():
@@ -170,6 +198,10 @@ def timing_figures():
             result = timeline_run(errors, count, units, None, None)
             describe_timeline(result, f"{units} units")
             occupancy_figures(result, f"{units} units")
+        pairs = result.undo_pairs()
+        print(f"  flip records sent {result.statistics['flip_records']}, of which {2 * pairs} form {pairs} pairs of"
+              f" a flip and its undo, over {BLOCKS} blocks; with the record kept whole"
+              f" {window.run_stream(errors, FIRST, count, spill='keep').undo_pairs()} pairs")
 
     errors = patterns.random_errors(draws, cases.WORKLOAD_RATE, FIRST)
     print(f"Queue depth against epoch length at the threshold rate, 6 units, cap off")

@@ -3,19 +3,23 @@
 MODEL_PYTHON ?= python3
 MODEL_ENV = OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1
 MODEL_BUILD = $(BUILD)/model
-MODEL_CASES = workload light three_flips diagonal
+MODEL_WORKERS = 4
+MODEL_CASES = workload light three_flips diagonal threshold s1_undo carry_hold retire_stall
 
 .PHONY: cases model-check model-report
 
 cases:
-	$(MODEL_ENV) $(MODEL_PYTHON) model/cases.py --out tests/cases
+	$(MODEL_ENV) $(MODEL_PYTHON) model/cases.py --workers $(MODEL_WORKERS) --out tests/cases
 
 model-check:
 	mkdir -p $(MODEL_BUILD)
 	$(MODEL_ENV) $(MODEL_PYTHON) model/selftest.py
-	$(MODEL_ENV) $(MODEL_PYTHON) model/cases.py --out $(MODEL_BUILD)/cases
+	rm -rf $(MODEL_BUILD)/cases
+	$(MODEL_ENV) $(MODEL_PYTHON) model/cases.py --workers $(MODEL_WORKERS) --out $(MODEL_BUILD)/cases
+	test "$$(ls $(MODEL_BUILD)/cases | sort | tr '\n' ' ')" = "$$(printf '%s.err\n' $(MODEL_CASES) | sort | tr '\n' ' ')" \
+	  || { echo "model-check: the generated cases differ from MODEL_CASES" >&2; exit 1; }
 	for name in $(MODEL_CASES); do cmp tests/cases/$$name.err $(MODEL_BUILD)/cases/$$name.err || exit 1; done
 
 model-report:
 	mkdir -p $(MODEL_BUILD)
-	$(MODEL_ENV) $(MODEL_PYTHON) model/figures.py --workers 2 | tee $(MODEL_BUILD)/report.txt
+	$(MODEL_ENV) $(MODEL_PYTHON) model/figures.py --workers $(MODEL_WORKERS) | tee $(MODEL_BUILD)/report.txt

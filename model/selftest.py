@@ -30,9 +30,14 @@ def expect_failure(check, *arguments):
 
 # component decoder
 
-def decode_set(positions, record=(), zero_start=False, component_number=0):
+def decode_set(positions, record=(), zero_start=False, component_number=0, carried=False, spill_free=False,
+               rule=component.RULE_SPILL):
     word = component.pack_word(*component.syndrome_of(positions), list(record))
-    return component.decode_word(word, zero_start, component_number)
+    return component.decode_word(word, zero_start, component_number, carried, spill_free, rule)
+
+
+def record_of(entries):
+    return component.pack_word(0, 0, 0, 0, entries) >> 32
 
 
 def check_decodes(decoder, sets):
@@ -175,9 +180,9 @@ def merge_rules():
     # old order is kept even when it is not ascending
     result = decode_set([40], record=[800, 20])
     assert result["record"] == component.pack_word(0, 0, 0, 0, [800, 20, 40]) >> 32
-    # a full record rejects a fourth entry and leaves the word
+    # a full record of the study rule rejects a fourth entry and leaves the word
     word = component.pack_word(*component.syndrome_of([77]), [1, 2, 3])
-    result = component.decode_word(word, False, 0)
+    result = component.decode_word(word, False, 0, rule=component.RULE_THREE_ENTRIES)
     assert result["reject"] and result["reason"] == component.REJECT_RECORD_FULL
     assert result["record"] == word >> 32 and result["flip_count"] == 0
     # a full record accepts an undo
@@ -189,6 +194,70 @@ def merge_rules():
     # undo of every entry empties the record
     result = decode_set([1, 2, 3], record=[3, 1, 2])
     assert result["commit"] and result["record"] == 0
+
+
+def check_held_rule(decoder):
+    """Rule 2 counts held entries only, and a spill takes free entries in merged order."""
+    cases = [
+        # (flips, record, carried, register empty) -> (commit, spilled, record after)
+        (([900], [600, 700, 800], False, True), (False, [], [600, 700, 800])),
+        (([900], [600, 700, 800], True, True), (True, [600, 700, 800], [900])),
+        (([900], [600, 700, 800], True, False), (True, [600], [700, 800, 900])),
+        (([10, 800], [5, 600, 700], False, True), (True, [5, 10], [600, 700, 800])),
+        (([10, 800], [5, 600, 700], False, False), (True, [5, 10], [600, 700, 800])),
+        (([800], [600, 700, 5], False, False), (True, [5], [600, 700, 800])),
+        (([700, 900], [600, 700, 800], False, True), (True, [], [600, 800, 900])),
+        (([5, 900], [600, 700, 800], False, True), (False, [], [600, 700, 800])),
+        (([5, 900], [600, 700, 800], True, True), (True, [600, 700, 800], [5, 900])),
+        (([20, 30], [10, 40, 600], False, True), (True, [10, 40, 20], [600, 30])),
+        (([20, 30], [10, 40, 600], False, False), (True, [10, 40], [600, 20, 30])),
+        (([20, 30, 1023], [10, 40, 600], False, False), (True, [10, 40, 20], [600, 30, 1023])),
+        (([1, 2, 3], [], False, True), (True, [1, 2, 3], [])),
+        (([513, 514], [], False, True), (True, [], [513, 514])),
+    ]
+    for (flips, record, carried, empty), (commit, spilled, after) in cases:
+        result = decoder(flips, record, carried, empty)
+        got = (result["commit"], result["spill_position"][:result["spill_count"]])
+        assert got == (commit, spilled), f"{flips} on {record}, carried {carried}: {got}"
+        expected = record_of(after) if commit else component.pack_word(0, 0, 0, 0, record) >> 32
+        assert result["record"] == expected, f"{flips} on {record}, carried {carried}: record"
+        if not commit:
+            assert result["reason"] == component.REJECT_RECORD_FULL
+
+
+@test
+def held_entries_rule():
+    def spill_rule(flips, record, carried, empty):
+        return decode_set(flips, record, carried=carried, spill_free=empty)
+
+    def three_entries(flips, record, carried, empty):
+        return decode_set(flips, record, carried=carried, spill_free=empty, rule=component.RULE_THREE_ENTRIES)
+
+    def all_entries_held(flips, record, carried, empty):
+        return decode_set(flips, record, carried=False, spill_free=empty)
+    check_held_rule(spill_rule)
+    expect_failure(check_held_rule, three_entries)
+    expect_failure(check_held_rule, all_entries_held)
+
+    # no held entry is ever spilled, on random words
+    generator = np.random.default_rng(104)
+    for _ in range(3000):
+        record = sorted(int(p) for p in generator.choice(1024, int(generator.integers(4)), replace=False))
+        flips = [int(p) for p in generator.choice(1024, int(generator.integers(1, 4)), replace=False)]
+        carried = bool(generator.integers(2))
+        result = decode_set(flips, record, carried=carried, spill_free=bool(generator.integers(2)))
+        spilled = result["spill_position"][:result["spill_count"]]
+        assert carried or all(position < 512 for position in spilled), f"held entry spilled from {record}"
+        assert (result["record"] >> 30) <= 3
+
+    # a spill that would keep four entries is refused by the model itself
+    try:
+        component.decode(*([value] for value in component.syndrome_of([900])), [[600, 700, 800]], [3], [False],
+                         [False], component.RULE_UNLIMITED, [True])
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("a record of four held entries was written")
 
 
 @test
@@ -244,6 +313,52 @@ def zero_block_start():
         pass
     else:
         raise AssertionError("zero-block flag accepted on a boundary whose previous block has errors")
+
+
+def stream_outcome(window_run):
+    """Decodes, rejects and the flips per block of a run, which the spill timing must not change."""
+    keys = ("decodes", "commits", "flips", "reject_no_solution", "reject_record_full", "reject_zero_start")
+    counts = {key: window_run.statistics[key] for key in keys}
+    retired = {block: np.flatnonzero(bits).tolist() for block, bits in window_run.retired.items() if bits.any()}
+    committed = {block: np.flatnonzero(bits).tolist() for block, bits in window_run.committed.items() if bits.any()}
+    return counts, retired, committed
+
+
+def check_spill_timing(errors, count, rule):
+    outcomes = []
+    for spill, seed in (("keep", 0), ("eager", 0), ("mandatory", 0), ("random", 1), ("random", 2)):
+        result = window.run_stream(errors, cases.FIRST, count, rule=rule, spill=spill, spill_seed=seed, check=True)
+        result.check_output_order()
+        outcomes.append(stream_outcome(result))
+    for outcome in outcomes[1:]:
+        assert outcome == outcomes[0], "decodes or flips depend on when entries are spilled"
+    return outcomes[0]
+
+
+@test
+def spill_timing_changes_nothing():
+    # one of the few short streams in which rule 2 rejects a decode
+    errors = patterns.random_errors(patterns.uniforms(21, 8), 0.0044, cases.FIRST)
+    counts, _, _ = check_spill_timing(errors, 11, component.RULE_SPILL)
+    assert counts["reject_record_full"] > 0, "the run has no decode that rule 2 rejects"
+    expect_failure(check_spill_timing, errors, 11, component.RULE_THREE_ENTRIES)
+
+
+@test
+def output_order():
+    errors, result = small_stream(0.003, 14, 8, 2)
+    result.check_output_order()
+    assert any(event[0] == "flip" for event in result.output)
+    end = next(index for index, event in enumerate(result.output) if event[0] == "end")
+    boundary = result.output[end][1]
+    late = ("flip", boundary - 1, np.array([3]), np.array([4]))
+    result.output.insert(end + 1, late)
+    try:
+        result.check_output_order()
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("a flip after the end record that made its block final passed")
 
 
 @test

@@ -13,6 +13,7 @@ SIZE = 512
 INGEST_CYCLES = 257
 RETIRE_LATENCY = 3
 EPOCH_CAP = 2560
+SPILL_POLICIES = ("eager", "mandatory", "random", "keep")
 
 
 def raw_syndromes(previous_block, block):
@@ -43,11 +44,14 @@ class Window:
 
     errors maps a block number to its 512 x 512 boolean error map; absent
     blocks are zero. With timing on, every sweep phase and carry-in runs in
-    the cycle model and the epoch cap can cut sweeps.
+    the cycle model and the epoch cap can cut sweeps. spill says when a
+    unit's spill register is taken as empty: always (eager), never
+    (mandatory), at random, or not at all (keep, every entry stays in an
+    unbounded record). Decodes and the flips per block must not depend on it.
     """
 
     def __init__(self, errors, units=6, depth=None, cap=None, sweeps=2, timing_on=False,
-                 skip=None, check=False, record_limit=component.RECORD_SIZE):
+                 skip=None, check=False, rule=component.RULE_SPILL, spill=None, spill_seed=0, watch=()):
         self.errors = errors
         self.units = units
         self.depth = depth
@@ -56,13 +60,22 @@ class Window:
         self.timing_on = timing_on
         self.skip = skip
         self.check = check
-        self.record_limit = record_limit
+        self.rule = rule
+        if spill is None:
+            spill = "eager" if rule == component.RULE_SPILL else "keep"
+        if spill not in SPILL_POLICIES:
+            raise ValueError(f"unknown spill policy {spill!r}")
+        self.spill = spill
+        self.spill_random = np.random.default_rng(spill_seed)
+        self.watch = set(watch)
+        self.watched = []
         self.s1 = np.zeros((SLOTS, SIZE), dtype=np.int64)
         self.s3 = np.zeros((SLOTS, SIZE), dtype=np.int64)
         self.s5 = np.zeros((SLOTS, SIZE), dtype=np.int64)
         self.parity = np.zeros((SLOTS, SIZE), dtype=np.int64)
-        self.record = np.zeros((SLOTS, SIZE, record_limit), dtype=np.int64)
+        self.record = np.zeros((SLOTS, SIZE, component.RECORD_SIZE), dtype=np.int64)
         self.count = np.zeros((SLOTS, SIZE), dtype=np.int64)
+        self.carried = np.zeros(SLOTS, dtype=bool)
         self.slot_of = {}
         self.resident = []
         self.zero_start = set()
@@ -73,7 +86,7 @@ class Window:
         self.carry_occupancy = Counter()
         self.peak = Counter()
         self.timeline = []
-        self.retired_records = []
+        self.output = []
 
     # block maps
 
@@ -124,6 +137,7 @@ class Window:
 
     def _epoch(self, newest):
         step = {"header": newest}
+        spilled_before = self.statistics["spilled_entries"]
         slot = min(set(range(SLOTS)) - set(self.slot_of.values()))
         self.slot_of[newest] = slot
         previous = newest - 1 if self.resident and self.resident[-1] == newest - 1 else None
@@ -135,6 +149,7 @@ class Window:
         self.s1[slot], self.s3[slot], self.s5[slot], self.parity[slot] = syndromes
         self.record[slot] = 0
         self.count[slot] = 0
+        self.carried[slot] = False
 
         retiring = self.resident[0] if len(self.resident) == SLOTS else None
         accepting = set(self.resident) - {retiring}
@@ -189,6 +204,7 @@ class Window:
                 phases.append(cycles)
                 now += cycles
         step["rest_phases"] = phases
+        step["spilled"] = self.statistics["spilled_entries"] - spilled_before
         step["rest_end"] = now
         step["cut_sweeps"] = cut
         self.statistics["cut_sweeps"] += cut
@@ -214,7 +230,7 @@ class Window:
     def _carry_in(self, previous, newest):
         source = self.slot_of[previous]
         target = self.slot_of[newest]
-        valid = np.arange(self.record_limit)[None, :] < self.count[source][:, None]
+        valid = np.arange(self.record.shape[2])[None, :] < self.count[source][:, None]
         upper = valid & (self.record[source] >= SIZE)
         components, columns = np.nonzero(upper)
         positions = self.record[source][components, columns]
@@ -224,6 +240,7 @@ class Window:
         np.bitwise_xor.at(self.s3[target], targets, delta3)
         np.bitwise_xor.at(self.s5[target], targets, delta5)
         np.bitwise_xor.at(self.parity[target], targets, 1)
+        self.carried[source] = True
         self.statistics["carry_entries"] += len(targets)
         if not self.timing_on:
             return 0, len(targets)
@@ -244,16 +261,25 @@ class Window:
         s3 = self.s3[slots].reshape(-1)
         s5 = self.s5[slots].reshape(-1)
         parity = self.parity[slots].reshape(-1)
-        record = self.record[slots].reshape(-1, self.record_limit)
+        record = self.record[slots].reshape(-1, self.record.shape[2])
         count = self.count[slots].reshape(-1)
         zero_start = np.repeat([boundary in self.zero_start for boundary in members], SIZE)
+        carried = np.repeat(self.carried[slots], SIZE)
         boundary_of = np.repeat(members, SIZE)
         component_of = np.tile(np.arange(SIZE), len(members))
 
         # decode every nonzero word; the others do nothing
         words = np.flatnonzero((s1 | s3 | s5 | parity) != 0)
-        result = component.decode(s1[words], s3[words], s5[words], parity[words],
-                                  record[words], count[words], zero_start[words], self.record_limit)
+        if self.spill == "keep":
+            spill_free = None
+        elif self.spill == "eager":
+            spill_free = np.ones(words.size, dtype=bool)
+        elif self.spill == "mandatory":
+            spill_free = np.zeros(words.size, dtype=bool)
+        else:
+            spill_free = self.spill_random.random(words.size) < 0.5
+        result = component.decode(s1[words], s3[words], s5[words], parity[words], record[words], count[words],
+                                  zero_start[words], carried[words], self.rule, spill_free)
 
         # crossing updates of committed decodes
         updates = []
@@ -306,13 +332,20 @@ class Window:
         self.statistics["decodes"] += int((result["decoded"] & taken).sum())
         self.statistics["commits"] += int((result["commit"] & taken).sum())
         self.statistics["flips"] += int((result["flip_count"] * taken).sum())
+        self.statistics["spilled_entries"] += int((result["spill_count"] * taken).sum())
+        self.statistics["mandatory_spills"] += int(((result["merged_count"] > component.RECORD_SIZE) & taken).sum())
         for reason, name in ((component.REJECT_NO_SOLUTION, "reject_no_solution"),
                              (component.REJECT_RECORD_FULL, "reject_record_full"),
                              (component.REJECT_ZERO_START, "reject_zero_start")):
             self.statistics[name] += int(((result["reason"] == reason) & taken).sum())
         self.statistics["phases_" + kind] += 1
 
-        # own writes
+        # own writes and spills
+        needed = int(result["record_count"].max(initial=0))
+        if needed > self.record.shape[2]:
+            self.record = np.concatenate(
+                [self.record, np.zeros((SLOTS, SIZE, needed - self.record.shape[2]), dtype=np.int64)], axis=2)
+        width = self.record.shape[2]
         for row in commit_rows[taken[commit_rows]]:
             word = words[row]
             index, row_component = divmod(int(word), SIZE)
@@ -321,13 +354,26 @@ class Window:
             self.s3[slot, row_component] = 0
             self.s5[slot, row_component] = 0
             self.parity[slot, row_component] = 0
-            self.record[slot, row_component] = result["record"][row]
+            self.record[slot, row_component] = result["record"][row][:width]
             self.count[slot, row_component] = result["record_count"][row]
             boundary = members[index]
             flip_count = result["flip_count"][row]
             for block, rows, columns in self._flip_bits(boundary, [row_component] * flip_count,
                                                         result["flips"][row][:flip_count]):
                 self._toggle(self.committed, block, rows, columns)
+            spill_count = result["spill_count"][row]
+            if spill_count:
+                self._send(boundary, [row_component] * spill_count, result["spill"][row][:spill_count])
+            if (boundary, row_component) in self.watch:
+                self.watched.append({
+                    "newest": self.resident[-1],
+                    "boundary": boundary,
+                    "component": row_component,
+                    "carried": bool(self.carried[slot]),
+                    "flips": [int(position) for position in result["flips"][row][:flip_count]],
+                    "spill": [int(position) for position in result["spill"][row][:spill_count]],
+                    "record": [int(position) for position in result["record"][row][:result["record_count"][row]]],
+                })
 
         # crossing updates, dropped into an absent or retiring boundary
         for word, target, target_component, position in updates:
@@ -355,16 +401,23 @@ class Window:
 
     # retire
 
+    def _send(self, boundary, components, positions):
+        """Flip records on the retire port, into the frame buffer."""
+        for block, rows, columns in self._flip_bits(boundary, components, positions):
+            self._toggle(self.retired, block, rows, columns)
+            self.output.append(("flip", block, rows, columns))
+            self.statistics["flip_records"] += len(rows)
+
     def _retire(self, boundary):
+        last = boundary == self.resident[-1]
         slot = self.slot_of.pop(boundary)
         self.resident.remove(boundary)
         self.zero_start.discard(boundary)
-        valid = np.arange(self.record_limit)[None, :] < self.count[slot][:, None]
+        valid = np.arange(self.record.shape[2])[None, :] < self.count[slot][:, None]
         components, columns = np.nonzero(valid)
         positions = self.record[slot][components, columns]
-        for block, rows, columns_out in self._flip_bits(boundary, components, positions):
-            self._toggle(self.retired, block, rows, columns_out)
-            self.retired_records.append((block, rows, columns_out))
+        self._send(boundary, components, positions)
+        self.output.append(("end", boundary, last))
         self.statistics["retired_entries"] += len(positions)
         self.statistics["retired_boundaries"] += 1
         self.count[slot] = 0
@@ -391,6 +444,23 @@ class Window:
             for name, want, have in zip(("S1", "S3", "S5", "P"), expected, stored):
                 if not np.array_equal(want, have):
                     raise AssertionError(f"boundary {boundary}: stored {name} differs from its remaining errors")
+
+    def check_output_order(self):
+        """No flip record of a block after the end record that makes it final."""
+        final = set()
+        for event in self.output:
+            if event[0] == "end":
+                _, boundary, last = event
+                final.add(boundary - 1)
+                if last:
+                    final.add(boundary)
+            elif event[1] in final and len(event[2]):
+                raise AssertionError(f"flip record of block {event[1]:#x} after the end record that made it final")
+
+    def undo_pairs(self):
+        """Flip records sent for a bit whose earlier flip record they undo."""
+        net = sum(int(bits.sum()) for bits in self.retired.values())
+        return (self.statistics["flip_records"] - net) // 2
 
     def residual(self, block):
         """Errors left in a block after every retired flip."""
