@@ -1,7 +1,7 @@
 # Protocol models of the window store, run by `make model` outside CI
 
 MURPHI_BUILD := $(BUILD)/murphi
-MURPHI_THREADS := 2
+MURPHI_THREADS := 4
 MURPHI_TIME_LIMIT := 300
 
 .PHONY: model murphi-tool
@@ -70,7 +70,11 @@ $(eval $(call murphi_model,bank_pipeline))
 $(eval $(call murphi_variant,slot_phase_rule_off,slot_protocol,s/^  PHASE_RULE: true;/  PHASE_RULE: false;/,decodes in flight share no bit))
 $(eval $(call murphi_variant,slot_drain_before_carry_off,slot_protocol,s/^  DRAIN_BEFORE_CARRY: true;/  DRAIN_BEFORE_CARRY: false;/,syndrome equals ingested value))
 $(eval $(call murphi_variant,slot_free_when_quiet_off,slot_protocol,s/^  FREE_WHEN_QUIET: true;/  FREE_WHEN_QUIET: false;/,crossing update reaches a slot during its carry-in))
-$(eval $(call murphi_variant,slot_first_boundary_low_flips,slot_protocol,s/^  FIRST_BOUNDARY_HIGH_ONLY: true;/  FIRST_BOUNDARY_HIGH_ONLY: false;/,flip of a bit that is already correct|flip retired for a block that is already final))
+$(eval $(call murphi_variant,slot_first_boundary_low_flips,slot_protocol,s/^  FIRST_BOUNDARY_HIGH_ONLY: true;/  FIRST_BOUNDARY_HIGH_ONLY: false;/,flip of a bit that is already correct|flip sent for a block that is already final))
+$(eval $(call murphi_variant,slot_held_entries_spilled,slot_protocol,s/^  HELD_NOT_SPILLED: true;/  HELD_NOT_SPILLED: false;/,syndrome equals ingested value|flip of a bit that is already correct))
+$(eval $(call murphi_variant,slot_unit_not_held,slot_protocol,s/^  UNIT_HELD_FOR_SPILL: true;/  UNIT_HELD_FOR_SPILL: false;/,committed flip not retired exactly once))
+$(eval $(call murphi_variant,slot_end_record_before_spill,slot_protocol,s/^  SPILL_BEFORE_END: true;/  SPILL_BEFORE_END: false;/,committed flip not retired exactly once|spilled entry names the boundary that made it|flip sent for a block that is already final))
+$(eval $(call murphi_variant,slot_reset_keeps_spill,slot_protocol,s/^  RESET_CLEARS_SPILLS: true;/  RESET_CLEARS_SPILLS: false;/,spilled entry names the boundary that made it|flip sent for a block that is already final))
 $(eval $(call murphi_variant,bank_phase_rule_off,bank_pipeline,s/^  PHASE_RULE: true;/  PHASE_RULE: false;/,own write not granted in its cycle|update applied between the read and the own write))
 $(eval $(call murphi_variant,bank_phase_rule_off_own_write_held,bank_pipeline,s/^  PHASE_RULE: true;/  PHASE_RULE: false;/;s/^  OWN_WRITE_HOLD: false;/  OWN_WRITE_HOLD: true;/,update applied between the read and the own write|RMW write overwrites a newer value))
 $(eval $(call murphi_variant,bank_in_flight_check_off,bank_pipeline,s/^  IN_FLIGHT_CHECK: true;/  IN_FLIGHT_CHECK: false;/,read of an address with an RMW in flight))

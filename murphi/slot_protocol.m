@@ -6,8 +6,9 @@ const
   BLOCKS: 4;
   DECODES: 2;
   MESSAGES: 3;
-  CORRECTABLE: 1;
-  RECORD_ENTRIES: 3;
+  CORRECTABLE: 2;
+  RECORD_ENTRIES: 1;
+  SPILL_ENTRIES: 1;
   BLOCK_ERRORS: 1;
 
   -- Setting a switch to false takes its rule out, to show the
@@ -16,6 +17,15 @@ const
   DRAIN_BEFORE_CARRY: true;
   FREE_WHEN_QUIET: true;
   FIRST_BOUNDARY_HIGH_ONLY: true;
+  HELD_NOT_SPILLED: true;
+  UNIT_HELD_FOR_SPILL: true;
+  SPILL_BEFORE_END: true;
+  RESET_CLEARS_SPILLS: true;
+
+  -- Eager spills of entries below COMPONENTS are left out to keep the run
+  -- short. Such a spill loads the register with a lower entry, as every
+  -- mandatory spill of this model does.
+  EAGER_LOW_SPILLS: false;
 
   PATTERNS: 16;
 
@@ -44,6 +54,7 @@ type
     parity: parity_t;
     first: boolean;
     zero_start: boolean;
+    carried: boolean;
     lower: block_t;
     upper: block_t;
     carry_walk: walk_t;
@@ -78,11 +89,21 @@ type
     carry: boolean;
   end;
 
+  -- One entry of a unit's spill register. The block is ghost state, kept
+  -- to check the block that the retire port computes for the entry.
+  spill_record: record
+    slot: slot_t;
+    component: component_t;
+    position: position_t;
+    block: block_t;
+  end;
+
 var
   slots: array [slot_t] of slot_record;
   blocks: array [block_t] of block_record;
   decodes: array [decode_t] of decode_record;
   messages: array [message_t] of message_record;
+  spill: spill_record;
   phase: parity_t;
   running: boolean;
   flushing: boolean;
@@ -216,6 +237,45 @@ begin
   return count;
 end;
 
+function spill_waiting(): boolean;
+begin
+  return !isundefined(spill.slot);
+end;
+
+function spill_of(s: slot_t): boolean;
+begin
+  return !isundefined(spill.slot) & spill.slot = s;
+end;
+
+function held(s: slot_t; p: position_t): boolean;
+begin
+  return p >= COMPONENTS & !slots[s].carried;
+end;
+
+-- Entries of the merged record: the old ones that stay, then the new ones
+function merged(s: slot_t; r: component_t; errors: positions_t; p: position_t): boolean;
+begin
+  return slots[s].words[r].entries[p] != errors[p];
+end;
+
+function merged_count(s: slot_t; r: component_t; errors: positions_t): 0..2*COMPONENTS;
+var count: 0..2*COMPONENTS;
+begin
+  count := 0;
+  for p: position_t do
+    if merged(s, r, errors, p) then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function mandatory_spills(s: slot_t; r: component_t; errors: positions_t): 0..2*COMPONENTS;
+begin
+  if merged_count(s, r, errors) > RECORD_ENTRIES then
+    return merged_count(s, r, errors) - RECORD_ENTRIES;
+  end;
+  return 0;
+end;
+
 function free_block(): block_t;
 begin
   for b: block_t do
@@ -240,12 +300,13 @@ end;
 
 -- Decoder, with every position of a word visible in its syndrome
 
+-- Rule 2 counts only held entries of the merged record
 function decode_commits(s: slot_t; r: component_t): boolean;
 var weight: 0..2*COMPONENTS;
-    entries: 0..2*COMPONENTS;
+    held_entries: 0..2*COMPONENTS;
 begin
   weight := 0;
-  entries := 0;
+  held_entries := 0;
   for p: position_t do
     if slots[s].words[r].syndrome[p] then
       weight := weight + 1;
@@ -253,9 +314,11 @@ begin
         return false;
       end;
     end;
-    if slots[s].words[r].syndrome[p] != slots[s].words[r].entries[p] then entries := entries + 1; end;
+    if slots[s].words[r].syndrome[p] != slots[s].words[r].entries[p] & held(s, p) then
+      held_entries := held_entries + 1;
+    end;
   end;
-  return weight > 0 & weight <= CORRECTABLE & entries <= RECORD_ENTRIES;
+  return weight > 0 & weight <= CORRECTABLE & held_entries <= RECORD_ENTRIES;
 end;
 
 procedure post(target: slot_t; r: component_t; p: position_t; b: block_t; source: slot_t; carry: boolean);
@@ -303,12 +366,21 @@ begin
   blocks[b].final := true;
 end;
 
+-- One flip record into the frame buffer
+procedure send(b: block_t; row: component_t; column: component_t);
+begin
+  assert !isundefined(blocks[b].final) "flip sent for a block that is already final";
+  assert !blocks[b].final "flip sent for a block that is already final";
+  blocks[b].sent[row][column] := !blocks[b].sent[row][column];
+end;
+
 procedure open_slot(s: slot_t; lower: block_t; upper: block_t; parity: parity_t; first: boolean; zero_start: boolean);
 begin
   undefine slots[s];
   slots[s].state := INGEST;
   slots[s].parity := parity;
   slots[s].first := first;
+  slots[s].carried := false;
   if first then slots[s].zero_start := zero_start; end;
   slots[s].lower := lower;
   slots[s].upper := upper;
@@ -323,6 +395,28 @@ begin
   undefine blocks;
   undefine decodes;
   undefine messages;
+  undefine spill;
+  phase := 0;
+  running := false;
+  flushing := false;
+  undefine last;
+  undefine last_parity;
+end;
+
+-- Reset keeps only what the frame buffer has received. The model then
+-- starts over, so a reset adds no state unless the spill survives it.
+rule "reset"
+  running
+==>
+begin
+  for s: slot_t do
+    undefine slots[s];
+    slots[s].state := EMPTY;
+  end;
+  undefine blocks;
+  undefine decodes;
+  undefine messages;
+  if RESET_CLEARS_SPILLS then undefine spill; end;
   phase := 0;
   running := false;
   flushing := false;
@@ -468,6 +562,7 @@ ruleset s: slot_t do
   begin
     j := predecessor(s);
     slots[j].state := ACTIVE;
+    slots[j].carried := true;
     slots[s].state := ACTIVE;
     undefine slots[s].carry_walk;
   end;
@@ -502,25 +597,55 @@ ruleset s: slot_t; r: component_t; d: decode_t do
   end;
 end;
 
+-- The two decodes in flight share one spill register. A decode whose
+-- merged record needs a mandatory spill is held while the register is
+-- loaded, and one that finds it empty spills eagerly.
 ruleset d: decode_t do
   rule "decode commits"
     !isundefined(decodes[d].slot)
     & free_messages() >= CORRECTABLE
+    & (!UNIT_HELD_FOR_SPILL | !spill_waiting()
+       | mandatory_spills(decodes[d].slot, decodes[d].component, decodes[d].errors) = 0)
   ==>
   var s: slot_t;
       r: component_t;
       b: block_t;
       row: component_t;
       column: component_t;
+      taken: boolean;
+      keep: positions_t;
   begin
     s := decodes[d].slot;
     r := decodes[d].component;
     assert resident(s) & slots[s].upper = decodes[d].block "own write reaches a slot that holds another boundary";
     assert !decodes[d].touched "update applied between the read and the own write";
+
+    -- spill free entries, old ones first, then new ones ascending
+    assert mandatory_spills(s, r, decodes[d].errors) <= SPILL_ENTRIES "mandatory spill larger than the register";
+    for p: position_t do
+      keep[p] := merged(s, r, decodes[d].errors, p);
+    end;
+    taken := false;
+    for round: 0..1 do
+      for p: position_t do
+        if !taken & keep[p] & (round = 0) = slots[s].words[r].entries[p]
+           & (!HELD_NOT_SPILLED | !held(s, p))
+           & (mandatory_spills(s, r, decodes[d].errors) > 0
+              | (!spill_waiting() & (EAGER_LOW_SPILLS | p >= COMPONENTS))) then
+          spill.slot := s;
+          spill.component := r;
+          spill.position := p;
+          spill.block := position_block(s, p);
+          keep[p] := false;
+          taken := true;
+        end;
+      end;
+    end;
+
     for p: position_t do
       slots[s].words[r].syndrome[p] := false;
+      slots[s].words[r].entries[p] := keep[p];
       if decodes[d].errors[p] then
-        slots[s].words[r].entries[p] := !slots[s].words[r].entries[p];
         b := position_block(s, p);
         row := bit_row(r, p);
         column := bit_column(r, p);
@@ -591,9 +716,12 @@ ruleset s: slot_t do
     slots[s].state := DRAIN;
   end;
 
+  -- The walk's records go out in one step, since their order is free, and
+  -- the end record with them. Spills of other slots may wait across it.
   rule "oldest boundary retires"
     slots[s].state = DRAIN & !has_predecessor(s) & drained(s)
     & (!has_successor(s) | slots[successor(s)].state != CARRY)
+    & (!SPILL_BEFORE_END | !spill_of(s))
   ==>
   var b: block_t;
       row: component_t;
@@ -605,11 +733,7 @@ ruleset s: slot_t do
       for p: position_t do
         if p < COMPONENTS & slots[s].words[r].syndrome[p] then clean := false; end;
         if slots[s].words[r].entries[p] then
-          b := position_block(s, p);
-          row := bit_row(r, p);
-          column := bit_column(r, p);
-          assert !blocks[b].final "flip retired for a block that is already final";
-          blocks[b].sent[row][column] := !blocks[b].sent[row][column];
+          send(position_block(s, p), bit_row(r, p), bit_column(r, p));
         end;
       end;
     end;
@@ -634,10 +758,30 @@ ruleset s: slot_t do
     undefine slots[s];
     slots[s].state := EMPTY;
     if flushing & (forall t: slot_t do !resident(t) end) then
+      assert !spill_waiting() "spill left in a register after a flush";
       flushing := false;
       running := false;
     end;
   end;
+end;
+
+-- Retire port, spilled entry. It can go before, between or after walks.
+-- The port names the block from the boundary resident in the entry's slot,
+-- which the model takes from the slot itself.
+rule "retire port sends the spilled entry"
+  spill_waiting()
+==>
+var s: slot_t;
+    r: component_t;
+    p: position_t;
+begin
+  s := spill.slot;
+  r := spill.component;
+  p := spill.position;
+  assert resident(s) & slots[s].state != RETIRE & position_block(s, p) = spill.block
+    "spilled entry names the boundary that made it";
+  send(position_block(s, p), bit_row(r, p), bit_column(r, p));
+  undefine spill;
 end;
 
 -- Checks over every state
@@ -673,7 +817,7 @@ invariant "decodes in flight share no bit"
     end
   end;
 
-liveness "updates drain, carry-in ends and a slot is free"
+liveness "updates drain, carry-in ends, the spill register empties and a slot is free"
   (forall d: decode_t do isundefined(decodes[d].slot) end)
   & (forall m: message_t do isundefined(messages[m].slot) end)
-  & !carry_running() & !window_full();
+  & !spill_waiting() & !carry_running() & !window_full();
