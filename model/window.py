@@ -422,7 +422,7 @@ class Window:
         self.statistics["retired_boundaries"] += 1
         self.count[slot] = 0
         self.record[slot] = 0
-        return max(len(positions) + 1, SIZE // 2) + RETIRE_LATENCY
+        return max(len(positions) + 1, SIZE) + RETIRE_LATENCY
 
     # checks
 
