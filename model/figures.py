@@ -199,19 +199,22 @@ def timing_figures():
             describe_timeline(result, f"{units} units")
             occupancy_figures(result, f"{units} units")
         pairs = result.undo_pairs()
+        kept = window.run_stream(errors, FIRST, count, timing_on=True, units=4, spill="keep")
+        walks = [step["retire_records"] - 1 for step in steady(kept)]
         print(f"  flip records sent {result.statistics['flip_records']}, of which {2 * pairs} form {pairs} pairs of"
-              f" a flip and its undo, over {BLOCKS} blocks; with the record kept whole"
-              f" {window.run_stream(errors, FIRST, count, spill='keep').undo_pairs()} pairs")
+              f" a flip and its undo, over {BLOCKS} blocks; with the record kept whole {kept.undo_pairs()} pairs,"
+              f" and the final walk sends {sum(walks) / len(walks):.0f} entries on average, {max(walks)} at most")
 
     errors = patterns.random_errors(draws, cases.WORKLOAD_RATE, FIRST)
-    print(f"Queue depth against epoch length at the threshold rate, 6 units, cap off")
-    for depth in (2, 4, 8, 12, 16, 24, 32, None):
-        result = timeline_run(errors, count, 6, depth, None)
-        epochs = steady(result)
-        lengths = [step["epoch"] for step in epochs]
-        print(f"  depth {str(depth):>9s}: mean epoch {sum(lengths) / len(lengths):7.0f}, maximum {max(lengths):6d},"
-              f" stall cycles {result.statistics['stall_cycles']},"
-              f" carry-in stall cycles {result.statistics['carry_stall_cycles']}")
+    for units in (4, 6):
+        print(f"Queue depth against epoch length at the threshold rate, {units} units, cap off")
+        for depth in (2, 4, 8, 12, 16, 24, 32, None):
+            result = timeline_run(errors, count, units, depth, None)
+            epochs = steady(result)
+            lengths = [step["epoch"] for step in epochs]
+            print(f"  depth {str(depth):>9s}: mean epoch {sum(lengths) / len(lengths):7.0f}, maximum {max(lengths):6d},"
+                  f" stall cycles {result.statistics['stall_cycles']},"
+                  f" carry-in stall cycles {result.statistics['carry_stall_cycles']}")
 
     three = cases.three_flip_errors()
     count = cases.THREE_FLIPS_BOUNDARIES
