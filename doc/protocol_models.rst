@@ -15,7 +15,7 @@ collide:
   around it.
 
 ``make model`` generates each verifier with rumur (Debian package
-``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it with two threads
+``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it with four threads
 and a limit of five minutes. It is not part of CI. It then builds one
 variant of a model for each rule that the models check, with that rule
 taken out, and requires the verifier to report the expected error. A model that passes and
@@ -34,7 +34,8 @@ block is then 2 x 2 bits and a word has four positions, the two below
 block, exactly as positions below and above 512 are mapped at full size.
 Two decodes can be in flight at once, which stands for two units or two
 components in one unit's pipeline, and up to three messages can be on
-their way.
+their way. A word decodes up to two errors, and its record keeps one entry
+where the RTL keeps three, so that a decode of two flips must spill one.
 
 It models these rules of the window store.
 
@@ -51,9 +52,22 @@ It models these rules of the window store.
 * A committed decode writes its own word (zero syndrome, record toggled)
   and posts one crossing update per flip to the boundary before or after,
   if that boundary is resident.
+* A boundary is carried from the end of the carry-in out of it. Until then
+  its entries at or above ``COMPONENTS`` are held. Rule 2 counts only held
+  entries of the merged record, against the record's one entry.
+* The two decodes share one spill register of one entry. A commit whose
+  merged record holds more than one entry spills the first free entry of
+  it (mandatory), and waits while the register is loaded. A commit that
+  finds the register empty spills a free entry at or above ``COMPONENTS``
+  (eager). Held entries are never spilled.
+* The retire port sends the spilled entry at any time, before, between or
+  after walks, which covers every pattern of ``ret_ready``. It names the
+  entry's block from the boundary that the entry's slot holds at that
+  moment.
 * When every slot is full, the oldest boundary drains and retires. Its
-  record entries go to the frame buffer and the block before it becomes
-  final.
+  walk sends its record entries to the frame buffer together with its end
+  record, which waits while the spill register holds an entry of its slot.
+  The block before it then becomes final.
 * A flush retires every boundary oldest first while the sweeps go on. The
   newest one's own block becomes final with it.
 * A new stream starts in three ways: after an unknown block with the
@@ -61,6 +75,8 @@ It models these rules of the window store.
   number after a flush, so that its block before is one the last stream
   has already corrected and retired. A numbering break is a flush followed
   by the first of these two.
+* A reset clears everything but the frame buffer, and the model then
+  starts over.
 
 The frame buffer is a ghost. For each block the model keeps its raw
 errors, what an earlier stream corrected, the flips committed in this
@@ -90,14 +106,21 @@ a committed flip always corrects a bit that   at every commit
 is in error
 a message is applied, dropped by a stated     at every arrival
 drop rule, or is an error
-no flip is retired for a block that is final  at every retire
+no flip record of a block after the end       at every flip record, spilled or walked
+record that makes the block final
+a spilled entry names the boundary that       at every spilled entry sent: its slot still
+made it                                       holds that boundary and has not sent its end
+                                              record
+a mandatory spill fits into the register      at every commit
+no spill is left in the register when a       at the end of every flush, which BIST and a
+flush ends                                    numbering break go through
 every committed flip is retired exactly once  when a block becomes final
 the retired flips equal the block's errors    when a block becomes final through a normal
                                               retire, its boundary's lower syndromes are
                                               zero and the block belongs to the stream
 from every state, a state with nothing in     liveness
-flight, no carry-in and a free slot can be
-reached
+flight, the spill register empty, no
+carry-in and a free slot can be reached
 no state without progress                     deadlock detection of the verifier
 ============================================= ==============================================
 
@@ -113,8 +136,21 @@ What it leaves out
 * Blocks with two errors. A run with two errors per block had explored
   2.04 million states after 373 s with no error and was stopped, past the
   five-minute limit. Every case below needs one error.
-* Reset, configuration packets, malformed packets and retire back-pressure.
-  A BIST packet acts on the window as a flush, and is covered by it.
+* Configuration packets and malformed packets. A BIST packet acts on the
+  window as a flush, and is covered by it. Back-pressure is covered only in
+  that the spill register can stay loaded for any number of steps.
+* Eager spills of entries below ``COMPONENTS``. Such a spill loads the
+  register with a lower entry, as every mandatory spill of the model does.
+  A run with them by hand (``EAGER_LOW_SPILLS`` set) found no error in
+  587,496 states and took 170 s, against 436,022 states and 110 s without.
+* Rejects by rule 2. A word sees at most one error in its own block, so a
+  merged record never holds two held entries and rule 2 never rejects in
+  the model.
+* One spill register for each unit, and the port's order among spill
+  registers and walk (Window store and control, section Retire port). The
+  model has one register and lets the port send it at any time, which
+  contains every order. The walk's records go out in one step, since their
+  order among themselves is free.
 * The epoch timer and the sweep counts. The order of sweeps, phases,
   headers and retires is free, which contains every schedule that the
   epoch timer can give.
@@ -199,30 +235,40 @@ What it leaves out
 Results
 -------
 
-All figures are from one run of ``make model`` with two verifier threads,
-which took 4 min 27 s in all. A variant stops at its first error, and its
-two threads race to it, so its state count changes from run to run and
-only says how far the search went. For the same reason a variant may
-report either of two errors that lie on one path, and the target accepts
-both.
+All figures are from one run of ``make model`` with four verifier threads,
+which took 3 min 44 s in all. A variant stops at its first error, and its
+threads race to it, so its state count changes from run to run and only
+says how far the search went. For the same reason a variant may report
+either of two errors that lie on one path, and the target accepts all of
+them.
 
 ======================================= ========== ============ ======== =====================================================
 run                                     states     rules fired  time     result
 ======================================= ========== ============ ======== =====================================================
-slot_protocol                           216,910    695,096      108 s    no error
+slot_protocol                           436,022    1,904,274    110 s    no error
 bank_pipeline                           35,940     44,132       1 s      no error
-slot, phase rule off                    1,306      3,577        0 s      decodes in flight share no bit
-slot, carry-in before j has drained     890        2,860        0 s      syndrome equals ingested value and every update
-slot, slot freed with updates on        74,276     208,994      14 s     crossing update reaches a slot during its carry-in
+slot, phase rule off                    505        1,796        0 s      decodes in flight share no bit
+slot, carry-in before j has drained     1,067      4,017        0 s      syndrome equals ingested value and every update
+slot, slot freed with updates on        66,620     235,133      5 s      crossing update reaches a slot during its carry-in
 their way
-slot, rule 3 as the specification       1,739      5,415        1 s      flip of a bit that is already correct
+slot, rule 3 as the specification       2,555      9,757        1 s      flip sent for a block that is already final
 words it
-bank, phase rule off                    3,284,592  5,646,528    32 s     own write not granted in its cycle
-bank, phase rule off, own write held    3,051,433  5,519,991    32 s     update applied between the read and the own write
-bank, in-flight check off               2,793      3,290        0 s      read of an address with an RMW in flight
-bank, port reservation off              407        521          0 s      two accesses to the bank in one cycle
-bank, queue of two entries              2,595      3,077        0 s      deadlock
+slot, held entry spilled                5,480      19,801       1 s      syndrome equals ingested value and every update
+slot, unit not held for a mandatory     93,776     340,850      7 s      committed flip not retired exactly once
+spill
+slot, end record before its slot's      5,897      20,923       0 s      spilled entry names the boundary that made it
+spill
+slot, spill kept over a reset           789        3,419        0 s      spilled entry names the boundary that made it
+bank, phase rule off                    3,442,030  5,798,845    14 s     own write not granted in its cycle
+bank, phase rule off, own write held    359,116    555,151      1 s      update applied between the read and the own write
+bank, in-flight check off               6,368      7,360        0 s      read of an address with an RMW in flight
+bank, port reservation off              397        505          0 s      two accesses to the bank in one cycle
+bank, queue of two entries              1,545      1,822        0 s      deadlock
 ======================================= ========== ============ ======== =====================================================
+
+Before the spill the slot model took 216,910 states and 108 s on two
+threads. The spill register doubles the states, and four threads keep the
+run at the same time.
 
 With every rule in place, both models pass every check. To be
 sure that the checks are not passed for want of cases, we also ran copies
@@ -233,7 +279,10 @@ carry-in entry applied, a unit stalled on a full queue, a queue head held
 by the in-flight check, an uncontended update granted at cycle 12 and an
 own write of a non-zero word. The probes ran on the slot model as it was
 before sweeps were kept going during a flush, and they are not part of
-``make model``.
+``make model``. No probe was run on the spill rules. Their
+four variants show that the new checks can fail. The path of the variant
+without the hold is also a path of the full model up to its last step, so a
+decode that waits on a loaded register is reached there too.
 
 Findings
 --------
@@ -266,6 +315,24 @@ The models also found three faults that the specification does not cover.
    one bank never finds room, and its unit stalls for ever. All updates of
    a decode reach the bank in the same cycle, so the queue must hold at
    least three, whatever the occupancy at the workload gives.
+
+The spill added no error to the model with every rule in place. Its four
+variants show what each rule of the spill prevents.
+
+* Held entry spilled. The first boundary decodes an error of its own block
+  and spills the entry at once. The carry-in into the next boundary then
+  misses it, and that boundary's word still shows the corrected bit as an
+  error, which it would correct a second time.
+* Unit not held. One decode spills eagerly, and a decode of another
+  boundary in the same phase needs a mandatory spill while the register is
+  still loaded. Its entry overwrites the first, and that flip never reaches
+  the frame buffer.
+* End record before its slot's spill. A carried boundary decodes an error
+  of its own block after its carry-in and spills it. The boundary drains
+  and sends its end record while the entry waits, and the entry is sent
+  afterwards from a slot that no longer holds the boundary that made it.
+* Spill kept over a reset. An entry spilled before a reset is sent after
+  it, in the name of a slot that holds nothing.
 
 Two further results concern the bank. With the phase rule in place, sweep
 reads and crossing RMWs never meet in one bank, because a boundary takes
@@ -350,6 +417,13 @@ the following was run.
   corrects. The integration notes ask the neighbour to leave the flag
   clear after a reset of this block alone, and the same double correction
   follows if boundary j retired before that reset.
+* Replay rules 5 and 6 and section Record spill match the spill rules of
+  the model: held entries stay in the record until the carry-in ends, a
+  mandatory spill into a loaded register holds the unit, and the end record
+  of a slot waits for the spill registers to hold no entry of the slot.
+  Section Resets clears the spill registers. The window has a register of
+  three entries per unit and a fixed order on the port, where the model has
+  one register of one entry that the port may take at any time.
 * Its locator loop table puts the RMW write in the macro input registers
   three cycles after those of the read, one cycle later than in the bank
   model. Two compares still cover every RMW between read and write, and
@@ -398,6 +472,33 @@ queue of two entries                One component c of k+1 with three errors at 
                                     p, p+2 and p+4 below 512, so that all three updates go to
                                     one bank of k. Expect no stall that lasts, and the writes
                                     at cycles 15, 16 and 19 after the read.
+=================================== ==========================================================
+
+The spill variants give these runs. The case files come from the reference
+model (Reference model, section Test cases).
+
+=================================== ==========================================================
+counterexample                      testbench run
+=================================== ==========================================================
+held entry spilled                  ``carry_hold`` with ``ret_ready`` high. Four components of
+                                    boundary 0102 commit one free and two held entries before
+                                    its carry-in. Expect every block corrected, so that no held
+                                    entry was spilled before the carry-in read it, and an RTL
+                                    assertion that no spilled entry at 512 or above comes from
+                                    a slot that is not carried.
+unit not held for a mandatory       ``retire_stall`` with ``ret_ready`` low for a few hundred
+spill                               cycles from the first phase after each carry-in of blocks
+                                    0101, 0103, 0105 and 0107, when 52 rows spill three entries
+                                    each. Expect units held, every block corrected and no flip
+                                    record lost.
+end record before its slot's spill  ``retire_stall`` or ``workload`` with ``ret_ready`` low while
+                                    the oldest boundary ends its final sweeps and its walk is
+                                    done. Expect every flip record of a block before the end
+                                    record that makes the block final, and the block named by
+                                    the boundary resident in the entry's slot.
+spill kept over a reset             ``spill_reset``: ``ret_ready`` low until the spill
+                                    registers are loaded, then ``rst_n``. Expect no flip record
+                                    after the reset until the next stream sends its own.
 =================================== ==========================================================
 
 The bank variants with the phase rule off need no run of their own, since
