@@ -74,7 +74,9 @@
       "+test=reset,spill_reset",
       "+test=bist,spill_bist",
       "+test=bist +sram_stuck_bank=7 +sram_stuck_bit=31 +sram_stuck_value=1",
-      "+test=test_clock,spill_flush"
+      "+test=test_clock,spill_flush,carry_hold",
+      "+test=s1_undo,threshold",
+      "+test=retire_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2031,7 +2031,7 @@ module uaru_fec_tb;
     Plan plan;
     int repeated;
     start_run(60000);
-    plan = case_plan("wrong_triple");
+    plan = case_plan("s1_undo");
     if (plan == null) begin
       return;
     end
@@ -2049,7 +2049,7 @@ module uaru_fec_tb;
   task automatic run_threshold();
     Plan plan;
     start_run(120000);
-    plan = case_plan("between_thresholds");
+    plan = case_plan("threshold");
     if (plan == null) begin
       return;
     end
@@ -2066,7 +2066,7 @@ module uaru_fec_tb;
     Plan plan;
     int repeated;
     start_run(60000);
-    plan = case_plan("held_entries");
+    plan = case_plan("carry_hold");
     if (plan == null) begin
       return;
     end
@@ -2091,7 +2091,7 @@ module uaru_fec_tb;
     int first_retired;
     int stalls;
     start_run(200000);
-    plan = case_plan("full_records");
+    plan = case_plan("retire_stall");
     if (plan == null) begin
       return;
     end
