@@ -7,7 +7,8 @@
 // between read and write is held back by an address compare.
 module uaru_bank #(
   parameter int QUEUE_DEPTH = 2,
-  parameter int SOURCE_WIDTH = 3
+  parameter int SOURCE_WIDTH = 3,
+  parameter int CARRY_SOURCE = 4
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -136,8 +137,15 @@ module uaru_bank #(
   assign grant_rmw_write = ~bist_active & rmw_read[2];
   assign grant_ingest = ~bist_active & ~grant_rmw_write & ingest_write;
   assign grant_own = ~bist_active & ~grant_rmw_write & ~ingest_write & request_valid & request_write;
+  // A carry-in record read goes ahead of the queue head. At the threshold
+  // the source's banks take so many updates that refused record reads made
+  // the carry-in the longest step of the epoch; the queue still drains,
+  // because the carry-in reads each record once.
+  logic carry_first;
+
+  assign carry_first = request_valid & ~request_write & ~read_hit & (request_source == SOURCE_WIDTH'(CARRY_SOURCE));
   assign grant_rmw_read = ~bist_active & ~grant_rmw_write & ~ingest_write & ~(request_valid & request_write)
-                        & head_valid & ~head_hit;
+                        & head_valid & ~head_hit & ~carry_first;
   assign grant_read = ~bist_active & ~grant_rmw_write & ~ingest_write & ~grant_rmw_read
                     & request_valid & ~request_write & ~read_hit;
   assign head_pop = grant_rmw_read;

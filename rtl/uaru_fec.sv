@@ -570,7 +570,8 @@ module uaru_fec #(
 
     uaru_bank #(
       .QUEUE_DEPTH(QUEUE_DEPTH),
-      .SOURCE_WIDTH(SOURCE_WIDTH)
+      .SOURCE_WIDTH(SOURCE_WIDTH),
+      .CARRY_SOURCE(LOCATORS)
     ) u_bank (
       .clk(group_clk[b / 3]),
       .rst(rst),
