@@ -660,6 +660,27 @@ module tb_locator;
     run_items(items.size());
     $display("held and free entries done, %0d checked", checked);
 
+    // Records that hold position 1023, which is also the sort key of an
+    // absent root, with sets of one or two other positions
+    for (int n = 0; n < 1000; n++) begin
+      int count;
+      count = int'(random_below(3));
+      do begin
+        distinct_positions(count, 0, old_entries);
+      end while (contains(old_entries, 1023));
+      old_entries.push_back(1023);
+      count = 1 + int'(random_below(2));
+      do begin
+        distinct_positions(count, 0, flips);
+      end while (contains(flips, 1023));
+      old_record = pack_record(old_entries);
+      add_item("parity entry", KNOWN_SET, flips, syndrome_of(flips), old_record, 1'b0, 1'(random_below(2)));
+    end
+    stall_percent = 10;
+    gap_percent = 10;
+    run_items(items.size());
+    $display("records with position 1023 done, %0d checked", checked);
+
     $display("seen: %0d toggles, %0d emptied records, %0d held overflows, %0d zero-start rejects, %0d zero-start commits, %0d sets with 1023, %0d four-error rejects",
              seen_toggle, seen_emptied, seen_overflow, seen_zero_start_reject, seen_zero_start_commit, seen_parity_position, seen_four_reject);
     $display("seen: %0d eager spills, %0d mandatory spills, %0d merges of six, %0d commits over three entries, %0d of them carried",
