@@ -65,10 +65,10 @@ module uaru_fec_probe #(
       held_cycles++;
     end
 
-    // The stall run must hold units for mandatory spills
+    // The stall run must hold units for mandatory spills during its stalls
     if (uaru_fec_tb.run_name == "retire_stall") begin
       stall_run = 1'b1;
-      stall_run_held_cycles += (rst === 1'b0 && unit_held != '0);
+      stall_run_held_cycles += (rst === 1'b0 && unit_held != '0 && uaru_fec_tb.spill_stall);
     end
   end
 
@@ -200,7 +200,7 @@ module uaru_fec_probe #(
     to_ns = real'(uaru_fec_tb.busy_to_ns);
     $display("FIGURE probe_held_cycles %0d", held_cycles);
     if (stall_run && stall_run_held_cycles == 0) begin
-      probe_miss("no unit was held for a mandatory spill in the retire_stall run");
+      probe_miss("no unit was held for a mandatory spill in a stall of the retire_stall run");
     end
     $display("FIGURE probe_spills_between_walks %0d", spills_between_walks);
     $display("FIGURE probe_spills_before_first_walk %0d", spills_before_first_walk);

@@ -147,12 +147,13 @@ module uaru_fec_tb;
       records_at[key] = records_at.exists(key) ? records_at[key] + 1 : 1;
     endfunction
 
-    // Positions of a block that were sent more than once
+    // Positions of a block, or of every block when block is -1, that were
+    // sent more than once
     function int repeated_in(int block);
       int count;
       count = 0;
       foreach (records_at[key]) begin
-        if (int'(key[33:18]) == block && records_at[key] > 1) begin
+        if ((block < 0 || int'(key[33:18]) == block) && records_at[key] > 1) begin
           count++;
         end
       end
@@ -1508,6 +1509,7 @@ module uaru_fec_tb;
     wait_retired(40000);
     report_throughput(plan);
     $display("FIGURE rejected_decodes %0d", rejected_reported);
+    $display("FIGURE repeated_positions %0d", (streams.size() == 0) ? 0 : streams[0].repeated_in(-1));
   endtask
 
   // The cap is turned off and then reset, so the stream runs with EPOCH_CAP
@@ -2006,8 +2008,8 @@ module uaru_fec_tb;
       return;
     end
     retire_policy = 2;
-    wait_cycles(settle);
     spill_stall = 1'b1;
+    wait_cycles(settle);
   endtask
 
   task automatic end_stall();
@@ -2122,6 +2124,9 @@ module uaru_fec_tb;
     end_stall();
     wait_retired(30000);
     $display("FIGURE retire_stalls %0d", stalls);
+    if (stalls < 6) begin
+      miss($sformatf("%0d stalls in spills, expected 6", stalls));
+    end
     if (cut_per_end != first_cuts) begin
       miss($sformatf("cut sweeps per end record %p with the stalls, %p without", cut_per_end, first_cuts));
     end
@@ -2167,7 +2172,9 @@ module uaru_fec_tb;
       wait_retired(30000);
     end
     if (kind == "bist") begin
-      wait (bist_state == 2);
+      for (int i = 0; i < 20000 && bist_state != 2; i++) begin
+        @(negedge clk);
+      end
     end
     current_plan = later_plan;
     if (kind == "break") begin
