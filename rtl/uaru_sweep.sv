@@ -239,10 +239,6 @@ module uaru_sweep #(
   assign carry_end = carry_running & carry_idle_held & ~carry_busy
                    & bank_quiet[{carry_target, 1'b0}] & bank_quiet[{carry_target, 1'b1}];
 
-  // The carry-in starts as soon as its source has no decode in flight, which
-  // holds in any phase that does not sweep it.
-  assign start_carry = ~carry_running & (state[newest_slot] == CARRY) & ~swept[previous_slot(newest_slot)];
-
   // A slot is swept while it owes sweeps to the epoch, or final sweeps
   always_comb begin
     for (int s = 0; s < 6; s++) begin
@@ -512,6 +508,61 @@ module uaru_sweep #(
     end
   end
 
+  // The carry-in source is the boundary before the one being filled. Its
+  // halves go first in a phase that sweeps it, and the carry-in starts as
+  // soon as they are all read, decoded and written, or at once in a phase
+  // that does not sweep it. Its writes reach the quiet flags of its banks
+  // a cycle late, so the unit side is held one cycle as for the phase end.
+  logic [2:0]  source_slot;
+  logic        source_waiting;
+  logic [11:0] source_banks;
+  logic        source_idle;
+  logic        source_idle_held;
+  logic        source_done;
+
+  assign source_slot = previous_slot(ingest_slot);
+  assign source_waiting = stream_active & (|is_filling) & ~carry_running;
+
+  always_comb begin
+    for (int b = 0; b < 12; b++) begin
+      source_banks[b] = (3'(b / 2) == source_slot);
+    end
+  end
+
+  always_comb begin
+    source_idle = 1'b1;
+    for (int b = 0; b < 12; b++) begin
+      if (source_banks[b] && (pending[b] != 2'b00)) begin
+        source_idle = 1'b0;
+      end
+    end
+    for (int u = 0; u < LOCATORS; u++) begin
+      if (|(unit_holds[u] & source_banks)) begin
+        source_idle = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_idle_held <= 1'b0;
+    end else begin
+      source_idle_held <= source_idle & (phase_state != PHASE_START);
+    end
+  end
+
+  assign source_done = source_idle_held & source_idle & (phase_state != PHASE_START)
+                     & bank_quiet[{source_slot, 1'b0}] & bank_quiet[{source_slot, 1'b1}];
+
+  assign start_carry = ~carry_running & (state[newest_slot] == CARRY)
+                     & (~swept[source_slot] | source_done);
+
+  // While a boundary waits for its carry-in, the halves of the carry-in
+  // source go ahead of the rest of their class
+  logic [11:0] preferred;
+
+  assign preferred = source_banks & {12{source_waiting}};
+
   always_comb begin
     logic unit_found;
     logic task_found;
@@ -525,14 +576,17 @@ module uaru_sweep #(
       for (int u = 0; u < LOCATORS; u++) begin
         if (unit_class(u) == c && !reader_busy[u] && !unit_found) begin
           unit_found = 1'b1;
-          for (int h = 0; h < 2; h++) begin
-            for (int b = 0; b < 12; b++) begin
-              if (bank_class(b) == c && pending[b][h] && !held_by_others[u][b] && !task_found) begin
-                task_found = 1'b1;
-                grant[u] = 1'b1;
-                grant_bank[u] = 4'(b);
-                grant_half[u] = h[0];
-                pending_taken[b][h] = 1'b1;
+          for (int pass = 0; pass < 2; pass++) begin
+            for (int h = 0; h < 2; h++) begin
+              for (int b = 0; b < 12; b++) begin
+                if (bank_class(b) == c && preferred[b] == (pass == 0) && pending[b][h]
+                    && !held_by_others[u][b] && !task_found) begin
+                  task_found = 1'b1;
+                  grant[u] = 1'b1;
+                  grant_bank[u] = 4'(b);
+                  grant_half[u] = h[0];
+                  pending_taken[b][h] = 1'b1;
+                end
               end
             end
           end
@@ -653,6 +707,22 @@ module uaru_sweep #(
   // its source stays ACTIVE, so it cannot drain or retire under it
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     carry_running |-> (state[carry_target] == CARRY) & is_active[carry_source]);
+
+  // A carry-in source that was swept in the running phase has no half left
+  // to take, no reader and no decode in flight until the carry-in ends
+  for (genvar b = 0; b < 12; b++) begin : g_source_check
+    logic held;
+
+    always_comb begin
+      held = 1'b0;
+      for (int u = 0; u < LOCATORS; u++) begin
+        held = held | unit_holds[u][b];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (carry_running & (carry_source == 3'(b / 2))) |-> (pending[b] == 2'b00) & ~held);
+  end
 
   // A carry-in ends only once its target's queues are empty and no update
   // read into an RMW is left to write
