@@ -51,6 +51,11 @@ bank no other unit is reading or still has decodes of in flight, lower half
 first. A bank therefore never has two readers, and a unit reads its half in
 address order, one component per cycle.
 
+While a boundary waits in INGEST or CARRY for its carry-in, the halves of the
+carry-in source j go ahead of the other halves of their class. In a phase
+that sweeps j, j's two banks are then read first, and the carry-in can start
+long before the phase ends (section Carry-in).
+
 A unit issues one read per cycle. Its own write (a committed decode, written
 as {new record, zero syndrome}) goes to the bank of the decoded component.
 It has priority over every read at that bank, and a read that meets it
@@ -96,14 +101,27 @@ Carry-in
 --------
 
 When boundary j+1 completes its ingest, it waits in CARRY. The carry-in
-begins as soon as no decode of j is in flight, which is the case in any phase
-that does not sweep j, and otherwise at the next phase start. It reads the
+begins at once in a phase that does not sweep j. In a phase that sweeps j, it
+begins as soon as every half of j in that phase has been taken and read,
+every decode of j has left its locator, and j's two banks are quiet, so
+every own write of j has been written. j is not swept again in that phase.
+The updates of j's decodes into j-1 may still be on their way, but they
+never change a record of j, so the carry-in does not wait for them. It reads the
 records of j's 512 components in order, at most one per cycle, and posts a
 crossing update into j+1 for every entry p >= 512 (to component p - 512 at
 position r, the update word of a single error at position r). Neither j nor
 j+1 is swept while the carry-in runs. It ends when all records have been
 read and all its updates written, and j+1 is then ACTIVE. Both are swept
 again from the next phase start.
+
+The early start keeps the order of sweeps and carry-in for every pair of
+neighbouring boundaries. j is swept in the phase, the carry-in reads j's
+records only after the last own write of that sweep, and j and j+1 are
+swept again only from the next phase start. Nothing else writes j in that
+phase, since its neighbours j-1 and j+1 are of the other parity and j+1 is
+in CARRY. Each sweep of j and j+1 therefore sees the same records as with
+the carry-in started at the phase end, so the decoding outcome is that of
+the reference model.
 
 The records wait in a buffer of eight entries. A read is issued only while
 the records in the buffer, the reads in flight and the read in the request
@@ -470,6 +488,8 @@ The RTL checks these in simulation:
 * No header is admitted while a carry-in runs or is about to start, only an
   ACTIVE boundary is made final, and while a carry-in runs its target is in
   CARRY and its source ACTIVE (rules 2 and 3).
+* While a carry-in runs, no half of its source is left to take, and no unit
+  reads a bank of its source or has a decode of it in flight (rule 2).
 * The carry-in never has more records in its buffer and reads in flight
   than the buffer holds, and no record arrives at a full buffer.
 * The carry-in and a slot update bus never post into one bank in the same
@@ -499,7 +519,10 @@ boundaries made final in any state, carry-in reads issued without credits
 (both carry-in checks), and the drop rules off with the carry-in source
 swept (the bank shared by the carry-in and a bus). The check on own writes
 failed on the inflight run with seed 4 against the RTL before the rule on
-bank halves. The last seven checks were added with the record spill. None
+bank halves. The check on the carry-in source failed on the workload run
+of a copy of the RTL in which the carry-in starts as soon as its target is
+in CARRY, whatever the running phase. The last seven checks were added with
+the record spill. None
 of them has yet been seen to fail on a broken copy of the RTL, so they count
 as unchecked until that run is recorded here.
 
@@ -545,6 +568,37 @@ the rule on bank halves, a buffer cut to six records (the BUFFER parameter
 of ``uaru_carry``) made the carry-in take about 810 cycles and left
 block_cycles unchanged at 2364, and four records made it take about 1,100
 cycles and raised block_cycles to 2587.
+
+Early carry-in at the spill threshold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures below come from a probe copy of the top-level testbench with
+notes at the phase ends and at both ends of the carry-in, on the workload
+case (rate 0.004418, seed 1), for the spill RTL with the carry-in started at
+the phase end (before) and as soon as j's sweep of the phase is written
+(after). Times are cycles after the admission, for one steady epoch each.
+
+======================== ======== =======
+event                    before   after
+======================== ======== =======
+ingest done              258      258
+carry-in start           519      284
+carry-in end             1,365    1,070
+next admission           3,082    2,956
+======================== ======== =======
+
+The committed testbench's workload run (``make bench-verilator``) gives a
+block period of 2,960 cycles mean and 3,097 worst before, and 2,910 mean,
+3,059 worst and 2,751 least after, with no cut sweep. The probe copy gives
+2,969 before and 2,918 after.
+
+The carry-in now starts 26 cycles after the ingest, but the epoch gains only
+about 50 cycles. After the carry-in, j+1 still needs two sweeps in phases
+of its parity with a phase of j's parity in between, and the phase running
+at the carry-in's end (about 150 cycles more) must finish first. In the
+epoch above these were phases of 727 cycles (slots of j+1's parity with
+j+1's first sweep), 595 (j alone) and 393 (j+1 alone). The block period
+therefore still misses the specification's limit of 2,560 cycles.
 
 Area
 ----
