@@ -25,5 +25,6 @@ check x-check make --no-print-directory x-check
 check vt-mix make --no-print-directory vt-mix VT_NETLIST="$backend/11_eco.v"
 check shift-ir make --no-print-directory shift-ir
 check floorplan make --no-print-directory check-floorplan
+check utilization make --no-print-directory check-outline-final
 
 exit $failed
