@@ -168,6 +168,35 @@ and the late clock-to-output arcs read up to 1.0 ps above the block's timing.
 The check fails on a copy of the FF functional model with one arc moved by
 20 ps, and on the SS model offered as the FF one.
 
+Syndrome generator and frame buffer
+-----------------------------------
+
+The syndrome generator sends each boundary as one syndrome packet (see "Uaru-FEC
+interface", section "Ingest packets"). It sets the zero-block flag on the
+first boundary of a stream only when the block before it is known to be all
+zero. After a lost packet, a restart of the line or a reset of this block
+alone it leaves the flag clear, so that the first boundary can still correct
+the block before it.
+
+The frame buffer must hold every block that is not yet final, which is up to
+seven blocks: the six resident boundaries' blocks and the block before the
+oldest. Flips reach it in two ways. Most are spilled as soon as a decode
+commits them, and the rest come in the oldest boundary's retire walk. Flip
+records of different blocks therefore interleave, and one position may arrive
+twice when a decode undoes an earlier flip, so the frame buffer must XOR every
+flip record into its block and may apply them in any order. The one rule it
+can rely on is that every flip of block k arrives before the end record that
+makes block k final (the end record of boundary k+1, or that of boundary k
+when it has the last-of-stream flag). At the threshold workload about 1,470
+positions per 24 blocks arrived twice in the testbench's workload run.
+
+The frame buffer may hold off ``ret_ready`` for any time. Decoding goes on
+until a unit needs a spill that its register cannot take, and then waits, so
+nothing is lost. After a reset of the block, every block that was not made
+final by an end record may hold tentative flips, including flips whose undo
+was never sent. The frame buffer must then treat those blocks as unknown, and
+the syndrome generator restarts the stream with the zero-block flag clear.
+
 Test
 ----
 

@@ -5,8 +5,8 @@ Uaru-FEC decodes the staircase code of one 100 Gb/s lane in the syndrome
 domain. It holds the syndromes of the six newest boundaries in twelve
 single-port SRAMs, sweeps them twice per block with LOCATORS pipelined
 error-locator units, applies every flip to the crossing component by
-read-modify-write, and streams the flips of the oldest boundary to the frame
-buffer. The raw frames stay in the frame buffer, so the block only sees
+read-modify-write, and streams the flips to the frame buffer, most of them
+as soon as they are committed and the rest when the oldest boundary retires. The raw frames stay in the frame buffer, so the block only sees
 syndromes and only returns flips. It is one flat level, ``uaru_fec``, on ASAP7
 at 1.0 GHz.
 
@@ -55,7 +55,8 @@ bits     content
 ======== ========================================================
 
 The record is the set of positions that this component has flipped and
-committed. Entries below the count are valid, and unused entries are zero.
+committed and that have not yet been spilled to the retire port. Entries below
+the count are valid, and unused entries are zero.
 
 Component c of the boundary in slot s lies in bank 2s + c[0] at address
 c[8:1].
