@@ -12,7 +12,7 @@ foreach sdc $::env(FLOW_SDC) {
 # generated outline
 # Written by scripts/size_outline.py (make outline) from the synthesized netlist and the
 # growth measured on run 17, for 52% utilization. Do not edit.
-set outline_cell_area 8071.7
+set outline_cell_area 8092.8
 set core_rows 565
 set core_sites 4258
 # end of generated outline
