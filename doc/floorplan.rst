@@ -11,10 +11,12 @@ tools that run them are listed in the tools document, "Tools".
 Outline
 -------
 
-The die is a 3:2 rectangle of 230.472 x 153.630 um (35,407.4 um2). Its core
-keeps a 1.08 um margin to the die edge on every side and measures 228.312 x
-151.470 um (34,582.4 um2), which is 561 rows of 0.27 um and 4,228 sites of
-0.054 um.
+The die is a 3:2 rectangle of 232.092 x 154.710 um (35,907.0 um2). Its core
+keeps a 1.08 um margin to the die edge on every side and measures 229.932 x
+152.550 um (35,076 um2), which is 565 rows of 0.27 um and 4,258 sites of
+0.054 um. This is the outline of the frozen RTL (commit 435cade, 57,525
+cells of 8,092.8 um2). The worked figures below come from the RTL before the
+record spill, which gave 561 rows.
 
 The outline is sized for 52% utilization of the final database. Utilization
 is the area of every placed standard cell (clock tree, repair buffers and taps

@@ -286,15 +286,26 @@ Clocking, test modes and resets.
 Sizing and RTL freeze
 ---------------------
 
-LOCATORS is 4. One unit synthesizes to about 8,100 cells, so four units give
-55,789 cells in all (final sign-off run), the count nearest the 50,000 of the
-plan that the range of 4 to 8 allows. At four units the workload run
-accepts a boundary every 2,371 cycles on average, against 2,560.
+LOCATORS is 4. One unit synthesizes to about 8,150 cells, and four units
+give 57,525 cells for the whole block. At the threshold workload (rate
+0.004418, just above the reference model's threshold of 0.00440 with the
+record spill) the workload run accepts a boundary every 2,910 cycles on
+average, against the limit of 2,560. More units do not help: the measured
+period was 3,140 cycles at five units, 3,062 at six and 3,062 at eight on the
+RTL before the last two schedule changes, because the epoch's longest chain
+runs through the carry-in and the single-slot sweeps of the two newest
+boundaries, where only two banks can be read (Window store and control,
+section Timing of the carry-in and the epoch). No count from 4 to 8 meets the
+limit, so we keep the smallest, and the block period stays an open item.
+At the old workload rate of 0.00239 the period is 2,372 cycles.
 
-The RTL is frozen at commit f9efea2. The outline that it gives is fixed in
-the floorplan stage: a die of 236.142 x 157.410 um (37,171 um2, 3:2), sized
-from the measured cells at 52% and rounded up to take a fifth bump column.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen again at commit 435cade, after the record spill (design
+review S1) and the two changes to the carry-in that followed its measured
+block period. The outline is sized from that RTL's synthesized netlist and
+the growth that the previous back end measured (Floorplan, section Sizing):
+a 3:2 die of 232.092 x 154.710 um, 35,907.0 um2, with a core of 229.932 x
+152.550 um (565 rows of 4,258 sites) at 52% utilization. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 Chapters
 --------
