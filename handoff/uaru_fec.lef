@@ -1,4 +1,4 @@
-# uaru_fec abstract, made by flow/handoff_lef.tcl from run 17, commit aace737 (database key 6791d651171f)
+# uaru_fec abstract, made by flow/handoff_lef.tcl from run 20, commit 2c907fe (database key 50e089bae00c)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -7,14 +7,14 @@ MACRO uaru_fec
   CLASS BLOCK ;
   FOREIGN uaru_fec 0 0 ;
   ORIGIN 0 0 ;
-  SIZE 236.142 BY 157.410 ;
+  SIZE 232.092 BY 154.710 ;
   SYMMETRY X Y ;
   PIN bist_done
     DIRECTION OUTPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 23.136 0.000 23.160 0.084 ;
+        RECT 22.176 0.000 22.200 0.084 ;
     END
   END bist_done
   PIN bist_fail[0]
@@ -22,7 +22,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 22.944 0.000 22.968 0.084 ;
+        RECT 21.984 0.000 22.008 0.084 ;
     END
   END bist_fail[0]
   PIN bist_fail[1]
@@ -30,7 +30,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 22.368 0.000 22.392 0.084 ;
+        RECT 21.408 0.000 21.432 0.084 ;
     END
   END bist_fail[1]
   PIN bist_fail[2]
@@ -38,7 +38,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 22.176 0.000 22.200 0.084 ;
+        RECT 21.216 0.000 21.240 0.084 ;
     END
   END bist_fail[2]
   PIN bist_fail[3]
@@ -46,7 +46,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 21.984 0.000 22.008 0.084 ;
+        RECT 21.024 0.000 21.048 0.084 ;
     END
   END bist_fail[3]
   PIN bist_fail[4]
@@ -54,7 +54,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 21.792 0.000 21.816 0.084 ;
+        RECT 20.832 0.000 20.856 0.084 ;
     END
   END bist_fail[4]
   PIN bist_fail[5]
@@ -62,7 +62,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 21.600 0.000 21.624 0.084 ;
+        RECT 20.640 0.000 20.664 0.084 ;
     END
   END bist_fail[5]
   PIN bist_fail[6]
@@ -70,7 +70,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 21.408 0.000 21.432 0.084 ;
+        RECT 20.448 0.000 20.472 0.084 ;
     END
   END bist_fail[6]
   PIN bist_fail[7]
@@ -78,7 +78,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 21.216 0.000 21.240 0.084 ;
+        RECT 20.256 0.000 20.280 0.084 ;
     END
   END bist_fail[7]
   PIN bist_fail[8]
@@ -86,7 +86,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 21.024 0.000 21.048 0.084 ;
+        RECT 20.064 0.000 20.088 0.084 ;
     END
   END bist_fail[8]
   PIN bist_fail[9]
@@ -94,7 +94,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 20.832 0.000 20.856 0.084 ;
+        RECT 19.872 0.000 19.896 0.084 ;
     END
   END bist_fail[9]
   PIN bist_fail[10]
@@ -102,7 +102,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 22.752 0.000 22.776 0.084 ;
+        RECT 21.792 0.000 21.816 0.084 ;
     END
   END bist_fail[10]
   PIN bist_fail[11]
@@ -110,7 +110,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 22.560 0.000 22.584 0.084 ;
+        RECT 21.600 0.000 21.624 0.084 ;
     END
   END bist_fail[11]
   PIN clk
@@ -126,7 +126,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 99.360 0.084 99.384 ;
+        RECT 0.000 46.752 0.084 46.776 ;
     END
   END ing_data[0]
   PIN ing_data[1]
@@ -134,7 +134,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 99.744 0.084 99.768 ;
+        RECT 0.000 47.136 0.084 47.160 ;
     END
   END ing_data[1]
   PIN ing_data[2]
@@ -142,7 +142,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 99.552 0.084 99.576 ;
+        RECT 0.000 47.328 0.084 47.352 ;
     END
   END ing_data[2]
   PIN ing_data[3]
@@ -150,7 +150,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 100.704 0.084 100.728 ;
+        RECT 0.000 48.672 0.084 48.696 ;
     END
   END ing_data[3]
   PIN ing_data[4]
@@ -158,7 +158,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 98.592 0.084 98.616 ;
+        RECT 0.000 48.864 0.084 48.888 ;
     END
   END ing_data[4]
   PIN ing_data[5]
@@ -166,7 +166,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 106.272 0.084 106.296 ;
+        RECT 0.000 43.872 0.084 43.896 ;
     END
   END ing_data[5]
   PIN ing_data[6]
@@ -174,7 +174,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 109.920 0.084 109.944 ;
+        RECT 0.000 107.808 0.084 107.832 ;
     END
   END ing_data[6]
   PIN ing_data[7]
@@ -182,7 +182,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 107.232 0.084 107.256 ;
+        RECT 0.000 44.448 0.084 44.472 ;
     END
   END ing_data[7]
   PIN ing_data[8]
@@ -190,7 +190,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 100.896 0.084 100.920 ;
+        RECT 0.000 50.016 0.084 50.040 ;
     END
   END ing_data[8]
   PIN ing_data[9]
@@ -198,7 +198,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 101.472 0.084 101.496 ;
+        RECT 0.000 50.208 0.084 50.232 ;
     END
   END ing_data[9]
   PIN ing_data[10]
@@ -206,7 +206,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 100.128 0.084 100.152 ;
+        RECT 0.000 46.560 0.084 46.584 ;
     END
   END ing_data[10]
   PIN ing_data[11]
@@ -214,7 +214,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 100.320 0.084 100.344 ;
+        RECT 0.000 46.944 0.084 46.968 ;
     END
   END ing_data[11]
   PIN ing_data[12]
@@ -222,7 +222,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 103.968 0.084 103.992 ;
+        RECT 0.000 47.712 0.084 47.736 ;
     END
   END ing_data[12]
   PIN ing_data[13]
@@ -230,7 +230,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 104.544 0.084 104.568 ;
+        RECT 0.000 47.904 0.084 47.928 ;
     END
   END ing_data[13]
   PIN ing_data[14]
@@ -238,7 +238,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 104.160 0.084 104.184 ;
+        RECT 0.000 48.096 0.084 48.120 ;
     END
   END ing_data[14]
   PIN ing_data[15]
@@ -246,7 +246,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 104.352 0.084 104.376 ;
+        RECT 0.000 48.288 0.084 48.312 ;
     END
   END ing_data[15]
   PIN ing_data[16]
@@ -254,7 +254,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 97.440 0.084 97.464 ;
+        RECT 0.000 45.024 0.084 45.048 ;
     END
   END ing_data[16]
   PIN ing_data[17]
@@ -262,7 +262,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 97.248 0.084 97.272 ;
+        RECT 0.000 43.296 0.084 43.320 ;
     END
   END ing_data[17]
   PIN ing_data[18]
@@ -270,7 +270,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 97.824 0.084 97.848 ;
+        RECT 0.000 45.408 0.084 45.432 ;
     END
   END ing_data[18]
   PIN ing_data[19]
@@ -278,7 +278,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 98.976 0.084 99.000 ;
+        RECT 0.000 43.488 0.084 43.512 ;
     END
   END ing_data[19]
   PIN ing_data[20]
@@ -286,7 +286,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 100.512 0.084 100.536 ;
+        RECT 0.000 44.832 0.084 44.856 ;
     END
   END ing_data[20]
   PIN ing_data[21]
@@ -294,7 +294,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 101.280 0.084 101.304 ;
+        RECT 0.000 45.600 0.084 45.624 ;
     END
   END ing_data[21]
   PIN ing_data[22]
@@ -302,7 +302,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 101.664 0.084 101.688 ;
+        RECT 0.000 43.104 0.084 43.128 ;
     END
   END ing_data[22]
   PIN ing_data[23]
@@ -310,7 +310,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 102.240 0.084 102.264 ;
+        RECT 0.000 44.064 0.084 44.088 ;
     END
   END ing_data[23]
   PIN ing_data[24]
@@ -318,7 +318,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 102.048 0.084 102.072 ;
+        RECT 0.000 45.216 0.084 45.240 ;
     END
   END ing_data[24]
   PIN ing_data[25]
@@ -326,7 +326,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 102.432 0.084 102.456 ;
+        RECT 0.000 45.792 0.084 45.816 ;
     END
   END ing_data[25]
   PIN ing_data[26]
@@ -334,7 +334,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 102.624 0.084 102.648 ;
+        RECT 0.000 45.984 0.084 46.008 ;
     END
   END ing_data[26]
   PIN ing_data[27]
@@ -342,7 +342,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 101.088 0.084 101.112 ;
+        RECT 0.000 44.640 0.084 44.664 ;
     END
   END ing_data[27]
   PIN ing_data[28]
@@ -350,7 +350,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 99.936 0.084 99.960 ;
+        RECT 0.000 46.176 0.084 46.200 ;
     END
   END ing_data[28]
   PIN ing_data[29]
@@ -358,7 +358,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 98.400 0.084 98.424 ;
+        RECT 0.000 46.368 0.084 46.392 ;
     END
   END ing_data[29]
   PIN ing_data[30]
@@ -366,7 +366,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 98.208 0.084 98.232 ;
+        RECT 0.000 47.520 0.084 47.544 ;
     END
   END ing_data[30]
   PIN ing_data[31]
@@ -374,7 +374,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 97.056 0.084 97.080 ;
+        RECT 0.000 48.480 0.084 48.504 ;
     END
   END ing_data[31]
   PIN ing_data[32]
@@ -382,7 +382,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 63.648 0.084 63.672 ;
+        RECT 0.000 53.856 0.084 53.880 ;
     END
   END ing_data[32]
   PIN ing_data[33]
@@ -390,7 +390,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 63.456 0.084 63.480 ;
+        RECT 0.000 52.896 0.084 52.920 ;
     END
   END ing_data[33]
   PIN ing_data[34]
@@ -398,7 +398,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 63.072 0.084 63.096 ;
+        RECT 0.000 54.048 0.084 54.072 ;
     END
   END ing_data[34]
   PIN ing_data[35]
@@ -406,7 +406,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 63.840 0.084 63.864 ;
+        RECT 0.000 53.472 0.084 53.496 ;
     END
   END ing_data[35]
   PIN ing_data[36]
@@ -414,7 +414,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 64.416 0.084 64.440 ;
+        RECT 0.000 52.128 0.084 52.152 ;
     END
   END ing_data[36]
   PIN ing_data[37]
@@ -422,7 +422,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 64.608 0.084 64.632 ;
+        RECT 0.000 52.704 0.084 52.728 ;
     END
   END ing_data[37]
   PIN ing_data[38]
@@ -430,7 +430,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 64.992 0.084 65.016 ;
+        RECT 0.000 54.240 0.084 54.264 ;
     END
   END ing_data[38]
   PIN ing_data[39]
@@ -438,7 +438,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 65.568 0.084 65.592 ;
+        RECT 0.000 52.512 0.084 52.536 ;
     END
   END ing_data[39]
   PIN ing_data[40]
@@ -446,7 +446,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 66.336 0.084 66.360 ;
+        RECT 0.000 52.320 0.084 52.344 ;
     END
   END ing_data[40]
   PIN ing_data[41]
@@ -454,7 +454,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 67.104 0.084 67.128 ;
+        RECT 0.000 51.744 0.084 51.768 ;
     END
   END ing_data[41]
   PIN ing_data[42]
@@ -462,7 +462,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 67.872 0.084 67.896 ;
+        RECT 0.000 53.664 0.084 53.688 ;
     END
   END ing_data[42]
   PIN ing_data[43]
@@ -470,7 +470,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 68.448 0.084 68.472 ;
+        RECT 0.000 53.088 0.084 53.112 ;
     END
   END ing_data[43]
   PIN ing_data[44]
@@ -478,7 +478,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 69.024 0.084 69.048 ;
+        RECT 0.000 51.936 0.084 51.960 ;
     END
   END ing_data[44]
   PIN ing_data[45]
@@ -486,7 +486,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 70.176 0.084 70.200 ;
+        RECT 0.000 51.360 0.084 51.384 ;
     END
   END ing_data[45]
   PIN ing_data[46]
@@ -494,7 +494,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 70.944 0.084 70.968 ;
+        RECT 0.000 53.280 0.084 53.304 ;
     END
   END ing_data[46]
   PIN ing_data[47]
@@ -502,7 +502,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 70.368 0.084 70.392 ;
+        RECT 0.000 51.168 0.084 51.192 ;
     END
   END ing_data[47]
   PIN ing_data[48]
@@ -510,7 +510,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.632 0.084 49.656 ;
+        RECT 0.000 107.424 0.084 107.448 ;
     END
   END ing_data[48]
   PIN ing_data[49]
@@ -518,7 +518,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 50.400 0.084 50.424 ;
+        RECT 0.000 101.088 0.084 101.112 ;
     END
   END ing_data[49]
   PIN ing_data[50]
@@ -526,7 +526,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.440 0.084 49.464 ;
+        RECT 0.000 44.256 0.084 44.280 ;
     END
   END ing_data[50]
   PIN ing_data[51]
@@ -534,7 +534,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 50.976 0.084 51.000 ;
+        RECT 0.000 99.936 0.084 99.960 ;
     END
   END ing_data[51]
   PIN ing_data[52]
@@ -542,7 +542,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 48.480 0.084 48.504 ;
+        RECT 0.000 49.056 0.084 49.080 ;
     END
   END ing_data[52]
   PIN ing_data[53]
@@ -550,7 +550,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 47.520 0.084 47.544 ;
+        RECT 0.000 49.248 0.084 49.272 ;
     END
   END ing_data[53]
   PIN ing_data[54]
@@ -558,7 +558,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.248 0.084 49.272 ;
+        RECT 0.000 51.552 0.084 51.576 ;
     END
   END ing_data[54]
   PIN ing_data[55]
@@ -566,7 +566,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 108.384 0.084 108.408 ;
+        RECT 0.000 102.240 0.084 102.264 ;
     END
   END ing_data[55]
   PIN ing_data[56]
@@ -574,7 +574,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.056 0.084 49.080 ;
+        RECT 0.000 105.312 0.084 105.336 ;
     END
   END ing_data[56]
   PIN ing_data[57]
@@ -582,7 +582,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 106.080 0.084 106.104 ;
+        RECT 0.000 49.440 0.084 49.464 ;
     END
   END ing_data[57]
   PIN ing_data[58]
@@ -590,7 +590,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 50.208 0.084 50.232 ;
+        RECT 0.000 49.632 0.084 49.656 ;
     END
   END ing_data[58]
   PIN ing_data[59]
@@ -598,7 +598,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 48.864 0.084 48.888 ;
+        RECT 0.000 80.160 0.084 80.184 ;
     END
   END ing_data[59]
   PIN ing_data[60]
@@ -606,7 +606,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 46.944 0.084 46.968 ;
+        RECT 0.000 98.016 0.084 98.040 ;
     END
   END ing_data[60]
   PIN ing_data[61]
@@ -614,7 +614,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 51.552 0.084 51.576 ;
+        RECT 0.000 49.824 0.084 49.848 ;
     END
   END ing_data[61]
   PIN ing_data[62]
@@ -622,7 +622,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 45.600 0.084 45.624 ;
+        RECT 0.000 43.680 0.084 43.704 ;
     END
   END ing_data[62]
   PIN ing_data[63]
@@ -630,7 +630,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 43.104 0.084 43.128 ;
+        RECT 0.000 111.264 0.084 111.288 ;
     END
   END ing_data[63]
   PIN ing_first
@@ -638,7 +638,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 98.784 0.084 98.808 ;
+        RECT 0.000 50.400 0.084 50.424 ;
     END
   END ing_first
   PIN ing_last
@@ -646,7 +646,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 99.168 0.084 99.192 ;
+        RECT 0.000 50.592 0.084 50.616 ;
     END
   END ing_last
   PIN ing_ready
@@ -654,7 +654,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 98.016 0.084 98.040 ;
+        RECT 0.000 50.784 0.084 50.808 ;
     END
   END ing_ready
   PIN ing_valid
@@ -662,7 +662,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 97.632 0.084 97.656 ;
+        RECT 0.000 50.976 0.084 51.000 ;
     END
   END ing_valid
   PIN ret_data[0]
@@ -670,7 +670,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 94.944 236.142 94.968 ;
+        RECT 232.008 54.816 232.092 54.840 ;
     END
   END ret_data[0]
   PIN ret_data[1]
@@ -678,7 +678,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 93.792 236.142 93.816 ;
+        RECT 232.008 58.272 232.092 58.296 ;
     END
   END ret_data[1]
   PIN ret_data[2]
@@ -686,7 +686,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 93.600 236.142 93.624 ;
+        RECT 232.008 57.504 232.092 57.528 ;
     END
   END ret_data[2]
   PIN ret_data[3]
@@ -694,7 +694,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 93.984 236.142 94.008 ;
+        RECT 232.008 57.696 232.092 57.720 ;
     END
   END ret_data[3]
   PIN ret_data[4]
@@ -702,7 +702,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 92.064 236.142 92.088 ;
+        RECT 232.008 58.080 232.092 58.104 ;
     END
   END ret_data[4]
   PIN ret_data[5]
@@ -710,7 +710,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 92.832 236.142 92.856 ;
+        RECT 232.008 58.656 232.092 58.680 ;
     END
   END ret_data[5]
   PIN ret_data[6]
@@ -718,7 +718,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 94.560 236.142 94.584 ;
+        RECT 232.008 59.424 232.092 59.448 ;
     END
   END ret_data[6]
   PIN ret_data[7]
@@ -726,7 +726,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 92.640 236.142 92.664 ;
+        RECT 232.008 60.192 232.092 60.216 ;
     END
   END ret_data[7]
   PIN ret_data[8]
@@ -734,7 +734,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 92.256 236.142 92.280 ;
+        RECT 232.008 60.000 232.092 60.024 ;
     END
   END ret_data[8]
   PIN ret_data[9]
@@ -742,7 +742,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 94.752 236.142 94.776 ;
+        RECT 232.008 57.888 232.092 57.912 ;
     END
   END ret_data[9]
   PIN ret_data[10]
@@ -750,7 +750,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 93.216 236.142 93.240 ;
+        RECT 232.008 57.312 232.092 57.336 ;
     END
   END ret_data[10]
   PIN ret_data[11]
@@ -758,7 +758,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 93.408 236.142 93.432 ;
+        RECT 232.008 59.040 232.092 59.064 ;
     END
   END ret_data[11]
   PIN ret_data[12]
@@ -766,7 +766,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 90.912 236.142 90.936 ;
+        RECT 232.008 65.376 232.092 65.400 ;
     END
   END ret_data[12]
   PIN ret_data[13]
@@ -774,7 +774,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 91.488 236.142 91.512 ;
+        RECT 232.008 67.872 232.092 67.896 ;
     END
   END ret_data[13]
   PIN ret_data[14]
@@ -782,7 +782,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 91.680 236.142 91.704 ;
+        RECT 232.008 65.952 232.092 65.976 ;
     END
   END ret_data[14]
   PIN ret_data[15]
@@ -790,7 +790,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 89.952 236.142 89.976 ;
+        RECT 232.008 66.912 232.092 66.936 ;
     END
   END ret_data[15]
   PIN ret_data[16]
@@ -798,7 +798,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 91.104 236.142 91.128 ;
+        RECT 232.008 67.680 232.092 67.704 ;
     END
   END ret_data[16]
   PIN ret_data[17]
@@ -806,7 +806,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 91.296 236.142 91.320 ;
+        RECT 232.008 68.256 232.092 68.280 ;
     END
   END ret_data[17]
   PIN ret_data[18]
@@ -814,7 +814,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 90.528 236.142 90.552 ;
+        RECT 232.008 66.336 232.092 66.360 ;
     END
   END ret_data[18]
   PIN ret_data[19]
@@ -822,7 +822,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 89.760 236.142 89.784 ;
+        RECT 232.008 66.720 232.092 66.744 ;
     END
   END ret_data[19]
   PIN ret_data[20]
@@ -830,7 +830,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 89.568 236.142 89.592 ;
+        RECT 232.008 65.760 232.092 65.784 ;
     END
   END ret_data[20]
   PIN ret_data[21]
@@ -838,7 +838,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 90.720 236.142 90.744 ;
+        RECT 232.008 64.992 232.092 65.016 ;
     END
   END ret_data[21]
   PIN ret_data[22]
@@ -846,7 +846,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 90.336 236.142 90.360 ;
+        RECT 232.008 67.104 232.092 67.128 ;
     END
   END ret_data[22]
   PIN ret_data[23]
@@ -854,7 +854,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 91.872 236.142 91.896 ;
+        RECT 232.008 66.528 232.092 66.552 ;
     END
   END ret_data[23]
   PIN ret_data[24]
@@ -862,7 +862,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 89.376 236.142 89.400 ;
+        RECT 232.008 65.184 232.092 65.208 ;
     END
   END ret_data[24]
   PIN ret_data[25]
@@ -870,7 +870,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 89.184 236.142 89.208 ;
+        RECT 232.008 67.296 232.092 67.320 ;
     END
   END ret_data[25]
   PIN ret_data[26]
@@ -878,7 +878,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 88.992 236.142 89.016 ;
+        RECT 232.008 67.488 232.092 67.512 ;
     END
   END ret_data[26]
   PIN ret_data[27]
@@ -886,7 +886,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 90.144 236.142 90.168 ;
+        RECT 232.008 68.064 232.092 68.088 ;
     END
   END ret_data[27]
   PIN ret_data[28]
@@ -894,7 +894,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 88.800 236.142 88.824 ;
+        RECT 232.008 66.144 232.092 66.168 ;
     END
   END ret_data[28]
   PIN ret_data[29]
@@ -902,7 +902,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 88.608 236.142 88.632 ;
+        RECT 232.008 65.568 232.092 65.592 ;
     END
   END ret_data[29]
   PIN ret_data[30]
@@ -910,7 +910,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 95.712 236.142 95.736 ;
+        RECT 232.008 64.800 232.092 64.824 ;
     END
   END ret_data[30]
   PIN ret_data[31]
@@ -918,7 +918,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 95.520 236.142 95.544 ;
+        RECT 232.008 51.360 232.092 51.384 ;
     END
   END ret_data[31]
   PIN ret_data[32]
@@ -926,7 +926,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 95.328 236.142 95.352 ;
+        RECT 232.008 50.400 232.092 50.424 ;
     END
   END ret_data[32]
   PIN ret_data[33]
@@ -934,7 +934,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 95.904 236.142 95.928 ;
+        RECT 232.008 45.600 232.092 45.624 ;
     END
   END ret_data[33]
   PIN ret_data[34]
@@ -942,7 +942,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 96.480 236.142 96.504 ;
+        RECT 232.008 45.024 232.092 45.048 ;
     END
   END ret_data[34]
   PIN ret_data[35]
@@ -950,7 +950,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 97.632 236.142 97.656 ;
+        RECT 232.008 45.408 232.092 45.432 ;
     END
   END ret_data[35]
   PIN ret_data[36]
@@ -958,7 +958,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 97.824 236.142 97.848 ;
+        RECT 232.008 44.256 232.092 44.280 ;
     END
   END ret_data[36]
   PIN ret_data[37]
@@ -966,7 +966,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 97.440 236.142 97.464 ;
+        RECT 232.008 43.680 232.092 43.704 ;
     END
   END ret_data[37]
   PIN ret_data[38]
@@ -974,7 +974,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 98.016 236.142 98.040 ;
+        RECT 232.008 43.488 232.092 43.512 ;
     END
   END ret_data[38]
   PIN ret_data[39]
@@ -982,7 +982,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 98.208 236.142 98.232 ;
+        RECT 232.008 43.872 232.092 43.896 ;
     END
   END ret_data[39]
   PIN ret_data[40]
@@ -990,7 +990,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 98.400 236.142 98.424 ;
+        RECT 232.008 44.640 232.092 44.664 ;
     END
   END ret_data[40]
   PIN ret_data[41]
@@ -998,7 +998,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 97.248 236.142 97.272 ;
+        RECT 232.008 44.448 232.092 44.472 ;
     END
   END ret_data[41]
   PIN ret_data[42]
@@ -1006,7 +1006,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 97.056 236.142 97.080 ;
+        RECT 232.008 44.832 232.092 44.856 ;
     END
   END ret_data[42]
   PIN ret_data[43]
@@ -1014,7 +1014,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 96.864 236.142 96.888 ;
+        RECT 232.008 44.064 232.092 44.088 ;
     END
   END ret_data[43]
   PIN ret_data[44]
@@ -1022,7 +1022,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 96.672 236.142 96.696 ;
+        RECT 232.008 43.296 232.092 43.320 ;
     END
   END ret_data[44]
   PIN ret_data[45]
@@ -1030,7 +1030,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 96.288 236.142 96.312 ;
+        RECT 232.008 43.104 232.092 43.128 ;
     END
   END ret_data[45]
   PIN ret_data[46]
@@ -1038,7 +1038,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 94.176 236.142 94.200 ;
+        RECT 232.008 57.120 232.092 57.144 ;
     END
   END ret_data[46]
   PIN ret_data[47]
@@ -1046,7 +1046,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 94.368 236.142 94.392 ;
+        RECT 232.008 56.928 232.092 56.952 ;
     END
   END ret_data[47]
   PIN ret_ready
@@ -1054,7 +1054,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 93.024 236.142 93.048 ;
+        RECT 232.008 60.576 232.092 60.600 ;
     END
   END ret_ready
   PIN ret_valid
@@ -1062,7 +1062,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 236.058 92.448 236.142 92.472 ;
+        RECT 232.008 60.384 232.092 60.408 ;
     END
   END ret_valid
   PIN rst_n
@@ -1078,7 +1078,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 20.640 0.000 20.664 0.084 ;
+        RECT 19.680 0.000 19.704 0.084 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1134,7 +1134,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.608 0.000 232.632 0.084 ;
+        RECT 4.320 0.000 4.344 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1142,7 +1142,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.800 0.000 232.824 0.084 ;
+        RECT 4.512 0.000 4.536 0.084 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1150,7 +1150,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 232.992 0.000 233.016 0.084 ;
+        RECT 4.704 0.000 4.728 0.084 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1158,7 +1158,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 233.184 0.000 233.208 0.084 ;
+        RECT 4.896 0.000 4.920 0.084 ;
     END
   END scan_in[9]
   PIN scan_in[10]
@@ -1214,7 +1214,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 159.072 0.000 159.096 0.084 ;
+        RECT 158.496 0.000 158.520 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1222,7 +1222,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 213.408 0.000 213.432 0.084 ;
+        RECT 160.224 0.000 160.248 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1230,7 +1230,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 213.600 0.000 213.624 0.084 ;
+        RECT 160.416 0.000 160.440 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1238,7 +1238,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 213.792 0.000 213.816 0.084 ;
+        RECT 158.880 0.000 158.904 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1246,7 +1246,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 213.984 0.000 214.008 0.084 ;
+        RECT 159.072 0.000 159.096 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1254,7 +1254,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 214.176 0.000 214.200 0.084 ;
+        RECT 159.264 0.000 159.288 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1262,7 +1262,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 214.368 0.000 214.392 0.084 ;
+        RECT 157.920 0.000 157.944 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1270,7 +1270,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 214.560 0.000 214.584 0.084 ;
+        RECT 158.688 0.000 158.712 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1278,7 +1278,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 214.752 0.000 214.776 0.084 ;
+        RECT 157.728 0.000 157.752 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1286,7 +1286,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 214.944 0.000 214.968 0.084 ;
+        RECT 157.536 0.000 157.560 0.084 ;
     END
   END scan_out[9]
   PIN scan_out[10]
@@ -1294,7 +1294,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 163.488 0.000 163.512 0.084 ;
+        RECT 158.304 0.000 158.328 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1302,7 +1302,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 156.384 0.000 156.408 0.084 ;
+        RECT 158.112 0.000 158.136 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1310,7 +1310,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 156.576 0.000 156.600 0.084 ;
+        RECT 159.648 0.000 159.672 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1318,7 +1318,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 164.256 0.000 164.280 0.084 ;
+        RECT 159.840 0.000 159.864 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1326,7 +1326,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 213.024 0.000 213.048 0.084 ;
+        RECT 160.032 0.000 160.056 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1334,7 +1334,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 213.216 0.000 213.240 0.084 ;
+        RECT 159.456 0.000 159.480 0.084 ;
     END
   END scan_out[15]
   PIN scan_phase
@@ -1342,7 +1342,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 20.448 0.000 20.472 0.084 ;
+        RECT 19.488 0.000 19.512 0.084 ;
     END
   END scan_phase
   PIN test_clk
@@ -1358,7 +1358,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 20.256 0.000 20.280 0.084 ;
+        RECT 19.296 0.000 19.320 0.084 ;
     END
   END test_mode
   PIN test_rst_n
@@ -1366,7 +1366,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 20.064 0.000 20.088 0.084 ;
+        RECT 19.104 0.000 19.128 0.084 ;
     END
   END test_rst_n
   PIN VDD
@@ -1374,53 +1374,52 @@ MACRO uaru_fec
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT 3.000 1.071 4.500 156.339 ;
-        RECT 8.000 1.071 9.500 156.339 ;
-        RECT 13.000 1.071 14.500 156.339 ;
-        RECT 18.000 1.071 19.500 156.339 ;
-        RECT 23.000 1.071 24.500 156.339 ;
-        RECT 28.000 1.071 29.500 156.339 ;
-        RECT 33.000 1.071 34.500 156.339 ;
-        RECT 38.000 1.071 39.500 156.339 ;
-        RECT 43.000 1.071 44.500 156.339 ;
-        RECT 48.000 1.071 49.500 156.339 ;
-        RECT 53.000 1.071 54.500 156.339 ;
-        RECT 58.000 1.071 59.500 156.339 ;
-        RECT 63.000 1.071 64.500 156.339 ;
-        RECT 68.000 1.071 69.500 156.339 ;
-        RECT 73.000 1.071 74.500 156.339 ;
-        RECT 78.000 1.071 79.500 156.339 ;
-        RECT 83.000 1.071 84.500 156.339 ;
-        RECT 88.000 1.071 89.500 156.339 ;
-        RECT 93.000 1.071 94.500 156.339 ;
-        RECT 98.000 1.071 99.500 156.339 ;
-        RECT 103.000 1.071 104.500 156.339 ;
-        RECT 108.000 1.071 109.500 156.339 ;
-        RECT 113.000 1.071 114.500 156.339 ;
-        RECT 118.000 1.071 119.500 156.339 ;
-        RECT 123.000 1.071 124.500 156.339 ;
-        RECT 128.000 1.071 129.500 156.339 ;
-        RECT 133.000 1.071 134.500 156.339 ;
-        RECT 138.000 1.071 139.500 156.339 ;
-        RECT 143.000 1.071 144.500 156.339 ;
-        RECT 148.000 1.071 149.500 156.339 ;
-        RECT 153.000 1.071 154.500 156.339 ;
-        RECT 158.000 1.071 159.500 156.339 ;
-        RECT 163.000 1.071 164.500 156.339 ;
-        RECT 168.000 1.071 169.500 156.339 ;
-        RECT 173.000 1.071 174.500 156.339 ;
-        RECT 178.000 1.071 179.500 156.339 ;
-        RECT 183.000 1.071 184.500 156.339 ;
-        RECT 188.000 1.071 189.500 156.339 ;
-        RECT 193.000 1.071 194.500 156.339 ;
-        RECT 198.000 1.071 199.500 156.339 ;
-        RECT 203.000 1.071 204.500 156.339 ;
-        RECT 208.000 1.071 209.500 156.339 ;
-        RECT 213.000 1.071 214.500 156.339 ;
-        RECT 218.000 1.071 219.500 156.339 ;
-        RECT 223.000 1.071 224.500 156.339 ;
-        RECT 228.000 1.071 229.500 156.339 ;
-        RECT 233.000 1.071 234.500 156.339 ;
+        RECT 3.000 1.071 4.500 153.639 ;
+        RECT 8.000 1.071 9.500 153.639 ;
+        RECT 13.000 1.071 14.500 153.639 ;
+        RECT 18.000 1.071 19.500 153.639 ;
+        RECT 23.000 1.071 24.500 153.639 ;
+        RECT 28.000 1.071 29.500 153.639 ;
+        RECT 33.000 1.071 34.500 153.639 ;
+        RECT 38.000 1.071 39.500 153.639 ;
+        RECT 43.000 1.071 44.500 153.639 ;
+        RECT 48.000 1.071 49.500 153.639 ;
+        RECT 53.000 1.071 54.500 153.639 ;
+        RECT 58.000 1.071 59.500 153.639 ;
+        RECT 63.000 1.071 64.500 153.639 ;
+        RECT 68.000 1.071 69.500 153.639 ;
+        RECT 73.000 1.071 74.500 153.639 ;
+        RECT 78.000 1.071 79.500 153.639 ;
+        RECT 83.000 1.071 84.500 153.639 ;
+        RECT 88.000 1.071 89.500 153.639 ;
+        RECT 93.000 1.071 94.500 153.639 ;
+        RECT 98.000 1.071 99.500 153.639 ;
+        RECT 103.000 1.071 104.500 153.639 ;
+        RECT 108.000 1.071 109.500 153.639 ;
+        RECT 113.000 1.071 114.500 153.639 ;
+        RECT 118.000 1.071 119.500 153.639 ;
+        RECT 123.000 1.071 124.500 153.639 ;
+        RECT 128.000 1.071 129.500 153.639 ;
+        RECT 133.000 1.071 134.500 153.639 ;
+        RECT 138.000 1.071 139.500 153.639 ;
+        RECT 143.000 1.071 144.500 153.639 ;
+        RECT 148.000 1.071 149.500 153.639 ;
+        RECT 153.000 1.071 154.500 153.639 ;
+        RECT 158.000 1.071 159.500 153.639 ;
+        RECT 163.000 1.071 164.500 153.639 ;
+        RECT 168.000 1.071 169.500 153.639 ;
+        RECT 173.000 1.071 174.500 153.639 ;
+        RECT 178.000 1.071 179.500 153.639 ;
+        RECT 183.000 1.071 184.500 153.639 ;
+        RECT 188.000 1.071 189.500 153.639 ;
+        RECT 193.000 1.071 194.500 153.639 ;
+        RECT 198.000 1.071 199.500 153.639 ;
+        RECT 203.000 1.071 204.500 153.639 ;
+        RECT 208.000 1.071 209.500 153.639 ;
+        RECT 213.000 1.071 214.500 153.639 ;
+        RECT 218.000 1.071 219.500 153.639 ;
+        RECT 223.000 1.071 224.500 153.639 ;
+        RECT 228.000 1.071 229.500 153.639 ;
     END
   END VDD
   PIN VSS
@@ -1428,123 +1427,121 @@ MACRO uaru_fec
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT 0.500 1.071 2.000 156.339 ;
-        RECT 5.500 1.071 7.000 156.339 ;
-        RECT 10.500 1.071 12.000 156.339 ;
-        RECT 15.500 1.071 17.000 156.339 ;
-        RECT 20.500 1.071 22.000 156.339 ;
-        RECT 25.500 1.071 27.000 156.339 ;
-        RECT 30.500 1.071 32.000 156.339 ;
-        RECT 35.500 1.071 37.000 156.339 ;
-        RECT 40.500 1.071 42.000 156.339 ;
-        RECT 45.500 1.071 47.000 156.339 ;
-        RECT 50.500 1.071 52.000 156.339 ;
-        RECT 55.500 1.071 57.000 156.339 ;
-        RECT 60.500 1.071 62.000 156.339 ;
-        RECT 65.500 1.071 67.000 156.339 ;
-        RECT 70.500 1.071 72.000 156.339 ;
-        RECT 75.500 1.071 77.000 156.339 ;
-        RECT 80.500 1.071 82.000 156.339 ;
-        RECT 85.500 1.071 87.000 156.339 ;
-        RECT 90.500 1.071 92.000 156.339 ;
-        RECT 95.500 1.071 97.000 156.339 ;
-        RECT 100.500 1.071 102.000 156.339 ;
-        RECT 105.500 1.071 107.000 156.339 ;
-        RECT 110.500 1.071 112.000 156.339 ;
-        RECT 115.500 1.071 117.000 156.339 ;
-        RECT 120.500 1.071 122.000 156.339 ;
-        RECT 125.500 1.071 127.000 156.339 ;
-        RECT 130.500 1.071 132.000 156.339 ;
-        RECT 135.500 1.071 137.000 156.339 ;
-        RECT 140.500 1.071 142.000 156.339 ;
-        RECT 145.500 1.071 147.000 156.339 ;
-        RECT 150.500 1.071 152.000 156.339 ;
-        RECT 155.500 1.071 157.000 156.339 ;
-        RECT 160.500 1.071 162.000 156.339 ;
-        RECT 165.500 1.071 167.000 156.339 ;
-        RECT 170.500 1.071 172.000 156.339 ;
-        RECT 175.500 1.071 177.000 156.339 ;
-        RECT 180.500 1.071 182.000 156.339 ;
-        RECT 185.500 1.071 187.000 156.339 ;
-        RECT 190.500 1.071 192.000 156.339 ;
-        RECT 195.500 1.071 197.000 156.339 ;
-        RECT 200.500 1.071 202.000 156.339 ;
-        RECT 205.500 1.071 207.000 156.339 ;
-        RECT 210.500 1.071 212.000 156.339 ;
-        RECT 215.500 1.071 217.000 156.339 ;
-        RECT 220.500 1.071 222.000 156.339 ;
-        RECT 225.500 1.071 227.000 156.339 ;
-        RECT 230.500 1.071 232.000 156.339 ;
+        RECT 0.500 1.071 2.000 153.639 ;
+        RECT 5.500 1.071 7.000 153.639 ;
+        RECT 10.500 1.071 12.000 153.639 ;
+        RECT 15.500 1.071 17.000 153.639 ;
+        RECT 20.500 1.071 22.000 153.639 ;
+        RECT 25.500 1.071 27.000 153.639 ;
+        RECT 30.500 1.071 32.000 153.639 ;
+        RECT 35.500 1.071 37.000 153.639 ;
+        RECT 40.500 1.071 42.000 153.639 ;
+        RECT 45.500 1.071 47.000 153.639 ;
+        RECT 50.500 1.071 52.000 153.639 ;
+        RECT 55.500 1.071 57.000 153.639 ;
+        RECT 60.500 1.071 62.000 153.639 ;
+        RECT 65.500 1.071 67.000 153.639 ;
+        RECT 70.500 1.071 72.000 153.639 ;
+        RECT 75.500 1.071 77.000 153.639 ;
+        RECT 80.500 1.071 82.000 153.639 ;
+        RECT 85.500 1.071 87.000 153.639 ;
+        RECT 90.500 1.071 92.000 153.639 ;
+        RECT 95.500 1.071 97.000 153.639 ;
+        RECT 100.500 1.071 102.000 153.639 ;
+        RECT 105.500 1.071 107.000 153.639 ;
+        RECT 110.500 1.071 112.000 153.639 ;
+        RECT 115.500 1.071 117.000 153.639 ;
+        RECT 120.500 1.071 122.000 153.639 ;
+        RECT 125.500 1.071 127.000 153.639 ;
+        RECT 130.500 1.071 132.000 153.639 ;
+        RECT 135.500 1.071 137.000 153.639 ;
+        RECT 140.500 1.071 142.000 153.639 ;
+        RECT 145.500 1.071 147.000 153.639 ;
+        RECT 150.500 1.071 152.000 153.639 ;
+        RECT 155.500 1.071 157.000 153.639 ;
+        RECT 160.500 1.071 162.000 153.639 ;
+        RECT 165.500 1.071 167.000 153.639 ;
+        RECT 170.500 1.071 172.000 153.639 ;
+        RECT 175.500 1.071 177.000 153.639 ;
+        RECT 180.500 1.071 182.000 153.639 ;
+        RECT 185.500 1.071 187.000 153.639 ;
+        RECT 190.500 1.071 192.000 153.639 ;
+        RECT 195.500 1.071 197.000 153.639 ;
+        RECT 200.500 1.071 202.000 153.639 ;
+        RECT 205.500 1.071 207.000 153.639 ;
+        RECT 210.500 1.071 212.000 153.639 ;
+        RECT 215.500 1.071 217.000 153.639 ;
+        RECT 220.500 1.071 222.000 153.639 ;
+        RECT 225.500 1.071 227.000 153.639 ;
     END
   END VSS
   OBS
     LAYER M1 ;
-      RECT 0.000 0.000 236.142 157.410 ;
+      RECT 0.000 0.000 232.092 154.710 ;
     LAYER M2 ;
-      RECT 0.000 0.000 236.142 157.410 ;
+      RECT 0.000 0.000 232.092 154.710 ;
     LAYER M3 ;
-      RECT 0.000 0.000 236.142 157.410 ;
+      RECT 0.000 0.000 232.092 154.710 ;
     LAYER M4 ;
-      RECT 0.000 0.000 236.142 157.410 ;
+      RECT 0.000 0.000 232.092 154.710 ;
     LAYER M5 ;
-      RECT 0.000 0.000 236.142 157.410 ;
+      RECT 0.000 0.000 232.092 154.710 ;
     LAYER M6 ;
-      RECT 0.000 0.000 236.142 157.410 ;
+      RECT 0.000 0.000 232.092 154.710 ;
     LAYER M7 ;
-      RECT 0.000 0.000 236.142 157.410 ;
+      RECT 0.000 0.000 232.092 154.710 ;
     LAYER M8 ;
-      RECT 1.080 1.580 234.352 3.580 ;
-      RECT 3.000 4.580 234.500 6.580 ;
-      RECT 1.080 7.580 234.352 9.580 ;
-      RECT 3.000 10.580 234.500 12.580 ;
-      RECT 1.080 13.580 234.352 15.580 ;
-      RECT 3.000 16.580 234.500 18.580 ;
-      RECT 1.080 19.580 234.352 21.580 ;
-      RECT 3.000 22.580 234.500 24.580 ;
-      RECT 1.080 25.580 234.352 27.580 ;
-      RECT 3.000 28.580 234.500 30.580 ;
-      RECT 1.080 31.580 234.352 33.580 ;
-      RECT 3.000 34.580 234.500 36.580 ;
-      RECT 1.080 37.580 234.352 39.580 ;
-      RECT 3.000 40.580 234.500 42.580 ;
-      RECT 1.080 43.580 234.352 45.580 ;
-      RECT 3.000 46.580 234.500 48.580 ;
-      RECT 1.080 49.580 234.352 51.580 ;
-      RECT 3.000 52.580 234.500 54.580 ;
-      RECT 1.080 55.580 234.352 57.580 ;
-      RECT 3.000 58.580 234.500 60.580 ;
-      RECT 1.080 61.580 234.352 63.580 ;
-      RECT 3.000 64.580 234.500 66.580 ;
-      RECT 1.080 67.580 234.352 69.580 ;
-      RECT 3.000 70.580 234.500 72.580 ;
-      RECT 1.080 73.580 234.352 75.580 ;
-      RECT 3.000 76.580 234.500 78.580 ;
-      RECT 1.080 79.580 234.352 81.580 ;
-      RECT 3.000 82.580 234.500 84.580 ;
-      RECT 1.080 85.580 234.352 87.580 ;
-      RECT 3.000 88.580 234.500 90.580 ;
-      RECT 1.080 91.580 234.352 93.580 ;
-      RECT 3.000 94.580 234.500 96.580 ;
-      RECT 1.080 97.580 234.352 99.580 ;
-      RECT 3.000 100.580 234.500 102.580 ;
-      RECT 1.080 103.580 234.352 105.580 ;
-      RECT 3.000 106.580 234.500 108.580 ;
-      RECT 1.080 109.580 234.352 111.580 ;
-      RECT 3.000 112.580 234.500 114.580 ;
-      RECT 1.080 115.580 234.352 117.580 ;
-      RECT 3.000 118.580 234.500 120.580 ;
-      RECT 1.080 121.580 234.352 123.580 ;
-      RECT 3.000 124.580 234.500 126.580 ;
-      RECT 1.080 127.580 234.352 129.580 ;
-      RECT 3.000 130.580 234.500 132.580 ;
-      RECT 1.080 133.580 234.352 135.580 ;
-      RECT 3.000 136.580 234.500 138.580 ;
-      RECT 1.080 139.580 234.352 141.580 ;
-      RECT 3.000 142.580 234.500 144.580 ;
-      RECT 1.080 145.580 234.352 147.580 ;
-      RECT 3.000 148.580 234.500 150.580 ;
-      RECT 1.080 151.580 234.352 153.580 ;
-      RECT 3.000 154.580 234.500 156.580 ;
+      RECT 1.080 1.580 227.000 3.580 ;
+      RECT 3.000 4.580 229.500 6.580 ;
+      RECT 1.080 7.580 227.000 9.580 ;
+      RECT 3.000 10.580 229.500 12.580 ;
+      RECT 1.080 13.580 227.000 15.580 ;
+      RECT 3.000 16.580 229.500 18.580 ;
+      RECT 1.080 19.580 227.000 21.580 ;
+      RECT 3.000 22.580 229.500 24.580 ;
+      RECT 1.080 25.580 227.000 27.580 ;
+      RECT 3.000 28.580 229.500 30.580 ;
+      RECT 1.080 31.580 227.000 33.580 ;
+      RECT 3.000 34.580 229.500 36.580 ;
+      RECT 1.080 37.580 227.000 39.580 ;
+      RECT 3.000 40.580 229.500 42.580 ;
+      RECT 1.080 43.580 227.000 45.580 ;
+      RECT 3.000 46.580 229.500 48.580 ;
+      RECT 1.080 49.580 227.000 51.580 ;
+      RECT 3.000 52.580 229.500 54.580 ;
+      RECT 1.080 55.580 227.000 57.580 ;
+      RECT 3.000 58.580 229.500 60.580 ;
+      RECT 1.080 61.580 227.000 63.580 ;
+      RECT 3.000 64.580 229.500 66.580 ;
+      RECT 1.080 67.580 227.000 69.580 ;
+      RECT 3.000 70.580 229.500 72.580 ;
+      RECT 1.080 73.580 227.000 75.580 ;
+      RECT 3.000 76.580 229.500 78.580 ;
+      RECT 1.080 79.580 227.000 81.580 ;
+      RECT 3.000 82.580 229.500 84.580 ;
+      RECT 1.080 85.580 227.000 87.580 ;
+      RECT 3.000 88.580 229.500 90.580 ;
+      RECT 1.080 91.580 227.000 93.580 ;
+      RECT 3.000 94.580 229.500 96.580 ;
+      RECT 1.080 97.580 227.000 99.580 ;
+      RECT 3.000 100.580 229.500 102.580 ;
+      RECT 1.080 103.580 227.000 105.580 ;
+      RECT 3.000 106.580 229.500 108.580 ;
+      RECT 1.080 109.580 227.000 111.580 ;
+      RECT 3.000 112.580 229.500 114.580 ;
+      RECT 1.080 115.580 227.000 117.580 ;
+      RECT 3.000 118.580 229.500 120.580 ;
+      RECT 1.080 121.580 227.000 123.580 ;
+      RECT 3.000 124.580 229.500 126.580 ;
+      RECT 1.080 127.580 227.000 129.580 ;
+      RECT 3.000 130.580 229.500 132.580 ;
+      RECT 1.080 133.580 227.000 135.580 ;
+      RECT 3.000 136.580 229.500 138.580 ;
+      RECT 1.080 139.580 227.000 141.580 ;
+      RECT 3.000 142.580 229.500 144.580 ;
+      RECT 1.080 145.580 227.000 147.580 ;
+      RECT 3.000 148.580 229.500 150.580 ;
+      RECT 1.080 151.580 227.000 153.580 ;
   END
 END uaru_fec
 

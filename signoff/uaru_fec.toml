@@ -132,3 +132,16 @@ reason = "enable latches of the group clock cells, open while their clock is low
 what = "unread_input"
 names = ["ing_data[63]"]
 reason = "bit 31 of the odd component's syndrome is reserved and zero, and a header uses no field in bit 63"
+
+# Hand-off views committed beside the design; make handoff rebuilds them from the final database.
+[[rebuilt]]
+committed = "handoff/uaru_fec.lef"
+built = "build/handoff/uaru_fec.lef"
+
+[[rebuilt]]
+committed = "handoff/uaru_fec_*.lib"
+built = "build/handoff/uaru_fec_*.lib"
+
+[[rebuilt]]
+committed = "handoff/uaru_fec_*.sdc"
+built = "build/handoff/uaru_fec_*.sdc"
