@@ -128,9 +128,10 @@ def m9_straps(grid_text):
 
 
 def sources(outline, margin, straps):
-    """Feed points of each net: the straps of its net beneath each bump, within the die."""
+    """Feed points of each net: the straps of its net beneath each bump, within the core."""
     width, pitch, first = straps
     die_width, die_height = outline['die_width'], outline['die_height']
+    core_right = margin + outline['core_width']
     core_bottom, core_top = margin, margin + outline['core_height']
     half = BUMP_SIZE / 2
     feeds = {'VDD': [], 'VSS': []}
@@ -146,7 +147,8 @@ def sources(outline, margin, straps):
             feed_y = round((bottom + top) / 2, 3)
             under = []
             strap = first[net]
-            while bottom < top and strap + width / 2 <= die_width:
+            # the grid draws straps inside the core only: a strap in the die margin does not exist
+            while bottom < top and strap + width / 2 <= core_right:
                 if strap - width / 2 >= x - half and strap + width / 2 <= x + half:
                     under.append((round(strap, 3), feed_y))
                 strap += pitch

@@ -92,7 +92,7 @@ sources.VSS = [
     ["M9", 116.25, 75.0], ["M9", 121.25, 75.0], ["M9", 126.25, 75.0], ["M9", 131.25, 75.0],
     ["M9", 166.25, 25.0], ["M9", 171.25, 25.0], ["M9", 176.25, 25.0], ["M9", 181.25, 25.0],
     ["M9", 166.25, 125.0], ["M9", 171.25, 125.0], ["M9", 176.25, 125.0], ["M9", 181.25, 125.0],
-    ["M9", 216.25, 75.0], ["M9", 221.25, 75.0], ["M9", 226.25, 75.0], ["M9", 231.25, 75.0],
+    ["M9", 216.25, 75.0], ["M9", 221.25, 75.0], ["M9", 226.25, 75.0],
 ]
 
 [[inserted]]
