@@ -18,7 +18,7 @@ check() {
     grep -E '^(FIGURE|SIGNOFF) ' "build/signoff-all/$name.log" | sed 's/^/    /'
 }
 
-check signoff signoff run signoff/uaru_fec.toml -j "$threads"
+check signoff signoff run signoff/uaru_fec.toml -j "$threads" --record
 check clock-check make --no-print-directory clock-check
 check scan-shift make --no-print-directory scan-shift SCAN_NETLIST="$backend/11_eco.v"
 check x-check make --no-print-directory x-check
