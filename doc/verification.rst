@@ -9,6 +9,12 @@ reads the reference model's cases, computes every boundary's syndromes from
 the code's definition (Uaru-FEC specification, section Code), sends them as
 syndrome packets and checks the retire stream against the injected errors.
 
+In the make builds a probe, ``uaru_fec_probe`` in ``tb/uaru_fec_probe.sv``, is
+bound into the design. It watches signals inside the block, adds a few checks
+that the ports cannot make and prints the activity figures for power. The
+sign-off bench is the same testbench without the probe, because sign-off runs
+the bench on the flat netlists too and allows no reach inside the design.
+
 How the bench works
 -------------------
 
@@ -22,10 +28,31 @@ A scoreboard follows the block through the ports alone. It parses every
 accepted ingest beat as the interface description says a packet is parsed,
 so it knows which boundaries were admitted, which packets were malformed,
 where a stream ends and what EPOCH_CAP holds. Each admitted boundary joins a
-queue of resident boundaries, and each stream keeps the set of positions
-where the flips retired so far and the injected errors still differ. A flip
-record toggles its position in that set. When an end record makes a block
-final, the set must hold nothing of that block.
+queue of resident boundaries.
+
+The frame buffer is modelled per stream as the set of positions where the
+flips received so far and the injected errors differ. Every flip record
+toggles its position, in whatever order the records come, and a position
+may come twice (a spilled flip and its later undo). When an end record makes
+a block final, the set must hold nothing of that block. This is the outcome
+that the interface description defines (Uaru-FEC interface, section Retire
+records): each block's XOR of the flip records that arrive before the end
+record that makes it final. The checks that the walk alone once allowed, that
+a component's flips come in component order, are distinct and number at most
+three, were dropped with the record spill, since spilled flips interleave
+with the walk and a flip and its undo repeat a position.
+
+Each flip record must name a block from k-1 to the newest resident boundary,
+with k the oldest. A flip of a block that an end record has already made
+final breaks the one rule on order and is a miss. Block b gets flips from
+boundary b at positions of 512 and above, which stay held until the carry-in
+from b into b+1 has ended, and from b+1 below 512, which is swept only after
+that carry-in. The carry-in reads 512 records at one per cycle from the end
+of b+1's ingest, so the bench counts a flip of block b as a miss when it
+comes within 512 cycles of the last payload beat of b+1, or when b has no
+successor and is not the last boundary of an ended stream in its walk. The
+only exception is block k-1 of a stream's first boundary, whose flips below
+512 are free from its first sweep.
 
 Inputs change on the falling edge of ``clk`` and every check samples on the
 rising edge. Idle ingest cycles carry random data, header bits that the
@@ -35,6 +62,32 @@ configuration write carry register address 0 and a small register value in
 their ignored bits, which must not change EPOCH_CAP. Every random draw comes
 from the bench's own generators, one per process and one draw per statement,
 so a run gives the same stimulus in every simulator.
+
+Runs are selected by ``+test=NAME``, and a comma-separated list runs them in
+order. Each run resets the block, reseeds the generators from its own name
+and clears the scoreboard's counts, so it drives and judges the same alone
+or in a list. Sign-off allows twelve entries, so its list in ``design.json``
+joins the twenty runs into twelve, and ``make bench`` runs that same list.
+
+Timing a trigger into a spill
+-----------------------------
+
+The spill runs must reset, flush or break the stream while the spill
+registers hold entries, which the ports do not show. The bench waits until a
+flip of a block above the oldest boundary's has been taken, which can only be
+a spill because the walk sends only blocks k-1 and k. It then holds
+``ret_ready`` low, so the output stage stops and the units' next spills stay
+in their registers, and sends the trigger 300 cycles later. In the make
+builds the probe checks at each such trigger that a spill register or the
+spill head is loaded. Every trigger of the runs below found two of the four
+registers and the head loaded.
+
+The spill runs use streams of four-error rows in every other block, each
+column of such a block holding one of them. Boundary k cannot decode such a
+row, so the columns of boundary k+1 take the errors below 512 after their
+carry-in and spill each of them at once. In sparse random streams every error
+is taken by the first boundary that sees it, as a held entry, and almost
+nothing is spilled.
 
 Checks
 ------
@@ -47,12 +100,15 @@ control, and Clocking, test modes and resets.
 ================================================ =============================================
 check                                            source
 ================================================ =============================================
-Flips of a block, XORed, equal its injected      specification, Retire records; interface,
-errors when the block is final                   Retire records
-A flip of boundary k is in block k or k-1, in    interface, Retire records
-component order
-The flips of one component are distinct          specification, Bank word and Decoding rule
-positions, at most three                         (the record is a set)
+Flips of a block, XORed, equal its injected      interface, Retire records
+errors when an end record makes it final
+A flip names a block from k-1 to the newest      interface, Retire records and Where requests
+resident boundary, and never a block that an     meet (a spilled flip of block k and the end
+end record has made final                        record that makes k final)
+No flip of block b within 512 cycles of the      interface, Where requests meet (carry-in and
+end of b+1's ingest, nor while b has no          sweeps); window store, Record spill
+successor, unless b is walking as the last
+boundary of an ended stream
 The first boundary of a stream flips nothing in  specification, Decoding rule (rule 3)
 the block before when its header has the
 zero-block flag or it follows the last retired
@@ -84,12 +140,23 @@ No output is unknown outside reset, and          interface, Ports; clocking, Shi
 ``scan_phase`` is low in func mode
 ================================================ =============================================
 
+The probe adds these checks in the make builds:
+
+* No flip of block b is taken at the port before the carry-in from b has
+  ended, as the sweep control's own carry-in end shows it, unless b+1 starts
+  a stream or b is walking as the last boundary of its stream.
+* A trigger that the bench times into a spill stall finds a spill register
+  or the spill head loaded.
+* In ``retire_stall`` some unit is held for a mandatory spill while the
+  bench holds ``ret_ready`` low.
+
 Runs
 ----
 
-Each run is selected by ``+test=NAME`` and has a watchdog on its cycle count.
-``+period_ns=N`` sets the ``clk`` period (1.0 ns by default), ``test_clk`` has
-1.25 ns and ``+seed=N`` changes the random draws.
+Each run has a watchdog on its cycle count. ``+period_ns=N`` sets the
+``clk`` period (1.0 ns by default), ``test_clk`` has 1.25 ns and ``+seed=N``
+changes the random draws. The case files come from the reference model
+(Reference model, section Test cases).
 
 .. list-table::
    :header-rows: 1
@@ -100,19 +167,19 @@ Each run is selected by ``+test=NAME`` and has a watchdog on its cycle count.
      - checks beyond the common ones
      - covers
    * - workload
-     - The reference model's case ``tests/cases/workload.err`` (24 boundaries
-       at the threshold error rate, the last five blocks zero), back to back,
-       with EPOCH_CAP off by a configuration packet, ``ret_ready`` always
-       high, ending in a flush.
-     - Prints ``FIGURE block_cycles`` and the busy window. A missing or
-       unreadable case fails the run.
-     - window store, Final sweeps, retire and the epoch; R2, R8
+     - The case ``workload`` (rate 0.004418, 24 boundaries, the last five
+       blocks zero), back to back, with EPOCH_CAP off by a configuration
+       packet, ``ret_ready`` always high, ending in a flush.
+     - Prints the block period (mean, least and worst in steady state), the
+       cut sweeps, the rejected decodes, the positions sent more than once
+       and the busy window for power, with a timeline note per boundary.
+     - window store, Final sweeps, retire and the epoch, and Record spill;
+       R2, S10, S11, S12, S13
    * - three_flips
      - EPOCH_CAP written to zero and then ``rst_n`` pulsed, then nine
        boundaries whose blocks alternate between three errors in every row
        and column and none, so every word starts with three errors.
      - Cut sweeps are counted, which shows EPOCH_CAP at its reset value.
-       Prints ``FIGURE cut_sweeps``.
      - R2; interface, Resets at the ports (EPOCH_CAP after reset)
    * - diagonal
      - Nine boundaries with errors on short diagonals next to the main one,
@@ -133,49 +200,36 @@ Each run is selected by ``+test=NAME`` and has a watchdog on its cycle count.
        flag while its syndromes still hold the raw errors of the now final
        block, a numbering break into a stream without the flag whose first
        boundary corrects the block before it, and once more a flush followed
-       by the next number. The two numbers that follow a flush (0xA5A5 and
-       0x5A5A) are complements, so every bit of that comparison is seen both
-       ways. Then a stream from 0xFFFE across the wrap to 0x0000, where
-       0x0000 has the zero-block flag and sixteen rows of block 0xFFFF hold
-       four errors each. One error of each row is the only error of its
-       crossing component, and the other three sit in crossing components
-       with three more errors in block 0x0000, so the row and those
-       components decode only after an exact crossing update from 0x0000.
-       Last, 0x0100 to 0x0102, a syndrome packet numbered 0x0200 that ends
-       after 100 beats, and 0x0103 to 0x0104.
+       by the next number (0xA5A5 and 0x5A5A, so every bit of that
+       comparison is seen both ways). Then a stream from 0xFFFE across the
+       wrap to 0x0000, where 0x0000 has the zero-block flag and sixteen rows
+       of block 0xFFFF hold four errors each that decode only after an exact
+       crossing update from 0x0000. Last, 0x0100 to 0x0102, a syndrome packet
+       numbered 0x0200 that ends after 100 beats, and 0x0103 to 0x0104.
      - Seven streams, last-of-stream flags, no flip of a final block, and at
        least two rejected decodes for every word that holds its raw errors.
-       The wrap and the flag on 0x0000 do not end the stream, and every
-       error of blocks 0xFFFF and 0x0000 is corrected. The short packet
-       flushes at its header and is counted as malformed.
-     - R4, S2, S3, S6; specification, Decoding rule; interface, Ingest
+       The wrap and the flag on 0x0000 do not end the stream. The short
+       packet flushes at its header and is counted as malformed.
+     - R4, S2, S3, S6, S8; specification, Decoding rule; interface, Ingest
        packets (numbering and zero-block flag)
    * - zero_block
      - EPOCH_CAP off, then seven boundaries from 0x0E00 with the zero-block
-       flag. Block 0x0DFF holds three errors in every column and block
-       0x0E00 none, so every component of the first boundary sees three
-       positions below 512. The sixth packet holds its last beat back for
-       1,500 cycles, so the first boundary's final sweeps share their phases
-       with two other boundaries of its parity and both units of each class
-       decode some of its components. After the flush the window stays idle
-       for 66,000 cycles, then a stream of two boundaries follows.
-     - Nothing of block 0x0DFF is flipped. The first end record counts
-       exactly 4,095 rejected decodes, because the first boundary is swept
-       twice in each of the five epochs before the window fills and rejects
-       all 512 words each time. The stream after the idle time is corrected
-       as usual.
+       flag, while block 0x0DFF holds three errors in every column. The sixth
+       packet holds its last beat back for 1,500 cycles. After the flush the
+       window stays idle for 66,000 cycles, then a stream of two boundaries
+       follows.
+     - Nothing of block 0x0DFF is flipped, and the first end record counts
+       exactly 4,095 rejected decodes. The stream after the idle time is
+       corrected.
      - specification, Decoding rule (rule 3); interface, Retire records
        (saturating count); the epoch timer's saturation
    * - malformed
-     - Unknown types of one and three beats, a short and a long syndrome
-       packet, a header inside a packet, stray payload beats, configuration
-       writes to the eight one-hot addresses (all unknown) and one with a
-       payload, a flush with a payload, a good configuration write in
-       mid-stream, and 300 packets of unknown types between two end records. Then malformed packets not yet
-       reported, and ``rst_n`` in mid-packet with the rest of the packet
-       offered afterwards.
-     - Malformed counts exact before the reset, saturated at exactly 255 once,
-       and zero after the reset. The dropped flush does not end the stream.
+     - Unknown types, short and long syndrome packets, a header inside a
+       packet, stray payload beats, configuration writes to unknown
+       addresses and with a payload, a flush with a payload, 300 packets of
+       unknown types between two end records, then ``rst_n`` in mid-packet.
+     - Malformed counts exact, saturated at exactly 255 once, and zero after
+       the reset. The dropped flush does not end the stream.
      - S4; interface, Ingest packets
    * - backpressure
      - Eleven boundaries with ``ret_ready`` held low for 6,000 cycles once
@@ -183,227 +237,374 @@ Each run is selected by ``+test=NAME`` and has a watchdog on its cycle count.
      - At most one boundary completes while retire is held off.
      - interface, Retire held off
    * - reset
-     - ``test_clk`` running at 1.25 ns in func mode. ``rst_n`` alone for 8
-       cycles while a packet is written and a boundary retires, a header
-       offered during ``rst_n`` and held across its end, ``test_rst_n`` alone
-       for 10 cycles (8 of ``test_clk``) in mid-packet, and both together
-       after random traffic with gaps and random ``ret_ready``.
+     - ``test_clk`` running. ``rst_n`` alone for 8 cycles while a packet is
+       written and a boundary retires, a header offered during ``rst_n``,
+       ``test_rst_n`` alone for 10 cycles (8 of ``test_clk``) in mid-packet,
+       and both together after random traffic.
      - The header is taken in the first cycle after reset. Three functional
        resets seen. ``test_rst_n`` leaves traffic alone.
      - R9; interface, Resets at the ports
    * - bist
      - Three boundaries, a BIST packet in mid-stream, a new stream after it,
        and a second BIST on an empty window.
-     - ``bist_done`` rises once per run with ``bist_fail`` zero, and no
-       beat is taken before it. The run on an empty window takes 2,566 to
-       2,574 cycles from its packet: 2,566 from start to done as the Memory
-       BIST description gives it, plus up to 8 for the ingest port to start
-       it, which no document fixes. Prints ``FIGURE bist_cycles`` (from the
-       packet, flush included).
+     - ``bist_done`` rises once per run with ``bist_fail`` zero, and no beat
+       is taken before it. The run on an empty window takes 2,566 to 2,574
+       cycles from its packet.
      - Memory BIST; interface, BIST packet and traffic
    * - bist with ``+sram_stuck_bank=7 +sram_stuck_bit=31 +sram_stuck_value=1``
      - The same, with the macro model of bank 7 holding bit 31 at one.
-     - ``bist_fail`` is 0x080 after each run. Traffic after BIST is still
+     - ``bist_fail`` is 0x080 after each run, and traffic is still
        corrected, since bit 31 of a word is reserved.
      - Memory BIST
    * - test_clock
      - ``test_clk`` parked high from time 0 in func mode with a short stream,
-       then shift mode with ``test_rst_n`` held low for 11 ``test_clk``
-       periods, then a capture (``scan_en`` low for 12 ``clk`` cycles).
+       then shift mode with ``test_rst_n`` low, then a capture.
      - Func mode works. ``scan_phase`` stays low in test reset, then is high
-       after the 3rd, 7th, 11th rise and so on after the release, for 64
-       periods.
+       after the 3rd, 7th, 11th rise and so on, for 64 periods.
      - S5, R6; clocking, Shift ring and stagger
+   * - s1_undo
+     - The case ``s1_undo``: four rows of block 0102 whose five errors each
+       decode to a wrong triple in their own block, committed while 0102 is
+       the newest, undone by 0103 after its carry-in, and three grid errors
+       per row left for the row to merge with its three entries.
+     - Every block corrected. At least 12 positions of block 0102 are sent
+       twice (the triples and their undo). Prints ``undone_positions``.
+     - S1, S19
+   * - threshold
+     - The case ``threshold`` (rate 0.0035, 24 boundaries), which the
+       reference model's three-entry record leaves with errors in block
+       0108. EPOCH_CAP off.
+     - Every block corrected. Prints the rejected decodes.
+     - S1, S10, S11
+   * - carry_hold
+     - The case ``carry_hold``: four components of boundary 0102 commit one
+       free and two held entries before its carry-in, and a wrong triple of
+       row 407 is held until the carry-in and spilled after it.
+     - Every block corrected, so no held entry was spilled before the
+       carry-in read it. The triple and its undo are sent (at least three
+       positions of block 0102 twice).
+     - S1; window store, Record spill (rule 5)
+   * - retire_stall
+     - The case ``retire_stall`` (52 grids in blocks 0101 to 0107, whose
+       rows merge six entries and spill three) twice with EPOCH_CAP at its
+       reset value: with ``ret_ready`` high, then after ``rst_n`` with
+       ``ret_ready`` low for 2,500 cycles each time a spill has just been
+       sent, six times.
+     - Both passes correct every block, retire the same boundaries and
+       count the same cut sweeps at every end record. Six stalls must fall
+       into spills. The probe sees units held during them.
+     - S15, S16; interface, Retire held off
+   * - spill_flush
+     - Eight boundaries from 0x1200 of four-error rows, a flush timed into a
+       spill stall, then the next number as a new stream.
+     - Every block corrected, no spilled flip after its block is final, two
+       streams, and the new stream leaves the final block alone.
+     - S18; interface, Flush in mid-stream
+   * - spill_bist
+     - The same with a BIST packet as the trigger.
+     - As ``spill_flush``, and exactly one BIST run, after which the window
+       is empty.
+     - S18; interface, BIST packet and traffic
+   * - spill_break
+     - The same with a syndrome packet numbered 0x1300 as the trigger,
+       whose stream corrects the block before it.
+     - As ``spill_flush``.
+     - S18; interface, Numbering break
+   * - spill_reset
+     - ``test_clk`` running. Fourteen boundaries from 0x1300 of four-error
+       rows: ``test_rst_n`` timed into a spill stall after the eighth, then
+       ``rst_n`` timed into one after the tenth. The stream restarts at the
+       boundary after the last one retired, without the zero-block flag,
+       with syndromes computed from the frame model's content of the blocks
+       that are not final and from the plan for the later ones.
+     - ``test_rst_n`` leaves the stream alone. After ``rst_n`` every block
+       of the restarted stream is corrected. The blocks that the reset left
+       unfinished are not judged, as the interface allows.
+     - S17; interface, Where requests meet (``rst_n`` with flips spilled)
 
-The runs keep to the sign-off bench rules: twelve runs at most, no parameter
+In the sign-off list these entries run in one simulation each: workload;
+three_flips and diagonal; inflight and backpressure; stream; zero_block;
+malformed and spill_break; reset and spill_reset; bist and spill_bist; the
+bist run with the stuck bit; test_clock, spill_flush and carry_hold (so that
+``test_clk`` is parked high from time 0); s1_undo and threshold;
+retire_stall.
+
+The runs keep to the sign-off bench rules: twelve entries, no parameter
 override, no reach into ``dut``, no DPI and no file written. The bench reads
 ``tests/cases/`` with ``$readmemh``.
+
+The locator unit testbench, ``tb_locator`` in ``tests/locator/``, checks
+``uaru_locator`` alone against rule 2 on held entries and the eager and
+mandatory spill, item by item, with random stalls and resets. It runs with
+``make locator-test`` and ``make locator-test-verilator`` and ends in
+``BENCH PASS`` or ``BENCH FAIL``. It is not part of sign-off's bench, which
+has a single top, and it does not help sign-off's mutants check either (see
+Mutants).
 
 Figures
 -------
 
-``FIGURE block_cycles`` is the mean number of cycles between admitted
-syndrome headers in steady state. Steady state starts at the seventh header,
-the first that needs a retired slot, and ends at the last boundary that sees
-an error, because the boundaries of the case's zero blocks have nothing to
-decode. The goal is at most 2,560, and sign-off's goal check judges it; the
-run itself passes on a higher figure so that mutants are still judged.
+``FIGURE block_cycles`` is the mean number of cycles between admissions (the
+first payload beat of a boundary) in steady state. Steady state starts at
+the seventh admission, the first that needs a retired slot, and ends at the
+last boundary that sees an error, because the boundaries of the case's zero
+blocks have nothing to decode. The goal is at most 2,560 with an aim of
+2,432, and sign-off's goal check judges it. The run itself passes on a
+higher figure so that mutants are still judged.
 
-``FIGURE busy_start_ns`` and ``busy_end_ns`` mark the steady-state block
-period with the most retire records. In it the window holds six boundaries
-(``busy_resident``), a syndrome packet is written and the oldest boundary
-retires, which is as busy as the ports can show. ``busy_retire_pct`` and
-``busy_ingest_pct`` give the share of its cycles with a transfer on each port.
-Whether every locator issues and every update queue is occupied cannot be
-seen at the ports.
+The busy window for power (``busy_start_ns``, ``busy_end_ns``) is the 1,500
+cycles that follow the end of a steady ingest, the one with the most retire
+records among them. The probe's activity over each block period showed that
+the carry-in into the new boundary (which starts 28 cycles after its ingest
+and takes 743 to 839 cycles) and the first sweeps after it are where the
+units issue most and the update queues are fullest. Over the thirteen
+steady windows of the workload run the units issue in 72% of the cycles on
+average (68 to 76%), against 60% over whole block periods, and an update
+queue is occupied in 8.3% of the cycles against 6.1%, while the retire port
+is about as busy in both (46 and 45%). These shares come from a copy of the
+probe that also printed the activity per 100 cycles. Every unit issues in the
+window, but no window and no block period has every update queue occupied:
+eight to ten of the twelve took an update in each.
 
 Results
 -------
 
-Run on commit e3e6533 (four locator units) with ``make bench-verilator``
-(Verilator 5.046, built with the sign-off bench check's options for unknown
-values) and ``make bench`` (four-state simulator, two threads), both pinned
-to two cores of a shared machine whose load average was 14 to 20 on 15
-cores, so the times are higher than on an idle machine. Every run passed in
-both, and both gave the same cycle counts and figures in every run.
+Run on commit 38e9491 (RTL frozen at commit 435cade, four locator units)
+with ``make bench-verilator`` (Verilator 5.046, built with the sign-off bench
+check's options for unknown values) and ``make bench`` (four-state
+simulator, two threads), each on a shared machine. Every entry passed in
+both, and both gave the same figures and probe notes.
 
-================================ ============ ============ =========================
-run                              Verilator s  four-state s figures
-================================ ============ ============ =========================
-workload                         3.0          2.9          block_cycles 2,371
-three_flips                      1.2          2.2          cut_sweeps 2
-diagonal                         1.1          1.7
-inflight                         1.8          1.5          cut_sweeps 25
-stream                           2.7          2.2
-zero_block                       3.8          2.7
-malformed                        0.9          2.1          malformed_counted 255
-backpressure                     1.3          1.6
-reset                            1.7          2.2
-bist                             0.7          2.3          bist_cycles 5,135
-bist, bank 7 bit 31 stuck at 1   0.8          1.3          bist_fail 0x080
-test_clock                       0.3          1.1
-total                            19.4         23.9
-================================ ============ ============ =========================
+============================================== =========== ========== ================================
+entry                                          Verilator s four-state figures
+                                                           s
+============================================== =========== ========== ================================
+workload                                       2.8         1.7        block_cycles 2,910 (2,751 to
+                                                                      3,059)
+three_flips, diagonal                          2.3         1.6        cut_sweeps 2
+inflight, backpressure                         2.4         1.9        cut_sweeps 27
+stream                                         1.7         1.1
+zero_block                                     3.8         1.1
+malformed, spill_break                         1.8         1.4        malformed_counted 255
+reset, spill_reset                             3.2         2.6
+bist, spill_bist                               1.8         1.4        bist_cycles 5,132
+bist, bank 7 bit 31 stuck at 1                 0.7         0.7        bist_fail 0x080
+test_clock, spill_flush, carry_hold            2.0         1.7        carry_hold_undone_positions 3
+s1_undo, threshold                             3.3         1.8        undone_positions 12, threshold
+                                                                      rejected decodes 6,249
+retire_stall                                   2.3         1.8        retire_stalls 6
+total                                          28.0        19.0
+============================================== =========== ========== ================================
 
-In the workload run the block period lies between 2,332 and 2,408 cycles once
-the window is full, 2,371 on average over the loaded boundaries, against the
-goal of 2,560. The run counts 1,684 rejected decodes and retires 11,975 flips
-for 11,931 injected errors, the difference being wrong flips that the
-crossing word undid later. In the stream run the three boundaries that start
-a stream right after the final block before them reject 1,350, 516 and 508
-decodes on the 225, 129 and 127 words that hold raw errors of that block,
-and flip none of those errors. The zero_block run takes 84,729 cycles, of
-which 66,000 are the idle window.
+In the workload run the block period lies between 2,751 and 3,059 cycles in
+steady state, 2,910 on average, which misses both the aim of 2,432 and the
+goal of 2,560 (design review S12 and S13). No sweep is cut. The run counts
+13,858 rejected decodes and retires 25,222 flip records for 21,784 injected
+errors, with 1,386 positions sent more than once. The probe's timeline shows
+what sets the period. In every steady epoch the oldest boundary's walk takes
+954 to 1,054 cycles and ends 505 to 783 cycles before the next admission, so
+the walk does not hold the admission. The admission follows the end of the
+carry-in into the newest boundary by 1,698 to 2,077 cycles, which the two
+sweeps each of that boundary and the one before take. The chain of ingest
+(256 cycles), carry-in and those sweeps is the period. Only in the case's
+zero tail does the admission wait on the walk.
 
-Sign-off's function checks were run on an export of the same commit, with
-``+test=zero_block`` added to the bench's plusargs in ``design.json`` after
-``+test=stream`` (the committed bench entry does not list it yet):
-``signoff run signoff/uaru_fec.toml --only design,bench,coverage -j 4`` and
-``signoff run signoff/uaru_fec.toml --only mutants -j 4``.
+The probe counted 6,039 spilled entries taken from a slot that is not the
+oldest between an end record and the next walk, and 2,327 spilled in a new
+stream before its first walk, the two cases of design review S11. Units were
+held for a mandatory spill in 238 cycles of the workload run, and in 12,767
+cycles of ``retire_stall``.
+
+Busy window of the workload run (37,929 to 39,429 ns, after the ingest of
+boundary 010E):
+
+================== ===================================================
+figure             value
+================== ===================================================
+retire port        45% of the cycles, ingest port 0%
+unit issue         76, 73, 69 and 74% (units 0 to 3)
+queue occupied     3, 3, 17, 17, 26, 23, 0, 0, 0, 0, 1 and 3%
+                   (banks 0 to 11)
+================== ===================================================
+
+Sign-off's function checks were run on commit 38e9491 as
+``signoff run signoff/uaru_fec.toml --only bench,coverage,mutants -j 4``,
+with the results in the build folder:
 
 ========= ====================================================================
 check     result
 ========= ====================================================================
-design    14 of 14 items
-bench     16 of 16 items
-coverage  3 of 3 items, 975 of 975 lines and 386 of 386 branches, nothing
-          left uncovered
-mutants   30 of 30 over all modules, 18 of 20 in control logic
+bench     16 of 16 items, 18.1 s of simulation for the twelve entries
+coverage  3 of 3 items, 1,091 of 1,091 lines and 427 of 427 branches
+mutants   28 of 30 over all modules, 18 of 20 in control logic
 ========= ====================================================================
 
 Mutants
 -------
 
-The previous mutant check (commit 1ed5473, the bench before this round)
-caught 28 of 30 and 18 of 20 and left four survivors. Two have tests now,
-and two are still alive.
+Four mutants survive, within the bars of the check (85% and 70%). A mutant
+is placed in one instance of the design, so the locator unit testbench,
+which has its own instance, cannot catch one in a locator of ``dut``. On the
+RTL of commit 9ab135d a run of the same check on a copy of the configuration
+with ``tb_locator`` as an extra bench left the same locator survivors as
+without it.
 
-============================================ ============ ===================================
-mutant                                       caught by    why the bench missed it before
-============================================ ============ ===================================
-crossbar: bit 10 (S3 bit 0) of the delta on  stream       Where every word sees at most three
-the slot 1 update bus inverted                            errors, all of them are corrected
-                                                          at first sight, updates towards the
-                                                          absent next boundary are dropped and
-                                                          the carry-in posts the rest, so no
-                                                          run needed an exact update on a
-                                                          slot bus. The relay rows of block
-                                                          0xFFFF do.
-locator of unit 3: determinant-zero flag     workload,    A single error then comes out of
-held at 0                                    zero_block   the general path as the same root
-                                                          three times. The syndrome check
-                                                          passes, the record holds the
-                                                          position three times and three
-                                                          flip records retire, which XOR to
-                                                          the right flip. The check that a
-                                                          component's flips are distinct
-                                                          catches it.
-locator of unit 3: the entry-2 term of the   none         See below.
-low-position flag inverted
-sweep control: carry-in end reads the quiet  none         See below.
-flag of bank 1 or 3 instead of the odd bank
-of a carry-in target in slot 4 or 5
-============================================ ============ ===================================
+=========================================== ================================================
+mutant                                      why the bench misses it
+=========================================== ================================================
+locator of unit 2: bit 0 of the set size    The comparison marks which roots of E are
+stuck at 1 where roots are marked present   present. With the bit stuck, an absent root,
+(``rank[i] < set_size``)                    whose sort key is 1023, counts as present in a
+                                            two-position set, and cancels an old record
+                                            entry at position 1023. It needs unit 2 to
+                                            decode two positions for a component whose
+                                            record holds 1023, which no run reaches. A
+                                            test would need a wrong triple that contains
+                                            position 1023 and leaves two errors for the
+                                            same row after its undo, which only the
+                                            reference model can search for. Copies of the
+                                            locator with the bit stuck for each of the
+                                            three roots, in unit 2 alone, pass every entry
+                                            of the bench (RTL of commit 9ab135d) and fail
+                                            the locator unit testbench.
+locator of unit 3: the term of entry 2 of   As before the spill. Entries of E are sorted
+the low-position flag inverted              ascending, so the term only refuses decodes of
+(``2'(i) < stage7_set_size``)               one or two positions, all above 511, in the
+                                            first boundary of a stream that may not flip
+                                            the block before. Unit 3 reaches that
+                                            boundary's odd bank only once five boundaries
+                                            are resident, after unit 1 has decoded every
+                                            such word, so only rejected counts that the
+                                            bench cannot predict would differ. The
+                                            locator unit testbench fails on it.
+sweep control: one step of the loop that    The workload run under this mutant gives the
+hands bank halves to units, with its        same block period, rejected decodes and flip
+condition stuck at 1 for the bank number    records as without it. It was not traced
+(``grant_bank``)                            further in the netlist of the check.
+sweep control: one step of the same loop    A half is then handed to another unit or
+with its condition stuck at 0 for the       later, so only the schedule changes. The
+start of unit 1's reader                    workload run under this mutant still corrects
+                                            every block, with a block period of 2,934
+                                            instead of 2,910 cycles and 15,272 rejected
+                                            decodes instead of 13,858. The interface
+                                            fixes neither the admission times nor the
+                                            order of decodes, and the rejected count is
+                                            printed only at this error rate.
+=========================================== ================================================
 
-The low-position flag (rule 3) is an OR over the entries of E. As drawn,
-only the term of entry 2 is inverted. Entries are sorted ascending, so for
-three positions the flag is unchanged, and the mutant only refuses decodes
-of one or two positions, all above 511, in the first boundary of a stream
-that may not flip the block before. Unit 3 shares the odd class with unit 1
-and takes a half of slot 0's odd bank only in a phase that sweeps three even
-slots, so at the earliest once five boundaries are resident. By then unit
-1 has decoded every decodable word of the first boundary. Such a word can
-only get a new syndrome of one or two upper positions from a crossing update
-of the second boundary, and an error that unit 3 then refuses is later
-corrected from the crossing side, so only the rejected count would differ.
-The bench can predict that count only in streams where it is zero, and those
-have no such updates. The zero_block run makes unit 3 decode the first
-boundary's upper odd half, and a copy of the RTL with the term inverted for
-all three entries fails it (flips of block 0x0DFF), but the drawn mutant
-does not.
-
-The carry-in end mutant changes only the cycle in which the carry-in ends.
-When bank 1 or 3 is quiet while the target's odd bank still drains its last
-carry-in updates, the carry-in ends a few cycles early. Those updates are
-still written before any read of their words, because the bank serves its
-update queue ahead of unit reads, and the target is swept only from the next
-phase start, which waits for every bank to be quiet. When bank 1 or 3 is
-busy the end comes later, at the latest when that bank's phase ends. No
-output differed in any run under a copy of the RTL with this change, and
-the interface description fixes no cycle at which a boundary is admitted, so
-a testbench written from it cannot tell the two apart.
+An earlier run of the check, on commit 36e3567 with the RTL of commit 9d23b35,
+caught 29 of 30 and 18 of 20. Its survivors were the two locator mutants
+above and one in the spill queue, where the turn among held units moved on
+every spill and the turn among the other units never moved. That one
+changes only the order of spilled flips, which is free at the port, and the
+port does not show which unit a flip comes from. The draw of commit 38e9491
+does not contain it.
 
 Seen to fail
 ------------
 
-Before commit 8ca1271 the RTL did not yet apply the second condition of
-decoding rule 3, and the stream run failed on it:
+Each check that came with the record spill was seen to fail in Verilator on
+a bad input, a private copy of the RTL or of the testbench in the build
+folder. The RTL copies were made from commit 9d23b35, the first RTL with the
+spill, unless another commit is named.
 
-.. code-block:: text
+* Before the spill (RTL of commit f9efea2) the workload, ``s1_undo`` and
+  ``retire_stall`` fail with blocks final with 1 to 4, 12 and 156 positions
+  where flips and injected errors differ. ``threshold`` passes on that RTL
+  (see Limits).
+* A spill run without spills fails. The first form of the spill runs, on
+  sparse random streams, stopped with ``no spilled flip within 30000
+  cycles`` on the RTL before the spill and on the RTL with it.
+* A testbench copy that feeds the frame model a flip of block 0102 100
+  cycles after the ingest of 0103 ended, a flip of block 0100 after the end
+  record of 0101, and a flip of the block after the newest:
 
-   MISS 15308 ns: boundary 0605, first of its stream, flips block 0604 row 139 column 1, which must stay as it is
+  .. code-block:: text
 
-The same RTL, with six locator units, gave ``FIGURE block_cycles 2865`` on
-the workload case, with the block period near 2,950 cycles once the window
-was full.
+     MISS 4561 ns: flip of block 0102 row 5 column 6 100 cycles after the ingest of boundary 0103 ended, before its carry-in can end
+     MISS 11241 ns: flip of block 0100 row 7 column 8 arrives after the end record that made the block final
+     MISS 11241 ns: flip of block 0107 row 7 column 8, beyond the newest resident boundary 0106
 
-Copies of the RTL of commit 1ed5473 with a survivor's change made by hand
-(the delta bit inverted on both banks of slot 1, the flag and the term
-changed in unit 3 alone, the term for all three entries) fail the new
-checks in Verilator:
+* RTL copy in which no entry is held (stage 7 of the locator), with the RTL
+  assertion on spilled entries removed, in ``carry_hold``:
 
-.. code-block:: text
+  .. code-block:: text
 
-   stream:     MISS 29499 ns: block 65535 is final with 48 positions where flips and injected errors differ
-   zero_block: MISS 12685 ns: boundary 3587 component 15 retires position 811 twice
-   zero_block: MISS 9262 ns: boundary 0e00, first of its stream, flips block 0dff row 196 column 257, which must stay as it is
+     MISS 3733 ns: flip of block 0102 row 158 column 7 while boundary 0102 has no carried successor and is not retiring
+     ERROR probe 3733 ns: flip of block 0102 row 158 column 7 before the carry-in from boundary 0102 has ended
+
+* RTL copies that name a spilled flip's block without the slot distance, or
+  with the distance less one: ``spill_flush`` gives 219 flips of block 11FF
+  that must stay as it is and eight final blocks with differences.
+* RTL copy whose epoch timer counts held cycles, in ``retire_stall``:
+  ``cut sweeps per end record '{'h14, 'h0, 'h0, 'h1, ...} with the stalls,
+  '{'h0, ...} without``.
+* RTL copy whose spill registers keep their entries through ``rst_n``, in
+  ``spill_reset``: ``flip record of block 0002 row 0 column 280 with no
+  boundary resident``.
+* Testbench copies with a wrong case for ``s1_undo`` (3 positions sent twice,
+  expected 12) and ``carry_hold`` (0, expected 3), one boundary short in the
+  second pass of ``retire_stall`` (9 boundaries retired against 10), no
+  stalls there (``0 stalls in spills, expected 6`` and the probe's ``no unit
+  was held``), a flush in place of the BIST packet (``0 BIST runs seen``), a
+  packet that continues the stream in place of the break (``1 streams
+  seen``), ``test_rst_n`` in place of ``rst_n`` (``0 functional resets
+  seen``) and no closing flush after the restart (``the restarted stream did
+  not finish``).
+* The probe's trigger check fired at the run-start resets and the closing
+  flushes, where every spill register is empty, before it was limited to
+  triggers inside a stall.
+* Locator copies with the entry-2 term of the low-position flag inverted,
+  with no entry ever held, and with bit 0 of the set size stuck at 1 for each
+  root fail ``tb_locator``.
+
+Three RTL copies were tried that no run caught. A copy whose end record does
+not wait for the spills of its slot passed ``spill_flush``, the workload and
+``s1_undo``. A copy that also forms the end record ahead of waiting spills
+passed those and ``retire_stall``, ``backpressure``, ``threshold``,
+``spill_reset``, ``spill_bist`` and ``spill_break``, and the workload and
+``threshold`` again with ``ret_ready`` high in 25 or 40% of the cycles. In
+none of these is a spill of the retiring slot still waiting when its walk
+ends, because the slot's decodes end with its final sweeps and every gap in
+the walk serves a spill. A copy that sets the carried flag at the end of the
+successor's ingest instead of the end of the carry-in passed ``carry_hold``
+and the workload, because the source was not decoded again before the
+carry-in read it.
 
 Limits
 ------
 
 * The bench sees only the ports. Locator occupancy, update queue occupancy,
   the 16-cycle loop and the in-flight rules are checked by the RTL's own
-  assertions, not here.
-* ``scan_out`` is not checked, because in func mode it shows whatever the
-  chains hold.
+  assertions, and the carry-in end, the spill registers and held units only
+  by the probe, which sign-off does not run.
+* The bench's carry-in bound is 512 cycles from the end of the successor's
+  ingest, a lower bound on the carry-in's end. Only the probe compares with
+  the carry-in's real end.
+* No run forms an end record while a spill of its own slot waits, so the
+  wait of the end record for its slot's spills is not exercised (see Seen to
+  fail).
+* ``threshold`` does not separate the rules at the RTL. The RTL before the
+  spill also corrects every block of the case, although the reference
+  model's three-entry record leaves block 0108 with errors, so only
+  ``s1_undo`` and ``retire_stall`` fail on that RTL.
+* The workload misses the block period goal (2,910 cycles against 2,560).
+* Four mutants survive (section Mutants). Two of them are in single locator
+  instances and fail the locator unit testbench, which sign-off cannot count
+  for them.
 * Rejected decodes are checked to be zero only where every word sees at most
   three errors; at the threshold rate the count is only printed.
-* The domains exchange no data, so no reset is tested in the middle of a
-  transfer between clocks.
+* ``scan_out`` is not checked, because in func mode it shows whatever the
+  chains hold.
 * The reset runs start from the state that traffic leaves, not from a random
-  register state. Random start states are left to the gate-level runs of
-  sign-off.
-* Two mutants survive (section Mutants): one changes only rejected counts
-  that the bench cannot predict, the other only timing.
-* The relay rows that need an exact update on a slot bus sit only in slot 1,
-  because they need the next boundary to be the newest of its stream. By the
-  reasoning in section Mutants, the other five slot buses carry such updates
-  only in the workload run.
+  register state, which is left to the gate-level runs of sign-off.
+* Every run was made with seed 1 only.
 
 Running
 -------
 
-``make bench`` runs every run in the four-state simulator and
-``make bench-verilator`` every run in Verilator, built with ``--binary
---timing`` as the sign-off bench check builds it. ``make bench-run
-RUN=+test=stream`` runs one run in both. Logs go to ``build/bench/``.
+``make bench`` runs the list in the four-state simulator and ``make
+bench-verilator`` in Verilator, built with ``--binary --timing`` as the
+sign-off bench check builds it, both with the probe bound in. ``make
+bench-run RUN=+test=stream`` runs one entry in both. Logs go to
+``build/bench/``.
