@@ -69,8 +69,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 # over the die edge feeds only the straps beneath it that lie inside the die.
 [power]
 mode = "func"
-# IR is judged at the workload's busiest window, where every unit issues and every update
-# queue is occupied, as the testbench marks it with these figures.
+# IR is judged at the workload's busiest window, the 1,500 cycles after a steady ingest with the
+# most retire records, where the units issue in about 72% of cycles and 8 to 10 of the 12 update
+# queues take updates, as the testbench marks it with these figures.
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
 # Sources written by scripts/size_outline.py (make outline) from the die and the M9 straps.
