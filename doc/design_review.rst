@@ -142,7 +142,11 @@ Second review
      - Testbench runs ``s1_undo``, ``threshold``, ``workload`` and
        ``carry_hold`` (held entries reach the carry-in); reference model
        threshold (30 blocks of errors and 5 zero blocks, seeds 1 to 3, two
-       sweeps per epoch, six slots). Not yet run.
+       sweeps per epoch, six slots). Run: the spill rule corrects every
+       block up to 0.0044043, the same as the unlimited record (0.0023945
+       with three entries), and every run passes on the frozen RTL. The
+       ``threshold`` case does not tell the two rules apart at the RTL,
+       because the RTL before the spill also corrects it in its schedule.
    * - S2
      - After a lost packet or a reset, a live block is taken for the known
        zero block, and correct low-half flips of the first boundary are
@@ -217,7 +221,7 @@ Second review
      - Fixed with S1. The workload runs at the threshold that the reference
        model gives for the spill rule.
      - Reference model threshold; testbench run ``workload`` at the new
-       threshold. Not yet run.
+       threshold. Run: the workload at 0.004418 corrects every block.
 
 Review of the record spill
 --------------------------
@@ -246,7 +250,9 @@ Review of the record spill
      - Testbench runs ``workload`` and ``threshold``, which check the block
        of every flip record and must show both cases: a spill from a slot
        that is not the oldest between an end record and the next walk, and
-       spills of a new stream before its first walk. Not yet run.
+       spills of a new stream before its first walk. Run: the frame model
+       checks the block of every flip record in every run, and a copy whose
+       spilled flips were named without the slot distance failed it.
    * - S12
      - Entries of 512 and above are held until the carry-in, which is 500
        to 565 of about 630 flips per block at 0.00239. Once free, they
@@ -254,15 +260,17 @@ Review of the record spill
        final walk is not about 512 cycles. At 0.0044, with 1,150 to 1,300
        flips per block, 50 to 80% of them left would make it 600 to 1,000.
      - serious
-     - Open until measured. The walk takes about the larger of 512 cycles
+     - Measured and not critical. The walk takes about the larger of 512 cycles
        and the entries left (Window store and control, section Retire port).
        The reference model counts the entries left at the final walk, and
        the testbench measures the block period. If four units miss 2,432
        cycles at the threshold workload, the next step is a schedule change
        with a review of its own, for example a drain of the records of
        carried boundaries. More units are then only the fallback of S14.
-     - Reference model count of the entries left at the final walk;
-       testbench run ``workload`` at the new threshold. Not yet run.
+     - Reference model count of the entries left at the final walk (389 on
+       average, 570 at most); testbench run ``workload`` at the new
+       threshold, where the walk takes 954 to 1,054 cycles and ends 505 to
+       783 cycles before the next admission (run 18).
    * - S13
      - The final sweeps and the walk of the trial spill (about 1,000 and
        1,500 cycles) do not explain its period of 3,192 cycles. The chain of
@@ -271,13 +279,16 @@ Review of the record spill
        spill nor more units shorten the carry-in, which is bound by the
        banks.
      - serious
-     - Open until measured. The block period is decided by the testbench's
+     - Open. The block period is decided by the testbench's
        workload run at the new threshold, against a target of 2,432 cycles
        (limit 2,560) at four units with no cut sweep. The run prints the
        epoch timeline (admission, final sweeps done, walk start and end,
        last phase end) as notes.
      - Testbench run ``workload`` at the new threshold, with its timeline
-       notes. Not yet run.
+       notes. Measured: 2,910 cycles at four units on the frozen RTL, after
+       two changes that shortened the carry-in (run 18). The chain of
+       ingest, carry-in and the single-slot sweeps of j and j+1 sets it,
+       and the miss is listed in the sign-off's open items.
    * - S14
      - A fallback to five to eight units adds about 8,100 cells per unit,
        against an outline fixed at RTL freeze from the measured cells at
@@ -288,7 +299,9 @@ Review of the record spill
        from the synthesis of the RTL with the spill when that RTL is frozen.
        More units stay a fallback that changes the outline and is sized as
        such.
-     - Synthesis and outline sizing of the RTL with the spill. Not yet run.
+     - Synthesis and outline sizing of the RTL with the spill. Run: 57,525
+       cells and 10,267 flops at 435cade, and a die of 232.092 x 154.710 um
+       sized from them (run 19).
    * - S15
      - With spills ahead of the walk and the lowest unit first, units 0 to
        2 can keep the port busy after a carry-in. Unit 3 then waits on a
@@ -302,7 +315,7 @@ Review of the record spill
        section Retire port).
      - Testbench runs ``workload`` (block period) and ``retire_stall``; RTL
        assertion that a unit is held only while its mandatory spill waits.
-       Not yet run.
+       Run: both pass, and the walk is never starved (run 18).
    * - S16
      - A long ``ret_ready`` stall fills the spill registers, a unit is held
        and its phase stops. With a non-zero cap the sweep chain slips, and
@@ -317,7 +330,9 @@ Review of the record spill
        block's XOR of the flip records before the end record that makes it
        final (Uaru-FEC interface, section Retire records).
      - Testbench run ``retire_stall``; RTL assertion that the epoch timer
-       does not count while a unit is held. Not yet run.
+       does not count while a unit is held. Run: ``retire_stall`` passes,
+       and a copy whose epoch timer counted held cycles failed its cut-sweep
+       comparison.
    * - S17
      - A reset while flips are spilled leaves tentative flips in up to seven
        blocks, among them flips whose undo was never sent. Before the spill
@@ -327,9 +342,10 @@ Review of the record spill
      - The interface states the outcome (Uaru-FEC interface, section Where
        requests meet). The frame buffer must treat every block that no end
        record has made final as unknown, and the neighbour restarts the
-       stream with the zero-block flag clear. The integration notes do not
-       say it yet.
-     - Testbench run ``spill_reset``. Not yet run.
+       stream with the zero-block flag clear. The integration notes say so
+       (section Syndrome generator and frame buffer).
+     - Testbench run ``spill_reset``. Run: it passes, and a copy whose
+       spill registers survived ``rst_n`` failed it.
    * - S18
      - The retire port no longer streams only the oldest boundary's flips,
        as the requirements describe it. Flips of blocks k-1 to k+5
@@ -338,13 +354,13 @@ Review of the record spill
      - minor
      - The interface records the changed contract (Retire records, and the
        rows of Where requests meet on spilled flips and the order rule per
-       block). Open: the frame buffer side has not agreed to it yet, and the
-       integration notes do not yet say that it must hold every block that
-       is not final and that the order of flip records is free.
+       block). The integration notes tell the chip team that the frame
+       buffer must hold every block that is not final and may apply flip
+       records in any order (section Syndrome generator and frame buffer).
      - Testbench runs ``workload``, ``threshold`` and ``s1_undo`` (each
        block's XOR and the order rule), ``spill_flush``, ``spill_bist`` and
        ``spill_break`` (no spill left behind an end record or a stream's
-       end). Not yet run.
+       end). Run: all pass.
    * - S19
      - A miscorrection that is spilled at once and undone by the next decode
        of its component costs two port records and a record entry, where
@@ -353,7 +369,9 @@ Review of the record spill
      - The reference model counts the pairs of a flip and its undo per
        block, and the port budget of S12 and S13 includes them.
      - Reference model threshold run (pair count); testbench run
-       ``s1_undo``. Not yet run.
+       ``s1_undo``. Run: the model counts 137 pairs per block with the
+       spill against 45 without, and the workload run sent 1,386 positions
+       more than once over its 24 boundaries.
    * - S20
      - The locator had no ports for the carried flag, the spill register's
        state or the spilled entries, and the eager choice and the written
@@ -368,4 +386,6 @@ Review of the record spill
      - RTL assertions (no held entry spilled, at most three entries kept, a
        register loaded only when empty); testbench runs ``s1_undo`` and
        ``threshold``; timing of the synthesis with the spill. The locator's
-       own testbench has no case for the new ports yet. Not yet run.
+       own testbench checks the new ports, rule 2 and the spill per item.
+       Run: the assertions hold in every run, and stage 8's merge came from
+       -174 to -7 ps in the trial synthesis.
