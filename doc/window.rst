@@ -521,17 +521,25 @@ swept (the bank shared by the carry-in and a bus). The check on own writes
 failed on the inflight run with seed 4 against the RTL before the rule on
 bank halves. The check on the carry-in source failed on the workload run
 of a copy of the RTL in which the carry-in starts as soon as its target is
-in CARRY, whatever the running phase. The last seven checks were added with
-the record spill. None
-of them has yet been seen to fail on a broken copy of the RTL, so they count
-as unchecked until that run is recorded here.
+in CARRY, whatever the running phase. The checks added with the record spill failed in Verilator on copies of the
+RTL with one rule broken: a locator whose held flags on E's positions were
+forced low (no held entry spilled), a crossbar that ignored the hold (the
+unit waits for a loaded register), no hold with that check removed (a
+register loaded only when empty), a carry-in ending on the wrong bank's
+quiet flag (the carry-in ends only when every update to its target is
+written) and a carried flag that is never cleared. The check that no end
+record is formed while a spill of its slot waits failed only when the wait
+was removed and spills were also tagged with the oldest slot, because no run
+reaches an end record with a spill of its own slot still waiting. The epoch
+timer check was not broken on its own.
 
 Timing of the carry-in and the epoch
 ------------------------------------
 
-The figures in this section were measured on the RTL before the record
+The first figures in this section were measured on the RTL before the record
 spill, with the workload at the threshold of that RTL (0.00239). The figures
-at the new threshold will follow in this section once they are measured.
+of the RTL with the spill, at the new threshold, are at the end of the
+section.
 
 An admission finds the window with five ACTIVE boundaries. The oldest is
 made final at once and takes its two final sweeps in the first two phases of
@@ -604,8 +612,10 @@ Area
 ----
 
 The figures in this section come from the RTL before the record spill. The
-synthesis of the RTL with the spill will follow in this section once it has
-run.
+frozen RTL with the spill (435cade) synthesizes to 57,525 cells and 10,267
+registers in the flow's synthesis, 3.1% more cells. Each locator unit gained
+about 50 registers, each spill register holds 46 and the spill head and its
+turns 31.
 
 The trial synthesis of the flow (``tools/synthesis.tcl``) at LOCATORS = 4 and
 QUEUE_DEPTH = 2 gives 55,091 cells and 9,845 registers for the whole block.
