@@ -21,6 +21,7 @@ UNITS = [
     ("u_crossbar", "crossbar", 0x3c9a4a),
     ("u_ingest", "ingest", 0x17becf),
     ("u_retire", "retire", 0xc8383c),
+    ("u_spill", "spill queue", 0x00e0a0),
     ("u_mbist", "MBIST", 0x8c8c3c),
     ("bank even", "bank controllers 0, 2 .. 10", 0xeb9a4c),
     ("bank odd", "bank controllers 1, 3 .. 11", 0x9a5a22),
