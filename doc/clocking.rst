@@ -31,6 +31,30 @@ shift    1             1           ``shift_clk<g>``, ``clk`` gated off
 capture  1             0           two ``clk`` pulses after ``scan_en`` falls
 ======== ============= =========== ==============================================
 
+Insertion budget
+----------------
+
+The limits are 350 ps of insertion at SS from ``clk`` and 420 ps through the
+shift divider from ``test_clk``, with at most 80 ps of skew. The plan gives the
+trunk from the southwest corner to the group cells 100 ps, the group cell
+40 ps and the tree below it 190 ps (Floorplan, section Clock plan). On the die
+of the frozen RTL (232.092 x 154.710 um) the trunk runs 116 + 77 = 193 um of
+Manhattan wire to the centre, 3 um less than on run 17's die, so the trunk's
+share hardly moves and the margin has to come from the tree.
+
+================================= ========== ========== ==================
+figure (SS, ECO database)         run 17     run 20     limit
+================================= ========== ========== ==================
+insertion from ``clk``            343.9 ps   336.0 ps   350 ps
+insertion through the divider     335.9 ps   340.0 ps   420 ps
+skew, ``clk``                     33.9 ps    34.8 ps    80 ps
+skew, shift clocks                30.6 ps    27.4 ps    80 ps
+================================= ========== ========== ==================
+
+The latest sinks are SRAM clock pins in the north and south rows
+(``g_bank[7]`` from ``clk``), so the 14 ps left from ``clk`` belong to the
+macro branches. ``make clock-check`` gives these figures.
+
 Group clock cell
 ----------------
 
