@@ -30,6 +30,9 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 15 groups balanced in RTL   detailed place  +52.8    0         +0.7      not run    --    17,469       58,254
 16 power grid, bump column  detailed place  >= 0     0         -1.3      not run    --    17,412       57,441
 17 final sign-off           sign-off, GDS   +64.2    0         +6.2      0          0     17,787       63,608
+18 spill block period      testbench       --       --        --        --         --    --           --
+19 outline at 52%          sign-off, GDS   +65.6    0         +7.1      0 (13)     0     18,065       not read
+20 frozen RTL sign-off     sign-off, GDS   +36.2    0         +7.4      0 (13)     0     18,067       65,796
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -59,3 +62,9 @@ sign-off command's own, on its extraction (setup at SS, hold at FF, the worst
 of the three modes); its area is cells and macros, and its cells are the
 placed instances that sign-off counts.
 
+Run 18 measures the block period of the record spill in the testbench and
+tries to shorten it. Run 19 sizes the outline for 52% and runs a whole
+sign-off on the spill RTL's database (9ab135d), which found a bump source in
+the die margin. Run 20 is the whole sign-off of the frozen RTL (435cade) by
+``make signoff`` from an export of commit 49e7411, with figures as for run
+17. Its sign-off result is OPEN, the open item being the block period.
