@@ -6,71 +6,68 @@ neighbouring syndrome generator streams in the 512 component syndromes of each
 new boundary, the block keeps the six newest boundaries in twelve 256x64 SRAMs,
 sweeps them twice per block with four pipelined error-locator units (triple
 error correcting extended BCH over GF(2^10)), applies every flip to its crossing
-component by read-modify-write, and streams the flips of the oldest boundary
-to the frame buffer. It is one flat block on ASAP7 at 1.0 GHz, with full scan
+component by read-modify-write, and streams the flips to the frame buffer. It is one flat block on ASAP7 at 1.0 GHz, with full scan
 in four staggered shift groups and memory BIST.
 
 ![layout](doc/layout.png)
 
-**Status: SIGNOFF PASS from the sign-off command, with two open items of the
-project's own** (below, and in `signoff/pending`). The figures come from the
-final sign-off run (`runs/17_final_signoff.rst`): the layout was built by
-`make backend` from commit aace737, and the sign-off and the project's own
-checks ran on it with the configuration of commit 38ec510. Between the two
-only documents, a comment and the pending list changed, and since then the
-outline has been written into the floorplan stage as the constants it had.
-The RTL is frozen at commit f9efea2.
+**Status: SIGNOFF OPEN from the sign-off command: 27 checks pass and the one
+open item is the block period goal** (below, and in `signoff/pending`). The
+figures come from run 20 (`runs/20_frozen_rtl_signoff.rst`): `make signoff`
+built every stage from an export of commit 49e7411 in an empty folder and ran
+the whole sign-off and the project's own checks on it. Later commits change
+documents, pictures and the recorded figures only. The RTL is frozen at
+commit 435cade.
+
+![Signal routing of the final database, one panel per metal layer from M2 to M7](doc/layout_routed.png)
 
 ## Targets and results
 
-| target | specification | measured | from |
+| target | specification | measured (run 20) | from |
 |---|---|---|---|
-| clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +64.2 ps (func and capture), +311.6 ps (shift) | sign-off `slack` |
-| hold | at FF too, 8 ps uncertainty, every mode | +6.2 ps at FF, +20.0 ps at SS | sign-off `slack` |
+| clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +36.2 ps (func and capture), +302.3 ps (shift) | sign-off `slack` |
+| hold | at FF too, 8 ps uncertainty, every mode | +7.4 ps at FF | sign-off `slack` |
 | modes | func, shift, capture at both corners | all pass, 54 of 54 items | sign-off `slack`, `sdc`, `constrained` |
-| clock insertion from `clk` | at most 350 ps | 343.9 ps | `make clock-check` |
-| insertion through the shift divider | at most 420 ps | 335.9 ps | `make clock-check` |
-| skew | at most 80 ps | 33.9 ps (`clk`), 30.6 ps (shift) | `make clock-check` |
-| ingest and retire budgets | 450 ps in, 550 ps out, from the mean clock arrival | met, port skew 11.7 ps | sign-off `sdc`, `clocks`, `slack` |
-| outline | 3:2 at 52% utilization | 236.142 x 157.410 um, 49.5% | sign-off `placement`; **open**, see below |
+| clock insertion from `clk` | at most 350 ps | 336.0 ps | `make clock-check` |
+| insertion through the shift divider | at most 420 ps | 340.0 ps | `make clock-check` |
+| skew | at most 80 ps | 34.8 ps (`clk`), 27.4 ps (shift) | `make clock-check` |
+| outline | 3:2 at 52% utilization | 232.092 x 154.710 um (35,907.0 um2), 52.0% | sign-off `placement`, `make check-outline-final` |
 | layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
-| Vt mix | SLVT at most 35% of cells | 4.8% | `make vt-mix` |
-| scan | 16 chains within 5%, four per group | 612 to 617 flops (0.8%) | `make check-floorplan` |
-| shift simulation | every chain on the final netlist | 16 of 16, with capture | `make scan-shift` |
+| Vt mix | SLVT at most 35% of cells | 2.8% | `make vt-mix` |
+| scan | 16 chains, four per group | 638 to 644 flops | `make check-floorplan`, `make scan-shift` |
 | no unknown control output after reset | four-state simulation | none | `make x-check` |
-| IR, shift | 3% per rail with the chain-shift activity | 0.34% VDD, 0.42% VSS (estimate) | `make shift-ir` |
-| IR, functional | 2.4% at the workload's busiest window | 1.51% at 94.7 mW (estimate) | sign-off `ir` |
-| throughput | a boundary every 2,560 cycles | 2,371 | testbench `workload`, sign-off `goals` |
-| cells | about 50,000 | 55,789 synthesized, 63,608 placed | sign-off `size`, `placement` |
-| function | testbench, coverage, mutants, netlists | 12 runs pass; 100% lines and branches; 30 of 30 and 18 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
-| equivalence, DRC, LVS | | pass | sign-off `equiv`, `rtl`, `drc`, `lvs` |
+| IR, shift | 3% per rail with the chain-shift activity | 0.38% VDD, 0.40% VSS (estimate) | `make shift-ir` |
+| IR, functional | 2.4% at the workload's busiest window | 1.23% VDD, 1.51% VSS at 98.0 mW (estimate) | sign-off `ir` |
+| decoding threshold | as the window and two sweeps allow | 0.0044043, the same as without a record limit | reference model |
+| throughput | a boundary every 2,560 cycles at the threshold | **2,910** at rate 0.004418 (**open**) | testbench `workload`, sign-off `goals` |
+| cells | about 50,000 | 57,525 synthesized, 65,796 placed | sign-off `size`, `placement` |
+| function | testbench, coverage, mutants, netlists | 20 runs in 12 entries pass; 100% lines and branches; 28 of 30 and 18 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
+| equivalence, DRC, LVS, hand-off views | | pass | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt` |
 
 IR figures are estimates, because they rest on an assumed SRAM power of
 3.5 mW per macro accessed every cycle.
 
 ## What is closed and what is open
 
-Closed: the RTL and its testbench, the protocol models, the reference model,
-the flow from synthesis to GDS with an ECO round, and the whole sign-off in
-every mode at both corners, with the project's own checks for clock
-insertion, scan, unknown states, Vt mix, shift IR and the floorplan.
+Closed: the record spill (design review S1), which lifts the decoding
+threshold from 0.00239 to 0.00440; the outline at 52% without a bump column
+added, with the bumps over the east edge feeding the straps inside the die;
+the whole sign-off in every mode at both corners apart from the block period;
+the project's own checks; the hand-off views (`make handoff`) and the CI
+build in an empty folder.
 
 Open:
 
-* The decoding threshold is a raw bit error rate of 0.00239 (about 626 errors
-  per block), not the plan's 1,200. A component's three-entry record can fill
-  with flips that its neighbours later undo, and then blocks valid
-  corrections (design review S1). Without the limit the window reaches
-  0.00440. Spilling old entries to the retire port would fix it, but at that
-  error rate the retire of the oldest boundary then no longer fits the block
-  period at four units, so the fix needs a change of the schedule and its own
-  review.
-* Utilization is 49.5% of the core, against the 52% of the outline target,
-  because the die is rounded up to take a fifth bump column for the
-  functional IR.
-* Two mutants survive (the verification plan, section Mutants, says why no
-  test at the ports can catch them), within the bars of the mutants check.
-* Hold at FF has only 6.2 ps of margin, and the insertion from `clk` 6.1 ps.
+* Block period at the threshold workload: 2,910 cycles against 2,560
+  (`runs/18_spill_block_period.rst`). The chain of ingest, carry-in and the
+  two newest boundaries' single-slot sweeps is longer than a block; more
+  units and deeper queues do not shorten it. At 0.00239 the period is 2,372.
+* Four mutants survive, two of them in control logic, within the bars of the
+  mutants check (the verification plan says why).
+* Hold at FF has 7.4 ps of margin and the insertion from `clk` 14 ps.
+* The `threshold` case does not tell the old and new record rules apart at
+  the RTL, and no run reaches an end record while a spill of its own slot
+  waits (doc/verification.rst).
 
 ## Building and testing
 
@@ -87,7 +84,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | the twelve testbench runs in the simulator (`make bench-verilator` in Verilator) |
+| `make bench` | the testbench runs in the simulator (`make bench-verilator` in Verilator) |
 | `make unit-test` | unit tests of the locator and the clock, BIST and SRAM wrapper units |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching |
 | `make backend` | clock tree, repair in every mode and corner, routing, fill, ECO round, GDS |
@@ -109,7 +106,7 @@ of the timing models must match the block's own timing of the same paths.
 `make signoff` makes them first. The abstract, the timing models and the
 constraints are also committed in `handoff/`, and each view names the run and
 commit of its database, which `handoff/source.txt` records. The views in
-`handoff/` are those of run 17 (commit aace737).
+`handoff/` are those of run 20's database.
 
 | view | file in `build/handoff` | committed in `handoff/` |
 |---|---|---|
