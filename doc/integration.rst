@@ -37,42 +37,46 @@ shift groups    ``uaru_fec_groups.txt``           ``scripts/handoff/scan_view.py
 IR maps         ``doc/ir_*.png``                  ``make ir-maps``, ``scripts/handoff/ir_map.py``     yes
 =============== ================================= =================================================== =========
 
-The views and every figure below come from the final sign-off run (run 17 in
-the runs table), whose database was built from commit aace737 and has the
-stage key ``6791d651171f``. Each view names the run, the commit and the key
-in its first lines. ``handoff/source.txt`` records which key belongs to which
-run and commit, and a view made from any other database says that it comes
-from an unrecorded database, so the sign-off then finds the committed views
-stale.
+The committed views and every figure below are those of run 20 in the runs
+table, the whole sign-off of the frozen RTL. Its database has the stage key
+``50e089bae00c``. That database was first built from the layout inputs of
+commit 2c907fe, and the committed views were made from it, so they name run
+20 and commit 2c907fe. Run 20 itself ran ``make signoff`` on an export of
+commit 49e7411, whose layout inputs are the same. Its back end gave the same
+key, and the views that its ``make handoff`` wrote are byte for byte the
+committed ones. The figures below are read from run 20's reports.
 
-The outline is being resized for 52% utilization, so the die size, the pin
-positions, the strap counts and the IR figures here are those of run 17. The
-abstract and the pin map of ``build/handoff`` always carry the figures of the
-database they were made from.
+Each view names the run, the commit and the key in its first lines.
+``handoff/source.txt`` records which key belongs to which run and commit. A
+view made from any other database says that it comes from an unrecorded
+database, and the sign-off then finds the committed views stale. The abstract
+and the pin map of ``build/handoff`` always carry the figures of the database
+they were made from.
 
 Outline and pins
 ----------------
 
-In run 17 the die is 236.142 x 157.410 um, with its origin at the southwest
-corner. Every signal pin is a box on the die edge, 0.024 um wide and 0.084 um
-deep. ``uaru_fec_pins.txt`` gives the side, layer and centre of each.
+In run 20 the die is 232.092 x 154.710 um, with its origin at the southwest
+corner, and the core is 229.932 x 152.550 um. Every signal pin is a box on
+the die edge, 0.024 um wide and 0.084 um deep. ``uaru_fec_pins.txt`` gives
+the side, layer and centre of each.
 
 ======================================= ====== ====== =====================================
-ports                                   side   layer  place in run 17 (um)
+ports                                   side   layer  place in run 20 (um)
 ======================================= ====== ====== =====================================
 ``clk``                                 south  M5     x = 4.0
 ``test_clk``                            south  M5     x = 6.0
 ``rst_n``                               west   M4     y = 6.0
-``ing_valid``, ``ing_ready``,           west   M4     y = 43.1 to 109.9
+``ing_valid``, ``ing_ready``,           west   M4     y = 43.1 to 111.3
 ``ing_data``, ``ing_first``,
 ``ing_last``
-``ret_valid``, ``ret_ready``,           east   M4     y = 88.6 to 98.4
+``ret_valid``, ``ret_ready``,           east   M4     y = 43.1 to 68.3
 ``ret_data``
-``test_rst_n``, ``test_mode``,          south  M5     x = 20.1 to 23.1
+``test_rst_n``, ``test_mode``,          south  M5     x = 19.1 to 22.2
 ``scan_en``, ``scan_phase``, ``bist_*``
-``scan_in``                             south  M5     x = 2.0 to 4.1 and 232.6 to 233.2
-``scan_out``                            south  M5     x = 156.4 to 164.3 and 213.0 to 215.0
-``VDD``, ``VSS``                        over   M9     47 straps each, 1.5 um wide
+``scan_in``                             south  M5     x = 2.0 to 4.9
+``scan_out``                            south  M5     x = 157.5 to 160.4
+``VDD``, ``VSS``                        over   M9     46 straps each, 1.5 um wide
 ======================================= ====== ====== =====================================
 
 The abstract closes M1 to M7 over the whole die, as the kit's macros do over
@@ -94,12 +98,12 @@ through the shift path and 80 ps of skew, all at SS. The project's clock check
 measures them on the ECO database with the 5% OCV derate (late arrivals):
 
 =================================== ================= ==========
-figure                              run 17            limit
+figure                              run 20            limit
 =================================== ================= ==========
-insertion from ``clk``              343.9 ps          350 ps
-insertion through the shift path    335.9 ps          420 ps
-skew, ``clk``                       33.9 ps           80 ps
-skew, within each shift clock       30.6 ps           80 ps
+insertion from ``clk``              336.0 ps          350 ps
+insertion through the shift path    340.0 ps          420 ps
+skew, ``clk``                       34.8 ps           80 ps
+skew, within each shift clock       27.4 ps           80 ps
 =================================== ================= ==========
 
 For balancing with the neighbouring slices, the timing models carry the
@@ -109,16 +113,16 @@ the pin):
 ========================== ============ ============ ============ ============
 clock tree arc             func, SS     func, FF     shift, SS    shift, FF
 ========================== ============ ============ ============ ============
-``clk``, earliest          249.7 ps     163.6 ps
-``clk``, latest            298.7 ps     190.3 ps
-``test_clk``, earliest                               249.1 ps     162.2 ps
-``test_clk``, latest                                 297.3 ps     188.4 ps
+``clk``, earliest          242.9 ps     161.5 ps
+``clk``, latest            291.7 ps     184.6 ps
+``test_clk``, earliest                               244.8 ps     163.0 ps
+``test_clk``, latest                                 296.1 ps     188.3 ps
 ========================== ============ ============ ============ ============
 
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's clock must therefore reach the syndrome generator's and the frame
-buffer's registers at the same time as that mean: 299.8 ps after the ``clk``
-pin at SS and 185.6 ps at FF in run 17.
+buffer's registers at the same time as that mean: 292.0 ps after the ``clk``
+pin at SS and 182.5 ps at FF in run 20.
 
 Port budgets and timing models
 ------------------------------
@@ -130,7 +134,7 @@ place each at the register nearest the mean arrival of its clock with
 file names the reference registers and their arrivals at both corners. A
 check in ``make handoff`` times the final database with the hand-off
 constraints and with the project's own, and requires the worst slack of
-every port path to agree at both corners (1,960 port slacks in run 17).
+every port path to agree at both corners (1,960 port slacks in run 20).
 
 The timing models are written from the routed database with its extracted
 parasitics and the mode's constraints, one corner per session. The functional
@@ -156,15 +160,20 @@ its own cells, and add its own uncertainty.
 Each scan port is clocked by one of the four shift clocks, and its arcs are
 measured from the ``test_clk`` rise that shift group 0 passes. Group g passes
 the rise 1.25 g ns later, so the arcs of ``scan_in[k]`` and ``scan_out[k]``
-include 1.25 (k / 4) ns. For example, ``scan_out[15]`` changes 4.17 ns after
-group 0's rise at SS, which is 0.42 ns after the rise that its own group
-passes. The functional ports also have arcs in the shift model, counted from
-the rise of their own group, because the tester holds them still in shift.
+include 1.25 (k / 4) ns. For example, ``scan_out[15]`` changes 4.27 ns after
+group 0's rise at SS in run 20, which is 0.52 ns after the rise that its own
+group passes. Folding the four groups into group 0's frame is a choice of
+the model, so that the chip can time every scan port against the one
+``test_clk`` pin. A chip that times each group on its own can take
+1.25 (k / 4) ns off the arcs of port k. The functional ports also have arcs
+in the shift model, counted from the rise of their own group, because the
+tester holds them still in shift.
 
 ``make handoff`` compares 46 arcs of each functional model and 38 of each
 shift model with the block's own timing of the same paths, at the model's
-corner. In run 17 the setup, hold and clock tree arcs agreed within 0.01 ps,
-and the late clock-to-output arcs read up to 1.0 ps above the block's timing.
+corner. In run 20 the hold and clock tree arcs agreed within 0.01 ps, the
+setup arcs within 0.16 ps and the early clock-to-output arcs within 0.05 ps.
+The late clock-to-output arcs read up to 0.94 ps above the block's timing.
 The check fails on a copy of the FF functional model with one arc moved by
 20 ps, and on the SS model offered as the FF one.
 
@@ -187,8 +196,9 @@ twice when a decode undoes an earlier flip, so the frame buffer must XOR every
 flip record into its block and may apply them in any order. The one rule it
 can rely on is that every flip of block k arrives before the end record that
 makes block k final (the end record of boundary k+1, or that of boundary k
-when it has the last-of-stream flag). At the threshold workload about 1,470
-positions per 24 blocks arrived twice in the testbench's workload run.
+when it has the last-of-stream flag). In run 20's sign-off, the testbench's
+workload run at the threshold workload retired 24 blocks, and 1,386 positions
+arrived twice.
 
 The frame buffer may hold off ``ret_ready`` for any time. Decoding goes on
 until a unit needs a spill that its register cannot take, and then waits, so
@@ -207,8 +217,8 @@ protocol". In short:
 2. ``test_rst_n`` is held low for at least 8 periods of both ``test_clk`` and
    ``clk``, with both clocks running and ``scan_en`` high.
 3. Shift with ``scan_en`` high and ``test_clk`` at up to 800 MHz. A chain of N
-   flops needs 4N ``test_clk`` periods, so the longest chain of run 17 (617
-   flops) loads in 2,468 periods, 3.1 us.
+   flops needs 4N ``test_clk`` periods, so the longest chain of run 20 (644
+   flops) loads in 2,576 periods, 3.2 us.
 4. Capture: with ``test_clk`` stopped low, ``scan_en`` falls and stays low for
    at least 8 ``clk`` periods. The group cells pass the fourth and fifth
    ``clk`` rises after the fall as the launch and capture pulses.
@@ -251,9 +261,11 @@ Power
 -----
 
 Power comes from bumps 20 um across on a 50 um grid from (25, 25) um of the
-block's origin, VDD and VSS as a checkerboard. In run 17 five columns and
+block's origin, VDD and VSS as a checkerboard. In run 20 five columns and
 three rows stand over the block, 8 VDD and 7 VSS bumps. Each bump feeds the
-four M9 straps of its net that run beneath it.
+four M9 straps of its net that run beneath it. The three bumps of the east
+column (centred at x = 225 um) overhang the die edge and feed the three
+straps of their net that lie inside the die.
 
 ===== ========== ========== ========== =========================================
 layer direction  width      pitch      in the abstract
@@ -274,30 +286,32 @@ source points sit on the M9 straps under the bumps and are ideal, so the
 chip's own drop from the supply down to the straps adds to the block's.
 
 ====================== ============== ============== ==================================
-workload               block's drop   limit          share of the limit
+workload (run 20)      block's drop   limit          share of the limit
 ====================== ============== ============== ==================================
 functional, busiest    1.51% (VSS)    3% at 1.25     1.89% of 3%, 63%
-window, 94.7 mW                       times power
-chain shift, 28.5 mW   0.42% (VSS)    3%             14%
+window, 98.0 mW                       times power
+chain shift, 28.9 mW   0.40% (VSS)    3%             13%
 ====================== ============== ============== ==================================
 
 The functional drop scales with power, so at 1.25 times the workload's power
 the block uses 1.89% of the 3%, and the chip's own drop may be at most 1.11%
-there. In shift it may be at most 2.58%.
+there. In shift it may be at most 2.60%.
 
 Known limits
 ------------
 
 * The SPEF files are the flow's own extraction, one extraction under three
   corner names, since one set of rules serves every corner. The sign-off
-  extracts again with its own tool: on run 17 its wire capacitance was
-  76.7 pF, against 84.3 pF in the flow's extraction of the same nets, so the
-  hand-off parasitics and the models made from them are about 10% heavier on
-  the wires than what the sign-off timed.
+  extracts again with its own tool: on run 20 its wire capacitance was
+  80.5 pF. The net totals of the flow's extraction, summed over the same
+  66,846 nets, come to 88.5 pF, so the hand-off parasitics and the models
+  made from them are about 10% heavier on the wires than what the sign-off
+  timed.
 * The macro ``fakeram_256x64`` has only a typical timing view and no layout.
   Paths through it are estimates, and it is an empty cell in the GDS.
-* In run 17 ``clk`` sits between ``scan_in[4]`` and ``scan_in[5]`` at the
-  M5 pitch of 0.048 um, closer than the four tracks that the floorplan
-  intends between pins. The chip should keep its wires to these pins apart.
+* In run 20 ``clk`` sits between ``scan_in[4]`` and ``scan_in[5]``, one M5
+  pitch (0.048 um) from ``scan_in[4]``, closer than the four tracks that the
+  floorplan intends between pins. The chip should keep its wires to these
+  pins apart.
 * The IR figures are static. Neither the peak current of a shift pulse nor
   the drop inside a macro is seen.

@@ -25,8 +25,9 @@ The script follows sign-off's functional check where the two can differ:
   configuration names. That table names none, so both take the typical
   libraries at 0.7 V.
 * The feed points are the ``sources`` of the same table, read from the file
-  at run time. Each is a point on the M9 strap under a bump, so a bump's
-  current enters through two points of each net.
+  at run time. Each is a point on an M9 strap under a bump, so a bump's
+  current enters through the four straps of its net beneath it (three for
+  the east column's bumps, which overhang the die edge).
 * Resistances are the kit's per-layer values. The kit gives M8 and M9 none,
   and 0.01 per um is set for both, as sign-off takes. The flow's extraction
   rules would give 8.4e-3 and 8.9e-3, a little lower.
@@ -108,21 +109,24 @@ unparsed-config    a copy of the sign-off configuration with        fail on that
 Results
 -------
 
-The shift run used the final routed database of commit aace737 (the grid of
-run 16, die 236.142 x 157.410 um), its netlist and chain file, with ``make
-shift-ir``. The scan shift check passed on all 16 chains in it.
+``make shift-ir`` ran within run 20's ``make signoff`` on the final routed
+database (die 232.092 x 154.710 um), its netlist and chain file. The scan
+shift check passed on all 16 chains in it, and the activity covered every
+pin.
 
 ================================= ================ ===================
-figure                            shift            limit
+figure (run 20)                   shift            limit
 ================================= ================ ===================
-power, with 0.7 mW a macro added  28.47 mW
-VDD drop                          2.37 mV, 0.34%   3%
-VSS drop                          2.94 mV, 0.42%   3%
+power, with 0.7 mW a macro added  28.91 mW
+VDD drop                          2.67 mV, 0.38%   3%
+VSS drop                          2.80 mV, 0.40%   3%
 ================================= ================ ===================
 
 On the first grid (run 12, M8 and M9 straps of 1.6 um at 10 um, four bump
 columns) the same check read 1.19% and 0.72%. ``make shift-ir-test`` passed
-on both bad inputs, and on the cut grid VDD read 12.49%.
+on both bad inputs on run 12's database, and on the cut grid VDD read
+12.49%. It is not part of ``make signoff`` and was not run on run 20's
+database.
 
 Functional drop
 ~~~~~~~~~~~~~~~
@@ -137,15 +141,21 @@ grid                              run             drop           limit
 ================================= =============== ============== ===========
 first grid, four bump columns     sign-off run of VDD 4.23%,     2.4%
                                   run 14          VSS 4.83%
-run 16 grid, five bump columns    final sign-off  1.51% (10.6    2.4%
-                                  run             mV), 94.7 mW
+run 16 grid, five bump columns,   sign-off run of VSS 1.51%      2.4%
+die 236.142 x 157.410 um          run 17          (10.6 mV),
+                                                  94.7 mW
+run 16 grid, five bump columns    sign-off run of VDD 1.23%      2.4%
+with the east one over the die    run 20          (8.6 mV), VSS
+edge, die 232.092 x 154.710 um                    1.51% (10.6
+                                                  mV), 98.0 mW
 ================================= =============== ============== ===========
 
-Before the final run we estimated the drop with this script on the
+Before run 16 we estimated the drop with this script on the
 workload's activity, dumped by a wrapper outside the repository over the same
 window. On the first grid it read 4.35% on VDD and 2.69% on VSS, which showed
 that the straps of M8 and M9 carried about 90% of the drop, and led to the
-grid of run 16 (floorplan document, section on the power grid).
+grid of run 16 ("Floorplan, power grid and clock plan", section "Power
+grid").
 
 Maps
 ----
@@ -162,34 +172,37 @@ in the voltage file to equal the one that the analysis reported, and ``make
 ir-maps`` passes only if a copy of the functional VDD file with one pin 20 mV
 lower stops it.
 
-The maps below are of run 17's database. Every figure is an estimate, because
-it rests on an assumed SRAM power (3.5 mW a macro in the workload, 0.7 mW in
+The maps below are of run 20's database, drawn by ``make ir-maps`` in its
+build folder after ``make signoff``. Every figure is an estimate, because it
+rests on an assumed SRAM power (3.5 mW a macro in the workload, 0.7 mW in
 shift).
 
 .. figure:: ir_func_vdd.png
 
-   Functional VDD at the workload's busiest window (94.7 mW): worst 8.58 mV
+   Functional VDD at the workload's busiest window (98.0 mW): worst 8.60 mV
    (1.23%) at the supply pin of bank 10 in the north row, estimate.
 
 .. figure:: ir_func_vss.png
 
-   Functional VSS, same window: worst 10.56 mV (1.51%) at bank 9 in the north
+   Functional VSS, same window: worst 10.57 mV (1.51%) at bank 9 in the north
    row, estimate. This is the figure that sign-off holds to 2.4%.
 
 .. figure:: ir_shift_vdd.png
 
-   VDD in chain shift (28.5 mW): worst 2.37 mV (0.34%) at a buffer near the
-   south edge at (73.2, 14.8) um, estimate.
+   VDD in chain shift (28.9 mW): worst 2.67 mV (0.38%) at a leaf buffer of
+   the ``test_clk`` tree at (114.4, 77.0) um, estimate.
 
 .. figure:: ir_shift_vss.png
 
-   VSS in chain shift: worst 2.94 mV (0.42%) at the first ``test_clk`` clock
-   buffer at (41.7, 11.9) um, estimate.
+   VSS in chain shift: worst 2.80 mV (0.40%) at bank 9 in the north row,
+   estimate.
 
 The light spots lie under the bumps of each rail, and in the functional maps
-the drop is largest in the macros between them. In shift the worst pin of
-each rail is a single buffer near the south edge (for VSS the first buffer of
-the ``test_clk`` trunk), and the macros come close behind.
+the drop is largest in the macros between them. In shift the VDD map has its
+worst pin in a single ``test_clk`` leaf buffer near the centre of the die,
+midway between the two VDD bumps of the middle row, and the macros come
+close behind. The VSS map in shift looks like the functional one, with its
+worst pin at the same macro.
 
 Not covered
 -----------

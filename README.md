@@ -106,7 +106,10 @@ of the timing models must match the block's own timing of the same paths.
 `make signoff` makes them first. The abstract, the timing models and the
 constraints are also committed in `handoff/`, and each view names the run and
 commit of its database, which `handoff/source.txt` records. The views in
-`handoff/` are those of run 20's database.
+`handoff/` are those of run 20 (database key 50e089bae00c). They name commit
+2c907fe, whose layout inputs first built that database. Run 20 rebuilt the
+same database from an export of commit 49e7411, and its `make handoff` wrote
+the same files.
 
 | view | file in `build/handoff` | committed in `handoff/` |
 |---|---|---|
