@@ -33,6 +33,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 18 spill block period      testbench       --       --        --        --         --    --           --
 19 outline at 52%          sign-off, GDS   +65.6    0         +7.1      0 (13)     0     18,065       not read
 20 frozen RTL sign-off     sign-off, GDS   +36.2    0         +7.4      0 (13)     0     18,067       65,796
+21 block period probes     testbench       --       --        --        --         --    --           --
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -68,3 +69,6 @@ sign-off on the spill RTL's database (9ab135d), which found a bump source in
 the die margin. Run 20 is the whole sign-off of the frozen RTL (435cade) by
 ``make signoff`` from an export of commit 49e7411, with figures as for run
 17. Its sign-off result is OPEN, the open item being the block period.
+Run 21 simulates copies of the frozen RTL with changes to the carry-in, the
+admission and the retire walk, to find how far each moves the block period.
+The RTL in the repository is not changed by it.

@@ -1,0 +1,64 @@
+21: Block period probes on the frozen RTL
+========================================
+
+Run 20 left the block period at the threshold workload at 2,910 cycles
+against the specification's 2,560. The frozen RTL (435cade) stays as it is.
+These probes changed a copy of it, outside the repository, to find out which
+changes of the schedule would close the gap and by how much. Every figure
+below is the testbench's ``workload`` run in Verilator
+(``+verilator+seed+1``, rate 0.004418, seed 21, 24 boundaries), with notes
+printed from the copy's window control at phase ends, carry-in ends and
+retire ends. Only the workload run was simulated on each copy, and every one
+of them corrected every block with no cut sweep. The other runs of the
+testbench, the models and the flow were not run on any copy.
+
+================================================================ ======= ======= =======
+copy of the frozen RTL                                           mean    worst   least
+================================================================ ======= ======= =======
+none (435cade, as in run 20)                                     2,910   3,059   2,751
+A: two carry-in read lanes, one per bank of the source, 8 records 2,989   3,323   2,629
+A with a port passing two records without entries in a cycle     3,043   3,500   2,593
+the same with 16 records a lane                                  3,008   3,576   2,707
+B: header taken once the slot is free, epoch at the ingest end   2,824   3,399   2,603
+B with the oldest boundary made final at the header              2,879   3,042   2,667
+A (16 records) and B                                             2,719   2,827   2,584
+A, B and the oldest made final at the header                     2,714   3,016   2,549
+the same with the end record ahead of eager spills               2,714   3,016   2,549
+the same with a credit-based retire walk, queue of 8             2,724   3,010   2,541
+================================================================ ======= ======= =======
+
+Copy B splits the admission in two. The header of the next packet is taken
+as soon as the slot after the newest boundary is empty, and the epoch
+(timer, sweep counts, carry-in) starts when that ingest is done and every
+ACTIVE slot has been swept twice. B also counts a sweep of a slot whose
+words have not changed since its last sweep without reading it. Such a sweep
+would decode every component as before and commit nothing (a zero syndrome
+is never decoded and a rejected word is rejected again), so this changes no
+decode. In the frozen RTL the carry-in source is swept at the start of every
+epoch right after its last sweep of the previous one, and that sweep is of
+this kind.
+
+The notes show why none of them reaches 2,560. In run 20's RTL the chain is
+the source's sweep at the epoch start (about 284 cycles, alongside the
+ingest), the carry-in (about 780), the rest of the phase that runs at its
+end (about 240) and three phases for the two newest boundaries (about 605,
+565 and 358). Copy A did not shorten the carry-in. Its reads are refused 38
+to 114 times a carry-in by the crossing updates that the source takes from
+its other neighbour, each refusal drops the reads behind it, and each update
+into the target costs two cycles of the target bank's port, so about 250
+posts a bank need 500 cycles at least. With B the ingest leaves the chain,
+but the retire chain takes its place: the oldest boundary's two final
+sweeps, then a walk of 917 to 1,034 cycles (512 reads, none refused, with
+the reader paused whenever two records wait in its four-entry queue), then
+the next ingest. A credit-based walk with a queue of eight took 758 to 798
+cycles and left the period unchanged, because the sweep chain then set it at
+about the same length.
+
+Two chains of about 2,700 cycles are left, the sweeps of the two newest
+boundaries after the carry-in and the oldest boundary's final sweeps, walk
+and the next ingest. Closing the gap needs both to shrink together, which
+means a new phase order for the two newest boundaries judged against the
+reference model's decoding order, a faster carry-in into the target banks
+and a walk that overlaps the final sweeps. That is a change of the
+architecture with its own review, and it was not started. The miss stays
+listed in ``signoff/pending`` with the frozen RTL's figure.

@@ -61,7 +61,10 @@ Open:
 * Block period at the threshold workload: 2,910 cycles against 2,560
   (`runs/18_spill_block_period.rst`). The chain of ingest, carry-in and the
   two newest boundaries' single-slot sweeps is longer than a block; more
-  units and deeper queues do not shorten it. At 0.00239 the period is 2,372.
+  units and deeper queues do not shorten it. Probe copies of the RTL with a
+  faster carry-in, an earlier ingest and a faster retire walk reached 2,714
+  at best (`runs/21_block_period_probes.rst`), so closing it needs a new
+  phase order, which has not been started. At 0.00239 the period is 2,372.
 * Four mutants survive, two of them in control logic, within the bars of the
   mutants check (the verification plan says why).
 * Hold at FF has 7.4 ps of margin and the insertion from `clk` 14 ps.
