@@ -207,7 +207,8 @@ Bumps stand on the chip's 50 um grid from (25, 25) um, 20 um across, with
 VDD and VSS as a checkerboard (VDD where the column and row numbers add up to
 an even number). Over this die that is five columns and three rows, 8 VDD
 and 7 VSS bumps. The east column, centred at x = 225 um, spans 215 to 235 um
-and so overhangs the die edge at 230.472 um.
+and so overhangs the die edge (232.092 um in run 20, 230.472 um in the
+outline trial).
 
 The M9 straps are placed from the die origin, VSS at 1.25 um and VDD at
 3.75 um plus multiples of 5 um, so that every bump lies over four whole
@@ -232,7 +233,7 @@ Sizing
 The grid was sized on run 13's routed database with the functional estimate
 of the IR document ("Static IR drop", section "Functional estimate"). It
 takes the workload's busiest window, 3.5 mW added to each macro and
-sign-off's resistances, with 0.01 ohm for M8 and M9. We took off the old
+sign-off's resistances, with 0.01 kohm per um for M8 and M9. We took off the old
 grid, built the new one on the same cells and solved again, so only the grid
 differs between the rows below. For the wider die the same database got the
 new outline, with its rows lengthened to the new core edge. Power is

@@ -29,8 +29,10 @@ The script follows sign-off's functional check where the two can differ:
   current enters through the four straps of its net beneath it (three for
   the east column's bumps, which overhang the die edge).
 * Resistances are the kit's per-layer values. The kit gives M8 and M9 none,
-  and 0.01 per um is set for both, as sign-off takes. The flow's extraction
-  rules would give 8.4e-3 and 8.9e-3, a little lower.
+  and 0.01 kohm per um is set for both, as sign-off takes. At the layers'
+  0.04 um width that is 0.4 ohm a square, the figure in sign-off's own
+  resistance table of run 20 for M7, M8 and M9. The flow's extraction rules
+  would give 8.4e-3 and 8.9e-3, a little lower.
 * Every macro gets its assumed power on top of what its Liberty view gives.
 * At least 95% of the pins must take their activity from the dump.
 
