@@ -23,6 +23,7 @@ step() {
 
 step function make --no-print-directory signoff-function THREADS="$threads"
 step flow make --no-print-directory ci-flow-all THREADS="$threads"
+step outline make --no-print-directory check-outline check-outline-faults THREADS="$threads"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
