@@ -105,7 +105,7 @@ slack. The worst IR pins stay in the north row (bank 10 for VDD, bank 9 for VSS)
 53%. ``make check-outline`` checks that the committed outline and sources are
 what the netlist gives and that every source lies on a strap of its net in
 the placed DEF. ``make check-outline-faults`` shows each of these checks
-failing on a bad input.
+failing on a bad input. CI runs the last two on its own placement.
 
 Macros
 ------

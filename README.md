@@ -81,7 +81,9 @@ The test command, which CI runs from a clean checkout, is:
 It runs `make ci`: sign-off's lock, design, bench and mutant checks, then the
 flow through detailed placement with its planted faults, the floorplan and scan
 target check, the scan shift simulation, equivalence of the placed netlist with
-the RTL, and sign-off's early check of the constraints on the placed design.
+the RTL, sign-off's early check of the constraints on the placed design, and
+the outline checks (committed outline and bump sources against the netlist
+and the placed straps, with their planted faults).
 
 Other targets:
 
