@@ -8,9 +8,9 @@ changes of the schedule would close the gap and by how much. Every figure
 below is the testbench's ``workload`` run in Verilator
 (``+verilator+seed+1``, rate 0.004418, seed 21, 24 boundaries), with notes
 printed from the copy's window control at phase ends, carry-in ends and
-retire ends. Only the workload run was simulated on each copy, and every one
-of them corrected every block with no cut sweep. The other runs of the
-testbench, the models and the flow were not run on any copy.
+retire ends. The workload run was simulated on each copy, and every one of
+them corrected every block with no cut sweep. The other runs of the
+testbench were run on copy E only, and the models and the flow on none.
 
 ================================================================ ======= ======= =======
 copy of the frozen RTL                                           mean    worst   least
@@ -54,10 +54,47 @@ the next ingest. A credit-based walk with a queue of eight took 758 to 798
 cycles and left the period unchanged, because the sweep chain then set it at
 about the same length.
 
-Two chains of about 2,700 cycles are left, the sweeps of the two newest
-boundaries after the carry-in and the oldest boundary's final sweeps, walk
-and the next ingest. Closing the gap needs both to shrink together, which
-means a new phase order for the two newest boundaries judged against the
+A second set of copies changed only the sweep control. In the frozen RTL
+the carry-in target owes two sweeps after its carry-in, and the second of
+them ends the epoch as a phase of that boundary alone. In the next epoch the
+same boundary is the carry-in source and is swept again first, with no sweep
+of a neighbour in between, which decodes nothing. Copy C lets the target owe
+one sweep in the epoch of its carry-in, so its second sweep is the next
+epoch's first one. C alone gave 2,916 cycles, because the phase that starts
+in the cycle of the admission still sees the old sweep counts, sweeps
+nothing and turns the parity, so the source was no longer swept first.
+With that phase taking the new counts (copy D) the order of real sweeps is
+the frozen RTL's again, less the phase of one boundary alone:
+
+================================================================ ======= ======= =======
+copy of the frozen RTL                                           mean    worst   least
+================================================================ ======= ======= =======
+C: the carry-in target owes one sweep in its first epoch          2,916   3,005   2,795
+D: C, and the phase at the admission takes the new counts         2,592   2,709   2,467
+E: D, and the first phase of an epoch has the source's parity     2,582   2,732   2,439
+E with two carry-in read lanes of 16 records                      2,864   3,651   2,586
+================================================================ ======= ======= =======
+
+E gave 10,691 rejected decodes against 13,858. Its chain is the source's
+sweep (about 383 cycles, longer than the ingest), the carry-in (about 786),
+the rest of the phase running at its end (about 175) and two phases of about
+616 and 576 cycles. All twelve entries of the testbench were run on copy E.
+Eleven pass, and ``three_flips`` fails because it expects a cut sweep at the
+reset value of ``EPOCH_CAP`` and E cuts none. With the read lanes added the
+carry-in took 661 to 1,172 cycles with 65 to 135 refused reads, because it
+now overlaps the sweep of the source's other neighbour, and the testbench's
+bound on the first flips of a block had to be halved for it, since it rests
+on the specified one record per cycle.
+
+E is the next step. It is still 22 cycles over the limit, it changes the
+epoch rules of the specification and a test that rests on them, and it
+would need the review of an architecture change, new runs and a new whole
+sign-off, so it was left for a later freeze.
+
+Two chains of about 2,700 cycles are left in the copies with the split
+admission, the sweeps of the two newest boundaries after the carry-in and
+the oldest boundary's final sweeps, walk and the next ingest. Closing the
+gap that way needs both to shrink together, which means a new phase order for the two newest boundaries judged against the
 reference model's decoding order, a faster carry-in into the target banks
 and a walk that overlaps the final sweeps. That is a change of the
 architecture with its own review, and it was not started. The miss stays
