@@ -607,6 +607,10 @@ at the carry-in's end (about 150 cycles more) must finish first. In the
 epoch above these were phases of 727 cycles (slots of j+1's parity with
 j+1's first sweep), 595 (j alone) and 393 (j+1 alone). The block period
 therefore still misses the specification's limit of 2,560 cycles.
+Probe copies of the RTL with other schedules are in the runs (run 21). The
+nearest, in which the carry-in target owes one sweep in the epoch of its
+carry-in and every epoch starts with the source's parity, gave 2,582
+cycles.
 
 Area
 ----
