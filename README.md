@@ -16,7 +16,7 @@ open item is the block period goal** (below, and in `signoff/pending`). The
 figures come from run 20 (`runs/20_frozen_rtl_signoff.rst`): `make signoff`
 built every stage from an export of commit 49e7411 in an empty folder and ran
 the whole sign-off and the project's own checks on it. Later commits change
-documents, pictures and the recorded figures only. The RTL is frozen at
+documents, pictures, the recorded figures and the CI script only. The RTL is frozen at
 commit 435cade.
 
 ![Signal routing of the final database, one panel per metal layer from M2 to M7](doc/layout_routed.png)
