@@ -610,7 +610,9 @@ therefore still misses the specification's limit of 2,560 cycles.
 Probe copies of the RTL with other schedules are in the runs (run 21). The
 nearest, in which the carry-in target owes one sweep in the epoch of its
 carry-in and every epoch starts with the source's parity, gave 2,582
-cycles.
+cycles, and 2,472 when a slot unchanged since its last sweep is also counted
+without reads. That copy still fails two tests and a review of its rules,
+as the run record lists.
 
 Area
 ----

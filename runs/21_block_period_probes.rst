@@ -86,10 +86,43 @@ now overlaps the sweep of the source's other neighbour, and the testbench's
 bound on the first flips of a block had to be halved for it, since it rests
 on the specified one record per cycle.
 
-E is the next step. It is still 22 cycles over the limit, it changes the
-epoch rules of the specification and a test that rests on them, and it
-would need the review of an architecture change, new runs and a new whole
-sign-off, so it was left for a later freeze.
+E is still 22 cycles over the limit. Adding to it the rule that a slot
+whose words have not changed since its last sweep is counted as swept
+without reads (copy F) gave 2,472 cycles mean, 2,625 worst and 2,353 least,
+with 10,531 rejected decodes. Such a sweep would decode every component as
+before and commit nothing. In a steady epoch of F the carry-in starts one
+cycle after the ingest, because the source is unchanged since the end of the
+previous epoch. F meets the specification's 2,560 cycles on the mean.
+
+F was written as a candidate RTL and taken as far as a back end and the
+hand-off views on a copy. That showed what adopting it still needs:
+
+* Two testbench entries fail on it. ``three_flips`` expects sweeps cut at
+  the reset value of ``EPOCH_CAP`` and F cuts none, and ``zero_block``
+  expects the rejected count of the first end record saturated at 4,095 and
+  gets 1,024, because the unchanged first boundary is no longer re-read.
+* A review of the three rules, made from the requirements and the documents
+  alone, found five faults. The rejected count at the retire port now
+  depends on whether a neighbour wrote a slot, so the interface must either
+  keep each slot's count from its last real sweep or redefine the field. A
+  flush or numbering break ends the stream before the newest boundary gets
+  the sweep that rule C moves into the next epoch, which gives the last
+  shared block two alternations fewer than the frozen design. An admission
+  that falls in the middle of an empty phase starts the epoch with the wrong
+  parity (3 of 23 admissions in the ``inflight`` run), so the carry-in can
+  read a changed source before its sweep. The cut-sweep count follows
+  rule C's preset, and the specification, the window document and the
+  reference model's epoch steps need rewording.
+* Its synthesized netlist (57,721 cells) moves the outline's cell area from
+  8,092.8 to 8,097.9 um2, so ``make outline`` rewrites the floorplan and every
+  stage is built again. The die stays 232.092 x 154.710 um.
+* On that copy's database the hand-off arc check fails on the setup arcs of
+  ``ing_valid``, where the models are 2.7 and 4.3 ps (SS) and 1.5 ps (FF)
+  more pessimistic than the block's own timing. The cause was not found.
+  Setup was +53.2 ps and hold +7.7 ps in the back end's own report.
+
+These fixes, the review's tests and a new whole sign-off did not fit in the
+time left, so the frozen RTL stays as it is and F is the next step.
 
 Two chains of about 2,700 cycles are left in the copies with the split
 admission, the sweeps of the two newest boundaries after the carry-in and

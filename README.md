@@ -63,9 +63,10 @@ Open:
   two newest boundaries' single-slot sweeps is longer than a block; more
   units and deeper queues do not shorten it. Probe copies of the RTL with a
   faster carry-in, an earlier ingest and a faster retire walk reached 2,714
-  at best, and one with a changed epoch rule for the newest boundary 2,582
-  (`runs/21_block_period_probes.rst`). That rule is the next step, for a
-  later freeze. At 0.00239 the period is 2,372.
+  at best. A copy with three new epoch rules gave 2,472, under the limit,
+  but two tests and a review of it found faults still to fix
+  (`runs/21_block_period_probes.rst`). It is the next step, for a later
+  freeze. At 0.00239 the period is 2,372.
 * Four mutants survive, two of them in control logic, within the bars of the
   mutants check (the verification plan says why).
 * Hold at FF has 7.4 ps of margin and the insertion from `clk` 14 ps.
