@@ -65,3 +65,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_block_cycles"  # FIGURE block_cycles of the workload run
 max = 2560
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at the RTL freeze: 232.092 x 154.710 um, 3:2 at 52% utilization
+min = 35900
+max = 35910
