@@ -167,6 +167,7 @@ module uaru_fec #(
   logic                      retire_done;
   logic                      cut_valid;
   logic [3:0]                cut_count;
+  logic [10:0]               repeat_rejected;
   logic [5:0]                keep_previous;
   logic [5:0]                keep_next;
   logic [5:0]                swept;
@@ -216,6 +217,8 @@ module uaru_fec #(
     .in_zero_start(in_zero_start),
     .in_carried(in_carried),
     .unit_held(unit_held),
+    .unit_reject(unit_reject),
+    .unit_reject_slot(out_slot),
     .slot_carried(slot_carried),
     .unit_posting_idle(posting_idle),
     .bank_quiet(bank_quiet),
@@ -234,6 +237,7 @@ module uaru_fec #(
     .retire_done(retire_done),
     .cut_valid(cut_valid),
     .cut_count(cut_count),
+    .repeat_rejected(repeat_rejected),
     .keep_previous(keep_previous),
     .keep_next(keep_next),
     .swept(swept)
@@ -411,6 +415,7 @@ module uaru_fec #(
     .ret_ready(ret_ready),
     .ret_data(ret_data),
     .unit_reject(unit_reject),
+    .repeat_rejected(repeat_rejected),
     .cut_valid(cut_valid),
     .cut_count(cut_count),
     .malformed(malformed),

@@ -35,6 +35,7 @@ module uaru_retire #(
   output logic [47:0]         ret_data,
 
   input  logic [LOCATORS-1:0] unit_reject,
+  input  logic [10:0]         repeat_rejected,
   input  logic                cut_valid,
   input  logic [3:0]          cut_count,
   input  logic [1:0]          malformed,
@@ -136,7 +137,7 @@ module uaru_retire #(
   logic [11:0] rejected;
   logic [7:0]  cut;
   logic [7:0]  malformed_count;
-  logic [3:0]  reject_sum;
+  logic [11:0] reject_sum;
   logic [3:0]  cut_add;
   logic [1:0]  malformed_add;
   logic        snapshot;
@@ -147,13 +148,13 @@ module uaru_retire #(
       cut_add <= '0;
       malformed_add <= '0;
     end else begin
-      reject_sum <= 4'($countones(unit_reject));
+      reject_sum <= 12'($countones(unit_reject)) + 12'(repeat_rejected);
       cut_add <= cut_valid ? cut_count : 4'd0;
       malformed_add <= malformed;
     end
   end
 
-  function automatic logic [11:0] add_saturating_12(input logic [11:0] count, input logic [3:0] increment);
+  function automatic logic [11:0] add_saturating_12(input logic [11:0] count, input logic [11:0] increment);
     logic [12:0] sum;
     sum = {1'b0, count} + 13'(increment);
     return sum[12] ? 12'hfff : sum[11:0];
@@ -171,7 +172,7 @@ module uaru_retire #(
       cut <= '0;
       malformed_count <= '0;
     end else if (snapshot) begin
-      rejected <= 12'(reject_sum);
+      rejected <= reject_sum;
       cut <= 8'(cut_add);
       malformed_count <= 8'(malformed_add);
     end else begin

@@ -4,7 +4,10 @@
 // oldest boundary final and hands it to retire, and admits the next syndrome
 // packet when the epoch's sweeps are done or the epoch cap has expired. A
 // phase sweeps only the slots that still owe sweeps, and its bank halves are
-// handed to free units as the banks become free.
+// handed to free units as the banks become free. The carry-in target owes
+// one sweep in the epoch of its carry-in, the next one opens the following
+// epoch, and a slot whose words have not changed since its last sweep is
+// counted as swept without being read.
 module uaru_sweep #(
   parameter int LOCATORS = 6
 ) (
@@ -40,6 +43,8 @@ module uaru_sweep #(
   output logic [LOCATORS-1:0]           in_zero_start,
   output logic [LOCATORS-1:0]           in_carried,
   input  logic [LOCATORS-1:0]           unit_held,
+  input  logic [LOCATORS-1:0]           unit_reject,
+  input  logic [LOCATORS-1:0][2:0]      unit_reject_slot,
   output logic [5:0]                    slot_carried,
   input  logic                          unit_posting_idle,
   input  logic [11:0]                   bank_quiet,
@@ -62,6 +67,7 @@ module uaru_sweep #(
   input  logic                          retire_done,
   output logic                          cut_valid,
   output logic [3:0]                    cut_count,
+  output logic [10:0]                   repeat_rejected,
 
   // Crossbar
   output logic [5:0]                    keep_previous,
@@ -101,6 +107,7 @@ module uaru_sweep #(
 
   slot_state_t [5:0] state;
   logic [5:0][1:0]   epoch_sweeps;
+  logic [5:0]        owe_one;
   logic [2:0]        next_free;
   logic [2:0]        newest_slot;
   logic [2:0]        oldest_slot;
@@ -131,7 +138,10 @@ module uaru_sweep #(
   logic       cap_expired;
   logic [3:0] missing_sweeps;
   logic [2:0] resident_count;
+  logic [5:0] owes;
 
+  // A slot owes two sweeps to the epoch, or one from the end of the carry-in
+  // into it
   always_comb begin
     sweeps_done = 1'b1;
     missing_sweeps = '0;
@@ -142,11 +152,10 @@ module uaru_sweep #(
       is_filling[s] = (state[s] == INGEST) | (state[s] == CARRY);
       is_resident[s] = is_filling[s] | is_active[s];
       resident_count = resident_count + 3'(is_resident[s]);
-      if (is_active[s]) begin
-        if (epoch_sweeps[s] != 2'd2) begin
-          sweeps_done = 1'b0;
-        end
-        missing_sweeps = missing_sweeps + 4'(2'd2 - epoch_sweeps[s]);
+      owes[s] = owe_one[s] ? (epoch_sweeps[s] == 2'd0) : (epoch_sweeps[s] != 2'd2);
+      if (is_active[s] && owes[s]) begin
+        sweeps_done = 1'b0;
+        missing_sweeps = missing_sweeps + 4'((owe_one[s] ? 2'd1 : 2'd2) - epoch_sweeps[s]);
       end
     end
   end
@@ -194,6 +203,15 @@ module uaru_sweep #(
 
   phase_state_t       phase_state;
   logic               parity;
+  logic               phase_parity;
+  logic               parity_override;
+  logic               override_parity;
+  logic               override_first;
+  logic               first_start;
+  logic               epoch_first;
+  logic               carry_waiting;
+  logic [5:0]         changed;
+  logic [5:0]         skipped;
   logic               carry_running;
   logic               units_reading;
   logic               tasks_left;
@@ -235,15 +253,27 @@ module uaru_sweep #(
     end
   end
 
-  assign phase_end = (phase_state == PHASE_CHECK) & units_idle_held & units_idle & (&quiet_mask);
+  // An epoch's first phase sweeps the carry-in source (the newest boundary
+  // at the admission), and the first phase after a carry-in sweeps its
+  // target. A phase that runs when either event comes ends as it is, and the
+  // parity is taken at the next phase start.
+  assign phase_parity = admit_now ? newest_slot[0] : parity_override ? override_parity : parity;
+  assign first_start = (phase_state == PHASE_START) & (admit_now | (parity_override & override_first));
+
+  // The epoch's first phase lasts until the carry-in has started, so that
+  // the carry-in reads its source right after the source's sweep
+  assign carry_waiting = stream_active & (|is_filling) & ~carry_running;
+
+  assign phase_end = (phase_state == PHASE_CHECK) & units_idle_held & units_idle & (&quiet_mask)
+                   & ~(epoch_first & carry_waiting);
   assign carry_end = carry_running & carry_idle_held & ~carry_busy
                    & bank_quiet[{carry_target, 1'b0}] & bank_quiet[{carry_target, 1'b1}];
 
   // A slot is swept while it owes sweeps to the epoch, or final sweeps
   always_comb begin
     for (int s = 0; s < 6; s++) begin
-      sweep_mask[s] = is_active[s] & (s[0] == parity)
-                    & ((epoch_sweeps[s] != 2'd2) | ((final_active | designate) & (3'(s) == final_slot)))
+      sweep_mask[s] = is_active[s] & (s[0] == phase_parity)
+                    & (owes[s] | admit_now | ((final_active | designate) & (3'(s) == final_slot)))
                     & ~((carry_running | start_carry)
                         & ((3'(s) == previous_slot(newest_slot)) | (3'(s) == newest_slot)));
     end
@@ -254,10 +284,18 @@ module uaru_sweep #(
       phase_state <= PHASE_START;
       parity <= 1'b0;
       swept <= '0;
+      skipped <= '0;
+      epoch_first <= 1'b0;
+      parity_override <= 1'b0;
+      override_parity <= 1'b0;
+      override_first <= 1'b0;
     end else begin
       case (phase_state)
         PHASE_START: begin
           swept <= sweep_mask;
+          skipped <= sweep_mask & ~changed;
+          parity <= phase_parity;
+          epoch_first <= first_start;
           phase_state <= PHASE_RUN;
         end
         PHASE_RUN: begin
@@ -267,10 +305,26 @@ module uaru_sweep #(
           if (phase_end) begin
             parity <= ~parity;
             swept <= '0;
+            skipped <= '0;
+            epoch_first <= 1'b0;
             phase_state <= PHASE_START;
           end
         end
       endcase
+
+      if (phase_state == PHASE_START) begin
+        parity_override <= 1'b0;
+      end
+      if (admit_now && phase_state != PHASE_START) begin
+        parity_override <= 1'b1;
+        override_parity <= newest_slot[0];
+        override_first <= 1'b1;
+      end
+      if (carry_end) begin
+        parity_override <= 1'b1;
+        override_parity <= carry_target[0];
+        override_first <= 1'b0;
+      end
     end
   end
 
@@ -348,6 +402,7 @@ module uaru_sweep #(
       admitted_zero <= 1'b0;
       ingest_slot <= '0;
       epoch_timer <= '0;
+      owe_one <= '0;
       carried <= '0;
     end else begin
 
@@ -357,6 +412,7 @@ module uaru_sweep #(
       if (admit_now) begin
         epoch_timer <= '0;
         epoch_sweeps <= '0;
+        owe_one <= '0;
       end else begin
         if (epoch_timer != 16'hffff && !(|unit_held)) begin
           epoch_timer <= epoch_timer + 16'd1;
@@ -397,10 +453,15 @@ module uaru_sweep #(
       end
 
       // Carry-in done. From here on the source's entries at p >= 512 are
-      // free to spill.
+      // free to spill. The target's second sweep opens the next epoch, where
+      // it is the source, unless the stream ends before.
       if (carry_end) begin
         state[carry_target] <= ACTIVE;
         carried[carry_source] <= 1'b1;
+        owe_one[carry_target] <= ~flushing;
+      end
+      if (flushing) begin
+        owe_one <= '0;
       end
 
       // Final sweeps
@@ -554,7 +615,7 @@ module uaru_sweep #(
   assign source_done = source_idle_held & source_idle & (phase_state != PHASE_START)
                      & bank_quiet[{source_slot, 1'b0}] & bank_quiet[{source_slot, 1'b1}];
 
-  assign start_carry = ~carry_running & (state[newest_slot] == CARRY)
+  assign start_carry = ~carry_running & (state[newest_slot] == CARRY) & epoch_first
                      & (~swept[source_slot] | source_done);
 
   // While a boundary waits for its carry-in, the halves of the carry-in
@@ -595,12 +656,83 @@ module uaru_sweep #(
     end
   end
 
+  // Unchanged slots
+  // A slot with no write into its banks and the same carried and zero-start
+  // flags since its last sweep would decode every component as then and
+  // commit nothing, since its committed words hold a zero syndrome. Its sweep
+  // is counted without reads, and the decodes that its last real sweep
+  // rejected are counted again.
+  logic [5:0]      zero_start_slot;
+  logic [5:0]      zero_start_seen;
+  logic [5:0][9:0] last_rejected;
+  logic [LOCATORS-1:0]      reject_seen;
+  logic [LOCATORS-1:0][2:0] reject_slot_seen;
+  logic [10:0]     repeat_sum;
+
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      zero_start_slot[s] = stream_zero & oldest_is_first & (oldest_slot == 3'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      changed <= '1;
+      zero_start_seen <= '0;
+    end else begin
+      zero_start_seen <= zero_start_slot;
+      for (int s = 0; s < 6; s++) begin
+        if (bank_update_written[2 * s] || bank_update_written[2 * s + 1]
+            || (ingest_done && ingest_slot == 3'(s))
+            || (carry_end && carry_source == 3'(s))
+            || (zero_start_slot[s] != zero_start_seen[s])) begin
+          changed[s] <= 1'b1;
+        end else if (phase_state == PHASE_START && sweep_mask[s]) begin
+          changed[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reject_seen <= '0;
+      reject_slot_seen <= '0;
+      last_rejected <= '0;
+      repeat_rejected <= '0;
+    end else begin
+      reject_seen <= unit_reject;
+      reject_slot_seen <= unit_reject_slot;
+      for (int s = 0; s < 6; s++) begin
+        logic [9:0] count;
+        count = (phase_state == PHASE_START && sweep_mask[s] && changed[s]) ? 10'd0 : last_rejected[s];
+        for (int u = 0; u < LOCATORS; u++) begin
+          count = count + 10'(reject_seen[u] && reject_slot_seen[u] == 3'(s));
+        end
+        last_rejected[s] <= count;
+      end
+      repeat_rejected <= repeat_sum;
+    end
+  end
+
+  // Skipped slots are of one parity, so three at most
+  always_comb begin
+    repeat_sum = '0;
+    if (phase_state == PHASE_RUN) begin
+      for (int s = 0; s < 6; s++) begin
+        if (skipped[s]) begin
+          repeat_sum = repeat_sum + 11'(last_rejected[s]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
     end else if (phase_state == PHASE_START) begin
       for (int b = 0; b < 12; b++) begin
-        pending[b] <= {2{sweep_mask[b / 2]}};
+        pending[b] <= {2{sweep_mask[b / 2] & changed[b / 2]}};
       end
     end else begin
       pending <= pending & ~pending_taken;
