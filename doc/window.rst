@@ -31,9 +31,12 @@ Sweep phases
 ------------
 
 Sweeps run in phases. In a phase only ACTIVE slots of one parity are swept,
-and phases alternate between even and odd slots. A slot is swept in a phase
-of its parity while it owes sweeps to the epoch (fewer than two) or while it
-is the final boundary and owes final sweeps. A phase ends only when every
+and phases alternate between even and odd slots, except at the two points
+that section Epoch rules gives (the first phase of an epoch and the first
+phase after a carry-in). A slot is swept in a phase of its parity while it
+owes sweeps to the epoch or while it is the final boundary and owes final
+sweeps. A slot whose words have not changed since its last sweep is counted
+as swept without being read (section Epoch rules). A phase ends only when every
 component of the phase has been read, every locator pipeline is empty and
 every own write and crossing update of the phase has been written (the update
 queues and read-modify-write pipelines of all banks are empty, except those
@@ -72,7 +75,9 @@ Final sweeps, retire and the epoch
 
 An epoch starts when the window admits a syndrome packet. The epoch timer
 counts cycles from there, and every slot counts the phases in which it was
-swept during the epoch, up to two. The timer skips every cycle in which a
+swept during the epoch, up to two. An ACTIVE slot owes two sweeps to the
+epoch, except the target of the epoch's carry-in, which owes one from the
+end of its carry-in. The timer skips every cycle in which a
 unit is held for a mandatory spill (section Record spill). A long stall of
 the retire port can then delay phase ends, but it never makes the cap cut a
 sweep that it would not cut with ``ret_ready`` high.
@@ -91,20 +96,22 @@ hold:
 
 1. The slot after the newest boundary is EMPTY.
 2. No slot is in INGEST or CARRY.
-3. Every ACTIVE slot has been swept twice in this epoch, or EPOCH_CAP is not
-   zero and the epoch timer has reached it.
+3. Every ACTIVE slot has had the sweeps it owes in this epoch, or EPOCH_CAP
+   is not zero and the epoch timer has reached it.
 
-When the cap admits a packet, every missing sweep of an ACTIVE slot (two less
-its count) is counted as a cut sweep.
+When the cap admits a packet, every sweep that an ACTIVE slot owed and did
+not get (two less its count, or one less for the carry-in target) is counted
+as a cut sweep.
 
 Carry-in
 --------
 
 When boundary j+1 completes its ingest, it waits in CARRY. The carry-in
-begins at once in a phase that does not sweep j. In a phase that sweeps j, it
-begins as soon as every half of j in that phase has been taken and read,
-every decode of j has left its locator, and j's two banks are quiet, so
-every own write of j has been written. j is not swept again in that phase.
+starts only in the epoch's first phase, which sweeps j (section Epoch rules),
+as soon as every half of j in that phase has been taken and read, every
+decode of j has left its locator, and j's two banks are quiet, so every own
+write of j has been written. That phase does not end before the carry-in has
+started. j is not swept again in it.
 The updates of j's decodes into j-1 may still be on their way, but they
 never change a record of j, so the carry-in does not wait for them. It reads the
 records of j's 512 components in order, at most one per cycle, and posts a
@@ -119,7 +126,7 @@ neighbouring boundaries. j is swept in the phase, the carry-in reads j's
 records only after the last own write of that sweep, and j and j+1 are
 swept again only from the next phase start. Nothing else writes j in that
 phase, since its neighbours j-1 and j+1 are of the other parity and j+1 is
-in CARRY. Each sweep of j and j+1 therefore sees the same records as with
+in INGEST or CARRY. Each sweep of j and j+1 therefore sees the same records as with
 the carry-in started at the phase end, so the decoding outcome is that of
 the reference model.
 
@@ -138,6 +145,63 @@ holds the other port only once the buffer is full. Each port keeps
 alpha^r, alpha^3r and alpha^5r of the record at its pointer and steps them
 once per record. The carry-in posts straight into the two banks of j+1,
 which take no other crossing update while it runs.
+
+Epoch rules
+-----------
+
+Each epoch is one admission, one ingest, one carry-in and the sweeps that
+the window owes. Four rules set their order.
+
+1. The carry-in target owes one sweep in the epoch of its carry-in. Its
+   second sweep opens the next epoch, where the same boundary is the
+   carry-in source. During a flush (a flush or BIST packet, or a numbering
+   break) the target owes two again, so it gets that sweep before the stream
+   ends.
+2. The first phase that starts in or after the cycle of an admission has the
+   parity of the carry-in source, which is the newest boundary at the
+   admission. A phase that is running at the admission ends as it is. The
+   first phase lasts until the carry-in has started, and the carry-in starts
+   only in it.
+3. The first phase that starts after a carry-in has ended has the parity of
+   its target.
+4. A slot with no write into its banks since its last sweep (crossing update,
+   carry-in update or ingest), whose carried and zero-start flags are also
+   unchanged, is counted as swept without being read.
+
+Rule 4 changes no decode. Each committed word holds a zero syndrome, which
+is never decoded, and every other word of the slot was rejected in the last
+sweep. Its syndrome, record and flags are as they were then, so it would be
+rejected again. The rejected count keeps its meaning, since every slot
+keeps the number of decodes that its last real sweep rejected and a skipped
+sweep counts them again. The count at the retire port is therefore the same
+whether or not a neighbour wrote the slot in between.
+
+With these rules the sweeps of two neighbouring boundaries j and j+1
+alternate from the carry-in on. In the epoch of boundary j+1 the first phase
+sweeps j, the carry-in follows, the phase after the carry-in sweeps j+1, and
+a later phase of j's parity sweeps j for the second time. The next epoch
+opens with j+1's second sweep, and from there both owe two sweeps an epoch
+in phases of alternating parity. Before these rules the target's second
+sweep closed its epoch as a phase of that boundary alone, and the next
+epoch's first phase swept the same boundary again with no sweep of a
+neighbour in between, so it decoded nothing new.
+
+The other pairs keep two sweeps an epoch, but phases of other boundaries run
+while a carry-in runs, so how many of them fall between two sweeps of such a
+pair depends on the carry-in's length. The reference model runs one fixed
+order (Reference model, section Window), and the measured effect is given
+there as the threshold under both orders.
+
+For example, boundaries 20 to 24 sit in slots 2 to 0 (24 in slot 0), every
+one of them swept as often as it owes, and the header of 25 is admitted. 24
+is the source, so the first phase sweeps the even slots 2, 4 and 0, that is
+20, 22 and 24. 20 is made final at the admission, since the window now holds
+six boundaries, and this is its first final sweep. The carry-in from 24 into
+25 in slot 1 starts once 24's halves of the phase are written and the ingest
+is done. The phases that run while the carry-in runs leave out slots 0 and
+1. Once the carry-in has ended, the next phase sweeps the odd slots with 25,
+and the epoch ends when 21, 22, 23 and 24 have their second sweep and 25 its
+first.
 
 Record spill
 ------------
