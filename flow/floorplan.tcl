@@ -10,9 +10,9 @@ foreach sdc $::env(FLOW_SDC) {
 
 # outline
 # generated outline
-# Written by scripts/size_outline.py (make outline) from the synthesized netlist and the
-# growth measured on run 17, for 52% utilization. Do not edit.
-set outline_cell_area 8092.8
+# Written by scripts/size_outline.py (make outline). The rows and sites are the outline
+# fixed at the RTL freeze; the cell area is the synthesized netlist's. Do not edit.
+set outline_cell_area 8192.1
 set core_rows 565
 set core_sites 4258
 # end of generated outline

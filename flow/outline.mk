@@ -34,7 +34,8 @@ outline-growth:
 	    --placed $(GROWTH_BUILD)/flow/6_place.def --final $(GROWTH_BUILD)/backend/11_eco.def
 
 # Each check must fail on a bad input: a final database at 49.3%, an outline block that the
-# netlist does not give, and a source moved onto a strap of the other net.
+# netlist does not give, a source moved onto a strap of the other net, and a netlist with every
+# standard cell doubled, which the fixed outline cannot hold.
 OUTLINE_FAULTS := $(FLOW_BUILD)/outline_faults
 check-outline-faults: $(OUTLINE_NETLIST) $(FLOW_BUILD)/6_place.odb
 	@rm -rf $(OUTLINE_FAULTS) && mkdir -p $(OUTLINE_FAULTS)/flow $(OUTLINE_FAULTS)/signoff
@@ -51,4 +52,8 @@ check-outline-faults: $(OUTLINE_NETLIST) $(FLOW_BUILD)/6_place.odb
 	@if python3 scripts/size_outline.py --root $(OUTLINE_FAULTS) verify --def $(FLOW_BUILD)/6_place.def \
 	    > $(OUTLINE_FAULTS)/sources.log; then echo "source check passed a source off its net"; exit 1; fi
 	@grep -q 'VDD sources off the M9 straps of VDD' $(OUTLINE_FAULTS)/sources.log || { echo "missed: source off its strap"; exit 1; }
+	@awk '{ print } /^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ / { print }' $(OUTLINE_NETLIST) > $(OUTLINE_FAULTS)/doubled.v
+	@if python3 scripts/size_outline.py --root $(OUTLINE_FAULTS) write --check --netlist $(OUTLINE_FAULTS)/doubled.v \
+	    > $(OUTLINE_FAULTS)/band.log 2>&1; then echo "outline check passed twice the cells in the fixed outline"; exit 1; fi
+	@grep -q 'the fixed outline gives .* outside 51 to 53%' $(OUTLINE_FAULTS)/band.log || { echo "missed: cells outside the band"; exit 1; }
 	@echo "outline checks: every planted fault found"

@@ -2,7 +2,6 @@
 """Size the Uaru-FEC outline from the synthesized netlist and derive the bump sources from it."""
 
 import argparse
-import math
 import os
 import re
 import sys
@@ -18,6 +17,11 @@ BLOCK_END = '# end of generated outline'
 SOURCES_NOTE = '# Sources written by scripts/size_outline.py (make outline) from the die and the M9 straps.'
 
 UTILIZATION = 0.52
+
+# Outline fixed at the RTL freeze of 435cade: a die of 232.092 x 154.710 um. A later netlist
+# keeps it, as long as the utilization that it predicts stays in the final band.
+FIXED_ROWS = 565
+FIXED_SITES = 4258
 
 # Growth measured on run 17 with the measure command below: its synthesized netlist, placed DEF
 # and ECO DEF. Logic growth is what placement, the clock tree and every repair added to the
@@ -88,15 +92,13 @@ def size(netlist, site, margin):
     site_width, row_height = site
     logic = (netlist['cells'] + netlist['scan']) * (1 + LOGIC_GROWTH)
     target = (logic + netlist['macros']) / (UTILIZATION - TAP_SHARE)
-    middle = round(math.sqrt(target / check_floorplan.ASPECT) / row_height)
-    best = None
-    for rows in range(middle - 4, middle + 5):
-        die_height = rows * row_height + 2 * margin
-        sites = round((check_floorplan.ASPECT * die_height - 2 * margin) / site_width)
-        core = rows * row_height * sites * site_width
-        predicted = (logic + netlist['macros']) / core + TAP_SHARE
-        if best is None or abs(predicted - UTILIZATION) < abs(best['utilization'] - UTILIZATION):
-            best = {'rows': rows, 'sites': sites, 'utilization': predicted}
+    core = FIXED_ROWS * row_height * FIXED_SITES * site_width
+    predicted = (logic + netlist['macros']) / core + TAP_SHARE
+    low, high = check_floorplan.FINAL_UTILIZATION
+    if not low <= predicted <= high:
+        raise SystemExit(f'the fixed outline gives {100 * predicted:.2f}% utilization for this netlist, '
+                         f'outside {100 * low:.0f} to {100 * high:.0f}%')
+    best = {'rows': FIXED_ROWS, 'sites': FIXED_SITES, 'utilization': predicted}
     best['core_width'] = best['sites'] * site_width
     best['core_height'] = best['rows'] * row_height
     best['die_width'] = best['core_width'] + 2 * margin
@@ -164,8 +166,8 @@ def sources(outline, margin, straps):
 def outline_block(netlist, outline):
     return '\n'.join([
         BLOCK_BEGIN,
-        '# Written by scripts/size_outline.py (make outline) from the synthesized netlist and the',
-        f"# growth measured on run 17, for {100 * UTILIZATION:.0f}% utilization. Do not edit.",
+        '# Written by scripts/size_outline.py (make outline). The rows and sites are the outline',
+        '# fixed at the RTL freeze; the cell area is the synthesized netlist\'s. Do not edit.',
         f"set outline_cell_area {netlist['cells']:.1f}",
         f"set core_rows {outline['rows']}",
         f"set core_sites {outline['sites']}",
