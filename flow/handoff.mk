@@ -137,12 +137,19 @@ $(HANDOFF_SCAN) &: $(HANDOFF_BUILD)/scan.key $(HANDOFF_BUILD)/uaru_fec_shift.sdc
 	    --chains-out $(HANDOFF_BUILD)/uaru_fec_chains.txt --groups-out $(HANDOFF_BUILD)/uaru_fec_groups.txt
 
 # checksums of the views
-$(HANDOFF_BUILD)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+$(HANDOFF_BUILD)/MANIFEST: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_BUILD) && sha256sum $(notdir $(HANDOFF_VIEWS)) > MANIFEST.new && mv MANIFEST.new MANIFEST
 
-.PHONY: handoff
-handoff: $(HANDOFF_BUILD)/MANIFEST
+# The views alone, for the sign-off, which runs their checks as one of its own so that a
+# failing check is reported there and does not stop the rest.
+.PHONY: handoff handoff-views handoff-check
+handoff-views: $(HANDOFF_BUILD)/MANIFEST
 	@echo "hand-off views of $$(cat $(HANDOFF_BUILD)/source.txt) in $(HANDOFF_BUILD)"
+
+handoff-check: $(HANDOFF_CHECKS)
+	@echo "hand-off checks: every one passes"
+
+handoff: handoff-views handoff-check
 
 # The chain views on bad chain files: two flops of chain 5 swapped, and group 1 given the
 # rise of group 2. Each must stop the views with the chain or group named.

@@ -26,5 +26,6 @@ check vt-mix make --no-print-directory vt-mix VT_NETLIST="$backend/11_eco.v"
 check shift-ir make --no-print-directory shift-ir
 check floorplan make --no-print-directory check-floorplan
 check utilization make --no-print-directory check-outline-final
+check handoff make --no-print-directory -k handoff-check
 
 exit $failed

@@ -11,7 +11,8 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # The hand-off views are made first, because the sign-off holds the committed ones equal to them.
-signoff: handoff
+# Their own checks run with the project's checks below.
+signoff: handoff-views
 
 # The whole sign-off and the project's own checks, after every stage to the GDS
 signoff: backend
