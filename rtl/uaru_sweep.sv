@@ -139,6 +139,7 @@ module uaru_sweep #(
   logic [3:0] missing_sweeps;
   logic [2:0] resident_count;
   logic [5:0] owes;
+  logic       phase_stale;
 
   // A slot owes two sweeps to the epoch, or one from the end of the carry-in
   // into it
@@ -155,7 +156,8 @@ module uaru_sweep #(
       owes[s] = owe_one[s] ? (epoch_sweeps[s] == 2'd0) : (epoch_sweeps[s] != 2'd2);
       if (is_active[s] && owes[s]) begin
         sweeps_done = 1'b0;
-        missing_sweeps = missing_sweeps + 4'((owe_one[s] ? 2'd1 : 2'd2) - epoch_sweeps[s]);
+        missing_sweeps = missing_sweeps + 4'((owe_one[s] ? 2'd1 : 2'd2) - epoch_sweeps[s])
+                       - 4'(swept[s] & ~phase_stale);
       end
     end
   end
@@ -206,10 +208,9 @@ module uaru_sweep #(
   logic               phase_parity;
   logic               parity_override;
   logic               override_parity;
-  logic               override_first;
-  logic               first_start;
-  logic               epoch_first;
+  logic               source_swept;
   logic               carry_waiting;
+  logic [2:0]         source_slot;
   logic [5:0]         changed;
   logic [5:0]         skipped;
   logic               carry_running;
@@ -256,16 +257,15 @@ module uaru_sweep #(
   // An epoch's first phase sweeps the carry-in source (the newest boundary
   // at the admission), and the first phase after a carry-in sweeps its
   // target. A phase that runs when either event comes ends as it is, and the
-  // parity is taken at the next phase start.
+  // parity is taken at the next phase start. Such a phase belongs to the old
+  // epoch (phase_stale), so its sweeps are neither cut nor counted again.
   assign phase_parity = admit_now ? newest_slot[0] : parity_override ? override_parity : parity;
-  assign first_start = (phase_state == PHASE_START) & (admit_now | (parity_override & override_first));
 
-  // The epoch's first phase lasts until the carry-in has started, so that
-  // the carry-in reads its source right after the source's sweep
+  assign phase_end = (phase_state == PHASE_CHECK) & units_idle_held & units_idle & (&quiet_mask);
+
+  // While the carry-in waits, its source is swept in every phase of its
+  // parity in which it has changed, so that the carry-in follows a sweep
   assign carry_waiting = stream_active & (|is_filling) & ~carry_running;
-
-  assign phase_end = (phase_state == PHASE_CHECK) & units_idle_held & units_idle & (&quiet_mask)
-                   & ~(epoch_first & carry_waiting);
   assign carry_end = carry_running & carry_idle_held & ~carry_busy
                    & bank_quiet[{carry_target, 1'b0}] & bank_quiet[{carry_target, 1'b1}];
 
@@ -273,7 +273,8 @@ module uaru_sweep #(
   always_comb begin
     for (int s = 0; s < 6; s++) begin
       sweep_mask[s] = is_active[s] & (s[0] == phase_parity)
-                    & (owes[s] | admit_now | ((final_active | designate) & (3'(s) == final_slot)))
+                    & (owes[s] | admit_now | ((final_active | designate) & (3'(s) == final_slot))
+                       | (carry_waiting & (3'(s) == source_slot) & changed[s]))
                     & ~((carry_running | start_carry)
                         & ((3'(s) == previous_slot(newest_slot)) | (3'(s) == newest_slot)));
     end
@@ -285,17 +286,16 @@ module uaru_sweep #(
       parity <= 1'b0;
       swept <= '0;
       skipped <= '0;
-      epoch_first <= 1'b0;
+      phase_stale <= 1'b0;
+      source_swept <= 1'b0;
       parity_override <= 1'b0;
       override_parity <= 1'b0;
-      override_first <= 1'b0;
     end else begin
       case (phase_state)
         PHASE_START: begin
           swept <= sweep_mask;
           skipped <= sweep_mask & ~changed;
           parity <= phase_parity;
-          epoch_first <= first_start;
           phase_state <= PHASE_RUN;
         end
         PHASE_RUN: begin
@@ -306,7 +306,6 @@ module uaru_sweep #(
             parity <= ~parity;
             swept <= '0;
             skipped <= '0;
-            epoch_first <= 1'b0;
             phase_state <= PHASE_START;
           end
         end
@@ -314,16 +313,23 @@ module uaru_sweep #(
 
       if (phase_state == PHASE_START) begin
         parity_override <= 1'b0;
+        phase_stale <= 1'b0;
       end
       if (admit_now && phase_state != PHASE_START) begin
         parity_override <= 1'b1;
         override_parity <= newest_slot[0];
-        override_first <= 1'b1;
+        phase_stale <= 1'b1;
       end
       if (carry_end) begin
         parity_override <= 1'b1;
         override_parity <= carry_target[0];
-        override_first <= 1'b0;
+      end
+
+      // The source's sweep in this epoch, for a carry-in that starts later
+      if (admit_now) begin
+        source_swept <= 1'b0;
+      end else if (phase_end && swept[source_slot] && !phase_stale) begin
+        source_swept <= 1'b1;
       end
     end
   end
@@ -417,7 +423,7 @@ module uaru_sweep #(
         if (epoch_timer != 16'hffff && !(|unit_held)) begin
           epoch_timer <= epoch_timer + 16'd1;
         end
-        if (phase_end) begin
+        if (phase_end && !phase_stale) begin
           for (int s = 0; s < 6; s++) begin
             if (swept[s] && epoch_sweeps[s] != 2'd2) begin
               epoch_sweeps[s] <= epoch_sweeps[s] + 2'd1;
@@ -574,7 +580,6 @@ module uaru_sweep #(
   // soon as they are all read, decoded and written, or at once in a phase
   // that does not sweep it. Its writes reach the quiet flags of its banks
   // a cycle late, so the unit side is held one cycle as for the phase end.
-  logic [2:0]  source_slot;
   logic        source_waiting;
   logic [11:0] source_banks;
   logic        source_idle;
@@ -615,8 +620,9 @@ module uaru_sweep #(
   assign source_done = source_idle_held & source_idle & (phase_state != PHASE_START)
                      & bank_quiet[{source_slot, 1'b0}] & bank_quiet[{source_slot, 1'b1}];
 
-  assign start_carry = ~carry_running & (state[newest_slot] == CARRY) & epoch_first
-                     & (~swept[source_slot] | source_done);
+  assign start_carry = ~carry_running & (state[newest_slot] == CARRY)
+                     & (swept[source_slot] ? source_done & ~phase_stale
+                                           : source_swept & ~changed[source_slot]);
 
   // While a boundary waits for its carry-in, the halves of the carry-in
   // source go ahead of the rest of their class
