@@ -194,8 +194,9 @@ state is the same in every order.
        after its end record has been accepted. The end record waits until
        every spilled flip of the slot has been sent. The next header waits.
    * - Carry-in and sweeps
-     - Neither j nor j+1 is swept until the carry-in into j+1 has been
-       written. Updates from j into j+1 before the carry-in starts are
+     - From the start of the carry-in into j+1 until all of it has been
+       written, neither j nor j+1 is swept. j is swept right before the
+       carry-in starts, and j+1 waits in CARRY from its ingest. Updates from j into j+1 before the carry-in starts are
        dropped, because the carry-in posts every one of them. Entries of j
        at 512 and above are never spilled before the carry-in ends, so the
        carry-in finds every one of them in j's records.

@@ -85,9 +85,9 @@ sweep that it would not cut with ``ret_ready`` high.
 When the window holds six boundaries, or while a flush is running, the oldest
 ACTIVE boundary is made final. In steady state this happens at the admission
 that fills the window, so its final sweeps are the first two phases of its
-parity in the new epoch. When two of those phases have ended since it was
-made final (counting a phase that was running when it was made final), it
-moves to DRAIN and the next boundary can be made final. The retire walk
+parity in the new epoch. When two phases that sweep it have ended after it
+was made final (the cycle after the admission or the flush that made it
+final), it moves to DRAIN and the next boundary can be made final. The retire walk
 takes the oldest slot when it is in DRAIN and the walk is idle, and it runs
 while the other boundaries are swept.
 
@@ -107,11 +107,14 @@ Carry-in
 --------
 
 When boundary j+1 completes its ingest, it waits in CARRY. The carry-in
-starts only in the epoch's first phase, which sweeps j (section Epoch rules),
-as soon as every half of j in that phase has been taken and read, every
-decode of j has left its locator, and j's two banks are quiet, so every own
-write of j has been written. That phase does not end before the carry-in has
-started. j is not swept again in it.
+starts right after a sweep of j. In a phase that sweeps j it starts as soon
+as every half of j in that phase has been taken and read, every decode of j
+has left its locator, and j's two banks are quiet, so every own write of j
+has been written. j is not swept again in that phase. In a phase that does
+not sweep j it starts at once, but only if j has been swept in this epoch
+and nothing has written j since. Otherwise j is swept again in the next
+phase of its parity, even if it owes no sweep, and the carry-in follows that
+sweep.
 The updates of j's decodes into j-1 may still be on their way, but they
 never change a record of j, so the carry-in does not wait for them. It reads the
 records of j's 512 components in order, at most one per cycle, and posts a
@@ -159,9 +162,9 @@ the window owes. Four rules set their order.
    ends.
 2. The first phase that starts in or after the cycle of an admission has the
    parity of the carry-in source, which is the newest boundary at the
-   admission. A phase that is running at the admission ends as it is. The
-   first phase lasts until the carry-in has started, and the carry-in starts
-   only in it.
+   admission. A phase that is running at the admission ends as it is and
+   belongs to the old epoch. Its sweeps are not counted in the new epoch, and
+   they are not counted as cut either.
 3. The first phase that starts after a carry-in has ended has the parity of
    its target.
 4. A slot with no write into its banks since its last sweep (crossing update,
@@ -177,11 +180,22 @@ sweep counts them again. The count at the retire port is therefore the same
 whether or not a neighbour wrote the slot in between.
 
 With these rules the sweeps of two neighbouring boundaries j and j+1
-alternate from the carry-in on. In the epoch of boundary j+1 the first phase
-sweeps j, the carry-in follows, the phase after the carry-in sweeps j+1, and
-a later phase of j's parity sweeps j for the second time. The next epoch
-opens with j+1's second sweep, and from there both owe two sweeps an epoch
-in phases of alternating parity. Before these rules the target's second
+alternate from the carry-in on. In the epoch of boundary j+1 a sweep of j
+comes right before the carry-in, the phase after the carry-in sweeps j+1,
+and a later phase of j's parity sweeps j again. The next epoch opens with
+j+1's second sweep, and from there both owe two sweeps an epoch in phases of
+alternating parity.
+
+Rules 2 and 3 can give two phases of the same parity in a row. A slot that
+the first of them swept is then unchanged in the second, so rule 4 counts it
+as swept without reads. This sweep adds no decode, and the two phases act
+as one. An epoch in steady state therefore has three phases in effect, not
+four, and every resident boundary is swept in each of them that has its
+parity. In the workload run, for example, the first phase of an epoch finds
+the source and the other boundaries of its parity unchanged since the phase
+that swept the previous carry-in's target, and it ends after four cycles.
+The next phase, of the other parity, runs while the ingest runs and changes
+the source, so the source is swept again before its carry-in. Before these rules the target's second
 sweep closed its epoch as a phase of that boundary alone, and the next
 epoch's first phase swept the same boundary again with no sweep of a
 neighbour in between, so it decoded nothing new.
