@@ -2,6 +2,7 @@
 
 import sys
 import traceback
+from collections import Counter
 
 import numpy as np
 
@@ -380,7 +381,74 @@ def flush_and_numbering_break():
 def full_window_retires_oldest():
     errors, result = small_stream(0.001, 12, 9, 3)
     assert result.statistics["retired_boundaries"] == 12
+    assert result.statistics["final_sweeps"] == 2 * 12, "every boundary gets two final sweeps, at a flush too"
+    _, result = small_stream(0.001, 12, 9, 3, schedule="oldest_first")
+    assert result.statistics["retired_boundaries"] == 12
     assert result.statistics["phases_oldest"] == 2 * (12 - 5)
+
+
+# epoch steps
+
+def check_epoch_sweeps(events):
+    """In every epoch the newest boundary is swept once after its carry-in and every other boundary twice."""
+    epochs = []
+    for event in events:
+        if event[0] in ("header", "flush"):
+            epochs.append((event, Counter(), set()))
+        elif event[0] == "carry":
+            epochs[-1][2].add(event[2])
+        elif event[0] == "sweep":
+            epochs[-1][1][event[1]] += 1
+    for (kind, boundary), sweeps, carried in epochs:
+        if kind != "header":
+            continue
+        for swept, count in sweeps.items():
+            wanted = 1 if swept in carried else 2
+            assert count == wanted, f"epoch {boundary:#x}: boundary {swept:#x} swept {count} times, not {wanted}"
+
+
+def flush_stream(**options):
+    """Twelve boundaries at the workload rate with errors up to the last block but one, as in flush_tail."""
+    errors = patterns.random_errors(patterns.uniforms(1, 11), cases.WORKLOAD_RATE, cases.FIRST)
+    return errors, window.run_stream(errors, cases.FIRST, 12, check=True, **options)
+
+
+@test
+def epoch_order():
+    errors, result = flush_stream()
+    result.check_pair_order()
+    check_epoch_sweeps(result.events)
+    assert result.statistics["skipped_sweeps"] > 0
+    assert not any(result.residual(block).any() for block in errors)
+
+    # the deferred sweep dropped at the flush, the others swept while the carry-in runs, the old steps
+    expect_failure(flush_stream(flush_deferred=False)[1].check_pair_order)
+    expect_failure(flush_stream(carry_phases=2)[1].check_pair_order)
+    _, old = flush_stream(schedule="oldest_first")
+    expect_failure(old.check_pair_order)
+    expect_failure(check_epoch_sweeps, old.events)
+
+
+class LostChange(window.Window):
+    """A window that forgets every change after each phase, so it skips sweeps that would decode."""
+
+    def _sweep(self, members, accepting, limit, kind):
+        result = super()._sweep(members, accepting, limit, kind)
+        self.changed.clear()
+        return result
+
+
+@test
+def unchanged_sweeps_decode_nothing():
+    errors = patterns.random_errors(patterns.uniforms(21, 8), 0.0044, cases.FIRST)
+    result = window.run_stream(errors, cases.FIRST, 11, check=True)
+    assert result.statistics["skipped_sweeps"] > 0
+
+    def lost_change():
+        run = LostChange(errors, check=True)
+        for boundary in range(cases.FIRST, cases.FIRST + 11):
+            run.offer(boundary, boundary == cases.FIRST)
+    expect_failure(lost_change)
 
 
 @test
@@ -407,12 +475,29 @@ def queue_limit_stalls():
 
 @test
 def epoch_cap_cuts():
+    # With the steps as built the walk ends these epochs past 2,560 before a sweep is cut, so a lower cap is taken
     errors = cases.three_flip_errors()
-    result = window.run_stream(errors, cases.FIRST, cases.THREE_FLIPS_BOUNDARIES, timing_on=True,
-                               units=4, depth=cases.QUEUE_DEPTH, cap=window.EPOCH_CAP)
-    epochs = [step for step in result.timeline if "epoch" in step]
-    assert result.statistics["cut_sweeps"] > 0, "three flips per word at four units should hit the cap"
-    assert all(step["epoch"] <= max(window.EPOCH_CAP, step.get("retire_end", 0)) for step in epochs)
+    for schedule, cap in (("source_first", 2000), ("oldest_first", window.EPOCH_CAP)):
+        result = window.run_stream(errors, cases.FIRST, cases.THREE_FLIPS_BOUNDARIES, timing_on=True, units=4,
+                                   depth=cases.QUEUE_DEPTH, cap=cap, schedule=schedule)
+        epochs = [step for step in result.timeline if "epoch" in step]
+        assert result.statistics["cut_sweeps"] > 0, f"three flips per word at four units should hit a cap of {cap}"
+        assert all(step["epoch"] <= max(cap, step.get("retire_end", 0)) for step in epochs)
+
+
+@test
+def epoch_timeline():
+    errors = patterns.random_errors(patterns.uniforms(21, 8), 0.0044, cases.FIRST)
+    result = window.run_stream(errors, cases.FIRST, 11, timing_on=True, units=4)
+    full = [step for step in result.timeline if "retire_end" in step]
+    assert full, "no epoch with a full window"
+    for step in result.timeline:
+        if "carry_start" in step:
+            assert step["carry_start"] >= max(window.INGEST_CYCLES, step["phases"][0])
+            assert step["carry_end"] > step["carry_start"]
+    for step in full:
+        assert step["retire_end"] >= step["oldest_end"] + window.SIZE + window.RETIRE_LATENCY
+        assert step["epoch"] >= max(step["retire_end"], step["sweeps_end"])
 
 
 @test

@@ -13,7 +13,9 @@ SIZE = 512
 INGEST_CYCLES = 257
 RETIRE_LATENCY = 3
 EPOCH_CAP = 2560
+EMPTY_PHASE_CYCLES = 4
 SPILL_POLICIES = ("eager", "mandatory", "random", "keep")
+SCHEDULES = ("source_first", "oldest_first")
 
 
 def raw_syndromes(previous_block, block):
@@ -48,10 +50,21 @@ class Window:
     unit's spill register is taken as empty: always (eager), never
     (mandatory), at random, or not at all (keep, every entry stays in an
     unbounded record). Decodes and the flips per block must not depend on it.
+
+    schedule picks the epoch steps: source_first (as built) or oldest_first
+    (the steps before it, for study). The study switches carry_phases (phases
+    of the other boundaries run while the carry-in runs) and flush_deferred
+    (the newest boundary's deferred sweep at a flush) apply to source_first.
     """
 
     def __init__(self, errors, units=6, depth=None, cap=None, sweeps=2, timing_on=False,
-                 skip=None, check=False, rule=component.RULE_SPILL, spill=None, spill_seed=0, watch=()):
+                 skip=None, check=False, rule=component.RULE_SPILL, spill=None, spill_seed=0, watch=(),
+                 schedule="source_first", carry_phases=0, flush_deferred=True):
+        if schedule not in SCHEDULES:
+            raise ValueError(f"unknown schedule {schedule!r}")
+        self.schedule = schedule
+        self.carry_phases = carry_phases
+        self.flush_deferred = flush_deferred
         self.errors = errors
         self.units = units
         self.depth = depth
@@ -87,6 +100,11 @@ class Window:
         self.peak = Counter()
         self.timeline = []
         self.output = []
+        self.events = []
+        self.changed = set()
+        self.last_rejected = {}
+        self.deferred = None
+        self.next_parity = 0
 
     # block maps
 
@@ -123,21 +141,23 @@ class Window:
             self.stream_first = boundary
             if zero_block:
                 self.zero_start.add(boundary)
+        if self.schedule == "oldest_first":
+            return self._epoch_oldest_first(boundary)
         return self._epoch(boundary)
 
     def flush(self):
-        cycles = 0
-        while self.resident:
-            cycles += self._retire(self.resident[0])
+        if self.schedule == "oldest_first":
+            cycles = 0
+            while self.resident:
+                cycles += self._retire(self.resident[0])
+        else:
+            cycles = self._flush()
         if self.timing_on and cycles:
             self.timeline.append({"flush": cycles})
         return cycles
 
-    # epoch
-
-    def _epoch(self, newest):
-        step = {"header": newest}
-        spilled_before = self.statistics["spilled_entries"]
+    def _ingest(self, newest):
+        """Write the new boundary into the lowest free slot; returns the carry-in source or None."""
         slot = min(set(range(SLOTS)) - set(self.slot_of.values()))
         self.slot_of[newest] = slot
         previous = newest - 1 if self.resident and self.resident[-1] == newest - 1 else None
@@ -150,6 +170,183 @@ class Window:
         self.record[slot] = 0
         self.count[slot] = 0
         self.carried[slot] = False
+        self.changed.add(newest)
+        self.last_rejected[newest] = 0
+        self.events.append(("header", newest))
+        return previous
+
+    # epoch, source first
+
+    def _epoch(self, newest):
+        step = {"header": newest}
+        spilled_before = self.statistics["spilled_entries"]
+        previous = self._ingest(newest)
+        final = self.resident[0] if len(self.resident) == SLOTS else None
+        owed = {boundary: self.sweeps for boundary in self.resident}
+        taken = Counter()
+        deadline = self.cap if self.timing_on and self.cap else None
+        clock = {"now": 0, "cut": 0, "walk_free": 0, "phases": []}
+
+        # the source's phase, then the carry-in
+        if previous is None:
+            accepting = set(self.resident)
+            parity = newest & 1
+        else:
+            accepting = set(self.resident) - {newest}
+            parity = previous & 1
+            self._epoch_phase(parity, owed, taken, accepting, final, newest, set(), deadline, clock, step)
+            parity ^= 1
+            self.deferred = None
+            carry_start = max(INGEST_CYCLES, clock["now"])
+            carry_cycles, entries = self._carry_in(previous, newest)
+            step["carry_entries"] = entries
+            step["carry_start"] = carry_start
+            step["carry_end"] = carry_start + carry_cycles
+
+            # other boundaries while the carry-in runs (study)
+            clock["now"] = carry_start
+            for _ in range(self.carry_phases):
+                if not any(owed[boundary] for boundary in owed if boundary not in (previous, newest)):
+                    break
+                self._epoch_phase(parity, owed, taken, accepting, final, newest, {previous, newest}, deadline,
+                                  clock, step)
+                parity ^= 1
+            clock["now"] = max(clock["now"], step["carry_end"])
+
+            # the target owes one sweep, its second opens the next epoch
+            accepting.add(newest)
+            owed[newest] = self.sweeps - 1
+            self.deferred = newest
+            parity = newest & 1
+
+        # phases alternate until every sweep owed is done
+        while any(owed.values()):
+            self._epoch_phase(parity, owed, taken, accepting, final, newest, set(), deadline, clock, step)
+            parity ^= 1
+        self.next_parity = parity
+
+        step["phases"] = clock["phases"]
+        step["spilled"] = self.statistics["spilled_entries"] - spilled_before
+        step["sweeps_end"] = clock["now"]
+        step["cut_sweeps"] = clock["cut"]
+        self.statistics["cut_sweeps"] += clock["cut"]
+        if self.timing_on:
+            end = max(clock["now"], step.get("retire_end", 0))
+            if deadline is not None and clock["cut"]:
+                end = max(deadline, step.get("retire_end", 0))
+            step["epoch"] = end
+            self.timeline.append(step)
+
+        if self.check:
+            self.check_syndromes()
+        return step
+
+    def _epoch_phase(self, parity, owed, taken, accepting, final, newest, excluded, deadline, clock, step):
+        """One phase of an epoch: every boundary of the parity that owes a sweep, the final one included."""
+        members = [boundary for boundary in self.resident
+                   if boundary & 1 == parity and owed.get(boundary) and boundary not in excluded]
+        if deadline is not None and clock["now"] >= deadline:
+            # the cap: only the final boundary's sweeps go on, since its retire frees the next slot
+            for boundary in members:
+                if boundary != final:
+                    clock["cut"] += owed[boundary]
+                    owed[boundary] = 0
+            members = [boundary for boundary in members if boundary == final]
+        swept = []
+        if final in members:
+            self.statistics["final_sweeps"] += 1
+        for boundary in members:
+            index = taken[boundary]
+            taken[boundary] += 1
+            owed[boundary] -= 1
+            margin = (boundary == final and self.skip == "final") or self._skipped(boundary, newest, index)
+            if not margin:
+                swept.append(boundary)
+        limit = None
+        if deadline is not None and final not in swept:
+            limit = deadline - clock["now"]
+        cycles, cut = self._sweep(swept, accepting, limit, "epoch")
+        clock["cut"] += len(cut)
+        clock["phases"].append(cycles)
+        clock["now"] += cycles
+        if final in members and not owed[final]:
+            step["oldest_end"] = clock["now"]
+            step["retire_records"] = int(self.count[self.slot_of[final]].sum()) + 1
+            accepting.discard(final)
+            start = max(clock["now"], clock["walk_free"])
+            clock["walk_free"] = start + self._retire(final)
+            step["retire_end"] = clock["walk_free"]
+            del owed[final]
+
+    def _flush(self):
+        """Every boundary keeps its owed sweeps, then the oldest is made final, swept twice and retired, and so on."""
+        if not self.resident:
+            return 0
+        self.events.append(("flush", self.resident[-1]))
+        owed = {boundary: 0 for boundary in self.resident}
+        if self.deferred in owed and self.flush_deferred:
+            owed[self.deferred] += 1
+        self.deferred = None
+        parity = self.next_parity
+        now = walk_free = 0
+        final = self.resident[0]
+        final_sweeps = 0
+        while self.resident:
+            members = [boundary for boundary in self.resident
+                       if boundary & 1 == parity and (owed[boundary] or boundary == final)]
+            swept = [boundary for boundary in members if not (boundary == final and self.skip == "final")]
+            for boundary in members:
+                owed[boundary] = max(owed[boundary] - 1, 0)
+            cycles, _ = self._sweep(swept, set(self.resident), None, "flush")
+            now += cycles
+            if final in members:
+                self.statistics["final_sweeps"] += 1
+                final_sweeps += 1
+                if final_sweeps == self.sweeps:
+                    start = max(now, walk_free)
+                    walk_free = start + self._retire(final)
+                    final = self.resident[0] if self.resident else None
+                    final_sweeps = 0
+            parity ^= 1
+        self.next_parity = 0
+        return max(now, walk_free)
+
+    def _sweep(self, members, accepting, limit, kind):
+        """Sweep members in one phase; a boundary unchanged since its last sweep is counted without decoding."""
+        real = [boundary for boundary in members if boundary in self.changed]
+        unchanged = [boundary for boundary in members if boundary not in self.changed]
+        if unchanged and self.check:
+            self._check_unchanged(unchanged)
+        for boundary in unchanged:
+            self.statistics["skipped_sweeps"] += 1
+            self.statistics["repeated_rejects"] += self.last_rejected[boundary]
+            self.events.append(("sweep", boundary, False))
+        if not real:
+            self.statistics["phases_" + kind] += 1
+            return (EMPTY_PHASE_CYCLES if self.timing_on else 0), []
+        self.changed.difference_update(real)
+        cycles, cut = self._phase(real, accepting, limit, kind)
+        self.changed.update(cut)
+        return cycles, cut
+
+    def _check_unchanged(self, members):
+        """A skipped sweep must commit nothing and reject what the last real sweep rejected."""
+        slots = [self.slot_of[boundary] for boundary in members]
+        for boundary, slot in zip(members, slots):
+            words = np.flatnonzero((self.s1[slot] | self.s3[slot] | self.s5[slot] | self.parity[slot]) != 0)
+            result = component.decode(self.s1[slot][words], self.s3[slot][words], self.s5[slot][words],
+                                      self.parity[slot][words], self.record[slot][words], self.count[slot][words],
+                                      boundary in self.zero_start, self.carried[slot], self.rule,
+                                      None if self.spill == "keep" else np.ones(words.size, dtype=bool))
+            if result["commit"].any() or int(result["reject"].sum()) != self.last_rejected[boundary]:
+                raise AssertionError(f"boundary {boundary}: a sweep counted as unchanged would decode differently")
+
+    # epoch, oldest first (study)
+
+    def _epoch_oldest_first(self, newest):
+        step = {"header": newest}
+        spilled_before = self.statistics["spilled_entries"]
+        previous = self._ingest(newest)
 
         retiring = self.resident[0] if len(self.resident) == SLOTS else None
         accepting = set(self.resident) - {retiring}
@@ -165,13 +362,12 @@ class Window:
         oldest_end = 0
         if retiring is not None:
             sweeps = 0 if self.skip == "final" else self.sweeps
-            step["oldest_sweeps"] = []
             for sweep in range(sweeps):
                 before = self.statistics["commits"]
-                cycles = self._phase([retiring], accepting, None, "oldest")
+                cycles, _ = self._phase([retiring], accepting, None, "oldest")
+                self.statistics["final_sweeps"] += 1
                 if sweep:
                     self.statistics["oldest_repeat_commits"] += self.statistics["commits"] - before
-                step["oldest_sweeps"].append(cycles)
                 oldest_end += cycles
             step["oldest_end"] = oldest_end
             step["retire_records"] = int(self.count[self.slot_of[retiring]].sum()) + 1
@@ -182,7 +378,6 @@ class Window:
         # the other boundaries, phases alternating
         rest = [boundary for boundary in self.resident]
         start = max(step["carry_end"], oldest_end)
-        step["rest_start"] = start
         deadline = None
         if self.timing_on and self.cap:
             deadline = max(self.cap, retire_end)
@@ -200,12 +395,12 @@ class Window:
                     continue
                 limit = None if deadline is None else deadline - now
                 cycles, cut_here = self._phase(members, accepting, limit, "rest")
-                cut += cut_here
+                cut += len(cut_here)
                 phases.append(cycles)
                 now += cycles
-        step["rest_phases"] = phases
+        step["phases"] = phases
         step["spilled"] = self.statistics["spilled_entries"] - spilled_before
-        step["rest_end"] = now
+        step["sweeps_end"] = now
         step["cut_sweeps"] = cut
         self.statistics["cut_sweeps"] += cut
         if self.timing_on:
@@ -241,6 +436,8 @@ class Window:
         np.bitwise_xor.at(self.s5[target], targets, delta5)
         np.bitwise_xor.at(self.parity[target], targets, 1)
         self.carried[source] = True
+        self.changed.add(previous)
+        self.events.append(("carry", previous, newest))
         self.statistics["carry_entries"] += len(targets)
         if not self.timing_on:
             return 0, len(targets)
@@ -339,6 +536,11 @@ class Window:
                              (component.REJECT_ZERO_START, "reject_zero_start")):
             self.statistics[name] += int(((result["reason"] == reason) & taken).sum())
         self.statistics["phases_" + kind] += 1
+        self.statistics["decoded_sweeps"] += len(members)
+        rejected = np.bincount(words[result["reject"] & taken] // SIZE, minlength=len(members))
+        for index, boundary in enumerate(members):
+            self.last_rejected[boundary] = int(rejected[index])
+            self.events.append(("sweep", boundary, True))
 
         # own writes and spills
         needed = int(result["record_count"].max(initial=0))
@@ -383,6 +585,7 @@ class Window:
                 self.statistics["updates_dropped"] += 1
                 continue
             self.statistics["updates_applied"] += 1
+            self.changed.add(target)
             slot = self.slot_of[target]
             delta1, delta3, delta5 = (int(value) for value in component.update_syndromes(position))
             self.s1[slot, target_component] ^= delta1
@@ -390,13 +593,11 @@ class Window:
             self.s5[slot, target_component] ^= delta5
             self.parity[slot, target_component] ^= 1
 
-        if kind == "oldest":
-            return cycles
-        cut = 0
+        cut = []
         if issued_words is not None:
-            for index in range(len(members)):
+            for index, boundary in enumerate(members):
                 if not issued_words[index * SIZE:(index + 1) * SIZE].all():
-                    cut += 1
+                    cut.append(boundary)
         return cycles, cut
 
     # retire
@@ -418,6 +619,8 @@ class Window:
         positions = self.record[slot][components, columns]
         self._send(boundary, components, positions)
         self.output.append(("end", boundary, last))
+        self.events.append(("retire", boundary))
+        self.changed.discard(boundary)
         self.statistics["retired_entries"] += len(positions)
         self.statistics["retired_boundaries"] += 1
         self.count[slot] = 0
@@ -456,6 +659,36 @@ class Window:
                     final.add(boundary)
             elif event[1] in final and len(event[2]):
                 raise AssertionError(f"flip record of block {event[1]:#x} after the end record that made it final")
+
+    def check_pair_order(self):
+        """Neighbours j and j+1 are decoded in the order j, carry-in, j+1, j, j+1, ... until j retires.
+
+        A sweep of the boundary that was swept last is allowed only when it is
+        counted as unchanged, since it then decodes nothing. No sweep of j-1
+        may decode between j's last sweep and the carry-in, which reads j's
+        records. A flush sweeps the boundaries oldest first, so the order is
+        checked through it only for the newest pair.
+        """
+        for index, event in enumerate(self.events):
+            if event[0] != "carry":
+                continue
+            source, target = event[1], event[2]
+            for earlier in reversed(self.events[:index]):
+                if earlier[0] == "sweep" and earlier[1] == source:
+                    break
+                if earlier[0] == "sweep" and earlier[2] and earlier[1] == source - 1:
+                    raise AssertionError(f"carry-in {source:#x} reads its source after a sweep of {source - 1:#x}")
+            last = source
+            for later in self.events[index + 1:]:
+                if later[0] == "retire" and later[1] in (source, target):
+                    break
+                if later[0] == "flush" and later[1] != target:
+                    break
+                if later[0] == "sweep" and later[1] in (source, target):
+                    if later[1] == last and later[2]:
+                        other = source + target - last
+                        raise AssertionError(f"boundary {last:#x} decoded twice in a row against {other:#x}")
+                    last = later[1]
 
     def undo_pairs(self):
         """Flip records sent for a bit whose earlier flip record they undo."""
