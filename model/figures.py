@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import time
 from collections import Counter
 from multiprocessing import Pool
 
@@ -32,17 +33,17 @@ def uncorrected(draws, rate, rule=component.RULE_SPILL, **options):
 
 
 def _job(arguments):
-    seed, rate, rule = arguments
-    blocks, result = uncorrected(patterns.uniforms(seed, BLOCKS), rate, rule)
+    seed, rate, rule, options = arguments
+    blocks, result = uncorrected(patterns.uniforms(seed, BLOCKS), rate, rule, **options)
     return seed, rate, rule, blocks, dict(result.statistics)
 
 
-def bisect(pool, rule, low, high, steps):
+def bisect(pool, rule, low, high, steps, options=None):
     """Highest rate on a grid between low and high at which every seed corrects every block."""
     history = []
     for _ in range(steps):
         rate = round((low + high) / 2, 7)
-        outcomes = pool.map(_job, [(seed, rate, rule) for seed in SEEDS])
+        outcomes = pool.map(_job, [(seed, rate, rule, options or {}) for seed in SEEDS])
         passed = all(not blocks for _, _, _, blocks, _ in outcomes)
         history.append((rate, passed, [len(blocks) for _, _, _, blocks, _ in outcomes]))
         if passed:
@@ -52,24 +53,47 @@ def bisect(pool, rule, low, high, steps):
     return low, high, history
 
 
-def threshold(pool, rule=component.RULE_SPILL, steps=BISECTION[2]):
+def threshold(pool, rule=component.RULE_SPILL, steps=BISECTION[2], **options):
     """(highest passing rate, lowest failing rate, history) of the bisection."""
     low, high, _ = BISECTION
-    return bisect(pool, rule, low, high, steps)
+    return bisect(pool, rule, low, high, steps, options)
+
+
+# epoch steps compared with the steps as built
+SCHEDULE_STUDIES = (
+    ("oldest boundary's final sweeps first, alone (study)", {"schedule": "oldest_first"}),
+    ("one phase of the others while the carry-in runs (study)", {"carry_phases": 1}),
+    ("two phases of the others while the carry-in runs (study)", {"carry_phases": 2}),
+    ("three phases of the others while the carry-in runs (study)", {"carry_phases": 3}),
+)
 
 
 def threshold_figures(pool, steps):
     print("Threshold, {} blocks of errors and {} zero blocks, seeds {}, two sweeps per epoch, "
           "six slots".format(BLOCKS, TAIL, ", ".join(str(seed) for seed in SEEDS)))
     results = {}
-    for rule in component.RULES:
-        low, high, history = threshold(pool, rule, steps)
-        results[rule] = low
-        print(f"  {RULE_NAMES[rule]}: corrects every block at {low:.7f}, fails at {high:.7f}")
+
+    def run(label, rule, options):
+        started = time.monotonic()
+        low, high, history = threshold(pool, rule, steps, **options)
+        print(f"  {label}: corrects every block at {low:.7f}, fails at {high:.7f}"
+              f" ({time.monotonic() - started:.0f} s)")
         for rate, passed, counts in history:
             print(f"    rate {rate:.7f}  {'pass' if passed else 'fail'}  uncorrected blocks per seed {counts}")
+        return low
+
+    print(" epoch steps as built (source's phase first)")
+    for rule in component.RULES:
+        results[rule] = run(RULE_NAMES[rule], rule, {})
     spill, unlimited = results[component.RULE_SPILL], results[component.RULE_UNLIMITED]
     print(f"  spill rule against the record without limit: {100 * (spill / unlimited - 1):+.1f}%")
+    print(" other epoch steps, spill rule and record without limit")
+    for label, options in SCHEDULE_STUDIES:
+        study = {rule: run(f"{label}, {RULE_NAMES[rule]}", rule, options)
+                 for rule in (component.RULE_SPILL, component.RULE_UNLIMITED)}
+        print(f"    spill rule against the steps as built: {100 * (study[component.RULE_SPILL] / spill - 1):+.1f}%,"
+              f" against the record without limit of the same steps:"
+              f" {100 * (study[component.RULE_SPILL] / study[component.RULE_UNLIMITED] - 1):+.1f}%")
     return results
 
 
@@ -78,7 +102,7 @@ def record_figures(pool, rates):
         ", ".join(str(seed) for seed in SEEDS)))
     print("  rate      rejected (spill)  (three entries)  decodes  uncorrected (spill)  (three entries)  (no limit)")
     for rate in rates:
-        jobs = [(seed, rate, rule) for rule in component.RULES for seed in SEEDS]
+        jobs = [(seed, rate, rule, {}) for rule in component.RULES for seed in SEEDS]
         outcomes = pool.map(_job, jobs)
         by_rule = {rule: outcomes[index * len(SEEDS):(index + 1) * len(SEEDS)]
                    for index, rule in enumerate(component.RULES)}
@@ -96,13 +120,13 @@ def record_figures(pool, rates):
         print(f"    spill rule, eager: {total(component.RULE_SPILL, 'spilled_entries')} entries spilled,"
               f" {total(component.RULE_SPILL, 'retired_entries')} left for the retire walk,"
               f" {total(component.RULE_SPILL, 'mandatory_spills')} commits with more than three entries merged;"
-              f" commits in the oldest boundary's second final sweep:"
-              f" {total(component.RULE_SPILL, 'oldest_repeat_commits')}")
+              f" sweeps counted as unchanged {total(component.RULE_SPILL, 'skipped_sweeps')}"
+              f" of {total(component.RULE_SPILL, 'skipped_sweeps') + total(component.RULE_SPILL, 'decoded_sweeps')},"
+              f" their rejects counted again {total(component.RULE_SPILL, 'repeated_rejects')}")
 
 
-def timeline_run(errors, count, units, depth, cap):
-    result = window.run_stream(errors, FIRST, count, timing_on=True, units=units, depth=depth, cap=cap)
-    return result
+def timeline_run(errors, count, units, depth, cap, **options):
+    return window.run_stream(errors, FIRST, count, timing_on=True, units=units, depth=depth, cap=cap, **options)
 
 
 def steady(result, skip_first=6):
@@ -114,27 +138,30 @@ def describe_timeline(result, title):
     epochs = steady(result)
     if not epochs:
         raise RuntimeError("no steady-state epoch in the run")
-    def mean(key, function=lambda value: value):
-        values = [function(step[key]) for step in epochs if key in step]
-        return sum(values) / len(values), max(values)
+
+    def mean(key):
+        values = [step[key] for step in epochs if key in step]
+        return (sum(values) / len(values), max(values)) if values else None
     rows = [
         ("ingest into the empty slot", (window.INGEST_CYCLES, window.INGEST_CYCLES)),
+        ("source's phase ends, carry-in starts", mean("carry_start")),
         ("carry-in entries", mean("carry_entries")),
-        ("ingest and carry-in end", mean("carry_end")),
-        ("oldest boundary's two sweeps end", mean("oldest_end")),
+        ("carry-in ends", mean("carry_end")),
+        ("oldest boundary's final sweeps end", mean("oldest_end")),
         ("entries spilled in the epoch", mean("spilled")),
         ("retire records, end record included", mean("retire_records")),
         ("port records, spills and retire", _port_mean(epochs)),
         ("retire end", mean("retire_end")),
-        ("other boundaries' sweeps start", mean("rest_start")),
-        ("each of their phases", _phase_mean(epochs)),
-        ("their sweeps end", mean("rest_end")),
+        ("each phase", _phase_mean(epochs)),
+        ("phases per epoch", _phase_count(epochs)),
+        ("sweeps end", mean("sweeps_end")),
         ("next header accepted", mean("epoch")),
         ("cut sweeps per epoch", mean("cut_sweeps")),
     ]
     print(f"  {title}: {len(epochs)} epochs with a full window, mean and maximum cycles after the header")
-    for label, (average, largest) in rows:
-        print(f"    {label:40s} {average:8.0f} {largest:8.0f}")
+    for label, figure in rows:
+        if figure is not None:
+            print(f"    {label:40s} {figure[0]:8.0f} {figure[1]:8.0f}")
     return rows
 
 
@@ -144,7 +171,12 @@ def _port_mean(epochs):
 
 
 def _phase_mean(epochs):
-    values = [cycles for step in epochs for cycles in step["rest_phases"]]
+    values = [cycles for step in epochs for cycles in step["phases"]]
+    return sum(values) / len(values), max(values)
+
+
+def _phase_count(epochs):
+    values = [len(step["phases"]) for step in epochs]
     return sum(values) / len(values), max(values)
 
 
@@ -199,6 +231,8 @@ def timing_figures():
             describe_timeline(result, f"{units} units")
             occupancy_figures(result, f"{units} units")
         pairs = result.undo_pairs()
+        old = timeline_run(errors, count, 4, None, None, schedule="oldest_first")
+        describe_timeline(old, "4 units, oldest boundary's final sweeps first (study)")
         kept = window.run_stream(errors, FIRST, count, timing_on=True, units=4, spill="keep")
         walks = [step["retire_records"] - 1 for step in steady(kept)]
         print(f"  flip records sent {result.statistics['flip_records']}, of which {2 * pairs} form {pairs} pairs of"

@@ -22,4 +22,5 @@ model-check:
 
 model-report:
 	mkdir -p $(MODEL_BUILD)
-	$(MODEL_ENV) $(MODEL_PYTHON) model/figures.py --workers $(MODEL_WORKERS) | tee $(MODEL_BUILD)/report.txt
+	$(MODEL_ENV) $(MODEL_PYTHON) model/figures.py --workers $(MODEL_WORKERS) > $(MODEL_BUILD)/report.txt; \
+	  status=$$?; cat $(MODEL_BUILD)/report.txt; exit $$status
