@@ -550,8 +550,10 @@ module uaru_fec #(
   logic [7:0]  bist_address;
   logic [63:0] bist_wdata;
 
+  // Memory BIST sits on group 3, which keeps the four shift groups within 2% of each other
+  // with the epoch rules' registers on group 0
   uaru_mbist u_mbist (
-    .clk(group_clk[0]),
+    .clk(group_clk[3]),
     .rst(rst),
     .start(bist_start),
     .active(bist_active),
