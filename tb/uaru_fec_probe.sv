@@ -2,29 +2,47 @@
 // uaru_fec. The sign-off bench sees only the ports, so this file is not one
 // of its files. It reads the bench's run name and busy window by name.
 module uaru_fec_probe #(
-  parameter int LOCATORS = 4
+  parameter int LOCATORS = 4,
+  localparam int SOURCE_WIDTH = $clog2(LOCATORS + 2)
 ) (
   input logic                clk,
   input logic                rst_n,
   input logic                test_rst_n,
+  input logic                test_mode,
   input logic                rst,
   input logic                admit,
   input logic [2:0]          ingest_slot,
   input logic [15:0]         header_boundary,
   input logic                window_empty,
+  input logic                write_valid,
+  input logic [2:0]          write_slot,
+  input logic                bist_active,
   input logic                carry_start,
   input logic [2:0]          carry_source,
+  input logic                carry_busy,
+  input logic [5:0]          swept,
+  input logic [5:0]          slot_carried,
   input logic                retire_start,
   input logic [15:0]         retire_boundary,
   input logic                retire_done,
   input logic [LOCATORS-1:0] unit_request_valid,
   input logic [LOCATORS-1:0] unit_request_blocked,
   input logic [LOCATORS-1:0] unit_held,
+  input logic [LOCATORS-1:0][2:0] unit_slot,
+  input logic [LOCATORS-1:0] in_valid,
+  input logic [LOCATORS-1:0] in_carried,
+  input logic [LOCATORS-1:0] in_zero_start,
+  input logic [LOCATORS-1:0] out_valid,
+  input logic [LOCATORS-1:0][2:0] out_slot,
   input logic [LOCATORS-1:0] spill_busy,
   input logic                spill_valid,
   input logic                spill_take,
   input logic [2:0]          spill_slot,
   input logic [11:0]         bank_update_empty,
+  input logic [11:0]         bank_update_written,
+  input logic [11:0]         bank_access_valid,
+  input logic [11:0]         bank_access_write,
+  input logic [11:0][SOURCE_WIDTH-1:0] bank_access_source,
   input logic                ret_valid,
   input logic                ret_ready,
   input logic [47:0]         ret_data
@@ -192,6 +210,232 @@ module uaru_fec_probe #(
     end
   end
 
+  // Epoch rules of the sweep control
+  // Bank writes are taken at the macro pins. An own write stands there two
+  // cycles after the crossbar offered it to the bank, which never refuses one.
+  logic [11:0]      macro_write;
+  logic [11:0][7:0] macro_address;
+
+  for (genvar b = 0; b < 12; b++) begin : g_macro
+    assign macro_write[b] = g_bank[b].u_bank.u_sram.macro_ce & g_bank[b].u_bank.u_sram.we;
+    assign macro_address[b] = g_bank[b].u_bank.u_sram.addr;
+  end
+
+  int now = 0;
+
+  // Counts of the run
+  string probe_run = "";
+  int skipped_sweeps = 0;
+  int carry_starts_checked = 0;
+
+  // Slots: the last real sweep, the last sweep of either kind, and the first
+  // write into the slot's banks since each
+  bit    real_seen [6];
+  bit    in_real_sweep [6];
+  int    real_start [6];
+  bit    real_flags_seen [6];
+  bit    real_carried [6];
+  bit    real_zero_start [6];
+  bit    written_since_real [6];
+  int    real_write_cycle [6];
+  int    real_write_bank [6];
+  int    real_write_address [6];
+  string real_write_kind [6];
+  bit    sweep_seen [6];
+  int    sweep_start [6];
+  bit    written_since_sweep [6];
+  int    sweep_write_cycle [6];
+  int    sweep_write_bank [6];
+  int    sweep_write_address [6];
+  string sweep_write_kind [6];
+
+  // Admission and carry-in
+  int   admitted_cycle = -1;
+  bit   carry_reading = 1'b0;
+  int   carry_from = 0;
+
+  // Values of the cycle before
+  bit          phase_start_before = 1'b0;
+  logic [11:0] own_write_1 = '0;
+  logic [11:0] own_write_2 = '0;
+  logic [11:0] update_written_before = '0;
+  logic        ingest_before = 1'b0;
+  logic [2:0]  ingest_slot_before = '0;
+
+  function automatic void report_epoch_rules(string run);
+    $display("FIGURE probe_skipped_sweeps %0d", skipped_sweeps);
+    $display("NOTE probe run %s: %0d carry-in starts", run, carry_starts_checked);
+  endfunction
+
+  function automatic void forget_window();
+    for (int s = 0; s < 6; s++) begin
+      real_seen[s] = 1'b0;
+      in_real_sweep[s] = 1'b0;
+      real_flags_seen[s] = 1'b0;
+      written_since_real[s] = 1'b0;
+      sweep_seen[s] = 1'b0;
+      written_since_sweep[s] = 1'b0;
+    end
+    admitted_cycle = -1;
+    carry_reading = 1'b0;
+  endfunction
+
+  always @(posedge clk) begin
+    now++;
+
+    if (uaru_fec_tb.run_name != probe_run) begin
+      if (probe_run != "") begin
+        report_epoch_rules(probe_run);
+      end
+      probe_run = uaru_fec_tb.run_name;
+      skipped_sweeps = 0;
+      carry_starts_checked = 0;
+    end
+
+    if (rst !== 1'b0 || test_mode !== 1'b0) begin
+      forget_window();
+    end else begin
+      // Admission (admit_now was high in the cycle before)
+      if (admit) begin
+        admitted_cycle = now - 1;
+      end
+
+      // Phase start (swept, skipped and parity show the phase that started
+      // in the cycle before)
+      if (phase_start_before) begin
+        for (int s = 0; s < 6; s++) begin
+          if (u_sweep.skipped[s]) begin
+            bit carried_now;
+            bit zero_start_now;
+            skipped_sweeps++;
+            carried_now = slot_carried[s];
+            zero_start_now = u_sweep.stream_zero & u_sweep.oldest_is_first & (u_sweep.oldest_slot == 3'(s));
+            if (!real_seen[s]) begin
+              probe_miss($sformatf("slot %0d is counted without reads in the phase of cycle %0d, and no real sweep of it was seen",
+                                   s, now - 1));
+            end else if (written_since_real[s]) begin
+              probe_miss($sformatf("slot %0d is counted without reads in the phase of cycle %0d, but bank %0d took %s write at address %0d in cycle %0d, after its last real sweep in the phase of cycle %0d",
+                                   s, now - 1, real_write_bank[s], real_write_kind[s], real_write_address[s],
+                                   real_write_cycle[s], real_start[s]));
+            end else if (real_flags_seen[s] && (carried_now != real_carried[s] || zero_start_now != real_zero_start[s])) begin
+              probe_miss($sformatf("slot %0d is counted without reads in the phase of cycle %0d with carried %0d and zero-start %0d, its last real sweep in the phase of cycle %0d had %0d and %0d",
+                                   s, now - 1, carried_now, zero_start_now, real_start[s], real_carried[s], real_zero_start[s]));
+            end
+            sweep_seen[s] = 1'b1;
+            sweep_start[s] = now - 1;
+            written_since_sweep[s] = 1'b0;
+          end else if (swept[s]) begin
+            real_seen[s] = 1'b1;
+            in_real_sweep[s] = 1'b1;
+            real_start[s] = now - 1;
+            real_flags_seen[s] = 1'b0;
+            written_since_real[s] = 1'b0;
+            sweep_seen[s] = 1'b1;
+            sweep_start[s] = now - 1;
+            written_since_sweep[s] = 1'b0;
+          end
+        end
+      end
+
+      // Unit reads and decodes of a skipped slot
+      for (int b = 0; b < 12; b++) begin
+        if (u_sweep.skipped[b / 2] && bank_access_valid[b] && !bank_access_write[b]
+            && int'(bank_access_source[b]) < LOCATORS) begin
+          probe_miss($sformatf("unit %0d reads bank %0d in cycle %0d while slot %0d is counted without reads",
+                               int'(bank_access_source[b]), b, now, b / 2));
+        end
+      end
+      for (int u = 0; u < LOCATORS; u++) begin
+        if (in_valid[u] && u_sweep.skipped[unit_slot[u]]) begin
+          probe_miss($sformatf("unit %0d takes a component of slot %0d in cycle %0d while the slot is counted without reads",
+                               u, int'(unit_slot[u]), now));
+        end
+        if (out_valid[u] && u_sweep.skipped[out_slot[u]]) begin
+          probe_miss($sformatf("unit %0d has a decode of slot %0d at its output in cycle %0d while the slot is counted without reads",
+                               u, int'(out_slot[u]), now));
+        end
+      end
+
+      // Flags of a real sweep, as its components enter the locators
+      for (int u = 0; u < LOCATORS; u++) begin
+        if (in_valid[u] && in_real_sweep[unit_slot[u]] && !real_flags_seen[unit_slot[u]]) begin
+          real_flags_seen[unit_slot[u]] = 1'b1;
+          real_carried[unit_slot[u]] = in_carried[u];
+          real_zero_start[unit_slot[u]] = in_zero_start[u];
+        end
+      end
+
+      // Macro writes. Only own writes of a slot's real sweep leave it unchanged.
+      for (int b = 0; b < 12; b++) begin
+        if (macro_write[b]) begin
+          int s;
+          string kind;
+          s = b / 2;
+          kind = own_write_2[b] ? "an own" : update_written_before[b] ? "an update" :
+                 (ingest_before && int'(ingest_slot_before) == s) ? "an ingest" : bist_active ? "a BIST" : "an unknown";
+          if (!(own_write_2[b] && in_real_sweep[s])) begin
+            if (!written_since_real[s]) begin
+              written_since_real[s] = 1'b1;
+              real_write_cycle[s] = now;
+              real_write_bank[s] = b;
+              real_write_address[s] = int'(macro_address[b]);
+              real_write_kind[s] = kind;
+            end
+            if (!written_since_sweep[s]) begin
+              written_since_sweep[s] = 1'b1;
+              sweep_write_cycle[s] = now;
+              sweep_write_bank[s] = b;
+              sweep_write_address[s] = int'(macro_address[b]);
+              sweep_write_kind[s] = kind;
+            end
+          end
+          // A crossing update from the slot before changes only syndromes,
+          // so only record writes count while the carry-in reads the records
+          if (carry_reading && s == carry_from && !update_written_before[b]) begin
+            probe_miss($sformatf("bank %0d of carry-in source slot %0d takes %s write at address %0d in cycle %0d while the carry-in reads its records",
+                                 b, s, kind, int'(macro_address[b]), now));
+          end
+        end
+      end
+
+      // Carry-in start: the source is unchanged since a sweep of this epoch
+      if (carry_start) begin
+        int j;
+        j = int'(carry_source);
+        carry_starts_checked++;
+        if (!sweep_seen[j]) begin
+          probe_miss($sformatf("carry-in from slot %0d starts in cycle %0d with no sweep of its source seen", j, now));
+        end else if (sweep_start[j] < admitted_cycle) begin
+          probe_miss($sformatf("carry-in from slot %0d starts in cycle %0d, the source's last sweep was in the phase of cycle %0d, before the admission in cycle %0d",
+                               j, now, sweep_start[j], admitted_cycle));
+        end
+        if (written_since_sweep[j]) begin
+          probe_miss($sformatf("carry-in from slot %0d starts in cycle %0d, but bank %0d took %s write at address %0d in cycle %0d, after the source's last sweep in the phase of cycle %0d",
+                               j, now, sweep_write_bank[j], sweep_write_kind[j], sweep_write_address[j],
+                               sweep_write_cycle[j], sweep_start[j]));
+        end
+        carry_reading = 1'b1;
+        carry_from = j;
+      end else if (carry_reading && !carry_busy) begin
+        carry_reading = 1'b0;
+      end
+
+      // Phase end
+      if (u_sweep.phase_end) begin
+        for (int s = 0; s < 6; s++) begin
+          in_real_sweep[s] = 1'b0;
+        end
+      end
+    end
+
+    phase_start_before = (rst === 1'b0) && (u_sweep.phase_state == 0);
+    own_write_2 = own_write_1;
+    own_write_1 = bank_access_valid & bank_access_write;
+    update_written_before = bank_update_written;
+    ingest_before = write_valid;
+    ingest_slot_before = write_slot;
+  end
+
   // Report, at the bench's request before its verdict
   always @(uaru_fec_tb.report_due) begin
     real from_ns;
@@ -251,6 +495,7 @@ module uaru_fec_probe #(
       $display("FIGURE busy_unit_issue_least_pct %0d", least_issue);
       $display("FIGURE busy_queue_occupied_least_pct %0d", least_occupied);
     end
+    report_epoch_rules(probe_run);
     $display("NOTE probe: %0d misses", misses);
   end
 
