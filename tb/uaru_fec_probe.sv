@@ -19,7 +19,10 @@ module uaru_fec_probe #(
   input logic                bist_active,
   input logic                carry_start,
   input logic [2:0]          carry_source,
+  input logic [2:0]          carry_target,
   input logic                carry_busy,
+  input logic                cut_valid,
+  input logic [3:0]          cut_count,
   input logic [5:0]          swept,
   input logic [5:0]          slot_carried,
   input logic                retire_start,
@@ -221,12 +224,20 @@ module uaru_fec_probe #(
     assign macro_address[b] = g_bank[b].u_bank.u_sram.addr;
   end
 
+  function automatic int slot_before(int slot);
+    return (slot == 0) ? 5 : slot - 1;
+  endfunction
+
   int now = 0;
 
   // Counts of the run
   string probe_run = "";
   int skipped_sweeps = 0;
+  int midphase_admissions = 0;
+  int first_phases_checked = 0;
   int carry_starts_checked = 0;
+  int cut_admissions = 0;
+  int cut_checks_deferred = 0;
 
   // Slots: the last real sweep, the last sweep of either kind, and the first
   // write into the slot's banks since each
@@ -248,23 +259,64 @@ module uaru_fec_probe #(
   int    sweep_write_bank [6];
   int    sweep_write_address [6];
   string sweep_write_kind [6];
+  int    epoch_sweeps [6];
 
-  // Admission and carry-in
+  // Sweeps of an epoch are those of the phases that started in it, counted
+  // when they end. A phase running at an admission belongs to the old epoch,
+  // so the cut sweeps of that admission are checked at its end.
+  int          epoch = 0;
+  bit          phase_running = 1'b0;
+  int          phase_epoch = 0;
+  bit          cut_waits = 1'b0;
+  int          cut_admitted_cycle;
+  int          cut_reported;
+  logic [5:0]  cut_active;
+  logic [5:0]  cut_owe_one;
+  int          cut_got [6];
+
+  // Epoch and carry-in
   int   admitted_cycle = -1;
+  bit   first_phase_due = 1'b0;
+  int   first_phase_source = 0;
+  bit   target_known = 1'b0;
+  int   target_slot = 0;
   bit   carry_reading = 1'b0;
   int   carry_from = 0;
 
   // Values of the cycle before
   bit          phase_start_before = 1'b0;
+  logic [5:0]  active_before = '0;
   logic [11:0] own_write_1 = '0;
   logic [11:0] own_write_2 = '0;
   logic [11:0] update_written_before = '0;
   logic        ingest_before = 1'b0;
   logic [2:0]  ingest_slot_before = '0;
 
+  function automatic void check_cut(int admitted, int reported, logic [5:0] active, logic [5:0] owe_one,
+                                    logic [5:0] last_phase);
+    int expected;
+    expected = 0;
+    for (int s = 0; s < 6; s++) begin
+      int owed;
+      int got;
+      owed = owe_one[s] ? 1 : 2;
+      got = cut_got[s] + last_phase[s];
+      if (active[s] && got < owed) begin
+        expected += owed - got;
+      end
+    end
+    cut_admissions += (expected != 0 || reported != 0);
+    if (reported != expected) begin
+      probe_miss($sformatf("admission in cycle %0d counts %0d cut sweeps, the sweeps owed by its ACTIVE slots %b less those they got in the epoch are %0d",
+                           admitted, reported, active, expected));
+    end
+  endfunction
+
   function automatic void report_epoch_rules(string run);
     $display("FIGURE probe_skipped_sweeps %0d", skipped_sweeps);
-    $display("NOTE probe run %s: %0d carry-in starts", run, carry_starts_checked);
+    $display("FIGURE probe_midphase_admissions %0d", midphase_admissions);
+    $display("NOTE probe run %s: %0d epoch first phases, %0d carry-in starts, %0d admissions with cut sweeps, %0d cut counts checked at the end of a phase that ran at the admission",
+             run, first_phases_checked, carry_starts_checked, cut_admissions, cut_checks_deferred);
   endfunction
 
   function automatic void forget_window();
@@ -275,8 +327,13 @@ module uaru_fec_probe #(
       written_since_real[s] = 1'b0;
       sweep_seen[s] = 1'b0;
       written_since_sweep[s] = 1'b0;
+      epoch_sweeps[s] = 0;
     end
     admitted_cycle = -1;
+    phase_running = 1'b0;
+    cut_waits = 1'b0;
+    first_phase_due = 1'b0;
+    target_known = 1'b0;
     carry_reading = 1'b0;
   endfunction
 
@@ -289,20 +346,61 @@ module uaru_fec_probe #(
       end
       probe_run = uaru_fec_tb.run_name;
       skipped_sweeps = 0;
+      midphase_admissions = 0;
+      first_phases_checked = 0;
       carry_starts_checked = 0;
+      cut_admissions = 0;
+      cut_checks_deferred = 0;
     end
 
     if (rst !== 1'b0 || test_mode !== 1'b0) begin
       forget_window();
     end else begin
-      // Admission (admit_now was high in the cycle before)
+      // Admission (admit_now was high in the cycle before). Each ACTIVE slot
+      // owes two sweeps, the target of the epoch's carry-in one.
       if (admit) begin
+        logic [5:0] owe_one;
+        owe_one = '0;
+        if (target_known) begin
+          owe_one[target_slot] = 1'b1;
+        end
+        cut_got = epoch_sweeps;
+        if (phase_running && phase_epoch == epoch) begin
+          cut_waits = 1'b1;
+          cut_checks_deferred++;
+          cut_admitted_cycle = now - 1;
+          cut_reported = cut_valid ? int'(cut_count) : 0;
+          cut_active = active_before;
+          cut_owe_one = owe_one;
+        end else begin
+          check_cut(now - 1, cut_valid ? int'(cut_count) : 0, active_before, owe_one, '0);
+        end
+        for (int s = 0; s < 6; s++) begin
+          epoch_sweeps[s] = 0;
+        end
+        epoch++;
+        target_known = 1'b0;
         admitted_cycle = now - 1;
+        first_phase_due = !window_empty;
+        first_phase_source = slot_before(int'(ingest_slot));
+        if (!window_empty && !phase_start_before) begin
+          midphase_admissions++;
+        end
       end
 
       // Phase start (swept, skipped and parity show the phase that started
       // in the cycle before)
       if (phase_start_before) begin
+        phase_running = 1'b1;
+        phase_epoch = epoch;
+        if (first_phase_due) begin
+          first_phases_checked++;
+          if (u_sweep.parity != first_phase_source[0] || !swept[first_phase_source]) begin
+            probe_miss($sformatf("epoch's first phase, started in cycle %0d after the admission in cycle %0d, has parity %0d and swept %b, the carry-in source is slot %0d",
+                                 now - 1, admitted_cycle, u_sweep.parity, swept, first_phase_source));
+          end
+          first_phase_due = 1'b0;
+        end
         for (int s = 0; s < 6; s++) begin
           if (u_sweep.skipped[s]) begin
             bit carried_now;
@@ -416,12 +514,23 @@ module uaru_fec_probe #(
         end
         carry_reading = 1'b1;
         carry_from = j;
+        target_known = 1'b1;
+        target_slot = int'(carry_target);
       end else if (carry_reading && !carry_busy) begin
         carry_reading = 1'b0;
       end
 
-      // Phase end
+      // Phase end: sweeps of the epoch, real or not
       if (u_sweep.phase_end) begin
+        if (phase_running && phase_epoch == epoch) begin
+          for (int s = 0; s < 6; s++) begin
+            epoch_sweeps[s] += swept[s];
+          end
+        end else if (phase_running && cut_waits && phase_epoch == epoch - 1) begin
+          check_cut(cut_admitted_cycle, cut_reported, cut_active, cut_owe_one, swept);
+        end
+        cut_waits = 1'b0;
+        phase_running = 1'b0;
         for (int s = 0; s < 6; s++) begin
           in_real_sweep[s] = 1'b0;
         end
@@ -429,6 +538,7 @@ module uaru_fec_probe #(
     end
 
     phase_start_before = (rst === 1'b0) && (u_sweep.phase_state == 0);
+    active_before = u_sweep.is_active;
     own_write_2 = own_write_1;
     own_write_1 = bank_access_valid & bank_access_write;
     update_written_before = bank_update_written;
