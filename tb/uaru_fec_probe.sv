@@ -36,7 +36,9 @@ module uaru_fec_probe #(
   input logic [LOCATORS-1:0] in_carried,
   input logic [LOCATORS-1:0] in_zero_start,
   input logic [LOCATORS-1:0] out_valid,
+  input logic [LOCATORS-1:0] out_reject,
   input logic [LOCATORS-1:0][2:0] out_slot,
+  input logic [LOCATORS-1:0] advance,
   input logic [LOCATORS-1:0] spill_busy,
   input logic                spill_valid,
   input logic                spill_take,
@@ -238,6 +240,10 @@ module uaru_fec_probe #(
   int carry_starts_checked = 0;
   int cut_admissions = 0;
   int cut_checks_deferred = 0;
+  int end_records_checked = 0;
+  int end_records_saturated = 0;
+  longint rejected_in_records = 0;
+  longint rejected_counted = 0;
 
   // Slots: the last real sweep, the last sweep of either kind, and the first
   // write into the slot's banks since each
@@ -247,6 +253,7 @@ module uaru_fec_probe #(
   bit    real_flags_seen [6];
   bit    real_carried [6];
   bit    real_zero_start [6];
+  int    real_rejects [6];
   bit    written_since_real [6];
   int    real_write_cycle [6];
   int    real_write_bank [6];
@@ -274,7 +281,7 @@ module uaru_fec_probe #(
   logic [5:0]  cut_owe_one;
   int          cut_got [6];
 
-  // Epoch and carry-in
+  // Epoch, carry-in and end records
   int   admitted_cycle = -1;
   bit   first_phase_due = 1'b0;
   int   first_phase_source = 0;
@@ -282,6 +289,10 @@ module uaru_fec_probe #(
   int   target_slot = 0;
   bit   carry_reading = 1'b0;
   int   carry_from = 0;
+  int   repeat_due = 0;
+  int   rejects_before = 0;
+  int   rejects_open = 0;
+  int   records_formed [$];
 
   // Values of the cycle before
   bit          phase_start_before = 1'b0;
@@ -315,8 +326,9 @@ module uaru_fec_probe #(
   function automatic void report_epoch_rules(string run);
     $display("FIGURE probe_skipped_sweeps %0d", skipped_sweeps);
     $display("FIGURE probe_midphase_admissions %0d", midphase_admissions);
-    $display("NOTE probe run %s: %0d epoch first phases, %0d carry-in starts, %0d admissions with cut sweeps, %0d cut counts checked at the end of a phase that ran at the admission",
-             run, first_phases_checked, carry_starts_checked, cut_admissions, cut_checks_deferred);
+    $display("NOTE probe run %s: %0d epoch first phases, %0d carry-in starts, %0d admissions with cut sweeps, %0d cut counts checked at the end of a phase that ran at the admission, %0d end records (%0d saturated) with %0d rejected decodes against %0d counted",
+             run, first_phases_checked, carry_starts_checked, cut_admissions, cut_checks_deferred,
+             end_records_checked, end_records_saturated, rejected_in_records, rejected_counted);
   endfunction
 
   function automatic void forget_window();
@@ -324,6 +336,7 @@ module uaru_fec_probe #(
       real_seen[s] = 1'b0;
       in_real_sweep[s] = 1'b0;
       real_flags_seen[s] = 1'b0;
+      real_rejects[s] = 0;
       written_since_real[s] = 1'b0;
       sweep_seen[s] = 1'b0;
       written_since_sweep[s] = 1'b0;
@@ -335,9 +348,14 @@ module uaru_fec_probe #(
     first_phase_due = 1'b0;
     target_known = 1'b0;
     carry_reading = 1'b0;
+    repeat_due = 0;
+    rejects_before = 0;
+    rejects_open = 0;
+    records_formed.delete();
   endfunction
 
   always @(posedge clk) begin
+    int rejects;
     now++;
 
     if (uaru_fec_tb.run_name != probe_run) begin
@@ -351,11 +369,18 @@ module uaru_fec_probe #(
       carry_starts_checked = 0;
       cut_admissions = 0;
       cut_checks_deferred = 0;
+      end_records_checked = 0;
+      end_records_saturated = 0;
+      rejected_in_records = 0;
+      rejected_counted = 0;
     end
 
     if (rst !== 1'b0 || test_mode !== 1'b0) begin
       forget_window();
     end else begin
+      rejects = repeat_due;
+      repeat_due = 0;
+
       // Admission (admit_now was high in the cycle before). Each ACTIVE slot
       // owes two sweeps, the target of the epoch's carry-in one.
       if (admit) begin
@@ -419,6 +444,7 @@ module uaru_fec_probe #(
               probe_miss($sformatf("slot %0d is counted without reads in the phase of cycle %0d with carried %0d and zero-start %0d, its last real sweep in the phase of cycle %0d had %0d and %0d",
                                    s, now - 1, carried_now, zero_start_now, real_start[s], real_carried[s], real_zero_start[s]));
             end
+            repeat_due += real_rejects[s];
             sweep_seen[s] = 1'b1;
             sweep_start[s] = now - 1;
             written_since_sweep[s] = 1'b0;
@@ -427,6 +453,7 @@ module uaru_fec_probe #(
             in_real_sweep[s] = 1'b1;
             real_start[s] = now - 1;
             real_flags_seen[s] = 1'b0;
+            real_rejects[s] = 0;
             written_since_real[s] = 1'b0;
             sweep_seen[s] = 1'b1;
             sweep_start[s] = now - 1;
@@ -460,6 +487,14 @@ module uaru_fec_probe #(
           real_flags_seen[unit_slot[u]] = 1'b1;
           real_carried[unit_slot[u]] = in_carried[u];
           real_zero_start[unit_slot[u]] = in_zero_start[u];
+        end
+      end
+
+      // Rejected decodes at the unit outputs
+      for (int u = 0; u < LOCATORS; u++) begin
+        if (out_valid[u] && advance[u] && out_reject[u]) begin
+          rejects++;
+          real_rejects[out_slot[u]]++;
         end
       end
 
@@ -533,6 +568,34 @@ module uaru_fec_probe #(
         phase_running = 1'b0;
         for (int s = 0; s < 6; s++) begin
           in_real_sweep[s] = 1'b0;
+        end
+      end
+
+      // End records. A reject reaches the count two cycles after the unit
+      // output, so a record formed in cycle n holds those up to cycle n-2.
+      if (u_retire.snapshot) begin
+        records_formed.push_back(rejects_open);
+        rejects_open = 0;
+      end
+      rejects_open += rejects_before;
+      rejects_before = rejects;
+      if (ret_valid && ret_ready && ret_data[47:46] == 2'd2) begin
+        int reported;
+        reported = int'(ret_data[28:17]);
+        if (records_formed.size() == 0) begin
+          probe_miss($sformatf("end record of boundary %h in cycle %0d was never seen formed", ret_data[45:30], now));
+        end else begin
+          int expected;
+          expected = records_formed.pop_front();
+          end_records_checked++;
+          rejected_in_records += reported;
+          rejected_counted += expected;
+          if (reported == 4095 && expected >= 4095) begin
+            end_records_saturated++;
+          end else if (reported != expected) begin
+            probe_miss($sformatf("end record of boundary %h in cycle %0d counts %0d rejected decodes, the units rejected %0d with the repeats of skipped sweeps",
+                                 ret_data[45:30], now, reported, expected));
+          end
         end
       end
     end
