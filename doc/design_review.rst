@@ -10,7 +10,10 @@ test or run that covers it. A covering run named here has run on the final
 database (runs, record 17) unless the row says otherwise, and what is still
 open is kept in the open items list (signoff/pending). The runs that cover
 S1, S10 and S11 to S20 belong to the RTL with the record spill, and none of
-them has run yet.
+them has run yet. A fourth review covered the epoch rules of the sweep
+control (S21 to S31). Its first five rows come from a review of the first
+version of the rules, the others from a second review of the rules with
+those five fixed, given only the requirements and the changed chapters.
 
 First review
 ------------
@@ -389,3 +392,119 @@ Review of the record spill
        own testbench checks the new ports, rule 2 and the spill per item.
        Run: the assertions hold in every run, and stage 8's merge came from
        -174 to -7 ps in the trial synthesis.
+
+Review of the epoch rules
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S21
+     - A slot counted without reads rejects nothing, so the end record's rejected
+       count depends on whether a neighbour wrote the slot. On the first
+       version, ``zero_block``'s first end record counted 1,024 rejected
+       decodes where every decode of a flagged first boundary is rejected in
+       every sweep (4,095, saturated).
+     - minor
+     - Every slot keeps the rejects of its last real sweep, and a sweep
+       counted without reads adds them again (Window store and control,
+       section Epoch rules). The field keeps its meaning in the interface.
+     - ``zero_block`` with its original check; the probe compares every end
+       record's count with the rejects at the unit outputs plus the repeats
+       (it fired on a copy with the repeats forced to zero). Run: all pass
+       on the RTL of run 22.
+   * - S22
+     - The carry-in target's second sweep moves into the next epoch. A flush or
+       a numbering break ends the stream first, so the last shared block gets
+       one alternation less than before the rules.
+     - serious
+     - During a flush the target owes two sweeps again, so the deferred
+       sweep runs before the stream ends.
+     - Reference model case ``flush_tail``, which the model corrects only with
+       the deferred sweep, and the testbench's flush run at the threshold
+       rate (Verification).
+   * - S23
+     - An admission that falls in the middle of a phase (3 of 23 in the
+       ``inflight`` run) gave the epoch's first phase the wrong parity, so the
+       carry-in read a source changed since its last sweep.
+     - serious
+     - The parity is taken at the next phase start, and the carry-in starts
+       only after a sweep of its source in the epoch with no write since.
+     - Probe checks on the first phase's parity and on the carry-in's source;
+       they fired on copies with the old parity rule and with the carry-in
+       started without the source's sweep. Run: silent on all runs, 5
+       mid-phase admissions in ``inflight``.
+   * - S24
+     - The cut-sweep count of the first version followed the target's preset
+       count, not the sweeps actually cut. ``three_flips`` expected cut sweeps
+       at EPOCH_CAP's reset value and the rules cut none.
+     - minor
+     - A slot owes two sweeps, or one as the carry-in target, and a cap
+       admission counts owed sweeps that did not run.
+     - Probe check on every cap admission's count (fired on a copy that counts
+       two less the count for every slot); ``three_flips`` sets EPOCH_CAP by
+       a configuration packet to a value that cuts (Verification).
+   * - S25
+     - The specification, the window chapter and the reference model's epoch
+       steps described the schedule before the rules, and an RTL comment named
+       a zero-start flag that the code did not track.
+     - note
+     - All three rewritten; the RTL tracks the zero-start flag of every slot
+       in its changed flags.
+     - Reference model self-tests of the pair order and the sweeps an epoch;
+       probe check that a skipped slot's carried and zero-start flags are
+       unchanged.
+   * - S26
+     - Two phases of one parity in a row (rules 2 and 3) make the second count
+       its slots as swept without reads, so "two sweeps an epoch" overstates
+       what a slot gets.
+     - minor
+     - The two phases act as one, so an epoch has three phases in effect and
+       every boundary is swept in each of its parity. The window chapter
+       says so, and the reference model runs that order.
+     - Reference model threshold under the steps as built; probe figure of
+       skipped sweeps (104 in ``workload``).
+   * - S27
+     - At a cap admission the sweeps of the running phase were counted as cut
+       and then credited to the new epoch.
+     - minor
+     - A phase running at an admission belongs to the old epoch, so its sweeps
+       are neither cut nor counted again.
+     - Probe check of the cut count at the end of such a phase (3 of 6 cap
+       admissions in ``inflight``).
+   * - S28
+     - The first version held the epoch's first phase until the carry-in
+       started. A payload with gaps (``ing_valid`` low inside it) then stopped
+       every sweep, and the cap turned the wait into cut sweeps.
+     - serious
+     - The hold is gone. The carry-in follows a sweep of its source, which is
+       swept again in a phase of its parity if a neighbour changed it while
+       the carry-in waited.
+     - ``zero_block`` (a payload beat held back 1,500 cycles), ``inflight``;
+       probe check on the carry-in's source.
+   * - S29
+     - The specification still gave the frozen RTL's block period, and the
+       rules give no bound on it.
+     - note
+     - The specification gives the measured period of the RTL with the rules
+       and the chain that sets it (ingest, the source's sweep, the carry-in
+       and three phases).
+     - Testbench ``workload`` on three cases (runs, record 22).
+   * - S30
+     - The interface said that neither j nor j+1 is swept until the carry-in
+       is written, but j is swept right before it.
+     - minor
+     - Reworded: from the carry-in's start to its end neither is swept.
+     - Text only.
+   * - S31
+     - The text counted a phase running at the designation as a final sweep,
+       but the RTL counts phases that end after it.
+     - note
+     - Text aligned with the RTL, which errs toward one more sweep.
+     - Text only.

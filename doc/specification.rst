@@ -287,25 +287,30 @@ Sizing and RTL freeze
 ---------------------
 
 LOCATORS is 4. One unit synthesizes to about 8,150 cells, and four units
-give 57,525 cells for the whole block. At the threshold workload (rate
-0.004418, just above the reference model's threshold of 0.00440 with the
-record spill) the workload run accepts a boundary every 2,910 cycles on
-average, against the limit of 2,560. More units do not help: the measured
-period was 3,140 cycles at five units, 3,062 at six and 3,062 at eight on the
-RTL before the last two schedule changes, because the epoch's longest chain
-runs through the carry-in and the single-slot sweeps of the two newest
-boundaries, where only two banks can be read (Window store and control,
-section Timing of the carry-in and the epoch). No count from 4 to 8 meets the
-limit, so we keep the smallest, and the block period stays an open item.
-At the old workload rate of 0.00239 the period is 2,372 cycles.
+give 58,178 cells for the whole block with the epoch rules (Window store
+and control, section Epoch rules). At the threshold workload (rate 0.004418,
+just above the reference model's threshold with the record spill) the
+workload run accepts a boundary every 2,349 cycles on average and every
+2,477 at most, against the limit of 2,560. Two more cases at the same rate
+(seeds 22 and 24) give 2,337 and 2,350 on average and 2,433 and 2,427 at
+most. An epoch is set by the ingest, the source's sweep, the carry-in and
+three phases in effect, and the ingest overlaps the phase of the other
+parity. The RTL frozen at 435cade, before
+the epoch rules, took 2,910 cycles, because the carry-in target's second
+sweep closed each epoch as a phase of that boundary alone and the next epoch
+swept it again first. More units did not help there (3,140 cycles at five,
+3,062 at six and 3,062 at eight), so we keep four.
 
-The RTL is frozen again at commit 435cade, after the record spill (design
-review S1) and the two changes to the carry-in that followed its measured
-block period. The outline is sized from that RTL's synthesized netlist and
-the growth that the previous back end measured (Floorplan, section Sizing):
-a 3:2 die of 232.092 x 154.710 um, 35,907.0 um2, with a core of 229.932 x
-152.550 um (565 rows of 4,258 sites) at 52% utilization. Later RTL changes
-need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 435cade, after the record spill (design review
+S1) and the two changes to the carry-in that followed its measured block
+period. The freeze was lifted for the sweep control alone, with the missed
+block period as its reason, and the epoch rules went in with the fixes of
+their review (design review, fourth review). The outline stays as it was
+sized from the frozen RTL's netlist and the growth that the previous back
+end measured (Floorplan, section Sizing): a 3:2 die of 232.092 x 154.710 um,
+35,907.0 um2, with a core of 229.932 x 152.550 um (565 rows of 4,258 sites)
+at 52% utilization. The netlist with the epoch rules predicts 52.3% in it.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Chapters
 --------
