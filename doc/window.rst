@@ -611,6 +611,24 @@ was removed and spills were also tagged with the oldest slot, because no run
 reaches an end record with a spill of its own slot still waiting. The epoch
 timer check was not broken on its own.
 
+The epoch rules are checked by the testbench's probe, which is bound into
+the project's own bench builds (Verification). It takes bank writes at the
+macro pins and reads the sweep control only to know which slots a phase
+sweeps or skips. A slot counted without reads had no bank write and the same
+carried and zero-start flags since its last real sweep, and no unit reads
+it in that phase. A carry-in starts on a source unwritten since a sweep in
+the current epoch. The first phase that starts at or after an admission has
+the source's parity and sweeps it. Every cap admission's cut count equals
+the sweeps owed less those run, and every end record's rejected count
+equals the rejects at the unit outputs plus the repeats of skipped sweeps.
+Each of these fired in Verilator on a copy of the sweep control with one
+rule broken: the changed flag not set by crossing updates or by the
+source's carry-in end, the carry-in started on a written source or in a
+phase that ran at the admission, the parity taken only when an admission
+falls on a phase start, bank halves handed out for unchanged slots, the
+repeats forced to zero, and the cut count taken as two less the count for
+every slot.
+
 Timing of the carry-in and the epoch
 ------------------------------------
 
