@@ -65,6 +65,8 @@ SCHEDULE_STUDIES = (
     ("one phase of the others while the carry-in runs (study)", {"carry_phases": 1}),
     ("two phases of the others while the carry-in runs (study)", {"carry_phases": 2}),
     ("three phases of the others while the carry-in runs (study)", {"carry_phases": 3}),
+    ("a phase of the newest's parity while the ingest runs, the source swept again before its carry-in (study)",
+     {"ingest_phase": True}),
 )
 
 

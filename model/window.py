@@ -53,17 +53,20 @@ class Window:
 
     schedule picks the epoch steps: source_first (as built) or oldest_first
     (the steps before it, for study). The study switches carry_phases (phases
-    of the other boundaries run while the carry-in runs) and flush_deferred
-    (the newest boundary's deferred sweep at a flush) apply to source_first.
+    of the other boundaries run while the carry-in runs), ingest_phase (a
+    phase of the newest boundary's parity runs during the ingest, and the
+    source is swept again before its carry-in) and flush_deferred (the newest
+    boundary's deferred sweep at a flush) apply to source_first.
     """
 
     def __init__(self, errors, units=6, depth=None, cap=None, sweeps=2, timing_on=False,
                  skip=None, check=False, rule=component.RULE_SPILL, spill=None, spill_seed=0, watch=(),
-                 schedule="source_first", carry_phases=0, flush_deferred=True):
+                 schedule="source_first", carry_phases=0, ingest_phase=False, flush_deferred=True):
         if schedule not in SCHEDULES:
             raise ValueError(f"unknown schedule {schedule!r}")
         self.schedule = schedule
         self.carry_phases = carry_phases
+        self.ingest_phase = ingest_phase
         self.flush_deferred = flush_deferred
         self.errors = errors
         self.units = units
@@ -196,6 +199,11 @@ class Window:
             parity = previous & 1
             self._epoch_phase(parity, owed, taken, accepting, final, newest, set(), deadline, clock, step)
             parity ^= 1
+            if self.ingest_phase:
+                for _ in range(2):
+                    self._epoch_phase(parity, owed, taken, accepting, final, newest, {newest}, deadline, clock,
+                                      step)
+                    parity ^= 1
             self.deferred = None
             carry_start = max(INGEST_CYCLES, clock["now"])
             carry_cycles, entries = self._carry_in(previous, newest)
