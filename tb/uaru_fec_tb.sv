@@ -619,10 +619,10 @@ module uaru_fec_tb;
     if (owed != 0) begin
       int shown;
       shown = 0;
-      miss($sformatf("block %0d is final with %0d positions where flips and injected errors differ", block, owed));
+      miss($sformatf("block %h is final with %0d positions where flips and injected errors differ", 16'(block), owed));
       foreach (stream.open_difference[key]) begin
         if (int'(key[33:18]) == block && shown < 4) begin
-          $display("      block %0d row %0d column %0d", block, int'(key[17:9]), int'(key[8:0]));
+          $display("      block %h row %0d column %0d", 16'(block), int'(key[17:9]), int'(key[8:0]));
           shown++;
         end
       end
