@@ -66,7 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=three_flips,diagonal",
+      "+test=three_flips,diagonal,capped_workload",
       "+test=inflight,backpressure",
       "+test=stream",
       "+test=zero_block",

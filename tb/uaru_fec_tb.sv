@@ -1353,7 +1353,7 @@ module uaru_fec_tb;
   // the mean.
   localparam int BUSY_CYCLES = 1500;
 
-  task automatic report_throughput(Plan plan);
+  task automatic report_throughput(Plan plan, bit figures = 1'b1);
     real mean;
     int from;
     int last;
@@ -1389,12 +1389,15 @@ module uaru_fec_tb;
       worst = (period > worst) ? period : worst;
       least = (period < least) ? period : least;
     end
+    $display("NOTE steady block period %.1f cycles on average, %0d to %0d, over boundaries %h to %h; aim 2,432, limit 2,560",
+             mean, least, worst, 16'(plan.first + from), 16'(plan.first + last));
+    if (!figures) begin
+      return;
+    end
     $display("FIGURE block_cycles %0d", int'($ceil(mean)));
     $display("FIGURE block_cycles_worst %0d", worst);
     $display("FIGURE block_cycles_least %0d", least);
     $display("FIGURE cut_sweeps %0d", cut_reported);
-    $display("NOTE steady block period %.1f cycles on average, %0d to %0d, over boundaries %h to %h; aim 2,432, limit 2,560",
-             mean, least, worst, 16'(plan.first + from), 16'(plan.first + last));
 
     // Busy window for power: the carry-in into a new boundary starts soon
     // after its ingest, and with the first sweeps after it the units issue
@@ -1512,12 +1515,26 @@ module uaru_fec_tb;
     $display("FIGURE repeated_positions %0d", (streams.size() == 0) ? 0 : streams[0].repeated_in(-1));
   endtask
 
-  // The cap is turned off and then reset, so the stream runs with EPOCH_CAP
-  // at its reset value; its chain is longer than the cap, so epochs are cut
+  // EPOCH_CAP is written and rst_n then restores 2,560. The stream's longest
+  // epoch, whose carry-in comes from a loaded boundary (three entries in
+  // every record, 1,536 to post), is shorter than that, so the first pass
+  // cuts nothing. The second pass runs the same stream with EPOCH_CAP at
+  // 1,700, above the epochs of the zero blocks (1,588 cycles) and below the
+  // end of a loaded carry-in (about 1,806). When the window still has a
+  // free slot the next header is then admitted as soon as the carry-in
+  // target becomes ACTIVE, before its owed sweep can start, so the epochs
+  // of the carry-ins into 0311 and 0313 lose at least that sweep each. Later
+  // long epochs wait for a retire, and their count depends on how far the
+  // target's sweep has got by then.
+  localparam int THREE_FLIPS_CAP = 1700;
+  localparam int THREE_FLIPS_CUTS = 2;
+
   task automatic run_three_flips();
     Plan plan;
-    start_run(60000);
-    send_config(8'h00, 16'd0);
+    Plan capped_plan;
+    int reset_cuts;
+    start_run(90000);
+    send_config(8'h00, 16'(THREE_FLIPS_CAP));
     wait_cycles(4);
     reset_both(8, 1'b1, 1'b0);
     wait_cycles(4);
@@ -1526,9 +1543,40 @@ module uaru_fec_tb;
     send_stream(plan, plan.first, plan.first + plan.count - 1, 1'b1);
     send_flush();
     wait_retired(30000);
-    $display("FIGURE cut_sweeps %0d", cut_reported);
-    if (cut_reported == 0) begin
-      miss("no cut sweep with EPOCH_CAP at its reset value");
+    reset_cuts = cut_reported;
+    if (reset_cuts != 0) begin
+      miss($sformatf("%0d cut sweeps with EPOCH_CAP at its reset value, expected none", reset_cuts));
+    end
+
+    capped_plan = three_flip_plan("three_flips_capped", 16'h0310, 9);
+    current_plan = capped_plan;
+    send_config(8'h00, 16'(THREE_FLIPS_CAP));
+    send_stream(capped_plan, capped_plan.first, capped_plan.first + capped_plan.count - 1, 1'b1);
+    send_flush();
+    wait_retired(30000);
+    $display("FIGURE cut_sweeps %0d", cut_reported - reset_cuts);
+    if (cut_reported - reset_cuts < THREE_FLIPS_CUTS) begin
+      miss($sformatf("%0d cut sweeps with EPOCH_CAP at %0d, expected at least %0d", cut_reported - reset_cuts,
+                     THREE_FLIPS_CAP, THREE_FLIPS_CUTS));
+    end
+  endtask
+
+  // The workload case with EPOCH_CAP at its reset value. At the threshold
+  // rate the cap must cut no sweep.
+  task automatic run_capped_workload();
+    Plan plan;
+    start_run(200000);
+    plan = case_plan(case_name);
+    if (plan == null) begin
+      return;
+    end
+    expect_no_rejects = 1'b0;
+    send_case(plan, 1'b0);
+    wait_retired(40000);
+    report_throughput(plan, 1'b0);
+    $display("FIGURE capped_cut_sweeps %0d", cut_reported);
+    if (cut_reported != 0) begin
+      miss($sformatf("%0d cut sweeps in the workload case with EPOCH_CAP at its reset value", cut_reported));
     end
   endtask
 
@@ -2346,6 +2394,7 @@ module uaru_fec_tb;
         "spill_break": run_spill_break();
         "spill_reset": run_spill_reset();
         "carry_hold": run_carry_hold();
+        "capped_workload": run_capped_workload();
         default: miss($sformatf("unknown test %s", run_name));
       endcase
       end_run();
