@@ -1258,12 +1258,30 @@ module uaru_fec_tb;
     return plan;
   endfunction
 
+  // Places an error whatever the components that see it already hold
+  function automatic void force_error(Plan plan, int block, int row, int column);
+    plan.add(block, row, column);
+    occupied[longint'({block[15:0], row[8:0], column[8:0]})] = 1'b1;
+    row_count[(block << 9) | row] = rows_in(block, row) + 1;
+    column_count[(block << 9) | column] = columns_in(block, column) + 1;
+  endfunction
+
   // A first boundary that may not flip the block before, while every one of
-  // its components sees three errors there and none in its own block, so
-  // every decode of it is rejected for as long as it is resident. Random
-  // errors follow from the second block on.
+  // its components sees three errors there, so every decode of it is
+  // rejected for as long as it is resident. Random errors follow from the
+  // second block on.
+  // Row A of the second block holds three errors (a0 to a2) and the first
+  // block one in column A, so component A of the second boundary sees four.
+  // Component a0 of the third boundary sees only (A, a0) and corrects it in
+  // its first sweep after its carry-in, and the components a1 and a2 wait
+  // for the row with three more errors each. The second boundary's sweep
+  // after that then decodes A, whose updates change both the first and the
+  // third boundary just before the fourth is admitted.
   function automatic Plan blocked_start_plan(string name, int first, int count, int per_block);
     Plan plan;
+    int row;
+    int first_row;
+    int columns [3];
     plan = new(name, first, count, 1'b1);
     plan.clean = 1'b0;
     row_count.delete();
@@ -1276,6 +1294,24 @@ module uaru_fec_tb;
       rows[2] = (rows[1] + 1 + plan_random.below(255)) % 512;
       for (int j = 0; j < 3; j++) begin
         plan.add(first - 1, rows[j], column);
+      end
+    end
+
+    // Relay row of the second block
+    row = plan_random.below(512);
+    first_row = plan_random.below(512);
+    force_error(plan, first, first_row, row);
+    columns[0] = plan_random.below(512);
+    columns[1] = (columns[0] + 1 + plan_random.below(255)) % 512;
+    columns[2] = (columns[1] + 1 + plan_random.below(255)) % 512;
+    for (int i = 0; i < 3; i++) begin
+      force_error(plan, first + 1, row, columns[i]);
+    end
+    for (int i = 1; i < 3; i++) begin
+      int first_column;
+      first_column = plan_random.below(512);
+      for (int j = 0; j < 3; j++) begin
+        force_error(plan, first + 2, columns[i], (first_column + 100 * j) % 512);
       end
     end
     for (int block = first + 1; block < first + count; block++) begin
@@ -1718,22 +1754,23 @@ module uaru_fec_tb;
   // The first boundary of a stream with the zero-block flag sees three errors
   // of the block before in every component. It may not flip them, so each of
   // its decodes is rejected in every sweep. The cap is off, so it is swept
-  // twice in each of the five epochs before the window fills, and its end
-  // record must show the count saturated.
-  // The sixth packet holds its last beat back for 1,500 cycles. Its boundary
-  // stays in INGEST, so no carry-in runs, and the first boundary's final
-  // sweeps share their phases with two other boundaries of its parity. Both
-  // units of a class then decode some of its components.
+  // twice in each of the four epochs, and its end record must show the count
+  // saturated.
+  // A boundary unchanged since its last sweep is not read again, so the
+  // relay row of the plan changes the first and the third boundary just
+  // before the fourth is admitted. The phase that starts at that admission
+  // then reads both, and the halves of the third (the carry-in source) go
+  // first, so the second unit of each class decodes the first boundary. The
+  // flush right after the fourth packet makes the first boundary final
+  // before that phase ends, so this is one of its final sweeps.
   task automatic run_zero_block();
     Plan plan;
     Plan later_plan;
     start_run(160000);
-    plan = blocked_start_plan("zero_block", 16'h0E00, 7, 100);
+    plan = blocked_start_plan("zero_block", 16'h0E00, 4, 100);
     current_plan = plan;
     send_config(8'h00, 16'd0);
-    for (int k = plan.first; k < plan.first + plan.count; k++) begin
-      send_syndromes(plan, k, k == plan.first, 256, -1, (k == plan.first + 5) ? 1500 : -1);
-    end
+    send_stream(plan, plan.first, plan.first + plan.count - 1, 1'b1);
     send_flush();
     wait_retired(30000);
     if (streams.size() == 0 || streams[0].first_rejected != 4095) begin
