@@ -76,7 +76,7 @@
       "+test=bist +sram_stuck_bank=7 +sram_stuck_bit=31 +sram_stuck_value=1",
       "+test=test_clock,spill_flush,carry_hold",
       "+test=s1_undo,threshold",
-      "+test=retire_stall"
+      "+test=retire_stall,end_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -352,7 +352,8 @@ module uaru_fec_tb;
   end
 
   // Retire ready policy
-  // 0 always ready, 1 ready with the given percentage, 2 held off
+  // 0 always ready, 1 ready with the given percentage, 2 held off, 3 ready
+  // one cycle in four
   int retire_policy = 0;
   bit spill_stall = 1'b0;
   int retire_ready_percent = 100;
@@ -362,6 +363,7 @@ module uaru_fec_tb;
     case (retire_policy)
       0: ret_ready = 1'b1;
       1: ret_ready = (retire_random.below(100) < retire_ready_percent);
+      3: ret_ready = (cycle % 4 == 0);
       default: ret_ready = 1'b0;
     endcase
   end
@@ -416,6 +418,8 @@ module uaru_fec_tb;
   int retired_before_reset = -1;
   int young_flips = 0;
   int cut_per_end[$];
+  logic [33:0] flip_order[$];
+  int end_order[$];
 
   int admit_cycles[$];
   real admit_times[$];
@@ -698,6 +702,7 @@ module uaru_fec_tb;
     end
     stream.toggle(block, row, column);
     stream.count_record(block, row, column);
+    flip_order.push_back({block[15:0], row[8:0], column[8:0]});
     flips_retired++;
   endfunction
 
@@ -754,6 +759,7 @@ module uaru_fec_tb;
     cut_reported += cut;
     cut_per_end.push_back(cut);
     end_cycles.push_back(cycle);
+    end_order.push_back(flip_order.size());
     rejected_reported += rejected;
     stream.rejected += rejected;
     if (boundary.number == stream.first) begin
@@ -1194,7 +1200,7 @@ module uaru_fec_tb;
   // decode only after the exact update from j+1, and those three components
   // only after the row's own updates. Boundary j+1 must be the newest of its
   // stream, and the plan must hold no other errors in blocks j-1 to j+1.
-  function automatic void add_relays(Plan plan, int block, int relays);
+  function automatic void add_relays(Plan plan, int block, int relays, int row_limit = 512);
     bit row_used [int];
     bit column_used [int];
     plan.clean = 1'b0;
@@ -1205,7 +1211,7 @@ module uaru_fec_tb;
       // Rows of both parities, so both banks of the slot take updates
       do begin
         row = 2 * plan_random.below(256) + relay % 2;
-      end while (row_used.exists(row));
+      end while (row_used.exists(row) || row >= row_limit);
       row_used[row] = 1'b1;
       for (int i = 0; i < 4; i++) begin
         do begin
@@ -1328,6 +1334,40 @@ module uaru_fec_tb;
           placed++;
         end
         tries++;
+      end
+    end
+    plan.index();
+    return plan;
+  endfunction
+
+  // Three errors in every row and column of the first block, as in
+  // three_flip_plan, except two relay rows below 500 (add_relays). The first
+  // boundary's walk then has three entries in almost every record, and the
+  // relay rows decode only after the second boundary's first sweep.
+  function automatic Plan dense_relay_plan(string name, int first);
+    Plan plan;
+    bit relay_row [int];
+    int multiplier;
+    int offset [3];
+    plan = new(name, first, 2, 1'b1);
+    add_relays(plan, first, 2, 500);
+    foreach (plan.errors[i]) begin
+      if (int'(plan.errors[i][33:18]) == first) begin
+        relay_row[int'(plan.errors[i][17:9])] = 1'b1;
+      end
+    end
+    multiplier = 2 * plan_random.below(256) + 1;
+    offset[0] = plan_random.below(512);
+    offset[1] = (offset[0] + 1 + plan_random.below(255)) % 512;
+    offset[2] = (offset[1] + 1 + plan_random.below(255)) % 512;
+    if (offset[2] == offset[0]) begin
+      offset[2] = (offset[2] + 1) % 512;
+    end
+    for (int row = 0; row < 512; row++) begin
+      if (!relay_row.exists(row)) begin
+        for (int j = 0; j < 3; j++) begin
+          plan.add(first, row, (row * multiplier + offset[j]) % 512);
+        end
       end
     end
     plan.index();
@@ -1520,6 +1560,8 @@ module uaru_fec_tb;
     end_cycles.delete();
     retire_record_cycles.delete();
     ingest_beat_cycles.delete();
+    flip_order.delete();
+    end_order.delete();
   endtask
 
   // Every stream of the run ended and every block checked
@@ -2221,6 +2263,65 @@ module uaru_fec_tb;
     end
   endtask
 
+  // The end record of the first boundary must wait for spills of its own
+  // slot. ret_ready is low from the start until long after the flush, so
+  // the second boundary's two spills fill the output stage, and the relay
+  // rows' eager spills in the first boundary's last sweep stay in the spill
+  // registers. By then the walk has started, and it goes ahead of those
+  // spills whenever its queue holds a record. With ret_ready high one cycle
+  // in four, each record of three flips lasts twelve cycles, longer than a
+  // record read takes, so the queue never runs dry and the spills find no
+  // gap. The walk sends component 511 last, so a flip of a relay row after
+  // the first flip of row 511 is a spill of the first boundary that waited
+  // until its walk was done.
+  task automatic run_end_wait();
+    Plan plan;
+    bit waiting [longint];
+    int row_errors [int];
+    bit waiting_column [int];
+    int first_row_511;
+    int spilled_after;
+    start_run(60000);
+    plan = dense_relay_plan("end_wait", 16'h1400);
+
+    // Positions of the relay rows (four errors) that the first boundary
+    // flips itself, those whose column of the second boundary waits
+    for (int i = plan.block_start[plan.first]; i < plan.block_start[plan.first] + plan.block_size[plan.first]; i++) begin
+      row_errors[int'(plan.errors[i][17:9])]++;
+    end
+    for (int i = plan.block_start[plan.first + 1]; i < plan.block_start[plan.first + 1] + plan.block_size[plan.first + 1]; i++) begin
+      waiting_column[int'(plan.errors[i][17:9])] = 1'b1;
+    end
+    for (int i = plan.block_start[plan.first]; i < plan.block_start[plan.first] + plan.block_size[plan.first]; i++) begin
+      if (row_errors[int'(plan.errors[i][17:9])] == 4 && waiting_column.exists(int'(plan.errors[i][8:0]))) begin
+        waiting[longint'(plan.errors[i])] = 1'b1;
+      end
+    end
+    retire_policy = 2;
+    send_case(plan);
+    wait_cycles(6000);
+    retire_policy = 3;
+    wait_retired(30000);
+
+    first_row_511 = -1;
+    spilled_after = 0;
+    foreach (flip_order[i]) begin
+      if (end_order.size() != 0 && i >= end_order[0]) begin
+        break;
+      end
+      if (first_row_511 < 0 && int'(flip_order[i][33:18]) == plan.first && flip_order[i][17:9] == 9'd511) begin
+        first_row_511 = i;
+      end else if (first_row_511 >= 0 && waiting.exists(longint'(flip_order[i]))) begin
+        spilled_after++;
+      end
+    end
+    $display("FIGURE end_wait_spills %0d", spilled_after);
+    if (spilled_after == 0) begin
+      miss($sformatf("no spilled flip of boundary %h came between its walk and its end record (row 511 at flip %0d)",
+                     16'(plan.first), first_row_511));
+    end
+  endtask
+
   // A stream whose trigger comes while spills wait: a flush, a BIST packet
   // or a numbering break, then a short stream after it
   task automatic spill_trigger_stream(string kind);
@@ -2432,6 +2533,7 @@ module uaru_fec_tb;
         "spill_reset": run_spill_reset();
         "carry_hold": run_carry_hold();
         "capped_workload": run_capped_workload();
+        "end_wait": run_end_wait();
         default: miss($sformatf("unknown test %s", run_name));
       endcase
       end_run();
