@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=three_flips,diagonal,capped_workload",
       "+test=inflight,backpressure",
-      "+test=stream",
+      "+test=stream,threshold_flush",
       "+test=zero_block",
       "+test=malformed,spill_break",
       "+test=reset,spill_reset",

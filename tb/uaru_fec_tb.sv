@@ -1374,6 +1374,65 @@ module uaru_fec_tb;
     return plan;
   endfunction
 
+  // Two relay rows in block j of a case, in rows and columns that hold no
+  // error of the case, with j+1 a zero block and the newest boundary.
+  // Row A has errors a0 to a3 and row B has a1 and b1 to b3. Component a0
+  // of j+1 sees only (A, a0) and corrects it in the first sweep of j+1 after
+  // its carry-in, so A decodes in the sweep of j after that. Component a1
+  // of j+1 sees (A, a1), (B, a1) and two errors of block j+1, so it decodes
+  // only in the next sweep of j+1, and only then can B decode, in a later
+  // sweep of j. Components a2, a3 and b1 to b3 of j+1 see three more errors
+  // each in block j+1 and wait for the rows.
+  function automatic void add_chain(Plan plan, int block);
+    int rows_of [int];
+    int columns_of [int];
+    int row [2];
+    int columns [7];
+    bit taken [int];
+    foreach (plan.errors[i]) begin
+      int key;
+      key = int'(plan.errors[i][33:18]) << 9;
+      rows_of[key | int'(plan.errors[i][17:9])] = 1;
+      columns_of[key | int'(plan.errors[i][8:0])] = 1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      do begin
+        row[i] = plan_random.below(512);
+      end while (taken.exists(row[i]) || rows_of.exists((block << 9) | row[i])
+                 || columns_of.exists(((block - 1) << 9) | row[i]));
+      taken[row[i]] = 1'b1;
+    end
+    taken.delete();
+    for (int i = 0; i < 7; i++) begin
+      do begin
+        columns[i] = plan_random.below(512);
+      end while (taken.exists(columns[i]) || columns_of.exists((block << 9) | columns[i])
+                 || rows_of.exists(((block + 1) << 9) | columns[i]));
+      taken[columns[i]] = 1'b1;
+    end
+
+    // Rows A and B of block j, then what their columns of j+1 see besides
+    for (int i = 0; i < 4; i++) begin
+      plan.add(block, row[0], columns[i]);
+    end
+    plan.add(block, row[1], columns[1]);
+    for (int i = 4; i < 7; i++) begin
+      plan.add(block, row[1], columns[i]);
+    end
+    for (int i = 1; i < 7; i++) begin
+      int first_column;
+      first_column = plan_random.below(512);
+      for (int j = 0; j < ((i == 1) ? 2 : 3); j++) begin
+        plan.add(block + 1, columns[i], (first_column + 100 * j) % 512);
+      end
+    end
+    plan.clean = 1'b0;
+    plan.index();
+    $display("NOTE chain in block %h: row A %0d with columns %0d, %0d, %0d and %0d, row B %0d with columns %0d, %0d, %0d and %0d",
+             16'(block), row[0], columns[0], columns[1], columns[2], columns[3], row[1], columns[1], columns[4],
+             columns[5], columns[6]);
+  endfunction
+
   // Reference model case: first boundary, count, then one error a word
   logic [39:0] case_words [CASE_WORDS];
 
@@ -2322,6 +2381,33 @@ module uaru_fec_tb;
     end
   endtask
 
+  // The reference model's case flush_tail (workload rate, errors up to the
+  // last block but one), with a chain of relay rows (add_chain) added in its
+  // last block with errors, flushed once the carry-in into the newest
+  // boundary has ended and its epoch's sweeps are done. That boundary still
+  // owes the sweep that would open the next epoch, and the flush must give
+  // it before the boundary before it takes its final sweeps. Without it the
+  // model leaves block 0109 with errors, and row B of the chain never
+  // decodes.
+  task automatic run_threshold_flush();
+    Plan plan;
+    int newest;
+    start_run(200000);
+    plan = case_plan("flush_tail");
+    if (plan == null) begin
+      return;
+    end
+    newest = int'(plan.errors[plan.errors.size() - 1][33:18]) + 1;
+    add_chain(plan, newest - 1);
+    expect_no_rejects = 1'b0;
+    current_plan = plan;
+    send_config(8'h00, 16'd0);
+    send_stream(plan, plan.first, newest, 1'b1);
+    wait_cycles(3000);
+    send_flush();
+    wait_retired(40000);
+  endtask
+
   // A stream whose trigger comes while spills wait: a flush, a BIST packet
   // or a numbering break, then a short stream after it
   task automatic spill_trigger_stream(string kind);
@@ -2534,6 +2620,7 @@ module uaru_fec_tb;
         "carry_hold": run_carry_hold();
         "capped_workload": run_capped_workload();
         "end_wait": run_end_wait();
+        "threshold_flush": run_threshold_flush();
         default: miss($sformatf("unknown test %s", run_name));
       endcase
       end_run();
