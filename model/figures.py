@@ -59,7 +59,7 @@ def threshold(pool, rule=component.RULE_SPILL, steps=BISECTION[2], **options):
     return bisect(pool, rule, low, high, steps, options)
 
 
-# epoch steps compared with the steps as built
+# epoch steps compared with the source-first steps
 SCHEDULE_STUDIES = (
     ("oldest boundary's final sweeps first, alone (study)", {"schedule": "oldest_first"}),
     ("one phase of the others while the carry-in runs (study)", {"carry_phases": 1}),
@@ -84,7 +84,7 @@ def threshold_figures(pool, steps):
             print(f"    rate {rate:.7f}  {'pass' if passed else 'fail'}  uncorrected blocks per seed {counts}")
         return low
 
-    print(" epoch steps as built (source's phase first)")
+    print(" source-first epoch steps, the default")
     for rule in component.RULES:
         results[rule] = run(RULE_NAMES[rule], rule, {})
     spill, unlimited = results[component.RULE_SPILL], results[component.RULE_UNLIMITED]
@@ -93,7 +93,7 @@ def threshold_figures(pool, steps):
     for label, options in SCHEDULE_STUDIES:
         study = {rule: run(f"{label}, {RULE_NAMES[rule]}", rule, options)
                  for rule in (component.RULE_SPILL, component.RULE_UNLIMITED)}
-        print(f"    spill rule against the steps as built: {100 * (study[component.RULE_SPILL] / spill - 1):+.1f}%,"
+        print(f"    spill rule against the source-first steps: {100 * (study[component.RULE_SPILL] / spill - 1):+.1f}%,"
               f" against the record without limit of the same steps:"
               f" {100 * (study[component.RULE_SPILL] / study[component.RULE_UNLIMITED] - 1):+.1f}%")
     return results
@@ -125,6 +125,50 @@ def record_figures(pool, rates):
               f" sweeps counted as unchanged {total(component.RULE_SPILL, 'skipped_sweeps')}"
               f" of {total(component.RULE_SPILL, 'skipped_sweeps') + total(component.RULE_SPILL, 'decoded_sweeps')},"
               f" their rejects counted again {total(component.RULE_SPILL, 'repeated_rejects')}")
+
+
+ORDER_STUDIES = (
+    ("source first", {}),
+    ("without the deferred sweep at the flush", {"flush_deferred": False}),
+    ("one phase during the carry-in", {"carry_phases": 1}),
+    ("two phases during the carry-in", {"carry_phases": 2}),
+    ("a phase during the ingest", {"ingest_phase": True}),
+)
+CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def _case_job(arguments):
+    import cases
+    name, options = arguments
+    with open(os.path.join(CASE_DIRECTORY, name + ".err")) as handle:
+        first, boundaries, errors = cases.parse_case(handle.read())
+    result = window.run_stream(errors, first, boundaries, **options)
+    return [block for block in range(first, first + boundaries) if result.residual(block).any()]
+
+
+def _flush_job(arguments):
+    import cases
+    seed, options = arguments
+    return len(cases.uncorrected(cases.flush_errors(seed), cases.FLUSH_BOUNDARIES, **options))
+
+
+def order_figures(pool):
+    import cases
+    names = sorted(name[:-4] for name in os.listdir(CASE_DIRECTORY) if name.endswith(".err"))
+    print("Committed cases under the orders of the sweep control, blocks left with errors")
+    for label, options in ORDER_STUDIES:
+        left = pool.map(_case_job, [(name, options) for name in names])
+        named = ", ".join(f"{name} {' '.join(f'{block:04X}' for block in blocks)}"
+                          for name, blocks in zip(names, left) if blocks)
+        print(f"  {label}: {named or 'every case corrected'}")
+    seeds = list(cases.FLUSH_SEEDS)
+    print(f"Streams of {cases.FLUSH_BOUNDARIES} boundaries at {cases.WORKLOAD_RATE} with errors up to the last block"
+          f" but one, seeds {seeds[0]} to {seeds[-1]}")
+    for label, options in ORDER_STUDIES:
+        counts = pool.map(_flush_job, [(seed, options) for seed in seeds])
+        failing = [count for count in counts if count]
+        print(f"  {label}: {len(failing)} seeds keep errors"
+              + (f", {min(failing)} to {max(failing)} blocks each" if failing else ""))
 
 
 def timeline_run(errors, count, units, depth, cap, **options):
@@ -204,14 +248,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--steps", type=int, default=9)
     parser.add_argument("--workers", type=int, default=2)
-    parser.add_argument("--only", choices=("threshold", "records", "timing"), action="append")
+    parser.add_argument("--only", choices=("threshold", "records", "orders", "timing"), action="append")
     arguments = parser.parse_args()
-    parts = arguments.only or ["threshold", "records", "timing"]
+    parts = arguments.only or ["threshold", "records", "orders", "timing"]
     with Pool(arguments.workers) as pool:
         if "threshold" in parts:
-            thresholds = threshold_figures(pool, arguments.steps)
+            threshold_figures(pool, arguments.steps)
         if "records" in parts:
             record_figures(pool, RECORD_RATES)
+        if "orders" in parts:
+            order_figures(pool)
     if "timing" in parts:
         timing_figures()
 

@@ -475,7 +475,7 @@ def queue_limit_stalls():
 
 @test
 def epoch_cap_cuts():
-    # With the steps as built the walk ends these epochs past 2,560 before a sweep is cut, so a lower cap is taken
+    # With the source-first steps the walk ends these epochs past 2,560 before a sweep is cut, so a lower cap is taken
     errors = cases.three_flip_errors()
     for schedule, cap in (("source_first", 2000), ("oldest_first", window.EPOCH_CAP)):
         result = window.run_stream(errors, cases.FIRST, cases.THREE_FLIPS_BOUNDARIES, timing_on=True, units=4,

@@ -51,7 +51,7 @@ class Window:
     (mandatory), at random, or not at all (keep, every entry stays in an
     unbounded record). Decodes and the flips per block must not depend on it.
 
-    schedule picks the epoch steps: source_first (as built) or oldest_first
+    schedule picks the epoch steps: source_first (the default) or oldest_first
     (the steps before it, for study). The study switches carry_phases (phases
     of the other boundaries run while the carry-in runs), ingest_phase (a
     phase of the newest boundary's parity runs during the ingest, and the
