@@ -3,7 +3,8 @@ Reference model
 
 The reference model in ``model/`` is a Python model of the decoder, written
 from the specification (sections Code, Bank word and Decoding rule) and from
-the plan's rules for the window, the epoch and the carry-in. It has two levels.
+the rules for the window, the epoch and the carry-in (Window store and
+control). It has two levels.
 The component decoder is bit-exact to the bank word and to the outputs of
 ``uaru_locator``. The window runs at transaction level: every sweep phase is
 decoded as one batch, and a cycle model of the bank ports, the update queues
@@ -60,30 +61,120 @@ record without limit has no rule 2 at all. Neither of them spills.
 Window
 ------
 
-Each header starts an epoch, and the model runs these steps in it.
+Each header starts an epoch. By default the model follows the epoch rules of
+the sweep control (Window store and control, section Epoch rules) in these
+steps, which we call the source-first steps.
 
-1. The boundary is written into the lowest free slot from the raw syndromes of
-   its two blocks (ingest, 257 cycles), and its slot's carried flag is
-   cleared. The block before the first boundary of a stream with the
+1. The new boundary n is written into the lowest free slot from the raw
+   syndromes of its two blocks (ingest, 257 cycles), and its slot's carried
+   flag is cleared. The block before the first boundary of a stream with the
    zero-block flag is taken as zero.
-2. When the previous boundary j is resident, the carry-in walks j's records
-   and posts one crossing update into the new boundary for every entry
-   p >= 512. At its end j is carried.
-3. When the window now holds six boundaries, the oldest gets its two final
-   sweeps, alone, starting with the header. It is then retired.
-4. After the carry-in and the oldest's sweeps, every other resident boundary
-   is swept twice in phases that alternate between the new boundary's parity
-   and the other.
-5. The next header is accepted when those sweeps and the retire are done, or,
-   with the cap on and the retire done, when the cap expires. Components not
-   read by then are skipped, and each boundary whose sweep was cut or never
-   started counts one cut sweep.
+2. When the window now holds six boundaries, the oldest is made final.
+3. The first phase has the parity of the carry-in source n-1 and sweeps
+   every resident boundary of that parity. The final boundary n-5 has this
+   parity, so this is its first final sweep.
+4. The carry-in then walks the records of n-1 and posts one crossing update
+   into n for every entry p >= 512. At its end n-1 is carried. Crossing
+   updates into n before that are dropped, because the flips they stand for
+   are held entries of n-1, which the carry-in posts.
+5. Phases then alternate, starting with the parity of n, until every
+   boundary has the sweeps it owes to the epoch. n owes one, and every other
+   resident boundary owes two, the first phase included. The final boundary
+   retires after its second final sweep, and crossing updates into it are
+   dropped from then on.
+6. The next header is accepted when those sweeps and the retire are done,
+   or, with the cap on and the retire done, when the cap expires. Components
+   not read by then are skipped, and every owed sweep that was cut or never
+   started counts as a cut sweep. The final boundary's sweeps are never cut.
 
-A flush, or a boundary number that is not the previous plus one, retires every
-resident boundary oldest first without further sweeps. Crossing updates into an
-absent or retiring boundary are dropped. Because a phase decodes only one
-parity and its updates go only to the other, the decodes of a phase cannot
-interact, so the batch gives the same result as any order within the phase.
+A boundary that is unchanged since its last sweep is counted as swept
+without decoding, as in the sweep control. Unchanged means that no crossing
+update or carry-in update was written into it and its carried flag stayed
+as it was. Such a sweep would reject the same words as the last one and
+commit nothing, so it changes no decode. The model counts these sweeps and
+the rejects that they repeat apart from the decodes (``skipped_sweeps`` and
+``repeated_rejects``), and with ``check=True`` it decodes them anyway and
+checks both.
+
+With the window full, epoch n runs these steps:
+
+========== ========================================================
+step       boundaries
+========== ========================================================
+phase 1    n-1, n-3 and n-5 (final)
+carry-in   n-1 into n
+phase 2    n, n-2 and n-4
+phase 3    n-1, n-3 and n-5, which then retires
+phase 4    n-2 and n-4
+========== ========================================================
+
+Two neighbours j and j+1 have different parities, so no phase sweeps both,
+and a decode of one reaches the other only through crossing updates that a
+later phase reads. In the epoch of j+1, phase 1 sweeps j right before the
+carry-in, phase 2 sweeps j+1 and phase 3 sweeps j again. j+1 owes nothing
+more, so phase 4 leaves it out, and the next epoch opens with the second
+sweep of j+1 as the source. From there phases 2, 3 and 4 alternate between
+the two. Phase 1 of every epoch has the parity of phase 4 of the epoch
+before, and every boundary that it sweeps besides the source was swept in
+that phase 4 with no phase of the other parity since. It is therefore
+unchanged and decodes nothing. Each pair is thus decoded in the order j,
+carry-in, j+1, j, j+1, j and so on until j retires. The final boundary
+keeps this order too. Phase 1 finds it unchanged, phase 3 decodes it after
+phase 2 has swept its successor, and the updates of phase 4 into it are
+dropped. The cases check this order on every run without a margin, timing
+or study switch (``check_pair_order``).
+
+A flush, or a boundary number that is not the previous plus one, starts
+after the last epoch's sweeps. The phases keep alternating, every boundary
+keeps the sweeps it still owes, and the newest owes its deferred sweep
+again. The oldest is made final, gets two final sweeps in phases of its
+parity and retires, then the next, until the window is empty. The newest
+pair is therefore decoded n-1, carry-in, n, n-1, n (the deferred sweep),
+n-1 (final), n (final). The other boundaries get their final sweeps as a
+wave from the oldest, each after its predecessor's. In the sweep control a
+flush can also start during the last epoch, and the newest then owes two
+sweeps in that epoch, which gives the newest pair the same order.
+
+Crossing updates into an absent or retired boundary are dropped. Because a
+phase decodes only one parity and its updates go only to the other, the
+decodes of a phase cannot interact, so the batch gives the same result as
+any order within the phase.
+
+The window takes these study options, which change the order only:
+
+============================ =====================================================
+option                       steps
+============================ =====================================================
+``schedule="oldest_first"``  the steps before the epoch rules. The oldest
+                             boundary gets its two final sweeps alone, starting
+                             with the header, and retires. The carry-in follows
+                             the ingest, every other boundary is swept twice in
+                             phases that alternate from the parity of n, and a
+                             flush retires every boundary without sweeps.
+``carry_phases=k``           k phases of the other boundaries run while the
+                             carry-in runs. They leave out n-1 and n, and the
+                             phase of n's parity follows them.
+``ingest_phase=True``        after phase 1 a phase of n's parity without n runs
+                             while the ingest runs, and the source's parity is
+                             swept again before the carry-in.
+``flush_deferred=False``     a flush without the newest boundary's deferred
+                             sweep.
+============================ =====================================================
+
+The sweep control does not keep the model's order exactly. Phases of other
+boundaries run while the carry-in runs, so how many phases fall between two
+sweeps of the other pairs depends on the carry-in's length
+(``carry_phases``). Since the carry-in follows any sweep of its source, the
+phase of n's parity that runs while the ingest runs comes before the
+source's sweep (``ingest_phase``, as seen in the workload run described in
+Window store and control, section Epoch rules). In steady state phase 1 then
+finds every boundary unchanged, and the order of the pairs is the model's
+again, but
+the final boundary's second final sweep comes before the carry-in, so every
+boundary retires two phases earlier than in the model. At a flush the
+newest boundary's deferred sweep then follows its first sweep with no sweep
+of n-1 in between and decodes nothing. The measured effect of both is given
+under Threshold and Test cases.
 
 The model does not know when a unit's spill register is free, so the
 ``spill`` option says how it is taken:
@@ -126,20 +217,29 @@ held with its whole pipeline.
 
 The work of a phase is cut into bank halves of 128 components. A free unit
 takes the next half whose bank no other unit is reading, lower halves first.
-The carry-in reads the two words at one address per cycle and posts through
-the same queues. The walk of the oldest boundary takes the larger of 512
-cycles and one cycle per record left, plus 3 cycles of latency. Spilled
-entries are counted per epoch but take no cycles of the port in the model.
-The port serves the walk ahead of every spill except that of a held unit
-(Window store and control, section Retire port), and the model has no held
-unit, because the port never stalls. Crossbar conflicts other than the one
-grant per bank are not modelled.
+A boundary counted as unchanged takes no reads, and a phase that reads
+nothing takes 4 cycles. The carry-in reads the two words at one address per
+cycle and posts through the same queues. The walk of the final boundary
+takes the larger of 512 cycles and one cycle per record left, plus 3 cycles
+of latency. Spilled entries are counted per epoch but take no cycles of the
+port in the model. The port serves the walk ahead of every spill except that
+of a held unit (Window store and control, section Retire port), and the
+model has no held unit, because the port never stalls. Crossbar conflicts
+other than the one grant per bank are not modelled.
 
-The RTL window schedules in more detail than this (see the window
-description): it interleaves the oldest boundary's final sweeps with phases of
-the other parity, and its carry-in reads one record per cycle. The cases that
-the testbench expects to be corrected therefore carry a margin, described
-below.
+The phases run one after another. The carry-in starts at the later of the
+ingest's end and the end of phase 1, and phase 2 starts when the carry-in
+has ended. The walk of the final boundary starts after its second final
+sweep and runs while phase 4 runs. The model does not run phases of other
+boundaries while the carry-in or the ingest runs, as the sweep control does,
+and in the sweep control the carry-in starts as soon as the source's banks
+are written, not at the end of the phase. The model's epochs are therefore
+long when the carry-in is long. With ``carry_phases`` set, those phases run
+from the carry-in's start, and the next phase starts at the later of their
+end and the carry-in's end, without the bank ports that the two share. The
+carry-in of the sweep control also reads one record per cycle. The cases
+that the testbench expects to be corrected therefore carry a margin,
+described below.
 
 Running the model
 -----------------
@@ -147,16 +247,16 @@ Running the model
 ================== ============================================================
 command            what it does
 ================== ============================================================
-make cases         regenerates the eight case files in ``tests/cases/``
-                   (about 90 s on four workers)
+make cases         regenerates the eleven case files in ``tests/cases/``
+                   (64 s on four workers)
 make model-check   runs the self-tests, regenerates the cases under
                    ``build/model/cases`` and compares them with the committed
                    files, which must be exactly the cases in ``MODEL_CASES``
-make model-report  prints the figures below (2 min 39 s on four workers)
+make model-report  prints the figures below (5 min 33 s on four workers)
 ================== ============================================================
 
 ``make cases`` first runs the threshold bisection of the spill rule and stops
-if its first failing rate is no longer the workload rate.
+if its threshold has moved more than two grid steps from the workload rate.
 
 The self-tests decode every single error, 4,000 random double and triple
 errors (with position 1023 among them) and 2,500 quadruples that must be
@@ -164,7 +264,17 @@ rejected. They compare the decoder with an independent table decoder on 1,500
 random syndromes and 750 error patterns of one to five errors, and check the
 merge order, the update words, the zero-start rule, the syndrome invariant,
 stream start, flush and numbering break, the 15-cycle loop, the queue limit
-and the epoch cap.
+and the epoch cap under both schedules.
+
+For the epoch steps they run a stream of the kind of ``flush_tail`` (seed 1,
+twelve boundaries at the workload rate) with ``check=True``. It must be
+corrected, its pairs must be decoded in the order given under Window, every
+epoch must sweep the newest boundary once after its carry-in and every other
+boundary twice, and every boundary must get two final sweeps, at the flush
+too. On another stream every sweep counted as unchanged must commit nothing
+and reject as many decodes as the last real sweep. The cycle model must start
+the carry-in after the ingest and phase 1 and the walk after the second final
+sweep.
 
 For the spill they check rule 2 and the spill on 14 words whose outcome is
 written out by hand (held and free entries, carried or not, register free or
@@ -182,8 +292,12 @@ with the three-entry rule and with a decoder that never sees the carried
 flag, the spill-timing check with the three-entry rule (whose decodes do
 depend on the spill), the record check with a spill of four held entries, and
 the syndrome invariant, the zero-block flag rule, the output order and the
-case file parser with a corrupted input. The other checks, the 3,000 random
-words among them, have no such run.
+case file parser with a corrupted input. The pair order must fail without the
+deferred sweep at the flush, with two phases of the others during the
+carry-in and with the oldest-first steps, the sweep count with the
+oldest-first steps, and the unchanged sweeps with a window that forgets every
+change after each phase. The other checks, the 3,000 random words, the cap
+and the cycle model's timeline among them, have no such run.
 
 Test cases
 ----------
@@ -211,8 +325,16 @@ lie on blocks first to first + n - 2 at most. Every case starts at boundary
 ============ ==== ========== ========== ======= ==================================
 case         seed rate       boundaries bytes   the model
 ============ ==== ========== ========== ======= ==================================
-workload     21   0.004418   24         239,939 corrects every block, also with
+workload     21   0.004418   24         239,913 corrects every block, also with
                                                 one sweep less
+workload_b   22   0.004418   24         242,245 corrects every block, also with
+                                                one sweep less
+workload_c   24   0.004418   24         241,728 corrects every block, also with
+                                                one sweep less
+flush_tail   1    0.004418   12         139,845 corrects every block, not with
+                                                one sweep less; without the
+                                                deferred sweep at the flush it
+                                                leaves block 0109
 threshold    1    0.0035     24         193,542 corrects every block, also with
                                                 one sweep less; the three-entry
                                                 record leaves block 0108
@@ -231,19 +353,59 @@ three_flips  21   (0.00313)  16         135,575 corrects every block at 4, 6 and
 diagonal     31   (0.00266)  12         84,809  corrects every block
 ============ ==== ========== ========== ======= ==================================
 
-One sweep less means three more runs: without the first sweep after a
-boundary's carry-in, without its last sweep before its final epoch, and
-without its final sweeps. A case passes only when all four runs correct every
-block.
+One sweep less means three more runs: without the newest boundary's sweep in
+the epoch of its carry-in, without a boundary's second sweep in the epoch
+before its final one, and without the final sweeps, at the flush too. A case
+passes only when all four runs correct every block.
 
 ``workload`` has errors on its first 19 blocks and 5 zero blocks after them,
 so that every block with errors stays in the window for its whole life before
-the flush. Its rate is the first rate above the spill rule's threshold on the
-bisection grid (see Threshold), and its seed is the first from 1 up that
-passes with one sweep less. Seeds 1 to 20 each leave a block with errors in
-at least one of the four runs. ``threshold`` is built the same way at 0.0035, between the two
-thresholds, and its seed is the first for which the three-entry record also
-leaves a block with errors.
+the flush. Its rate is the specification's threshold workload. It was the
+first failing rate of the spill rule's bisection with the oldest-first steps,
+and with the source-first steps the model corrects it (see Threshold).
+``workload_b`` and ``workload_c`` are built the same way for more figures of
+the block period. The three seeds are the first from 21 up that pass with one
+sweep less, which gives 21, 22 and 24. The scan starts at 21, the first seed
+from 1 up that passed with the oldest-first steps, so that ``workload`` stays
+the case that the block period is measured on. With the source-first steps seeds
+3, 8, 11, 12, 13, 15 and 19 pass too. ``threshold`` is built the same way at
+0.0035, between the two thresholds, and its seed is the first from 1 up for
+which the three-entry record also leaves a block with errors. That is still
+seed 1, where the three-entry record leaves block 0108 and the spill rule
+corrects every block in all four runs.
+
+``flush_tail`` ends with a flush while errors remain in its newest blocks. It
+has errors on blocks 0100 to 010A, and only its last block is zero. Its seed
+is the first from 1 up that the model corrects and that leaves a block with
+errors without the newest boundary's deferred sweep at the flush
+(``flush_deferred=False``). When the flush starts, 110 errors are left in
+blocks 0107 to 010A, and without the deferred sweep block 0109 keeps some.
+The case has no margin, since with one sweep less the model leaves blocks
+0107 to 010A.
+
+The end of a stream is sensitive to the order. The report runs every
+committed case and the streams of seeds 1 to 49 built like ``flush_tail``
+under the orders of the study options:
+
+=================================== ============================ ===============
+order                               committed cases, blocks      seeds of 49
+                                    left with errors             that keep
+                                                                 errors
+=================================== ============================ ===============
+source first                        none                         3
+without the deferred sweep at the   ``flush_tail`` 0109          24
+flush
+one phase during the carry-in       ``flush_tail`` 0107, 0108    28
+two phases during the carry-in      none                         11
+a phase during the ingest           ``flush_tail`` 0107 to 010A  49 (2 to 9
+                                                                 blocks each)
+=================================== ============================ ===============
+
+Every other case is corrected under every order. With the phase during the
+ingest, which is the order of the sweep control since the carry-in follows
+any sweep of its source, the deferred sweep decodes nothing at the flush
+(see Window), and every such stream keeps errors. The testbench can
+therefore find ``flush_tail`` uncorrected.
 
 The next three cases are built from stall grids. A grid takes four rows of one
 block and puts errors into the same three columns of each, and each row gets
@@ -309,63 +471,82 @@ A run is 30 blocks of independent errors followed by 5 zero blocks, six slots,
 two sweeps per epoch and no cap, for seeds 1, 2 and 3. The error patterns of
 one seed are nested in the rate, so the bisection is monotone per seed. It
 halves the range from 0.001 to 0.008 nine times, on rates rounded to seven
-decimals.
+decimals. One bisection took 6 to 18 s on four workers.
 
-=============================== ============================ ================
-decoder                         every block corrected up to  first failure
-=============================== ============================ ================
-spill rule (as built)           0.0044043 (1,155 errors per  0.0044180
-                                block)
-three-entry record (study)      0.0023945 (628 errors per    0.0024081
-                                block)
-record without limit (study)    0.0044043                    0.0044180
-=============================== ============================ ================
+=========================================== ========================= =============
+epoch steps and decoder                     every block corrected up  first failure
+                                            to
+=========================================== ========================= =============
+source first, spill rule                    0.0044317 (1,162 errors   0.0044453
+                                            per block)
+source first, three-entry record (study)    0.0023945 (628)           0.0024081
+source first, record without limit (study)  0.0044317                 0.0044453
+oldest first (study), spill rule            0.0044043 (1,155)         0.0044180
+oldest first (study), record without limit  0.0044043                 0.0044180
+one phase during the carry-in (study)       0.0044317                 0.0044453
+two or three phases during the carry-in     0.0044863 (1,176)         0.0045000
+(study)
+phase during the ingest (study)             0.0043906 (1,151)         0.0044043
+=========================================== ========================= =============
 
-The spill rule reaches the same threshold as the record without limit. Both
-fail first at 0.0044180 with one block of seed 1 and one of seed 2. The
-record without limit was 12 entries wide in the runs before the spill, and
-now grows as far as a record needs, which moved neither figure.
+The study rows below the record without limit use the spill rule, and each
+gave the same figures with the record without limit. With the source-first
+steps the spill rule reaches the record without limit, at 0.0044317. That
+is 0.6% above the figure of both with the oldest-first steps (0.0044043).
+The workload rate 0.004418 now passes on all three seeds, and the first
+failure moved one grid step up, to 0.0044453 with three blocks of seed 1.
 
-With the three-entry record the failure is a floor, not a waterfall: from
-0.0025 to 0.0029 one block in 90 is left with errors. In the failing run at
-0.00275 (seed 2) a word with seven errors miscorrected three positions and
-filled its record. The crossing words then repaired those three bits and most
-of its true errors, which left one true error whose decode needed a fourth
-entry. Its crossing word had also filled its record the same way, so both
-rejected the same bit to the end.
+The orders of the sweep control move the figure both ways. With one phase
+of the others during the carry-in it stays, and with two or three it rises
+by 1.2%. With the phase during the ingest, where every boundary retires two
+phases earlier (see Window), it falls by 0.9% to 0.0043906, which is 0.3%
+below the oldest-first steps. At 0.004418 that order leaves 7 blocks of
+seed 1 and 4 of seed 2 with errors.
+
+With the three-entry record the failure is a floor, not a waterfall: at
+0.00275, 0.0025312 and 0.0024218 one block of seed 2 is left with errors. In
+the failing run at 0.00275 with the oldest-first steps, a word with seven
+errors miscorrected three positions and filled its record. The crossing
+words then repaired those three bits and most of its true errors, which left
+one true error whose decode needed a fourth entry. Its crossing word had
+also filled its record the same way, so both rejected the same bit to the
+end.
 
 Rule 2 and the spill
 ~~~~~~~~~~~~~~~~~~~~
 
 For each rule, the decodes rejected by rule 2 and the blocks left with
-errors, summed over seeds 1, 2 and 3 (90 blocks):
+errors, summed over seeds 1, 2 and 3 (90 blocks), with the source-first steps.
+The rejects of sweeps counted as unchanged are not in these counts.
 
 ========= ============== ============== ============== ============== ==============
 rate      rejects, spill rejects, three left, spill    left, three    left, no limit
 ========= ============== ============== ============== ============== ==============
-0.00239   0              125            0              0              0
-0.00300   0              503            0              3              0
-0.00350   0              1,662          0              8              0
-0.00400   0              4,791          0              17             0
-0.00420   2              9,016          0              53             0
-0.00440   0              17,451         0              80             0
-0.00460   0              25,632         63             88             63
+0.00239   0              74             0              0              0
+0.00300   0              334            0              3              0
+0.00350   0              1,145          0              8              0
+0.00400   0              3,552          0              17             0
+0.00420   2              6,661          0              52             0
+0.00440   0              12,961         0              80             0
+0.00460   0              17,703         53             88             53
 ========= ============== ============== ============== ============== ==============
 
-The spill rule's entries in the same runs:
+The spill rule's entries in the same runs, and how many of their 1,101
+sweeps were counted as unchanged:
 
-========= ============ ================== ================================
-rate      spilled      left for the walks commits that merge more than
+========= ============ ================== ================ ================
+rate      spilled      left for the walks commits that     sweeps counted
+                                          merge more than  as unchanged
                                           three entries
-========= ============ ================== ================================
-0.00239   7,652        49,391             52
-0.00300   16,156       56,571             193
-0.00350   29,320       57,846             479
-0.00400   52,134       52,075             957
-0.00420   67,784       45,933             1,258
-0.00440   91,729       36,250             1,634
-0.00460   124,673      25,770             1,458
-========= ============ ================== ================================
+========= ============ ================== ================ ================
+0.00239   7,652        49,391             52               764
+0.00300   16,156       56,571             193              703
+0.00350   29,320       57,846             479              643
+0.00400   52,134       52,075             957              570
+0.00420   67,784       45,933             1,258            516
+0.00440   91,735       36,236             1,633            424
+0.00460   123,741      25,687             1,447            290
+========= ============ ================== ================ ================
 
 Rule 2 rejects only decodes of a boundary that is not yet carried, and only
 2 did so over all these runs. At 0.00460 the spill rule leaves as many blocks
@@ -373,86 +554,105 @@ with errors as the record without limit. The entries walked are those left
 in the records at the final walks of all 105 boundaries. They are mostly
 entries of 512 and above that were held until the carry-in and not decoded
 again, and they fall with the rate because fewer entries are committed while
-their boundary is the newest (see the carry-in entries below). The oldest boundary's second final
-sweep committed nothing in any of these runs. Run alone, it cannot, because
-no neighbour is decoded between the two sweeps.
+their boundary is the newest (see the carry-in entries below). At the
+workload rate more than a third of all sweeps find their boundary unchanged,
+most of them in phase 1 and the final boundary's first final sweep.
 
 Epoch timeline
 ~~~~~~~~~~~~~~
 
 Cycles after the header, mean over the 29 epochs with a full window (maximum
 in parentheses), for the workload's seed 21 at its rate, with the cap off,
-unbounded queues and every spill register free.
+unbounded queues and every spill register free. The last column is the
+oldest-first steps at four units.
 
-==================================== ============ ============ ============
-step, rate 0.004418                  4 units      6 units      8 units
-==================================== ============ ============ ============
-ingest into the empty slot           257          257          257
-carry-in entries                     382 (518)    382 (518)    382 (518)
-ingest and carry-in end              700 (804)    700 (804)    700 (804)
-oldest boundary's two sweeps end     532          532          532
-entries spilled in the epoch         937 (1334)   937 (1334)   937 (1334)
-records of the final walk            390 (571)    390 (571)    390 (571)
-port records, spills and walk        1326 (1718)  1326 (1718)  1326 (1718)
-end of the final walk                1049 (1106)  1049 (1106)  1049 (1106)
-one sweep phase of the others        413 (712)    357 (712)    357 (712)
-their two sweeps end                 2354 (2555)  2131 (2418)  2131 (2418)
-next header accepted                 2354 (2555)  2131 (2418)  2131 (2418)
-==================================== ============ ============ ============
+===================================== ============ ============ ============ ============
+step, rate 0.004418                   4 units      6 units      8 units      oldest first
+===================================== ============ ============ ============ ============
+ingest into the empty slot            257          257          257          257
+source's phase ends, carry-in starts  311 (331)    311 (331)    311 (331)    257
+carry-in entries                      382 (518)    382 (518)    382 (518)    382 (518)
+carry-in ends                         754 (870)    754 (870)    754 (870)    700 (804)
+final boundary's sweeps end           1650 (2084)  1559 (2079)  1559 (2079)  532
+entries spilled in the epoch          945 (1641)   945 (1641)   945 (1641)   937 (1334)
+records of the final walk             390 (571)    390 (571)    390 (571)    390 (571)
+port records, spills and walk         1335 (1981)  1335 (1981)  1335 (1981)  1326 (1718)
+end of the final walk                 2167 (2599)  2077 (2594)  2077 (2594)  1049 (1106)
+one sweep phase                       365 (905)    342 (907)    342 (907)    413 (712)
+sweeps end                            1928 (2403)  1837 (2398)  1837 (2398)  2354 (2555)
+next header accepted                  2167 (2599)  2077 (2594)  2077 (2594)  2354 (2555)
+===================================== ============ ============ ============ ============
+
+With the source-first steps the final walk sets the epoch. It starts after the
+second final sweep in phase 3, which the model runs after the carry-in, and
+it takes at least 515 cycles. The sweeps end earlier, at 1,928 cycles on
+average at four units against 2,354 with the oldest-first steps, since
+phase 1 mostly sweeps the source alone and every sweep counted as unchanged
+takes no reads. In the sweep control, phases of the other boundaries run
+while the carry-in runs, so the second final sweep and the walk can start
+earlier than here (see Cycle model).
 
 The records of the final walk count the end record. The walk sends 389
 entries on average and 570 at most, so it mostly takes its minimum of 512
 cycles. With the record kept whole the same run walks 1,231 entries on
-average and 1,327 at most. The port carries 1,326 records per epoch on
-average and 1,718 at most, well below the epoch's length.
+average and 1,327 at most. The port carries 1,335 records per epoch on
+average and 1,981 at most, below the epoch's length.
 
 A position can now be sent twice, as a flip and later its undo. At 0.004418
 the run sent 42,827 flip records for the 30 blocks, and 8,206 of them form
-4,103 such pairs (137 per block). With the record kept whole, as before the
-spill, the same decodes give 1,341 pairs, which are undos by the crossing
-component. At 0.00458 (about 1,200 errors per block) the run sent 50,458
-records with 7,360 pairs, against 1,888 with the record kept whole, the
-final walk sends 286 entries on average against 1,303, and the next header is accepted after 2,311 (2,726) cycles at four units and 2,082
-(2,592) at six and eight.
+4,103 such pairs (137 per block), the same as with the oldest-first steps.
+With the record kept whole, as before the spill, the same decodes give 1,341
+pairs, which are undos by the crossing component. At 0.00458 (about 1,200
+errors per block) the run sent 50,438 records with 7,351 pairs, against
+1,883 with the record kept whole, and the final walk sends 286 entries on
+average against 1,303. The next header is then accepted after 2,183
+(2,612) cycles at four units and 1,980 (2,492) at six.
 
-Six and eight units give the same figures, because a phase is then limited by
-the bank ports. A phase with three boundaries reads six banks and one with two
-reads four, so each needs at least 256 cycles plus the own writes, against
-about 170 if the units set the rate. Four units stay within 2,560 cycles here,
-but the mean of 2,354 is close to the 2,432 that the window aims at, and some
-epochs are longer. These figures use unbounded queues, and a queue of two
-entries adds about 200 cycles at four units (see Update queues).
+Six and eight units give nearly the same figures, because a phase is then
+limited by the bank ports. A phase with three boundaries reads six banks and
+one with two reads four, so each needs at least 256 cycles plus the own
+writes, against about 170 if the units set the rate. Four units stay within
+2,560 cycles here on average, and the longest epoch takes 2,599. These
+figures use unbounded queues, and a queue of two entries adds about 215
+cycles at four units (see Update queues).
 
-With three errors in every word (``three_flips``, queue depth 16) the heavy
-epochs carry in and retire 1,536 entries. Every flip of that case is committed
-at 512 or above by the newest boundary and is held, so nothing is spilled.
+With three errors in every word (``three_flips``, queue depth 16) every
+other epoch carries in and retires 1,536 entries. Every flip of that case is
+committed at 512 or above by the newest boundary and is held, so nothing is
+spilled. The carry-in alone ends at cycle 1,868, because both of the new
+boundary's banks take one read-modify-write every two cycles. With the
+source-first steps the walk of 1,537 records starts after the second final
+sweep, which follows that carry-in, so the heavy epochs end at up to 3,940
+cycles with the walk and no phase starts after a cap of 2,560.
 
 =========== =========================== ================================
 units       cap off: header accepted    cap 2,560: header accepted, cuts
 =========== =========================== ================================
-4           2578 (3188)                 2281 (2560), 36 cut sweeps
-6           2372 (2932)                 2203 (2560), 36 cut sweeps
-8           2372 (2932)                 2203 (2560), 36 cut sweeps
+4           2859 (3940)                 2859 (3940), no cut sweep
+6           2859 (3940)                 2859 (3940), no cut sweep
+8           2859 (3940)                 2859 (3940), no cut sweep
 =========== =========================== ================================
 
-The carry-in of 1,536 entries alone ends at cycle 1,868, because both of the
-new boundary's banks take one read-modify-write every two cycles. The case is
-corrected in every one of these runs.
+With the oldest-first steps the same case took 2,578 (3,188) cycles at four
+units with the cap off and cut 36 sweeps at the cap. The case is corrected in
+every one of these runs. A self-test takes a cap of 2,000 to see the cut
+with the source-first steps.
 
 Update queues
 ~~~~~~~~~~~~~
 
 Updates waiting per bank (arrived and not yet granted, sampled every cycle in
 the sweeps on every bank that takes crossing updates), seed 21, unbounded
-queues.
+queues, source-first steps. A sweep counted as unchanged takes no cycles, so
+fewer quiet cycles are sampled than with the oldest-first steps.
 
 ======================= ================= ============= =========
 load                    99th percentile   99.9th        maximum
 ======================= ================= ============= =========
-0.004418, 4 units       5                 66            77
-0.004418, 6 and 8 units 6                 67            77
-0.00458, 4 units        8                 53            75
-0.00458, 6 units        8                 56            75
+0.004418, 4 units       16                119           135
+0.004418, 6 and 8 units 29                154           169
+0.00458, 4 units        10                88            101
+0.00458, 6 units        19                108           124
 ======================= ================= ============= =========
 
 The high tail comes from phases in which many decodes commit flips into one
@@ -461,18 +661,18 @@ neighbour. Mean epoch length at the workload rate against queue depth:
 ===== ======================== ========================
 depth 4 units: mean (maximum)  6 units: mean (maximum)
 ===== ======================== ========================
-2     2550 (2893)              2351 (2741)
-4     2405 (2707)              2187 (2513)
-8     2368 (2635)              2143 (2439)
-16    2357 (2593)              2133 (2456)
-none  2354 (2555)              2131 (2418)
+2     2382 (2902)              2310 (2851)
+4     2245 (2775)              2180 (2766)
+8     2190 (2690)              2117 (2706)
+16    2171 (2649)              2087 (2670)
+none  2167 (2599)              2077 (2594)
 ===== ======================== ========================
 
-At this rate the depth matters more than it did at 0.00239. With four units
-and a depth of 2 the mean epoch is 2,550 cycles and the longest 2,893, past
-the 2,560 limit, while a depth of 8 is within 1% of an unbounded queue. The
-carry-in is held by any queue because it posts faster than a bank drains, so
-its length is set by the drain rate rather than by the depth.
+With four units and a depth of 2 the mean epoch is 2,382 cycles and the
+longest 2,902, past the 2,560 limit, while a depth of 8 is within 1% of an
+unbounded queue. The carry-in is held by any queue because it posts faster
+than a bank drains, so its length is set by the drain rate rather than by
+the depth.
 
 Limits of the model
 -------------------
@@ -481,6 +681,8 @@ The model does not cover malformed packets, configuration writes, BIST,
 resets, or back-pressure on the retire port. With the port never stalled no
 unit is held for a mandatory spill, and with every register free the spill
 figures give the most that can be spilled. Spilled entries take no port cycles
-in the model. It runs the oldest boundary's final sweeps alone, before the
-other boundaries' sweeps, and does not let the other sweeps start during the
-carry-in. The threshold rests on three seeds of 30 blocks.
+in the model. It runs its phases one after another and lets no phase run
+during the ingest or the carry-in, except in the study options, so its
+epochs are not those of the sweep control (see Cycle model). A flush starts
+after the last epoch's sweeps. The threshold rests on three seeds of 30
+blocks.
