@@ -67,7 +67,7 @@ Runs are selected by ``+test=NAME``, and a comma-separated list runs them in
 order. Each run resets the block, reseeds the generators from its own name
 and clears the scoreboard's counts, so it drives and judges the same alone
 or in a list. Sign-off allows twelve entries, so its list in ``design.json``
-joins the twenty runs into twelve, and ``make bench`` runs that same list.
+joins the twenty-three runs into twelve, and ``make bench`` runs that same list.
 
 Timing a trigger into a spill
 -----------------------------
@@ -176,11 +176,21 @@ changes the random draws. The case files come from the reference model
      - window store, Final sweeps, retire and the epoch, and Record spill;
        R2, S10, S11, S12, S13
    * - three_flips
-     - EPOCH_CAP written to zero and then ``rst_n`` pulsed, then nine
+     - EPOCH_CAP written to 1,700 and then ``rst_n`` pulsed, then nine
        boundaries whose blocks alternate between three errors in every row
-       and column and none, so every word starts with three errors.
-     - Cut sweeps are counted, which shows EPOCH_CAP at its reset value.
-     - R2; interface, Resets at the ports (EPOCH_CAP after reset)
+       and column and none, so every word starts with three errors. After a
+       flush, EPOCH_CAP is written to 1,700 and the same kind of stream runs
+       again.
+     - No cut sweep in the first stream, which shows EPOCH_CAP back at its
+       reset value, and at least two in the second.
+     - R2; interface, Resets at the ports (EPOCH_CAP after reset) and
+       Configuration registers
+   * - capped_workload
+     - The case ``workload`` with EPOCH_CAP at its reset value, back to back,
+       ending in a flush.
+     - No cut sweep. Prints the block period as a note and
+       ``capped_cut_sweeps``.
+     - R2; specification, Sizing and RTL freeze (the limit of 2,560 cycles)
    * - diagonal
      - Nine boundaries with errors on short diagonals next to the main one,
        alternately two and one per row and column, so the two words that
@@ -213,16 +223,19 @@ changes the random draws. The case files come from the reference model
      - R4, S2, S3, S6, S8; specification, Decoding rule; interface, Ingest
        packets (numbering and zero-block flag)
    * - zero_block
-     - EPOCH_CAP off, then seven boundaries from 0x0E00 with the zero-block
-       flag, while block 0x0DFF holds three errors in every column. The sixth
-       packet holds its last beat back for 1,500 cycles. After the flush the
-       window stays idle for 66,000 cycles, then a stream of two boundaries
-       follows.
+     - EPOCH_CAP off, then four boundaries from 0x0E00 with the zero-block
+       flag, while block 0x0DFF holds three errors in every column, and a
+       relay row in blocks 0x0E00 to 0x0E02 that changes the first and the
+       third boundary just before the fourth is admitted. A flush follows
+       the fourth packet at once, so the first boundary is final in the
+       phase that reads it, with the third (the carry-in source) first and
+       the first on units 2 and 3. After the flush the window stays idle
+       for 66,000 cycles, then a stream of two boundaries follows.
      - Nothing of block 0x0DFF is flipped, and the first end record counts
        exactly 4,095 rejected decodes. The stream after the idle time is
        corrected.
-     - specification, Decoding rule (rule 3); interface, Retire records
-       (saturating count); the epoch timer's saturation
+     - specification, Decoding rule (rule 3) in every unit; interface,
+       Retire records (saturating count); the epoch timer's saturation
    * - malformed
      - Unknown types, short and long syndrome packets, a header inside a
        packet, stray payload beats, configuration writes to unknown
@@ -274,8 +287,20 @@ changes the random draws. The case files come from the reference model
      - The case ``threshold`` (rate 0.0035, 24 boundaries), which the
        reference model's three-entry record leaves with errors in block
        0108. EPOCH_CAP off.
-     - Every block corrected. Prints the rejected decodes.
+     - Every block corrected, which the three-entry record does not do (see
+       Seen to fail). Prints the rejected decodes.
      - S1, S10, S11
+   * - threshold_flush
+     - The case ``flush_tail`` (rate 0.004418, boundaries 0100 to 010B,
+       errors up to 010A) with a chain of relay rows added in blocks 010A
+       and 010B, EPOCH_CAP off, and a flush 3,000 cycles after the last
+       packet, when the carry-in into 010B has ended and its epoch's sweeps
+       are done.
+     - Every block corrected. The model leaves block 0109 with errors
+       without the newest boundary's deferred sweep at the flush, and row B
+       of the chain decodes only after that sweep.
+     - window store, Final sweeps, retire and the epoch (the flush and
+       the deferred sweep); interface, Flush in mid-stream
    * - carry_hold
      - The case ``carry_hold``: four components of boundary 0102 commit one
        free and two held entries before its carry-in, and a wrong triple of
@@ -294,6 +319,15 @@ changes the random draws. The case files come from the reference model
        count the same cut sweeps at every end record. Six stalls must fall
        into spills. The probe sees units held during them.
      - S15, S16; interface, Retire held off
+   * - end_wait
+     - Two boundaries from 0x1400: block 1400 has three errors in every row
+       and column except two relay rows of four errors below row 500, whose
+       columns of 1401 wait for them. ``ret_ready`` is low from the start
+       until 6,000 cycles after the flush, then high one cycle in four.
+     - Every block corrected, and at least one flip of a relay row of 1400
+       arrives after the first flip of row 511 and before the end record of
+       1400. Prints ``end_wait_spills``.
+     - window store, Retire port and Replay rules (rule 6)
    * - spill_flush
      - Eight boundaries from 0x1200 of four-error rows, a flush timed into a
        spill stall, then the next number as a new stream.
@@ -323,11 +357,11 @@ changes the random draws. The case files come from the reference model
      - S17; interface, Where requests meet (``rst_n`` with flips spilled)
 
 In the sign-off list these entries run in one simulation each: workload;
-three_flips and diagonal; inflight and backpressure; stream; zero_block;
-malformed and spill_break; reset and spill_reset; bist and spill_bist; the
-bist run with the stuck bit; test_clock, spill_flush and carry_hold (so that
-``test_clk`` is parked high from time 0); s1_undo and threshold;
-retire_stall.
+three_flips, diagonal and capped_workload; inflight and backpressure;
+stream and threshold_flush; zero_block; malformed and spill_break; reset
+and spill_reset; bist and spill_bist; the bist run with the stuck bit;
+test_clock, spill_flush and carry_hold (so that ``test_clk`` is parked high
+from time 0); s1_undo and threshold; retire_stall and end_wait.
 
 The runs keep to the sign-off bench rules: twelve entries, no parameter
 override, no reach into ``dut``, no DPI and no file written. The bench reads
@@ -368,6 +402,64 @@ eight to ten of the twelve took an update in each.
 
 Results
 -------
+
+With the epoch rules
+^^^^^^^^^^^^^^^^^^^^
+
+Run with ``make bench-verilator`` on the testbench of commit 54d5af3, with
+the RTL and probe of commit 7b2b796 (the sweep control of commit 6833987),
+on a shared machine. The four-state simulator was not run. Eleven entries
+pass and ``stream, threshold_flush`` fails in ``threshold_flush``.
+
+============================================== =========== ================================
+entry                                          Verilator s figures
+============================================== =========== ================================
+workload                                       2.8         block_cycles 2,349 (2,234 to
+                                                           2,477), cut_sweeps 0,
+                                                           rejected_decodes 15,497
+three_flips, diagonal, capped_workload         6.0         cut_sweeps 2 (none in the first
+                                                           stream), capped_cut_sweeps 0
+inflight, backpressure                         3.1         cut_sweeps 10
+stream, threshold_flush                        4.1         FAIL: blocks 0107 to 010B final
+                                                           with 11, 78, 99, 7 and 9
+                                                           differences
+zero_block                                     5.2
+malformed, spill_break                         1.5         malformed_counted 255
+reset, spill_reset                             2.6
+bist, spill_bist                               1.7         bist_cycles 4,754
+bist, bank 7 bit 31 stuck at 1                 0.9
+test_clock, spill_flush, carry_hold            1.9         carry_hold_undone_positions 3
+s1_undo, threshold                             3.9         undone_positions 12, threshold
+                                                           rejected decodes 5,263
+retire_stall, end_wait                         3.1         retire_stalls 6, end_wait_spills 6
+============================================== =========== ================================
+
+``threshold_flush`` fails because the sweep control of commit 6833987 lets
+the carry-in source take both of its epoch's sweeps before the carry-in
+ends, one of them in the phase that starts at the admission, where it is
+counted without reads when nothing changed it. After the carry-in only the
+target is swept, so the source is not swept again after its target's first
+sweep. A copy of the repository at commit 6833987 with a display of the
+sweep control's events showed the last epoch of ``threshold_flush``, run
+alone (cycles from its start): 010A is swept at 22,837 and 24,043, the
+carry-in into 010B runs from 23,841 to 24,555, 010B is swept at 25,577, and
+010A is next swept only as a final boundary after the flush at 26,092. Other epochs can lose
+the same sweep (in ``three_flips`` every epoch whose carry-in comes from a
+loaded boundary does). While the stream goes on, the next epoch makes it
+up, but a flush does not. The run passes on the sweep control of commit
+8c6cd9e, where the source's second sweep follows the target's.
+
+The same build on the sweep control of commit 8c6cd9e (a copy of the
+repository at that commit with this testbench) gave ``cut_sweeps 6`` in
+``three_flips`` and 4 cut sweeps in ``capped_workload``, whose capped block
+period was 2,451.5 cycles (2,320 to 2,578) against 2,514 uncapped. That
+``capped_workload`` failure is gone with commit 6833987. ``zero_block``,
+``end_wait`` and ``threshold_flush`` passed on that copy.
+
+The figures of the frozen RTL follow.
+
+Frozen RTL
+^^^^^^^^^^
 
 Run on commit 38e9491 (RTL frozen at commit 435cade, four locator units)
 with ``make bench-verilator`` (Verilator 5.046, built with the sign-off bench
@@ -558,9 +650,61 @@ spill, unless another commit is named.
   with no entry ever held, and with bit 0 of the set size stuck at 1 for each
   root fail ``tb_locator``.
 
-Three RTL copies were tried that no run caught. A copy whose end record does
-not wait for the spills of its slot passed ``spill_flush``, the workload and
-``s1_undo``. A copy that also forms the end record ahead of waiting spills
+The checks of the epoch rules were seen to fail in Verilator on copies of
+the repository outside it, with the testbench of commit 54d5af3 or, where
+named, an earlier form of it:
+
+* ``three_flips`` at its earlier form, on the sweep control of commit
+  8c6cd9e: no cut sweep at EPOCH_CAP's reset value, where the run expected
+  some. With EPOCH_CAP written after the reset the count depends on the
+  schedule: at 2,200 after the packet of 0304 it was 2 on commit 8c6cd9e
+  and 0 on commit 6833987, which is why the second stream now runs at
+  1,700 from its start and the check asks for at least two.
+* ``capped_workload`` fails on commit 8c6cd9e with 4 cut sweeps (see
+  Results).
+* ``threshold`` and ``s1_undo`` on a copy whose locator keeps the
+  three-entry record (a decode whose merged set holds more than three
+  entries is rejected, and nothing is spilled): ``block 0108 is final with
+  1 positions`` (row 397, column 251) and ``block 0102 is final with 12
+  positions``, on the RTL of commit 8c6cd9e and of commit 7b2b796 alike.
+  Both pass on the real locator, so ``threshold`` now tells the rules
+  apart.
+* ``threshold_flush`` on a copy of commit 8c6cd9e whose flush does not
+  clear ``owe_one`` (``if (flushing) owe_one <= '0;`` removed and
+  ``owe_one[carry_target] <= 1'b1``): ``block 0109 is final with 3
+  positions`` (column 423, as the model predicts without the deferred
+  sweep) and ``block 010a is final with 3 positions`` (row B of the
+  chain). Without the chain the case alone gave the same miss on 0109. An
+  earlier form of the run, on the workload case flushed after 0113, failed
+  the same way on blocks 0111 to 0113. On commit 6833987 the run fails on
+  the real RTL (see Results), so the copy shows nothing there.
+* ``end_wait`` on a copy whose retire unit forms the end record ahead of
+  waiting spills (no ``spill_pending`` term, and the end record goes before
+  spilled flips): four of the six spills of 1400 come after its end record
+  and are named as block 1406 (four ``beyond the newest resident
+  boundary`` misses), block 1400 is final with 4 differences, and ``no
+  spilled flip of boundary 1400 came between its walk and its end
+  record``, on commits 8c6cd9e and 7b2b796. A testbench copy of ``end_wait`` with ``ret_ready`` always high
+  after the stall gave ``end_wait_spills 0``, because the walk's queue runs
+  dry for two or three cycles every four records and each such gap sends a
+  spill.
+
+Where the runs reach what they were built for was seen in a copy of the
+build with a display of the sweep control and retire unit. In
+``zero_block`` units 2 and 3 read all 512 components of the first boundary
+in the phase that ends as its first final sweep (256 each, commit 8c6cd9e
+at cycle 3,654, commit 6833987 at 3,371), while units 0 and 1 read the
+carry-in source. With the sixth packet held back instead, on commit
+8c6cd9e, every final sweep of the first boundary was counted without reads
+and units 2 and 3 never read anything in the run. In ``end_wait`` the end
+record of 1400 is due with a spill of its slot pending in 24 cycles (from
+cycle 13,195), and ``spill_valid`` is high in all of them. In
+``threshold_flush`` on commit 8c6cd9e the flush finds ``owe_one`` set for
+010B, and the first phase after it reads 010B.
+
+Before ``end_wait``, three RTL copies were tried that no run caught. A copy
+whose end record does not wait for the spills of its slot passed
+``spill_flush``, the workload and ``s1_undo``. A copy that also forms the end record ahead of waiting spills
 passed those and ``retire_stall``, ``backpressure``, ``threshold``,
 ``spill_reset``, ``spill_bist`` and ``spill_break``, and the workload and
 ``threshold`` again with ``ret_ready`` high in 25 or 40% of the cycles. In
@@ -581,14 +725,23 @@ Limits
 * The bench's carry-in bound is 512 cycles from the end of the successor's
   ingest, a lower bound on the carry-in's end. Only the probe compares with
   the carry-in's real end.
-* No run forms an end record while a spill of its own slot waits, so the
-  wait of the end record for its slot's spills is not exercised (see Seen to
-  fail).
-* ``threshold`` does not separate the rules at the RTL. The RTL before the
-  spill also corrects every block of the case, although the reference
-  model's three-entry record leaves block 0108 with errors, so only
-  ``s1_undo`` and ``retire_stall`` fail on that RTL.
-* The workload misses the block period goal (2,910 cycles against 2,560).
+* ``threshold_flush`` fails on the RTL of commit 7b2b796, a listed miss
+  (see Results).
+* In ``end_wait`` a spilled flip is pending in every cycle in which the end
+  record waits, so the flip's priority over the end record holds it back as
+  well as the ``spill_pending`` term. A copy without that term alone would
+  pass, by this reasoning. It was not run.
+* That units 2 and 3 decode the first boundary in ``zero_block`` was seen
+  only in a copy with a display, since the ports do not show which unit
+  decodes. The run itself checks the rejected count and the blocks.
+* ``three_flips`` asks for at least two cut sweeps with EPOCH_CAP at 1,700,
+  not an exact count, because the count of the later epochs depends on the
+  schedule (see Seen to fail).
+* ``threshold`` separates the three-entry record from the record spill on
+  the current RTL. The RTL before the spill (commit f9efea2) also corrected
+  every block of the case.
+* The block period of the frozen RTL missed the goal (2,910 cycles against
+  2,560). With the epoch rules the workload gives 2,349.
 * Four mutants survive (section Mutants). Two of them are in single locator
   instances and fail the locator unit testbench, which sign-off cannot count
   for them.
