@@ -460,11 +460,13 @@ module uaru_sweep #(
 
       // Carry-in done. From here on the source's entries at p >= 512 are
       // free to spill. The target's second sweep opens the next epoch, where
-      // it is the source, unless the stream ends before.
+      // it is the source, unless the stream ends before. The source owes one
+      // sweep after the target's, whatever it had before the carry-in.
       if (carry_end) begin
         state[carry_target] <= ACTIVE;
         carried[carry_source] <= 1'b1;
         owe_one[carry_target] <= ~flushing;
+        epoch_sweeps[carry_source] <= 2'd1;
       end
       if (flushing) begin
         owe_one <= '0;

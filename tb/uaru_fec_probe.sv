@@ -571,6 +571,12 @@ module uaru_fec_probe #(
         end
       end
 
+      // The carry-in source owes one sweep after its carry-in, whatever it
+      // had before
+      if (u_sweep.carry_end) begin
+        epoch_sweeps[int'(carry_source)] = 1;
+      end
+
       // End records. A reject reaches the count two cycles after the unit
       // output, so a record formed in cycle n holds those up to cycle n-2.
       if (u_retire.snapshot) begin
