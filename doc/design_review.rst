@@ -11,9 +11,10 @@ database (runs, record 17) unless the row says otherwise, and what is still
 open is kept in the open items list (signoff/pending). The runs that cover
 S1, S10 and S11 to S20 belong to the RTL with the record spill, and none of
 them has run yet. A fourth review covered the epoch rules of the sweep
-control (S21 to S31). Its first five rows come from a review of the first
+control (S21 to S32). Its first five rows come from a review of the first
 version of the rules, the others from a second review of the rules with
-those five fixed, given only the requirements and the changed chapters.
+those five fixed, given only the requirements and the changed chapters. The
+last row comes from the testbench's flush run.
 
 First review
 ------------
@@ -427,8 +428,9 @@ Review of the epoch rules
      - During a flush the target owes two sweeps again, so the deferred
        sweep runs before the stream ends.
      - Reference model case ``flush_tail``, which the model corrects only with
-       the deferred sweep, and the testbench's flush run at the threshold
-       rate (Verification).
+       the deferred sweep, and the testbench's run ``threshold_flush`` on it
+       (Verification). Run: it fails on a copy without the deferred sweep
+       and passes on the RTL of run 22.
    * - S23
      - An admission that falls in the middle of a phase (3 of 23 in the
        ``inflight`` run) gave the epoch's first phase the wrong parity, so the
@@ -465,11 +467,11 @@ Review of the epoch rules
        its slots as swept without reads, so "two sweeps an epoch" overstates
        what a slot gets.
      - minor
-     - The two phases act as one, so an epoch has three phases in effect and
-       every boundary is swept in each of its parity. The window chapter
-       says so, and the reference model runs that order.
-     - Reference model threshold under the steps as built; probe figure of
-       skipped sweeps (104 in ``workload``).
+     - The two phases act as one. The window chapter gives the phases of an
+       epoch as the workload run shows them, and the reference model runs
+       the order as built.
+     - Reference model threshold under the order as built; probe figure of
+       skipped sweeps (89 in ``workload``).
    * - S27
      - At a cap admission the sweeps of the running phase were counted as cut
        and then credited to the new epoch.
@@ -508,3 +510,15 @@ Review of the epoch rules
      - note
      - Text aligned with the RTL, which errs toward one more sweep.
      - Text only.
+   * - S32
+     - With the carry-in free to follow a repeated sweep of its source, the
+       source could spend both its sweeps of the epoch before its carry-in,
+       so only the target was swept after it. A flush then left 11 to 99
+       errors in each of blocks 0107 to 010B of ``threshold_flush``.
+     - serious
+     - The carry-in source owes exactly one sweep after its carry-in, so
+       every pair is decoded j, carry-in, j+1, j. The block period rose from
+       2,349 to 2,506 cycles, still under the limit.
+     - Testbench run ``threshold_flush`` (fails on the RTL before the fix,
+       passes after); the probe's cut-count check counts the source's
+       sweeps the same way.

@@ -290,12 +290,12 @@ LOCATORS is 4. One unit synthesizes to about 8,150 cells, and four units
 give 58,178 cells for the whole block with the epoch rules (Window store
 and control, section Epoch rules). At the threshold workload (rate 0.004418,
 just above the reference model's threshold with the record spill) the
-workload run accepts a boundary every 2,349 cycles on average and every
-2,477 at most, against the limit of 2,560. Two more cases at the same rate
-(seeds 22 and 24) give 2,337 and 2,350 on average and 2,433 and 2,427 at
-most. An epoch is set by the ingest, the source's sweep, the carry-in and
-three phases in effect, and the ingest overlaps the phase of the other
-parity. The RTL frozen at 435cade, before
+workload run accepts a boundary every 2,506 cycles on average and every
+2,725 at most, against the limit of 2,560. Two more cases at the same rate
+(seeds 22 and 24) give 2,485 and 2,560 on average and 2,770 and 2,708 at
+most. An epoch is set by the source's sweep, the carry-in, the target's
+first sweep and the source's sweep after it, and the phase of the other
+boundaries overlaps the ingest. The RTL frozen at 435cade, before
 the epoch rules, took 2,910 cycles, because the carry-in target's second
 sweep closed each epoch as a phase of that boundary alone and the next epoch
 swept it again first. More units did not help there (3,140 cycles at five,

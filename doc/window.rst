@@ -159,7 +159,8 @@ the window owes. Four rules set their order.
    second sweep opens the next epoch, where the same boundary is the
    carry-in source. During a flush (a flush or BIST packet, or a numbering
    break) the target owes two again, so it gets that sweep before the stream
-   ends.
+   ends. The carry-in source owes exactly one sweep after its carry-in,
+   whatever it had before it.
 2. The first phase that starts in or after the cycle of an admission has the
    parity of the carry-in source, which is the newest boundary at the
    admission. A phase that is running at the admission ends as it is and
@@ -188,14 +189,15 @@ alternating parity.
 
 Rules 2 and 3 can give two phases of the same parity in a row. A slot that
 the first of them swept is then unchanged in the second, so rule 4 counts it
-as swept without reads. This sweep adds no decode, and the two phases act
-as one. An epoch in steady state therefore has three phases in effect, not
-four, and every resident boundary is swept in each of them that has its
-parity. In the workload run, for example, the first phase of an epoch finds
-the source and the other boundaries of its parity unchanged since the phase
-that swept the previous carry-in's target, and it ends after four cycles.
-The next phase, of the other parity, runs while the ingest runs and changes
-the source, so the source is swept again before its carry-in. Before these rules the target's second
+as swept without reads. This sweep adds no decode, and the two phases act as
+one. In the workload run an epoch has five phases. The first has the
+source's parity, and the carry-in follows the source's sweep in it. Two more
+run while the carry-in runs and sweep the other boundaries. Then comes the
+target's parity, with the target's first sweep, and last the source's
+parity, often with the source alone. Without the last rule of rule 1 the
+source could spend both its sweeps before its carry-in, when a neighbour had
+changed it after the first phase, and a flush then left errors in the last
+shared blocks (testbench run ``threshold_flush``). Before these rules the target's second
 sweep closed its epoch as a phase of that boundary alone, and the next
 epoch's first phase swept the same boundary again with no sweep of a
 neighbour in between, so it decoded nothing new.
