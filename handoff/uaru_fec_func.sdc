@@ -1,13 +1,13 @@
 # uaru_fec, func mode: constraints for the hand-off
-# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 20, commit 2c907fe (database key 50e089bae00c).
+# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 22, commit bfe81e0 (database key 787007591540).
 # Times are in ps and loads in fF.
 #
 # Port budgets count from the clock arrival at the -reference_pin register, the one
 # nearest the mean arrival over its clock's registers. Arrivals in ps, midway between
 # early and late:
 #
-#   clk: g_bank[9].u_bank.u_queue.head_delta[19]$_DFF_P_/CLK
-#     SS 292.0 (mean 292.0), FF 182.4 (mean 182.5)
+#   clk: u_crossbar.skid_delta_next[112]$_DFF_P_/CLK
+#     SS 291.7 (mean 291.7), FF 182.4 (mean 182.5)
 
 current_design uaru_fec
 
@@ -20,12 +20,12 @@ create_clock -name test_clk -period 1250 [get_ports {test_clk}]
 set_clock_uncertainty -setup 30 test_clk
 set_clock_uncertainty -hold 8 test_clk
 set_propagated_clock [get_clocks {test_clk}]
-set_input_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[19]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready scan_in[*]}]
-set_input_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[19]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid scan_in[*]}]
-set_input_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[19]$_DFF_P_/CLK}] [get_ports {ret_ready}]
-set_output_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[19]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_out[*]}]
-set_output_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[19]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_out[*]}]
-set_output_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[19]$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
+set_input_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_crossbar.skid_delta_next[112]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready scan_in[*]}]
+set_input_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_crossbar.skid_delta_next[112]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid scan_in[*]}]
+set_input_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_crossbar.skid_delta_next[112]$_DFF_P_/CLK}] [get_ports {ret_ready}]
+set_output_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_crossbar.skid_delta_next[112]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_out[*]}]
+set_output_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_crossbar.skid_delta_next[112]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_out[*]}]
+set_output_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_crossbar.skid_delta_next[112]$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
 set_max_delay -ignore_clock_latency -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]] 1000
 set_false_path -hold -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]]
 

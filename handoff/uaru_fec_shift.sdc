@@ -1,21 +1,21 @@
 # uaru_fec, shift mode: constraints for the hand-off
-# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 20, commit 2c907fe (database key 50e089bae00c).
+# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 22, commit bfe81e0 (database key 787007591540).
 # Times are in ps and loads in fF.
 #
 # Port budgets count from the clock arrival at the -reference_pin register, the one
 # nearest the mean arrival over its clock's registers. Arrivals in ps, midway between
 # early and late:
 #
-#   shift_clk0: u_spill.position[23]$_DFF_P_/CLK
-#     SS 289.6 (mean 289.6), FF 181.9 (mean 181.9)
-#   shift_clk1: g_locator[1].u_locator.out_update_previous[24]$_DFFE_PP_/CLK
-#     SS 295.5 (mean 295.6), FF 187.0 (mean 186.9)
-#   shift_clk2: g_locator[2].u_locator.record[6][22]$_DFFE_PP_/CLK
-#     SS 302.5 (mean 302.6), FF 186.9 (mean 186.9)
-#   shift_clk3: u_crossbar.skid_lane_position[29]$_DFF_P_/CLK
-#     SS 295.7 (mean 295.6), FF 183.4 (mean 183.5)
-#   test_clk: u_shift_clock_divider.u_reset_sync.meta$_DFF_P_/CLK
-#     SS 288.8 (mean 289.0), FF 187.5 (mean 187.6)
+#   shift_clk0: g_locator[0].u_locator.out_update_previous[18]$_DFFE_PP_/CLK
+#     SS 287.4 (mean 287.4), FF 181.1 (mean 181.1)
+#   shift_clk1: g_bank[5].u_bank.u_queue.head_delta[25]$_DFF_P_/CLK
+#     SS 289.2 (mean 289.3), FF 180.7 (mean 180.7)
+#   shift_clk2: g_bank[7].u_bank.read_data[7]$_DFF_P_/CLK
+#     SS 288.0 (mean 288.0), FF 179.7 (mean 179.6)
+#   shift_clk3: g_bank[9].u_bank.u_queue.head_delta[28]$_DFF_P_/CLK
+#     SS 297.0 (mean 297.1), FF 184.4 (mean 184.5)
+#   test_clk: u_shift_clock_divider.ring[3]$_DFF_P_/CLK
+#     SS 290.4 (mean 290.6), FF 182.6 (mean 182.8)
 
 current_design uaru_fec
 
@@ -44,28 +44,28 @@ create_generated_clock -name shift_clk3 -source [get_pins {g_group[3].u_group_cl
 set_clock_uncertainty -setup 30 shift_clk3
 set_clock_uncertainty -hold 8 shift_clk3
 set_propagated_clock [get_clocks {shift_clk3}]
-set_input_delay 0 -clock [get_clocks {test_clk}] -min -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.meta$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready}]
-set_input_delay 450 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.meta$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid}]
-set_input_delay 550 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.meta$_DFF_P_/CLK}] [get_ports {ret_ready}]
-set_input_delay 0 -clock [get_clocks {shift_clk0}] -min -add_delay -reference_pin [get_pins {u_spill.position[23]$_DFF_P_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay 2000 -clock [get_clocks {shift_clk0}] -max -add_delay -reference_pin [get_pins {u_spill.position[23]$_DFF_P_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay 0 -clock [get_clocks {shift_clk2}] -min -add_delay -reference_pin [get_pins {g_locator[2].u_locator.record[6][22]$_DFFE_PP_/CLK}] [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay 2000 -clock [get_clocks {shift_clk2}] -max -add_delay -reference_pin [get_pins {g_locator[2].u_locator.record[6][22]$_DFFE_PP_/CLK}] [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay 0 -clock [get_clocks {shift_clk3}] -min -add_delay -reference_pin [get_pins {u_crossbar.skid_lane_position[29]$_DFF_P_/CLK}] [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay 2000 -clock [get_clocks {shift_clk3}] -max -add_delay -reference_pin [get_pins {u_crossbar.skid_lane_position[29]$_DFF_P_/CLK}] [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay 0 -clock [get_clocks {shift_clk1}] -min -add_delay -reference_pin [get_pins {g_locator[1].u_locator.out_update_previous[24]$_DFFE_PP_/CLK}] [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay 2000 -clock [get_clocks {shift_clk1}] -max -add_delay -reference_pin [get_pins {g_locator[1].u_locator.out_update_previous[24]$_DFFE_PP_/CLK}] [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay 0 -clock [get_clocks {test_clk}] -min -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.meta$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_phase}]
-set_output_delay 450 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.meta$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_phase}]
-set_output_delay 550 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.meta$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
-set_output_delay 0 -clock [get_clocks {shift_clk0}] -min -add_delay -reference_pin [get_pins {u_spill.position[23]$_DFF_P_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay 2000 -clock [get_clocks {shift_clk0}] -max -add_delay -reference_pin [get_pins {u_spill.position[23]$_DFF_P_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay 0 -clock [get_clocks {shift_clk2}] -min -add_delay -reference_pin [get_pins {g_locator[2].u_locator.record[6][22]$_DFFE_PP_/CLK}] [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay 2000 -clock [get_clocks {shift_clk2}] -max -add_delay -reference_pin [get_pins {g_locator[2].u_locator.record[6][22]$_DFFE_PP_/CLK}] [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay 0 -clock [get_clocks {shift_clk3}] -min -add_delay -reference_pin [get_pins {u_crossbar.skid_lane_position[29]$_DFF_P_/CLK}] [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay 2000 -clock [get_clocks {shift_clk3}] -max -add_delay -reference_pin [get_pins {u_crossbar.skid_lane_position[29]$_DFF_P_/CLK}] [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay 0 -clock [get_clocks {shift_clk1}] -min -add_delay -reference_pin [get_pins {g_locator[1].u_locator.out_update_previous[24]$_DFFE_PP_/CLK}] [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay 2000 -clock [get_clocks {shift_clk1}] -max -add_delay -reference_pin [get_pins {g_locator[1].u_locator.out_update_previous[24]$_DFFE_PP_/CLK}] [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay 0 -clock [get_clocks {test_clk}] -min -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[3]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready}]
+set_input_delay 450 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[3]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid}]
+set_input_delay 550 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[3]$_DFF_P_/CLK}] [get_ports {ret_ready}]
+set_input_delay 0 -clock [get_clocks {shift_clk0}] -min -add_delay -reference_pin [get_pins {g_locator[0].u_locator.out_update_previous[18]$_DFFE_PP_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay 2000 -clock [get_clocks {shift_clk0}] -max -add_delay -reference_pin [get_pins {g_locator[0].u_locator.out_update_previous[18]$_DFFE_PP_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay 0 -clock [get_clocks {shift_clk2}] -min -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[7]$_DFF_P_/CLK}] [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay 2000 -clock [get_clocks {shift_clk2}] -max -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[7]$_DFF_P_/CLK}] [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay 0 -clock [get_clocks {shift_clk3}] -min -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[28]$_DFF_P_/CLK}] [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay 2000 -clock [get_clocks {shift_clk3}] -max -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[28]$_DFF_P_/CLK}] [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay 0 -clock [get_clocks {shift_clk1}] -min -add_delay -reference_pin [get_pins {g_bank[5].u_bank.u_queue.head_delta[25]$_DFF_P_/CLK}] [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay 2000 -clock [get_clocks {shift_clk1}] -max -add_delay -reference_pin [get_pins {g_bank[5].u_bank.u_queue.head_delta[25]$_DFF_P_/CLK}] [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay 0 -clock [get_clocks {test_clk}] -min -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[3]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_phase}]
+set_output_delay 450 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[3]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_phase}]
+set_output_delay 550 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[3]$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
+set_output_delay 0 -clock [get_clocks {shift_clk0}] -min -add_delay -reference_pin [get_pins {g_locator[0].u_locator.out_update_previous[18]$_DFFE_PP_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay 2000 -clock [get_clocks {shift_clk0}] -max -add_delay -reference_pin [get_pins {g_locator[0].u_locator.out_update_previous[18]$_DFFE_PP_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay 0 -clock [get_clocks {shift_clk2}] -min -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[7]$_DFF_P_/CLK}] [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay 2000 -clock [get_clocks {shift_clk2}] -max -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[7]$_DFF_P_/CLK}] [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay 0 -clock [get_clocks {shift_clk3}] -min -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[28]$_DFF_P_/CLK}] [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay 2000 -clock [get_clocks {shift_clk3}] -max -add_delay -reference_pin [get_pins {g_bank[9].u_bank.u_queue.head_delta[28]$_DFF_P_/CLK}] [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay 0 -clock [get_clocks {shift_clk1}] -min -add_delay -reference_pin [get_pins {g_bank[5].u_bank.u_queue.head_delta[25]$_DFF_P_/CLK}] [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay 2000 -clock [get_clocks {shift_clk1}] -max -add_delay -reference_pin [get_pins {g_bank[5].u_bank.u_queue.head_delta[25]$_DFF_P_/CLK}] [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_max_delay -ignore_clock_latency -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]] 1000
 set_false_path -hold -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]]
 
