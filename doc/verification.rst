@@ -406,54 +406,54 @@ Results
 With the epoch rules
 ^^^^^^^^^^^^^^^^^^^^
 
-Run with ``make bench-verilator`` on the testbench of commit 54d5af3, with
-the RTL and probe of commit 7b2b796 (the sweep control of commit 6833987),
-on a shared machine. The four-state simulator was not run. Eleven entries
-pass and ``stream, threshold_flush`` fails in ``threshold_flush``.
+Run with ``make bench-verilator`` (Verilator 5.046) on commit 906c20b, the
+RTL of run 22 with the probe, on a shared machine. Every entry passes and the
+probe reports no miss. The four-state simulator ran the entries as part of
+run 22's sign-off (runs, record 22).
 
 ============================================== =========== ================================
-entry                                          Verilator s figures
+entry                                          cycles      figures
 ============================================== =========== ================================
-workload                                       2.8         block_cycles 2,349 (2,234 to
-                                                           2,477), cut_sweeps 0,
-                                                           rejected_decodes 15,497
-three_flips, diagonal, capped_workload         6.0         cut_sweeps 2 (none in the first
+workload                                       56,122      block_cycles 2,506 (2,287 to
+                                                           2,725), cut_sweeps 0,
+                                                           rejected_decodes 10,619
+three_flips, diagonal, capped_workload         119,880     cut_sweeps 6 (none in the first
                                                            stream), capped_cut_sweeps 0
-inflight, backpressure                         3.1         cut_sweeps 10
-stream, threshold_flush                        4.1         FAIL: blocks 0107 to 010B final
-                                                           with 11, 78, 99, 7 and 9
-                                                           differences
-zero_block                                     5.2
-malformed, spill_break                         1.5         malformed_counted 255
-reset, spill_reset                             2.6
-bist, spill_bist                               1.7         bist_cycles 4,754
-bist, bank 7 bit 31 stuck at 1                 0.9
-test_clock, spill_flush, carry_hold            1.9         carry_hold_undone_positions 3
-s1_undo, threshold                             3.9         undone_positions 12, threshold
-                                                           rejected decodes 5,263
-retire_stall, end_wait                         3.1         retire_stalls 6, end_wait_spills 6
+inflight, backpressure                         43,610      cut_sweeps 11
+stream, threshold_flush                        64,906
+zero_block                                     74,908
+malformed, spill_break                         32,584      malformed_counted 255
+reset, spill_reset                             55,230
+bist, spill_bist                               35,652      bist_cycles 4,753
+bist, bank 7 bit 31 stuck at 1                 14,007
+test_clock, spill_flush, carry_hold            35,472      carry_hold_undone_positions 3
+s1_undo, threshold                             60,113      undone_positions 12, threshold
+                                                           rejected decodes 3,389
+retire_stall, end_wait                         59,542      retire_stalls 6, end_wait_spills 6
 ============================================== =========== ================================
 
-``threshold_flush`` fails because the sweep control of commit 6833987 lets
+The workload cases of seeds 22 and 24 (``+case=workload_b`` and
+``+case=workload_c`` on the workload run) gave 2,485 and 2,560 cycles mean,
+2,770 and 2,708 worst, with no cut sweep.
+
+``threshold_flush`` failed on the sweep control of commit 6833987, which let
 the carry-in source take both of its epoch's sweeps before the carry-in
-ends, one of them in the phase that starts at the admission, where it is
+ended, one of them in the phase that starts at the admission, where it is
 counted without reads when nothing changed it. After the carry-in only the
-target is swept, so the source is not swept again after its target's first
-sweep. A copy of the repository at commit 6833987 with a display of the
-sweep control's events showed the last epoch of ``threshold_flush``, run
+target was swept, so the source was not swept again after its target's
+first sweep. A copy of the repository at commit 6833987 with a display of
+the sweep control's events showed the last epoch of ``threshold_flush``, run
 alone (cycles from its start): 010A is swept at 22,837 and 24,043, the
 carry-in into 010B runs from 23,841 to 24,555, 010B is swept at 25,577, and
-010A is next swept only as a final boundary after the flush at 26,092. Other epochs can lose
-the same sweep (in ``three_flips`` every epoch whose carry-in comes from a
-loaded boundary does). While the stream goes on, the next epoch makes it
-up, but a flush does not. The run passes on the sweep control of commit
-8c6cd9e, where the source's second sweep follows the target's.
+010A is next swept only as a final boundary after the flush at 26,092.
+Blocks 0107 to 010B ended with 11, 78, 99, 7 and 9 differences. Commit
+906c20b makes the source owe one sweep after its carry-in (design review
+S32), and the run passes.
 
-The same build on the sweep control of commit 8c6cd9e (a copy of the
-repository at that commit with this testbench) gave ``cut_sweeps 6`` in
-``three_flips`` and 4 cut sweeps in ``capped_workload``, whose capped block
-period was 2,451.5 cycles (2,320 to 2,578) against 2,514 uncapped. That
-``capped_workload`` failure is gone with commit 6833987. ``zero_block``,
+The same testbench on the sweep control of commit 8c6cd9e (a copy of the
+repository at that commit) gave ``cut_sweeps 6`` in ``three_flips`` and 4
+cut sweeps in ``capped_workload``, whose capped block period was 2,451.5
+cycles (2,320 to 2,578) against 2,514 uncapped. ``zero_block``,
 ``end_wait`` and ``threshold_flush`` passed on that copy.
 
 The figures of the frozen RTL follow.
