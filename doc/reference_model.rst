@@ -63,7 +63,8 @@ Window
 
 Each header starts an epoch. By default the model follows the epoch rules of
 the sweep control (Window store and control, section Epoch rules) in these
-steps, which we call the source-first steps.
+steps, which we call the source-first steps. The order of the sweep
+control as built differs around the ingest and is given after them.
 
 1. The new boundary n is written into the lowest free slot from the raw
    syndromes of its two blocks (ingest, 257 cycles), and its slot's carried
@@ -140,11 +141,19 @@ phase decodes only one parity and its updates go only to the other, the
 decodes of a phase cannot interact, so the batch gives the same result as
 any order within the phase.
 
-The window takes these study options, which change the order only:
+The window takes these options, which change the order only. The first
+gives the order of the sweep control as built, and the others are for
+study:
 
 ============================ =====================================================
 option                       steps
 ============================ =====================================================
+``ingest_phase=True``        after phase 1 a phase of n's parity without n runs
+                             while the ingest runs, and the source's parity is
+                             swept again before the carry-in. The source owes
+                             one sweep after the carry-in.
+``source_owes_one=False``    with ``ingest_phase``, the source owes no sweep
+                             after its carry-in when it had both before it.
 ``schedule="oldest_first"``  the steps before the epoch rules. The oldest
                              boundary gets its two final sweeps alone, starting
                              with the header, and retires. The carry-in follows
@@ -154,27 +163,51 @@ option                       steps
 ``carry_phases=k``           k phases of the other boundaries run while the
                              carry-in runs. They leave out n-1 and n, and the
                              phase of n's parity follows them.
-``ingest_phase=True``        after phase 1 a phase of n's parity without n runs
-                             while the ingest runs, and the source's parity is
-                             swept again before the carry-in.
 ``flush_deferred=False``     a flush without the newest boundary's deferred
                              sweep.
 ============================ =====================================================
 
-The sweep control does not keep the model's order exactly. Phases of other
-boundaries run while the carry-in runs, so how many phases fall between two
-sweeps of the other pairs depends on the carry-in's length
-(``carry_phases``). Since the carry-in follows any sweep of its source, the
-phase of n's parity that runs while the ingest runs comes before the
-source's sweep (``ingest_phase``, as seen in the workload run described in
-Window store and control, section Epoch rules). In steady state phase 1 then
-finds every boundary unchanged, and the order of the pairs is the model's
-again, but
-the final boundary's second final sweep comes before the carry-in, so every
-boundary retires two phases earlier than in the model. At a flush the
-newest boundary's deferred sweep then follows its first sweep with no sweep
-of n-1 in between and decodes nothing. The measured effect of both is given
-under Threshold and Test cases.
+The sweep control does not keep the default order. The model gives the
+order of the sweep control as of commit 906c20b with ``ingest_phase=True``.
+The carry-in there follows any sweep of its source, so the phase of n's
+parity runs while the ingest runs, and the source is swept again right
+before its carry-in because that phase changed it. At the end of the
+carry-in the source owes exactly one sweep, whatever it had before. With the
+window full, epoch n runs these steps:
+
+========== ========================================================
+step       boundaries
+========== ========================================================
+phase 1    n-1, n-3 and n-5 (final)
+phase 2    n-2 and n-4, while the ingest runs
+phase 3    n-1, n-3 and n-5, which then retires
+carry-in   n-1 into n
+phase 4    n, n-2 and n-4
+phase 5    n-1
+========== ========================================================
+
+Every pair therefore starts j, carry-in, j+1, j, as in the default steps,
+and at a flush the newest boundary's deferred sweep follows the sweep of n-1
+in phase 5. The final boundary gets its second final sweep before the
+carry-in, so every boundary retires two phases earlier than in the default
+steps, and the source is swept three times in the epoch of its carry-in.
+Phase 5 can change n and n-2, so phase 1 of the next epoch decodes them
+again when it did, and n-2 is then decoded in phase 4 and in the next
+phase 1 with no sweep of n-3 in between. The later sweeps of a pair are
+thus not strictly in turn. Under this option the report's runs check the
+pair order only up to the sweeps after the carry-in
+(``check_pair_order(alternate=False)``).
+
+With ``source_owes_one=False`` the model gives the order of the sweep
+control at commit 6833987, before that rule. There phase 5 is missing, so
+the source is not swept after its carry-in, and the deferred sweep at a
+flush follows the newest boundary's own sweep and decodes nothing.
+
+The sweep control also runs phases of other boundaries while the carry-in
+runs, so how many phases fall between two sweeps of the other pairs depends
+on the carry-in's length (``carry_phases``). The model does not combine this
+with ``ingest_phase``. The measured effect of each order is given under
+Threshold and Test cases.
 
 The model does not know when a unit's spill register is free, so the
 ``spill`` option says how it is taken:
@@ -234,7 +267,9 @@ sweep and runs while phase 4 runs. The model does not run phases of other
 boundaries while the carry-in or the ingest runs, as the sweep control does,
 and in the sweep control the carry-in starts as soon as the source's banks
 are written, not at the end of the phase. The model's epochs are therefore
-long when the carry-in is long. With ``carry_phases`` set, those phases run
+long when the carry-in is long. With ``ingest_phase`` set, phases 1 to 3 run
+from the header, and the carry-in starts at the later of the ingest's end
+and the end of phase 3. With ``carry_phases`` set, those phases run
 from the carry-in's start, and the next phase starts at the later of their
 end and the carry-in's end, without the bank ports that the two share. The
 carry-in of the sweep control also reads one record per cycle. The cases
@@ -252,7 +287,7 @@ make cases         regenerates the eleven case files in ``tests/cases/``
 make model-check   runs the self-tests, regenerates the cases under
                    ``build/model/cases`` and compares them with the committed
                    files, which must be exactly the cases in ``MODEL_CASES``
-make model-report  prints the figures below (5 min 33 s on four workers)
+make model-report  prints the figures below (7 min 48 s on four workers)
 ================== ============================================================
 
 ``make cases`` first runs the threshold bisection of the spill rule and stops
@@ -268,10 +303,13 @@ and the epoch cap under both schedules.
 
 For the epoch steps they run a stream of the kind of ``flush_tail`` (seed 1,
 twelve boundaries at the workload rate) with ``check=True``. It must be
-corrected, its pairs must be decoded in the order given under Window, every
+corrected, its pairs must be decoded in the order given under Window (after
+each carry-in its epoch sweeps the target and then the source), every
 epoch must sweep the newest boundary once after its carry-in and every other
 boundary twice, and every boundary must get two final sweeps, at the flush
-too. On another stream every sweep counted as unchanged must commit nothing
+too. In the order as built the same stream must keep that order up to the
+sweeps after each carry-in, and its strict alternation must fail, as
+described under Window. On another stream every sweep counted as unchanged must commit nothing
 and reject as many decodes as the last real sweep. The cycle model must start
 the carry-in after the ingest and phase 1 and the walk after the second final
 sweep.
@@ -294,7 +332,8 @@ depend on the spill), the record check with a spill of four held entries, and
 the syndrome invariant, the zero-block flag rule, the output order and the
 case file parser with a corrupted input. The pair order must fail without the
 deferred sweep at the flush, with two phases of the others during the
-carry-in and with the oldest-first steps, the sweep count with the
+carry-in and with the oldest-first steps, its part up to the sweeps after
+each carry-in with ``source_owes_one=False``, the sweep count with the
 oldest-first steps, and the unchanged sweeps with a window that forgets every
 change after each phase. The other checks, the 3,000 random words, the cap
 and the cycle model's timeline among them, have no such run.
@@ -385,27 +424,32 @@ The case has no margin, since with one sweep less the model leaves blocks
 
 The end of a stream is sensitive to the order. The report runs every
 committed case and the streams of seeds 1 to 49 built like ``flush_tail``
-under the orders of the study options:
+under each order:
 
 =================================== ============================ ===============
 order                               committed cases, blocks      seeds of 49
                                     left with errors             that keep
                                                                  errors
 =================================== ============================ ===============
-source first                        none                         3
+as built (``ingest_phase``)         none                         5 (1 block
+                                                                 each)
+source first                        none                         3 (1 block
+                                                                 each)
 without the deferred sweep at the   ``flush_tail`` 0109          24
 flush
 one phase during the carry-in       ``flush_tail`` 0107, 0108    28
 two phases during the carry-in      none                         11
-a phase during the ingest           ``flush_tail`` 0107 to 010A  49 (2 to 9
-                                                                 blocks each)
+a phase during the ingest, source   ``flush_tail`` 0107 to 010A  49 (2 to 9
+not swept after its carry-in                                     blocks each)
 =================================== ============================ ===============
 
-Every other case is corrected under every order. With the phase during the
-ingest, which is the order of the sweep control since the carry-in follows
-any sweep of its source, the deferred sweep decodes nothing at the flush
-(see Window), and every such stream keeps errors. The testbench can
-therefore find ``flush_tail`` uncorrected.
+Every other case is corrected under every order. In the order as built the
+newest boundary's deferred sweep at the flush follows a sweep of n-1 (see
+Window), so ``flush_tail`` is corrected and 44 of the 49 streams are, where
+the order before that rule left errors in all 49. The five that keep errors
+(seeds 6, 27, 34, 37 and 47) each leave block 0108, as seeds 6, 16 and 30
+do under the source-first steps. The cases are chosen under
+the source-first steps, and the generator does not run the order as built.
 
 The next three cases are built from stall grids. A grid takes four rows of one
 block and puts errors into the same three columns of each, and each row gets
@@ -477,8 +521,10 @@ decimals. One bisection took 6 to 18 s on four workers.
 epoch steps and decoder                     every block corrected up  first failure
                                             to
 =========================================== ========================= =============
-source first, spill rule                    0.0044317 (1,162 errors   0.0044453
+as built (``ingest_phase``), spill rule     0.0045000 (1,180 errors   0.0045136
                                             per block)
+as built, record without limit (study)      0.0045000                 0.0045136
+source first, spill rule                    0.0044317 (1,162)         0.0044453
 source first, three-entry record (study)    0.0023945 (628)           0.0024081
 source first, record without limit (study)  0.0044317                 0.0044453
 oldest first (study), spill rule            0.0044043 (1,155)         0.0044180
@@ -486,22 +532,24 @@ oldest first (study), record without limit  0.0044043                 0.0044180
 one phase during the carry-in (study)       0.0044317                 0.0044453
 two or three phases during the carry-in     0.0044863 (1,176)         0.0045000
 (study)
-phase during the ingest (study)             0.0043906 (1,151)         0.0044043
+phase during the ingest, source not swept   0.0043906 (1,151)         0.0044043
+after its carry-in (study)
 =========================================== ========================= =============
 
 The study rows below the record without limit use the spill rule, and each
-gave the same figures with the record without limit. With the source-first
-steps the spill rule reaches the record without limit, at 0.0044317. That
-is 0.6% above the figure of both with the oldest-first steps (0.0044043).
-The workload rate 0.004418 now passes on all three seeds, and the first
-failure moved one grid step up, to 0.0044453 with three blocks of seed 1.
+gave the same figures with the record without limit. In the order of the
+sweep control as built the spill rule corrects every block up to 0.0045000,
+which is 1.5% above the record without limit of the source-first steps
+(0.0044317) and equal to the record without limit in the same order. Its
+first failure is one block of seed 1 at 0.0045136. That is 2.5% above the
+order before the source's sweep after its carry-in (0.0043906), which
+differs from it in that sweep alone. The workload rate 0.004418 passes on all
+three seeds in both the default and the as-built order.
 
-The orders of the sweep control move the figure both ways. With one phase
-of the others during the carry-in it stays, and with two or three it rises
-by 1.2%. With the phase during the ingest, where every boundary retires two
-phases earlier (see Window), it falls by 0.9% to 0.0043906, which is 0.3%
-below the oldest-first steps. At 0.004418 that order leaves 7 blocks of
-seed 1 and 4 of seed 2 with errors.
+With the source-first steps the spill rule reaches the record without
+limit, at 0.0044317, which is 0.6% above the figure of both with the
+oldest-first steps (0.0044043). With one phase of the others during the
+carry-in the figure stays, and with two or three it rises by 1.2%.
 
 With the three-entry record the failure is a floor, not a waterfall: at
 0.00275, 0.0025312 and 0.0024218 one block of seed 2 is left with errors. In
@@ -682,7 +730,9 @@ resets, or back-pressure on the retire port. With the port never stalled no
 unit is held for a mandatory spill, and with every register free the spill
 figures give the most that can be spilled. Spilled entries take no port cycles
 in the model. It runs its phases one after another and lets no phase run
-during the ingest or the carry-in, except in the study options, so its
-epochs are not those of the sweep control (see Cycle model). A flush starts
+during the carry-in except with ``carry_phases``, so its epochs are not those
+of the sweep control (see Cycle model). The epoch timeline, record and queue
+figures are for the source-first steps and were not run in the order as
+built. A flush starts
 after the last epoch's sweeps. The threshold rests on three seeds of 30
 blocks.

@@ -87,8 +87,9 @@ def uncorrected(errors, boundaries, **options):
     result = window.run_stream(errors, FIRST, boundaries, **options)
     result.check_output_order()
     if not any(options.get(name) for name in ("skip", "timing_on", "carry_phases")) \
-            and options.get("schedule", "source_first") == "source_first" and options.get("flush_deferred", True):
-        result.check_pair_order()
+            and options.get("schedule", "source_first") == "source_first" and options.get("flush_deferred", True) \
+            and options.get("source_owes_one", True):
+        result.check_pair_order(alternate=not options.get("ingest_phase"))
     return [block for block in range(FIRST, FIRST + boundaries) if result.residual(block).any()]
 
 

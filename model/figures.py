@@ -65,9 +65,10 @@ SCHEDULE_STUDIES = (
     ("one phase of the others while the carry-in runs (study)", {"carry_phases": 1}),
     ("two phases of the others while the carry-in runs (study)", {"carry_phases": 2}),
     ("three phases of the others while the carry-in runs (study)", {"carry_phases": 3}),
-    ("a phase of the newest's parity while the ingest runs, the source swept again before its carry-in (study)",
-     {"ingest_phase": True}),
+    ("a phase during the ingest, the source owing no sweep after its carry-in (study)",
+     {"ingest_phase": True, "source_owes_one": False}),
 )
+AS_BUILT = {"ingest_phase": True}
 
 
 def threshold_figures(pool, steps):
@@ -89,6 +90,13 @@ def threshold_figures(pool, steps):
         results[rule] = run(RULE_NAMES[rule], rule, {})
     spill, unlimited = results[component.RULE_SPILL], results[component.RULE_UNLIMITED]
     print(f"  spill rule against the record without limit: {100 * (spill / unlimited - 1):+.1f}%")
+    print(" order of the sweep control as built: a phase of the newest's parity while the ingest runs, the source"
+          " swept again before its carry-in and once after it")
+    built = {rule: run(RULE_NAMES[rule], rule, AS_BUILT) for rule in (component.RULE_SPILL, component.RULE_UNLIMITED)}
+    results["as built"] = built[component.RULE_SPILL]
+    print(f"    spill rule against the record without limit of the source-first steps:"
+          f" {100 * (built[component.RULE_SPILL] / unlimited - 1):+.1f}%, of the same order:"
+          f" {100 * (built[component.RULE_SPILL] / built[component.RULE_UNLIMITED] - 1):+.1f}%")
     print(" other epoch steps, spill rule and record without limit")
     for label, options in SCHEDULE_STUDIES:
         study = {rule: run(f"{label}, {RULE_NAMES[rule]}", rule, options)
@@ -132,7 +140,9 @@ ORDER_STUDIES = (
     ("without the deferred sweep at the flush", {"flush_deferred": False}),
     ("one phase during the carry-in", {"carry_phases": 1}),
     ("two phases during the carry-in", {"carry_phases": 2}),
-    ("a phase during the ingest", {"ingest_phase": True}),
+    ("as built, a phase during the ingest and the source swept after its carry-in", AS_BUILT),
+    ("a phase during the ingest, the source not swept after its carry-in", {"ingest_phase": True,
+                                                                          "source_owes_one": False}),
 )
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 

@@ -421,8 +421,16 @@ def epoch_order():
     assert result.statistics["skipped_sweeps"] > 0
     assert not any(result.residual(block).any() for block in errors)
 
-    # the deferred sweep dropped at the flush, the others swept while the carry-in runs, the old steps
+    # the order as built keeps the carry-in's pair order, but the source's sweep after its carry-in
+    # changes j+1, which the next phase 1 decodes again without j in between
+    _, built = flush_stream(ingest_phase=True)
+    built.check_pair_order(alternate=False)
+    expect_failure(built.check_pair_order)
+
+    # the deferred sweep dropped at the flush, the others swept while the carry-in runs, the source not
+    # owing a sweep after its carry-in, the old steps
     expect_failure(flush_stream(flush_deferred=False)[1].check_pair_order)
+    expect_failure(flush_stream(ingest_phase=True, source_owes_one=False)[1].check_pair_order, False)
     expect_failure(flush_stream(carry_phases=2)[1].check_pair_order)
     _, old = flush_stream(schedule="oldest_first")
     expect_failure(old.check_pair_order)

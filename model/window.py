@@ -52,22 +52,29 @@ class Window:
     unbounded record). Decodes and the flips per block must not depend on it.
 
     schedule picks the epoch steps: source_first (the default) or oldest_first
-    (the steps before it, for study). The study switches carry_phases (phases
-    of the other boundaries run while the carry-in runs), ingest_phase (a
-    phase of the newest boundary's parity runs during the ingest, and the
-    source is swept again before its carry-in) and flush_deferred (the newest
-    boundary's deferred sweep at a flush) apply to source_first.
+    (the steps before it, for study). The switches below apply to
+    source_first. ingest_phase gives the order of the sweep control as built:
+    a phase of the newest boundary's parity runs during the ingest, and the
+    source is swept again before its carry-in. source_owes_one leaves the
+    source exactly one sweep after its carry-in, as the sweep control does,
+    and changes nothing in the default steps. For study, carry_phases runs
+    phases of the other boundaries while the carry-in runs, flush_deferred
+    drops the newest boundary's deferred sweep at a flush, and
+    source_owes_one=False with ingest_phase gives the sweep control's order
+    before that rule.
     """
 
     def __init__(self, errors, units=6, depth=None, cap=None, sweeps=2, timing_on=False,
                  skip=None, check=False, rule=component.RULE_SPILL, spill=None, spill_seed=0, watch=(),
-                 schedule="source_first", carry_phases=0, ingest_phase=False, flush_deferred=True):
+                 schedule="source_first", carry_phases=0, ingest_phase=False, flush_deferred=True,
+                 source_owes_one=True):
         if schedule not in SCHEDULES:
             raise ValueError(f"unknown schedule {schedule!r}")
         self.schedule = schedule
         self.carry_phases = carry_phases
         self.ingest_phase = ingest_phase
         self.flush_deferred = flush_deferred
+        self.source_owes_one = source_owes_one
         self.errors = errors
         self.units = units
         self.depth = depth
@@ -225,6 +232,10 @@ class Window:
             accepting.add(newest)
             owed[newest] = self.sweeps - 1
             self.deferred = newest
+
+            # the source owes one sweep after the target's
+            if self.source_owes_one and previous in owed:
+                owed[previous] = 1
             parity = newest & 1
 
         # phases alternate until every sweep owed is done
@@ -668,14 +679,15 @@ class Window:
             elif event[1] in final and len(event[2]):
                 raise AssertionError(f"flip record of block {event[1]:#x} after the end record that made it final")
 
-    def check_pair_order(self):
+    def check_pair_order(self, alternate=True):
         """Neighbours j and j+1 are decoded in the order j, carry-in, j+1, j, j+1, ... until j retires.
 
-        A sweep of the boundary that was swept last is allowed only when it is
-        counted as unchanged, since it then decodes nothing. No sweep of j-1
-        may decode between j's last sweep and the carry-in, which reads j's
-        records. A flush sweeps the boundaries oldest first, so the order is
-        checked through it only for the newest pair.
+        No sweep of j-1 may decode between j's last sweep and the carry-in,
+        which reads j's records. After the carry-in its epoch sweeps j+1 and
+        then j, once each. From there, with alternate, a sweep of the boundary
+        that was swept last is allowed only when it is counted as unchanged,
+        since it then decodes nothing. A flush sweeps the boundaries oldest
+        first, so the order is checked through it only for the newest pair.
         """
         for index, event in enumerate(self.events):
             if event[0] != "carry":
@@ -686,6 +698,17 @@ class Window:
                     break
                 if earlier[0] == "sweep" and earlier[2] and earlier[1] == source - 1:
                     raise AssertionError(f"carry-in {source:#x} reads its source after a sweep of {source - 1:#x}")
+            after = []
+            for later in self.events[index + 1:]:
+                if later[0] in ("header", "flush"):
+                    break
+                if later[0] == "sweep" and later[1] in (source, target):
+                    after.append(later[1])
+            if after != [target, source]:
+                swept = " ".join(f"{boundary:#x}" for boundary in after) or "neither"
+                raise AssertionError(f"epoch {target:#x} sweeps {swept} after the carry-in, not {target:#x} {source:#x}")
+            if not alternate:
+                continue
             last = source
             for later in self.events[index + 1:]:
                 if later[0] == "retire" and later[1] in (source, target):
