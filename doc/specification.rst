@@ -287,10 +287,13 @@ Sizing and RTL freeze
 ---------------------
 
 LOCATORS is 4. One unit synthesizes to about 8,150 cells, and four units
-give 58,178 cells for the whole block with the epoch rules (Window store
-and control, section Epoch rules). At the threshold workload (rate 0.004418,
-just above the reference model's threshold with the record spill) the
-workload run accepts a boundary every 2,506 cycles on average and every
+give 58,200 cells or so for the whole block with the epoch rules (Window
+store and control, section Epoch rules). The threshold workload has a rate
+of 0.004418, the first rate at which the reference model failed with the
+record spill and the schedule before the epoch rules (threshold 0.0044043,
+the same as with a record without limit). In the order of the epoch rules
+as built the model corrects every block up to 0.0045000 (Reference model).
+At the threshold workload the workload run accepts a boundary every 2,506 cycles on average and every
 2,725 at most, against the limit of 2,560. Two more cases at the same rate
 (seeds 22 and 24) give 2,485 and 2,560 on average and 2,770 and 2,708 at
 most. An epoch is set by the source's sweep, the carry-in, the target's
