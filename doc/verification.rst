@@ -408,9 +408,9 @@ With the epoch rules
 
 Run with ``make bench-verilator`` (Verilator 5.046) on commit 906c20b, the
 RTL of run 22 with the probe, on a shared machine. Every entry passes and the
-probe reports no miss. The four-state simulator (``make bench``) was not
-run on this RTL. Sign-off's own bench check ran every entry again in run 22
-(runs, record 22).
+probe reports no miss. ``make bench`` in the four-state simulator passed
+every entry on the same commit as well. Sign-off's own bench check ran every
+entry again in run 22 (runs, record 22).
 
 ============================================== =========== ================================
 entry                                          cycles      figures
