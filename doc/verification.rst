@@ -535,7 +535,13 @@ mutants   28 of 30 over all modules, 18 of 20 in control logic
 Mutants
 -------
 
-Four mutants survive, within the bars of the check (85% and 70%). A mutant
+In run 22's sign-off (RTL of commit 906c20b) the check caught 28 of 30
+mutants over all modules and 19 of 20 in control logic, with 100% of lines
+and branches covered. Three mutants survived: the locator mutant of unit 2
+and the sweep-control mutant of ``grant_bank`` in the table below, and the
+locator mutant of unit 3 with the term of entry 2 inverted. The rest of
+this section describes the run on the frozen RTL, where four survived
+within the bars of the check (85% and 70%). A mutant
 is placed in one instance of the design, so the locator unit testbench,
 which has its own instance, cannot catch one in a locator of ``dut``. On the
 RTL of commit 9ab135d a run of the same check on a copy of the configuration
@@ -742,8 +748,10 @@ Limits
   the current RTL. The RTL before the spill (commit f9efea2) also corrected
   every block of the case.
 * The block period of the frozen RTL missed the goal (2,910 cycles against
-  2,560). With the epoch rules the workload gives 2,349.
-* Four mutants survive (section Mutants). Two of them are in single locator
+  2,560). With the epoch rules the workload gives 2,506, and the case of
+  seed 24 gives 2,560, the limit itself.
+* Three mutants survive on run 22's RTL, four on the frozen RTL (section
+  Mutants). Two of them are in single locator
   instances and fail the locator unit testbench, which sign-off cannot count
   for them.
 * Rejected decodes are checked to be zero only where every word sees at most

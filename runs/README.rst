@@ -34,6 +34,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 19 outline at 52%          sign-off, GDS   +65.6    0         +7.1      0 (13)     0     18,065       not read
 20 frozen RTL sign-off     sign-off, GDS   +36.2    0         +7.4      0 (13)     0     18,067       65,796
 21 block period probes     testbench       --       --        --        --         --    --           --
+22 epoch rules sign-off    sign-off, GDS   +34.6    0         +6.4      0 (2)      0     18,172       66,450
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -71,4 +72,7 @@ the die margin. Run 20 is the whole sign-off of the frozen RTL (435cade) by
 17. Its sign-off result is OPEN, the open item being the block period.
 Run 21 simulates copies of the frozen RTL with changes to the carry-in, the
 admission and the retire walk, to find how far each moves the block period.
-The RTL in the repository is not changed by it.
+The RTL in the repository is not changed by it. Run 22 puts the epoch rules
+into the sweep control with the fixes of their reviews and the testbench's
+flush run, and is the whole sign-off of that RTL by ``make signoff`` in the
+project's checkout from an empty folder.
