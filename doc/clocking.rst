@@ -43,17 +43,17 @@ Manhattan wire to the centre, 3 um less than on run 17's die, so the trunk's
 share hardly moves and the margin has to come from the tree.
 
 ================================= ========== ========== ==================
-figure (SS, ECO database)         run 17     run 20     limit
+figure (SS, ECO database)         run 17     run 22     limit
 ================================= ========== ========== ==================
 insertion from ``clk``            343.9 ps   336.0 ps   350 ps
-insertion through the divider     335.9 ps   340.0 ps   420 ps
-skew, ``clk``                     33.9 ps    34.8 ps    80 ps
-skew, shift clocks                30.6 ps    27.4 ps    80 ps
+insertion through the divider     335.9 ps   338.3 ps   420 ps
+skew, ``clk``                     33.9 ps    34.1 ps    80 ps
+skew, shift clocks                30.6 ps    32.4 ps    80 ps
 ================================= ========== ========== ==================
 
-The latest sinks are SRAM clock pins in the north and south rows
-(``g_bank[7]`` from ``clk``), so the 14 ps left from ``clk`` belong to the
-macro branches. ``make clock-check`` gives these figures.
+The latest sinks are mostly SRAM clock pins in the north and south rows
+(``g_bank[10]`` from ``clk`` in run 22, and in three of the four shift
+clocks), so the 14 ps left from ``clk`` belong to the macro branches. ``make clock-check`` gives these figures.
 
 Group clock cell
 ----------------

@@ -16,7 +16,9 @@ keeps a 1.08 um margin to the die edge on every side and measures 229.932 x
 152.550 um (35,076 um2), which is 565 rows of 0.27 um and 4,258 sites of
 0.054 um. This is the outline of the frozen RTL (commit 435cade, 57,525
 cells of 8,092.8 um2). The worked figures below come from the RTL before the
-record spill, which gave 561 rows.
+record spill, which gave 561 rows. Run 22, on the RTL of commit 906c20b
+(58,158 synthesized cells), kept this outline and placed at 50.9% and ended
+at 52.3%.
 
 The outline is sized for 52% utilization of the final database. Utilization
 is the area of every placed standard cell (clock tree, repair buffers and taps
@@ -207,7 +209,7 @@ Bumps stand on the chip's 50 um grid from (25, 25) um, 20 um across, with
 VDD and VSS as a checkerboard (VDD where the column and row numbers add up to
 an even number). Over this die that is five columns and three rows, 8 VDD
 and 7 VSS bumps. The east column, centred at x = 225 um, spans 215 to 235 um
-and so overhangs the die edge (232.092 um in run 20, 230.472 um in the
+and so overhangs the die edge (232.092 um in run 22, 230.472 um in the
 outline trial).
 
 The M9 straps are placed from the die origin, VSS at 1.25 um and VDD at
@@ -329,18 +331,19 @@ shift clock and the time of its rising edge. Flop names are written as the
 netlist writes them, without the database's escapes. Every SDFH has only QN,
 so each chain inverts at every flop.
 
-In run 15 the stage moved nothing:
+In run 22 the stage moved nothing, and ``group_moves.txt`` is empty:
 
 ======= ============= ============= =========== ================
 group   shift clock   rising edge   flops       chains
 ======= ============= ============= =========== ================
-0       shift_clk0    0 ns          2,451       612 to 613
-1       shift_clk1    1.25 ns       2,467       616 to 617
-2       shift_clk2    2.5 ns        2,449       612 to 613
-3       shift_clk3    3.75 ns       2,457       614 to 615
+0       shift_clk0    0 ns          2,608       652
+1       shift_clk1    1.25 ns       2,571       642 to 643
+2       shift_clk2    2.5 ns        2,576       644
+3       shift_clk3    3.75 ns       2,614       653 to 654
 ======= ============= ============= =========== ================
 
-The chains are 0.8% apart, against the 5% of the specification.
+The chains are 1.8% apart (642 to 654 flops), against the 5% of the
+specification.
 
 Checks
 ------

@@ -31,7 +31,7 @@ The script follows sign-off's functional check where the two can differ:
 * Resistances are the kit's per-layer values. The kit gives M8 and M9 none,
   and 0.01 kohm per um is set for both, as sign-off takes. At the layers'
   0.04 um width that is 0.4 ohm a square, the figure in sign-off's own
-  resistance table of run 20 for M7, M8 and M9. The flow's extraction rules
+  resistance table of run 22 for M7, M8 and M9. The flow's extraction rules
   would give 8.4e-3 and 8.9e-3, a little lower.
 * Every macro gets its assumed power on top of what its Liberty view gives.
 * At least 95% of the pins must take their activity from the dump.
@@ -111,23 +111,23 @@ unparsed-config    a copy of the sign-off configuration with        fail on that
 Results
 -------
 
-``make shift-ir`` ran within run 20's ``make signoff`` on the final routed
+``make shift-ir`` ran within run 22's ``make signoff`` on the final routed
 database (die 232.092 x 154.710 um), its netlist and chain file. The scan
 shift check passed on all 16 chains in it, and the activity covered every
-pin.
+pin (270,679 of 270,679).
 
-================================= ================ ===================
-figure (run 20)                   shift            limit
-================================= ================ ===================
-power, with 0.7 mW a macro added  28.91 mW
-VDD drop                          2.67 mV, 0.38%   3%
-VSS drop                          2.80 mV, 0.40%   3%
-================================= ================ ===================
+================================= ================= ===================
+figure (run 22)                   shift             limit
+================================= ================= ===================
+power, with 0.7 mW a macro added  29.03 mW
+VDD drop                          2.89 mV, 0.413%   3%
+VSS drop                          2.79 mV, 0.398%   3%
+================================= ================= ===================
 
 On the first grid (run 12, M8 and M9 straps of 1.6 um at 10 um, four bump
 columns) the same check read 1.19% and 0.72%. ``make shift-ir-test`` passed
 on both bad inputs on run 12's database, and on the cut grid VDD read
-12.49%. It is not part of ``make signoff`` and was not run on run 20's
+12.49%. It is not part of ``make signoff`` and was not run on run 22's
 database.
 
 Functional drop
@@ -146,10 +146,10 @@ first grid, four bump columns     sign-off run of VDD 4.23%,     2.4%
 run 16 grid, five bump columns,   sign-off run of VSS 1.51%      2.4%
 die 236.142 x 157.410 um          run 17          (10.6 mV),
                                                   94.7 mW
-run 16 grid, five bump columns    sign-off run of VDD 1.23%      2.4%
-with the east one over the die    run 20          (8.6 mV), VSS
-edge, die 232.092 x 154.710 um                    1.51% (10.6
-                                                  mV), 98.0 mW
+run 16 grid, five bump columns    sign-off run of VDD 1.24%      2.4%
+with the east one over the die    run 22          (8.66 mV), VSS
+edge, die 232.092 x 154.710 um                    1.51% (10.57
+                                                  mV), 98.2 mW
 ================================= =============== ============== ===========
 
 Before run 16 we estimated the drop with this script on the
@@ -174,15 +174,15 @@ in the voltage file to equal the one that the analysis reported, and ``make
 ir-maps`` passes only if a copy of the functional VDD file with one pin 20 mV
 lower stops it.
 
-The maps below are of run 20's database, drawn by ``make ir-maps`` in its
+The maps below are of run 22's database, drawn by ``make ir-maps`` in its
 build folder after ``make signoff``. Every figure is an estimate, because it
 rests on an assumed SRAM power (3.5 mW a macro in the workload, 0.7 mW in
 shift).
 
 .. figure:: ir_func_vdd.png
 
-   Functional VDD at the workload's busiest window (98.0 mW): worst 8.60 mV
-   (1.23%) at the supply pin of bank 10 in the north row, estimate.
+   Functional VDD at the workload's busiest window (98.2 mW): worst 8.66 mV
+   (1.24%) at the supply pin of bank 10 in the north row, estimate.
 
 .. figure:: ir_func_vss.png
 
@@ -191,19 +191,20 @@ shift).
 
 .. figure:: ir_shift_vdd.png
 
-   VDD in chain shift (28.9 mW): worst 2.67 mV (0.38%) at a leaf buffer of
-   the ``test_clk`` tree at (114.4, 77.0) um, estimate.
+   VDD in chain shift (29.0 mW): worst 2.89 mV (0.41%) at the clock buffer
+   ``clkbuf_4_1__f_clk`` at (67.2, 44.6) um, estimate.
 
 .. figure:: ir_shift_vss.png
 
-   VSS in chain shift: worst 2.80 mV (0.40%) at bank 9 in the north row,
+   VSS in chain shift: worst 2.79 mV (0.40%) at bank 9 in the north row,
    estimate.
 
 The light spots lie under the bumps of each rail, and in the functional maps
 the drop is largest in the macros between them. In shift the VDD map has its
-worst pin in a single ``test_clk`` leaf buffer near the centre of the die,
-midway between the two VDD bumps of the middle row, and the macros come
-close behind. The VSS map in shift looks like the functional one, with its
+worst pin in a single clock buffer just north of the south macro row. The
+clock buffers and the group cell near the centre of the die follow at about
+2.6 mV, and the worst macro (bank 10) reads 2.37 mV, from run 22's voltage
+file. The VSS map in shift looks like the functional one, with its
 worst pin at the same macro.
 
 Not covered

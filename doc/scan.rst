@@ -20,17 +20,17 @@ The flow writes the chains and groups to ``scan_chains.json`` in its build
 folder, next to the placed netlist.
 
 ====== ============= ======== ====== ===========================
-group  shift clock   rise     chains flops a chain (placed run)
+group  shift clock   rise     chains flops a chain (run 22)
 ====== ============= ======== ====== ===========================
-0      shift_clk0    0 ns     0-3    965, 965, 965, 964
-1      shift_clk1    1.25 ns  4-7    953, 952, 952, 952
-2      shift_clk2    2.50 ns  8-11   952, 952, 952, 952
-3      shift_clk3    3.75 ns  12-15  952, 952, 952, 951
+0      shift_clk0    0 ns     0-3    652, 652, 652, 652
+1      shift_clk1    1.25 ns  4-7    643, 643, 643, 642
+2      shift_clk2    2.50 ns  8-11   644, 644, 644, 644
+3      shift_clk3    3.75 ns  12-15  654, 653, 654, 653
 ====== ============= ======== ====== ===========================
 
-The lengths are those of the placed netlist ``build/flow/6_place.v`` of the
-flow run whose stage key ``6_place.key`` starts with ``b40151f847eb``, 15,283
-scan flops in all.
+The lengths are those of run 22's placed netlist ``build/flow/6_place.v``,
+whose stage key ``6_place.key`` starts with ``d90b62246433``, 10,369 scan
+flops in all.
 
 ======================== =====================================================
 field                    meaning
@@ -233,20 +233,21 @@ garbage        a statement that no netlist holds                    vt-mix must 
 Results
 -------
 
-The final routed netlist of the back end (``11_eco.v``), built from the RTL
-of commit aace737, and its chain file. The unknown-value runs read the RTL
-and the synthesized netlist of the same build.
+Run 22 ran these checks in its ``make signoff`` on the final routed netlist
+of the back end (``11_eco.v``), built from the RTL of commit 906c20b, and its
+chain file. The unknown-value runs read the RTL and the synthesized netlist
+of the same build.
 
 ========================= ================================================
 command                   result
 ========================= ================================================
-``make scan-shift``       PASS on all 16 chains, 612 to 617 flops
+``make scan-shift``       PASS on all 16 chains, 642 to 654 flops
                           (``FIGURE scan_shift_misses 0``,
                           ``FIGURE scan_unknown_bits 0``), shift, capture
                           with two ``clk`` pulses, and shift again
 ``make x-check``          PASS, no control output unknown after reset, with
                           ``test_clk`` parked low and parked high
-``make vt-mix``           PASS, ``FIGURE slvt_share_pct 4.8``
+``make vt-mix``           PASS, ``FIGURE slvt_share_pct 4.3``
 ========================= ================================================
 
 An earlier placement failed the shift check on chain 0, because the scan
