@@ -55,15 +55,16 @@ define clock_check
 	@mkdir -p $(dir $(3))
 	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) BACKEND_BUILD=$(BACKEND_BUILD) THREADS=$(THREADS) \
 	    CLOCK_DB=$(1) $(if $(2),CLOCK_SPEF=$(2)) $(LAYPNR) -exit scripts/clock_report.tcl > $(3) 2>&1; \
-	    status=$$?; grep -E '^(FIGURE|FAIL|clock check|shift_clk|clk:)' $(3); exit $$status
+	    status=$$?; grep -E '^(FIGURE|FAIL|clock check|clock cells|shift_clk|clk:)' $(3); exit $$status
 endef
 
 .PHONY: clock-check
 clock-check:
 	$(call clock_check,$(BACKEND_BUILD)/11_eco.odb,$(BACKEND_BUILD)/11_eco.spef,$(BACKEND_BUILD)/logs/clock_check.log)
 
-# One bad database has a chain of buffers on the clk trunk, which the clock check must fail on,
-# and another an LVT buffer at the root of the clk tree, which the SLVT check must fail on.
+# One bad database has a chain of buffers on the clk trunk, which the clock check must fail on
+# for its insertion, and another an LVT buffer at the root of the clk tree, which it must fail on
+# for its clock cells.
 .PHONY: clock-check-faults
 clock-check-faults:
 	@mkdir -p $(BACKEND_BUILD)/faults
@@ -77,12 +78,27 @@ clock-check-faults:
 	@grep -q 'FAIL clk insertion' $(BACKEND_BUILD)/faults/clock_check.log \
 	    || { echo "clock check failed for another reason"; tail -5 $(BACKEND_BUILD)/faults/clock_check.log; exit 1; }
 	@echo "clock check: the slow clock fails it"
-	@if FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) BACKEND_BUILD=$(BACKEND_BUILD) THREADS=$(THREADS) \
-	    FAULT_DB=$(BACKEND_BUILD)/11_eco.odb $(LAYPNR) -exit tests/cases/backend/lvt_clock_cell.tcl \
-	    > $(BACKEND_BUILD)/faults/lvt_clock_cell.log 2>&1; then echo "SLVT check passed an LVT clock cell"; exit 1; fi
-	@grep -q 'clock cells are not SLVT' $(BACKEND_BUILD)/faults/lvt_clock_cell.log \
-	    || { echo "SLVT check failed for another reason"; tail -5 $(BACKEND_BUILD)/faults/lvt_clock_cell.log; exit 1; }
-	@echo "SLVT check: the LVT clock cell fails it"
+	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) BACKEND_BUILD=$(BACKEND_BUILD) THREADS=$(THREADS) \
+	    FAULT_DB=$(BACKEND_BUILD)/11_eco.odb FAULT_OUT=$(BACKEND_BUILD)/faults/lvt_clock_cell.odb \
+	    $(LAYPNR) -exit tests/cases/backend/lvt_clock_cell.tcl > $(BACKEND_BUILD)/faults/lvt_clock_cell.log 2>&1 \
+	    || { tail -5 $(BACKEND_BUILD)/faults/lvt_clock_cell.log; exit 1; }
+	@if $(MAKE) --no-print-directory clock-check-on CLOCK_CHECK_DB=$(BACKEND_BUILD)/faults/lvt_clock_cell.odb \
+	    > $(BACKEND_BUILD)/faults/clock_cells.log 2>&1; then \
+	    echo "clock check passed an LVT clock cell"; exit 1; fi
+	@grep -q 'FAIL 1 clock cells are not SLVT' $(BACKEND_BUILD)/faults/clock_cells.log \
+	    || { echo "clock check failed for another reason"; tail -5 $(BACKEND_BUILD)/faults/clock_cells.log; exit 1; }
+	@echo "clock check: the LVT clock cell fails it"
+
+# The same bad databases written over the final one, for the sign-off's fault check, which plants
+# each in a copy of the project and runs the clock check there.
+.PHONY: fault-plant-slow-clock fault-plant-lvt-clock-cell
+fault-plant-slow-clock fault-plant-lvt-clock-cell: fault-plant-%:
+	@mkdir -p $(BACKEND_BUILD)/faults
+	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) BACKEND_BUILD=$(BACKEND_BUILD) THREADS=$(THREADS) \
+	    FAULT_DB=$(BACKEND_BUILD)/11_eco.odb FAULT_OUT=$(BACKEND_BUILD)/faults/planted.odb \
+	    $(LAYPNR) -exit tests/cases/backend/$(subst -,_,$*).tcl > $(BACKEND_BUILD)/faults/plant_$*.log 2>&1 \
+	    || { tail -5 $(BACKEND_BUILD)/faults/plant_$*.log; exit 1; }
+	mv $(BACKEND_BUILD)/faults/planted.odb $(BACKEND_BUILD)/11_eco.odb
 
 .PHONY: clock-check-on
 clock-check-on:
