@@ -91,14 +91,22 @@ clock pin, less the clock's own edge time:
 * skew is the spread of those arrivals over all of ``clk``, and within each
   shift clock, whose groups are apart on purpose, limit 80 ps.
 
+It also requires every cell that drives a clock net to be SLVT, the rule
+that the clock tree, finish and ECO stages apply to their own results.
+
 It prints ``FIGURE clock_insertion_clk_ps``, ``clock_skew_clk_ps``,
 ``clock_insertion_shift_ps`` and ``clock_skew_shift_ps``, one ``FAIL`` line
 for each limit missed, and exits with an error on any miss. The limits are
 written in the script and cannot be set from outside. ``make
-clock-check-faults`` builds a bad database from the ECO database with
-``tests/cases/backend/slow_clock.tcl``, which puts eight small buffers in
-series behind the ``clk`` pin, and passes only if the check fails on it with
-``FAIL clk insertion``. On run 13 the bad database read 455 ps.
+clock-check-faults`` builds two bad databases from the ECO database and
+passes only if the check fails on each for its own reason:
+``tests/cases/backend/slow_clock.tcl`` puts eight small buffers in series
+behind the ``clk`` pin (``FAIL clk insertion``; on run 13 the bad database
+read 455 ps), and ``tests/cases/backend/lvt_clock_cell.tcl`` swaps the root
+buffer of the ``clk`` tree for its LVT twin (``FAIL 1 clock cells are not
+SLVT``). The sign-off's fault check plants the same two databases in a copy
+of the project (``make fault-plant-slow-clock``, ``make
+fault-plant-lvt-clock-cell``) and runs ``make clock-check`` there.
 
 Timing repair
 -------------

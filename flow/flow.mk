@@ -116,6 +116,47 @@ check-floorplan-faults:
 	    grep -q "$$expected" $(FLOW_BUILD)/floorplan_faults.log || { echo "missed: $$expected"; exit 1; }; done
 	@echo "floorplan check: every planted fault found"
 
+# Planted faults for the sign-off's fault check
+# The sign-off plants each in a copy of the project and runs the check there. The flow's own
+# stops are seen by flow-recheck, which runs the flow from the synthesized netlist through scan
+# stitching in a build of its own; the floorplan check reads the planted placement, chains or
+# layer setting. Each flow fault is the test case of the same name above, sourced where the flow
+# sources a test case's script, at the floorplan and at global placement.
+FLOW_RECHECK := $(FLOW_BUILD)/recheck
+.PHONY: flow-recheck
+flow-recheck: $(FLOW_BUILD)/synth/uaru_fec.v
+	@rm -rf $(FLOW_RECHECK) && mkdir -p $(FLOW_RECHECK)
+	@cp -rp $(FLOW_BUILD)/synth $(FLOW_BUILD)/synth.key $(FLOW_RECHECK)/
+	$(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_RECHECK) stitch
+
+FLOW_PLANTS := macro-overlap supply-cut split-synchronizer split-synchronizer-renamed
+.PHONY: $(addprefix fault-plant-,$(FLOW_PLANTS)) fault-plant-unmatched fault-plant-unconstrained
+$(addprefix fault-plant-,$(FLOW_PLANTS)): fault-plant-%:
+	@for script in flow/floorplan.tcl flow/global_place.tcl; do \
+	    sed -i 's|^if {\[info exists ::env(FLOW_FAULT)\]} {|source tests/cases/flow/$(subst -,_,$*).tcl\n&|' $$script; \
+	    grep -q '^source tests/cases/flow/$(subst -,_,$*).tcl' $$script || { echo "not planted in $$script"; exit 1; }; done
+
+# unmatched: the exception of tests/cases/flow/unmatched.sdc added to the func constraints.
+# unconstrained: the func constraints cut to the clocks and modes of tests/cases/flow/unconstrained.sdc
+# after synthesis, as the test case gives them to the flow alone: the synthesized netlist is kept
+# and made current for the new synthesis key, since synthesis from these constraints maps a larger
+# netlist that the floorplan stops on for its outline first.
+fault-plant-unmatched:
+	grep -v '^source constraints/func.sdc' tests/cases/flow/unmatched.sdc >> constraints/func.sdc
+fault-plant-unconstrained:
+	cp tests/cases/flow/unconstrained.sdc constraints/func.sdc
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/synth.key
+	touch $(FLOW_BUILD)/synth/uaru_fec.v
+
+.PHONY: fault-plant-broken-placement fault-plant-broken-chains fault-plant-high-layers
+fault-plant-broken-placement:
+	cp tests/cases/floorplan/broken_placement.def $(FLOW_BUILD)/6_place.def
+fault-plant-broken-chains:
+	cp tests/cases/floorplan/broken_chains.json $(FLOW_BUILD)/scan_chains.json
+fault-plant-high-layers:
+	sed -i 's/^set_routing_layers -signal M2-M7 -clock M5-M7$$/set_routing_layers -signal M2-M9 -clock M5-M8/' flow/rc.tcl
+	@grep -q '^set_routing_layers -signal M2-M9' flow/rc.tcl || { echo "not planted in flow/rc.tcl"; exit 1; }
+
 # CI part of the flow
 # One line a step. Every step runs even when one before it has failed, so the summary is whole;
 # a step whose input is missing fails by itself, and a target joined by + builds its input first.

@@ -130,6 +130,24 @@ $(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOF
 	@echo "arc check: the slow model as the fast one fails it on $$(grep -c '^FAIL' $(HANDOFF_CHECK)/arcs_swapped.txt) arcs"
 	@touch $@
 
+# Planted faults for the sign-off's fault check, in the copy of the project that it makes. Each
+# damages a built view; make handoff-check then runs the check that the view's change calls for.
+# late-arc: the fast func model with one clock-to-output arc 20 ps late. slow-as-fast: the slow
+# func model in place of the fast one. ingest-budget: the func view with the ing_first budget at
+# 400 ps in place of 450.
+.PHONY: fault-plant-late-arc fault-plant-slow-as-fast fault-plant-ingest-budget
+fault-plant-late-arc:
+	python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ff.lib \
+	    --arc "$(HANDOFF_DAMAGED_ARC)" --by 20 --out $(HANDOFF_BUILD)/uaru_fec_func_ff.lib.planted
+	mv $(HANDOFF_BUILD)/uaru_fec_func_ff.lib.planted $(HANDOFF_BUILD)/uaru_fec_func_ff.lib
+
+fault-plant-slow-as-fast:
+	cp $(HANDOFF_BUILD)/uaru_fec_func_ss.lib $(HANDOFF_BUILD)/uaru_fec_func_ff.lib
+
+fault-plant-ingest-budget:
+	sed -i '/^set_input_delay 450 .*ing_first/s/^set_input_delay 450 /set_input_delay 400 /' $(HANDOFF_BUILD)/uaru_fec_func.sdc
+	@grep -q '^set_input_delay 400 .*ing_first' $(HANDOFF_BUILD)/uaru_fec_func.sdc || { echo "not planted"; exit 1; }
+
 # chain and shift-group definitions, traced through the final netlist
 $(HANDOFF_SCAN) &: $(HANDOFF_BUILD)/scan.key $(HANDOFF_BUILD)/uaru_fec_shift.sdc $(HANDOFF_BUILD)/source.txt
 	python3 scripts/handoff/scan_view.py --netlist $(HANDOFF_BACKEND)/11_eco.v --chains $(HANDOFF_FLOW)/scan_chains.json \

@@ -8,6 +8,7 @@ OUTLINE_FINAL_DEF ?= $(BACKEND_BUILD)/11_eco.def
 GROWTH_BUILD ?= $(BUILD)
 
 .PHONY: outline check-outline check-outline-final outline-growth check-outline-faults
+.PHONY: fault-plant-stale-outline fault-plant-doubled-netlist fault-plant-bump-off-strap fault-plant-low-utilization
 
 outline: $(OUTLINE_NETLIST)
 	python3 scripts/size_outline.py write --netlist $(OUTLINE_NETLIST)
@@ -57,3 +58,17 @@ check-outline-faults: $(OUTLINE_NETLIST) $(FLOW_BUILD)/6_place.odb
 	    > $(OUTLINE_FAULTS)/band.log 2>&1; then echo "outline check passed twice the cells in the fixed outline"; exit 1; fi
 	@grep -q 'the fixed outline gives .* outside 51 to 53%' $(OUTLINE_FAULTS)/band.log || { echo "missed: cells outside the band"; exit 1; }
 	@echo "outline checks: every planted fault found"
+
+# Planted faults for the sign-off's fault check, in the copy of the project that it makes: the
+# same bad inputs as above, written over the files that the checks read.
+fault-plant-stale-outline:
+	sed -i 's/^set core_rows \([0-9]*\)/set core_rows 1\1/' flow/floorplan.tcl
+	@grep -q '^set core_rows 1' flow/floorplan.tcl || { echo "not planted in flow/floorplan.tcl"; exit 1; }
+fault-plant-doubled-netlist:
+	awk '{ print } /^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ / { print }' $(OUTLINE_NETLIST) > $(OUTLINE_NETLIST).planted
+	mv $(OUTLINE_NETLIST).planted $(OUTLINE_NETLIST)
+fault-plant-bump-off-strap:
+	sed -i 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec.toml
+	@grep -q '\["M9", 16.25, 25.0\]' signoff/uaru_fec.toml || { echo "not planted in signoff/uaru_fec.toml"; exit 1; }
+fault-plant-low-utilization:
+	cp tests/cases/floorplan/low_utilization.def $(OUTLINE_FINAL_DEF)

@@ -1,5 +1,7 @@
 # Clock insertion and skew at the slow corner, against the specification's limits
 #
+# Every cell that drives a clock net must be SLVT, as the flow's stages require after the tree.
+#
 # Insertion is the latest late arrival at a register or macro clock pin, counted from the clk
 # pin in func mode and from the test_clk pin through the group cells in shift mode. Skew is the
 # spread of the late arrivals over the same pins, over all of clk and within each shift clock,
@@ -12,6 +14,7 @@ set skew_limit 80.0
 source $::env(FLOW_DIR)/backend_setup.tcl
 read_db $::env(CLOCK_DB)
 source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/backend_reports.tcl
 set ::clock_tree_built 1
 time_modes {func shift}
 
@@ -55,6 +58,13 @@ proc latest_pin {pins} {
 }
 
 set misses {}
+
+# clock cells
+if {[catch check_clock_cells message]} {
+    lappend misses $message
+} else {
+    puts "clock cells: every driver of a clock net is SLVT"
+}
 
 # func mode, from clk
 sta::set_mode func

@@ -3,6 +3,9 @@
 set -u
 threads=${1:-8}
 backend=${2:-build/backend}
+# With record=1 the sign-off writes its figures into runs/signoff.csv; without it, its record
+# check compares them with the committed file.
+record=${3:-0}
 failed=0
 mkdir -p build/signoff-all
 
@@ -18,7 +21,7 @@ check() {
     grep -E '^(FIGURE|SIGNOFF) ' "build/signoff-all/$name.log" | sed 's/^/    /'
 }
 
-check signoff signoff run signoff/uaru_fec.toml -j "$threads" --record
+check signoff signoff run signoff/uaru_fec.toml -j "$threads" $([ "$record" = 1 ] && echo --record)
 check clock-check make --no-print-directory clock-check
 check scan-shift make --no-print-directory scan-shift SCAN_NETLIST="$backend/11_eco.v"
 check x-check make --no-print-directory x-check

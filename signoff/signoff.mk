@@ -14,9 +14,11 @@ signoff-function:
 # Their own checks run with the project's checks below.
 signoff: handoff-views
 
-# The whole sign-off and the project's own checks, after every stage to the GDS
+# The whole sign-off and the project's own checks, after every stage to the GDS. SIGNOFF_RECORD=1
+# writes the run's figures into runs/signoff.csv, to be committed after a change that moves them.
+SIGNOFF_RECORD ?= 0
 signoff: backend
-	@bash scripts/signoff_all.sh $(THREADS) $(BACKEND_BUILD)
+	@bash scripts/signoff_all.sh $(THREADS) $(BACKEND_BUILD) $(SIGNOFF_RECORD)
 
 # The CI sequence: every step runs, one line each, then the count.
 ci:

@@ -146,3 +146,222 @@ built = "build/handoff/uaru_fec_*.lib"
 [[rebuilt]]
 committed = "handoff/uaru_fec_*.sdc"
 built = "build/handoff/uaru_fec_*.sdc"
+
+# Planted faults of the project's own checks
+# Each is planted in a copy of the project and its build (make fault-plant-NAME, which writes the
+# bad input over the file that the check reads) and must fail a check that passes on a clean copy.
+# The build must be made at THREADS=8, because the stage keys hold the thread count and a copy at
+# another count would run the flow again. needs names the large built files that a check or make's
+# prerequisites read, since a large build is copied without them. Faults marked release take
+# minutes each and run only in the release run.
+#
+# Not planted here, and still run by the project's own tests: the IR maps' lowered pin (make
+# ir-maps), whose voltages come from the sign-off run's own folder, which every run empties first;
+# the chain views' swapped flops and moved group (make handoff-test), whose views make does not
+# rebuild from a changed chain file; the Vt mix check's unreadable netlist and the scan checks'
+# broken chain (make scan-checks-test), which would only repeat the faults below.
+
+# outline and bumps
+[[fault]]
+name = "stale_outline"
+build = "make fault-plant-stale-outline"
+command = "python3 scripts/size_outline.py write --check --netlist build/flow/synth/uaru_fec.v"
+says = "FAIL flow/floorplan.tcl"
+needs = ["build/flow/synth/uaru_fec.v"]
+
+[[fault]]
+name = "doubled_netlist"
+build = "make fault-plant-doubled-netlist"
+command = "python3 scripts/size_outline.py write --check --netlist build/flow/synth/uaru_fec.v"
+says = "outside 51 to 53%"
+needs = ["build/flow/synth/uaru_fec.v"]
+
+[[fault]]
+name = "bump_off_strap"
+build = "make fault-plant-bump-off-strap"
+command = "python3 scripts/size_outline.py verify --def build/flow/6_place.def"
+says = "FAIL 1 VDD sources off the M9 straps of VDD"
+needs = ["build/flow/6_place.def"]
+
+[[fault]]
+name = "low_utilization"
+build = "make fault-plant-low-utilization"
+command = "make check-outline-final THREADS=8"
+says = "FAIL utilization"
+needs = ["build/backend/11_eco.def", "build/flow/scan_chains.json"]
+
+# floorplan and scan targets
+[[fault]]
+name = "pins_off_side"
+build = "make fault-plant-broken-placement"
+command = "python3 scripts/check_floorplan.py --def build/flow/6_place.def --chains build/flow/scan_chains.json --flow flow"
+says = "pins off their side:"
+needs = ["build/flow/6_place.def", "build/flow/scan_chains.json"]
+
+[[fault]]
+name = "macro_keep_out"
+build = "make fault-plant-broken-placement"
+command = "python3 scripts/check_floorplan.py --def build/flow/6_place.def --chains build/flow/scan_chains.json --flow flow"
+says = "cells inside the macro keep-outs, such as"
+needs = ["build/flow/6_place.def", "build/flow/scan_chains.json"]
+
+[[fault]]
+name = "chain_breaks"
+build = "make fault-plant-broken-chains"
+command = "python3 scripts/check_floorplan.py --def build/flow/6_place.def --chains build/flow/scan_chains.json --flow flow"
+says = "breaks in the chains:"
+needs = ["build/flow/6_place.def", "build/flow/scan_chains.json"]
+
+[[fault]]
+name = "clock_control_in_chains"
+build = "make fault-plant-broken-chains"
+command = "python3 scripts/check_floorplan.py --def build/flow/6_place.def --chains build/flow/scan_chains.json --flow flow"
+says = "clock-control flops in the chains, such as"
+needs = ["build/flow/6_place.def", "build/flow/scan_chains.json"]
+
+[[fault]]
+name = "high_layers"
+build = "make fault-plant-high-layers"
+command = "python3 scripts/check_floorplan.py --def build/flow/6_place.def --chains build/flow/scan_chains.json --flow flow"
+says = "layer settings above M7:"
+needs = ["build/flow/6_place.def", "build/flow/scan_chains.json"]
+
+# clock tree
+[[fault]]
+name = "slow_clock_trunk"
+build = "make fault-plant-slow-clock THREADS=8"
+command = "make clock-check THREADS=8"
+says = "FAIL clk insertion"
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.spef"]
+release = true
+
+[[fault]]
+name = "lvt_clock_root"
+build = "make fault-plant-lvt-clock-cell THREADS=8"
+command = "make clock-check THREADS=8"
+says = "clock cells are not SLVT"
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.spef"]
+release = true
+
+# scan shift, unknown states after reset, Vt mix
+[[fault]]
+name = "crossed_chains"
+build = "make fault-plant-chain-cross SCAN_NETLIST=build/backend/11_eco.v"
+command = "make scan-shift THREADS=8 SCAN_NETLIST=build/backend/11_eco.v"
+says = "MISS chain 5:"
+needs = ["build/backend/11_eco.v", "build/flow/scan_chains.json"]
+release = true
+
+[[fault]]
+name = "flop_on_next_group"
+build = "make fault-plant-chain-group SCAN_NETLIST=build/backend/11_eco.v"
+command = "make scan-shift THREADS=8 SCAN_NETLIST=build/backend/11_eco.v"
+says = "MISS chain 5:"
+needs = ["build/backend/11_eco.v", "build/flow/scan_chains.json"]
+release = true
+
+[[fault]]
+name = "reset_cut"
+build = "make fault-plant-reset-cut"
+command = "make x-check THREADS=8"
+says = "unknown control output"
+needs = ["build/flow/synth/uaru_fec.v"]
+release = true
+
+[[fault]]
+name = "vt_flip"
+build = "make fault-plant-vt-flip VT_NETLIST=build/backend/11_eco.v"
+command = "make vt-mix THREADS=8 VT_NETLIST=build/backend/11_eco.v"
+says = "VT MIX FAIL"
+needs = ["build/backend/11_eco.v"]
+
+# static IR in scan shift
+[[fault]]
+name = "cut_grid_vias"
+build = "make fault-plant-cut-vias"
+command = "make shift-ir THREADS=8"
+says = "FAIL VDD drops"
+needs = ["build/backend/11_eco.odb", "build/backend/11_eco.spef", "build/backend/11_eco.v", "build/flow/scan_chains.json", "build/ir/shift/shift.vcd"]
+release = true
+
+[[fault]]
+name = "unparsed_power_table"
+build = "make fault-plant-unparsed-config"
+command = "make shift-ir THREADS=8"
+says = "unparsed line of the power table"
+needs = ["build/backend/11_eco.odb", "build/backend/11_eco.spef", "build/backend/11_eco.v", "build/flow/scan_chains.json", "build/ir/shift/shift.vcd"]
+release = true
+
+# hand-off views
+[[fault]]
+name = "late_model_arc"
+build = "make fault-plant-late-arc"
+command = "make handoff-check THREADS=8"
+says = "FAIL late ret_valid rise"
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
+release = true
+
+[[fault]]
+name = "slow_model_as_fast"
+build = "make fault-plant-slow-as-fast"
+command = "make handoff-check THREADS=8"
+says = "FAIL setup ing_valid rise"
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
+release = true
+
+[[fault]]
+name = "view_ingest_budget"
+build = "make fault-plant-ingest-budget"
+command = "make handoff-check THREADS=8"
+says = "port paths differently"
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
+release = true
+
+# the flow's own stops: constraints, macro legality, supplies, synchronizers
+[[fault]]
+name = "unmatched_constraint"
+build = "make fault-plant-unmatched"
+command = "make flow-recheck THREADS=8"
+says = "a constraint matches nothing"
+needs = ["build/flow/synth/uaru_fec.v"]
+release = true
+
+[[fault]]
+name = "unconstrained_ports"
+build = "make fault-plant-unconstrained"
+command = "make flow-recheck THREADS=8"
+says = "unconstrained endpoints"
+needs = ["build/flow/synth/uaru_fec.v"]
+release = true
+
+[[fault]]
+name = "macro_overlap"
+build = "make fault-plant-macro-overlap"
+command = "make flow-recheck THREADS=8"
+says = "overlaps"
+needs = ["build/flow/synth/uaru_fec.v"]
+release = true
+
+[[fault]]
+name = "supply_cut"
+build = "make fault-plant-supply-cut"
+command = "make flow-recheck THREADS=8"
+says = "supply pins are not on their supply net"
+needs = ["build/flow/synth/uaru_fec.v"]
+release = true
+
+[[fault]]
+name = "split_synchronizer"
+build = "make fault-plant-split-synchronizer"
+command = "make flow-recheck THREADS=8"
+says = "synchronizer stages"
+needs = ["build/flow/synth/uaru_fec.v"]
+release = true
+
+[[fault]]
+name = "split_synchronizer_renamed"
+build = "make fault-plant-split-synchronizer-renamed"
+command = "make flow-recheck THREADS=8"
+says = "synchronizer stages"
+needs = ["build/flow/synth/uaru_fec.v"]
+release = true

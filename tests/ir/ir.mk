@@ -90,3 +90,19 @@ shift-ir-unparsed-config: $(SHIFT_VCD)
 shift-ir-test: shift-ir-cut-vias shift-ir-unparsed-config
 	@passed=$$(cat $(IR_BUILD)/bad/*/result | grep -c pass); failed=$$(cat $(IR_BUILD)/bad/*/result | grep -vc pass); \
 	  echo "shift-ir-test: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Planted faults for the sign-off's fault check, in the copy of the project that it makes:
+# cut-vias writes the bad grid over the final database, unparsed-config adds the supply setting
+# to the configuration that the check reads.
+.PHONY: fault-plant-cut-vias fault-plant-unparsed-config
+fault-plant-cut-vias:
+	$(call ir_need,$(IR_DB))
+	@mkdir -p $(IR_BUILD)/bad
+	@$(call ir_cut_vias,$(IR_DB),$(IR_BUILD)/bad/planted.odb,$(IR_BUILD)/bad/plant_cut_vias.log) \
+	  || { tail -5 $(IR_BUILD)/bad/plant_cut_vias.log; exit 1; }
+	@grep '^removed' $(IR_BUILD)/bad/plant_cut_vias.log
+	mv $(IR_BUILD)/bad/planted.odb $(IR_DB)
+
+fault-plant-unparsed-config:
+	sed -i '/^\[power\]/a volts.VDD = 0.6' $(IR_CONFIG)
+	@grep -q '^volts.VDD = 0.6' $(IR_CONFIG) || { echo "not planted in $(IR_CONFIG)"; exit 1; }

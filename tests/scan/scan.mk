@@ -167,3 +167,24 @@ scan-checks-test: scan-shift-chain-break scan-shift-chain-cross scan-shift-chain
   vt-mix-vt-flip vt-mix-garbage
 	$(call x_summary,$(SCAN_BUILD)/chain-break/result $(SCAN_BUILD)/chain-cross/result $(SCAN_BUILD)/chain-group/result \
 	  $(SCAN_BUILD)/x-bad/result $(SCAN_BUILD)/vt-bad/vt-flip.result $(SCAN_BUILD)/vt-bad/garbage.result,scan-checks-test)
+
+# Planted faults for the sign-off's fault check
+# Each writes its bad netlist over the one that the check reads, in the copy of the project that
+# the sign-off makes; the check then runs there as on the final database.
+.PHONY: fault-plant-chain-cross fault-plant-chain-group fault-plant-reset-cut fault-plant-vt-flip
+fault-plant-chain-cross fault-plant-chain-group: fault-plant-%:
+	$(call scan_need,$(SCAN_NETLIST) $(SCAN_CHAINS))
+	$(PYTHON) $(SCAN_SCRIPTS)/bad_netlist.py $* --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --chain 5 \
+	  --out $(SCAN_NETLIST).planted
+	mv $(SCAN_NETLIST).planted $(SCAN_NETLIST)
+
+fault-plant-reset-cut:
+	$(call scan_need,$(X_NETLIST))
+	$(PYTHON) $(SCAN_SCRIPTS)/bad_netlist.py reset-cut --netlist $(X_NETLIST) --liberty $(SCAN_PINS) \
+	  --out $(X_NETLIST).planted
+	mv $(X_NETLIST).planted $(X_NETLIST)
+
+fault-plant-vt-flip:
+	$(call scan_need,$(VT_NETLIST))
+	$(PYTHON) $(SCAN_SCRIPTS)/bad_netlist.py vt-flip --netlist $(VT_NETLIST) --out $(VT_NETLIST).planted
+	mv $(VT_NETLIST).planted $(VT_NETLIST)
