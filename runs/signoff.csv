@@ -12,6 +12,7 @@ uaru_fec,bench_capped_cut_sweeps,0
 uaru_fec,bench_carry_hold_undone_positions,3
 uaru_fec,bench_cut_sweeps,0
 uaru_fec,bench_end_wait_spills,6
+uaru_fec,bench_ingest_stall_worst,2491
 uaru_fec,bench_malformed_counted,255
 uaru_fec,bench_rejected_decodes,10619
 uaru_fec,bench_repeated_positions,1394

@@ -422,6 +422,10 @@ module uaru_fec_tb;
   int end_order[$];
 
   int admit_cycles[$];
+  // Cycles that an offered beat has waited with ing_valid high and ing_ready
+  // low, the stall that the syndrome generator must absorb, and the longest
+  int beat_wait = 0;
+  int beat_wait_longest = 0;
   real admit_times[$];
   int ingest_end_cycles[$];
   real ingest_end_times[$];
@@ -930,6 +934,16 @@ module uaru_fec_tb;
         miss($sformatf("record %h has kind %0d", ret_data, ret_data[47:46]));
       end
       retire_record_cycles.push_back(cycle);
+    end
+    if (in_reset) begin
+      beat_wait = 0;
+    end else if (ing_valid === 1'b1) begin
+      if (ing_ready === 1'b1) begin
+        beat_wait = 0;
+      end else begin
+        beat_wait++;
+        beat_wait_longest = (beat_wait > beat_wait_longest) ? beat_wait : beat_wait_longest;
+      end
     end
     if (ing_valid && ing_ready) begin
       ingest_transfer(ing_data, ing_first, ing_last);
@@ -1533,6 +1547,8 @@ module uaru_fec_tb;
     $display("FIGURE block_cycles_worst %0d", worst);
     $display("FIGURE block_cycles_least %0d", least);
     $display("FIGURE cut_sweeps %0d", cut_reported);
+    $display("NOTE longest wait of an offered beat for ing_ready: %0d cycles", beat_wait_longest);
+    $display("FIGURE ingest_stall_worst %0d", beat_wait_longest);
 
     // Busy window for power: the carry-in into a new boundary starts soon
     // after its ingest, and with the first sweeps after it the units issue
