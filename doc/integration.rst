@@ -37,15 +37,12 @@ shift groups    ``uaru_fec_groups.txt``           ``scripts/handoff/scan_view.py
 IR maps         ``doc/ir_*.png``                  ``make ir-maps``, ``scripts/handoff/ir_map.py``     yes
 =============== ================================= =================================================== =========
 
-The committed views and the figures below are those of run 22 in the runs
-table, the whole sign-off of the RTL of commit 906c20b. Run 22 ran ``make
-signoff`` from an empty build folder on commit 99a28b6, whose layout inputs
-are those of commit bfe81e0. Its database has the stage key
-``787007591540``, so the views name run 22 and commit bfe81e0, and the views
-that its ``make handoff`` wrote are byte for byte the committed ones. Every
-one of its 28 checks passed. The verdict still read FAIL, because the goals
-table listed the block period as an open item although the goal was met. A
-figure that run 22 did not measure names its own run.
+The figures below are those of run 23, the release run of release 1.0
+("Release 1.0"): ``make signoff`` from an empty build folder in a clean
+checkout of the release commit, then the sign-off with its release bars. Its
+database has the stage key ``787007591540``, the one that run 22 first built
+at commit bfe81e0, so the views name run 22 and commit bfe81e0, and the
+views that run 23 wrote are byte for byte the committed ones.
 
 Each view names the run, the commit and the key in its first lines.
 ``handoff/source.txt`` records which key belongs to which run and commit. A
@@ -57,13 +54,13 @@ they were made from.
 Outline and pins
 ----------------
 
-In run 22 the die is 232.092 x 154.710 um, with its origin at the southwest
+In run 23 the die is 232.092 x 154.710 um, with its origin at the southwest
 corner, and the core is 229.932 x 152.550 um. Every signal pin is a box on
 the die edge, 0.024 um wide and 0.084 um deep. ``uaru_fec_pins.txt`` gives
 the side, layer and centre of each.
 
 ======================================= ====== ====== =====================================
-ports                                   side   layer  place in run 22 (um)
+ports                                   side   layer  place in run 23 (um)
 ======================================= ====== ====== =====================================
 ``clk``                                 south  M5     x = 4.0
 ``test_clk``                            south  M5     x = 6.0
@@ -99,7 +96,7 @@ through the shift path and 80 ps of skew, all at SS. The project's clock check
 measures them on the ECO database with the 5% OCV derate (late arrivals):
 
 =================================== ================= ==========
-figure                              run 22            limit
+figure                              run 23            limit
 =================================== ================= ==========
 insertion from ``clk``              336.0 ps          350 ps
 insertion through the shift path    338.3 ps          420 ps
@@ -109,7 +106,7 @@ skew, within each shift clock       32.4 ps           80 ps
 
 For balancing with the neighbouring slices, the timing models carry the
 nominal insertion of the block as clock tree arcs (rising edge, zero slew at
-the pin, run 22):
+the pin, run 23):
 
 ========================== ============ ============ ============ ============
 clock tree arc             func, SS     func, FF     shift, SS    shift, FF
@@ -123,7 +120,7 @@ clock tree arc             func, SS     func, FF     shift, SS    shift, FF
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's clock must therefore reach the syndrome generator's and the frame
 buffer's registers at the same time as that mean: 291.7 ps after the ``clk``
-pin at SS and 182.5 ps at FF in run 22.
+pin at SS and 182.5 ps at FF in run 23.
 
 Port budgets and timing models
 ------------------------------
@@ -135,12 +132,24 @@ place each at the register nearest the mean arrival of its clock with
 file names the reference registers and their arrivals at both corners. A
 check in ``make handoff`` times the final database with the hand-off
 constraints and with the project's own, and requires the worst slack of
-every port path to agree at both corners (1,960 port slacks in run 22).
+every port path to agree at both corners (1,960 port slacks in run 23).
 
-Inside the block, run 22's sign-off meets setup at SS with +34.6 ps and hold
+Inside the block, run 23's sign-off meets setup at SS with +34.6 ps and hold
 at FF with +6.4 ps. The worst setup paths lie inside the locator units (the
 worst from ``stage3_cube`` to ``stage4_cube_inverse`` in locator 2), not in
 the sweep control.
+
+The hold margin at FF is small. The sign-off tool's notes on closing
+(``signoff help closing``) report hold inside an ASAP7 block 4 to 6 ps worse
+in flat timing at a top, with both netlists and their parasitics, than in the
+block alone, so 6.4 ps leaves little for the top. The chip
+should time the slice flat at FF at least once, or keep its clock at the
+block's ``clk`` pin within the insertion that the models give, and treat a
+hold miss inside the slice as the block's to mend by ECO.
+
+Paths into and out of the SRAMs are estimates. The macro has one typical
+Liberty view, which every corner uses, and the constraints give it twice the
+cells' OCV derate (10% against 5%).
 
 The timing models are written from the routed database with its extracted
 parasitics and the mode's constraints, one corner per session. The functional
@@ -166,7 +175,7 @@ its own cells, and add its own uncertainty.
 Each scan port is clocked by one of the four shift clocks, and its arcs are
 measured from the ``test_clk`` rise that shift group 0 passes. Group g passes
 the rise 1.25 g ns later, so the arcs of ``scan_in[k]`` and ``scan_out[k]``
-include 1.25 (k / 4) ns. For example, in run 22's SS model ``scan_out[15]``
+include 1.25 (k / 4) ns. For example, in run 23's SS model ``scan_out[15]``
 changes at most 4.34 ns after group 0's rise, which is 0.59 ns after the rise
 that its own group passes. Folding the four groups into group 0's frame is a choice of
 the model, so that the chip can time every scan port against the one
@@ -177,7 +186,7 @@ tester holds them still in shift.
 
 ``make handoff`` compares 46 arcs of each functional model and 38 of each
 shift model with the block's own timing of the same paths, at the model's
-corner. In run 22 the clock tree arcs agreed within 0.01 ps, the hold arcs
+corner. In run 23 the clock tree arcs agreed within 0.01 ps, the hold arcs
 within 0.06 ps, the setup arcs within 0.35 ps and the early clock-to-output
 arcs within 0.05 ps. The late clock-to-output arcs read 0.29 to 1.02 ps above
 the block's timing, inside the check's 1.5 ps.
@@ -194,17 +203,17 @@ zero. After a lost packet, a restart of the line or a reset of this block
 alone it leaves the flag clear, so that the first boundary can still correct
 the block before it.
 
-The syndrome generator must also hold its next packet while ``ing_ready`` is
-low. At the threshold workload, run 22's workload case (seed 21) took a
+The syndrome generator must also hold its next beat while ``ing_ready`` is
+low. At the threshold workload, run 23's workload case (seed 21) took a
 boundary every 2,506 cycles on average, 2,287 at least and 2,725 at most,
-against the specification's 2,560 for the average. Two more cases at the same
-rate, seeds 22 and 24, were run outside the sign-off in the testbench's
-workload run in Verilator and gave 2,485 and 2,560 on average and 2,770 and 2,708 at most. The longest time
-that ``ing_ready`` stayed low while a header waited was 2,491, 2,513 and
-2,533 cycles on the three cases, so the syndrome generator must absorb a
-stall of at least that length. These three stalls were measured on a copy of
-the RTL of commit 906c20b with a display added at the top level. They are
-not a committed check, and ``make signoff`` does not repeat them.
+against the specification's 2,560 for the average. The longest time that an
+offered beat waited with ``ing_ready`` low was 2,491 cycles
+(``bench_ingest_stall_worst`` in the sign-off's bench figures), so the
+syndrome generator must absorb a stall of at least that length. Two more
+cases at the same rate, seeds 22 and 24 (``+case=workload_b`` and
+``+case=workload_c``), are not sign-off runs: in Verilator, with the
+testbench of the release commit, they gave 2,485 and 2,560 cycles on
+average, 2,770 and 2,708 at most, and stalls of 2,513 and 2,533 cycles.
 
 The frame buffer must hold every block that is not yet final, which is up to
 seven blocks: the six resident boundaries' blocks and the block before the
@@ -215,7 +224,7 @@ twice when a decode undoes an earlier flip, so the frame buffer must XOR every
 flip record into its block and may apply them in any order. The one rule it
 can rely on is that every flip of block k arrives before the end record that
 makes block k final (the end record of boundary k+1, or that of boundary k
-when it has the last-of-stream flag). In run 22's sign-off, the testbench's
+when it has the last-of-stream flag). In run 23's sign-off, the testbench's
 workload run at the threshold workload retired 24 blocks, and 1,394 positions
 arrived twice.
 
@@ -244,7 +253,7 @@ protocol". In short:
 2. ``test_rst_n`` is held low for at least 8 periods of both ``test_clk`` and
    ``clk``, with both clocks running and ``scan_en`` high.
 3. Shift with ``scan_en`` high and ``test_clk`` at up to 800 MHz. A chain of N
-   flops needs 4N ``test_clk`` periods, so the longest chain of run 22 (654
+   flops needs 4N ``test_clk`` periods, so the longest chain of run 23 (654
    flops) loads in 2,616 periods, 3.27 us.
 4. Capture: with ``test_clk`` stopped low, ``scan_en`` falls and stays low for
    at least 8 ``clk`` periods. The group cells pass the fourth and fifth
@@ -288,7 +297,7 @@ Power
 -----
 
 Power comes from bumps 20 um across on a 50 um grid from (25, 25) um of the
-block's origin, VDD and VSS as a checkerboard. In run 22 five columns and
+block's origin, VDD and VSS as a checkerboard. In run 23 five columns and
 three rows stand over the block, 8 VDD and 7 VSS bumps. Each bump feeds the
 four M9 straps of its net that run beneath it. The three bumps of the east
 column (centred at x = 225 um) overhang the die edge and feed the three
@@ -313,7 +322,7 @@ source points sit on the M9 straps under the bumps and are ideal, so the
 chip's own drop from the supply down to the straps adds to the block's.
 
 ====================== ============== ============== ==================================
-workload (run 22)      block's drop   limit          share of the limit
+workload (run 23)      block's drop   limit          share of the limit
 ====================== ============== ============== ==================================
 functional, busiest    1.51% (VSS)    3% at 1.25     1.89% of 3%, 63%
 window, 98.2 mW                       times power
@@ -329,14 +338,14 @@ Known limits
 
 * The SPEF files are the flow's own extraction, one extraction under three
   corner names, since one set of rules serves every corner. The sign-off
-  extracts again with its own tool: on run 22 its wire capacitance was
+  extracts again with its own tool: on run 23 its wire capacitance was
   80.9 pF. The net totals of the flow's extraction, summed over the same
   67,587 nets, come to 88.9 pF, so the hand-off parasitics and the models
   made from them are about 10% heavier on the wires than what the sign-off
   timed.
 * The macro ``fakeram_256x64`` has only a typical timing view and no layout.
   Paths through it are estimates, and it is an empty cell in the GDS.
-* In run 22 ``clk`` sits between ``scan_in[4]`` and ``scan_in[5]``, one M5
+* In run 23 ``clk`` sits between ``scan_in[4]`` and ``scan_in[5]``, one M5
   pitch (0.048 um) from ``scan_in[4]``, closer than the four tracks that the
   floorplan intends between pins. The chip should keep its wires to these
   pins apart.

@@ -722,6 +722,19 @@ successor's ingest instead of the end of the carry-in passed ``carry_hold``
 and the workload, because the source was not decoded again before the
 carry-in read it.
 
+The project's checks outside the bench (outline and bumps, floorplan and
+scan targets, clock, scan shift, unknown states, Vt mix, shift IR, hand-off
+views and the flow's own stops) each plant their faults in the sign-off
+configuration as well. The sign-off's ``faults`` check plants each of the
+26 in a copy of the project and its build and requires its check to fail
+with the named message and to pass on a clean copy ("Release 1.0", section
+"Planted faults"). In run 23's release run all 26 failed their checks.
+
+The ingest stall figure (``ingest_stall_worst``) was checked against the
+display copy of run 22, which measured 2,491, 2,513 and 2,533 cycles on the
+workload cases of seeds 21, 22 and 24; the testbench gives the same three
+figures in Verilator.
+
 Limits
 ------
 

@@ -152,8 +152,8 @@ built = "build/handoff/uaru_fec_*.sdc"
 # bad input over the file that the check reads) and must fail a check that passes on a clean copy.
 # The build must be made at THREADS=8, because the stage keys hold the thread count and a copy at
 # another count would run the flow again. needs names the large built files that a check or make's
-# prerequisites read, since a large build is copied without them. Faults marked release take
-# minutes each and run only in the release run.
+# prerequisites read, since a large build is copied without them. Faults marked release run the
+# flow, a simulation or a layout session, and are planted only in a release run.
 #
 # Not planted here, and still run by the project's own tests: the IR maps' lowered pin (make
 # ir-maps), whose voltages come from the sign-off run's own folder, which every run empties first;

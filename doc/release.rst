@@ -1,0 +1,240 @@
+Release 1.0
+===========
+
+Release 1.0 is the design that the chip team integrates: the RTL frozen at
+commit 906c20b (with the memory BIST on group clock 3, commit 6bef73d), its
+layout, the hand-off views and these notes. The release commit is the one
+that the README names at its top, tagged ``release-1.0``. Its clean checkout
+rebuilds every view and every figure below with ``make signoff`` and the
+sign-off's release bars.
+
+The release run
+---------------
+
+Run 23 is the release run (``runs/23_release.rst``). In the project's own
+checkout at the release commit, with every untracked file removed (``git
+clean -xdf``, the locked limits being committed) and ``build/`` linked to a
+new empty folder under ``/var/cache``, it ran:
+
+1. ``make signoff THREADS=8``: every stage from synthesis to the GDS, the
+   hand-off views, the whole sign-off (``signoff run
+   signoff/uaru_fec.toml``, without ``--record``, so that its ``record``
+   check compares the run's figures with the committed
+   ``runs/signoff.csv``), and the project's own checks;
+2. ``signoff run signoff/uaru_fec.toml --release -j 8``: the same checks
+   with the release bars, under which nothing may be open, and with every
+   planted fault of the configuration.
+
+The first step's sign-off gave SIGNOFF PASS with 31 checks passed, the
+release run gave SIGNOFF PASS with 31 checks passed, and every one of the
+project's own checks passed. In the release run ``lock`` (the locked limits
+equal the project's copies), ``record`` (35 figures within 2% of
+``runs/signoff.csv``) and ``faults`` (26 planted faults) were judged, and
+three checks were not applicable, with the sign-off's reasons: ``frozen``
+(the configuration freezes nothing; the RTL freeze is the project's, at
+commit 906c20b), ``antenna`` (the kit has no antenna rules) and ``levels``
+(the block holds no hardened block). Nothing is open: ``signoff/pending``
+is empty, and there is no ``tb/pending``.
+
+Targets against the release run
+-------------------------------
+
+Every figure in this table is run 23's, from the sign-off's report or the
+project's own check named beside it.
+
+==================================== ================================= ===================================== ===========================
+target                               specification                     run 23                                from
+==================================== ================================= ===================================== ===========================
+clock                                1.0 GHz at SS, 5% OCV, 30 ps      setup +34.6 ps (func and capture)     sign-off ``slack``
+                                     setup uncertainty
+hold                                 at FF too, 8 ps uncertainty       +6.4 ps at FF, every mode             sign-off ``slack``
+modes                                func, shift, capture, both        54 of 54 slack items                  sign-off ``slack``, ``sdc``,
+                                     corners                                                                 ``constrained``
+insertion from ``clk``               at most 350 ps                    336.0 ps                              ``make clock-check``
+insertion through the shift path     at most 420 ps                    338.3 ps                              ``make clock-check``
+skew                                 at most 80 ps                     34.1 ps (``clk``), 32.4 ps (shift)    ``make clock-check``
+outline                              3:2, fixed at the freeze          232.092 x 154.710 um, 35,907.0 um2,   sign-off ``placement``,
+                                                                       52.3% utilization                     ``goals``
+layers                               signals M1 to M7, power M8, M9    met                                   sign-off ``routing``,
+                                                                                                             ``make check-floorplan``
+Vt mix                               SLVT at most 35% of cells         4.3%                                  ``make vt-mix``
+scan                                 16 chains, four per group         642 to 654 flops                      ``make scan-shift``
+unknown control outputs after reset  none                              none                                  ``make x-check``
+IR, shift                            3% per rail                       0.41% VDD, 0.40% VSS                  ``make shift-ir``
+IR, functional                       2.4% at the busiest window        1.24% VDD, 1.51% VSS at 98.3 mW       sign-off ``ir``
+block period                         2,560 cycles at the threshold     2,506 mean, 2,287 to 2,725            sign-off ``bench``,
+                                     workload                                                                ``goals``
+ingest stall                         (for the syndrome generator)      2,491 cycles                          sign-off ``bench``
+cells                                about 50,000                      58,158 synthesized, 66,450 placed     sign-off ``size``,
+                                                                                                             ``placement``
+function                             bench, coverage, mutants,         16 bench items; 100% lines and        sign-off ``bench``,
+                                     netlists                          branches; mutants 28 of 30 and 19 of  ``coverage``, ``mutants``,
+                                                                       20; gate-level 24 of 24               ``gatesim``
+equivalence, DRC, LVS, views         pass                              pass                                  sign-off ``equiv``,
+                                                                                                             ``rtl``, ``drc``, ``lvs``,
+                                                                                                             ``rebuilt``
+==================================== ================================= ===================================== ===========================
+
+The decoding threshold is the reference model's, not a sign-off figure:
+0.0045000 in the order as built (run 22), against the record without limit
+of 0.00440. The release run did not remake it.
+
+IR figures are estimates: the SRAM has no power view beyond its Liberty, and
+the sign-off adds the assumed 3.5 mW per macro accessed every cycle (0.7 mW
+in shift, see "Static IR drop").
+
+Planted faults
+--------------
+
+The project plants its own faults in the inputs of its own checks, and the
+sign-off's ``faults`` check now runs each of them: it plants the fault in a
+copy of the project and its build (``make fault-plant-NAME``), and requires
+the check to fail with the message named in the configuration while it
+passes on a clean copy. 26 faults are listed, 10 run in every sign-off and
+16 only in a release run, since they run the flow, a simulation or a layout
+session:
+
+======================= ====================================================== ==============================
+check                   faults                                                 command
+======================= ====================================================== ==============================
+outline and bumps       outline stale against the netlist; twice the cells     ``scripts/size_outline.py``,
+                        in the fixed outline; a bump source off its strap;     ``make check-outline-final``
+                        final utilization outside its band
+floorplan and scan      pins off their side; cells in a macro keep-out;        ``scripts/check_floorplan.py``
+targets                 breaks in the chains; a clock-control flop in a
+                        chain; signal layers above M7
+clock                   eight buffers on the ``clk`` trunk; an LVT root        ``make clock-check``
+                        buffer
+scan and netlist        two chains crossed; a flop on the next group's         ``make scan-shift``,
+checks                  clock; the reset of ``bist_done`` cut; LVT cells turned      ``make x-check``,
+                        SLVT until 40% are                                     ``make vt-mix``
+shift IR                VDD's M7 to M8 vias cut outside the west 50 um; a      ``make shift-ir``
+                        supply setting the check does not follow
+hand-off views          a model arc 20 ps late; the SS model as the FF one;    ``make handoff-check``
+                        an ingest budget changed in the func view
+the flow's stops        a constraint that matches nothing; the port budgets    ``make flow-recheck``
+                        removed after synthesis; overlapping macros; a cut
+                        supply pin; the reset synchronizer split over two
+                        clocks, under its own names and renamed
+======================= ====================================================== ==============================
+
+Three planted cases stay with the project's own tests, with the reason in
+the configuration: the IR maps' lowered pin (``make ir-maps``), whose
+voltages come from the sign-off's own folder, which a sign-off run empties
+first; the chain views' swapped flops and moved group (``make
+handoff-test``), since make does not remake those views from a changed chain
+file; and the Vt check's unreadable netlist and the third chain fault
+(``make scan-checks-test``), which add nothing to the ones above.
+
+Hand-off views
+--------------
+
+The views come from the ECO database with stage key ``787007591540``, which
+run 22 built first at commit bfe81e0 and run 23 built again from an empty
+folder, byte for byte the same (the sign-off's ``rebuilt`` check holds the
+committed views equal to the ones just built). Each view names run 22 and
+commit bfe81e0 in its first lines, as ``handoff/source.txt`` records for
+that key. How to use them is in the integration notes.
+
+=============== ================================================ =========================== =========
+view            file in ``build/handoff``                        made by                     committed
+=============== ================================================ =========================== =========
+layout          ``uaru_fec.gds``                                 the GDS merge               no
+abstract        ``uaru_fec.lef``, pin map ``uaru_fec_pins.txt``  ``flow/handoff_lef.tcl``    LEF
+timing models   ``uaru_fec_{func,shift}_{ss,ff}.lib``            ``flow/handoff_model.tcl``, yes
+                                                                 one corner a session
+netlist         ``uaru_fec.v``                                   the ECO round               no
+parasitics      ``uaru_fec_{SS,TT,FF}.spef``                     the ECO round's extraction  no
+constraints     ``uaru_fec_{func,shift,capture}.sdc``            ``flow/handoff_sdc.tcl``    yes
+scan            ``uaru_fec_chains.txt``, ``uaru_fec_groups.txt`` ``scripts/handoff``         no
+IR maps         ``doc/ir_*.png``                                 ``make ir-maps``            yes
+=============== ================================================ =========================== =========
+
+``build/handoff/MANIFEST`` holds the checksum of each view.
+
+Closed and open
+---------------
+
+Closed in release 1.0: every limit of the specification that the sign-off
+judges, in every mode at both corners; the block period at the threshold
+workload (2,506 cycles against 2,560); the decoding threshold with the record
+spill; the fixed outline; the project's own checks and their planted
+faults; the hand-off views and their checks; CI from a clean checkout.
+
+Nothing is open in the sign-off. The following misses and weaknesses stay
+listed:
+
+* The aim of 2,432 cycles (5% in hand) is missed. The workload case runs at
+  2,506 cycles on average, and the cases of seeds 22 and 24, run outside the
+  sign-off in Verilator, at 2,485 and 2,560, the last one the limit itself.
+  The worst single period is 2,725 cycles, and the syndrome generator must
+  absorb a stall of 2,491 cycles on ``ing_ready`` (2,513 and 2,533 for seeds
+  22 and 24).
+* Hold at FF has 6.4 ps in hand, just above the 4 to 6 ps that flat timing
+  at the top takes from a block. Insertion from ``clk`` is 336.0 ps, 14 ps
+  under its limit.
+* Three mutants survive within the bars of the mutants check: the sweep
+  control's ``grant_bank`` stuck at 1, which changes only the schedule, and
+  two in the locator (unit 2's ``set_size`` bit 0 stuck at 1, unit 3's term
+  of entry 2 inverted) that need inputs the bench cannot make
+  ("Verification plan", section "Mutants").
+* Every bench run uses seed 1; the two further workload cases are separate
+  Verilator runs.
+* At a flush at the threshold rate the reference model leaves errors in 5 of
+  49 streams in the order as built, and its cycle model runs no phases during
+  an ingest or a carry-in.
+* The hand-off arc check failed on a trial database in run 21 on one
+  ``ing_valid`` arc, where the model writer's figure was 2.7 to 4.3 ps above
+  static timing of the same path. Its cause inside the model writer was not
+  found; on the release database every arc agrees within 1.5 ps.
+* The SPEF views are the flow's extraction, about 10% heavier on the wires
+  than the sign-off's own (88.9 against 80.9 pF).
+
+What the sign-off's layout checks leave out, as its notes in run 23 say:
+
+* The SRAM ``fakeram_256x64`` has no layout. It is an empty cell in the
+  GDS, a black box in DRC and LVS, and taken as its LEF pins.
+* The kit has no LVS deck: the sign-off traces the GDS's metal and vias to
+  every cell pin and supply, and extracts no device.
+* The kit has no antenna rules, so the ``antenna`` check is not applicable.
+* DRC runs the flow's KLayout deck on a sample of the die, 77 of its 384
+  windows of 10 um in a run. Markers in 13 rules that the kit's stock blocks
+  break too (110,733 of them) are counted and not judged.
+* Nets with a non-default rule (the clock trunks) are held to the LEF's
+  spacing, not to the wider spacing of their rule.
+* IR is static with ideal supplies at the bump points; power activity comes
+  from a run without cell delays, so glitch power is left out.
+
+The SRAM's typical-only view: the macro has one Liberty view, which the
+sign-off uses at every corner. The constraints give it twice the cells' OCV
+derate (10%) on both corners, so paths into and out of the macros are
+estimates. Its power is its Liberty's plus the assumed 3.5 mW per macro
+accessed every cycle, which is 76.0 mW of the workload's 98.3 mW, so the
+functional IR figures rest mostly on that assumption.
+
+Rebuilding from a clean checkout
+--------------------------------
+
+``build/`` may be a link to a cache folder; every stage is redone when its
+inputs' content changes. The stage keys hold the thread count, so the
+release figures come from ``THREADS=8``, and the sign-off's fault check,
+which runs ``make`` in copies of the build, expects a build made at that
+count. The times are run 23's, on this machine's 15 cores.
+
+================================================ ===================================================
+step                                             command
+================================================ ===================================================
+link the build folder                            ``ln -s /var/cache/NAME build`` (an empty folder)
+synthesis to detailed placement                  ``make place THREADS=8``
+clock tree to the GDS                            ``make backend THREADS=8``
+hand-off views                                   ``make handoff-views THREADS=8``
+all of the above, the whole sign-off and the     ``make signoff THREADS=8``
+project's own checks
+the release bars                                 ``signoff run signoff/uaru_fec.toml --release -j 8``
+================================================ ===================================================
+
+How long each step took in run 23, and on how many threads, is in
+``runs/23_release.rst``.
+
+The test command that CI runs is ``bash .ci/run`` (``make ci``); the README
+says what it covers.

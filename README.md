@@ -11,20 +11,32 @@ in four staggered shift groups and memory BIST.
 
 ![layout](doc/layout.png)
 
-**Status: SIGNOFF PASS from the sign-off command, with every one of the
-project's own checks passing.** The figures come from run 22
-(`runs/22_epoch_rules_signoff.rst`): `make signoff THREADS=8` built every
-stage in the project's checkout from an empty build folder at commit
-83c0231 and ran the whole sign-off, with the lock judged, and the project's
-own checks on it. Later commits change documents, pictures and the recorded
-figures only. The RTL is frozen at commit 906c20b, after the epoch rules of
-the sweep control.
+## Release 1.0
+
+**Release 1.0 is this commit, tagged `release-1.0`.** Its release notes are
+[`doc/release.rst`](doc/release.rst): the release run, the targets against
+its figures, the hand-off views, what is closed and open, and how to rebuild
+each view. The figures in this README come from run 23, the release run
+(`runs/23_release.rst`): `make signoff THREADS=8` in a clean checkout of
+the release commit with `build/` linked to an empty folder, then `signoff
+run signoff/uaru_fec.toml --release`.
+
+**Status: SIGNOFF PASS under the release bars.** Run 23's release run
+passed 31 checks, with `lock`, `record` (35 figures within 2% of
+`runs/signoff.csv`) and `faults` (26 planted faults of the project's own
+checks) judged, and three not applicable with the sign-off's reasons:
+`frozen` (the configuration freezes nothing), `antenna` (the kit has no
+antenna rules) and `levels` (no hardened block inside). Nothing is open,
+and every one of the project's own checks passes.
+
+The RTL is frozen at commit 906c20b, after the epoch rules of the sweep
+control, with the memory BIST on group clock 3 (6bef73d).
 
 ![Signal routing of the final database, one panel per metal layer from M2 to M7](doc/layout_routed.png)
 
 ## Targets and results
 
-| target | specification | measured (run 22) | from |
+| target | specification | measured (run 23) | from |
 |---|---|---|---|
 | clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +34.6 ps (func and capture) | sign-off `slack` |
 | hold | at FF too, 8 ps uncertainty, every mode | +6.4 ps at FF | sign-off `slack` |
@@ -39,11 +51,14 @@ the sweep control.
 | no unknown control output after reset | four-state simulation | none | `make x-check` |
 | IR, shift | 3% per rail with the chain-shift activity | 0.41% VDD, 0.40% VSS (estimate) | `make shift-ir` |
 | IR, functional | 2.4% at the workload's busiest window | 1.24% VDD, 1.51% VSS at 98.3 mW (estimate) | sign-off `ir` |
-| decoding threshold | within 2% of the record without limit (0.00440) | 0.0045000 in the order as built | reference model |
+| decoding threshold | within 2% of the record without limit (0.00440) | 0.0045000 in the order as built (run 22, not remade by the release run) | reference model |
 | throughput | a boundary every 2,560 cycles at the threshold workload | 2,506 mean, 2,725 worst at rate 0.004418 | testbench `workload`, sign-off `goals` |
+| ingest stall | (for the syndrome generator) | 2,491 cycles at most with `ing_ready` low | testbench `workload`, sign-off `bench` |
 | cells | about 50,000 | 58,158 synthesized, 66,450 placed | sign-off `size`, `placement` |
 | function | testbench, coverage, mutants, netlists | 23 runs in 12 entries pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
 | equivalence, DRC, LVS, hand-off views | | pass | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt` |
+| planted faults of the own checks | each fails its check | 26 of 26 fail their check | sign-off `faults` (release) |
+| figures against the committed record | within 2% | 35 of 35 | sign-off `record` |
 
 IR figures are estimates, because they rest on an assumed SRAM power of
 3.5 mW per macro accessed every cycle.
@@ -61,7 +76,8 @@ build in an empty folder.
 Open, and weaknesses that stay listed:
 
 * The aim of 2,432 cycles (5% in hand) is missed: 2,506 mean on the
-  workload case, and the case of seed 24 runs at 2,560, the limit itself.
+  workload case, and the case of seed 24 runs at 2,560, the limit itself
+  (a Verilator run outside the sign-off). Every bench run uses seed 1.
 * Three mutants survive within the bars of the mutants check: one in the
   sweep control's half assignment, which changes only the schedule, and two
   in the locator that need inputs the bench cannot make (the verification
@@ -73,9 +89,14 @@ Open, and weaknesses that stay listed:
   order as built (3 of 49 in its default order).
 * The hand-off arc check failed on candidate F's database in run 21 because
   the model writer's own figure for one `ing_valid` arc was 2.7 to 4.3 ps
-  more pessimistic than static timing of the same path; on run 22's
+  more pessimistic than static timing of the same path; on the release
   database every arc agrees within 1.5 ps, and the cause inside the model
   writer was not found.
+* The sign-off's layout checks leave out the SRAM's inside (no layout, a
+  black box), devices (the kit has no LVS deck), antennas (no rules), and
+  most of the die in DRC (77 of 384 windows a run); the SRAM has a typical
+  view only, so its paths and the functional IR are estimates. The release
+  notes list each.
 
 ## Building and testing
 
@@ -98,7 +119,8 @@ Other targets:
 | `make unit-test` | unit tests of the locator and the clock, BIST and SRAM wrapper units |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching |
 | `make backend` | clock tree, repair in every mode and corner, routing, fill, ECO round, GDS |
-| `make signoff` | everything to the GDS, then the whole sign-off and the project's own checks |
+| `make signoff` | everything to the GDS, then the whole sign-off and the project's own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`) |
+| `make flow-recheck` | the flow from the synthesized netlist through scan stitching in a build of its own, for the planted faults |
 | `make model`, `make cases` | the protocol models (outside CI), the reference model's test cases |
 
 The project needs the `signoff` command, which is the project's sign-off, and
@@ -116,10 +138,10 @@ of the timing models must match the block's own timing of the same paths.
 `make signoff` makes them first. The abstract, the timing models and the
 constraints are also committed in `handoff/`, and each view names the run and
 commit of its database, which `handoff/source.txt` records. The views in
-`handoff/` are those of run 22 (database key 787007591540). They name commit
-bfe81e0, whose layout inputs first built that database. Run 22's `make
-signoff` rebuilt the same database from an empty folder at commit 83c0231,
-and its `make handoff` wrote the same files.
+`handoff/` are those of the database with key 787007591540, which run 22
+first built at commit bfe81e0; they name that run and commit. The release
+run (run 23) built the same database from an empty folder, and its `make
+handoff` wrote the same files.
 
 | view | file in `build/handoff` | committed in `handoff/` |
 |---|---|---|
