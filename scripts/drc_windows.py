@@ -1,0 +1,55 @@
+"""Counts the distinct DRC windows that one or more sign-off runs checked.
+
+Each sign-off DRC folder holds one GDS clip per window (windowN.gds). A clip keeps the die's
+extent and the whole length of the straps and rails that cross it, so a window is found from the
+smallest extent of any one layer in the clip: its centre gives the window's column and row in the
+die's grid of windows of at most 10 um (24 by 16 on this die). Runs with other seeds are joined.
+
+    python3 scripts/drc_windows.py FOLDER [FOLDER ...]
+"""
+import glob
+import math
+import os
+import sys
+
+import klayout.db as db
+
+
+def windows(folder):
+    found = set()
+    paths = sorted(glob.glob(os.path.join(folder, 'window*.gds')))
+    if not paths:
+        raise SystemExit(f'FAIL no window clips in {folder}')
+    for path in paths:
+        layout = db.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        if top is None:
+            raise SystemExit(f'FAIL {path} has no top cell')
+        die = top.dbbox()
+        columns = math.ceil(die.width() / 10.0 - 1e-9)
+        rows = math.ceil(die.height() / 10.0 - 1e-9)
+        boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
+        boxes = [box for box in boxes if not box.empty() and box != die]
+        if not boxes:
+            raise SystemExit(f'FAIL {path} has no shape inside the die')
+        box = min(boxes, key=lambda box: box.width() + box.height())
+        centre = box.center()
+        found.add((int(centre.x / (die.width() / columns)), int(centre.y / (die.height() / rows))))
+    return found, columns * rows
+
+
+def main():
+    if len(sys.argv) < 2:
+        raise SystemExit(__doc__)
+    union = set()
+    total = 0
+    for folder in sys.argv[1:]:
+        own, total = windows(folder)
+        union |= own
+        print(f'{folder}: {len(own)} windows')
+    print(f'distinct windows: {len(union)} of {total}')
+
+
+if __name__ == '__main__':
+    main()
