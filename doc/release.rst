@@ -3,10 +3,11 @@ Release 1.0
 
 Release 1.0 is the design that the chip team integrates: the RTL frozen at
 commit 906c20b (with the memory BIST on group clock 3, commit 6bef73d), its
-layout, the hand-off views and these notes. The release commit is the one
-that the README names at its top, tagged ``release-1.0``. Its clean checkout
-rebuilds every view and every figure below with ``make signoff`` and the
-sign-off's release bars.
+layout, the hand-off views and these notes. The release commit is ed67a86,
+tagged ``release-1.0``, which the README names at its top. Its clean
+checkout rebuilt every view and every figure below with ``make signoff`` and
+the sign-off's release bars in run 23. The commits after it add the run's
+record and change documents only.
 
 The release run
 ---------------
@@ -106,8 +107,8 @@ targets                 breaks in the chains; a clock-control flop in a
 clock                   eight buffers on the ``clk`` trunk; an LVT root        ``make clock-check``
                         buffer
 scan and netlist        two chains crossed; a flop on the next group's         ``make scan-shift``,
-checks                  clock; the reset of ``bist_done`` cut; LVT cells turned      ``make x-check``,
-                        SLVT until 40% are                                     ``make vt-mix``
+checks                  clock; the reset of ``bist_done`` cut; LVT cells       ``make x-check``,
+                        turned SLVT until 40% are                              ``make vt-mix``
 shift IR                VDD's M7 to M8 vias cut outside the west 50 um; a      ``make shift-ir``
                         supply setting the check does not follow
 hand-off views          a model arc 20 ps late; the SS model as the FF one;    ``make handoff-check``
@@ -198,8 +199,11 @@ What the sign-off's layout checks leave out, as its notes in run 23 say:
   every cell pin and supply, and extracts no device.
 * The kit has no antenna rules, so the ``antenna`` check is not applicable.
 * DRC runs the flow's KLayout deck on a sample of the die, 77 of its 384
-  windows of 10 um in a run. Markers in 13 rules that the kit's stock blocks
-  break too (110,733 of them) are counted and not judged.
+  windows of 10 um in a run. Four more draws on the release database (seeds
+  2 to 5, run 23) passed too, and the five together checked 196 of the 384
+  windows; the rest of the die was not checked. Markers in 13 rules that the
+  kit's stock blocks break too (110,733 in the release run) are counted and
+  not judged.
 * Nets with a non-default rule (the clock trunks) are held to the LEF's
   spacing, not to the wider spacing of their rule.
 * IR is static with ideal supplies at the bump points; power activity comes
@@ -221,20 +225,24 @@ release figures come from ``THREADS=8``, and the sign-off's fault check,
 which runs ``make`` in copies of the build, expects a build made at that
 count. The times are run 23's, on this machine's 15 cores.
 
-================================================ ===================================================
-step                                             command
-================================================ ===================================================
+================================================ ===================================================== ============
+step                                             command                                               run 23
+================================================ ===================================================== ============
 link the build folder                            ``ln -s /var/cache/NAME build`` (an empty folder)
-synthesis to detailed placement                  ``make place THREADS=8``
-clock tree to the GDS                            ``make backend THREADS=8``
-hand-off views                                   ``make handoff-views THREADS=8``
-all of the above, the whole sign-off and the     ``make signoff THREADS=8``
-project's own checks
-the release bars                                 ``signoff run signoff/uaru_fec.toml --release -j 8``
-================================================ ===================================================
+synthesis to detailed placement                  ``make place THREADS=8``                              45 s
+clock tree to the GDS                            ``make backend THREADS=8``                            3.8 min
+hand-off views                                   ``make handoff-views THREADS=8``                      1.8 min
+the whole sign-off                               (in ``make signoff``), ``-j 8``                       32.9 min
+the project's own checks                         (in ``make signoff``)                                 6.3 min
+all of the above                                 ``make signoff THREADS=8``                            45.5 min
+the release bars                                 ``signoff run signoff/uaru_fec.toml --release -j 8``  34.9 min
+the test command                                 ``bash .ci/run``, 8 threads                           14.9 min
+================================================ ===================================================== ============
 
-How long each step took in run 23, and on how many threads, is in
-``runs/23_release.rst``.
+The machine has 15 cores and 48 GB; ``make signoff`` needed 16.4 GB at
+most. A CI run and two extra DRC draws shared the machine during parts of
+run 23, so these times are upper bounds. ``runs/23_release.rst`` splits
+them by stage.
 
 The test command that CI runs is ``bash .ci/run`` (``make ci``); the README
 says what it covers.

@@ -30,11 +30,12 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 15 groups balanced in RTL   detailed place  +52.8    0         +0.7      not run    --    17,469       58,254
 16 power grid, bump column  detailed place  >= 0     0         -1.3      not run    --    17,412       57,441
 17 final sign-off           sign-off, GDS   +64.2    0         +6.2      0          0     17,787       63,608
-18 spill block period      testbench       --       --        --        --         --    --           --
-19 outline at 52%          sign-off, GDS   +65.6    0         +7.1      0 (13)     0     18,065       not read
-20 frozen RTL sign-off     sign-off, GDS   +36.2    0         +7.4      0 (13)     0     18,067       65,796
-21 block period probes     testbench       --       --        --        --         --    --           --
-22 epoch rules sign-off    sign-off, GDS   +34.6    0         +6.4      0 (2)      0     18,172       66,450
+18 spill block period       testbench       --       --        --        --         --    --           --
+19 outline at 52%           sign-off, GDS   +65.6    0         +7.1      0 (13)     0     18,065       not read
+20 frozen RTL sign-off      sign-off, GDS   +36.2    0         +7.4      0 (13)     0     18,067       65,796
+21 block period probes      testbench       --       --        --        --         --    --           --
+22 epoch rules sign-off     sign-off, GDS   +34.6    0         +6.4      0 (2)      0     18,172       66,450
+23 release 1.0              release run     +34.6    0         +6.4      0 (2)      0     18,172       66,450
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -75,4 +76,7 @@ admission and the retire walk, to find how far each moves the block period.
 The RTL in the repository is not changed by it. Run 22 puts the epoch rules
 into the sweep control with the fixes of their reviews and the testbench's
 flush run, and is the whole sign-off of that RTL by ``make signoff`` in the
-project's checkout from an empty folder.
+project's checkout from an empty folder. Run 23 is release 1.0's release run:
+``make signoff`` and the sign-off with its release bars in a clean checkout
+of the release commit, on the same database as run 22, with figures as for
+run 17.

@@ -13,13 +13,15 @@ in four staggered shift groups and memory BIST.
 
 ## Release 1.0
 
-**Release 1.0 is this commit, tagged `release-1.0`.** Its release notes are
+**Release 1.0 is commit ed67a86, tagged `release-1.0`.** The commits after
+it add the release run's record, its times and the DRC draws, and change
+documents only. Its release notes are
 [`doc/release.rst`](doc/release.rst): the release run, the targets against
 its figures, the hand-off views, what is closed and open, and how to rebuild
 each view. The figures in this README come from run 23, the release run
 (`runs/23_release.rst`): `make signoff THREADS=8` in a clean checkout of
-the release commit with `build/` linked to an empty folder, then `signoff
-run signoff/uaru_fec.toml --release`.
+ed67a86 with `build/` linked to an empty folder (45.5 min), then `signoff
+run signoff/uaru_fec.toml --release -j 8` (34.9 min).
 
 **Status: SIGNOFF PASS under the release bars.** Run 23's release run
 passed 31 checks, with `lock`, `record` (35 figures within 2% of
@@ -63,6 +65,19 @@ control, with the memory BIST on group clock 3 (6bef73d).
 IR figures are estimates, because they rest on an assumed SRAM power of
 3.5 mW per macro accessed every cycle.
 
+## Runs
+
+The whole-design sign-off runs, from `runs/README.rst`, where every run has
+its row and record. Setup is at SS and hold at FF, both the sign-off's own;
+the block period is the testbench's workload case at the rate of each run.
+
+| run | what | verdict | setup | hold | block period | die um2 |
+|---|---|---|---|---|---|---|
+| 23 | release run of release 1.0: `make signoff`, then `--release`, clean checkout | SIGNOFF PASS, release bars | +34.6 ps | +6.4 ps | 2,506 (0.004418) | 35,907.0 |
+| 22 | epoch rules, `make signoff` from an empty folder | SIGNOFF PASS | +34.6 ps | +6.4 ps | 2,506 (0.004418) | 35,907.0 |
+| 20 | frozen RTL before the epoch rules | SIGNOFF OPEN (block period) | +36.2 ps | +7.4 ps | 2,910 (0.004418) | 35,907.0 |
+| 17 | first whole sign-off, record limit in place | SIGNOFF PASS | +64.2 ps | +6.2 ps | 2,371 (0.00239) | 37,171 |
+
 ## What is closed and what is open
 
 Closed: the block period at the threshold workload, with the epoch rules
@@ -94,7 +109,8 @@ Open, and weaknesses that stay listed:
   writer was not found.
 * The sign-off's layout checks leave out the SRAM's inside (no layout, a
   black box), devices (the kit has no LVS deck), antennas (no rules), and
-  most of the die in DRC (77 of 384 windows a run); the SRAM has a typical
+  part of the die in DRC (77 of 384 windows a run; five draws on the
+  release database covered 196); the SRAM has a typical
   view only, so its paths and the functional IR are estimates. The release
   notes list each.
 
