@@ -7,7 +7,8 @@ layout, the hand-off views and these notes. The release commit is ed67a86,
 tagged ``release-1.0``, which the README names at its top. Its clean
 checkout rebuilt every view and every figure below with ``make signoff`` and
 the sign-off's release bars in run 23. The commits after it add the run's
-record and change documents only.
+record, a script that counts DRC windows and documents; none changes what
+the build reads.
 
 The release run
 ---------------

@@ -14,8 +14,9 @@ in four staggered shift groups and memory BIST.
 ## Release 1.0
 
 **Release 1.0 is commit ed67a86, tagged `release-1.0`.** The commits after
-it add the release run's record, its times and the DRC draws, and change
-documents only. Its release notes are
+it add the release run's record, its times, the DRC draws and the script
+that counts their windows, and change documents; none changes what the
+build reads. Its release notes are
 [`doc/release.rst`](doc/release.rst): the release run, the targets against
 its figures, the hand-off views, what is closed and open, and how to rebuild
 each view. The figures in this README come from run 23, the release run
