@@ -1,7 +1,15 @@
 # Scan shift mode: test_mode 1, scan_en 1, four staggered shift clocks
 
+# clk period in ps, set by the speed grade: 1000 for 1.0 GHz, 909 for 1.1 GHz. The sign-off
+# configuration of each grade gives CLK_PERIOD_PS as a variable of the mode, and the build sets it
+# in the environment; without it the constraints stop.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "constraints: CLK_PERIOD_PS (the clk period of the speed grade, in ps) is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name test_clk -period 1250 [get_ports test_clk]
 
 # Group g passes one test_clk pulse in four, 1.25 ns after group g-1. The source is the cell's
@@ -28,7 +36,7 @@ source constraints/common.sdc
 # resets
 # rst_n and test_rst_n are asynchronous at the pins and each passes a two-flop synchronizer.
 # One clk period bounds the wire to the first stage, and hold has no meaning there.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n test_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n test_rst_n}]
 set_false_path -hold -from [get_ports {rst_n test_rst_n}]
 
 # scan ports
