@@ -7,6 +7,12 @@ BUILD ?= build
 THREADS ?= 4
 LOCATORS ?= 4
 
+# Speed grade that the flow closes at: the clk period in ps, which the constraints read from the
+# environment. One layout serves both grades, 1.0 GHz (1000) and 1.1 GHz (909), so the flow closes
+# at the faster one; each sign-off configuration sets its own grade's period.
+CLK_PERIOD_PS ?= 909
+export CLK_PERIOD_PS
+
 .PHONY: all
 all: place
 

@@ -17,8 +17,8 @@ timing_summary $reports/eco_before.rpt
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 2
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 filler_placement $fill_cells
 global_connect

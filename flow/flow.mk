@@ -18,7 +18,7 @@ $(1): $(3) flow-always
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_key,$(FLOW_BUILD)/synth.key,$(RTL_FILES) tools/synthesis.tcl $(SDC_FILES),,LOCATORS=$(LOCATORS)))
+$(eval $(call stage_key,$(FLOW_BUILD)/synth.key,$(RTL_FILES) tools/synthesis.tcl $(SDC_FILES),,LOCATORS=$(LOCATORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS)))
 $(eval $(call stage_key,$(FLOW_BUILD)/1_floorplan.key,$(FLOW_SETUP) flow/floorplan.tcl $(SDC_FILES) $(FLOW_FAULT),$(FLOW_BUILD)/synth.key,THREADS=$(THREADS) SDC=$(FLOW_SDC)))
 $(eval $(call stage_key,$(FLOW_BUILD)/2_grid.key,$(FLOW_SETUP) flow/power_grid.tcl flow/check_supply.tcl,$(FLOW_BUILD)/1_floorplan.key,THREADS=$(THREADS)))
 $(eval $(call stage_key,$(FLOW_BUILD)/3_scan.key,$(FLOW_SETUP) flow/scan_swap.tcl,$(FLOW_BUILD)/2_grid.key,THREADS=$(THREADS)))
@@ -59,9 +59,10 @@ EQUIV_GROUPS_BUDGET ?= 300
 equiv: $(FLOW_BUILD)/equiv/pass
 equiv-rtl-groups: $(FLOW_BUILD)/equiv_rtl_groups/pass
 
-# The early run gets a folder of its own, so it never empties that of a whole sign-off run.
+# The early runs get folders of their own, so they never empty that of a whole sign-off run.
 early: $(FLOW_BUILD)/6_place.odb
 	signoff run signoff/uaru_fec.toml --early $(FLOW_BUILD)/6_place.def --out $(FLOW_BUILD)/early -j $(THREADS)
+	signoff run signoff/uaru_fec_1g1.toml --early $(FLOW_BUILD)/6_place.def --out $(FLOW_BUILD)/early_1g1 -j $(THREADS)
 
 ci-flow: place check-flow-faults check-floorplan-faults
 
