@@ -69,10 +69,10 @@
       "+test=three_flips,diagonal,capped_workload",
       "+test=inflight,backpressure",
       "+test=stream,threshold_flush",
-      "+test=zero_block",
+      "+test=zero_block,workload +case=workload_b",
       "+test=malformed,spill_break",
       "+test=reset,spill_reset",
-      "+test=bist,spill_bist",
+      "+test=bist,spill_bist,workload +case=workload_c",
       "+test=bist +sram_stuck_bank=7 +sram_stuck_bit=31 +sram_stuck_value=1",
       "+test=test_clock,spill_flush,carry_hold",
       "+test=s1_undo,threshold",

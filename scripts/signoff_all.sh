@@ -21,7 +21,10 @@ check() {
     grep -E '^(FIGURE|SIGNOFF) ' "build/signoff-all/$name.log" | sed 's/^/    /'
 }
 
+# both speed grades on the one database, one whole sign-off run at a time
 check signoff signoff run signoff/uaru_fec.toml -j "$threads" $([ "$record" = 1 ] && echo --record)
+check signoff-1g1 signoff run signoff/uaru_fec_1g1.toml -j "$threads" $([ "$record" = 1 ] && echo --record)
+check grade-design make --no-print-directory check-grade-design
 check clock-check make --no-print-directory clock-check
 check scan-shift make --no-print-directory scan-shift SCAN_NETLIST="$backend/11_eco.v"
 check x-check make --no-print-directory x-check

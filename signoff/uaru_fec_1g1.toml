@@ -1,0 +1,28 @@
+# Sign-off of uaru_fec at the 1.1 GHz grade, on the same database as the 1.0 GHz grade
+include = ["signoff/uaru_fec.limits.toml", "signoff/uaru_fec_common.toml"]
+design = "design_1g1.json"
+
+# The constraints read the grade's clk period from CLK_PERIOD_PS, in ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+# goals of the grade
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "bench_max_block_cycles"  # worst mean block period of the three workload seeds
+max = 2560
