@@ -14,7 +14,15 @@ HANDOFF_RECORD := handoff/source.txt
 HANDOFF_SETUP := flow/handoff_setup.tcl flow/rc.tcl scripts/handoff/views.py
 
 HANDOFF_MODES := func shift capture
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/uaru_fec_$(mode).sdc)
+
+# Speed grades and their clk periods in ps. Every grade gets its own constraints; the timing
+# models, the chain views and the checks on them use the grade that the flow closes at.
+HANDOFF_GRADES := 1g0 1g1
+HANDOFF_PERIOD_1g0 := 1000
+HANDOFF_PERIOD_1g1 := 909
+HANDOFF_GRADE := 1g1
+HANDOFF_SDC_OF = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/uaru_fec_$(mode)_$(1).sdc)
+HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(call HANDOFF_SDC_OF,$(grade)))
 HANDOFF_TAG_slow := ss
 HANDOFF_TAG_fast := ff
 HANDOFF_MODELS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_BUILD)/uaru_fec_$(mode)_$(HANDOFF_TAG_$(corner)).lib))
@@ -23,7 +31,7 @@ HANDOFF_SCAN := $(HANDOFF_BUILD)/uaru_fec_chains.txt $(HANDOFF_BUILD)/uaru_fec_g
 HANDOFF_COPIES := $(HANDOFF_BUILD)/uaru_fec.gds $(HANDOFF_BUILD)/uaru_fec.v $(HANDOFF_SPEF)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_BUILD)/uaru_fec.lef $(HANDOFF_BUILD)/uaru_fec_pins.txt \
     $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_SCAN)
-HANDOFF_CHECKS := $(HANDOFF_CHECK)/sdc.pass $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_CHECK)/arcs_$(mode)_$(corner).pass)) \
+HANDOFF_CHECKS := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_CHECK)/sdc_$(grade).pass) $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_CHECK)/arcs_$(mode)_$(corner).pass)) \
     $(HANDOFF_CHECK)/arcs_faults.pass
 
 # Pin directions for the chain trace, as the scan shift check reads them
@@ -55,25 +63,30 @@ $(HANDOFF_COPIES) &: $(HANDOFF_BUILD)/source.txt
 	cp $(HANDOFF_BACKEND)/11_eco.v $(HANDOFF_BUILD)/uaru_fec.v
 	@for spef in $(HANDOFF_SPEF); do cp $(HANDOFF_BACKEND)/11_eco.spef $$spef; done
 
-# constraints
-$(HANDOFF_SDC) &: $(HANDOFF_BUILD)/sdc.key $(HANDOFF_BUILD)/source.txt
-	@rm -f $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RAW)/$(mode).sdc) $(HANDOFF_RAW)/ports.txt $(HANDOFF_RAW)/references.txt
-	$(call handoff_session,handoff_sdc,$(HANDOFF_BUILD)/logs/sdc.log,HANDOFF_CORNERS="slow fast")
-	@for mode in $(HANDOFF_MODES); do python3 scripts/handoff/sdc_view.py --raw $(HANDOFF_RAW)/$$mode.sdc \
-	    --ports $(HANDOFF_RAW)/ports.txt --references $(HANDOFF_RAW)/references.txt --mode $$mode \
-	    --source $(HANDOFF_BUILD)/source.txt --out $(HANDOFF_BUILD)/uaru_fec_$$mode.sdc || exit 1; done
+# constraints, one set for each grade
+define handoff_sdc
+$$(call HANDOFF_SDC_OF,$(1)) &: $(HANDOFF_BUILD)/sdc.key $(HANDOFF_BUILD)/source.txt
+	@rm -rf $(HANDOFF_RAW)/$(1) && mkdir -p $(HANDOFF_RAW)/$(1)
+	$$(call handoff_session,handoff_sdc,$(HANDOFF_BUILD)/logs/sdc_$(1).log,HANDOFF_CORNERS="slow fast" \
+	    HANDOFF_OUT=$(HANDOFF_RAW)/$(1) CLK_PERIOD_PS=$(HANDOFF_PERIOD_$(1)))
+	@for mode in $(HANDOFF_MODES); do python3 scripts/handoff/sdc_view.py --raw $(HANDOFF_RAW)/$(1)/$$$$mode.sdc \
+	    --ports $(HANDOFF_RAW)/$(1)/ports.txt --references $(HANDOFF_RAW)/$(1)/references.txt --mode $$$$mode \
+	    --source $(HANDOFF_BUILD)/source.txt --out $(HANDOFF_BUILD)/uaru_fec_$$$${mode}_$(1).sdc || exit 1; done
 
-# The views must time every port path as the project's constraints do, and a copy of the
-# func view with one ingest budget changed must be seen to differ.
-$(HANDOFF_CHECK)/sdc.pass: $(HANDOFF_BUILD)/sdc_check.key $(HANDOFF_SDC)
-	@rm -f $@ && mkdir -p $(@D)
+# The views must time every port path as the project's constraints do at the same grade, and a
+# copy of the func view with one ingest budget changed must be seen to differ.
+$(HANDOFF_CHECK)/sdc_$(1).pass: $(HANDOFF_BUILD)/sdc_check.key $$(call HANDOFF_SDC_OF,$(1))
+	@rm -f $$@ && mkdir -p $$(@D) $(HANDOFF_RAW)/$(1)
 	@sed '/^set_input_delay 450 .*ing_first/s/^set_input_delay 450 /set_input_delay 400 /' \
-	    $(HANDOFF_BUILD)/uaru_fec_func.sdc > $(HANDOFF_RAW)/func_bad.sdc
-	@grep -q '^set_input_delay 400 ' $(HANDOFF_RAW)/func_bad.sdc || { echo "no ingest budget to change in the func view"; exit 1; }
-	$(call handoff_session,handoff_sdc_check,$(HANDOFF_BUILD)/logs/sdc_check.log,HANDOFF_CORNERS="slow fast" \
-	    HANDOFF_VIEWS=$(HANDOFF_BUILD) HANDOFF_BAD_SDC=$(HANDOFF_RAW)/func_bad.sdc)
-	@grep -E '^(bad copy|port slacks|MISS)' $(HANDOFF_BUILD)/logs/sdc_check.log
-	@touch $@
+	    $(HANDOFF_BUILD)/uaru_fec_func_$(1).sdc > $(HANDOFF_RAW)/$(1)/func_bad.sdc
+	@grep -q '^set_input_delay 400 ' $(HANDOFF_RAW)/$(1)/func_bad.sdc || { echo "no ingest budget to change in the func view"; exit 1; }
+	$$(call handoff_session,handoff_sdc_check,$(HANDOFF_BUILD)/logs/sdc_check_$(1).log,HANDOFF_CORNERS="slow fast" \
+	    HANDOFF_VIEWS=$(HANDOFF_BUILD) HANDOFF_GRADE=$(1) CLK_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) \
+	    HANDOFF_BAD_SDC=$(HANDOFF_RAW)/$(1)/func_bad.sdc)
+	@grep -E '^(bad copy|port slacks|MISS)' $(HANDOFF_BUILD)/logs/sdc_check_$(1).log
+	@touch $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_sdc,$(grade))))
 
 # abstract
 $(HANDOFF_BUILD)/uaru_fec.lef $(HANDOFF_BUILD)/uaru_fec_pins.txt &: $(HANDOFF_BUILD)/lef.key $(HANDOFF_BUILD)/source.txt
@@ -84,11 +97,11 @@ $(HANDOFF_BUILD)/uaru_fec.lef $(HANDOFF_BUILD)/uaru_fec_pins.txt &: $(HANDOFF_BU
 
 # timing models, each in a session with one corner
 define handoff_model
-$(HANDOFF_BUILD)/uaru_fec_$(1)_$(HANDOFF_TAG_$(2)).lib: $(HANDOFF_BUILD)/model.key $(HANDOFF_BUILD)/uaru_fec_$(1).sdc \
+$(HANDOFF_BUILD)/uaru_fec_$(1)_$(HANDOFF_TAG_$(2)).lib: $(HANDOFF_BUILD)/model.key $(HANDOFF_BUILD)/uaru_fec_$(1)_$(HANDOFF_GRADE).sdc \
     $(HANDOFF_BUILD)/source.txt
 	@rm -f $(HANDOFF_RAW)/$(1)_$(2).lib
 	$$(call handoff_session,handoff_model,$(HANDOFF_BUILD)/logs/model_$(1)_$(2).log,HANDOFF_MODE=$(1) \
-	    HANDOFF_CORNERS=$(2) HANDOFF_VIEWS=$(HANDOFF_BUILD))
+	    HANDOFF_CORNERS=$(2) HANDOFF_VIEWS=$(HANDOFF_BUILD) HANDOFF_GRADE=$(HANDOFF_GRADE))
 	python3 scripts/handoff/liberty_view.py --raw $(HANDOFF_RAW)/$(1)_$(2).lib --mode $(1) --corner $(2) \
 	    --source $(HANDOFF_BUILD)/source.txt --chains $(HANDOFF_FLOW)/scan_chains.json --out $$@
 endef
@@ -100,7 +113,8 @@ $(HANDOFF_CHECK)/arcs_$(1)_$(2).pass: $(HANDOFF_BUILD)/arcs.key $(HANDOFF_BUILD)
 	@rm -f $$@ && mkdir -p $$(@D)
 	@python3 scripts/handoff/check_arcs.py plan $(1) > $(HANDOFF_CHECK)/$(1)_$(2).arcs
 	$$(call handoff_session,handoff_arcs,$(HANDOFF_BUILD)/logs/arcs_$(1)_$(2).log,HANDOFF_MODE=$(1) \
-	    HANDOFF_CORNERS=$(2) HANDOFF_VIEWS=$(HANDOFF_BUILD) HANDOFF_ARCS=$(HANDOFF_CHECK)/$(1)_$(2).arcs \
+	    HANDOFF_CORNERS=$(2) HANDOFF_VIEWS=$(HANDOFF_BUILD) HANDOFF_GRADE=$(HANDOFF_GRADE) \
+	    HANDOFF_ARCS=$(HANDOFF_CHECK)/$(1)_$(2).arcs \
 	    HANDOFF_MEASURED=$(HANDOFF_CHECK)/$(1)_$(2).measured)
 	@python3 scripts/handoff/check_arcs.py compare --mode $(1) --model $(HANDOFF_BUILD)/uaru_fec_$(1)_$(HANDOFF_TAG_$(2)).lib \
 	    --measured $(HANDOFF_CHECK)/$(1)_$(2).measured > $(HANDOFF_CHECK)/arcs_$(1)_$(2).txt; \
@@ -134,7 +148,7 @@ $(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOF
 # damages a built view; make handoff-check then runs the check that the view's change calls for.
 # late-arc: the fast func model with one clock-to-output arc 20 ps late. slow-as-fast: the slow
 # func model in place of the fast one. ingest-budget: the func view with the ing_first budget at
-# 400 ps in place of 450.
+# 400 ps in place of 450, in the view of the grade that the flow closes at.
 .PHONY: fault-plant-late-arc fault-plant-slow-as-fast fault-plant-ingest-budget
 fault-plant-late-arc:
 	python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ff.lib \
@@ -145,13 +159,13 @@ fault-plant-slow-as-fast:
 	cp $(HANDOFF_BUILD)/uaru_fec_func_ss.lib $(HANDOFF_BUILD)/uaru_fec_func_ff.lib
 
 fault-plant-ingest-budget:
-	sed -i '/^set_input_delay 450 .*ing_first/s/^set_input_delay 450 /set_input_delay 400 /' $(HANDOFF_BUILD)/uaru_fec_func.sdc
-	@grep -q '^set_input_delay 400 .*ing_first' $(HANDOFF_BUILD)/uaru_fec_func.sdc || { echo "not planted"; exit 1; }
+	sed -i '/^set_input_delay 450 .*ing_first/s/^set_input_delay 450 /set_input_delay 400 /' $(HANDOFF_BUILD)/uaru_fec_func_$(HANDOFF_GRADE).sdc
+	@grep -q '^set_input_delay 400 .*ing_first' $(HANDOFF_BUILD)/uaru_fec_func_$(HANDOFF_GRADE).sdc || { echo "not planted"; exit 1; }
 
 # chain and shift-group definitions, traced through the final netlist
-$(HANDOFF_SCAN) &: $(HANDOFF_BUILD)/scan.key $(HANDOFF_BUILD)/uaru_fec_shift.sdc $(HANDOFF_BUILD)/source.txt
+$(HANDOFF_SCAN) &: $(HANDOFF_BUILD)/scan.key $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc $(HANDOFF_BUILD)/source.txt
 	python3 scripts/handoff/scan_view.py --netlist $(HANDOFF_BACKEND)/11_eco.v --chains $(HANDOFF_FLOW)/scan_chains.json \
-	    --sdc $(HANDOFF_BUILD)/uaru_fec_shift.sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
+	    --sdc $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
 	    --chains-out $(HANDOFF_BUILD)/uaru_fec_chains.txt --groups-out $(HANDOFF_BUILD)/uaru_fec_groups.txt
 
 # checksums of the views
@@ -172,7 +186,7 @@ handoff: handoff-views handoff-check
 # The chain views on bad chain files: two flops of chain 5 swapped, and group 1 given the
 # rise of group 2. Each must stop the views with the chain or group named.
 .PHONY: handoff-test
-handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift.sdc
+handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc
 	@mkdir -p $(HANDOFF_CHECK)/bad
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); f = d["chains"][5]["flops"]; \
 	    f[10], f[11] = f[11], f[10]; json.dump(d, open(sys.argv[2], "w"))' \
@@ -181,7 +195,7 @@ handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift.sdc
 	    json.dump(d, open(sys.argv[2], "w"))' $(HANDOFF_FLOW)/scan_chains.json $(HANDOFF_CHECK)/bad/moved_group.json
 	@failed=0; for case in swapped_flops:'chain 5' moved_group:'group 1'; do name=$${case%%:*}; says=$${case#*:}; \
 	    if python3 scripts/handoff/scan_view.py --netlist $(HANDOFF_BACKEND)/11_eco.v --chains $(HANDOFF_CHECK)/bad/$$name.json \
-	        --sdc $(HANDOFF_BUILD)/uaru_fec_shift.sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
+	        --sdc $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
 	        --chains-out $(HANDOFF_CHECK)/bad/$$name.chains --groups-out $(HANDOFF_CHECK)/bad/$$name.groups \
 	        > $(HANDOFF_CHECK)/bad/$$name.log 2>&1; then echo "FAIL chain views passed $$name"; failed=1; \
 	    elif grep -q "^FAIL $$says" $(HANDOFF_CHECK)/bad/$$name.log; then echo "pass chain views stop on $$name: $$(grep -m1 '^FAIL' $(HANDOFF_CHECK)/bad/$$name.log | cut -c1-100)"; \
@@ -192,7 +206,7 @@ handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift.sdc
 # Pictures of both rails in both workloads, from the voltages that the sign-off run and the
 # shift IR check wrote, into doc/. A copy of one voltage file with a pin 20 mV lower must stop
 # them, because its worst drop no longer equals the one that the analysis reported.
-IR_MAP_FUNC ?= $(BUILD)/signoff/uaru_fec/ir
+IR_MAP_FUNC ?= $(BUILD)/signoff/uaru_fec_1g1/ir
 IR_MAP_SHIFT ?= $(BUILD)/ir/shift
 IR_MAP_ARGS = --def $(HANDOFF_BACKEND)/11_eco.def --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
