@@ -1,4 +1,4 @@
-# uaru_fec abstract, made by flow/handoff_lef.tcl from run 22, commit bfe81e0 (database key 787007591540)
+# uaru_fec abstract, made by flow/handoff_lef.tcl from run 24, commit a12daee (database key 9875e9061263)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -126,7 +126,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 52.896 0.084 52.920 ;
+        RECT 0.000 47.328 0.084 47.352 ;
     END
   END ing_data[0]
   PIN ing_data[1]
@@ -134,7 +134,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 53.856 0.084 53.880 ;
+        RECT 0.000 46.752 0.084 46.776 ;
     END
   END ing_data[1]
   PIN ing_data[2]
@@ -142,7 +142,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 54.048 0.084 54.072 ;
+        RECT 0.000 46.944 0.084 46.968 ;
     END
   END ing_data[2]
   PIN ing_data[3]
@@ -150,7 +150,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 53.664 0.084 53.688 ;
+        RECT 0.000 47.904 0.084 47.928 ;
     END
   END ing_data[3]
   PIN ing_data[4]
@@ -158,7 +158,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 58.656 0.084 58.680 ;
+        RECT 0.000 48.288 0.084 48.312 ;
     END
   END ing_data[4]
   PIN ing_data[5]
@@ -166,7 +166,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 45.216 0.084 45.240 ;
+        RECT 0.000 90.912 0.084 90.936 ;
     END
   END ing_data[5]
   PIN ing_data[6]
@@ -174,7 +174,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 104.352 0.084 104.376 ;
+        RECT 0.000 109.344 0.084 109.368 ;
     END
   END ing_data[6]
   PIN ing_data[7]
@@ -182,7 +182,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 43.680 0.084 43.704 ;
+        RECT 0.000 108.960 0.084 108.984 ;
     END
   END ing_data[7]
   PIN ing_data[8]
@@ -190,7 +190,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 51.744 0.084 51.768 ;
+        RECT 0.000 51.168 0.084 51.192 ;
     END
   END ing_data[8]
   PIN ing_data[9]
@@ -198,7 +198,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 55.776 0.084 55.800 ;
+        RECT 0.000 51.360 0.084 51.384 ;
     END
   END ing_data[9]
   PIN ing_data[10]
@@ -206,7 +206,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 54.816 0.084 54.840 ;
+        RECT 0.000 46.176 0.084 46.200 ;
     END
   END ing_data[10]
   PIN ing_data[11]
@@ -214,7 +214,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 54.624 0.084 54.648 ;
+        RECT 0.000 46.368 0.084 46.392 ;
     END
   END ing_data[11]
   PIN ing_data[12]
@@ -222,7 +222,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 55.008 0.084 55.032 ;
+        RECT 0.000 46.560 0.084 46.584 ;
     END
   END ing_data[12]
   PIN ing_data[13]
@@ -230,7 +230,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 53.280 0.084 53.304 ;
+        RECT 0.000 47.520 0.084 47.544 ;
     END
   END ing_data[13]
   PIN ing_data[14]
@@ -238,7 +238,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 53.088 0.084 53.112 ;
+        RECT 0.000 47.136 0.084 47.160 ;
     END
   END ing_data[14]
   PIN ing_data[15]
@@ -246,7 +246,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 53.472 0.084 53.496 ;
+        RECT 0.000 47.712 0.084 47.736 ;
     END
   END ing_data[15]
   PIN ing_data[16]
@@ -254,7 +254,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 59.424 0.084 59.448 ;
+        RECT 0.000 44.832 0.084 44.856 ;
     END
   END ing_data[16]
   PIN ing_data[17]
@@ -262,7 +262,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 60.192 0.084 60.216 ;
+        RECT 0.000 45.024 0.084 45.048 ;
     END
   END ing_data[17]
   PIN ing_data[18]
@@ -270,7 +270,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 59.616 0.084 59.640 ;
+        RECT 0.000 43.488 0.084 43.512 ;
     END
   END ing_data[18]
   PIN ing_data[19]
@@ -278,7 +278,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 60.000 0.084 60.024 ;
+        RECT 0.000 43.296 0.084 43.320 ;
     END
   END ing_data[19]
   PIN ing_data[20]
@@ -286,7 +286,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 59.232 0.084 59.256 ;
+        RECT 0.000 45.216 0.084 45.240 ;
     END
   END ing_data[20]
   PIN ing_data[21]
@@ -294,7 +294,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 58.848 0.084 58.872 ;
+        RECT 0.000 45.408 0.084 45.432 ;
     END
   END ing_data[21]
   PIN ing_data[22]
@@ -302,7 +302,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 58.464 0.084 58.488 ;
+        RECT 0.000 44.256 0.084 44.280 ;
     END
   END ing_data[22]
   PIN ing_data[23]
@@ -310,7 +310,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 57.696 0.084 57.720 ;
+        RECT 0.000 43.680 0.084 43.704 ;
     END
   END ing_data[23]
   PIN ing_data[24]
@@ -318,7 +318,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 57.504 0.084 57.528 ;
+        RECT 0.000 44.064 0.084 44.088 ;
     END
   END ing_data[24]
   PIN ing_data[25]
@@ -326,7 +326,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 56.736 0.084 56.760 ;
+        RECT 0.000 43.104 0.084 43.128 ;
     END
   END ing_data[25]
   PIN ing_data[26]
@@ -334,7 +334,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 56.160 0.084 56.184 ;
+        RECT 0.000 45.600 0.084 45.624 ;
     END
   END ing_data[26]
   PIN ing_data[27]
@@ -342,7 +342,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 56.544 0.084 56.568 ;
+        RECT 0.000 43.872 0.084 43.896 ;
     END
   END ing_data[27]
   PIN ing_data[28]
@@ -350,7 +350,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 56.352 0.084 56.376 ;
+        RECT 0.000 45.792 0.084 45.816 ;
     END
   END ing_data[28]
   PIN ing_data[29]
@@ -358,7 +358,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 56.928 0.084 56.952 ;
+        RECT 0.000 44.448 0.084 44.472 ;
     END
   END ing_data[29]
   PIN ing_data[30]
@@ -366,7 +366,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 57.120 0.084 57.144 ;
+        RECT 0.000 45.984 0.084 46.008 ;
     END
   END ing_data[30]
   PIN ing_data[31]
@@ -374,7 +374,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 59.808 0.084 59.832 ;
+        RECT 0.000 44.640 0.084 44.664 ;
     END
   END ing_data[31]
   PIN ing_data[32]
@@ -382,7 +382,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.632 0.084 49.656 ;
+        RECT 0.000 51.936 0.084 51.960 ;
     END
   END ing_data[32]
   PIN ing_data[33]
@@ -390,7 +390,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.248 0.084 49.272 ;
+        RECT 0.000 51.744 0.084 51.768 ;
     END
   END ing_data[33]
   PIN ing_data[34]
@@ -398,7 +398,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.056 0.084 49.080 ;
+        RECT 0.000 52.320 0.084 52.344 ;
     END
   END ing_data[34]
   PIN ing_data[35]
@@ -406,7 +406,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 48.864 0.084 48.888 ;
+        RECT 0.000 53.664 0.084 53.688 ;
     END
   END ing_data[35]
   PIN ing_data[36]
@@ -414,7 +414,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.824 0.084 49.848 ;
+        RECT 0.000 53.856 0.084 53.880 ;
     END
   END ing_data[36]
   PIN ing_data[37]
@@ -422,7 +422,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 49.440 0.084 49.464 ;
+        RECT 0.000 54.240 0.084 54.264 ;
     END
   END ing_data[37]
   PIN ing_data[38]
@@ -430,7 +430,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 50.400 0.084 50.424 ;
+        RECT 0.000 54.048 0.084 54.072 ;
     END
   END ing_data[38]
   PIN ing_data[39]
@@ -438,7 +438,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 52.128 0.084 52.152 ;
+        RECT 0.000 53.472 0.084 53.496 ;
     END
   END ing_data[39]
   PIN ing_data[40]
@@ -446,7 +446,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 51.360 0.084 51.384 ;
+        RECT 0.000 50.784 0.084 50.808 ;
     END
   END ing_data[40]
   PIN ing_data[41]
@@ -454,7 +454,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 55.200 0.084 55.224 ;
+        RECT 0.000 50.208 0.084 50.232 ;
     END
   END ing_data[41]
   PIN ing_data[42]
@@ -462,7 +462,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 52.704 0.084 52.728 ;
+        RECT 0.000 50.592 0.084 50.616 ;
     END
   END ing_data[42]
   PIN ing_data[43]
@@ -470,7 +470,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 55.392 0.084 55.416 ;
+        RECT 0.000 50.016 0.084 50.040 ;
     END
   END ing_data[43]
   PIN ing_data[44]
@@ -478,7 +478,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 52.512 0.084 52.536 ;
+        RECT 0.000 49.248 0.084 49.272 ;
     END
   END ing_data[44]
   PIN ing_data[45]
@@ -486,7 +486,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 55.584 0.084 55.608 ;
+        RECT 0.000 49.440 0.084 49.464 ;
     END
   END ing_data[45]
   PIN ing_data[46]
@@ -494,7 +494,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 52.320 0.084 52.344 ;
+        RECT 0.000 49.632 0.084 49.656 ;
     END
   END ing_data[46]
   PIN ing_data[47]
@@ -502,7 +502,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 51.936 0.084 51.960 ;
+        RECT 0.000 49.824 0.084 49.848 ;
     END
   END ing_data[47]
   PIN ing_data[48]
@@ -510,7 +510,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 78.048 0.084 78.072 ;
+        RECT 0.000 48.096 0.084 48.120 ;
     END
   END ing_data[48]
   PIN ing_data[49]
@@ -518,7 +518,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 44.064 0.084 44.088 ;
+        RECT 0.000 91.680 0.084 91.704 ;
     END
   END ing_data[49]
   PIN ing_data[50]
@@ -526,7 +526,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 43.872 0.084 43.896 ;
+        RECT 0.000 48.480 0.084 48.504 ;
     END
   END ing_data[50]
   PIN ing_data[51]
@@ -534,7 +534,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 44.256 0.084 44.280 ;
+        RECT 0.000 108.768 0.084 108.792 ;
     END
   END ing_data[51]
   PIN ing_data[52]
@@ -542,7 +542,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 51.168 0.084 51.192 ;
+        RECT 0.000 48.672 0.084 48.696 ;
     END
   END ing_data[52]
   PIN ing_data[53]
@@ -550,7 +550,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 44.448 0.084 44.472 ;
+        RECT 0.000 92.064 0.084 92.088 ;
     END
   END ing_data[53]
   PIN ing_data[54]
@@ -558,7 +558,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 44.832 0.084 44.856 ;
+        RECT 0.000 94.176 0.084 94.200 ;
     END
   END ing_data[54]
   PIN ing_data[55]
@@ -566,7 +566,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 45.408 0.084 45.432 ;
+        RECT 0.000 109.152 0.084 109.176 ;
     END
   END ing_data[55]
   PIN ing_data[56]
@@ -574,7 +574,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 88.224 0.084 88.248 ;
+        RECT 0.000 48.864 0.084 48.888 ;
     END
   END ing_data[56]
   PIN ing_data[57]
@@ -582,7 +582,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 44.640 0.084 44.664 ;
+        RECT 0.000 49.056 0.084 49.080 ;
     END
   END ing_data[57]
   PIN ing_data[58]
@@ -590,7 +590,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 106.272 0.084 106.296 ;
+        RECT 0.000 93.024 0.084 93.048 ;
     END
   END ing_data[58]
   PIN ing_data[59]
@@ -598,7 +598,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 45.024 0.084 45.048 ;
+        RECT 0.000 93.600 0.084 93.624 ;
     END
   END ing_data[59]
   PIN ing_data[60]
@@ -606,7 +606,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 95.136 0.084 95.160 ;
+        RECT 0.000 50.400 0.084 50.424 ;
     END
   END ing_data[60]
   PIN ing_data[61]
@@ -614,7 +614,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 43.296 0.084 43.320 ;
+        RECT 0.000 109.920 0.084 109.944 ;
     END
   END ing_data[61]
   PIN ing_data[62]
@@ -622,7 +622,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 92.832 0.084 92.856 ;
+        RECT 0.000 50.976 0.084 51.000 ;
     END
   END ing_data[62]
   PIN ing_data[63]
@@ -630,7 +630,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 43.104 0.084 43.128 ;
+        RECT 0.000 111.264 0.084 111.288 ;
     END
   END ing_data[63]
   PIN ing_first
@@ -638,7 +638,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 54.432 0.084 54.456 ;
+        RECT 0.000 51.552 0.084 51.576 ;
     END
   END ing_first
   PIN ing_last
@@ -646,7 +646,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 51.552 0.084 51.576 ;
+        RECT 0.000 52.128 0.084 52.152 ;
     END
   END ing_last
   PIN ing_ready
@@ -654,7 +654,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 55.968 0.084 55.992 ;
+        RECT 0.000 52.512 0.084 52.536 ;
     END
   END ing_ready
   PIN ing_valid
@@ -662,7 +662,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 0.000 54.240 0.084 54.264 ;
+        RECT 0.000 52.704 0.084 52.728 ;
     END
   END ing_valid
   PIN ret_data[0]
@@ -670,7 +670,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 64.416 232.092 64.440 ;
+        RECT 232.008 47.328 232.092 47.352 ;
     END
   END ret_data[0]
   PIN ret_data[1]
@@ -678,7 +678,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 59.616 232.092 59.640 ;
+        RECT 232.008 55.776 232.092 55.800 ;
     END
   END ret_data[1]
   PIN ret_data[2]
@@ -686,7 +686,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 60.768 232.092 60.792 ;
+        RECT 232.008 54.816 232.092 54.840 ;
     END
   END ret_data[2]
   PIN ret_data[3]
@@ -694,7 +694,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 60.192 232.092 60.216 ;
+        RECT 232.008 55.968 232.092 55.992 ;
     END
   END ret_data[3]
   PIN ret_data[4]
@@ -702,7 +702,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 57.312 232.092 57.336 ;
+        RECT 232.008 56.160 232.092 56.184 ;
     END
   END ret_data[4]
   PIN ret_data[5]
@@ -710,7 +710,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 57.120 232.092 57.144 ;
+        RECT 232.008 56.544 232.092 56.568 ;
     END
   END ret_data[5]
   PIN ret_data[6]
@@ -718,7 +718,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 60.960 232.092 60.984 ;
+        RECT 232.008 56.928 232.092 56.952 ;
     END
   END ret_data[6]
   PIN ret_data[7]
@@ -726,7 +726,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 61.728 232.092 61.752 ;
+        RECT 232.008 57.696 232.092 57.720 ;
     END
   END ret_data[7]
   PIN ret_data[8]
@@ -734,7 +734,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 61.344 232.092 61.368 ;
+        RECT 232.008 57.504 232.092 57.528 ;
     END
   END ret_data[8]
   PIN ret_data[9]
@@ -742,7 +742,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 60.000 232.092 60.024 ;
+        RECT 232.008 54.624 232.092 54.648 ;
     END
   END ret_data[9]
   PIN ret_data[10]
@@ -750,7 +750,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 59.808 232.092 59.832 ;
+        RECT 232.008 55.008 232.092 55.032 ;
     END
   END ret_data[10]
   PIN ret_data[11]
@@ -758,7 +758,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 60.576 232.092 60.600 ;
+        RECT 232.008 55.200 232.092 55.224 ;
     END
   END ret_data[11]
   PIN ret_data[12]
@@ -766,7 +766,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 63.648 232.092 63.672 ;
+        RECT 232.008 61.536 232.092 61.560 ;
     END
   END ret_data[12]
   PIN ret_data[13]
@@ -774,7 +774,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 64.608 232.092 64.632 ;
+        RECT 232.008 62.112 232.092 62.136 ;
     END
   END ret_data[13]
   PIN ret_data[14]
@@ -782,7 +782,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 64.800 232.092 64.824 ;
+        RECT 232.008 62.496 232.092 62.520 ;
     END
   END ret_data[14]
   PIN ret_data[15]
@@ -790,7 +790,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 64.992 232.092 65.016 ;
+        RECT 232.008 62.304 232.092 62.328 ;
     END
   END ret_data[15]
   PIN ret_data[16]
@@ -798,7 +798,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 65.184 232.092 65.208 ;
+        RECT 232.008 62.688 232.092 62.712 ;
     END
   END ret_data[16]
   PIN ret_data[17]
@@ -806,7 +806,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 65.376 232.092 65.400 ;
+        RECT 232.008 62.880 232.092 62.904 ;
     END
   END ret_data[17]
   PIN ret_data[18]
@@ -814,7 +814,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 63.456 232.092 63.480 ;
+        RECT 232.008 63.072 232.092 63.096 ;
     END
   END ret_data[18]
   PIN ret_data[19]
@@ -822,7 +822,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 65.568 232.092 65.592 ;
+        RECT 232.008 61.920 232.092 61.944 ;
     END
   END ret_data[19]
   PIN ret_data[20]
@@ -830,7 +830,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 63.264 232.092 63.288 ;
+        RECT 232.008 61.728 232.092 61.752 ;
     END
   END ret_data[20]
   PIN ret_data[21]
@@ -838,7 +838,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 64.032 232.092 64.056 ;
+        RECT 232.008 63.264 232.092 63.288 ;
     END
   END ret_data[21]
   PIN ret_data[22]
@@ -846,7 +846,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 64.224 232.092 64.248 ;
+        RECT 232.008 63.456 232.092 63.480 ;
     END
   END ret_data[22]
   PIN ret_data[23]
@@ -854,7 +854,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 65.760 232.092 65.784 ;
+        RECT 232.008 61.344 232.092 61.368 ;
     END
   END ret_data[23]
   PIN ret_data[24]
@@ -862,7 +862,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 65.952 232.092 65.976 ;
+        RECT 232.008 63.648 232.092 63.672 ;
     END
   END ret_data[24]
   PIN ret_data[25]
@@ -870,7 +870,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 66.144 232.092 66.168 ;
+        RECT 232.008 61.152 232.092 61.176 ;
     END
   END ret_data[25]
   PIN ret_data[26]
@@ -878,7 +878,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 66.336 232.092 66.360 ;
+        RECT 232.008 60.960 232.092 60.984 ;
     END
   END ret_data[26]
   PIN ret_data[27]
@@ -886,7 +886,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 63.072 232.092 63.096 ;
+        RECT 232.008 60.768 232.092 60.792 ;
     END
   END ret_data[27]
   PIN ret_data[28]
@@ -894,7 +894,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 62.880 232.092 62.904 ;
+        RECT 232.008 63.840 232.092 63.864 ;
     END
   END ret_data[28]
   PIN ret_data[29]
@@ -902,7 +902,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 66.528 232.092 66.552 ;
+        RECT 232.008 60.576 232.092 60.600 ;
     END
   END ret_data[29]
   PIN ret_data[30]
@@ -910,7 +910,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 62.688 232.092 62.712 ;
+        RECT 232.008 46.368 232.092 46.392 ;
     END
   END ret_data[30]
   PIN ret_data[31]
@@ -918,7 +918,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 62.496 232.092 62.520 ;
+        RECT 232.008 45.408 232.092 45.432 ;
     END
   END ret_data[31]
   PIN ret_data[32]
@@ -926,7 +926,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 62.304 232.092 62.328 ;
+        RECT 232.008 45.024 232.092 45.048 ;
     END
   END ret_data[32]
   PIN ret_data[33]
@@ -934,7 +934,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 61.536 232.092 61.560 ;
+        RECT 232.008 44.832 232.092 44.856 ;
     END
   END ret_data[33]
   PIN ret_data[34]
@@ -942,7 +942,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 61.152 232.092 61.176 ;
+        RECT 232.008 44.256 232.092 44.280 ;
     END
   END ret_data[34]
   PIN ret_data[35]
@@ -950,7 +950,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 59.424 232.092 59.448 ;
+        RECT 232.008 45.216 232.092 45.240 ;
     END
   END ret_data[35]
   PIN ret_data[36]
@@ -958,7 +958,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 60.384 232.092 60.408 ;
+        RECT 232.008 43.104 232.092 43.128 ;
     END
   END ret_data[36]
   PIN ret_data[37]
@@ -966,7 +966,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 59.232 232.092 59.256 ;
+        RECT 232.008 44.448 232.092 44.472 ;
     END
   END ret_data[37]
   PIN ret_data[38]
@@ -974,7 +974,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 59.040 232.092 59.064 ;
+        RECT 232.008 43.872 232.092 43.896 ;
     END
   END ret_data[38]
   PIN ret_data[39]
@@ -982,7 +982,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 58.656 232.092 58.680 ;
+        RECT 232.008 44.640 232.092 44.664 ;
     END
   END ret_data[39]
   PIN ret_data[40]
@@ -990,7 +990,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 58.848 232.092 58.872 ;
+        RECT 232.008 43.680 232.092 43.704 ;
     END
   END ret_data[40]
   PIN ret_data[41]
@@ -998,7 +998,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 58.464 232.092 58.488 ;
+        RECT 232.008 44.064 232.092 44.088 ;
     END
   END ret_data[41]
   PIN ret_data[42]
@@ -1006,7 +1006,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 58.272 232.092 58.296 ;
+        RECT 232.008 45.600 232.092 45.624 ;
     END
   END ret_data[42]
   PIN ret_data[43]
@@ -1014,7 +1014,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 58.080 232.092 58.104 ;
+        RECT 232.008 43.488 232.092 43.512 ;
     END
   END ret_data[43]
   PIN ret_data[44]
@@ -1022,7 +1022,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 57.888 232.092 57.912 ;
+        RECT 232.008 45.792 232.092 45.816 ;
     END
   END ret_data[44]
   PIN ret_data[45]
@@ -1030,7 +1030,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 57.696 232.092 57.720 ;
+        RECT 232.008 43.296 232.092 43.320 ;
     END
   END ret_data[45]
   PIN ret_data[46]
@@ -1038,7 +1038,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 63.840 232.092 63.864 ;
+        RECT 232.008 45.984 232.092 46.008 ;
     END
   END ret_data[46]
   PIN ret_data[47]
@@ -1046,7 +1046,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 57.504 232.092 57.528 ;
+        RECT 232.008 54.432 232.092 54.456 ;
     END
   END ret_data[47]
   PIN ret_ready
@@ -1054,7 +1054,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 61.920 232.092 61.944 ;
+        RECT 232.008 54.240 232.092 54.264 ;
     END
   END ret_ready
   PIN ret_valid
@@ -1062,7 +1062,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 232.008 62.112 232.092 62.136 ;
+        RECT 232.008 53.472 232.092 53.496 ;
     END
   END ret_valid
   PIN rst_n
@@ -1214,7 +1214,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 140.640 0.000 140.664 0.084 ;
+        RECT 91.680 0.000 91.704 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1222,7 +1222,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 141.024 0.000 141.048 0.084 ;
+        RECT 145.632 0.000 145.656 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1230,7 +1230,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 140.448 0.000 140.472 0.084 ;
+        RECT 140.640 0.000 140.664 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1238,7 +1238,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 141.216 0.000 141.240 0.084 ;
+        RECT 140.832 0.000 140.856 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1246,7 +1246,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 146.208 0.000 146.232 0.084 ;
+        RECT 141.024 0.000 141.048 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1254,7 +1254,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 141.408 0.000 141.432 0.084 ;
+        RECT 141.216 0.000 141.240 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1262,7 +1262,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 141.600 0.000 141.624 0.084 ;
+        RECT 141.408 0.000 141.432 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1270,7 +1270,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 141.792 0.000 141.816 0.084 ;
+        RECT 141.600 0.000 141.624 0.084 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1278,7 +1278,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 141.984 0.000 142.008 0.084 ;
+        RECT 141.792 0.000 141.816 0.084 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1286,7 +1286,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 142.176 0.000 142.200 0.084 ;
+        RECT 141.984 0.000 142.008 0.084 ;
     END
   END scan_out[9]
   PIN scan_out[10]
@@ -1294,7 +1294,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 140.832 0.000 140.856 0.084 ;
+        RECT 91.488 0.000 91.512 0.084 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1302,7 +1302,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 91.680 0.000 91.704 0.084 ;
+        RECT 91.296 0.000 91.320 0.084 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1310,7 +1310,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 91.488 0.000 91.512 0.084 ;
+        RECT 91.104 0.000 91.128 0.084 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1318,7 +1318,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 91.296 0.000 91.320 0.084 ;
+        RECT 90.912 0.000 90.936 0.084 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1326,7 +1326,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 91.104 0.000 91.128 0.084 ;
+        RECT 140.256 0.000 140.280 0.084 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1334,7 +1334,7 @@ MACRO uaru_fec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 140.256 0.000 140.280 0.084 ;
+        RECT 140.448 0.000 140.472 0.084 ;
     END
   END scan_out[15]
   PIN scan_phase
