@@ -2,14 +2,17 @@
 
 Each sign-off DRC folder holds one GDS clip per window (windowN.gds). A clip keeps the die's
 extent and the whole length of the straps and rails that cross it, so a window is found from the
-smallest extent of any one layer in the clip: its centre gives the window's column and row in the
-die's grid of windows of at most 10 um (24 by 16 on this die). Runs with other seeds are joined.
+layers that the clip holds only near it: the median centre of the layers narrower than two windows
+gives its column, that of the layers lower than two windows its row, in the die's grid of windows of
+at most 10 um (24 by 16 on this die). A single layer is not enough, since one with a lone shape
+near the clip's edge points to the next window. Runs with other seeds are joined.
 
     python3 scripts/drc_windows.py FOLDER [FOLDER ...]
 """
 import glob
 import math
 import os
+import statistics
 import sys
 
 import klayout.db as db
@@ -29,13 +32,15 @@ def windows(folder):
         die = top.dbbox()
         columns = math.ceil(die.width() / 10.0 - 1e-9)
         rows = math.ceil(die.height() / 10.0 - 1e-9)
+        width = die.width() / columns
+        height = die.height() / rows
         boxes = [top.dbbox_per_layer(index) for index in layout.layer_indexes()]
         boxes = [box for box in boxes if not box.empty() and box != die]
-        if not boxes:
-            raise SystemExit(f'FAIL {path} has no shape inside the die')
-        box = min(boxes, key=lambda box: box.width() + box.height())
-        centre = box.center()
-        found.add((int(centre.x / (die.width() / columns)), int(centre.y / (die.height() / rows))))
+        xs = [box.center().x for box in boxes if box.width() < 2 * width]
+        ys = [box.center().y for box in boxes if box.height() < 2 * height]
+        if not xs or not ys:
+            raise SystemExit(f'FAIL {path} has no layer confined to one window')
+        found.add((int(statistics.median(xs) / width), int(statistics.median(ys) / height)))
     return found, columns * rows
 
 
