@@ -88,7 +88,7 @@ variable             default                                       input
 ``IR_SPEF``          ``$(IR_BACKEND_BUILD)/11_eco.spef``           its parasitics
 ``IR_NETLIST``       ``$(IR_BACKEND_BUILD)/11_eco.v``              netlist that is shifted
 ``IR_CHAINS``        ``build/flow/scan_chains.json``               chain file
-``IR_CONFIG``        ``signoff/uaru_fec.toml``                     corner and sources
+``IR_CONFIG``        ``signoff/uaru_fec_common.toml``              corner and sources
 ``SHIFT_MACRO_MW``   0.7                                           power added to each macro
 ==================== ============================================= ==========================
 

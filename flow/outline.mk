@@ -46,7 +46,7 @@ check-outline-faults: $(OUTLINE_NETLIST) $(FLOW_BUILD)/6_place.odb
 	@grep -q 'FAIL utilization' $(OUTLINE_FAULTS)/utilization.log || { echo "missed: final utilization"; exit 1; }
 	@cp flow/power_grid.tcl $(OUTLINE_FAULTS)/flow/
 	@sed 's/^set core_rows \([0-9]*\)/set core_rows 1\1/' flow/floorplan.tcl > $(OUTLINE_FAULTS)/flow/floorplan.tcl
-	@sed 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec.toml > $(OUTLINE_FAULTS)/signoff/uaru_fec.toml
+	@sed 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec_common.toml > $(OUTLINE_FAULTS)/signoff/uaru_fec_common.toml
 	@if python3 scripts/size_outline.py --root $(OUTLINE_FAULTS) write --check --netlist $(OUTLINE_NETLIST) \
 	    > $(OUTLINE_FAULTS)/stale.log; then echo "outline check passed a changed outline"; exit 1; fi
 	@grep -q 'FAIL flow/floorplan.tcl' $(OUTLINE_FAULTS)/stale.log || { echo "missed: stale outline"; exit 1; }
@@ -68,7 +68,7 @@ fault-plant-doubled-netlist:
 	awk '{ print } /^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ / { print }' $(OUTLINE_NETLIST) > $(OUTLINE_NETLIST).planted
 	mv $(OUTLINE_NETLIST).planted $(OUTLINE_NETLIST)
 fault-plant-bump-off-strap:
-	sed -i 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec.toml
-	@grep -q '\["M9", 16.25, 25.0\]' signoff/uaru_fec.toml || { echo "not planted in signoff/uaru_fec.toml"; exit 1; }
+	sed -i 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec_common.toml
+	@grep -q '\["M9", 16.25, 25.0\]' signoff/uaru_fec_common.toml || { echo "not planted in signoff/uaru_fec_common.toml"; exit 1; }
 fault-plant-low-utilization:
 	cp tests/cases/floorplan/low_utilization.def $(OUTLINE_FINAL_DEF)

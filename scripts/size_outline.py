@@ -11,7 +11,7 @@ import check_floorplan  # noqa: E402
 
 FLOORPLAN = 'flow/floorplan.tcl'
 POWER_GRID = 'flow/power_grid.tcl'
-SIGNOFF = 'signoff/uaru_fec.toml'
+SIGNOFF = 'signoff/uaru_fec_common.toml'
 BLOCK_BEGIN = '# generated outline'
 BLOCK_END = '# end of generated outline'
 SOURCES_NOTE = '# Sources written by scripts/size_outline.py (make outline) from the die and the M9 straps.'
