@@ -1,4 +1,4 @@
-# uaru_fec abstract, made by flow/handoff_lef.tcl from run 24, commit a12daee (database key 9875e9061263)
+# uaru_fec abstract, made by flow/handoff_lef.tcl from run 24, commit 58b3d58 (database key 49705f7a8597)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,5 +1,5 @@
 # uaru_fec, func mode: constraints for the hand-off
-# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 24, commit a12daee (database key 9875e9061263).
+# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 24, commit 58b3d58 (database key 49705f7a8597).
 # Times are in ps and loads in fF.
 #
 # Port budgets count from the clock arrival at the -reference_pin register, the one
