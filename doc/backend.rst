@@ -29,6 +29,13 @@ and hold are repaired and reported at both corners in one session. The
 macro has a typical view only, which serves both scenes and which the
 constraints derate by 10%.
 
+The flow closes at the clk period of the 1.1 GHz grade, 909 ps, which the
+build passes to the constraints as ``CLK_PERIOD_PS``. The one layout then
+serves the 1.0 GHz grade as well. Hold is repaired with 8 ps of margin
+behind the tree and 10 ps on global routes and in the ECO round, against
+5, 5 and 2 ps before release 1.1, because the sign-off's hold at FF had
+come out at +6.4 ps with the smaller margins.
+
 Clock tree
 ----------
 
@@ -176,8 +183,8 @@ ECO round
 ``flow/eco.tcl`` is one round on the routed database, run even when nothing
 misses so that its report shows that. It reads ``10_final.odb`` with its
 extracted SPEF, removes the fill, opens an incremental global route, runs
-``repair_design`` and setup repair with no margin and hold repair with
-2 ps, legalizes, fills the rows again, closes the incremental route, routes
+``repair_design`` and setup and hold repair with 10 ps of margin each,
+legalizes, fills the rows again, closes the incremental route, routes
 in detail and extracts again. ``reports/eco_before.rpt`` and
 ``eco_after.rpt`` hold the slack of every scene around the round.
 

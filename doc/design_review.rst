@@ -14,7 +14,10 @@ them has run yet. A fourth review covered the epoch rules of the sweep
 control (S21 to S32). Its first five rows come from a review of the first
 version of the rules, the others from a second review of the rules with
 those five fixed, given only the requirements and the changed chapters. The
-last row comes from the testbench's flush run.
+last row comes from the testbench's flush run. A fifth review read the
+requirements, the constraints of the 1.1 GHz grade and its plan of changes
+before the first full layout at 909 ps (S33 to S41). By then only a
+placement and a clock tree at 909 ps had been built.
 
 First review
 ------------
@@ -522,3 +525,89 @@ Review of the epoch rules
      - Testbench run ``threshold_flush`` (fails on the RTL before the fix,
        passes after); the probe's cut-count check counts the source's
        sweeps the same way.
+
+Review of the 1.1 GHz grade
+---------------------------
+
+At 909 ps, with 30 ps of setup uncertainty, the ingest inputs, ``ing_ready``
+and the BIST outputs have 429 ps inside the block (520 ps at 1.0 GHz), and
+the retire outputs and ``ret_ready`` have 329 ps (420 ps). Budgets count
+from the mean clock arrival at the registers, so the insertion itself is
+not charged to the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S33
+     - ``make signoff``, the release steps and the early check named only
+       the 1.0 GHz configuration, so a path with 50 ps of slack at 1000 ps
+       and -40 ps at 909 ps would still have given SIGNOFF PASS.
+     - serious
+     - ``make signoff`` runs both configurations, one after the other, and
+       the early check in CI runs both.
+     - Run 24 (both verdicts); CI's early step.
+   * - S34
+     - The path from the reset synchronizer to ``ret_valid`` crosses the die
+       and had +34.1 ps at placement with ideal clocks, before the port
+       buffer and routing.
+     - minor
+     - Watched as a class of its own in the path reports at every stage.
+       No change was needed.
+     - Setup at SS in func of the 1.1 GHz configuration (run 24).
+   * - S35
+     - Useful skew bounded by the 80 ps skew limit would run into the 350 ps
+       insertion limit first, since the latest sink sat at 336 ps.
+     - minor
+     - No useful skew is used. The tree is built as for release 1.0.
+     - Clock check and the clocks item of both configurations (run 24).
+   * - S36
+     - The macro's 10% derate was set on its cell delay only, so its setup
+       time at SS kept the typical figure.
+     - minor
+     - A late derate of 1.10 on the macro's timing checks, in the shared
+       constraints. Hold keeps the typical figure, because an early derate
+       would shorten it.
+     - Slack items of both configurations (run 24).
+   * - S37
+     - Scaling the functional drop by total power for 3.85 mW per macro
+       gives about 4% more, but the drop next to a macro can rise by up to
+       the macros' own 10%.
+     - note
+     - The integration notes give both the scaled figure and the bound at
+       1.10 times the sign-off drop, each marked as an estimate.
+     - IR item of the 1.1 GHz configuration (run 24).
+   * - S38
+     - The ECO repaired hold with 2 ps of margin, so a touched path could end
+       near +2 ps, and the 909 ps tree already read +5.5 ps at FF.
+     - note
+     - Hold is repaired with 8 ps of margin after the tree and 10 ps after
+       routing and in the ECO.
+     - Hold items at FF in every mode (run 24).
+   * - S39
+     - With the period in the synthesis key, views for 1.0 GHz built by
+       setting the period would synthesize and route a second layout.
+     - minor
+     - The hand-off makes constraints for both grades from one database,
+       with the period set only for their sessions. Models and chain views
+       come from the 909 ps set.
+     - Hand-off SDC check at both grades (run 24).
+   * - S40
+     - The clocks check's window for port registers might shrink with the
+       period (5% of it, or 30 ps), and the reset synchronizer sits near the
+       clock root.
+     - note
+     - None planned. The check of the 1.1 GHz configuration decides.
+     - Clocks item of the 1.1 GHz configuration (run 24).
+   * - S41
+     - The workload case of seed 24 runs at 2,560 cycles, exactly the
+       limit, so the new goal on the worst of three seeds has no margin.
+     - note
+     - None, since the count does not depend on the grade. The release notes
+       say that the goal has no margin.
+     - Goals item of both configurations (run 24).

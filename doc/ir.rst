@@ -111,18 +111,18 @@ unparsed-config    a copy of the sign-off configuration with        fail on that
 Results
 -------
 
-``make shift-ir`` ran within run 22's ``make signoff`` on the final routed
-database (die 232.092 x 154.710 um), its netlist and chain file. The scan
-shift check passed on all 16 chains in it, and the activity covered every
-pin (270,679 of 270,679).
+``make shift-ir`` ran within run 24's ``make signoff`` on the routed
+database closed at 909 ps (die 232.092 x 154.710 um), its netlist and chain
+file. The scan shift check passed on all 16 chains in it. The shift clocks
+do not change with the speed grade.
 
-================================= ================= ===================
-figure (run 22)                   shift             limit
-================================= ================= ===================
-power, with 0.7 mW a macro added  29.03 mW
-VDD drop                          2.89 mV, 0.413%   3%
-VSS drop                          2.79 mV, 0.398%   3%
-================================= ================= ===================
+================================= ================= ================= ===========
+figure                            run 22            run 24            limit
+================================= ================= ================= ===========
+power, with 0.7 mW a macro added  29.03 mW          28.97 mW
+VDD drop                          2.89 mV, 0.413%   2.39 mV, 0.342%   3%
+VSS drop                          2.79 mV, 0.398%   2.91 mV, 0.415%   3%
+================================= ================= ================= ===========
 
 On the first grid (run 12, M8 and M9 straps of 1.6 um at 10 um, four bump
 columns) the same check read 1.19% and 0.72%. ``make shift-ir-test`` passed
@@ -150,6 +150,13 @@ run 16 grid, five bump columns    sign-off run of VDD 1.24%      2.4%
 with the east one over the die    run 22          (8.66 mV), VSS
 edge, die 232.092 x 154.710 um                    1.51% (10.57
                                                   mV), 98.2 mW
+same grid, layout closed at       1.0 GHz         VDD 1.25%,     2.4%
+909 ps                            sign-off of     VSS 1.53%,
+                                  run 24          98.3 mW
+same                              1.1 GHz         VDD 1.31%      2.4%
+                                  sign-off of     (9.16 mV), VSS
+                                  run 24          1.61% (11.24
+                                                  mV), 103.7 mW
 ================================= =============== ============== ===========
 
 Before run 16 we estimated the drop with this script on the
@@ -174,38 +181,39 @@ in the voltage file to equal the one that the analysis reported, and ``make
 ir-maps`` passes only if a copy of the functional VDD file with one pin 20 mV
 lower stops it.
 
-The maps below are of run 22's database, drawn by ``make ir-maps`` in its
-build folder after ``make signoff``. Every figure is an estimate, because it
+The maps below are of run 24's database, drawn by ``make ir-maps`` in its
+build folder after ``make signoff``, the functional ones from the 1.1 GHz
+sign-off. Every figure is an estimate, because it
 rests on an assumed SRAM power (3.5 mW a macro in the workload, 0.7 mW in
 shift).
 
 .. figure:: ir_func_vdd.png
 
-   Functional VDD at the workload's busiest window (98.2 mW): worst 8.66 mV
-   (1.24%) at the supply pin of bank 10 in the north row, estimate.
+   Functional VDD at the busiest window of the 1.1 GHz workload (104.0 mW
+   summed over the pins): worst 9.16 mV (1.31%) at the supply pin of bank 10
+   in the north row, estimate.
 
 .. figure:: ir_func_vss.png
 
-   Functional VSS, same window: worst 10.57 mV (1.51%) at bank 9 in the north
+   Functional VSS, same window: worst 11.24 mV (1.61%) at bank 9 in the north
    row, estimate. This is the figure that sign-off holds to 2.4%.
 
 .. figure:: ir_shift_vdd.png
 
-   VDD in chain shift (29.0 mW): worst 2.89 mV (0.41%) at the clock buffer
-   ``clkbuf_4_1__f_clk`` at (67.2, 44.6) um, estimate.
+   VDD in chain shift (29.0 mW): worst 2.39 mV (0.34%) at bank 4 in the
+   south row, estimate.
 
 .. figure:: ir_shift_vss.png
 
-   VSS in chain shift: worst 2.79 mV (0.40%) at bank 9 in the north row,
+   VSS in chain shift: worst 2.91 mV (0.42%) at bank 9 in the north row,
    estimate.
 
 The light spots lie under the bumps of each rail, and in the functional maps
-the drop is largest in the macros between them. In shift the VDD map has its
-worst pin in a single clock buffer just north of the south macro row. The
-clock buffers and the group cell near the centre of the die follow at about
-2.6 mV, and the worst macro (bank 10) reads 2.37 mV, from run 22's voltage
-file. The VSS map in shift looks like the functional one, with its
-worst pin at the same macro.
+the drop is largest in the macros between them. In run 22's shift map the
+worst VDD pin was a single clock buffer just north of the south macro row
+(2.89 mV). In run 24 the tree is placed differently and the worst VDD pin is
+a macro (bank 4). The VSS map in shift looks like the functional one, with
+its worst pin at the same macro.
 
 Not covered
 -----------

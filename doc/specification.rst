@@ -295,8 +295,8 @@ the same as with a record without limit). In the order of the epoch rules
 as built the model corrects every block up to 0.0045000 (Reference model).
 At the threshold workload the workload run accepts a boundary every 2,506 cycles on average and every
 2,725 at most, against the limit of 2,560. Two more cases at the same rate
-(seeds 22 and 24) give 2,485 and 2,560 on average and 2,770 and 2,708 at
-most. An epoch is set by the source's sweep, the carry-in, the target's
+(seeds 22 and 24), which the sign-off's bench also runs, give 2,485 and
+2,560 on average and 2,770 and 2,708 at most. An epoch is set by the source's sweep, the carry-in, the target's
 first sweep and the source's sweep after it, and the phase of the other
 boundaries overlaps the ingest. The RTL frozen at 435cade, before
 the epoch rules, took 2,910 cycles, because the carry-in target's second

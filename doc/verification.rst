@@ -358,10 +358,17 @@ changes the random draws. The case files come from the reference model
 
 In the sign-off list these entries run in one simulation each: workload;
 three_flips, diagonal and capped_workload; inflight and backpressure;
-stream and threshold_flush; zero_block; malformed and spill_break; reset
-and spill_reset; bist and spill_bist; the bist run with the stuck bit;
-test_clock, spill_flush and carry_hold (so that ``test_clk`` is parked high
-from time 0); s1_undo and threshold; retire_stall and end_wait.
+stream and threshold_flush; zero_block and the workload on the case of
+seed 22 (``+case=workload_b``); malformed and spill_break; reset and
+spill_reset; bist, spill_bist and the workload on the case of seed 24
+(``+case=workload_c``); the bist run with the stuck bit; test_clock,
+spill_flush and carry_hold (so that ``test_clk`` is parked high from time
+0); s1_undo and threshold; retire_stall and end_wait. The two further
+workload cases share entries because the sign-off allows twelve. Every run
+starts with a reset and reseeds its generators from its own name, so a
+workload run behaves the same in a shared entry as alone. The goal
+``bench_max_block_cycles`` of the 1.1 GHz configuration takes the worst
+mean block period of the three cases.
 
 The runs keep to the sign-off bench rules: twelve entries, no parameter
 override, no reach into ``dut``, no DPI and no file written. The bench reads
@@ -435,7 +442,8 @@ retire_stall, end_wait                         59,542      retire_stalls 6, end_
 
 The workload cases of seeds 22 and 24 (``+case=workload_b`` and
 ``+case=workload_c`` on the workload run) gave 2,485 and 2,560 cycles mean,
-2,770 and 2,708 worst, with no cut sweep.
+2,770 and 2,708 worst, with no cut sweep. They have been sign-off bench
+entries since release 1.1 (runs, record 24).
 
 ``threshold_flush`` failed on the sweep control of commit 6833987, which let
 the carry-in source take both of its epoch's sweeps before the carry-in
