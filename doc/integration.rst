@@ -30,19 +30,18 @@ timing models   ``uaru_fec_func_ss.lib``,         ``flow/handoff_model.tcl``, on
 netlist         ``uaru_fec.v``                    the ECO round, scan chains included                 no
 parasitics      ``uaru_fec_SS.spef``, ``_TT``,    the ECO round's extraction                          no
                 ``_FF``
-constraints     ``uaru_fec_func.sdc``,            ``flow/handoff_sdc.tcl`` and                        yes
-                ``_shift``, ``_capture``          ``scripts/handoff/sdc_view.py``
+constraints     ``uaru_fec_func_1g0.sdc``,        ``flow/handoff_sdc.tcl`` and                        yes
+                ``_shift_1g0``, ``_capture_1g0``  ``scripts/handoff/sdc_view.py``, once for each
+                and the same with ``_1g1``        grade
 scan chains     ``uaru_fec_chains.txt``           ``scripts/handoff/scan_view.py``                    no
 shift groups    ``uaru_fec_groups.txt``           ``scripts/handoff/scan_view.py``                    no
 IR maps         ``doc/ir_*.png``                  ``make ir-maps``, ``scripts/handoff/ir_map.py``     yes
 =============== ================================= =================================================== =========
 
-The figures below are those of run 23, the release run of release 1.0
-("Release 1.0"): ``make signoff`` from an empty build folder in a clean
-checkout of the release commit, then the sign-off with its release bars. Its
-database has the stage key ``787007591540``, the one that run 22 first built
-at commit bfe81e0, so the views name run 22 and commit bfe81e0, and the
-views that run 23 wrote are byte for byte the committed ones.
+The figures below are those of run 24, the first layout closed at 909 ps,
+which both grades signed off (release notes, section "Release 1.1"). The
+views come from the same layout rebuilt at commit 58b3d58, whose database
+has the stage key ``49705f7a8597``, so they name run 24 and that commit.
 
 Each view names the run, the commit and the key in its first lines.
 ``handoff/source.txt`` records which key belongs to which run and commit. A
@@ -51,29 +50,53 @@ database, and the sign-off then finds the committed views stale. The abstract
 and the pin map of ``build/handoff`` always carry the figures of the database
 they were made from.
 
+Speed grades
+------------
+
+One layout serves two grades of the slice. The 1.0 GHz grade runs ``clk``
+at a period of 1000 ps and the 1.1 GHz grade at 909 ps. Everything else is
+common to both: the test clocks, the port budgets in ps, the uncertainties
+and derates, the timing models, the abstract and the scan views. Only the
+constraint files differ, in the ``clk`` period and in the reset bound that
+follows it.
+
+=========== ========== ============================================ ==========================
+grade       ``clk``    hand-off constraints                         sign-off configuration
+=========== ========== ============================================ ==========================
+1.0 GHz     1000 ps    ``uaru_fec_func_1g0.sdc``, ``_shift_1g0``,   ``signoff/uaru_fec.toml``
+                       ``_capture_1g0``
+1.1 GHz     909 ps     ``uaru_fec_func_1g1.sdc``, ``_shift_1g1``,   ``signoff/uaru_fec_1g1.toml``
+                       ``_capture_1g1``
+=========== ========== ============================================ ==========================
+
+The project's own constraints read the period from ``CLK_PERIOD_PS``. The
+timing models were written with the 1.1 GHz constraints. Their arcs do not
+depend on the period, except the model's ``minimum_period`` of ``clk``,
+which is the block's own and lies under 909 ps.
+
 Outline and pins
 ----------------
 
-In run 23 the die is 232.092 x 154.710 um, with its origin at the southwest
+In run 24 the die is 232.092 x 154.710 um, with its origin at the southwest
 corner, and the core is 229.932 x 152.550 um. Every signal pin is a box on
 the die edge, 0.024 um wide and 0.084 um deep. ``uaru_fec_pins.txt`` gives
 the side, layer and centre of each.
 
 ======================================= ====== ====== =====================================
-ports                                   side   layer  place in run 23 (um)
+ports                                   side   layer  place in run 24 (um)
 ======================================= ====== ====== =====================================
 ``clk``                                 south  M5     x = 4.0
 ``test_clk``                            south  M5     x = 6.0
 ``rst_n``                               west   M4     y = 6.0
-``ing_valid``, ``ing_ready``,           west   M4     y = 43.1 to 106.3
+``ing_valid``, ``ing_ready``,           west   M4     y = 43.1 to 111.3
 ``ing_data``, ``ing_first``,
 ``ing_last``
-``ret_valid``, ``ret_ready``,           east   M4     y = 57.1 to 66.5
+``ret_valid``, ``ret_ready``,           east   M4     y = 43.1 to 63.9
 ``ret_data``
 ``test_rst_n``, ``test_mode``,          south  M5     x = 19.1 to 22.2
 ``scan_en``, ``scan_phase``, ``bist_*``
 ``scan_in``                             south  M5     x = 2.0 to 4.9
-``scan_out``                            south  M5     x = 91.1 to 146.2
+``scan_out``                            south  M5     x = 90.9 to 145.6
 ``VDD``, ``VSS``                        over   M9     46 straps each, 1.5 um wide
 ======================================= ====== ====== =====================================
 
@@ -96,31 +119,33 @@ through the shift path and 80 ps of skew, all at SS. The project's clock check
 measures them on the ECO database with the 5% OCV derate (late arrivals):
 
 =================================== ================= ==========
-figure                              run 23            limit
+figure                              run 24            limit
 =================================== ================= ==========
-insertion from ``clk``              336.0 ps          350 ps
-insertion through the shift path    338.3 ps          420 ps
-skew, ``clk``                       34.1 ps           80 ps
-skew, within each shift clock       32.4 ps           80 ps
+insertion from ``clk``              311.2 ps          350 ps
+insertion through the shift path    331.3 ps          420 ps
+skew, ``clk``                       32.9 ps           80 ps
+skew, within each shift clock       29.2 ps           80 ps
 =================================== ================= ==========
+
+The tree is the same at both grades.
 
 For balancing with the neighbouring slices, the timing models carry the
 nominal insertion of the block as clock tree arcs (rising edge, zero slew at
-the pin, run 23):
+the pin, run 24):
 
 ========================== ============ ============ ============ ============
 clock tree arc             func, SS     func, FF     shift, SS    shift, FF
 ========================== ============ ============ ============ ============
-``clk``, earliest          245.1 ps     161.1 ps
-``clk``, latest            292.8 ps     186.6 ps
-``test_clk``, earliest                               240.2 ps     158.9 ps
-``test_clk``, latest                                 294.6 ps     187.8 ps
+``clk``, earliest          220.9 ps     146.5 ps
+``clk``, latest            267.6 ps     171.8 ps
+``test_clk``, earliest                               235.4 ps     156.5 ps
+``test_clk``, latest                                 287.1 ps     183.2 ps
 ========================== ============ ============ ============ ============
 
 The port budgets count from the mean clock arrival at the block's registers.
 The chip's clock must therefore reach the syndrome generator's and the frame
-buffer's registers at the same time as that mean: 291.7 ps after the ``clk``
-pin at SS and 182.5 ps at FF in run 23.
+buffer's registers at the same time as that mean: 269.4 ps after the ``clk``
+pin at SS and 167.4 ps at FF in run 24.
 
 Port budgets and timing models
 ------------------------------
@@ -132,24 +157,46 @@ place each at the register nearest the mean arrival of its clock with
 file names the reference registers and their arrivals at both corners. A
 check in ``make handoff`` times the final database with the hand-off
 constraints and with the project's own, and requires the worst slack of
-every port path to agree at both corners (1,960 port slacks in run 23).
+every port path to agree at both corners (1,960 port slacks in run 24, at
+each grade).
 
-Inside the block, run 23's sign-off meets setup at SS with +34.6 ps and hold
-at FF with +6.4 ps. The worst setup paths lie inside the locator units (the
-worst from ``stage3_cube`` to ``stage4_cube_inverse`` in locator 2), not in
-the sweep control.
+At 909 ps, with the 30 ps setup uncertainty, the budgets leave the block
+the share of the period below. The slack is the flow's own timing of the
+ECO database at SS (run 24), against the mean clock arrival as in the
+constraints, so it is what the block has in hand inside its share.
 
-The hold margin at FF is small. The sign-off tool's notes on closing
-(``signoff help closing``) report hold inside an ASAP7 block 4 to 6 ps worse
-in flat timing at a top, with both netlists and their parasitics, than in the
-block alone, so 6.4 ps leaves little for the top. The chip
-should time the slice flat at FF at least once, or keep its clock at the
-block's ``clk`` pin within the insertion that the models give, and treat a
-hold miss inside the slice as the block's to mend by ECO.
+=============================== ========== ============= ============= ============= =============
+ports                           budget     inside, 1.0   inside, 1.1   slack, 1.0    slack, 1.1
+                                outside    GHz           GHz           GHz           GHz
+=============================== ========== ============= ============= ============= =============
+ingest inputs                   450 ps     520 ps        429 ps        +125.4 ps     +34.4 ps
+``ing_ready``                   450 ps     520 ps        429 ps        +181.2 ps     +90.2 ps
+``ret_ready``                   550 ps     420 ps        329 ps        +170.4 ps     +79.4 ps
+retire outputs                  550 ps     420 ps        329 ps        +141.4 ps     +50.4 ps
+BIST outputs                    450 ps     520 ps        429 ps        +231.5 ps     +140.5 ps
+=============================== ========== ============= ============= ============= =============
+
+The ingest inputs are the tightest ports at 1.1 GHz. Their worst path runs
+from ``ing_data[2]`` into the ingest's ``epoch_cap`` register, and it is
+also the worst setup path of the 1.1 GHz sign-off (+29.4 ps).
+
+Inside the block, run 24's sign-off meets setup at SS with +120.4 ps at
+1.0 GHz and +29.4 ps at 1.1 GHz, and hold at FF with +12.0 ps at both. After
+the ingest path above, the worst setup paths lie inside the locator units
+(``stage1_determinant_fifth`` to ``stage2_determinant_fifth_inverse`` in
+locator 1, +35.3 ps at 1.1 GHz).
+
+The sign-off tool's notes on closing (``signoff help closing``) report hold
+inside an ASAP7 block 4 to 6 ps worse in flat timing at a top, with both
+netlists and their parasitics, than in the block alone. The 12.0 ps at FF
+leaves 6 to 8 ps after that. The chip should still time the slice flat at
+FF at least once, or keep its clock at the block's ``clk`` pin within the
+insertion that the models give, and treat a hold miss inside the slice as
+the block's to mend by ECO.
 
 Paths into and out of the SRAMs are estimates. The macro has one typical
-Liberty view, which every corner uses, and the constraints give it twice the
-cells' OCV derate (10% against 5%).
+Liberty view, which every corner uses, and the constraints give its delays
+and its setup check twice the cells' OCV derate (10% against 5%).
 
 The timing models are written from the routed database with its extracted
 parasitics and the mode's constraints, one corner per session. The functional
@@ -189,7 +236,8 @@ shift model with the block's own timing of the same paths, at the model's
 corner. In run 23 the clock tree arcs agreed within 0.01 ps, the hold arcs
 within 0.06 ps, the setup arcs within 0.35 ps and the early clock-to-output
 arcs within 0.05 ps. The late clock-to-output arcs read 0.29 to 1.02 ps above
-the block's timing, inside the check's 1.5 ps.
+the block's timing, inside the check's 1.5 ps. In run 24 every arc of the
+four models was again within 1.5 ps.
 The check fails on a copy of the FF functional model with one arc moved by
 20 ps, and on the SS model offered as the FF one.
 
@@ -204,16 +252,19 @@ alone it leaves the flag clear, so that the first boundary can still correct
 the block before it.
 
 The syndrome generator must also hold its next beat while ``ing_ready`` is
-low. At the threshold workload, run 23's workload case (seed 21) took a
+low. At the threshold workload, run 24's workload case (seed 21) took a
 boundary every 2,506 cycles on average, 2,287 at least and 2,725 at most,
 against the specification's 2,560 for the average. The longest time that an
 offered beat waited with ``ing_ready`` low was 2,491 cycles
 (``bench_ingest_stall_worst`` in the sign-off's bench figures), so the
 syndrome generator must absorb a stall of at least that length. Two more
 cases at the same rate, seeds 22 and 24 (``+case=workload_b`` and
-``+case=workload_c``), are not sign-off runs: in Verilator, with the
-testbench of the release commit, they gave 2,485 and 2,560 cycles on
-average, 2,770 and 2,708 at most, and stalls of 2,513 and 2,533 cycles.
+``+case=workload_c``), are sign-off bench runs since release 1.1 and gave
+2,485 and 2,560 cycles on average and 2,770 at most over the three seeds.
+Their stalls, 2,513 and 2,533 cycles, come from Verilator runs with the
+testbench of release 1.0, since the sign-off reports the stall of the first
+workload case only. The period is counted in cycles and is the same at both
+grades.
 
 The frame buffer must hold every block that is not yet final, which is up to
 seven blocks: the six resident boundaries' blocks and the block before the
@@ -224,7 +275,7 @@ twice when a decode undoes an earlier flip, so the frame buffer must XOR every
 flip record into its block and may apply them in any order. The one rule it
 can rely on is that every flip of block k arrives before the end record that
 makes block k final (the end record of boundary k+1, or that of boundary k
-when it has the last-of-stream flag). In run 23's sign-off, the testbench's
+when it has the last-of-stream flag). In run 24's sign-off, the testbench's
 workload run at the threshold workload retired 24 blocks, and 1,394 positions
 arrived twice.
 
@@ -253,7 +304,7 @@ protocol". In short:
 2. ``test_rst_n`` is held low for at least 8 periods of both ``test_clk`` and
    ``clk``, with both clocks running and ``scan_en`` high.
 3. Shift with ``scan_en`` high and ``test_clk`` at up to 800 MHz. A chain of N
-   flops needs 4N ``test_clk`` periods, so the longest chain of run 23 (654
+   flops needs 4N ``test_clk`` periods, so the longest chain of run 24 (654
    flops) loads in 2,616 periods, 3.27 us.
 4. Capture: with ``test_clk`` stopped low, ``scan_en`` falls and stays low for
    at least 8 ``clk`` periods. The group cells pass the fourth and fifth
@@ -297,7 +348,7 @@ Power
 -----
 
 Power comes from bumps 20 um across on a 50 um grid from (25, 25) um of the
-block's origin, VDD and VSS as a checkerboard. In run 23 five columns and
+block's origin, VDD and VSS as a checkerboard. In run 24 five columns and
 three rows stand over the block, 8 VDD and 7 VSS bumps. Each bump feeds the
 four M9 straps of its net that run beneath it. The three bumps of the east
 column (centred at x = 225 um) overhang the die edge and feed the three
@@ -321,17 +372,28 @@ shift. The pictures are in "Static IR drop", section "Maps". The sign-off
 source points sit on the M9 straps under the bumps and are ideal, so the
 chip's own drop from the supply down to the straps adds to the block's.
 
-====================== ============== ============== ==================================
-workload (run 23)      block's drop   limit          share of the limit
-====================== ============== ============== ==================================
-functional, busiest    1.51% (VSS)    3% at 1.25     1.89% of 3%, 63%
-window, 98.2 mW                       times power
-chain shift, 29.0 mW   0.41% (VDD)    3%             14%
-====================== ============== ============== ==================================
+========================== ============== ============== ==================================
+workload (run 24)          block's drop   limit          share of the limit
+========================== ============== ============== ==================================
+functional at 1.0 GHz,     1.53% (VSS)    3% at 1.25     1.91% of 3%, 64%
+98.3 mW                                   times power
+functional at 1.1 GHz,     1.61% (VSS)    3% at 1.25     2.01% of 3%, 67%
+103.7 mW                                  times power
+chain shift, 29.0 mW       0.42% (VSS)    3%             14%
+========================== ============== ============== ==================================
 
 The functional drop scales with power, so at 1.25 times the workload's power
-the block uses 1.89% of the 3%, and the chip's own drop may be at most 1.11%
-there. In shift it may be at most 2.59%.
+the block uses 2.01% of the 3% at 1.1 GHz, and the chip's own drop may be at
+most 0.99% there (1.09% at 1.0 GHz). In shift it may be at most 2.58%.
+
+Most of the functional power is the SRAMs' assumed power. The sign-off adds
+3.5 mW to each macro, the requirement's figure for an access every 1.0 GHz
+cycle, to its Liberty power, and the macros then take 76.0 mW of the 98.3 mW
+at 1.0 GHz and 79.2 mW of the 103.7 mW at 1.1 GHz. With an access every
+909 ps a macro would take about 3.85 mW. Scaled from the 1.1 GHz sign-off
+by total power (107.9 mW), the drop would be 1.36% on VDD and 1.67% on VSS,
+and scaled by the macros' own 10% it would be at most 1.44% and 1.77%. Both
+are estimates, and no sign-off ran with that figure.
 
 Known limits
 ------------
@@ -339,13 +401,13 @@ Known limits
 * The SPEF files are the flow's own extraction, one extraction under three
   corner names, since one set of rules serves every corner. The sign-off
   extracts again with its own tool: on run 23 its wire capacitance was
-  80.9 pF. The net totals of the flow's extraction, summed over the same
+  80.9 pF (80.9 pF on run 24 too). The net totals of the flow's extraction, summed over the same
   67,587 nets, come to 88.9 pF, so the hand-off parasitics and the models
   made from them are about 10% heavier on the wires than what the sign-off
   timed.
 * The macro ``fakeram_256x64`` has only a typical timing view and no layout.
   Paths through it are estimates, and it is an empty cell in the GDS.
-* In run 23 ``clk`` sits between ``scan_in[4]`` and ``scan_in[5]``, one M5
+* In runs 23 and 24 ``clk`` sits between ``scan_in[4]`` and ``scan_in[5]``, one M5
   pitch (0.048 um) from ``scan_in[4]``, closer than the four tracks that the
   floorplan intends between pins. The chip should keep its wires to these
   pins apart.

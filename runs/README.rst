@@ -36,6 +36,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 21 block period probes      testbench       --       --        --        --         --    --           --
 22 epoch rules sign-off     sign-off, GDS   +34.6    0         +6.4      0 (2)      0     18,172       66,450
 23 release 1.0              release run     +34.6    0         +6.4      0 (2)      0     18,172       66,450
+24 1.1 GHz grade at 909 ps  sign-off, GDS   +26.7    0         +12.0     0 (28)     0     18,551       68,399
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -79,4 +80,9 @@ flush run, and is the whole sign-off of that RTL by ``make signoff`` in the
 project's checkout from an empty folder. Run 23 is release 1.0's release run:
 ``make signoff`` and the sign-off with its release bars in a clean checkout
 of the release commit, on the same database as run 22, with figures as for
-run 17.
+run 17. Run 24 closes the same RTL and outline at a ``clk`` period of
+909 ps and signs the database off at 1.0 and 1.1 GHz. Its row gives the
+flow's own timing of the ECO database at 909 ps (setup at SS in func mode,
+hold at FF in every mode), the overflow of global routing as for the
+back-end runs, the tool's design area with the taps, and the placed cells
+that sign-off counts.
