@@ -1,17 +1,201 @@
-Release 1.0
-===========
+Release notes
+=============
 
-Release 1.0 is the design that the chip team integrates: the RTL frozen at
-commit 906c20b (with the memory BIST on group clock 3, commit 6bef73d), its
-layout, the hand-off views and these notes. The release commit is ed67a86,
-tagged ``release-1.0``, which the README names at its top. Its clean
-checkout rebuilt every view and every figure below with ``make signoff`` and
-the sign-off's release bars in run 23. The commits after it add the run's
-record, a script that counts DRC windows and documents; none changes what
-the build reads.
+Each release is named by its commit. A clean checkout of that commit, with
+``build/`` linked to an empty folder, rebuilds every view and figure of the
+release with the commands that its section gives.
+
+Release 1.1
+-----------
+
+Release 1.1 adds a 1.1 GHz speed grade. The RTL is still the one frozen at
+commit 906c20b and the outline is unchanged. The layout is now closed at a
+``clk`` period of 909 ps, and the same database is signed off twice: by
+``signoff/uaru_fec.toml`` at 1.0 GHz and by ``signoff/uaru_fec_1g1.toml`` at
+1.1 GHz. The release commit is bd376a1. Its release run is run 25
+(``runs/25_release_1g1.rst``), and the figures below are run 24's, whose
+layout run 25 rebuilt (``runs/24_grade_1g1.rst``).
+
+What changed
+^^^^^^^^^^^^
+
+Only the constraints, the flow's settings and the sign-off changed. The
+worst paths at 909 ps were read at placement and after the tree before any
+change (run 24), and the flow's own repair met them with +16.9 ps after the
+tree, so no floorplan, Vt or clock tree change was needed.
+
+* Constraints. The ``clk`` period of func, shift and capture mode comes from
+  ``CLK_PERIOD_PS`` (1000 or 909 ps), which each sign-off configuration sets
+  as a variable of its modes and the build exports, and the reset bound
+  follows it. The macro's setup check now gets the same 10% late derate as
+  its cell delay (design review S36), which costs its paths about 5 ps.
+* Flow. Synthesis and every stage close at 909 ps. Hold is repaired with
+  8 ps of margin behind the tree and 10 ps on global routes and in the ECO
+  round, and setup with 10 ps in the ECO round, so that the sign-off's hold
+  at FF came out at +12.0 ps against +6.4 ps in release 1.0 (S38).
+* Vt. No Vt was forced. The repair steps chose SLVT where paths needed it,
+  and the share rose from 4.3% to 4.8% of the cells.
+* Clock tree. The tree scripts are unchanged. Insertion from ``clk`` fell
+  from 336.0 to 311.2 ps with the new placement, and no useful skew is used
+  (S35).
+* RTL. None.
+* Sign-off. The settings that both grades share are in
+  ``signoff/uaru_fec_common.toml``. The 1.1 GHz configuration uses a design
+  description with the grade's period (``design_1g1.json``, written from
+  ``design.json`` by ``make grade-design``), so that its testbench runs at
+  909 ps and its IR workload comes from that run. The workload cases of seeds
+  22 and 24 are bench entries of both, and ``make signoff`` runs both.
+* Hand-off. The constraints are written for both grades from the one
+  database.
+
+Targets against the release run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Figures come from run 24's sign-off of each configuration and the project's
+own checks on the same database.
+
+==================================== ================================= ========================== ========================== =====================
+target                               specification                     1.0 GHz grade              1.1 GHz grade              from
+==================================== ================================= ========================== ========================== =====================
+setup at SS, 5% OCV, 30 ps           at least 0, aim +10 ps at 1.1     +120.4 ps                  +29.4 ps                   sign-off ``slack``
+uncertainty                          GHz
+hold at FF, 8 ps uncertainty         at least 6 ps, aim 10 ps          +12.0 ps, every mode       +12.0 ps, every mode       sign-off ``slack``
+shift and capture                    close at both corners             pass                       pass                       sign-off ``slack``
+insertion from ``clk``               at most 350 ps                    311.2 ps                   311.2 ps                   ``make clock-check``
+insertion through the shift path     at most 420 ps                    331.3 ps                   331.3 ps                   ``make clock-check``
+skew                                 at most 80 ps                     32.9 ps (``clk``), 29.2    same                       ``make clock-check``
+                                                                       ps (shift)
+SLVT share                           at most 35% of cells              4.8%                       4.8%                       ``make vt-mix``
+die and utilization                  232.092 x 154.710 um, 51 to 53%   35,907.0 um2, 52.9%        same                       ``goals``,
+                                                                                                                             ``make check-outline-final``
+block period, three seeds            at most 2,560 cycles              2,506, 2,485 and 2,560     the same                   sign-off ``bench``,
+                                                                       (worst single 2,770)                                  ``goals``
+functional IR, busiest window        2.4% per rail                     1.25% VDD, 1.53% VSS       1.31% VDD, 1.61% VSS       sign-off ``ir``
+                                                                       at 98.3 mW                 at 103.7 mW
+shift IR                             3% per rail                       0.34% VDD, 0.42% VSS       same                       ``make shift-ir``
+mutants, coverage                    within the bars                   28 of 30, 19 of 20; 100%   the same                   sign-off
+==================================== ================================= ========================== ========================== =====================
+
+The block period is counted in cycles and does not depend on the grade. The
+case of seed 24 sits exactly on the limit of 2,560 cycles, so that goal has
+no margin (design review S41).
+
+Power and leakage
+^^^^^^^^^^^^^^^^^
+
+Power is the sign-off's, at TT, in the workload's busiest window of the
+bench run at each grade's period, with the assumed 3.5 mW per macro.
+
+=============================== ============== ============== ==============
+figure                          release 1.0    1.1, at 1.0    1.1, at 1.1
+                                (run 23)       GHz (run 24)   GHz (run 24)
+=============================== ============== ============== ==============
+total power                     98.3 mW        98.3 mW        103.7 mW
+macros, with the assumed power  76.0 mW        76.0 mW        79.2 mW
+clock network                   5.5 mW         5.3 mW         5.8 mW
+leakage, TT                     1.681 mW       1.685 mW       1.685 mW
+SLVT share                      4.3%           4.8%           4.8%
+=============================== ============== ============== ==============
+
+The SLVT cells that the faster grade needed cost 0.2% more leakage.
+
+The locked 3.5 mW per macro is the requirement's figure for an access every
+1.0 GHz cycle. With an access every 909 ps cycle a macro would take about
+3.85 mW, 4.2 mW more for the twelve. Static drop is linear in current, so
+scaling the 1.1 GHz drop by the total power (107.9 against 103.7 mW) gives
+1.36% on VDD and 1.67% on VSS. The worst drop lies next to a macro, whose
+own share rises by up to 10%, so 1.44% and 1.77% bound it. Both are
+estimates, and both are under 2.4%.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+The views come from the database with stage key ``49705f7a8597``: run 24's
+layout, rebuilt at commit 58b3d58 after a change to the floorplan's
+cell-area guard, with the same DEF, netlist and SPEF byte for byte and the
+same GDS shapes. Each view names run 24, commit 58b3d58 and that key.
+
+=============== ============================================================= =========
+view            file in ``build/handoff``                                     committed
+=============== ============================================================= =========
+layout          ``uaru_fec.gds``                                              no
+abstract        ``uaru_fec.lef``, pin map ``uaru_fec_pins.txt``               LEF
+timing models   ``uaru_fec_{func,shift}_{ss,ff}.lib``                         yes
+netlist         ``uaru_fec.v``, with the scan chains                          no
+parasitics      ``uaru_fec_{SS,TT,FF}.spef``                                  no
+constraints     ``uaru_fec_{func,shift,capture}_1g0.sdc`` (1.0 GHz) and       yes
+                ``_1g1.sdc`` (1.1 GHz)
+scan            ``uaru_fec_chains.txt``, ``uaru_fec_groups.txt``              no
+IR maps         ``doc/ir_*.png``, func at 1.1 GHz and shift                   yes
+=============== ============================================================= =========
+
+The timing models, the chain views and the model checks use the 1.1 GHz
+constraints. Their arcs do not depend on the period.
+
+Closed and open
+^^^^^^^^^^^^^^^
+
+Closed in release 1.1: every target of the grade, with the aims of +10 ps
+of setup at 1.1 GHz and 10 ps of hold at FF met; both configurations under
+the release bars on one database; the workload cases of seeds 22 and 24 as
+sign-off bench entries.
+
+The weaknesses listed for release 1.0 below still hold, except that hold
+now has 12.0 ps in hand and the two further workload cases are sign-off
+runs. Also open:
+
+* DRC windows. 40 draws on the release layout checked 309 of the 384
+  windows. The other 75 were reached by no draw and no probed seed. 36 lie
+  wholly over an SRAM, whose GDS cell is empty, 25 partly over one and 14 on
+  the die's edges. Run record 25 lists each by place.
+* The ingest inputs are the tightest ports at 1.1 GHz, with +34.4 ps at SS
+  in the flow's own timing of the ECO database.
+* The 3.85 mW per macro figures are estimates scaled from the sign-off's
+  drop. No sign-off ran with that macro power.
+
+Rebuilding from a clean checkout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The times are run 25's, on this machine's 15 cores, with DRC draws beside.
+
+================================================ ========================================================== ============
+step                                             command                                                    run 25
+================================================ ========================================================== ============
+clone the release commit beside the project      ``git clone REPOSITORY rel && cd rel && git checkout
+                                                 bd376a1``
+link the build folder                            ``ln -s /var/cache/NAME build`` (an empty folder)
+synthesis to detailed placement                  ``make place THREADS=8``                                   44 s
+clock tree to the GDS                            ``make backend THREADS=8``                                 4.4 min
+hand-off views                                   ``make handoff-views THREADS=8``                           2.6 min
+both sign-offs and the own checks                (in ``make signoff``)                                      64.2 min
+all of the above                                 ``make signoff THREADS=8``                                 71.9 min
+release bars, 1.0 GHz                            ``signoff run signoff/uaru_fec.toml --release -j 8``       30.7 min
+release bars, 1.1 GHz                            ``signoff run signoff/uaru_fec_1g1.toml --release -j 8``   32.1 min
+================================================ ========================================================== ============
+
+The clone must stand beside the folder that holds the locked limits, or the
+sign-off's lock check has nothing to compare. ``make signoff`` needed
+16.9 GB at most.
+
+Release 1.0
+-----------
+
+
+Release 1.0 is the RTL frozen at commit 906c20b (with the memory BIST on
+group clock 3, commit 6bef73d), its layout closed at 1.0 GHz, the hand-off
+views and these notes. Its release commit is ed67a86. A clean checkout of
+that commit rebuilt every view and every figure below with ``make signoff``
+and the sign-off's release bars in run 23. Earlier notes called the commit
+tagged ``release-1.0``, but no tag was kept in the repository, so the
+release is named by its commit alone. To rebuild it::
+
+    git clone REPOSITORY uaru-1.0 && cd uaru-1.0 && git checkout ed67a86
+    ln -s /var/cache/EMPTY_FOLDER build
+    make signoff THREADS=8
+    signoff run signoff/uaru_fec.toml --release -j 8
 
 The release run
----------------
+^^^^^^^^^^^^^^^
 
 Run 23 is the release run (``runs/23_release.rst``). In the project's own
 checkout at the release commit, with every untracked file removed (``git
@@ -39,7 +223,7 @@ commit 906c20b), ``antenna`` (the kit has no antenna rules) and ``levels``
 is empty, and there is no ``tb/pending``.
 
 Targets against the release run
--------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every figure in this table is run 23's, from the sign-off's report or the
 project's own check named beside it.
@@ -86,7 +270,7 @@ the sign-off adds the assumed 3.5 mW per macro accessed every cycle (0.7 mW
 in shift, see "Static IR drop").
 
 Planted faults
---------------
+^^^^^^^^^^^^^^
 
 The project plants its own faults in the inputs of its own checks, and the
 sign-off's ``faults`` check now runs each of them: it plants the fault in a
@@ -129,7 +313,7 @@ file; and the Vt check's unreadable netlist and the third chain fault
 (``make scan-checks-test``), which add nothing to the ones above.
 
 Hand-off views
---------------
+^^^^^^^^^^^^^^
 
 The views come from the ECO database with stage key ``787007591540``, which
 run 22 built first at commit bfe81e0 and run 23 built again from an empty
@@ -155,7 +339,7 @@ IR maps         ``doc/ir_*.png``                                 ``make ir-maps`
 ``build/handoff/MANIFEST`` holds the checksum of each view.
 
 Closed and open
----------------
+^^^^^^^^^^^^^^^
 
 Closed in release 1.0: every limit of the specification that the sign-off
 judges, in every mode at both corners; the block period at the threshold
@@ -218,7 +402,7 @@ accessed every cycle, which is 76.0 mW of the workload's 98.3 mW, so the
 functional IR figures rest mostly on that assumption.
 
 Rebuilding from a clean checkout
---------------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``build/`` may be a link to a cache folder; every stage is redone when its
 inputs' content changes. The stage keys hold the thread count, so the

@@ -11,7 +11,7 @@ of writing them.
 How it was run
 --------------
 
-In the project's checkout at the release commit ed67a86 (tag ``release-1.0``), every
+In the project's checkout at the release commit ed67a86, every
 untracked and ignored file was removed (``git clean -xdf``, which left the
 committed locked limits), and ``build/`` was linked to the new empty folder
 ``/var/cache/uaru/r23_release``. Then, one after the other:
