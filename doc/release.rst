@@ -144,9 +144,9 @@ The weaknesses listed for release 1.0 below still hold, except that hold
 now has 12.0 ps in hand and the two further workload cases are sign-off
 runs. Also open:
 
-* DRC windows. 40 draws on the release layout checked 309 of the 384
-  windows. The other 75 were reached by no draw and no probed seed. 36 lie
-  wholly over an SRAM, whose GDS cell is empty, 25 partly over one and 14 on
+* DRC windows. 40 draws on the release layout checked 310 of the 384
+  windows. The other 74 were reached by no draw and no probed seed. 36 lie
+  wholly over an SRAM, whose GDS cell is empty, 20 partly over one and 18 on
   the die's edges. Run record 25 lists each by place.
 * The ingest inputs are the tightest ports at 1.1 GHz, with +34.4 ps at SS
   in the flow's own timing of the ECO database.

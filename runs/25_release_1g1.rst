@@ -92,17 +92,17 @@ build holds the same layout. Every one passed. The seeds, in order, were::
 
     104 11 2 75 21 32 63 62 99 4 17 33 83 23 28 35 101 113 91 89 19 68 105 77 110 3 18 6 20 22 25 26 66 37 106 107 111 86 116
 
-With the release run's own draw, 40 draws checked 309 of the 384
+With the release run's own draw, 40 draws checked 310 of the 384
 windows (``scripts/drc_windows.py`` on their folders). No seed among the 115
-probed reached the other 75, so they are listed here by place. 36 of them lie
-wholly over an SRAM macro, whose GDS cell is empty, 25 partly over one, and
-14 on the die's edge rows and columns, mostly in corners. The map shows the
+probed reached the other 74, so they are listed here by place. 36 of them lie
+wholly over an SRAM macro, whose GDS cell is empty, 20 partly over one, and
+18 on the die's edge rows and columns, mostly in corners. The map shows the
 die with north at the top, ``#`` for a checked window and ``.`` for one that no
 draw reached::
 
     ..#.##.###.##.###.##.##.
     .##.##.###.##.###.##.###
-    ##..##.###.##.###.##.###
+    ###.##.###.##.###.##.###
     ###.##.###.##.###.##.###
     ########################
     .######################.
@@ -129,7 +129,7 @@ Windows that no draw reached, by their lower-left corner in um (each is
     y  77.4 to  87.0: x from 0.0
     y  96.7 to 106.4: x from 0.0, 222.4
     y 116.0 to 125.7: x from 29.0, 58.0, 96.7, 125.7, 164.4, 193.4
-    y 125.7 to 135.4: x from 19.3, 29.0, 58.0, 96.7, 125.7, 164.4, 193.4
+    y 125.7 to 135.4: x from 29.0, 58.0, 96.7, 125.7, 164.4, 193.4
     y 135.4 to 145.0: x from 0.0, 29.0, 58.0, 96.7, 125.7, 164.4, 193.4
     y 145.0 to 154.7: x from 0.0, 9.7, 29.0, 58.0, 96.7, 125.7, 164.4, 193.4, 222.4
 
@@ -138,4 +138,4 @@ What was not run
 
 Step 1 was not repeated after its 1.0 GHz fault check failed for lack of
 disk space. The 3.85 mW per macro figures are scaled from the sign-off's
-drop and were not run. 75 of the 384 DRC windows were checked by no draw.
+drop and were not run. 74 of the 384 DRC windows were checked by no draw.

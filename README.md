@@ -117,7 +117,7 @@ Open, and weaknesses that stay listed:
   the release database every arc agrees within 1.5 ps.
 * The sign-off's layout checks leave out the SRAM's inside (no layout, a
   black box), devices (the kit has no LVS deck), antennas (no rules), and
-  part of the die in DRC. 40 draws on the release layout (the release run's and 39 with chosen seeds) checked 309 of the 384 windows; the other 75, mostly over the SRAMs, were reached by no seed and are listed by place in run record 25. The SRAM has a typical view only,
+  part of the die in DRC. 40 draws on the release layout (the release run's and 39 with chosen seeds) checked 310 of the 384 windows; the other 74, mostly over the SRAMs, were reached by no seed and are listed by place in run record 25. The SRAM has a typical view only,
   so its paths and the functional IR are estimates. The release notes list
   each.
 
