@@ -540,6 +540,85 @@ coverage  3 of 3 items, 1,091 of 1,091 lines and 427 of 427 branches
 mutants   28 of 30 over all modules, 18 of 20 in control logic
 ========= ====================================================================
 
+Generator seeds
+---------------
+
+``+seed=N`` seeds the bench's four generators (ingest, retire, scan and
+plan). Each run mixes it with its own name, and it is 1 when not given, as in
+sign-off's bench. Outside sign-off, each of the twelve sign-off entries of
+``design.json`` was run at seeds 2 to 9 with ``make bench-seeds``, each entry
+and seed as one simulation with ``+period_ns=1.0``, 96 runs in all. They ran
+on commit aea0417, with its RTL and testbench unchanged, in the four-state
+simulator with one thread a run and four runs at a time on four processors
+of a shared machine. The runs were built as ``make bench`` builds them, so the
+probe is bound in. The sweep took 191 s of wall time, and the runs took 1.7
+to 16.8 s each, 759 s added up. Logs and ``results.csv`` are in
+``bench/seeds`` of the build folder.
+
+94 of the 96 runs pass. ``stream, threshold_flush`` fails at seeds 3 and 5,
+where ``threshold_flush`` fails and ``stream`` passes. Both stay in as listed
+misses. For the workload entries the second line of a row is ``FIGURE
+block_cycles``.
+
+============================================== ====== ====== ====== ====== ====== ====== ====== ======
+entry                                          seed 2 seed 3 seed 4 seed 5 seed 6 seed 7 seed 8 seed 9
+============================================== ====== ====== ====== ====== ====== ====== ====== ======
+workload                                       pass   pass   pass   pass   pass   pass   pass   pass
+                                               2,506  2,506  2,506  2,506  2,506  2,506  2,506  2,506
+three_flips, diagonal, capped_workload         pass   pass   pass   pass   pass   pass   pass   pass
+inflight, backpressure                         pass   pass   pass   pass   pass   pass   pass   pass
+stream, threshold_flush                        pass   FAIL   pass   FAIL   pass   pass   pass   pass
+zero_block, workload (case workload_b)         pass   pass   pass   pass   pass   pass   pass   pass
+                                               2,485  2,485  2,485  2,485  2,485  2,485  2,485  2,485
+malformed, spill_break                         pass   pass   pass   pass   pass   pass   pass   pass
+reset, spill_reset                             pass   pass   pass   pass   pass   pass   pass   pass
+bist, spill_bist, workload (case workload_c)   pass   pass   pass   pass   pass   pass   pass   pass
+                                               2,560  2,560  2,560  2,560  2,560  2,560  2,560  2,560
+bist, bank 7 bit 31 stuck at 1                 pass   pass   pass   pass   pass   pass   pass   pass
+test_clock, spill_flush, carry_hold            pass   pass   pass   pass   pass   pass   pass   pass
+s1_undo, threshold                             pass   pass   pass   pass   pass   pass   pass   pass
+retire_stall, end_wait                         pass   pass   pass   pass   pass   pass   pass   pass
+============================================== ====== ====== ====== ====== ====== ====== ====== ======
+
+======================= ==== ===============================================================================
+entry                   seed first error line
+======================= ==== ===============================================================================
+stream, threshold_flush 3    ``MISS 64956 ns: block 010a is final with 3 positions where flips and injected
+                             errors differ``
+stream, threshold_flush 5    ``MISS 64917 ns: block 010a is final with 3 positions where flips and injected
+                             errors differ``
+======================= ==== ===============================================================================
+
+At both failing seeds the chain that ``threshold_flush`` adds to block 010A
+drew row A 4 and row B 273. The three columns of row B that it does not share
+with row A (37, 105 and 107 at seed 3, and 77, 107 and 321 at seed 5) are
+still wrong in the final block. Block 010B ends with 9 differences, and the
+four that the bench lists lie in rows 37 and 105 at seed 3 and in rows 77 and
+107 at seed 5, the numbers of those columns. Seed 7 draws the same two rows
+the other way round, row A 273 and row B 4, and passes. The probe reports no
+miss in either run. ``threshold_flush`` alone fails at the same two seeds
+with the same positions, as it should, since a run reseeds from its own name.
+Why the sweeps leave this chain unfinished has not been traced yet.
+
+The workload run reads its errors from a reference model case and sends and
+retires at full rate, so the seed changes only ignored bits, idle data and
+the noise on ``scan_in``. Its block period is the same at every seed, and the
+same as at seed 1 (see Results).
+
+Verilator 5.046, in the build of ``make bench-verilator``, ran ``workload``,
+``inflight, backpressure``, ``stream, threshold_flush`` and ``retire_stall,
+end_wait`` at all eight seeds. It failed the same two runs, and all 32 logs
+have the same ``RESULT``, ``FIGURE`` and ``MISS`` lines as the four-state
+simulator's. The other eight entries were run in the four-state simulator
+only, and no seed was run on the netlists.
+
+The sweep's verdict was seen to fail on bad input. An unknown run
+(``+test=no_such_test``, which ends in ``MISS 1 ns: unknown test
+no_such_test``), an entry with ``+period_ns=0``, which never finished and was
+stopped at the 120 s time-out, the workload with a 1 s time-out and a
+simulator command that does not exist each counted as failed, and the sweep
+exited with an error.
+
 Mutants
 -------
 
@@ -781,7 +860,10 @@ Limits
   chains hold.
 * The reset runs start from the state that traffic leaves, not from a random
   register state, which is left to the gate-level runs of sign-off.
-* Every run was made with seed 1 only.
+* Sign-off's bench runs seed 1 only. Seeds 2 to 9 were run outside sign-off
+  in the four-state simulator (section Generator seeds).
+* ``threshold_flush`` fails at seeds 3 and 5, a listed miss (section
+  Generator seeds).
 
 Running
 -------
@@ -789,5 +871,7 @@ Running
 ``make bench`` runs the list in the four-state simulator and ``make
 bench-verilator`` in Verilator, built with ``--binary --timing`` as the
 sign-off bench check builds it, both with the probe bound in. ``make
-bench-run RUN=+test=stream`` runs one entry in both. Logs go to
-``build/bench/``.
+bench-run RUN=+test=stream`` runs one entry in both. ``make bench-seeds``
+runs every entry at the seeds of ``BENCH_SEEDS`` (2 to 9 unless given),
+``BENCH_JOBS`` at a time, and fails a run that takes longer than
+``BENCH_TIMEOUT`` seconds. Logs go to ``build/bench/``.

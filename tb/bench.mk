@@ -1,4 +1,4 @@
-# Top-level testbench: bench, bench-verilator, bench-run RUN="+test=stream"
+# Top-level testbench: bench, bench-verilator, bench-run RUN="+test=stream", bench-seeds
 
 ifndef simulate
 include tools/tools.mk
@@ -61,7 +61,12 @@ define bench_loop
 	test $$failed -eq 0
 endef
 
-.PHONY: bench bench-verilator bench-run
+# Generator seeds of the seed sweep, and how many runs share the processors
+BENCH_SEEDS ?= 2-9
+BENCH_JOBS ?= 4
+BENCH_TIMEOUT ?= 120
+
+.PHONY: bench bench-verilator bench-run bench-seeds
 bench: $(BENCH_BUILD)/uaru_fec_tb.f
 	$(call bench_loop,$(BENCH_BUILD)/sim,$(call simulate,$(BENCH_BUILD)/uaru_fec_tb.f,uaru_fec_tb,--threads 2),bench)
 
@@ -71,3 +76,8 @@ bench-verilator: $(BENCH_BUILD)/verilator/uaru_fec_tb
 bench-run: $(BENCH_BUILD)/uaru_fec_tb.f $(BENCH_BUILD)/verilator/uaru_fec_tb
 	$(call simulate,$(BENCH_BUILD)/uaru_fec_tb.f,uaru_fec_tb,--threads 2 $(RUN) $(bench_period))
 	$(BENCH_BUILD)/verilator/uaru_fec_tb $(RUN) $(bench_period)
+
+# Every sign-off entry at each of BENCH_SEEDS, one thread a run
+bench-seeds: $(BENCH_BUILD)/uaru_fec_tb.f
+	python3 scripts/bench_seeds.py --folder $(BENCH_BUILD)/seeds --seeds $(BENCH_SEEDS) --jobs $(BENCH_JOBS) \
+	  --timeout $(BENCH_TIMEOUT) --plusargs '$(bench_period)' -- $(call simulate,$(BENCH_BUILD)/uaru_fec_tb.f,uaru_fec_tb,--threads 1)
