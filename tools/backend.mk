@@ -104,10 +104,47 @@ fault-plant-slow-clock fault-plant-lvt-clock-cell: fault-plant-%:
 clock-check-on:
 	$(call clock_check,$(CLOCK_CHECK_DB),,$(BACKEND_BUILD)/faults/clock_report.log)
 
+# spare cells
+# $(call spare_report,DATABASE,REPORT,LOG)
+define spare_report
+	@mkdir -p $(dir $(3))
+	SPARE_DB=$(1) SPARE_REPORT=$(2) $(LAYPNR) -exit scripts/spare_report.tcl > $(3) 2>&1; \
+	    status=$$?; grep -E '^(FAIL|spare)' $(3); exit $$status
+endef
+
+.PHONY: spare-check spare-report-faults fault-plant-spare-faults
+spare-check:
+	$(call spare_report,$(BACKEND_BUILD)/11_eco.odb,$(BACKEND_BUILD)/spare_cells.rpt,$(BACKEND_BUILD)/logs/spare_check.log)
+
+# The bad database written over the final one, for the sign-off's fault check
+fault-plant-spare-faults:
+	@mkdir -p $(BACKEND_BUILD)/faults
+	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) BACKEND_BUILD=$(BACKEND_BUILD) THREADS=$(THREADS) \
+	    FAULT_DB=$(BACKEND_BUILD)/11_eco.odb FAULT_OUT=$(BACKEND_BUILD)/faults/planted.odb \
+	    $(LAYPNR) -exit tests/cases/backend/spare_faults.tcl > $(BACKEND_BUILD)/faults/plant_spare_faults.log 2>&1 \
+	    || { tail -5 $(BACKEND_BUILD)/faults/plant_spare_faults.log; exit 1; }
+	mv $(BACKEND_BUILD)/faults/planted.odb $(BACKEND_BUILD)/11_eco.odb
+
+# One bad database has a spare input off its tie, a spare output on a net and a spare cell
+# that is not fixed. The check must fail on each.
+spare-report-faults:
+	@mkdir -p $(BACKEND_BUILD)/faults
+	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) BACKEND_BUILD=$(BACKEND_BUILD) THREADS=$(THREADS) \
+	    FAULT_DB=$(BACKEND_BUILD)/11_eco.odb FAULT_OUT=$(BACKEND_BUILD)/faults/spare_faults.odb \
+	    $(LAYPNR) -exit tests/cases/backend/spare_faults.tcl > $(BACKEND_BUILD)/faults/spare_faults.log 2>&1 \
+	    || { tail -5 $(BACKEND_BUILD)/faults/spare_faults.log; exit 1; }
+	@if SPARE_DB=$(BACKEND_BUILD)/faults/spare_faults.odb SPARE_REPORT=$(BACKEND_BUILD)/faults/spare_cells.rpt \
+	    $(LAYPNR) -exit scripts/spare_report.tcl > $(BACKEND_BUILD)/faults/spare_report.log 2>&1; then \
+	    echo "spare check passed the bad database"; exit 1; fi
+	@for expected in 'spare input spare_c00_nand2/A is not on a tie cell' 'spare spare_c01_inv drives fault_spare_out' \
+	    'spare_c02_buf is PLACED, not fixed'; do \
+	    grep -q "FAIL $$expected" $(BACKEND_BUILD)/faults/spare_report.log || { echo "missed: $$expected"; exit 1; }; done
+	@echo "spare check: every planted fault found"
+
 # pictures
 .PHONY: layout-picture
 layout-picture:
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BACKEND_BUILD)/11_eco.def \
 	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --gds $(BACKEND_BUILD)/uaru_fec.gds \
-	    --out doc/layout.png --routed-out doc/layout_routed.png
+	    --out doc/layout.png --routed-out doc/layout_routed.png --spare-out doc/spare_cells.png

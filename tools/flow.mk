@@ -40,6 +40,9 @@ $(FLOW_BUILD)/2_grid.odb:
 $(FLOW_BUILD)/3_scan.odb:
 	$(call pnr_stage,scan_swap)
 
+$(FLOW_BUILD)/3_spare.odb:
+	$(call pnr_stage,spare_cells)
+
 $(FLOW_BUILD)/4_global.odb:
 	$(call pnr_stage,global_place)
 
