@@ -17,7 +17,9 @@ those five fixed, given only the requirements and the changed chapters. The
 last row comes from the testbench's flush run. A fifth review read the
 requirements, the constraints of the 1.1 GHz grade and its plan of changes
 before the first full layout at 909 ps (S33 to S41). By then only a
-placement and a clock tree at 909 ps had been built.
+placement and a clock tree at 909 ps had been built. A sixth review read the
+requirements, the plan of the spare cells and the metal-only ECO, and the
+flow, with one placement of the spare cells built (S42 to S51).
 
 First review
 ------------
@@ -611,3 +613,104 @@ not charged to the ports.
      - None, since the count does not depend on the grade. The release notes
        say that the goal has no margin.
      - Goals item of both configurations (run 24).
+
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S42
+     - A late fix that delays the crossbar's grant by a cycle takes the
+       nearest spare flop, c28, which the stitch stage put on group 2,
+       while the crossbar runs on group 0. The equivalence checker finds no
+       relation between registers on different group cells, and the
+       spare's name matches no RTL register.
+     - serious
+     - The spare report gives the group of every spare flop. A fix takes a
+       spare flop of its unit's group, or moves the spare's clock pin onto
+       a leaf net of that group, which is a metal-only edit. The ECO's
+       equivalence job pairs the spare flop with the RTL register.
+     - Spare report (run 26); equivalence of the trial ECO (run 27).
+   * - S43
+     - The check that the ECO netlist differs from the unchanged RTL passes
+       on any failing exit of the checker, so a time-out or a crash would
+       read as proof that the fix is in.
+     - serious
+     - The check passes only on the checker's verdict of not equivalent.
+       A time-out, a crash or an undecided point fails it.
+     - The stage's planted cases, one of them a one-second budget (run 27).
+   * - S44
+     - Spare flops in the gaps at the die corners lie up to 170.8 um from the
+       group cells, against 158.0 um for the farthest design flop, so the
+       tree must reach further with 39 ps of insertion headroom.
+     - minor
+     - None. The latest sinks stay macros, and insertion from ``clk`` rose
+       from 311.2 to 316.6 ps, skew from 32.9 to 33.8 ps.
+     - Clock check on the spare database (run 26).
+   * - S45
+     - The spare cells are 0.33 points of the core, so counting them puts
+       the final 52.9% over the 53% ceiling. The clock and hold buffers of
+       the spare flops carry no spare name and count as design cells.
+     - note
+     - Utilization counts the design's own cells, as the floorplan chapter
+       says, and the floorplan check prints the figure with spares beside
+       it. The README gives both.
+     - Final utilization check (run 26).
+   * - S46
+     - The plan's mix table gave one and two TIELO cells, but a logic
+       cluster has 41 inputs to tie and a small one 19, which need three
+       and two at 16 pins a tie. The areas were 2.45 and 1.18 um2 against
+       2.48 and 1.35.
+     - minor
+     - The table now gives the counts and areas that the stage builds.
+     - Spare report (run 26).
+   * - S47
+     - The middle cluster of the grid stood on the rows where the clock tree
+       stage puts the four group cells, so the legalizer moved the group
+       cells off their column.
+     - minor
+     - A cluster within 6 um by 3 um of the die centre moves 6 um south.
+     - Group cell places after the tree (run 26).
+   * - S48
+     - The ECO stage destroys the wires of every net that an edit touches, so
+       a cut reset or enable net is routed again end to end, and its other
+       loads get new parasitics that no buffer can be added for.
+     - minor
+     - None in the stage. Its timing reports at both grades and sign-off's
+       timing on the ECO layout judge every path, and a fix that touches a
+       clock net needs the clock check on the ECO database.
+     - Timing of the trial ECO at both grades (run 27).
+   * - S49
+     - The base check compares the ECO layout with a release layout rebuilt
+       in the same folder. If a tool version or a setting changed the
+       rebuild, both would differ from the masks that were made, and the
+       check would still pass.
+     - serious
+     - A digest of every base layer of the release GDS is committed with its
+       generator, and the base check holds the rebuilt release GDS to it
+       before it compares the ECO.
+     - Base check of the trial ECO and its planted case (run 27).
+   * - S50
+     - A rerouted wire can fall in a DRC window that sign-off's draw leaves
+       out (74 of 384 on release 1.1), and the stage did not stop on router
+       or antenna violations.
+     - minor
+     - The stage stops on any router or antenna violation. The record lists
+       the DRC windows that hold changed shapes and whether the draw
+       checked them.
+     - Trial ECO record (run 27).
+   * - S51
+     - Detailed placement warns of 149 tie outputs that hold too many pins.
+       These are exactly the spare ties, so a real tie fault would be lost
+       among them.
+     - note
+     - None in the flow. The spare check fails on a tie that drives anything
+       but spare inputs.
+     - Spare check's planted case (run 26).

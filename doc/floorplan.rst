@@ -152,6 +152,97 @@ Rows stop 1.0 um short of a macro's side and 1.08 um (four rows) short of its
 top or bottom. This leaves the macro pins their access on M4 and M5 and keeps
 standard cells off the macro edge.
 
+Spare cells
+-----------
+
+A late fix should need new masks from M1 up only. The base layers therefore
+carry spare cells from the first placement on, in clusters that a metal-only
+ECO can reach from any logic cell. Spares are added by the flow
+(``flow/spare_cells.tcl``), after the scan swap and before global placement,
+and every spare instance is named ``spare_cNN_KIND`` (cluster NN).
+
+Mix
+~~~
+
+A late fix most often adds a term to a condition, a qualifier to a grant or
+an enable, an inversion, a delay of one cycle, or a parity or compare bit. In
+this design that means the crossbar's bank check and grant, the update
+queues and bank controllers, the sweep control, the ingest parser and the
+retire path. The library has no multiplexer, so an AO22 with an inverter on
+its select serves as one. Every spare is LVT, the flavor of the design's own
+flops and most of its logic, and a fix that needs SLVT speed can swap the
+flavor later in a base-layer change.
+
+============== ============================================== ===============
+cluster        cells                                          area um2
+============== ============================================== ===============
+logic (L)      INVx1, INVx3, BUFx2, BUFx4, NAND2x1, NAND3x1,  2.48
+               NOR2x1, NOR3x1, AND2x2, OR2x2, XOR2x2,
+               XNOR2x2, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+               AO22x1, SDFHx1, TIEHIx1, three TIELOx1
+small (S)      INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2,  1.35
+               AOI21x1, OAI21x1, XOR2x2, SDFHx1, TIEHIx1,
+               two TIELOx1
+============== ============================================== ===============
+
+The spare flop is an SDFHx1, the scan twin of the design's flops. The RTL
+resets its registers synchronously, so a spare flop with a reset is a spare
+flop behind a spare AND gate.
+
+Places
+~~~~~~
+
+================================ ======== ========= =========================
+where                            clusters kind      place
+================================ ======== ========= =========================
+central band, 3 x 9 grid         27       L         pitch 25.5 um by 22.5 um
+central band, crossbar           4        L         between the four middle
+                                                    grid points
+macro pair channels              12       S         two a channel, at a
+                                                    quarter and three
+                                                    quarters of its depth
+gaps beside the pairs            16       S         two a gap
+all                              59                 114.8 um2, 1,046 cells
+================================ ======== ========= =========================
+
+The grid puts every point of the central band within 17 um of a cluster,
+and every point of a channel or gap within 15 um. The channels hold the bank
+controllers and the middle of the band holds the crossbar, so those get the
+denser spacing. A cluster's cells stand side by side in the rows nearest its
+point, skip tap cells, and keep out of every macro halo. They are placed
+``FIRM`` before global placement, so no later stage moves them, and the
+clusters total about 1% of the standard-cell area.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low through a TIELO cell of its own cluster (one
+tie for at most 16 pins), and no spare output drives a net. The TIEHI of each
+cluster drives nothing until a fix needs a high input, for example the third
+input of a NAND3 used as a NAND2. The spare gates
+are ``dont_touch``, so that repair never uses them. The spare flops are not,
+because the tree builder must buffer their clock pins.
+
+A spare flop's D is tied low, its SE is on ``scan_en`` and its CLK is on a
+group clock net like any loose flop. At global placement the clock is still
+provisional. The stitch stage gives each spare flop the group that clocks
+most of the 16 scan flops nearest to it, so that the flop joins the chains of
+the shift group around it, and it never moves in the group balance. The
+chains stay 16, four a group, within 5% of each other in their groups. A
+spare flop is read by nothing but the next flop's SI, so in func mode it
+holds zero and feeds no logic.
+
+Utilization and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization counts the design's own cells and the macros, as before, and so
+stays in its bands (40 to 52% placed, 51 to 53% final). The floorplan check
+prints the spare cells' count and area and the utilization with them beside
+it. ``make spare-report`` reads the final database and writes
+``handoff/spare_cells.rpt``: each cluster with its place and cells, the count
+and area by master, and the farthest standard cell from its nearest
+cluster. The layout picture marks the clusters.
+
 Pins
 ----
 

@@ -32,4 +32,5 @@ backend: gds
 # checks on the final database
 clock-check: $(BACKEND_BUILD)/11_eco.odb
 clock-check-faults: $(BACKEND_BUILD)/11_eco.odb
+spare-report-faults: $(BACKEND_BUILD)/11_eco.odb
 layout-picture: $(BACKEND_BUILD)/uaru_fec.gds

@@ -22,7 +22,8 @@ $(eval $(call stage_key,$(FLOW_BUILD)/synth.key,$(RTL_FILES) tools/synthesis.tcl
 $(eval $(call stage_key,$(FLOW_BUILD)/1_floorplan.key,$(FLOW_SETUP) flow/floorplan.tcl $(SDC_FILES) $(FLOW_FAULT),$(FLOW_BUILD)/synth.key,THREADS=$(THREADS) SDC=$(FLOW_SDC)))
 $(eval $(call stage_key,$(FLOW_BUILD)/2_grid.key,$(FLOW_SETUP) flow/power_grid.tcl flow/check_supply.tcl,$(FLOW_BUILD)/1_floorplan.key,THREADS=$(THREADS)))
 $(eval $(call stage_key,$(FLOW_BUILD)/3_scan.key,$(FLOW_SETUP) flow/scan_swap.tcl,$(FLOW_BUILD)/2_grid.key,THREADS=$(THREADS)))
-$(eval $(call stage_key,$(FLOW_BUILD)/4_global.key,$(FLOW_SETUP) flow/global_place.tcl flow/check_supply.tcl $(SDC_FILES) $(FLOW_FAULT),$(FLOW_BUILD)/3_scan.key,THREADS=$(THREADS) SDC=$(FLOW_SDC)))
+$(eval $(call stage_key,$(FLOW_BUILD)/3_spare.key,$(FLOW_SETUP) flow/spare_cells.tcl,$(FLOW_BUILD)/3_scan.key,THREADS=$(THREADS)))
+$(eval $(call stage_key,$(FLOW_BUILD)/4_global.key,$(FLOW_SETUP) flow/global_place.tcl flow/check_supply.tcl $(SDC_FILES) $(FLOW_FAULT),$(FLOW_BUILD)/3_spare.key,THREADS=$(THREADS) SDC=$(FLOW_SDC)))
 $(eval $(call stage_key,$(FLOW_BUILD)/5_stitch.key,$(FLOW_SETUP) flow/scan_stitch.tcl,$(FLOW_BUILD)/4_global.key,THREADS=$(THREADS)))
 $(eval $(call stage_key,$(FLOW_BUILD)/6_place.key,$(FLOW_SETUP) flow/detail_place.tcl $(SDC_FILES),$(FLOW_BUILD)/5_stitch.key,THREADS=$(THREADS)))
 
@@ -31,15 +32,17 @@ $(FLOW_BUILD)/synth/uaru_fec.v: $(FLOW_BUILD)/synth.key
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.key | $(FLOW_BUILD)/synth/uaru_fec.v
 $(FLOW_BUILD)/2_grid.odb: $(FLOW_BUILD)/2_grid.key | $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.key | $(FLOW_BUILD)/2_grid.odb
-$(FLOW_BUILD)/4_global.odb: $(FLOW_BUILD)/4_global.key | $(FLOW_BUILD)/3_scan.odb
+$(FLOW_BUILD)/3_spare.odb: $(FLOW_BUILD)/3_spare.key | $(FLOW_BUILD)/3_scan.odb
+$(FLOW_BUILD)/4_global.odb: $(FLOW_BUILD)/4_global.key | $(FLOW_BUILD)/3_spare.odb
 $(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/5_stitch.key | $(FLOW_BUILD)/4_global.odb
 $(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/6_place.key | $(FLOW_BUILD)/5_stitch.odb
 
-.PHONY: synth floorplan grid scan global stitch place
+.PHONY: synth floorplan grid scan spare global stitch place
 synth: $(FLOW_BUILD)/synth/uaru_fec.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 grid: $(FLOW_BUILD)/2_grid.odb
 scan: $(FLOW_BUILD)/3_scan.odb
+spare: $(FLOW_BUILD)/3_spare.odb
 global: $(FLOW_BUILD)/4_global.odb
 stitch: $(FLOW_BUILD)/5_stitch.odb
 place: $(FLOW_BUILD)/6_place.odb

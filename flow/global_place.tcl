@@ -1,7 +1,7 @@
 # Global placement
 
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/3_scan.odb
+read_db $build/3_spare.odb
 foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
 }

@@ -30,7 +30,7 @@ HANDOFF_SPEF := $(foreach corner,SS TT FF,$(HANDOFF_BUILD)/uaru_fec_$(corner).sp
 HANDOFF_SCAN := $(HANDOFF_BUILD)/uaru_fec_chains.txt $(HANDOFF_BUILD)/uaru_fec_groups.txt
 HANDOFF_COPIES := $(HANDOFF_BUILD)/uaru_fec.gds $(HANDOFF_BUILD)/uaru_fec.v $(HANDOFF_SPEF)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_BUILD)/uaru_fec.lef $(HANDOFF_BUILD)/uaru_fec_pins.txt \
-    $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_SCAN)
+    $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_SCAN) $(HANDOFF_BUILD)/spare_cells.rpt
 HANDOFF_CHECKS := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_CHECK)/sdc_$(grade).pass) $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_CHECK)/arcs_$(mode)_$(corner).pass)) \
     $(HANDOFF_CHECK)/arcs_faults.pass
 
@@ -46,6 +46,7 @@ $(eval $(call stage_key,$(HANDOFF_BUILD)/sdc_check.key,$(HANDOFF_SETUP) flow/han
 $(eval $(call stage_key,$(HANDOFF_BUILD)/lef.key,$(HANDOFF_SETUP) flow/handoff_lef.tcl,$(HANDOFF_BUILD)/source.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/model.key,$(HANDOFF_SETUP) flow/handoff_model.tcl scripts/handoff/liberty_view.py scripts/handoff/liberty.py,$(HANDOFF_BUILD)/sdc.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/arcs.key,$(HANDOFF_SETUP) flow/handoff_arcs.tcl scripts/handoff/check_arcs.py scripts/handoff/liberty.py,$(HANDOFF_BUILD)/model.key,))
+$(eval $(call stage_key,$(HANDOFF_BUILD)/spare.key,scripts/spare_report.tcl,$(HANDOFF_BUILD)/source.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/scan.key,scripts/handoff/scan_view.py scripts/scan_shift/netlist.py scripts/scan_shift/scan_shift.py,$(HANDOFF_BUILD)/sdc.key,))
 
 # database and its record
@@ -167,6 +168,12 @@ $(HANDOFF_SCAN) &: $(HANDOFF_BUILD)/scan.key $(HANDOFF_BUILD)/uaru_fec_shift_$(H
 	python3 scripts/handoff/scan_view.py --netlist $(HANDOFF_BACKEND)/11_eco.v --chains $(HANDOFF_FLOW)/scan_chains.json \
 	    --sdc $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
 	    --chains-out $(HANDOFF_BUILD)/uaru_fec_chains.txt --groups-out $(HANDOFF_BUILD)/uaru_fec_groups.txt
+
+# spare cells: clusters, places and masters, with the spare check
+.PHONY: spare-report
+spare-report: $(HANDOFF_BUILD)/spare_cells.rpt
+$(HANDOFF_BUILD)/spare_cells.rpt: $(HANDOFF_BUILD)/spare.key $(HANDOFF_BUILD)/source.txt
+	$(call spare_report,$(HANDOFF_BACKEND)/11_eco.odb,$@,$(HANDOFF_BUILD)/logs/spare_report.log)
 
 # checksums of the views
 $(HANDOFF_BUILD)/MANIFEST: $(HANDOFF_VIEWS)

@@ -122,6 +122,41 @@ foreach inst [$block getInsts] {
     }
 }
 
+# spare flop groups
+# A spare flop joins the group that clocks most of the 16 design flops nearest to it, so that
+# it shifts with the chains around it. Its clock pin goes straight onto that group clock net.
+set design_flops {}
+dict for {name inst} $scan_flops {
+    if {![string match spare_* $name]} {
+        lassign [$inst getLocation] x y
+        lappend design_flops [list $x $y [lindex [root_branch [$inst findITerm CLK]] 0]]
+    }
+}
+set spare_flops 0
+dict for {name inst} $scan_flops {
+    if {![string match spare_* $name]} {
+        continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set nearest [lrange [lsort -integer -index 0 [lmap flop $design_flops {
+        lassign $flop x y group
+        list [expr {abs($x - $spare_x) + abs($y - $spare_y)}] $group
+    }]] 0 15]
+    set votes {0 0 0 0}
+    foreach flop $nearest {
+        set group [lindex $flop 1]
+        if {$group >= 0} {
+            lset votes $group [expr {[lindex $votes $group] + 1}]
+        }
+    }
+    set group [lsearch -exact $votes [tcl::mathfunc::max {*}$votes]]
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect [lindex $roots $group]
+    puts "spare flop $name: group $group, votes $votes"
+    incr spare_flops
+}
+
 # synchronizers
 # A synchronizer's two stages must shift on one clock and sit next to each other in their chain,
 # first stage ahead, so that the first stage feeds only the second in every mode. They are found
@@ -179,7 +214,7 @@ dict for {name inst} $scan_flops {
         lappend flops $name
         set x [expr {$x + $flop_x}]
         set y [expr {$y + $flop_y}]
-        if {[dict exists $synchronizer_flops $name]} {
+        if {[dict exists $synchronizer_flops $name] || [string match spare_* $name]} {
             set fixed 1
         }
     }
@@ -198,7 +233,8 @@ foreach group_net $roots {
 # The RTL already clocks its units from balanced groups, so this normally moves nothing. Where
 # the counts differ by more than 2%, whole RTL units move first, all their branches together, then
 # single clock-gate clusters. A loose flop moves only with the rest of its unit, and a synchronizer
-# never moves. Note that the equivalence checker cannot follow a moved clock pin.
+# never moves, nor does a spare flop. Note that the equivalence checker cannot follow a moved
+# clock pin.
 proc group_counts {branches} {
     set counts {0 0 0 0}
     dict for {key branch} $branches {

@@ -18,6 +18,8 @@ HALO = (1.0, 1.08)
 BACK_GAP = 14.0
 CHAINS = 16
 CHAIN_BALANCE = 0.05
+SPARE_PREFIX = 'spare_'
+SPARE_SHARE = (0.008, 0.015)
 TOP_LAYER = 7
 CLOCK_CONTROL = ('u_shift_clock_divider.', 'u_capture_clock.')
 WEST_PINS = re.compile(r'^(ing_.*|rst_n)$')
@@ -118,6 +120,9 @@ def check_outline(report, design, sizes, final=False):
             max(r[2] for r in design['rows']), max(r[1] for r in design['rows']) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cell_area = 0.0
+    logic_area = 0.0
+    spare_count = 0
+    spare_area = 0.0
     unplaced = []
     for name, (master, x, y, orient) in design['components'].items():
         if master not in sizes:
@@ -128,7 +133,13 @@ def check_outline(report, design, sizes, final=False):
         if master.startswith(('FILLER', 'DECAP')):
             continue
         w, h = sizes[master]
-        cell_area += w * h
+        if unescape(name).startswith(SPARE_PREFIX):
+            spare_count += 1
+            spare_area += w * h
+        else:
+            cell_area += w * h
+            if master != MACRO and not master.startswith('TAPCELL'):
+                logic_area += w * h
     report.check(not unplaced, f'{len(unplaced)} unplaced components')
     utilization = cell_area / core_area
     low, high = FINAL_UTILIZATION if final else UTILIZATION
@@ -136,6 +147,14 @@ def check_outline(report, design, sizes, final=False):
     report.check(low <= utilization <= high,
                  f'utilization {100 * utilization:.1f}% of a {core_area:.0f} um2 core '
                  f'({stage}: {100 * low:.0f} to {100 * high:.0f}%)')
+
+    # Spare cells stay out of the utilization above. Their share is taken of the design's own
+    # standard cells, taps left out.
+    share = spare_area / logic_area if logic_area else 0.0
+    report.check(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 f'spare cells {spare_count}, {spare_area:.1f} um2, {100 * share:.2f}% of the standard-cell area '
+                 f'({100 * SPARE_SHARE[0]:.1f} to {100 * SPARE_SHARE[1]:.1f}%), '
+                 f'utilization with them {100 * (cell_area + spare_area) / core_area:.1f}%')
     return core
 
 

@@ -27,10 +27,12 @@ UNITS = [
     ("bank odd", "bank controllers 1, 3 .. 11", 0x9a5a22),
     ("clocking", "clock and reset units", 0x000000),
     ("clock tree", "clock tree buffers", 0x707070),
+    ("spare", "spare cells", 0xff0000),
     ("other", "not attributed", 0xb4b4b4),
 ]
 CLOCKING = ("g_group", "u_capture_clock", "u_shift_clock_divider", "u_reset_sync")
 NOT_DRAWN = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE_PREFIX = "spare_c"
 
 # Nets with more pins than this (resets, scan enable, test mode) say nothing about where
 # a gate belongs, so the vote leaves them out.
@@ -205,6 +207,8 @@ class Design:
 
 
 def unit_key(name):
+    if name.startswith(SPARE_PREFIX):
+        return "spare"
     first = name.split(".")[0]
     if first.startswith("g_bank["):
         return "bank even" if int(first[7:-1]) % 2 == 0 else "bank odd"
@@ -410,6 +414,63 @@ def placement_picture(design, out, width):
     return cells
 
 
+def spare_picture(design, out, width):
+    layout = db.Layout()
+    layout.dbu = 1.0 / design.scale
+    top = layout.create_cell("spares")
+    um = design.scale
+    own = {number: top.shapes(layout.layer(number, 0)) for number in range(ROWS, TEXT + 1)}
+    cells = top.shapes(layout.layer(1, 0))
+    spares = top.shapes(layout.layer(2, 0))
+
+    heights = sorted({y for _, y, _, _ in design.rows})
+    row_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    rows = db.Region()
+    for x, y, count, step in design.rows:
+        rows.insert(db.Box(x, y, x + count * step, y + row_height))
+    own[ROWS].insert(rows.merged())
+
+    # clusters
+    # A cluster is drawn as the box around its cells, grown by 1 um so that it shows at this size.
+    clusters = defaultdict(list)
+    for name, (macro, *_) in design.components.items():
+        if design.is_macro(name):
+            box = design.box(name)
+            own[MACROS].insert(box)
+            bank = re.match(r"g_bank\[(\d+)\]", name)
+            add_text(own[TEXT], f"bank {bank.group(1)}" if bank else name, box.center().x,
+                     box.center().y, 2.6 * um, db.HAlign.HAlignCenter)
+        elif name.startswith(SPARE_PREFIX):
+            clusters[name.split("_")[1]].append(design.box(name))
+        elif not NOT_DRAWN.match(macro):
+            cells.insert(design.box(name))
+    if not clusters:
+        fail("no spare cell in the design")
+    for cluster, boxes in sorted(clusters.items()):
+        frame = db.Box()
+        for box in boxes:
+            frame += box
+        spares.insert(frame.enlarged(round(1.0 * um)))
+        add_text(own[TEXT], cluster, frame.right + 1.6 * um, frame.center().y, 2.2 * um)
+    outline(own[FRAMES], design.die, 0.3 * um)
+
+    # legend
+    left = design.die.right + 6 * um
+    y = design.die.top - 3 * um
+    add_text(own[TEXT], f"spare clusters ({len(clusters)})", left, y, 3.2 * um)
+    for shapes, label in ((spares, "spare cluster"), (cells, "design cells"), (own[MACROS], "SRAM macro")):
+        y -= 6 * um
+        shapes.insert(db.Box(round(left), round(y - 1.8 * um), round(left + 3.6 * um), round(y + 1.8 * um)))
+        add_text(own[TEXT], label, left + 5.5 * um, y, 2.8 * um)
+
+    styles = [(ROWS, 0xf4f4f4, 0xf4f4f4, 0), (1, 0xc8c8c8, 0xc8c8c8, 0), (2, 0xe00000, 0xe00000, 0),
+              (MACROS, 0xe6e6e6, 0x606060, 1), (FRAMES, 0x000000, 0x000000, 0), (TEXT, None, 0x000000, 1)]
+    view = db.Box(design.die.left - 3 * um, design.die.bottom - 3 * um,
+                  design.die.right + 60 * um, design.die.top + 3 * um)
+    render(layout, top, styles, out, width, view)
+    return len(clusters)
+
+
 def routed_picture(design, gds, out, width):
     source = db.Layout()
     source.read(gds)
@@ -460,6 +521,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--routed-out", required=True)
+    parser.add_argument("--spare-out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
 
@@ -468,6 +530,8 @@ def main():
     print(f"layout_picture: {args.out}, {sum(cells.values())} cells, {cells['other']} not attributed")
     routed_picture(design, args.gds, args.routed_out, args.width)
     print(f"layout_picture: {args.routed_out}")
+    clusters = spare_picture(design, args.spare_out, args.width)
+    print(f"layout_picture: {args.spare_out}, {clusters} spare clusters")
 
 
 if __name__ == "__main__":

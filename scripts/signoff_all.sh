@@ -32,6 +32,8 @@ check vt-mix make --no-print-directory vt-mix VT_NETLIST="$backend/11_eco.v"
 check shift-ir make --no-print-directory shift-ir
 check floorplan make --no-print-directory check-floorplan
 check utilization make --no-print-directory check-outline-final
+check spare-cells make --no-print-directory spare-check
+check spare-cells-faults make --no-print-directory spare-report-faults
 check handoff make --no-print-directory -k handoff-check
 
 exit $failed

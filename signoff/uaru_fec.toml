@@ -2,6 +2,11 @@
 include = ["signoff/uaru_fec.limits.toml", "signoff/uaru_fec_common.toml"]
 design = "design.json"
 
+[files]
+synth = "build/flow/synth/uaru_fec.v"
+def = "build/backend/11_eco.def"
+gds = "build/backend/uaru_fec.gds"
+
 # The constraints read the grade's clk period from CLK_PERIOD_PS, in ps.
 [[mode]]
 name = "func"

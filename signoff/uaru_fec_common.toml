@@ -1,10 +1,5 @@
-# Sign-off settings of uaru_fec that both speed grades share: the database, port budgets,
+# Sign-off settings of uaru_fec that both speed grades and the metal-only ECO share: port budgets,
 # macros, power, scan, crossings and the planted faults
-
-[files]
-synth = "build/flow/synth/uaru_fec.v"
-def = "build/backend/11_eco.def"
-gds = "build/backend/uaru_fec.gds"
 
 # Port budgets that the locked limits leave open, as the constraints give them
 [[timing.port]]
@@ -212,6 +207,15 @@ build = "make fault-plant-high-layers"
 command = "python3 scripts/check_floorplan.py --def build/flow/6_place.def --chains build/flow/scan_chains.json --flow flow"
 says = "layer settings above M7:"
 needs = ["build/flow/6_place.def", "build/flow/scan_chains.json"]
+
+# spare cells
+[[fault]]
+name = "spare_faults"
+build = "make fault-plant-spare-faults THREADS=8"
+command = "make spare-check THREADS=8"
+says = "FAIL spare input spare_c00_nand2/A is not on a tie cell"
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb"]
+release = true
 
 # clock tree
 [[fault]]

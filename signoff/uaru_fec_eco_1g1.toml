@@ -1,0 +1,42 @@
+# Sign-off of a metal-only ECO at the 1.1 GHz grade, run in a copy of the project with the ECO's
+# RTL patch applied (make metal-eco ECO=eco/NAME, then -D eco=NAME)
+include = ["signoff/uaru_fec.limits.toml", "signoff/uaru_fec_common.toml"]
+design = "design_1g1.json"
+
+[vars]
+eco = "trial"
+
+[files]
+synth = "build/eco/$eco/synth/uaru_fec.v"
+def = "build/eco/$eco/eco.def"
+gds = "build/eco/$eco/uaru_fec.gds"
+
+# Every cell keeps its master and place and the base layers stay those of the release database.
+[frozen]
+start = "build/backend/11_eco.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only fix changes wires and vias from M1 up on the cells that the release placed"
+
+# The constraints read the grade's clk period from CLK_PERIOD_PS, in ps.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_PS = "909" }
+# goals of the grade
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "bench_max_block_cycles"  # worst mean block period of the three workload seeds
+max = 2560
