@@ -39,6 +39,10 @@ foreach file [concat $lib_files(slow) $lib_files(fast)] {
 # cells the back end may not add
 set_dont_use {*_ASAP7_75t_R *DFFHQx4* *DFFLQx4* *DFFASRHQN* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# The LVT delay cells are freed for hold repair. They give more delay for their area than
+# BUFx2, and hold buffers had grown to 3% of the cell area.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # fill, largest first
 set fill_cells {}
 foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

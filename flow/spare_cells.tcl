@@ -9,7 +9,8 @@ set unit [$block getDbUnitsPerMicron]
 
 # mixes
 # Each entry is a master and the kind that ends the instance name. Tie cells for the inputs
-# are added by the cluster itself, one TIELO for every 16 input pins.
+# are added by the cluster itself, one TIELO for every 16 input pins. Tie nets are named apart
+# from their cells, since a netlist reader refuses a net and a cell of one name.
 set logic_mix {
     INVx1 inv INVx3 inv3 BUFx2 buf BUFx4 buf4 NAND2x1 nand2 NAND3x1 nand3 NOR2x1 nor2
     NOR3x1 nor3 AND2x2 and2 OR2x2 or2 XOR2x2 xor2 XNOR2x2 xnor2 AOI21x1 aoi21 OAI21x1 oai21
@@ -203,7 +204,7 @@ foreach point $points {
     set ties 0
     for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
         set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${cluster}_tie0_$ties]
-        set net [odb::dbNet_create $block ${cluster}_tie0_$ties]
+        set net [odb::dbNet_create $block ${cluster}_low_$ties]
         [$tie findITerm L] connect $net
         foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] {
             $iterm connect $net

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 foreach name {spare_c00_nand2 spare_c01_inv} {
     [$block findInst $name] setDoNotTouch 0
 }
-[$block findNet spare_c00_tie0_0] setDoNotTouch 0
+[$block findNet spare_c00_low_0] setDoNotTouch 0
 [[$block findInst spare_c00_nand2] findITerm A] disconnect
 set net [odb::dbNet_create $block fault_spare_out]
 [[$block findInst spare_c01_inv] findITerm Y] connect $net
