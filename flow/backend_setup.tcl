@@ -39,9 +39,16 @@ foreach file [concat $lib_files(slow) $lib_files(fast)] {
 # cells the back end may not add
 set_dont_use {*_ASAP7_75t_R *DFFHQx4* *DFFLQx4* *DFFASRHQN* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# The LVT delay cells are freed for hold repair. They give more delay for their area than
-# BUFx2, and hold buffers had grown to 3% of the cell area.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# hold repair
+# Hold repair alone may take the LVT delay cells, which give more delay for their area than
+# BUFx2. Left free in other steps, the resizer also turned port and repair buffers into delay
+# cells to save area, and their slew broke the limit.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+    unset_dont_use $::delay_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::delay_cells
+}
 
 # fill, largest first
 set fill_cells {}

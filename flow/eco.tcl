@@ -18,7 +18,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 filler_placement $fill_cells
 global_connect

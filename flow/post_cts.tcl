@@ -35,7 +35,7 @@ foreach port [get_ports -filter "direction == output"] {
 # short of extraction at the fast corner.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+repair_hold 8
 detailed_placement
 check_placement
 

@@ -56,7 +56,7 @@ timing_summary $reports/global_route_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
