@@ -26,6 +26,8 @@ include tools/tools.mk
 -include flow/outline.mk
 -include tools/backend.mk
 -include flow/backend.mk
+-include tools/metal_eco.mk
+-include flow/metal_eco.mk
 -include tools/handoff.mk
 -include flow/handoff.mk
 -include signoff/signoff.mk
