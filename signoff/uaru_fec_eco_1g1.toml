@@ -8,7 +8,7 @@ eco = "trial"
 
 [files]
 synth = "build/eco/$eco/synth/uaru_fec.v"
-def = "build/eco/$eco/eco.def"
+def = "build/eco/$eco/12_metal_eco.def"
 gds = "build/eco/$eco/uaru_fec.gds"
 
 # Every cell keeps its master and place and the base layers stay those of the release database.
