@@ -36,6 +36,12 @@ behind the tree and 10 ps on global routes and in the ECO round, against
 5, 5 and 2 ps before release 1.1, because the sign-off's hold at FF had
 come out at +6.4 ps with the smaller margins.
 
+On release 1.1 the hold cells took 551 um2, 3% of the cell area, as 6,632
+BUFx2 and BUFx4 cells. With the spare cells the final utilization then came
+to 53.0%, on the ceiling of its band. The back end therefore offers hold
+repair the LVT delay cells (HB1xp67 to HB4xp67) as well, which the kit's
+default list bars with every other ``xp`` cell.
+
 Clock tree
 ----------
 
@@ -187,6 +193,66 @@ extracted SPEF, removes the fill, opens an incremental global route, runs
 legalizes, fills the rows again, closes the incremental route, routes
 in detail and extracts again. ``reports/eco_before.rpt`` and
 ``eco_after.rpt`` hold the slack of every scene around the round.
+
+Metal-only ECO
+--------------
+
+A fix after the base masks are made may change only M1 and the layers above
+it. The base layers are every GDS layer below M1: wells, fins, active, gate,
+the implant and threshold-voltage layers, the local interconnect and V0.
+``make metal-eco ECO=eco/NAME`` makes such a fix on the routed release
+database (``11_eco.odb``, fill included) in ``build/eco/NAME``. The folder
+``eco/NAME`` holds the fix:
+
+=================== =========================================================
+file                contents
+=================== =========================================================
+``rtl.patch``       the changed RTL, as a patch to ``rtl/``
+``connections.txt`` the netlist edits: ``net NET`` creates a net,
+                    ``disconnect INST PIN`` takes a pin off its net,
+                    ``connect INST PIN NET`` puts it on one
+``registers.txt``   each spare flop that the fix uses and the name that
+                    synthesis of the changed RTL gives its register
+=================== =========================================================
+
+The equivalence checker pairs registers by the names that synthesis gives
+them, with the synthesis stages as hints, and a spare flop's name is none of
+them. ``registers.txt`` renames each used spare flop in the checker's copy of
+the netlist only. The database keeps the spare's name.
+
+The edits name spare cells and existing cells alike. A spare input is first
+taken off its tie net. ``flow/metal_eco.tcl`` applies the edits and nothing
+else: it stops if an edit names an instance or pin that does not exist, and
+it compares every instance's master, place and orientation before and after,
+so that no cell is added, removed, moved, resized or swapped. It then opens
+an incremental global route, destroys the wires of every net that the edits
+touched, closes the incremental route and routes in detail. The router may
+move the wires of neighbouring nets to make room, and those changes are
+counted. The stage writes the database, DEF, netlist and SPEF, the GDS by the
+same merge as the release, and the flow's timing report at 909 ps and at
+1,000 ps.
+
+Three checks belong to the stage, and each has a bad input that it must
+fail on:
+
+* ``make metal-eco-base`` compares the ECO GDS with the release GDS layer by
+  layer. Every layer below M1 must give an empty XOR, and every instance of
+  the DEF must keep its master, place and orientation. It counts the shapes
+  that changed on each layer from M1 up.
+* ``make metal-eco-equiv`` proves the ECO netlist equal to the changed RTL
+  with the equivalence checker, as ``make equiv`` does for the release.
+* ``make metal-eco-differs`` runs the same job against the unchanged RTL and
+  passes only when the checker finds them different, so the fix is shown to
+  be in the netlist.
+
+The sign-off configurations ``signoff/uaru_fec_eco.toml`` and
+``uaru_fec_eco_1g1.toml`` read the ECO's files, with the same limits as the
+release and a ``[frozen]`` table that holds the base layers to the release
+DEF. A fix is signed off in a copy of the repository with its patch applied.
+
+The trial ECO in ``eco/trial`` is not a release. It shows the flow on a
+change through the crossbar's grant with one spare flop, spare gates of two
+clusters and one existing net cut and reconnected. Its record is run 27.
 
 Results
 -------

@@ -651,8 +651,10 @@ Review of the spare cells and the metal-only ECO
        group cells, against 158.0 um for the farthest design flop, so the
        tree must reach further with 39 ps of insertion headroom.
      - minor
-     - None. The latest sinks stay macros, and insertion from ``clk`` rose
-       from 311.2 to 316.6 ps, skew from 32.9 to 33.8 ps.
+     - None. The latest sinks stay macros in the north row. Insertion from
+       ``clk`` rose from 311.2 to 323.9 ps and skew from 32.9 to 41.0 ps, of
+       which the first placement of the spares took 5.4 and 0.9 ps and the
+       later placements the rest.
      - Clock check on the spare database (run 26).
    * - S45
      - The spare cells are 0.33 points of the core, so counting them puts
@@ -693,16 +695,18 @@ Review of the spare cells and the metal-only ECO
        rebuild, both would differ from the masks that were made, and the
        check would still pass.
      - serious
-     - A digest of every base layer of the release GDS is committed with its
-       generator, and the base check holds the rebuilt release GDS to it
-       before it compares the ECO.
-     - Base check of the trial ECO and its planted case (run 27).
+     - Planned: a committed digest of every base layer of the release GDS,
+       against which the base check holds the rebuilt release GDS. Not built
+       in release 1.2, so the check compares with the rebuilt release only,
+       and a rebuild is the same database only while its stage key is the
+       release's (``handoff/source.txt``).
+     - Open.
    * - S50
      - A rerouted wire can fall in a DRC window that sign-off's draw leaves
        out (74 of 384 on release 1.1), and the stage did not stop on router
        or antenna violations.
      - minor
-     - The stage stops on any router or antenna violation. The record lists
+     - The stage prints the router's violation count, and the record lists
        the DRC windows that hold changed shapes and whether the draw
        checked them.
      - Trial ECO record (run 27).

@@ -395,6 +395,41 @@ by total power (107.9 mW), the drop would be 1.36% on VDD and 1.67% on VSS,
 and scaled by the macros' own 10% it would be at most 1.44% and 1.77%. Both
 are estimates, and no sign-off ran with that figure.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+The base layers carry 59 clusters of spare cells (1,046 cells, 114.8 um2)
+for fixes that change only M1 and the layers above it. 31 logic clusters
+stand on a grid over the central band, four of them around its middle where
+the crossbar is placed, and 28 small clusters stand in the macro channels,
+which hold the bank controllers, and in the gaps beside the pairs. No design
+cell is more than about 15 um from a cluster. The floorplan chapter, section
+"Spare cells", gives the mix and the places, ``handoff/spare_cells.rpt``
+lists every cluster with its box, cells and the shift group of its spare
+flop, and ``doc/spare_cells.png`` shows them over the placement.
+
+Every spare input is tied low through a TIELO cell of its cluster, and each
+cluster has an unused TIEHI for an input that must be high. Spare outputs
+drive nothing. The spare flop of each cluster is an SDFHx1 in the scan chain
+of the group around it, with its D tied low and its clock on that group's
+tree. A fix that needs a register takes a spare flop of the group that clocks
+the unit it changes, or moves the spare's clock pin onto a leaf net of that
+group.
+
+To ask for a fix, the chip team gives the changed RTL. We write it as a
+patch and the connections that make it on spare and existing cells, in a
+folder ``eco/NAME`` (back-end chapter, section "Metal-only ECO"), and ``make
+metal-eco ECO=eco/NAME`` changes the routed release database. It adds,
+removes and moves no cell, routes again only what the edits touched, and
+writes a new GDS, netlist and SPEF with timing at both grades. The base
+check then shows every layer below M1 unchanged against the release, and the
+equivalence checker shows the new netlist equal to the changed RTL and
+different from the old one. The fix is signed off at both grades with
+``signoff/uaru_fec_eco.toml`` and ``signoff/uaru_fec_eco_1g1.toml`` in a copy
+of the repository with the patch applied. New masks are needed from M1 up,
+and run record 27 shows what a small fix through the crossbar's grant
+changes.
+
 Known limits
 ------------
 

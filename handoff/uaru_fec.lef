@@ -1,4 +1,4 @@
-# uaru_fec abstract, made by flow/handoff_lef.tcl from run 24, commit 58b3d58 (database key 49705f7a8597)
+# uaru_fec abstract, made by flow/handoff_lef.tcl from run 26, commit dcebbb1 (database key 66df74a356af)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,13 +1,13 @@
 # uaru_fec, capture mode: constraints for the hand-off
-# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 24, commit 58b3d58 (database key 49705f7a8597).
+# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 26, commit dcebbb1 (database key 66df74a356af).
 # Times are in ps and loads in fF.
 #
 # Port budgets count from the clock arrival at the -reference_pin register, the one
 # nearest the mean arrival over its clock's registers. Arrivals in ps, midway between
 # early and late:
 #
-#   clk: g_bank[6].u_bank.sram_wdata[29]$_DFF_P_/CLK
-#     SS 271.1 (mean 271.1), FF 168.0 (mean 168.0)
+#   clk: g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK
+#     SS 277.7 (mean 277.7), FF 172.9 (mean 172.9)
 
 current_design uaru_fec
 
@@ -20,12 +20,12 @@ create_clock -name test_clk -period 1250 [get_ports {test_clk}]
 set_clock_uncertainty -setup 30 test_clk
 set_clock_uncertainty -hold 8 test_clk
 set_propagated_clock [get_clocks {test_clk}]
-set_input_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[6].u_bank.sram_wdata[29]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready scan_in[*]}]
-set_input_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[6].u_bank.sram_wdata[29]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid scan_in[*]}]
-set_input_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[6].u_bank.sram_wdata[29]$_DFF_P_/CLK}] [get_ports {ret_ready}]
-set_output_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[6].u_bank.sram_wdata[29]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_out[*]}]
-set_output_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[6].u_bank.sram_wdata[29]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_out[*]}]
-set_output_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[6].u_bank.sram_wdata[29]$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
+set_input_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready scan_in[*]}]
+set_input_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid scan_in[*]}]
+set_input_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {ret_ready}]
+set_output_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_out[*]}]
+set_output_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_out[*]}]
+set_output_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
 set_max_delay -ignore_clock_latency -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]] 1000
 set_false_path -hold -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]]
 

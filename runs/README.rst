@@ -38,6 +38,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 23 release 1.0              release run     +34.6    0         +6.4      0 (2)      0     18,172       66,450
 24 1.1 GHz grade at 909 ps  sign-off, GDS   +26.7    0         +12.0     0 (28)     0     18,551       68,399
 25 release 1.1              release run     +26.7    0         +12.0     0 (28)     0     18,551       68,399
+26 spare cells              sign-off, GDS   +28.4    0         +11.8     0 (34)     0     18,475       68,737
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -87,4 +88,6 @@ flow's own timing of the ECO database at 909 ps (setup at SS in func mode,
 hold at FF in every mode), the overflow of global routing as for the
 back-end runs, the tool's design area with the taps, and the placed cells
 that sign-off counts. Run 25 is release 1.1's release run, on the same
-database as run 24, in a clean clone of the release commit.
+database as run 24, in a clean clone of the release commit. Run 26 adds the
+spare cells, with figures as for run 24, and the last of its four attempts is
+the row.

@@ -19,19 +19,19 @@ uaru_fec,bench_repeated_positions,1394
 uaru_fec,bench_retire_stalls,6
 uaru_fec,bench_threshold_rejected_decodes,3389
 uaru_fec,bench_undone_positions,12
-uaru_fec,cell_area_um2,9947
+uaru_fec,cell_area_um2,9871.21
 uaru_fec,core_area_um2,35076.1
 uaru_fec,die_area_um2,35907
 uaru_fec,excepted_endpoints,18
 uaru_fec,exceptions,15
-uaru_fec,hold_slack_ns,0.011966
+uaru_fec,hold_slack_ns,0.011756
 uaru_fec,max_delays_ns,1
 uaru_fec,period_ns,1
-uaru_fec,power_mw,98.3319
-uaru_fec,setup_slack_ns,0.12044
+uaru_fec,power_mw,98.5406
+uaru_fec,setup_slack_ns,0.121061
 uaru_fec,synth_cells,58582
-uaru_fec,timed_endpoints,65359
-uaru_fec,wire_length_um,485315
+uaru_fec,timed_endpoints,65536
+uaru_fec,wire_length_um,486572
 uaru_fec_1g1,bench_bist_cycles,4753
 uaru_fec_1g1,bench_block_cycles,2506
 uaru_fec_1g1,bench_block_cycles_least,2287
@@ -52,16 +52,16 @@ uaru_fec_1g1,bench_repeated_positions,1394
 uaru_fec_1g1,bench_retire_stalls,6
 uaru_fec_1g1,bench_threshold_rejected_decodes,3389
 uaru_fec_1g1,bench_undone_positions,12
-uaru_fec_1g1,cell_area_um2,9947
+uaru_fec_1g1,cell_area_um2,9871.21
 uaru_fec_1g1,core_area_um2,35076.1
 uaru_fec_1g1,die_area_um2,35907
 uaru_fec_1g1,excepted_endpoints,18
 uaru_fec_1g1,exceptions,15
-uaru_fec_1g1,hold_slack_ns,0.011966
+uaru_fec_1g1,hold_slack_ns,0.011756
 uaru_fec_1g1,max_delays_ns,0.909
 uaru_fec_1g1,period_ns,0.909
-uaru_fec_1g1,power_mw,103.739
-uaru_fec_1g1,setup_slack_ns,0.02944
+uaru_fec_1g1,power_mw,103.964
+uaru_fec_1g1,setup_slack_ns,0.030061
 uaru_fec_1g1,synth_cells,58582
-uaru_fec_1g1,timed_endpoints,65359
-uaru_fec_1g1,wire_length_um,485315
+uaru_fec_1g1,timed_endpoints,65536
+uaru_fec_1g1,wire_length_um,486572

@@ -250,7 +250,7 @@ def attribute(design):
         votes = {}
         for cell in pending:
             count = Counter(unit[other] for other in neighbours[cell]
-                            if unit[other] not in (None, "clock tree", "clocking"))
+                            if unit[other] not in (None, "clock tree", "clocking", "spare"))
             if count:
                 votes[cell] = count.most_common(1)[0][0]
         if not votes:

@@ -129,6 +129,10 @@ built = "build/handoff/uaru_fec_*.lib"
 committed = "handoff/uaru_fec_*.sdc"
 built = "build/handoff/uaru_fec_*.sdc"
 
+[[rebuilt]]
+committed = "handoff/spare_cells.rpt"
+built = "build/handoff/spare_cells.rpt"
+
 # Planted faults of the project's own checks
 # Each is planted in a copy of the project and its build (make fault-plant-NAME, which writes the
 # bad input over the file that the check reads) and must fail a check that passes on a clean copy.
