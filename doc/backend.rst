@@ -251,8 +251,9 @@ release and a ``[frozen]`` table that holds the base layers to the release
 DEF. A fix is signed off in a copy of the repository with its patch applied.
 
 The trial ECO in ``eco/trial`` is not a release. It shows the flow on a
-change through the crossbar's grant with one spare flop, spare gates of two
-clusters and one existing net cut and reconnected. Its record is run 27.
+change of the sweep control's header admission with one spare flop, four
+spare gates of two clusters and one existing net cut and reconnected. Its
+record is run 27.
 
 Results
 -------

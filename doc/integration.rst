@@ -427,8 +427,8 @@ equivalence checker shows the new netlist equal to the changed RTL and
 different from the old one. The fix is signed off at both grades with
 ``signoff/uaru_fec_eco.toml`` and ``signoff/uaru_fec_eco_1g1.toml`` in a copy
 of the repository with the patch applied. New masks are needed from M1 up,
-and run record 27 shows what a small fix through the crossbar's grant
-changes.
+and run record 27 shows what a small fix of the sweep control's
+admission changes.
 
 Known limits
 ------------

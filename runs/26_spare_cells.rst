@@ -80,13 +80,13 @@ skew, clk / shift                  32.9 / 29.2    41.0 / 31.2 ps
 utilization, design's own cells    52.9%          52.3%
 utilization with the spares        --             52.7%
 placed cells                       68,399         68,737
-chains                             642 to 654     646 to 657
+chains                             642 to 654     647 to 656
 ================================== ============== ==============
 
 Spare cells: 59 clusters, 1,046 cells, 114.8 um2, 1.18% of the final
 standard-cell area. The farthest design cell is 15.2 um from a cluster.
 The spare flops number 16, 17, 17 and 9 in groups 0 to 3, and the
-chains are 646 to 657 flops long, 1.7% apart. ``handoff/spare_cells.rpt``
+chains are 647 to 656 flops long, 1.4% apart. ``handoff/spare_cells.rpt``
 has every cluster.
 
 The ingest port class stays the worst setup class at 1.1 GHz, now +30.1 ps
