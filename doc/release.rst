@@ -5,6 +5,100 @@ Each release is named by its commit. A clean checkout of that commit, with
 ``build/`` linked to an empty folder, rebuilds every view and figure of the
 release with the commands that its section gives.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to the base layers and a metal-only ECO flow.
+The RTL is still the one frozen at commit 906c20b, the outline is unchanged,
+and one database is signed off at 1.0 and 1.1 GHz as in release 1.1. The
+release commit is 3862de9. Its release run is run 28
+(``runs/28_release_1g2.rst``), and the figures below are run 26's, whose
+database run 28 rebuilt (``runs/26_spare_cells.rst``).
+
+What changed
+^^^^^^^^^^^^
+
+* Spare cells. 59 clusters (31 logic, 28 small), 1,046 cells and
+  114.8 um2, are placed and fixed before global placement by
+  ``flow/spare_cells.tcl``: a 3 x 9 grid over the central band, four more
+  around the crossbar, and two clusters in each macro channel and each gap
+  beside a pair. Every spare input is tied, every output is open, and each
+  cluster's spare flop is stitched into a chain of the shift group around
+  it. The floorplan chapter, section "Spare cells", gives the mix and the
+  places.
+* Utilization counts the design's own cells, as before. The floorplan check
+  prints the spares and the utilization with them beside it.
+* Hold repair. The hold cells had reached 3% of the cell area, and with the
+  spare flops the final utilization came to 53.0%, on its ceiling. Hold
+  repair may now use the LVT delay cells, which it frees only for its own
+  step, so that no other buffer becomes one. Utilization fell to 52.3% and
+  the flow's setup slack rose by 12 ps. SLVT rose from 4.8% to 10.2% of the
+  cells, and leakage by 2.4%.
+* Metal-only ECO. ``make metal-eco ECO=eco/NAME`` changes connections on the
+  routed release database, routes only what changed and writes the GDS,
+  netlist, SPEF and timing at both grades. Its base check, its equivalence
+  with the changed RTL and its difference from the unchanged RTL are each
+  seen to fail on bad inputs. ``signoff/uaru_fec_eco.toml`` and
+  ``uaru_fec_eco_1g1.toml`` sign a fix off, with a ``[frozen]`` table that
+  keeps the base layers and every cell's place. The trial fix of run 27 is
+  not released.
+* Sign-off and checks. The spare check (``make spare-check``) and its
+  planted database are a fault of both configurations, and the spare report
+  is a committed view that the sign-off holds equal to the rebuilt one.
+* Review. The plan was reviewed before the first full layout (design
+  review S42 to S51).
+
+Targets against the release run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==================================== ================================= ========================== ========================== =====================
+target                               specification                     1.0 GHz grade              1.1 GHz grade              from
+==================================== ================================= ========================== ========================== =====================
+setup at SS                          at least 0, aim +10 ps at 1.1     +121.1 ps                  +30.1 ps                   sign-off ``slack``
+                                     GHz
+hold at FF, every mode               at least 6 ps, aim 10 ps          +11.8 ps                   +11.8 ps                   sign-off ``slack``
+insertion from ``clk``               at most 350 ps                    323.9 ps                   323.9 ps                   ``make clock-check``
+insertion through the shift path     at most 420 ps                    346.5 ps                   346.5 ps                   ``make clock-check``
+skew                                 at most 80 ps                     41.0 ps (``clk``), 31.2    same                       ``make clock-check``
+                                                                       ps (shift)
+SLVT share                           at most 35% of cells              10.2%                      10.2%                      ``make vt-mix``
+utilization                          51 to 53%, design's own cells     52.3% (52.7% with spares)  same                       ``make check-outline-final``
+spare cells                          about 1%, within about 20 um      114.8 um2, 1.18%, 15.2 um  same                       ``make spare-check``
+chains                               16, within 5%                     647 to 656 flops           same                       ``make check-floorplan``
+block period, three seeds            at most 2,560 cycles              2,506, 2,485 and 2,560     the same                   sign-off ``bench``
+functional IR, busiest window        2.4% per rail                     1.24% VDD, 1.51% VSS       1.30% VDD, 1.59% VSS       sign-off ``ir``
+                                                                       at 98.5 mW                 at 104.0 mW
+shift IR                             3% per rail                       0.35% VDD, 0.40% VSS       same                       ``make shift-ir``
+==================================== ================================= ========================== ========================== =====================
+
+Rebuilding
+^^^^^^^^^^
+
+From a clean checkout of commit 3862de9 with ``build/`` linked to an empty
+folder, on 8 threads::
+
+    make signoff THREADS=8
+    signoff run signoff/uaru_fec.toml --release -j 8
+    signoff run signoff/uaru_fec_1g1.toml --release -j 8
+
+In run 28 ``make signoff`` took 71.7 minutes and each release run 38
+minutes on 7 threads, the two side by side. Both gave SIGNOFF PASS under the
+release bars with ``lock``, ``record`` (35 figures) and ``faults`` (27)
+judged.
+
+Known limits
+^^^^^^^^^^^^
+
+* ``threshold_flush`` fails at generator seeds 3 and 5 (verification
+  document, section Generator seeds). Sign-off runs seed 1.
+* The base check has no committed digest of the released masks (design
+  review S49).
+* The trial ECO of run 27 was checked by equivalence and sign-off only, not
+  simulated, and 7 of the 13 DRC windows that hold its changed shapes were
+  not drawn.
+* The limits of release 1.1 below still hold, except the figures that this
+  section gives anew.
+
 Release 1.1
 -----------
 

@@ -40,6 +40,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 25 release 1.1              release run     +26.7    0         +12.0     0 (28)     0     18,551       68,399
 26 spare cells              sign-off, GDS   +28.4    0         +11.8     0 (34)     0     18,475       68,737
 27 trial metal-only ECO     metal ECO, GDS  +28.4    0         +11.8     not read   0     18,475       68,737
+28 release 1.2              release run     +28.4    0         +11.8     0 (34)     0     18,475       68,737
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -95,4 +96,5 @@ the row. Run 27 is a trial metal-only ECO on run 26's database, which
 is not released. Its row gives the ECO stage's own timing at 909 ps, with
 figures as for run 24, the router's markers after the ECO, and the design
 area and cells, which the ECO does not change. Its sign-off ran only the
-timing, DRC, LVS and frozen checks.
+timing, DRC, LVS and frozen checks. Run 28 is release 1.2's release run, on
+the same database as run 26, in a clean clone of the release commit.

@@ -11,66 +11,77 @@ component by read-modify-write, and streams the flips to the frame buffer. It is
 
 ![layout](doc/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1 is commit bd376a1.** It adds a 1.1 GHz speed grade: the
-same RTL (frozen at commit 906c20b) in the same outline, with its layout
-closed at a `clk` period of 909 ps and signed off at both grades on one
-database. Its release notes are the section Release 1.1 of
-[`doc/release.rst`](doc/release.rst). Its release run is run 25 (`runs/25_release_1g1.rst`): in a clean clone of bd376a1 with `build/` linked to an empty folder, `make signoff THREADS=8` (71.9 min), then `signoff run signoff/uaru_fec.toml --release -j 8` (30.7 min) and `signoff run signoff/uaru_fec_1g1.toml --release -j 8` (32.1 min). Both gave **SIGNOFF PASS under the release bars**, 31 checks each, with `lock`, `record` (35 figures) and `faults` (26) judged and `frozen`, `antenna` and `levels` not applicable with the sign-off's reasons. Nothing is open. In `make signoff` the 1.0 GHz sign-off failed only its fault check, because the disk was full; the release run passed it (run record 25).
+**Release 1.2 is commit 3862de9.** It adds spare cells to the base layers and
+a metal-only ECO flow, with the RTL still frozen at commit 906c20b, the same
+outline and both speed grades signed off on one database. 59 clusters of
+spare cells (1,046 cells, 114.8 um2) stand on a grid over the standard-cell
+area, and `make metal-eco ECO=eco/NAME` makes a fix on the routed release
+database by changing connections alone. A trial fix that is not released
+shows the flow (run 27). Its release notes are the section Release 1.2 of
+[`doc/release.rst`](doc/release.rst), and its release run is run 28
+(`runs/28_release_1g2.rst`).
+
+Its release run is run 28: in a clean clone of 3862de9 with `build/` linked to an empty folder, `make signoff THREADS=8` (71.7 min, both grades SIGNOFF PASS with 31 checks and every own check passing), then `signoff run signoff/uaru_fec.toml --release` and `signoff run signoff/uaru_fec_1g1.toml --release`, run side by side at `-j 7` (38 min each). Both gave **SIGNOFF PASS under the release bars**, 31 checks each, with `lock`, `record` (35 figures) and `faults` (27) judged and `frozen`, `antenna` and `levels` not applicable with the sign-off's reasons. Nothing is open.
 
 | grade | configuration | verdict | setup at SS | hold at FF | power |
 |---|---|---|---|---|---|
-| 1.0 GHz | `signoff/uaru_fec.toml` | SIGNOFF PASS, release bars | +120.4 ps | +12.0 ps | 98.3 mW |
-| 1.1 GHz | `signoff/uaru_fec_1g1.toml` | SIGNOFF PASS, release bars | +29.4 ps | +12.0 ps | 103.7 mW |
+| 1.0 GHz | `signoff/uaru_fec.toml` | SIGNOFF PASS, release bars | +121.1 ps | +11.8 ps | 98.5 mW |
+| 1.1 GHz | `signoff/uaru_fec_1g1.toml` | SIGNOFF PASS, release bars | +30.1 ps | +11.8 ps | 104.0 mW |
 
-The figures in this README come from run 24 (`runs/24_grade_1g1.rst`), the
-first layout at 909 ps; the release run rebuilt its database and every
-figure of the record came out equal.
+The figures in this README come from run 26 (`runs/26_spare_cells.rst`), the
+spare-cell database with key 66df74a356af, built at commit dcebbb1 and
+recorded at 3862de9.
 
-**Release 1.0 is commit ed67a86**, closed at 1.0 GHz (run 23). It stays
-buildable from its commit:
+**Release 1.1 is commit bd376a1** (run 25) and **release 1.0 is commit
+ed67a86** (run 23). Each stays buildable from its commit:
 
-    git clone REPOSITORY uaru-1.0 && cd uaru-1.0 && git checkout ed67a86
+    git clone REPOSITORY uaru-1.1 && cd uaru-1.1 && git checkout bd376a1
     ln -s /var/cache/EMPTY_FOLDER build
     make signoff THREADS=8
     signoff run signoff/uaru_fec.toml --release -j 8
+    signoff run signoff/uaru_fec_1g1.toml --release -j 8
+
+and for release 1.0 the same with `ed67a86` and the first configuration
+alone.
 
 ![Signal routing of the final database, one panel per metal layer from M2 to M7](doc/layout_routed.png)
 
 ## Targets and results
 
-Both grades are judged on one database (run 24). Where the two grades differ
+Both grades are judged on one database (run 26). Where the two grades differ
 the 1.1 GHz figure follows the 1.0 GHz one.
 
-| target | specification | measured (run 24) | from |
+| target | specification | measured (run 26) | from |
 |---|---|---|---|
-| clock | 1.0 and 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +120.4 ps at 1.0 GHz, +29.4 ps at 1.1 GHz (aim +10) | sign-off `slack` |
-| hold | at FF too, 8 ps uncertainty, every mode; at least 6 ps, aim 10 | +12.0 ps at FF | sign-off `slack` |
+| clock | 1.0 and 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +121.1 ps at 1.0 GHz, +30.1 ps at 1.1 GHz (aim +10) | sign-off `slack` |
+| hold | at FF too, 8 ps uncertainty, every mode; at least 6 ps, aim 10 | +11.8 ps at FF | sign-off `slack` |
 | modes | func, shift, capture at both corners | all pass, 54 of 54 items in each grade | sign-off `slack`, `sdc`, `constrained` |
-| clock insertion from `clk` | at most 350 ps | 311.2 ps | `make clock-check` |
-| insertion through the shift divider | at most 420 ps | 331.3 ps | `make clock-check` |
-| skew | at most 80 ps | 32.9 ps (`clk`), 29.2 ps (shift) | `make clock-check` |
-| outline | 232.092 x 154.710 um, 51 to 53% | 35,907.0 um2, 52.9% | sign-off `placement`, `goals`, `make check-outline-final` |
+| clock insertion from `clk` | at most 350 ps | 323.9 ps (release 1.1: 311.2) | `make clock-check` |
+| insertion through the shift divider | at most 420 ps | 346.5 ps (331.3) | `make clock-check` |
+| skew | at most 80 ps | 41.0 ps (`clk`), 31.2 ps (shift) | `make clock-check` |
+| outline | 232.092 x 154.710 um, 51 to 53% | 35,907.0 um2, 52.3% of the design's own cells, 52.7% with the spares | sign-off `placement`, `goals`, `make check-outline-final` |
+| spare cells | about 1% of the standard-cell area, a cluster within about 20 um of every cell | 59 clusters, 1,046 cells, 114.8 um2 (1.18%), farthest cell 15.2 um | `make spare-check`, `handoff/spare_cells.rpt` |
 | layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
-| Vt mix | SLVT at most 35% of cells | 4.8% (release 1.0: 4.3%), leakage 1.685 mW at TT (1.681) | `make vt-mix`, sign-off `power` |
-| scan | 16 chains, four per group | 642 to 654 flops | `make check-floorplan`, `make scan-shift` |
+| Vt mix | SLVT at most 35% of cells | 10.2% (release 1.1: 4.8%), leakage 1.725 mW at TT (1.685) | `make vt-mix`, sign-off `power` |
+| scan | 16 chains, four per group, within 5% | 647 to 656 flops, the 59 spare flops included | `make check-floorplan`, `make scan-shift` |
 | no unknown control output after reset | four-state simulation | none | `make x-check` |
-| IR, shift | 3% per rail with the chain-shift activity | 0.34% VDD, 0.42% VSS (estimate) | `make shift-ir` |
-| IR, functional | 2.4% at the workload's busiest window | 1.25% / 1.53% at 98.3 mW (1.0 GHz), 1.31% / 1.61% at 103.7 mW (1.1 GHz), VDD / VSS (estimates) | sign-off `ir` |
+| IR, shift | 3% per rail with the chain-shift activity | 0.35% VDD, 0.40% VSS (estimate) | `make shift-ir` |
+| IR, functional | 2.4% at the workload's busiest window | 1.24% / 1.51% at 98.5 mW (1.0 GHz), 1.30% / 1.59% at 104.0 mW (1.1 GHz), VDD / VSS (estimates) | sign-off `ir` |
 | decoding threshold | within 2% of the record without limit (0.00440) | 0.0045000 in the order as built (run 22, not remade) | reference model |
 | throughput | a boundary every 2,560 cycles at the threshold workload | 2,506, 2,485 and 2,560 mean for seeds 21, 22 and 24; 2,770 worst | testbench `workload`, sign-off `goals` |
 | ingest stall | (for the syndrome generator) | 2,491 cycles at most with `ing_ready` low (seed 21) | sign-off `bench` |
-| cells | about 50,000 | 58,582 synthesized, 68,399 placed | sign-off `size`, `placement` |
+| cells | about 50,000 | 58,582 synthesized, 68,737 placed | sign-off `size`, `placement` |
 | function | testbench, coverage, mutants, netlists | 27 runs in 12 entries pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
+| generator seeds 2 to 9 | (outside sign-off) | 94 of 96 runs pass; `threshold_flush` fails at seeds 3 and 5 | `make bench-seeds` |
 | equivalence, DRC, LVS, hand-off views | | pass | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt` |
-| planted faults of the own checks | each fails its check | 26 of 26 fail their check, in each release run | sign-off `faults` |
+| metal-only ECO | base layers unchanged, equal to the changed RTL, different from the old | trial (run 27): every layer below M1 unchanged, no cell moved, equal to the changed RTL and different from the old (at `ing_ready`); timing, DRC, LVS, electrical and frozen pass at both grades with `--only` | run 27 |
+| planted faults of the own checks | each fails its check | 27 of 27 fail their check, in each release run | sign-off `faults` |
 | figures against the committed record | within 2% | 35 of 35 in each grade | sign-off `record` |
 
 IR figures are estimates, because they rest on an assumed SRAM power of
-3.5 mW per macro accessed every cycle. With 3.85 mW per macro, an access
-every 909 ps cycle, the 1.1 GHz drop scaled by total power is 1.36% / 1.67%,
-and at most 1.44% / 1.77% (release notes, Power and leakage).
+3.5 mW per macro accessed every cycle (release notes, Power and leakage).
 
 ## Runs
 
@@ -80,46 +91,52 @@ the block period is the testbench's workload case at the rate of each run.
 
 | run | what | verdict | setup | hold | block period | die um2 |
 |---|---|---|---|---|---|---|
-| 25 | release run of release 1.1: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +29.4 ps (1.1 GHz), +120.4 ps (1.0 GHz) | +12.0 ps | 2,506; 2,560 worst seed | 35,907.0 |
-| 24 | first layout at 909 ps, both grades | 1.1 GHz SIGNOFF PASS; 1.0 GHz FAIL on the outline faults' clean runs, since mended | +29.4 ps (1.1 GHz), +120.4 ps (1.0 GHz) | +12.0 ps | 2,506; 2,560 worst seed | 35,907.0 |
-| 23 | release run of release 1.0: `make signoff`, then `--release`, clean checkout | SIGNOFF PASS, release bars | +34.6 ps | +6.4 ps | 2,506 (0.004418) | 35,907.0 |
-| 22 | epoch rules, `make signoff` from an empty folder | SIGNOFF PASS | +34.6 ps | +6.4 ps | 2,506 (0.004418) | 35,907.0 |
-| 20 | frozen RTL before the epoch rules | SIGNOFF OPEN (block period) | +36.2 ps | +7.4 ps | 2,910 (0.004418) | 35,907.0 |
+| 28 | release run of release 1.2: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
+| 27 | trial metal-only ECO, not released | SIGNOFF PARTIAL at both grades (`--only` timing, drc, lvs, electrical, frozen: 11 of 11 pass) | +29.3 ps (1.1 GHz), +120.3 ps (1.0 GHz) | +11.8 ps | (not run) | 35,907.0 |
+| 26 | spare cells, both grades | SIGNOFF PASS at both grades | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
+| 25 | release run of release 1.1 | SIGNOFF PASS at both grades, release bars | +29.4 ps (1.1 GHz), +120.4 ps (1.0 GHz) | +12.0 ps | 2,506; 2,560 worst seed | 35,907.0 |
+| 23 | release run of release 1.0 | SIGNOFF PASS, release bars | +34.6 ps | +6.4 ps | 2,506 (0.004418) | 35,907.0 |
 | 17 | first whole sign-off, record limit in place | SIGNOFF PASS | +64.2 ps | +6.2 ps | 2,371 (0.00239) | 37,171 |
 
 ## What is closed and what is open
 
-Closed: the 1.1 GHz grade on the release 1.0 outline and RTL, with setup
-+29.4 ps at 909 ps and hold +12.0 ps at FF; the block period at the
+Closed: spare cells in the base layers at both grades with every target of
+release 1.1 held; the metal-only ECO stage with its base check and both
+equivalence checks, each seen to fail on bad inputs; the 1.1 GHz grade with
+setup +30.1 ps at 909 ps and hold +11.8 ps at FF; the block period at the
 threshold workload on three seeds, the worst 2,560 cycles against 2,560; the
-record spill (design review S1); the fixed outline at 52.9%; the whole
-sign-off of both grades in every mode at both corners; the project's own
-checks; the hand-off views for both grades and the CI build in an empty
-folder.
+fixed outline at 52.3%; the whole sign-off of both grades in every mode at
+both corners; the project's own checks; the hand-off views.
 
 Open, and weaknesses that stay listed:
 
+* `threshold_flush` fails at generator seeds 2 to 9 for seeds 3 and 5 (a
+  chain of block 010A is left unfinished; verification document, section
+  Generator seeds). The cause is not traced, the sign-off bench runs seed 1
+  only, and the design and testbench were not changed for it.
 * The aim of 2,432 cycles (5% in hand) is missed: 2,506 mean on the
-  workload case, and the case of seed 24 runs at 2,560, the limit itself,
-  so the goal on the worst seed has no margin. Every bench run uses seed 1
-  for its generators.
-* Three mutants survive within the bars of the mutants check: one in the
-  sweep control's half assignment, which changes only the schedule, and two
-  in the locator that need inputs the bench cannot make (the verification
-  plan says why).
-* The ingest inputs are the tightest ports at 1.1 GHz (+34.4 ps at SS in
-  the flow's own timing).
+  workload case, and the case of seed 24 runs at 2,560, the limit itself.
+* The base check compares an ECO with the release layout rebuilt in the
+  same build, not with a committed digest of the masks (design review S49).
+* The trial ECO (run 27) was not simulated: only equivalence shows its
+  behaviour. Its wires add three DRC markers of rules that the deck does not
+  judge, and its changed shapes lie in 13 DRC windows, of which the draw
+  checked 6.
+* Three mutants survive within the bars of the mutants check (verification
+  plan).
+* SLVT rose from 4.8% to 10.2% of the cells with the delay cells in hold
+  repair, at 2.4% more leakage. Clock insertion rose by 12.7 ps and skew by
+  8.1 ps with the spare flops, all inside their limits.
 * At a flush at the threshold rate the reference model still leaves errors
-  in 5 of 49 streams that end with errors up to their last blocks, in the
-  order as built (3 of 49 in its default order).
+  in 5 of 49 streams, in the order as built.
 * The hand-off arc check failed on a trial database in run 21 on one
-  `ing_valid` arc; the cause inside the model writer was not found, and on
-  the release database every arc agrees within 1.5 ps.
+  `ing_valid` arc; the cause was not found.
 * The sign-off's layout checks leave out the SRAM's inside (no layout, a
   black box), devices (the kit has no LVS deck), antennas (no rules), and
-  part of the die in DRC. 40 draws on the release layout (the release run's and 39 with chosen seeds) checked 310 of the 384 windows; the other 74, mostly over the SRAMs, were reached by no seed and are listed by place in run record 25. The SRAM has a typical view only,
-  so its paths and the functional IR are estimates. The release notes list
-  each.
+  part of the die in DRC: each draw checks 77 of the 384 windows, and the
+  release 1.1 layout's 74 windows that no probed seed reached were not
+  checked on the new layout either. The SRAM has a typical view only, so
+  its paths and the functional IR are estimates.
 
 ## Building and testing
 
@@ -146,6 +163,9 @@ Other targets:
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching |
 | `make backend` | clock tree, repair in every mode and corner, routing, fill, ECO round, GDS |
 | `make signoff` | everything to the GDS, then the whole sign-off of both grades, one after the other, and the project's own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`) |
+| `make spare-report` | the spare-cell report of the final database, with the spare check |
+| `make metal-eco ECO=eco/NAME` | a metal-only fix on the routed release database; `metal-eco-base`, `metal-eco-equiv`, `metal-eco-differs` and `metal-eco-faults` are its checks |
+| `make bench-seeds` | every sign-off bench entry at generator seeds 2 to 9 |
 | `make grade-design` | writes `design_1g1.json`, the 1.1 GHz grade's design description, from `design.json` |
 | `make flow-recheck` | the flow from the synthesized netlist through scan stitching in a build of its own, for the planted faults |
 | `make model`, `make cases` | the protocol models (outside CI), the reference model's test cases |
@@ -165,9 +185,8 @@ of the timing models must match the block's own timing of the same paths.
 `make signoff` makes them first. The abstract, the timing models and the
 constraints are also committed in `handoff/`, and each view names the run and
 commit of its database, which `handoff/source.txt` records. The views in
-`handoff/` are those of the database with key 49705f7a8597, run 24's layout
-rebuilt at commit 58b3d58 with the same DEF, netlist and SPEF; they name run
-24 and that commit. The constraints are written for both grades, the other
+`handoff/` are those of the database with key 66df74a356af, run 26's layout
+built at commit dcebbb1; they name run 26 and that commit. The constraints are written for both grades, the other
 views once.
 
 | view | file in `build/handoff` | committed in `handoff/` |
@@ -180,6 +199,7 @@ views once.
 | constraints of func, shift and capture mode at 1.0 and 1.1 GHz | `uaru_fec_{func,shift,capture}_{1g0,1g1}.sdc` | yes |
 | scan chains and shift groups for the tester | `uaru_fec_chains.txt`, `uaru_fec_groups.txt` | no |
 | IR maps of the 1.1 GHz workload and of shift (estimates) | `make ir-maps`, into `doc/ir_*.png` | yes |
+| spare cells: clusters, places, masters and groups | `spare_cells.rpt` | yes |
 
 `make handoff HANDOFF_BACKEND=DIR HANDOFF_FLOW=DIR` takes the database from
 other folders. After a new back-end run, `handoff/source.txt` gets the new
