@@ -126,15 +126,31 @@ dropped. The cases check this order on every run without a margin, timing
 or study switch (``check_pair_order``).
 
 A flush, or a boundary number that is not the previous plus one, starts
-after the last epoch's sweeps. The phases keep alternating, every boundary
-keeps the sweeps it still owes, and the newest owes its deferred sweep
-again. The oldest is made final, gets two final sweeps in phases of its
-parity and retires, then the next, until the window is empty. The newest
-pair is therefore decoded n-1, carry-in, n, n-1, n (the deferred sweep),
-n-1 (final), n (final). The other boundaries get their final sweeps as a
-wave from the oldest, each after its predecessor's. In the sweep control a
-flush can also start during the last epoch, and the newest then owes two
-sweeps in that epoch, which gives the newest pair the same order.
+after the last epoch's sweeps. Each flush phase sweeps every resident
+boundary of its parity, and a boundary unchanged since its last sweep is
+counted without reads, as in an epoch. The first flush phase has the newest
+boundary's parity, so it opens with the newest boundary's deferred sweep. In
+the default steps the other boundaries of that parity were swept in the
+epoch's last phase and are unchanged. The oldest is made final, gets two
+final sweeps in phases of its parity and retires, then the next, until the
+window is empty. Phases of the two parities alternate, so every pair keeps
+being decoded in turn through the flush, and j+1 is swept between the two
+final sweeps of j. The newest pair is decoded n-1, carry-in, n, n-1, n (the
+deferred sweep), n-1, n and so on. In the sweep control the first flush
+phase has the parity that the empty phases before the flush leave, and a
+flush can also start during the last epoch. From then on every phase sweeps
+all boundaries of its parity there too.
+
+Release 1.2's flush (``flush_sweeps_all=False``) swept only the final
+boundary and the boundaries that still owed sweeps, and the newest owed its
+deferred sweep again. The newest pair was then decoded n-1, carry-in, n,
+n-1, n (the deferred sweep), n-1 (final), n (final), and the other
+boundaries got their final sweeps as a wave from the oldest, with no sweep
+of a neighbour between the two final sweeps of a boundary. A relay chain
+that needs j and j+1 to take turns more than once after the flush has
+started is then left with errors. The testbench's run ``threshold_flush``
+draws such a chain at seeds 3 and 5, and ``flush_chain`` holds the one of
+seed 3 (see Test cases).
 
 Crossing updates into an absent or retired boundary are dropped. Because a
 phase decodes only one parity and its updates go only to the other, the
@@ -164,7 +180,10 @@ option                       steps
                              carry-in runs. They leave out n-1 and n, and the
                              phase of n's parity follows them.
 ``flush_deferred=False``     a flush without the newest boundary's deferred
-                             sweep.
+                             sweep. The newest boundary sits out the first flush
+                             phase of its parity.
+``flush_sweeps_all=False``   release 1.2's flush, which sweeps only the final
+                             boundary and the boundaries that still owe sweeps.
 ============================ =====================================================
 
 The sweep control does not keep the default order. The model gives the
@@ -206,8 +225,17 @@ flush follows the newest boundary's own sweep and decodes nothing.
 The sweep control also runs phases of other boundaries while the carry-in
 runs, so how many phases fall between two sweeps of the other pairs depends
 on the carry-in's length (``carry_phases``). The model does not combine this
-with ``ingest_phase``. The measured effect of each order is given under
-Threshold and Test cases.
+with ``ingest_phase``. On the testbench's run ``threshold_flush`` at seed 3
+(the case ``flush_chain``), the model with ``carry_phases=2`` gives the same
+order of sweeps and carry-ins for every pair of neighbours as the trace of
+the sweep control of release 1.2. That run has no phase during the ingest,
+and the one epoch with a third phase during its carry-in only splits a phase
+of the model into two. With release 1.2's flush the model then leaves blocks
+010A and 010B with the same errors as the RTL, 3 and 9. With the flush that
+sweeps every boundary it matches the trace of the fixed sweep control once
+its first flush phase is given the parity that the RTL's empty phases left,
+and both correct every block. The measured effect of each order is given
+under Threshold and Test cases.
 
 The model does not know when a unit's spill register is free, so the
 ``spill`` option says how it is taken:
@@ -282,12 +310,12 @@ Running the model
 ================== ============================================================
 command            what it does
 ================== ============================================================
-make cases         regenerates the eleven case files in ``tests/cases/``
-                   (64 s on four workers)
+make cases         regenerates the twelve case files in ``tests/cases/``
+                   (70 s on four workers)
 make model-check   runs the self-tests, regenerates the cases under
                    ``build/model/cases`` and compares them with the committed
                    files, which must be exactly the cases in ``MODEL_CASES``
-make model-report  prints the figures below (7 min 48 s on four workers)
+make model-report  prints the figures below (11 min 29 s on four workers)
 ================== ============================================================
 
 ``make cases`` first runs the threshold bisection of the spill rule and stops
@@ -307,12 +335,17 @@ corrected, its pairs must be decoded in the order given under Window (after
 each carry-in its epoch sweeps the target and then the source), every
 epoch must sweep the newest boundary once after its carry-in and every other
 boundary twice, and every boundary must get two final sweeps, at the flush
-too. In the order as built the same stream must keep that order up to the
-sweeps after each carry-in, and its strict alternation must fail, as
-described under Window. On another stream every sweep counted as unchanged must commit nothing
-and reject as many decodes as the last real sweep. The cycle model must start
+too. The pair order is checked through the flush for every pair, and from
+the flush on neighbours must be swept in turn, sweeps without reads
+included, until one of them retires. Release 1.2's flush must keep the pair
+order and the sweep counts and fail the turns at the flush. In the order as
+built the same stream must keep the pair order up to the sweeps after each
+carry-in, and its strict alternation must fail, as described under Window.
+On another stream every sweep counted as unchanged must commit nothing and
+reject as many decodes as the last real sweep. The cycle model must start
 the carry-in after the ingest and phase 1 and the walk after the second final
-sweep.
+sweep. ``flush_chain`` must be corrected, also with two phases during each
+carry-in, and must keep errors in both orders under release 1.2's flush.
 
 For the spill they check rule 2 and the spill on 14 words whose outcome is
 written out by hand (held and free entries, carried or not, register free or
@@ -331,11 +364,13 @@ flag, the spill-timing check with the three-entry rule (whose decodes do
 depend on the spill), the record check with a spill of four held entries, and
 the syndrome invariant, the zero-block flag rule, the output order and the
 case file parser with a corrupted input. The pair order must fail without the
-deferred sweep at the flush, with two phases of the others during the
-carry-in and with the oldest-first steps, its part up to the sweeps after
-each carry-in with ``source_owes_one=False``, the sweep count with the
-oldest-first steps, and the unchanged sweeps with a window that forgets every
-change after each phase. The other checks, the 3,000 random words, the cap
+deferred sweep at the flush under either flush rule, with two phases of the
+others during the carry-in and with the oldest-first steps, its part up to
+the sweeps after each carry-in with ``source_owes_one=False``, the sweep
+count with the oldest-first steps, the turns at the flush with release
+1.2's flush, the correction of ``flush_chain`` with release 1.2's flush, and
+the unchanged sweeps with a window that forgets every change after each
+phase. The other checks, the 3,000 random words, the cap
 and the cycle model's timeline among them, have no such run.
 
 Test cases
@@ -356,10 +391,11 @@ last   ``FFFFFFFFFF``
 ====== ==================================================================
 
 The stream offers boundaries first to first + n - 1 and then a flush. The first
-boundary carries the zero-block flag, so the block before it is zero. The last
-block is zero too, because no boundary after it corrects its columns. Errors
-lie on blocks first to first + n - 2 at most. Every case starts at boundary
-0100.
+boundary carries the zero-block flag, so the block before it is zero. Errors
+lie on blocks first to first + n - 1. No boundary after the last one
+corrects the columns of the last block, so only the row components of the
+last boundary can correct its errors, and every case but ``flush_chain``
+keeps it zero. Every case starts at boundary 0100.
 
 ============ ==== ========== ========== ======= ==================================
 case         seed rate       boundaries bytes   the model
@@ -370,10 +406,17 @@ workload_b   22   0.004418   24         242,245 corrects every block, also with
                                                 one sweep less
 workload_c   24   0.004418   24         241,728 corrects every block, also with
                                                 one sweep less
-flush_tail   1    0.004418   12         139,845 corrects every block, not with
-                                                one sweep less; without the
-                                                deferred sweep at the flush it
-                                                leaves block 0109
+flush_tail   1    0.004418   12         139,845 corrects every block, also with
+                                                one sweep less; with release
+                                                1.2's flush not with one sweep
+                                                less, and without the deferred
+                                                sweep it leaves block 0109
+flush_chain  1    0.004418   12         140,390 corrects every block, also with
+             and  and a                         one sweep less; with release
+             3    chain                         1.2's flush it leaves blocks
+                                                0109, 010A and 010B, with two
+                                                phases during the carry-in
+                                                010A and 010B
 threshold    1    0.0035     24         193,542 corrects every block, also with
                                                 one sweep less; the three-entry
                                                 record leaves block 0108
@@ -413,42 +456,81 @@ which the three-entry record also leaves a block with errors. That is still
 seed 1, where the three-entry record leaves block 0108 and the spill rule
 corrects every block in all four runs.
 
+The seeds and comment lines of every case but ``flush_chain`` were found
+under release 1.2's flush, and the generator still runs their searches and
+predictions under it, so that the files stay as they are. It also checks
+that the flush that sweeps every boundary corrects every case. The table
+gives what the model does with the current flush, and release 1.2's where
+it differs. Every case was run with both flushes, with one sweep less, with
+the three-entry record and without the deferred sweep, and only
+``flush_tail`` and ``flush_chain`` came out differently.
+
 ``flush_tail`` ends with a flush while errors remain in its newest blocks. It
 has errors on blocks 0100 to 010A, and only its last block is zero. Its seed
 is the first from 1 up that the model corrects and that leaves a block with
 errors without the newest boundary's deferred sweep at the flush
-(``flush_deferred=False``). When the flush starts, 110 errors are left in
-blocks 0107 to 010A, and without the deferred sweep block 0109 keeps some.
-The case has no margin, since with one sweep less the model leaves blocks
-0107 to 010A.
+(``flush_deferred=False``), both with release 1.2's flush. When the flush
+starts, 110 errors are left in blocks 0107 to 010A, and without the deferred
+sweep block 0109 keeps some. With release 1.2's flush the case has no margin,
+since with one sweep less the model leaves blocks 0107 to 010A.
+
+``flush_chain`` is ``flush_tail`` with the relay chain that the testbench's
+generator drew at seed 3 in run ``threshold_flush``, typed into the generator
+as constants. Row A (4) of block 010A has errors in columns 211, 228, 131
+and 165, and row B (273) in columns 228, 37, 105 and 107. Row 228 of block
+010B has two more errors and rows 131, 165, 37, 105 and 107 three each, so
+their components of 010B wait for the rows. Component 211 of 010B corrects
+(A, 211) first. Then A decodes in 010A, component 228 of 010B decodes (B,
+228) and its own two, B decodes in 010A, and the last three components of
+010B follow. After two wrong decodes of components 75 and 336 of 0109, A
+decodes only after the flush has started, so the rest of the chain needs
+010A and 010B to be swept in turn during the flush. Release 1.2's flush
+sweeps 010A twice as final and retires it before 010B's final sweeps, and B
+is never decoded. The case is the only one with errors in its last block.
 
 The end of a stream is sensitive to the order. The report runs every
 committed case and the streams of seeds 1 to 49 built like ``flush_tail``
-under each order:
+under each order, with both flushes:
 
-=================================== ============================ ===============
-order                               committed cases, blocks      seeds of 49
-                                    left with errors             that keep
-                                                                 errors
-=================================== ============================ ===============
-as built (``ingest_phase``)         none                         5 (1 block
-                                                                 each)
-source first                        none                         3 (1 block
-                                                                 each)
-without the deferred sweep at the   ``flush_tail`` 0109          24
-flush
-one phase during the carry-in       ``flush_tail`` 0107, 0108    28
-two phases during the carry-in      none                         11
-a phase during the ingest, source   ``flush_tail`` 0107 to 010A  49 (2 to 9
-not swept after its carry-in                                     blocks each)
-=================================== ============================ ===============
+=================================== ============== ========= ==================== ===========
+order                               committed cases left     streams of seeds 1 to 49
+                                    with errors              left with errors
+----------------------------------- ------------------------ --------------------------------
+flush                               every          release   every boundary       release 1.2
+                                    boundary       1.2
+=================================== ============== ========= ==================== ===========
+as built (``ingest_phase``)         none           chain     none                 5 (1 block
+                                                                                  each)
+source first                        none           chain     none                 3 (1 block
+                                                                                  each)
+without the deferred sweep at the   none           tail,     none                 24
+flush                                              chain
+one phase during the carry-in       none           tail,     none                 28
+                                                   chain
+two phases during the carry-in      none           chain     none                 11
+a phase during the ingest, source   none           tail,     8 (1 to 3 blocks     49 (2 to 9
+not swept after its carry-in                       chain     each)                blocks each)
+=================================== ============== ========= ==================== ===========
 
-Every other case is corrected under every order. In the order as built the
-newest boundary's deferred sweep at the flush follows a sweep of n-1 (see
-Window), so ``flush_tail`` is corrected and 44 of the 49 streams are, where
-the order before that rule left errors in all 49. The five that keep errors
-(seeds 6, 27, 34, 37 and 47) each leave block 0108, as seeds 6, 16 and 30
-do under the source-first steps. The cases are chosen under
+Under release 1.2's flush ``flush_tail`` (tail) keeps block 0109 without
+the deferred sweep, 0107 and 0108 with one phase during the carry-in and
+0107 to 010A with a phase during the ingest. ``flush_chain`` (chain) keeps
+0109, 010A and 010B in the source-first steps and without the deferred
+sweep, 010A and 010B as built and with two phases during the carry-in, and
+0107 to 010B in the other two orders. Every other case is corrected under
+every order and both flushes. With release 1.2's flush, in the order as
+built, the newest boundary's deferred sweep at the flush follows a sweep of
+n-1 (see Window), so ``flush_tail`` is corrected and 44 of the 49 streams
+are, where the order before that rule left errors in all 49. The five that
+keep errors (seeds 6, 27, 34, 37 and 47) each leave block 0108, as seeds 6,
+16 and 30 do under the source-first steps.
+
+The flush that sweeps every boundary corrects all of these streams except 8
+in the order before the source's sweep after its carry-in (seeds 2, 5, 6,
+18, 23, 30, 44 and 47). They keep errors in blocks 0100 to 0106, which are
+final, or whose other boundary has retired, before the flush starts. Their
+errors come from the epochs of that order, which leave the source unswept
+after its carry-in, and no flush can reach them. The cases are chosen under
 the source-first steps, and the generator does not run the order as built.
 
 The next three cases are built from stall grids. A grid takes four rows of one
@@ -505,8 +587,12 @@ them.
 Figures
 -------
 
-All figures come from one run of ``make model-report`` with the seeds named
-here.
+All figures come from the model report at commit d3ebbd4 with the changes of
+this work (one run of ``make model-report``), with the seeds named here. It
+runs the flush that sweeps every boundary, and the flush rows under Test
+cases with both flushes. Against the figures that the report gave at
+d3ebbd4 with release 1.2's flush, only those rows and the sweeps counted as
+unchanged under Rule 2 and the spill have changed.
 
 Threshold
 ~~~~~~~~~
@@ -515,7 +601,7 @@ A run is 30 blocks of independent errors followed by 5 zero blocks, six slots,
 two sweeps per epoch and no cap, for seeds 1, 2 and 3. The error patterns of
 one seed are nested in the rate, so the bisection is monotone per seed. It
 halves the range from 0.001 to 0.008 nine times, on rates rounded to seven
-decimals. One bisection took 6 to 18 s on four workers.
+decimals. One bisection took 10 to 33 s on four workers.
 
 =========================================== ========================= =============
 epoch steps and decoder                     every block corrected up  first failure
@@ -579,21 +665,23 @@ rate      rejects, spill rejects, three left, spill    left, three    left, no l
 0.00460   0              17,703         53             88             53
 ========= ============== ============== ============== ============== ==============
 
-The spill rule's entries in the same runs, and how many of their 1,101
-sweeps were counted as unchanged:
+The spill rule's entries in the same runs, and how many of their 1,140
+sweeps were counted as unchanged. With release 1.2's flush the report at
+d3ebbd4 gave the same figures with 39 sweeps fewer in the flushes, all
+counted as unchanged, 1,101 in all:
 
 ========= ============ ================== ================ ================
 rate      spilled      left for the walks commits that     sweeps counted
                                           merge more than  as unchanged
                                           three entries
 ========= ============ ================== ================ ================
-0.00239   7,652        49,391             52               764
-0.00300   16,156       56,571             193              703
-0.00350   29,320       57,846             479              643
-0.00400   52,134       52,075             957              570
-0.00420   67,784       45,933             1,258            516
-0.00440   91,735       36,236             1,633            424
-0.00460   123,741      25,687             1,447            290
+0.00239   7,652        49,391             52               803
+0.00300   16,156       56,571             193              742
+0.00350   29,320       57,846             479              682
+0.00400   52,134       52,075             957              609
+0.00420   67,784       45,933             1,258            555
+0.00440   91,735       36,236             1,633            463
+0.00460   123,741      25,687             1,447            329
 ========= ============ ================== ================ ================
 
 Rule 2 rejects only decodes of a boundary that is not yet carried, and only
@@ -733,6 +821,7 @@ in the model. It runs its phases one after another and lets no phase run
 during the carry-in except with ``carry_phases``, so its epochs are not those
 of the sweep control (see Cycle model). The epoch timeline, record and queue
 figures are for the source-first steps and were not run in the order as
-built. A flush starts
-after the last epoch's sweeps. The threshold rests on three seeds of 30
-blocks.
+built. A flush starts after the last epoch's sweeps and opens with the
+newest boundary's parity, where the sweep control starts it at once with
+the parity that its empty phases leave. The threshold rests on three seeds
+of 30 blocks.

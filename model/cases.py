@@ -54,6 +54,19 @@ GRID_SPARE = 200
 MARGINS = (None, (0, 0), (4, 1), "final")
 COMMAND = "make cases"
 
+# The seeds and comments of every case but flush_chain were found under release 1.2's flush rule, so their
+# runs keep that rule. Each case is also checked to be corrected under the current rule.
+RELEASE_FLUSH = {"flush_sweeps_all": False}
+
+# The relay chain that the testbench's generator drew at seed 3 in run threshold_flush, added to flush_tail's
+# errors: rows A and B of block 010A, and what their columns of block 010B hold besides (row, first column,
+# count), at columns first + 100 j mod 512.
+CHAIN_BLOCK = FIRST + 10
+CHAIN_ROWS = ((4, (211, 228, 131, 165)), (273, (228, 37, 105, 107)))
+CHAIN_EXTRA = ((228, 423, 2), (131, 388, 3), (165, 272, 3), (37, 432, 3), (105, 419, 3), (107, 80, 3))
+CHAIN_STEP = 100
+CHAIN_CARRY_PHASES = 2
+
 
 def workload_errors(seed):
     blocks = WORKLOAD_BOUNDARIES - WORKLOAD_TAIL
@@ -97,15 +110,15 @@ def corrected(errors, boundaries, **options):
     return not uncorrected(errors, boundaries, **options)
 
 
-def with_margins(errors, boundaries):
-    return all(corrected(errors, boundaries, skip=margin) for margin in MARGINS)
+def with_margins(errors, boundaries, **options):
+    return all(corrected(errors, boundaries, skip=margin, **options) for margin in MARGINS)
 
 
 def workload_seeds(count=len(WORKLOAD_CASES)):
     """First seeds whose streams the model corrects in full, also with one sweep less per boundary."""
     seeds = []
     for seed in WORKLOAD_SEEDS:
-        if with_margins(workload_errors(seed), WORKLOAD_BOUNDARIES):
+        if with_margins(workload_errors(seed), WORKLOAD_BOUNDARIES, **RELEASE_FLUSH):
             seeds.append(seed)
             if len(seeds) == count:
                 return seeds
@@ -125,8 +138,8 @@ def between_seed():
     """First seed that the three-entry record leaves with errors and the spill rule corrects with margins."""
     for seed in BETWEEN_SEEDS:
         errors = between_errors(seed)
-        left = uncorrected(errors, WORKLOAD_BOUNDARIES, rule=component.RULE_THREE_ENTRIES)
-        if left and with_margins(errors, WORKLOAD_BOUNDARIES):
+        left = uncorrected(errors, WORKLOAD_BOUNDARIES, rule=component.RULE_THREE_ENTRIES, **RELEASE_FLUSH)
+        if left and with_margins(errors, WORKLOAD_BOUNDARIES, **RELEASE_FLUSH):
             return seed, left
     raise RuntimeError(f"no seed at {BETWEEN_RATE} separates the two rules")
 
@@ -140,11 +153,29 @@ def flush_seed():
     """First seed that the model corrects in full and leaves with errors without the deferred sweep at the flush."""
     for seed in FLUSH_SEEDS:
         errors = flush_errors(seed)
-        if corrected(errors, FLUSH_BOUNDARIES):
-            left = uncorrected(errors, FLUSH_BOUNDARIES, flush_deferred=False)
+        if corrected(errors, FLUSH_BOUNDARIES, **RELEASE_FLUSH):
+            left = uncorrected(errors, FLUSH_BOUNDARIES, flush_deferred=False, **RELEASE_FLUSH)
             if left:
                 return seed, left
     return None, []
+
+
+def flush_chain_errors(seed):
+    """flush_tail's errors of this seed with the relay chain of threshold_flush in blocks 010A and 010B."""
+    errors = {block: bits.copy() for block, bits in flush_errors(seed).items()}
+    block = errors[CHAIN_BLOCK]
+    after = errors.setdefault(CHAIN_BLOCK + 1, np.zeros((SIZE, SIZE), dtype=bool))
+
+    # the generator draws rows and columns that hold no error of the case
+    rows = [row for row, _ in CHAIN_ROWS]
+    columns = sorted(set(column for _, chain in CHAIN_ROWS for column in chain))
+    if block[rows].any() or errors[CHAIN_BLOCK - 1][:, rows].any() or block[:, columns].any() or after[columns].any():
+        raise RuntimeError(f"the chain meets errors of seed {seed}, so it is not the testbench's chain")
+    for row, chain in CHAIN_ROWS:
+        block[row, list(chain)] = True
+    for row, first, count in CHAIN_EXTRA:
+        after[row, [(first + CHAIN_STEP * index) % SIZE for index in range(count)]] = True
+    return errors
 
 
 def left_at_flush(errors, boundaries):
@@ -230,7 +261,7 @@ def check_grid_row(events, grid, triple):
 
 
 def watched_run(errors, boundaries, watch):
-    result = window.run_stream(errors, FIRST, boundaries, watch=watch)
+    result = window.run_stream(errors, FIRST, boundaries, watch=watch, **RELEASE_FLUSH)
     events = {}
     for event in result.watched:
         events.setdefault((event["boundary"], event["component"]), []).append(event)
@@ -307,8 +338,8 @@ def format_case(errors, boundaries, comments):
     lines.append(f"{FIRST:04X}")
     lines.append(f"{boundaries:04X}")
     for block in sorted(errors):
-        if not FIRST <= block < FIRST + boundaries - 1:
-            raise ValueError("errors outside the blocks that the stream corrects")
+        if not FIRST <= block < FIRST + boundaries:
+            raise ValueError("errors outside the blocks of the stream")
         rows, columns = np.nonzero(errors[block])
         for row, column in zip(rows, columns):
             lines.append(f"{(block << 18) | (int(row) << 9) | int(column):010X}")
@@ -339,14 +370,19 @@ def parse_case(text):
             raise ValueError(f"error words not sorted or repeated at {line}")
         previous = value
         block, row, column = value >> 18, (value >> 9) & 511, value & 511
-        if not first <= block < first + boundaries - 1:
-            raise ValueError(f"block {block:#x} outside the stream's corrected blocks")
+        if not first <= block < first + boundaries:
+            raise ValueError(f"block {block:#x} outside the stream's blocks")
         errors.setdefault(block, np.zeros((512, 512), dtype=bool))[row, column] = True
     return first, boundaries, errors
 
 
 def listed(values):
     return ", ".join(str(value) for value in values)
+
+
+def spoken(values):
+    values = [str(value) for value in values]
+    return values[0] if len(values) == 1 else ", ".join(values[:-1]) + " and " + values[-1]
 
 
 def left_with_errors(blocks):
@@ -376,7 +412,7 @@ def build(out, workers):
         ]))
 
     errors = light_errors()
-    if not corrected(errors, LIGHT_BOUNDARIES):
+    if not corrected(errors, LIGHT_BOUNDARIES, **RELEASE_FLUSH):
         raise RuntimeError("light case is not corrected by the model")
     written.append(("light", errors, LIGHT_BOUNDARIES, [
         f"seed {LIGHT_SEED}, rate {LIGHT_RATE}",
@@ -389,7 +425,8 @@ def build(out, workers):
     outcome = []
     for units in (4, 6, 8):
         for cap in (None, window.EPOCH_CAP):
-            good = corrected(errors, THREE_FLIPS_BOUNDARIES, units=units, cap=cap, depth=QUEUE_DEPTH, timing_on=True)
+            good = corrected(errors, THREE_FLIPS_BOUNDARIES, units=units, cap=cap, depth=QUEUE_DEPTH, timing_on=True,
+                             **RELEASE_FLUSH)
             outcome.append(f"{units} units cap {cap or 'off'} {'corrected' if good else 'NOT corrected'}")
     written.append(("three_flips", errors, THREE_FLIPS_BOUNDARIES, [
         f"seed {THREE_FLIPS_SEED}, rate {sum(int(block.sum()) for block in errors.values()) / (512 * 512 * (THREE_FLIPS_BOUNDARIES - 1)):.5f} "
@@ -399,7 +436,7 @@ def build(out, workers):
     ]))
 
     errors = diagonal_errors()
-    if not corrected(errors, DIAGONAL_BOUNDARIES):
+    if not corrected(errors, DIAGONAL_BOUNDARIES, **RELEASE_FLUSH):
         raise RuntimeError("diagonal case is not corrected by the model")
     written.append(("diagonal", errors, DIAGONAL_BOUNDARIES, [
         f"seed {DIAGONAL_SEED}, rate {sum(int(block.sum()) for block in errors.values()) / (512 * 512 * (DIAGONAL_BOUNDARIES - 1)):.5f} "
@@ -426,7 +463,7 @@ def build(out, workers):
         errors = flush_errors(seed)
         at_flush = left_at_flush(errors, FLUSH_BOUNDARIES)
         margins = sorted(set(block for margin in MARGINS[1:]
-                             for block in uncorrected(errors, FLUSH_BOUNDARIES, skip=margin)))
+                             for block in uncorrected(errors, FLUSH_BOUNDARIES, skip=margin, **RELEASE_FLUSH)))
         written.append(("flush_tail", errors, FLUSH_BOUNDARIES, [
             f"seed {seed}, rate {WORKLOAD_RATE}, errors on blocks {FIRST:04X} to "
             f"{FIRST + FLUSH_BOUNDARIES - 2:04X}, the last block is zero",
@@ -439,9 +476,34 @@ def build(out, workers):
             if margins else "the model corrects every block, also with one sweep less for every boundary",
         ]))
 
+        errors = flush_chain_errors(seed)
+        if not corrected(errors, FLUSH_BOUNDARIES):
+            raise RuntimeError("the model does not correct the chain of threshold_flush")
+        release = uncorrected(errors, FLUSH_BOUNDARIES, **RELEASE_FLUSH)
+        carry = uncorrected(errors, FLUSH_BOUNDARIES, carry_phases=CHAIN_CARRY_PHASES, **RELEASE_FLUSH)
+        if not {CHAIN_BLOCK, CHAIN_BLOCK + 1} <= set(release) & set(carry):
+            raise RuntimeError("release 1.2's flush rule corrects the chain of threshold_flush")
+        margins = sorted(set(block for margin in MARGINS[1:]
+                             for block in uncorrected(errors, FLUSH_BOUNDARIES, skip=margin)))
+        (row_a, columns_a), (row_b, columns_b) = CHAIN_ROWS
+        extra = "; ".join(f"row {row} columns {listed(sorted((first + CHAIN_STEP * index) % SIZE for index in range(count)))}"
+                          for row, first, count in CHAIN_EXTRA)
+        written.append(("flush_chain", errors, FLUSH_BOUNDARIES, [
+            f"the errors of flush_tail (seed {seed}) and the relay chain that the testbench's generator drew at "
+            "seed 3 in run threshold_flush",
+            f"block {CHAIN_BLOCK:04X}: row A {row_a} with columns {spoken(columns_a)}, row B {row_b} with columns "
+            f"{spoken(columns_b)}",
+            f"block {CHAIN_BLOCK + 1:04X}: {extra}",
+            "the model corrects every block; under release 1.2's flush rule (study) it leaves blocks "
+            + spoken(f"{block:04X}" for block in release) + ", and blocks " + spoken(f"{block:04X}" for block in carry)
+            + f" with {('one', 'two', 'three')[CHAIN_CARRY_PHASES - 1]} phases of the others during each carry-in",
+            ("with one sweep less the model leaves blocks " + ", ".join(f"{block:04X}" for block in margins))
+            if margins else "the model corrects every block, also with one sweep less for every boundary",
+        ]))
+
     errors, layout = wrong_triple_errors()
-    left = uncorrected(errors, WRONG_TRIPLE_BOUNDARIES, rule=component.RULE_THREE_ENTRIES)
-    if not with_margins(errors, WRONG_TRIPLE_BOUNDARIES) or left != [FIRST + 2]:
+    left = uncorrected(errors, WRONG_TRIPLE_BOUNDARIES, rule=component.RULE_THREE_ENTRIES, **RELEASE_FLUSH)
+    if not with_margins(errors, WRONG_TRIPLE_BOUNDARIES, **RELEASE_FLUSH) or left != [FIRST + 2]:
         raise RuntimeError("wrong-triple case does not separate the two rules")
     events = watched_run(errors, WRONG_TRIPLE_BOUNDARIES, [(FIRST + 2, row) for row, *_ in layout])
     for row, grid, _, triple in layout:
@@ -456,7 +518,7 @@ def build(out, workers):
     ]))
 
     errors, layout = held_errors()
-    if not with_margins(errors, HELD_BOUNDARIES):
+    if not with_margins(errors, HELD_BOUNDARIES, **RELEASE_FLUSH):
         raise RuntimeError("held-entry case is not corrected by the model")
     events = watched_run(errors, HELD_BOUNDARIES, [(FIRST + 2, row) for row in layout["mixed"] + [layout["row"]]])
     check_grid_row(events.get((FIRST + 2, layout["row"]), []), layout["grid"], layout["triple"])
@@ -475,10 +537,10 @@ def build(out, workers):
     ]))
 
     errors, grids = full_records_errors()
-    left = uncorrected(errors, FULL_RECORDS_BOUNDARIES, rule=component.RULE_THREE_ENTRIES)
-    if not with_margins(errors, FULL_RECORDS_BOUNDARIES):
+    left = uncorrected(errors, FULL_RECORDS_BOUNDARIES, rule=component.RULE_THREE_ENTRIES, **RELEASE_FLUSH)
+    if not with_margins(errors, FULL_RECORDS_BOUNDARIES, **RELEASE_FLUSH):
         raise RuntimeError("full-records case is not corrected by the model")
-    result = window.run_stream(errors, FIRST, FULL_RECORDS_BOUNDARIES, spill="mandatory")
+    result = window.run_stream(errors, FIRST, FULL_RECORDS_BOUNDARIES, spill="mandatory", **RELEASE_FLUSH)
     written.append(("retire_stall", errors, FULL_RECORDS_BOUNDARIES, [
         f"seed {FULL_RECORDS_SEED}, " + ", ".join(f"{count} grids in block {block:04X}" for block, count in grids.items()),
         f"{result.statistics['mandatory_spills']} commits merge six entries and spill three, "
@@ -486,6 +548,10 @@ def build(out, workers):
         "the model corrects every block, also with one sweep less for every boundary",
         left_with_errors(left),
     ]))
+
+    for name, errors, boundaries, _ in written:
+        if not corrected(errors, boundaries):
+            raise RuntimeError(f"case {name} is not corrected under the current flush rule")
 
     for name, errors, boundaries, comments in written:
         header = [f"generated by model/cases.py with '{COMMAND}', do not edit"] + comments

@@ -159,26 +159,34 @@ def _case_job(arguments):
 def _flush_job(arguments):
     import cases
     seed, options = arguments
-    return len(cases.uncorrected(cases.flush_errors(seed), cases.FLUSH_BOUNDARIES, **options))
+    return cases.uncorrected(cases.flush_errors(seed), cases.FLUSH_BOUNDARIES, **options)
+
+
+FLUSH_RULES = (("flush sweeps every boundary", {"flush_sweeps_all": True}),
+               ("release 1.2's flush", {"flush_sweeps_all": False}))
 
 
 def order_figures(pool):
     import cases
     names = sorted(name[:-4] for name in os.listdir(CASE_DIRECTORY) if name.endswith(".err"))
-    print("Committed cases under the orders of the sweep control, blocks left with errors")
-    for label, options in ORDER_STUDIES:
-        left = pool.map(_case_job, [(name, options) for name in names])
-        named = ", ".join(f"{name} {' '.join(f'{block:04X}' for block in blocks)}"
-                          for name, blocks in zip(names, left) if blocks)
-        print(f"  {label}: {named or 'every case corrected'}")
     seeds = list(cases.FLUSH_SEEDS)
-    print(f"Streams of {cases.FLUSH_BOUNDARIES} boundaries at {cases.WORKLOAD_RATE} with errors up to the last block"
-          f" but one, seeds {seeds[0]} to {seeds[-1]}")
-    for label, options in ORDER_STUDIES:
-        counts = pool.map(_flush_job, [(seed, options) for seed in seeds])
-        failing = [count for count in counts if count]
-        print(f"  {label}: {len(failing)} seeds keep errors"
-              + (f", {min(failing)} to {max(failing)} blocks each" if failing else ""))
+    for rule, flush in FLUSH_RULES:
+        print(f"Committed cases under the orders of the sweep control, {rule}, blocks left with errors")
+        for label, options in ORDER_STUDIES:
+            left = pool.map(_case_job, [(name, {**options, **flush}) for name in names])
+            named = ", ".join(f"{name} {' '.join(f'{block:04X}' for block in blocks)}"
+                              for name, blocks in zip(names, left) if blocks)
+            print(f"  {label}: {named or 'every case corrected'}")
+        print(f"Streams of {cases.FLUSH_BOUNDARIES} boundaries at {cases.WORKLOAD_RATE} with errors up to the last"
+              f" block but one, seeds {seeds[0]} to {seeds[-1]}, {rule}")
+        for label, options in ORDER_STUDIES:
+            left = pool.map(_flush_job, [(seed, {**options, **flush}) for seed in seeds])
+            failing = {seed: blocks for seed, blocks in zip(seeds, left) if blocks}
+            counts = [len(blocks) for blocks in failing.values()]
+            print(f"  {label}: {len(failing)} seeds keep errors"
+                  + (f", {min(counts)} to {max(counts)} blocks each" if failing else ""))
+            for seed, blocks in failing.items():
+                print(f"    seed {seed}: {' '.join(f'{block:04X}' for block in blocks)}")
 
 
 def timeline_run(errors, count, units, depth, cap, **options):

@@ -21,9 +21,9 @@ def test(function):
     return function
 
 
-def expect_failure(check, *arguments):
+def expect_failure(check, *arguments, **options):
     try:
-        check(*arguments)
+        check(*arguments, **options)
     except AssertionError:
         return
     raise AssertionError(f"{check.__name__} passed on a bad input")
@@ -379,9 +379,10 @@ def flush_and_numbering_break():
 
 @test
 def full_window_retires_oldest():
-    errors, result = small_stream(0.001, 12, 9, 3)
-    assert result.statistics["retired_boundaries"] == 12
-    assert result.statistics["final_sweeps"] == 2 * 12, "every boundary gets two final sweeps, at a flush too"
+    for flush_sweeps_all in (True, False):
+        errors, result = small_stream(0.001, 12, 9, 3, flush_sweeps_all=flush_sweeps_all)
+        assert result.statistics["retired_boundaries"] == 12
+        assert result.statistics["final_sweeps"] == 2 * 12, "every boundary gets two final sweeps, at a flush too"
     _, result = small_stream(0.001, 12, 9, 3, schedule="oldest_first")
     assert result.statistics["retired_boundaries"] == 12
     assert result.statistics["phases_oldest"] == 2 * (12 - 5)
@@ -407,6 +408,31 @@ def check_epoch_sweeps(events):
             assert count == wanted, f"epoch {boundary:#x}: boundary {swept:#x} swept {count} times, not {wanted}"
 
 
+def check_flush_alternation(events):
+    """From a flush on, neighbours are swept in turn, unchanged sweeps included, until one of them retires."""
+    for index, event in enumerate(events):
+        if event[0] != "flush":
+            continue
+        tail = []
+        for later in events[index + 1:]:
+            if later[0] == "header":
+                break
+            tail.append(later)
+        retired = [later[1] for later in tail if later[0] == "retire"]
+        for boundary in retired:
+            if boundary + 1 not in retired:
+                continue
+            last = None
+            for later in tail:
+                if later[0] == "retire" and later[1] in (boundary, boundary + 1):
+                    break
+                if later[0] == "sweep" and later[1] in (boundary, boundary + 1):
+                    if later[1] == last:
+                        raise AssertionError(f"flush of {event[1]:#x}: {last:#x} swept twice in a row against its "
+                                             f"neighbour {boundary + boundary + 1 - last:#x}")
+                    last = later[1]
+
+
 def flush_stream(**options):
     """Twelve boundaries at the workload rate with errors up to the last block but one, as in flush_tail."""
     errors = patterns.random_errors(patterns.uniforms(1, 11), cases.WORKLOAD_RATE, cases.FIRST)
@@ -418,8 +444,16 @@ def epoch_order():
     errors, result = flush_stream()
     result.check_pair_order()
     check_epoch_sweeps(result.events)
+    check_flush_alternation(result.events)
     assert result.statistics["skipped_sweeps"] > 0
     assert not any(result.residual(block).any() for block in errors)
+
+    # release 1.2's flush sweeps the final boundary without its successor
+    errors, release = flush_stream(flush_sweeps_all=False)
+    release.check_pair_order()
+    check_epoch_sweeps(release.events)
+    assert not any(release.residual(block).any() for block in errors)
+    expect_failure(check_flush_alternation, release.events)
 
     # the order as built keeps the carry-in's pair order, but the source's sweep after its carry-in
     # changes j+1, which the next phase 1 decodes again without j in between
@@ -430,11 +464,30 @@ def epoch_order():
     # the deferred sweep dropped at the flush, the others swept while the carry-in runs, the source not
     # owing a sweep after its carry-in, the old steps
     expect_failure(flush_stream(flush_deferred=False)[1].check_pair_order)
+    expect_failure(flush_stream(flush_deferred=False, flush_sweeps_all=False)[1].check_pair_order)
     expect_failure(flush_stream(ingest_phase=True, source_owes_one=False)[1].check_pair_order, False)
     expect_failure(flush_stream(carry_phases=2)[1].check_pair_order)
     _, old = flush_stream(schedule="oldest_first")
     expect_failure(old.check_pair_order)
     expect_failure(check_epoch_sweeps, old.events)
+
+
+def check_corrected(errors, count, **options):
+    result = window.run_stream(errors, cases.FIRST, count, check=True, **options)
+    left = [block for block in sorted(errors) if result.residual(block).any()]
+    assert not left, "blocks " + ", ".join(f"{block:04X}" for block in left) + " left with errors"
+
+
+@test
+def flush_chain_corrected():
+    # the relay chain of flush_chain needs sweeps of 010A and 010B in turn after the flush has started
+    seed, _ = cases.flush_seed()
+    errors = cases.flush_chain_errors(seed)
+    check_corrected(errors, cases.FLUSH_BOUNDARIES)
+    check_corrected(errors, cases.FLUSH_BOUNDARIES, carry_phases=cases.CHAIN_CARRY_PHASES)
+    expect_failure(check_corrected, errors, cases.FLUSH_BOUNDARIES, flush_sweeps_all=False)
+    expect_failure(check_corrected, errors, cases.FLUSH_BOUNDARIES, flush_sweeps_all=False,
+                   carry_phases=cases.CHAIN_CARRY_PHASES)
 
 
 class LostChange(window.Window):

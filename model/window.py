@@ -62,12 +62,16 @@ class Window:
     drops the newest boundary's deferred sweep at a flush, and
     source_owes_one=False with ingest_phase gives the sweep control's order
     before that rule.
+
+    flush_sweeps_all sweeps every resident boundary in each flush phase of
+    its parity (the default). False gives release 1.2's flush, which sweeps
+    only the final boundary and those that still owe sweeps.
     """
 
     def __init__(self, errors, units=6, depth=None, cap=None, sweeps=2, timing_on=False,
                  skip=None, check=False, rule=component.RULE_SPILL, spill=None, spill_seed=0, watch=(),
                  schedule="source_first", carry_phases=0, ingest_phase=False, flush_deferred=True,
-                 source_owes_one=True):
+                 source_owes_one=True, flush_sweeps_all=True):
         if schedule not in SCHEDULES:
             raise ValueError(f"unknown schedule {schedule!r}")
         self.schedule = schedule
@@ -75,6 +79,7 @@ class Window:
         self.ingest_phase = ingest_phase
         self.flush_deferred = flush_deferred
         self.source_owes_one = source_owes_one
+        self.flush_sweeps_all = flush_sweeps_all
         self.errors = errors
         self.units = units
         self.depth = depth
@@ -298,21 +303,38 @@ class Window:
             del owed[final]
 
     def _flush(self):
-        """Every boundary keeps its owed sweeps, then the oldest is made final, swept twice and retired, and so on."""
+        """Phases alternate while the oldest is made final, swept twice and retired, then the next, and so on.
+
+        Each phase sweeps every resident boundary of its parity, or with
+        release 1.2's rule the final one and those that still owe sweeps.
+        """
         if not self.resident:
             return 0
         self.events.append(("flush", self.resident[-1]))
         owed = {boundary: 0 for boundary in self.resident}
-        if self.deferred in owed and self.flush_deferred:
-            owed[self.deferred] += 1
+        deferred = self.deferred if self.deferred in owed else None
+        if deferred is not None and self.flush_deferred:
+            owed[deferred] += 1
         self.deferred = None
         parity = self.next_parity
+
+        # Sweeping every boundary, the flush opens with the newest boundary's parity, so its deferred sweep comes
+        # first. In the source-first steps the others of that parity are then unchanged and every pair keeps
+        # alternating.
+        if self.flush_sweeps_all and deferred is not None:
+            parity = deferred & 1
         now = walk_free = 0
         final = self.resident[0]
         final_sweeps = 0
         while self.resident:
             members = [boundary for boundary in self.resident
-                       if boundary & 1 == parity and (owed[boundary] or boundary == final)]
+                       if boundary & 1 == parity and (owed[boundary] or boundary == final or self.flush_sweeps_all)]
+
+            # without the deferred sweep, the newest sits out the first flush phase of its parity
+            if deferred is not None and deferred & 1 == parity:
+                if not self.flush_deferred and deferred != final and deferred in members:
+                    members.remove(deferred)
+                deferred = None
             swept = [boundary for boundary in members if not (boundary == final and self.skip == "final")]
             for boundary in members:
                 owed[boundary] = max(owed[boundary] - 1, 0)
@@ -686,8 +708,10 @@ class Window:
         which reads j's records. After the carry-in its epoch sweeps j+1 and
         then j, once each. From there, with alternate, a sweep of the boundary
         that was swept last is allowed only when it is counted as unchanged,
-        since it then decodes nothing. A flush sweeps the boundaries oldest
-        first, so the order is checked through it only for the newest pair.
+        since it then decodes nothing. The flush sweeps every boundary in each
+        phase of its parity, so the order is checked through it for every
+        pair. Release 1.2's flush sweeps the boundaries oldest first, and then
+        only the newest pair is checked through it.
         """
         for index, event in enumerate(self.events):
             if event[0] != "carry":
@@ -713,7 +737,7 @@ class Window:
             for later in self.events[index + 1:]:
                 if later[0] == "retire" and later[1] in (source, target):
                     break
-                if later[0] == "flush" and later[1] != target:
+                if later[0] == "flush" and later[1] != target and not self.flush_sweeps_all:
                     break
                 if later[0] == "sweep" and later[1] in (source, target):
                     if later[1] == last and later[2]:
