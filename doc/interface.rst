@@ -229,8 +229,8 @@ state is the same in every order.
      - Takes effect in the cycle after its header. A new EPOCH_CAP applies to
        the running epoch.
    * - Flush in mid-stream
-     - Every resident boundary keeps its sweeps and retires after its two
-       final sweeps, oldest first. The spilled flips of each boundary are
+     - Every resident boundary is swept in each phase of its parity and
+       retires after its two final sweeps, oldest first. The spilled flips of each boundary are
        sent before its end record. The last end record has the
        last-of-stream flag. The next syndrome packet starts a new stream.
    * - Numbering break

@@ -34,8 +34,8 @@ Sweeps run in phases. In a phase only ACTIVE slots of one parity are swept,
 and phases alternate between even and odd slots, except at the two points
 that section Epoch rules gives (the first phase of an epoch and the first
 phase after a carry-in). A slot is swept in a phase of its parity while it
-owes sweeps to the epoch or while it is the final boundary and owes final
-sweeps. A slot whose words have not changed since its last sweep is counted
+owes sweeps to the epoch, while it is the final boundary and owes final
+sweeps, or while a flush runs. A slot whose words have not changed since its last sweep is counted
 as swept without being read (section Epoch rules). A phase ends only when every
 component of the phase has been read, every locator pipeline is empty and
 every own write and crossing update of the phase has been written (the update
@@ -521,9 +521,19 @@ final by that stream's last end record. The boundary is then treated as if
 it had the flag, so the final block is never flipped again. Reset forgets the
 ended stream.
 
-During a flush every resident boundary keeps its sweeps. The oldest is made
-final, gets its two final sweeps and retires, then the next, until the window
-is empty. The stream then ends. Every end record waits for the spilled
+During a flush every ACTIVE boundary is swept in each phase of its parity,
+and one that has not changed since its last sweep is counted without reads
+as usual. The oldest is made final, gets its two final sweeps and retires,
+then the next, until the window is empty. The stream then ends. Every pair
+of neighbours therefore keeps being swept in turn until the older one
+retires, as in the epochs before, so a chain of decodes that is still
+running when the flush starts can finish. For example, at the flush of the
+testbench case ``flush_chain`` a row of block j still needs a crossing fix
+from boundary j+1, which needs a decode of j first, and so on for five
+sweeps in turn. With only the final and owed sweeps, as in release 1.2, j got
+both of its final sweeps with no sweep of j+1 between them, and the last
+fixes of j+1 arrived after j had retired and were dropped (Verification,
+section Flush sweeps). Every end record waits for the spilled
 entries of its slot, so once the window is empty no spill is pending either.
 A BIST run and the new stream after a numbering break, which both wait for
 the flush, therefore start with every spill register empty.
