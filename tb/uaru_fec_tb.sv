@@ -190,6 +190,7 @@ module uaru_fec_tb;
   real period_ns = 0.0;
   real test_period_ns = 0.0;
   int seed;
+  int flush_padding;
   int stuck_bank;
   logic [11:0] bist_expected;
 
@@ -2408,17 +2409,42 @@ module uaru_fec_tb;
   task automatic run_threshold_flush();
     Plan plan;
     int newest;
-    start_run(200000);
+    start_run(200000 + 4000 * flush_padding);
     plan = case_plan("flush_tail");
     if (plan == null) begin
       return;
     end
     newest = int'(plan.errors[plan.errors.size() - 1][33:18]) + 1;
     add_chain(plan, newest - 1);
+    plan.count += flush_padding;
     expect_no_rejects = 1'b0;
     current_plan = plan;
     send_config(8'h00, 16'd0);
-    send_stream(plan, plan.first, newest, 1'b1);
+    send_stream(plan, plan.first, newest + flush_padding, 1'b1);
+    wait_cycles(3000);
+    send_flush();
+    wait_retired(40000);
+  endtask
+
+  // The case flush_chain is flush_tail with the relay chain that add_chain
+  // drew at seed 3 in threshold_flush, fixed in the case file. When the flush
+  // starts, wrong decodes of boundary 0109 still keep row A of block 010a
+  // from decoding, and the chain needs sweeps of 010a and 010b in turn after
+  // 0109 has undone them.
+  task automatic run_flush_chain();
+    Plan plan;
+    int newest;
+    start_run(200000 + 4000 * flush_padding);
+    plan = case_plan("flush_chain");
+    if (plan == null) begin
+      return;
+    end
+    newest = plan.first + plan.count - 1;
+    plan.count += flush_padding;
+    expect_no_rejects = 1'b0;
+    current_plan = plan;
+    send_config(8'h00, 16'd0);
+    send_stream(plan, plan.first, newest + flush_padding, 1'b1);
     wait_cycles(3000);
     send_flush();
     wait_retired(40000);
@@ -2578,6 +2604,11 @@ module uaru_fec_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    // Zero blocks sent after the case and before its flush in threshold_flush
+    // and flush_chain, the workaround for blocks without the flush sweeps
+    if (!$value$plusargs("flush_padding=%d", flush_padding)) begin
+      flush_padding = 0;
+    end
     bist_expected = 12'd0;
     if ($value$plusargs("sram_stuck_bank=%d", stuck_bank)) begin
       bist_expected[stuck_bank] = 1'b1;
@@ -2637,6 +2668,7 @@ module uaru_fec_tb;
         "capped_workload": run_capped_workload();
         "end_wait": run_end_wait();
         "threshold_flush": run_threshold_flush();
+        "flush_chain": run_flush_chain();
         default: miss($sformatf("unknown test %s", run_name));
       endcase
       end_run();
