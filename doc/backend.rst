@@ -238,12 +238,59 @@ fail on:
 * ``make metal-eco-base`` compares the ECO GDS with the release GDS layer by
   layer. Every layer below M1 must give an empty XOR, and every instance of
   the DEF must keep its master, place and orientation. It counts the shapes
-  that changed on each layer from M1 up.
+  that changed on each layer from M1 up. It also holds the ECO GDS and DEF
+  to the committed base digest described below.
 * ``make metal-eco-equiv`` proves the ECO netlist equal to the changed RTL
   with the equivalence checker, as ``make equiv`` does for the release.
 * ``make metal-eco-differs`` runs the same job against the unchanged RTL and
   passes only when the checker finds them different, so the fix is shown to
   be in the netlist.
+
+Base digest
+~~~~~~~~~~~
+
+The release GDS that the base check reads is a rebuild, and it is the
+database that the masks were made from only while its stage key is the
+release's. If a tool version or a setting changed the rebuild, an ECO made on
+it would still pass the XOR. We therefore keep a digest of release 1.2's base
+in ``eco/release_1g2.digest``, written from the database with key
+66df74a356af, and hold both the ECO and any rebuilt release to it. The file
+is generated and is never edited by hand.
+
+==================== ==========================================================
+line                 contents
+==================== ==========================================================
+``top``, ``dbu``     top cell and database unit
+``layer L/D NAME``   shape count over the whole die and SHA-256 of the layer,
+                     for every layer below M1 in the kit's layer table, drawn
+                     or not
+``instances``        component count and SHA-256 of every component's master,
+                     place status, place and orientation in the DEF
+==================== ==========================================================
+
+A layer's hash is built up through the hierarchy. A cell's own shapes on the
+layer are hashed in the cell's coordinates as normalized polygons, so a box
+and a polygon of the same outline hash alike. A parent hashes its own shapes
+together with the placement of each child (mirror, rotation, magnification
+and offset), grouped by the child's hash of that layer. Equal hashes then
+mean equal flattened shapes, and yet each cell is read once and only the
+instances of cells that hold base shapes are visited, which keeps the digest
+to seconds on this layout. A change of hierarchy alone, such as a cell split
+in two, changes the hash although the masks are the same, so the check errs
+on the side of failing.
+
+``make base-digest`` writes the digest from ``$(BACKEND_BUILD)`` and stops
+unless that database's stage key is release 1.2's. ``make base-digest-check``
+holds the GDS and DEF in ``$(BACKEND_BUILD)`` to the committed digest and
+names every layer that differs, so the release flow runs it after the back
+end has rebuilt release 1.2. Neither target runs the back end. Its bad inputs
+(``make base-digest-faults``) are the rebuilt GDS with a cell moved by one
+site, an inverter swapped for a larger one, an LVT implant over an SLVT cell
+and a layer that the kit lacks, the DEF with a component moved, and a missing
+digest. ``metal-eco-faults`` adds three for the base check: the LVT implant
+in the ECO, and the LVT implant or the moved component in both the release
+and the ECO, which the XOR and the component compare pass and only the
+digest fails.
 
 The sign-off configurations ``signoff/uaru_fec_eco.toml`` and
 ``uaru_fec_eco_1g1.toml`` read the ECO's files, with the same limits as the

@@ -9,6 +9,8 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+import base_digest
+
 UPPER = re.compile(r"[MV][1-9]")
 
 
@@ -138,9 +140,7 @@ def placement(statement, name, path):
     raise CheckError(f"{path}: {name} has no place: {statement[:80]!r}")
 
 
-def compare_placement(release_def, eco_def, failures):
-    release = def_section(release_def, "COMPONENTS")
-    eco = def_section(eco_def, "COMPONENTS")
+def compare_placement(release_def, eco_def, release, eco, failures):
     changes = []
     for name, statement in release.items():
         if name not in eco:
@@ -180,6 +180,7 @@ def main():
     parser.add_argument("--eco-gds", required=True)
     parser.add_argument("--release-def", required=True)
     parser.add_argument("--eco-def", required=True)
+    parser.add_argument("--digest", required=True, help="the committed digest of the released base layers")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
@@ -222,9 +223,26 @@ def main():
                 failures.append(f"base layer {key[0]}/{key[1]} ({family}) differs in {count} polygons, "
                                 f"{area:.4f} um2")
 
-        compare_placement(args.release_def, args.eco_def, failures)
+        release_components = def_section(args.release_def, "COMPONENTS")
+        eco_components = def_section(args.eco_def, "COMPONENTS")
+        compare_placement(args.release_def, args.eco_def, release_components, eco_components, failures)
         compare_wiring(args.release_def, args.eco_def)
-    except CheckError as error:
+
+        # The release GDS above is a rebuild, and a rebuild that differs from the masks would
+        # pass the XOR with an ECO made on it, so the ECO is also held to the committed digest.
+        committed = base_digest.read_digest(args.digest)
+        base_names = {key: family for key, family in names.items() if not is_upper(family)}
+        placements = {name: placement(statement, name, args.eco_def) for name, statement in eco_components.items()}
+        rows, differences = base_digest.compare_digests(
+            committed, base_digest.make_digest(eco, eco_top, base_names, placements))
+        equal = [row for row in rows[:-1] if row[-1] == "equal"]
+        print(f"digest {args.digest}: {committed['header']}")
+        instances = "equal" if rows[-1][-1] == "equal" else "differ"
+        print(f"digest: {len(equal)} of {len(rows) - 1} base layers equal, instances {instances}")
+        if differences:
+            print(base_digest.table(row for row in rows if row[-1] != "equal"))
+        failures += differences
+    except (CheckError, base_digest.DigestError) as error:
         failures.append(str(error))
 
     for failure in failures:

@@ -212,6 +212,24 @@ command = "python3 scripts/check_floorplan.py --def build/flow/6_place.def --cha
 says = "layer settings above M7:"
 needs = ["build/flow/6_place.def", "build/flow/scan_chains.json"]
 
+# base digest of release 1.2: an LVT implant drawn over an SLVT cell and a moved component, each
+# written over the rebuilt base, must fail the hold to the committed digest
+[[fault]]
+name = "base_digest_vt"
+build = "make fault-plant-base-digest-vt THREADS=8"
+command = "make base-digest-check THREADS=8"
+says = "FAIL layer 98/0 (LVT) differs"
+needs = ["build/backend/uaru_fec.gds", "build/backend/11_eco.def", "build/backend/11_eco.key"]
+release = true
+
+[[fault]]
+name = "base_digest_component"
+build = "make fault-plant-base-digest-component THREADS=8"
+command = "make base-digest-check THREADS=8"
+says = "FAIL instances differ"
+needs = ["build/backend/uaru_fec.gds", "build/backend/11_eco.def", "build/backend/11_eco.key"]
+release = true
+
 # spare cells
 [[fault]]
 name = "spare_faults"
@@ -293,7 +311,7 @@ name = "late_model_arc"
 build = "make fault-plant-late-arc"
 command = "make handoff-check THREADS=8"
 says = "FAIL late ret_valid rise"
-needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/eco/*/12_metal_eco.*", "build/eco/*/uaru_fec.gds", "build/eco/*/database", "build/handoff"]
 release = true
 
 [[fault]]
@@ -301,7 +319,7 @@ name = "slow_model_as_fast"
 build = "make fault-plant-slow-as-fast"
 command = "make handoff-check THREADS=8"
 says = "FAIL setup ing_valid rise"
-needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/eco/*/12_metal_eco.*", "build/eco/*/uaru_fec.gds", "build/eco/*/database", "build/handoff"]
 release = true
 
 [[fault]]
@@ -309,7 +327,7 @@ name = "view_ingest_budget"
 build = "make fault-plant-ingest-budget"
 command = "make handoff-check THREADS=8"
 says = "port paths differently"
-needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/eco/*/12_metal_eco.*", "build/eco/*/uaru_fec.gds", "build/eco/*/database", "build/handoff"]
 release = true
 
 # the flow's own stops: constraints, macro legality, supplies, synchronizers

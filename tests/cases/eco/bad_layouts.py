@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad inputs for the base check, made from an ECO's GDS and DEF."""
+"""Bad inputs for the base check and the base digest check, made from a GDS and its DEF."""
 
 import argparse
 import os
@@ -55,6 +55,17 @@ def main():
     top = layout.cell(args.top)
     top.shapes(layout.layer(63, 0)).insert(db.Box(0, 0, 400, 400))
     layout.write(os.path.join(args.out, "unknown_layer.gds"))
+
+    # an LVT implant drawn over an SLVT cell
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.cell(args.top)
+    instance = next((instance for instance in top.each_inst() if instance.cell.name.endswith("_ASAP7_75t_SL")), None)
+    if instance is None:
+        sys.exit("bad_layouts: the layout places no SLVT cell")
+    top.shapes(layout.layer(98, 0)).insert(instance.bbox())
+    print(f"drew LVT over {instance.cell.name} at {instance.bbox()}")
+    layout.write(os.path.join(args.out, "extra_vt.gds"))
 
     # one component moved by a site in the DEF
     text = open(args.def_file).read()
