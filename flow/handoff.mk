@@ -1,12 +1,13 @@
 # Hand-off views of the block and their checks
 #
-# The views are made from the ECO database that the back end leaves, or from the folders that
-# HANDOFF_BACKEND and HANDOFF_FLOW name, which must hold the same files as build/backend and
-# build/flow. Keys as in flow/flow.mk: a view is made again when its scripts, the constraints,
-# the database's own stage key or the record of its run change.
+# The views are made from the database of the release's metal-only fix (the back end's names,
+# linked by metal-eco-database), or from the folders that HANDOFF_BACKEND and HANDOFF_FLOW name,
+# which must hold the same files as build/backend and build/flow. The fix moves no cell, so the
+# scan chains of build/flow still hold. Keys as in flow/flow.mk: a view is made again when its
+# scripts, the constraints, the database's own stage key or the record of its run change.
 
 HANDOFF_BUILD ?= $(BUILD)/handoff
-HANDOFF_BACKEND ?= $(BACKEND_BUILD)
+HANDOFF_BACKEND ?= $(METAL_ECO_DATABASE)
 HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_RAW := $(HANDOFF_BUILD)/raw
 HANDOFF_CHECK := $(HANDOFF_BUILD)/check
@@ -213,7 +214,7 @@ handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc
 # Pictures of both rails in both workloads, from the voltages that the sign-off run and the
 # shift IR check wrote, into doc/. A copy of one voltage file with a pin 20 mV lower must stop
 # them, because its worst drop no longer equals the one that the analysis reported.
-IR_MAP_FUNC ?= $(BUILD)/signoff/uaru_fec_1g1/ir
+IR_MAP_FUNC ?= $(BUILD)/signoff/uaru_fec_eco_1g1/ir
 IR_MAP_SHIFT ?= $(BUILD)/ir/shift
 IR_MAP_ARGS = --def $(HANDOFF_BACKEND)/11_eco.def --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 

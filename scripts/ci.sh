@@ -21,7 +21,7 @@ step() {
     grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' "build/ci/$name.log" | sed 's/^/    /'
 }
 
-step grade-design make --no-print-directory check-grade-design
+step grade-design make --no-print-directory check-grade-design check-eco-design
 step function make --no-print-directory signoff-function THREADS="$threads"
 step flow make --no-print-directory ci-flow-all THREADS="$threads"
 step outline make --no-print-directory check-outline check-outline-faults THREADS="$threads"

@@ -5,7 +5,7 @@ import argparse
 import json
 import sys
 
-NOTE = "written by scripts/grade_design.py from design.json; edit design.json and run make grade-design"
+NOTE = "written by scripts/grade_design.py from {source}; edit {source} and run make grade-design"
 
 
 def grade(source, period_ns):
@@ -15,7 +15,11 @@ def grade(source, period_ns):
         sys.exit(f"FAIL {source}: expected one clock on port clk, found {len(clocks)}")
     clocks[0]["period_ns"] = period_ns
     clocks[0]["target_ns"] = period_ns
-    return {"generated": NOTE, **design}
+    source_note = design.pop("generated", None)
+    note = NOTE.format(source=source)
+    if source_note:
+        note += f" ({source} is {source_note})"
+    return {"generated": note, **design}
 
 
 def main():

@@ -1,10 +1,10 @@
-# Sign-off of a metal-only ECO at the 1.0 GHz grade, run in a copy of the project with the ECO's
-# RTL patch applied (make metal-eco ECO=eco/NAME, then -D eco=NAME)
+# Sign-off of release 1.3 at the 1.0 GHz grade: release 1.2's database with the metal-only fix
+# eco/$eco, whose patched RTL and bench entries the design description gives
 include = ["signoff/uaru_fec.limits.toml", "signoff/uaru_fec_common.toml"]
-design = "design.json"
+design = "design_eco.json"
 
 [vars]
-eco = "trial"
+eco = "flush_sweep"
 
 [files]
 synth = "build/eco/$eco/synth/uaru_fec.v"

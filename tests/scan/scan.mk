@@ -96,7 +96,8 @@ define x_run
 	  echo "$$(cat $(SCAN_BUILD)/x/$(1).result) $(1): $$(grep -h '^FIGURE x_unknown_cycles\|^X CHECK' $(SCAN_BUILD)/x/$(1).log | tr '\n' ' ')"
 endef
 
-x_rtl_files = rtl/uaru_gf_pkg.sv $(filter-out rtl/uaru_gf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+X_RTL ?= rtl
+x_rtl_files = $(X_RTL)/uaru_gf_pkg.sv $(filter-out $(X_RTL)/uaru_gf_pkg.sv,$(sort $(wildcard $(X_RTL)/*.sv)))
 x_rtl_models = tb/models/DLLx1_ASAP7_75t_SL.sv tb/models/AND2x2_ASAP7_75t_SL.sv \
   tb/models/AO22x1_ASAP7_75t_SL.sv tb/models/ICGx1_ASAP7_75t_SL.sv tb/models/fakeram_256x64.sv
 

@@ -1,0 +1,5 @@
+{
+  "replace": {
+    "+test=stream,threshold_flush": "+test=stream,threshold_flush,flush_chain"
+  }
+}

@@ -1,0 +1,36 @@
+# Every ACTIVE slot is swept while a flush runs.
+#
+# Names from the release netlist: _040402_ (OA21 _088834_) is the sweep control's flushing,
+# low, and _040403_ (INV _088835_) is flushing. _052884_ (AND2 _101089_ of _040402_ and
+# _052840_, the admission without its flushing term) is admit_now, and net2121 is a buffered
+# copy of it. Each slot's sweep mask takes admit_now at one OR input: slot 0 at _104646_ C,
+# 1 at _104689_ A1, 2 at _104647_ C, 3 at _104685_ C, 4 at _104734_ B2 and 5 at _104682_ A1.
+# The parity select keeps admit_now. The six gates lie between (154.7, 51.5) and
+# (156.2, 53.2) um and the drivers of both OR inputs at (153.6, 50.8) um. Cluster c05
+# (group 0, near (142, 55) um) is the nearest, its OR2 12 um west of the loads.
+#
+# Taking _052840_ instead of _052884_ would load the long admission net and cost the parity
+# select 15 ps at 1.1 GHz, and a NAND2 of the two complements is too weak for six loads.
+
+net eco_sweep_open
+
+# admit_now or flushing, in cluster c05
+disconnect spare_c05_or2 A
+disconnect spare_c05_or2 B
+connect spare_c05_or2 A _052884_
+connect spare_c05_or2 B _040403_
+connect spare_c05_or2 Y eco_sweep_open
+
+# The six mask OR inputs move from admit_now to the new net. Its other loads stay.
+disconnect _104646_ C
+disconnect _104689_ A1
+disconnect _104647_ C
+disconnect _104685_ C
+disconnect _104734_ B2
+disconnect _104682_ A1
+connect _104646_ C eco_sweep_open
+connect _104689_ A1 eco_sweep_open
+connect _104647_ C eco_sweep_open
+connect _104685_ C eco_sweep_open
+connect _104734_ B2 eco_sweep_open
+connect _104682_ A1 eco_sweep_open
