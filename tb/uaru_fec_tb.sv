@@ -2450,6 +2450,34 @@ module uaru_fec_tb;
     wait_retired(40000);
   endtask
 
+  // flush_chain ended by a numbering break instead of a flush packet: a short
+  // stream 0100 boundaries on, whose header waits for the flush that the
+  // break starts
+  task automatic run_break_chain();
+    Plan plan;
+    Plan later_plan;
+    int newest;
+    start_run(250000);
+    plan = case_plan("flush_chain");
+    if (plan == null) begin
+      return;
+    end
+    newest = plan.first + plan.count - 1;
+    expect_no_rejects = 1'b0;
+    current_plan = plan;
+    send_config(8'h00, 16'd0);
+    send_stream(plan, plan.first, newest, 1'b1);
+    wait_cycles(3000);
+    later_plan = random_plan("break_chain_later", newest + 16'h0100, 3, 1'b0, 300, 200);
+    current_plan = later_plan;
+    send_stream(later_plan, later_plan.first, later_plan.first + later_plan.count - 1);
+    send_flush();
+    wait_retired(60000);
+    if (streams.size() != 2) begin
+      miss($sformatf("%0d streams seen, expected 2", streams.size()));
+    end
+  endtask
+
   // A stream whose trigger comes while spills wait: a flush, a BIST packet
   // or a numbering break, then a short stream after it
   task automatic spill_trigger_stream(string kind);
@@ -2669,6 +2697,7 @@ module uaru_fec_tb;
         "end_wait": run_end_wait();
         "threshold_flush": run_threshold_flush();
         "flush_chain": run_flush_chain();
+        "break_chain": run_break_chain();
         default: miss($sformatf("unknown test %s", run_name));
       endcase
       end_run();

@@ -1,5 +1,5 @@
 {
   "replace": {
-    "+test=stream,threshold_flush": "+test=stream,threshold_flush,flush_chain"
+    "+test=stream,threshold_flush": "+test=stream,threshold_flush,flush_chain,break_chain"
   }
 }
