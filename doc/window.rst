@@ -82,8 +82,8 @@ unit is held for a mandatory spill (section Record spill). A long stall of
 the retire port can then delay phase ends, but it never makes the cap cut a
 sweep that it would not cut with ``ret_ready`` high.
 
-When the window holds six boundaries, or while a flush is running, the oldest
-ACTIVE boundary is made final. In steady state this happens at the admission
+When the window holds six boundaries, or while a flush is running and no
+carry-in waits or runs, the oldest ACTIVE boundary is made final. In steady state this happens at the admission
 that fills the window, so its final sweeps are the first two phases of its
 parity in the new epoch. When two phases that sweep it have ended after it
 was made final (the cycle after the admission or the flush that made it
@@ -524,7 +524,11 @@ ended stream.
 During a flush every ACTIVE boundary is swept in each phase of its parity,
 and one that has not changed since its last sweep is counted without reads
 as usual. The oldest is made final, gets its two final sweeps and retires,
-then the next, until the window is empty. The stream then ends. Every pair
+then the next, until the window is empty. While a carry-in waits or runs,
+no boundary is made final by the flush, because the source of that carry-in
+cannot be swept and may be the successor of the next final boundary. A
+window that is full when the flush starts already has its final boundary,
+whose successor is never the source. The stream then ends. Every pair
 of neighbours therefore keeps being swept in turn until the older one
 retires, as in the epochs before, so a chain of decodes that is still
 running when the flush starts can finish. For example, at the flush of the

@@ -2478,6 +2478,61 @@ module uaru_fec_tb;
     end
   endtask
 
+  // Three boundaries flushed right after the third one's payload, so the
+  // flush starts while the carry-in into the third waits or runs and its
+  // source (the second) cannot be swept. Rows 10, 20 and 30 of the first
+  // block hold four errors each and decode only in turn with components
+  // 100 to 109 of the second boundary, which see four more errors in the
+  // second block (column 400 to 403, or 450 to 452 behind block first+2).
+  // The first boundary must not take both final sweeps before its
+  // successor is swept again.
+  task automatic run_short_chain();
+    Plan plan;
+    int first;
+    int extra_rows [$];
+    start_run(60000);
+    first = 16'h0300;
+    plan = new("short_chain", first, 3, 1'b1);
+
+    // Rows 10, 20 and 30 of the first block, 30 last in the chain
+    for (int i = 0; i < 4; i++) begin
+      plan.add(first, 10, 100 + i);
+    end
+    plan.add(first, 20, 101);
+    for (int i = 4; i < 7; i++) begin
+      plan.add(first, 20, 100 + i);
+    end
+    plan.add(first, 30, 104);
+    for (int i = 7; i < 10; i++) begin
+      plan.add(first, 30, 100 + i);
+    end
+
+    // Components 101 to 106 of the second boundary
+    extra_rows = '{101, 101, 102, 102, 102, 103, 103, 103, 104, 104, 105, 105, 105, 106, 106, 106};
+    foreach (extra_rows[i]) begin
+      plan.add(first + 1, extra_rows[i], 400 + (i % 4));
+    end
+
+    // Components 107 to 109, whose columns 450 to 452 hold one more error in the third block
+    for (int column = 107; column <= 109; column++) begin
+      for (int row = 450; row <= 452; row++) begin
+        plan.add(first + 1, column, row);
+      end
+    end
+    for (int row = 450; row <= 452; row++) begin
+      plan.add(first + 2, row, 200 + row - 450);
+    end
+    plan.clean = 1'b0;
+    plan.index();
+
+    expect_no_rejects = 1'b0;
+    current_plan = plan;
+    send_config(8'h00, 16'd0);
+    send_stream(plan, first, first + 2, 1'b1);
+    send_flush();
+    wait_retired(40000);
+  endtask
+
   // A stream whose trigger comes while spills wait: a flush, a BIST packet
   // or a numbering break, then a short stream after it
   task automatic spill_trigger_stream(string kind);
@@ -2698,6 +2753,7 @@ module uaru_fec_tb;
         "threshold_flush": run_threshold_flush();
         "flush_chain": run_flush_chain();
         "break_chain": run_break_chain();
+        "short_chain": run_short_chain();
         default: miss($sformatf("unknown test %s", run_name));
       endcase
       end_run();

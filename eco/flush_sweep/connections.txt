@@ -1,4 +1,5 @@
-# Every ACTIVE slot is swept while a flush runs.
+# Every ACTIVE slot is swept while a flush runs, and the next final boundary waits for a
+# carry-in that waits or runs.
 #
 # Names from the release netlist: _040402_ (OA21 _088834_) is the sweep control's flushing,
 # low, and _040403_ (INV _088835_) is flushing. _052884_ (AND2 _101089_ of _040402_ and
@@ -34,3 +35,20 @@ connect _104647_ C eco_sweep_open
 connect _104685_ C eco_sweep_open
 connect _104734_ B2 eco_sweep_open
 connect _104682_ A1 eco_sweep_open
+
+# The final boundary is designated on a flush only while no slot is in INGEST or CARRY.
+# _088854_ (AOI21, output _040422_) is designate: its A2 input takes flushing, low, and the
+# change gives it flushing, low, or any slot filling. _033074_ (OR4 _081717_ of the slot states
+# only) is that "any slot filling", which the admission also reads through _081741_. Cluster
+# c06 (near (168, 55) um) is the nearest with a free OR2, 15 um east of _088854_ at
+# (153.8, 50.5) um, as c05's OR2 serves the sweep mask.
+
+net eco_final_wait_low
+
+disconnect spare_c06_or2 A
+disconnect spare_c06_or2 B
+connect spare_c06_or2 A _040402_
+connect spare_c06_or2 B _033074_
+connect spare_c06_or2 Y eco_final_wait_low
+disconnect _088854_ A2
+connect _088854_ A2 eco_final_wait_low

@@ -1,5 +1,5 @@
---- a/rtl/uaru_sweep.sv	2026-12-24 23:04:18.963869755 +0000
-+++ b/rtl/uaru_sweep.sv	2026-12-24 23:04:19.120056770 +0000
+--- a/rtl/uaru_sweep.sv
++++ b/rtl/uaru_sweep.sv
 @@ -269,11 +269,13 @@
    assign carry_end = carry_running & carry_idle_held & ~carry_busy
                     & bank_quiet[{carry_target, 1'b0}] & bank_quiet[{carry_target, 1'b1}];
@@ -16,3 +16,16 @@
                         | (carry_waiting & (3'(s) == source_slot) & changed[s]))
                      & ~((carry_running | start_carry)
                          & ((3'(s) == previous_slot(newest_slot)) | (3'(s) == newest_slot)));
+@@ -360,7 +362,11 @@
+   logic final_complete;
+   logic start_retire;
+ 
+-  assign designate = ~final_active & is_active[final_slot] & ((resident_count == 3'd6) | flushing);
++  // During a flush the next final boundary waits for a running or waiting
++  // carry-in, which keeps its successor (the source) from being swept
++  // between its two final sweeps.
++  assign designate = ~final_active & is_active[final_slot]
++                   & ((resident_count == 3'd6) | (flushing & ~|is_filling));
+   assign final_swept = phase_end & final_active & swept[final_slot];
+   assign final_complete = final_swept & (final_sweeps == 2'd1);
+   assign start_retire = ~retire_busy & ~retire_start & (state[oldest_slot] == DRAIN);
