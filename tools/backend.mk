@@ -58,9 +58,11 @@ define clock_check
 	    status=$$?; grep -E '^(FIGURE|FAIL|clock check|clock cells|shift_clk|clk:)' $(3); exit $$status
 endef
 
+# CLOCK_CHECK_BACKEND may name another folder with the back end's file names, such as a fix's
+CLOCK_CHECK_BACKEND ?= $(BACKEND_BUILD)
 .PHONY: clock-check
 clock-check:
-	$(call clock_check,$(BACKEND_BUILD)/11_eco.odb,$(BACKEND_BUILD)/11_eco.spef,$(BACKEND_BUILD)/logs/clock_check.log)
+	$(call clock_check,$(CLOCK_CHECK_BACKEND)/11_eco.odb,$(CLOCK_CHECK_BACKEND)/11_eco.spef,$(BACKEND_BUILD)/logs/clock_check.log)
 
 # One bad database has a chain of buffers on the clk trunk, which the clock check must fail on
 # for its insertion, and another an LVT buffer at the root of the clk tree, which it must fail on
@@ -105,10 +107,12 @@ clock-check-on:
 	$(call clock_check,$(CLOCK_CHECK_DB),,$(BACKEND_BUILD)/faults/clock_report.log)
 
 # spare cells
-# $(call spare_report,DATABASE,REPORT,LOG)
+# $(call spare_report,DATABASE,REPORT,LOG,EDIT_LIST)
+# The edit list is that of the metal-only fix whose database is checked, empty for none.
+SPARE_ECO ?=
 define spare_report
 	@mkdir -p $(dir $(3))
-	SPARE_DB=$(1) SPARE_REPORT=$(2) $(LAYPNR) -exit scripts/spare_report.tcl > $(3) 2>&1; \
+	SPARE_DB=$(1) SPARE_REPORT=$(2) SPARE_ECO=$(4) $(LAYPNR) -exit scripts/spare_report.tcl > $(3) 2>&1; \
 	    status=$$?; grep -E '^(FAIL|spare)' $(3); exit $$status
 endef
 
@@ -126,19 +130,21 @@ fault-plant-spare-faults:
 	mv $(BACKEND_BUILD)/faults/planted.odb $(BACKEND_BUILD)/11_eco.odb
 
 # One bad database has a spare input off its tie, a spare output on a net and a spare cell
-# that is not fixed. The check must fail on each.
+# that is not fixed, and its edit list names a spare that is still on its ties. The check must
+# fail on each and pass the spare that the list names and the database uses.
 spare-report-faults:
 	@mkdir -p $(BACKEND_BUILD)/faults
 	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) BACKEND_BUILD=$(BACKEND_BUILD) THREADS=$(THREADS) \
-	    FAULT_DB=$(BACKEND_BUILD)/11_eco.odb FAULT_OUT=$(BACKEND_BUILD)/faults/spare_faults.odb \
+	    FAULT_DB=$(BACKEND_BUILD)/11_eco.odb FAULT_OUT=$(BACKEND_BUILD)/faults/spare_faults.odb FAULT_ECO=$(BACKEND_BUILD)/faults/spare_eco.txt \
 	    $(LAYPNR) -exit tests/cases/backend/spare_faults.tcl > $(BACKEND_BUILD)/faults/spare_faults.log 2>&1 \
 	    || { tail -5 $(BACKEND_BUILD)/faults/spare_faults.log; exit 1; }
 	@if SPARE_DB=$(BACKEND_BUILD)/faults/spare_faults.odb SPARE_REPORT=$(BACKEND_BUILD)/faults/spare_cells.rpt \
-	    $(LAYPNR) -exit scripts/spare_report.tcl > $(BACKEND_BUILD)/faults/spare_report.log 2>&1; then \
+	    SPARE_ECO=$(BACKEND_BUILD)/faults/spare_eco.txt $(LAYPNR) -exit scripts/spare_report.tcl > $(BACKEND_BUILD)/faults/spare_report.log 2>&1; then \
 	    echo "spare check passed the bad database"; exit 1; fi
 	@for expected in 'spare input spare_c00_nand2/A is not on a tie cell' 'spare spare_c01_inv drives fault_spare_out' \
-	    'spare_c02_buf is PLACED, not fixed'; do \
+	    'spare_c02_buf is PLACED, not fixed' 'spare spare_c04_nand2 is named by the edit list but not used'; do \
 	    grep -q "FAIL $$expected" $(BACKEND_BUILD)/faults/spare_report.log || { echo "missed: $$expected"; exit 1; }; done
+	@if grep 'FAIL.*spare_c03_inv' $(BACKEND_BUILD)/faults/spare_report.log; then echo "spare check failed a used spare"; exit 1; fi
 	@echo "spare check: every planted fault found"
 
 # pictures

@@ -3,7 +3,7 @@
 # flow/metal_eco.mk gives every result its inputs and runs the checks; the rules here only run
 # the tools.
 
-ECO ?= eco/trial
+ECO ?= eco/flush_sweep
 METAL_ECO_BUILD ?= $(BUILD)/eco/$(notdir $(ECO))
 METAL_ECO_FAULT ?=
 METAL_ECO_NAME_MAP ?= $(wildcard $(ECO)/registers.txt)
@@ -75,6 +75,26 @@ define metal_eco_equiv
 	    "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: [clk, test_clk]" \
 	    "control_rule: off" "constants: {scan_en: 0, test_mode: 0}" "hints: [in/stages]" \
 	    "threads: $(THREADS)" "budget_wall_s: $(5)" "report_json: report.json" \
+	    "log_file: eqcheck.log" > $(1)/job.yaml
+	cd $(1) && { $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@grep -i verdict $(1)/run.log | tail -1
+endef
+
+# difference from the release
+# $(call metal_eco_differs,FOLDER,NETLIST,RELEASE_NETLIST,BUDGET)
+# The fix keeps every register and its name, so the ECO netlist is held register by register
+# against the release's own netlist, whose equality with the release RTL the release sign-off
+# proved. Against the unchanged RTL the checker finds no register relation and gives no answer,
+# because synthesis of that RTL merged registers that the netlists keep apart.
+define metal_eco_differs
+	@rm -rf $(1) && mkdir -p $(1)/in
+	python3 scripts/strip_ports.py $(3) $(1)/in/release.v scan_out
+	python3 scripts/strip_ports.py $(2) $(1)/in/net.v scan_out
+	printf '%s\n' "input_paths:" "  - ['in/release.v']" "  - ['in/net.v']" \
+	    "verilog_design1_top: uaru_fec" "verilog_design2_top: uaru_fec" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	    "registers: paired" "clock: [clk, test_clk]" "control_rule: off" "constants: {scan_en: 0, test_mode: 0}" \
+	    "threads: $(THREADS)" "budget_wall_s: $(4)" "report_json: report.json" \
 	    "log_file: eqcheck.log" > $(1)/job.yaml
 	cd $(1) && { $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > status; }
 	@grep -i verdict $(1)/run.log | tail -1
