@@ -47,7 +47,9 @@ $(eval $(call stage_key,$(HANDOFF_BUILD)/sdc_check.key,$(HANDOFF_SETUP) flow/han
 $(eval $(call stage_key,$(HANDOFF_BUILD)/lef.key,$(HANDOFF_SETUP) flow/handoff_lef.tcl,$(HANDOFF_BUILD)/source.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/model.key,$(HANDOFF_SETUP) flow/handoff_model.tcl scripts/handoff/liberty_view.py scripts/handoff/liberty.py,$(HANDOFF_BUILD)/sdc.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/arcs.key,$(HANDOFF_SETUP) flow/handoff_arcs.tcl scripts/handoff/check_arcs.py scripts/handoff/liberty.py,$(HANDOFF_BUILD)/model.key,))
-$(eval $(call stage_key,$(HANDOFF_BUILD)/spare.key,scripts/spare_report.tcl,$(HANDOFF_BUILD)/source.key,))
+# The spare report marks the spares that the release's fix uses, from its edit list.
+HANDOFF_SPARE_ECO ?= $(ECO)/connections.txt
+$(eval $(call stage_key,$(HANDOFF_BUILD)/spare.key,scripts/spare_report.tcl $(HANDOFF_SPARE_ECO),$(HANDOFF_BUILD)/source.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/scan.key,scripts/handoff/scan_view.py scripts/scan_shift/netlist.py scripts/scan_shift/scan_shift.py,$(HANDOFF_BUILD)/sdc.key,))
 
 # database and its record
@@ -174,7 +176,7 @@ $(HANDOFF_SCAN) &: $(HANDOFF_BUILD)/scan.key $(HANDOFF_BUILD)/uaru_fec_shift_$(H
 .PHONY: spare-report
 spare-report: $(HANDOFF_BUILD)/spare_cells.rpt
 $(HANDOFF_BUILD)/spare_cells.rpt: $(HANDOFF_BUILD)/spare.key $(HANDOFF_BUILD)/source.txt
-	$(call spare_report,$(HANDOFF_BACKEND)/11_eco.odb,$@,$(HANDOFF_BUILD)/logs/spare_report.log)
+	$(call spare_report,$(HANDOFF_BACKEND)/11_eco.odb,$@,$(HANDOFF_BUILD)/logs/spare_report.log,$(HANDOFF_SPARE_ECO))
 
 # checksums of the views
 $(HANDOFF_BUILD)/MANIFEST: $(HANDOFF_VIEWS)

@@ -89,9 +89,9 @@ metal-eco-equiv: $(METAL_ECO_BUILD)/12_metal_eco.odb \
 	    || { echo "metal-eco-equiv: the ECO netlist is not proved equal to the changed RTL"; exit 1; }
 
 metal-eco-differs: $(METAL_ECO_BUILD)/12_metal_eco.odb
-	$(call metal_eco_equiv,$(realpath $(METAL_ECO_CHECKS))/differs,$(METAL_ECO_NETLIST),rtl,$(FLOW_BUILD)/synth/stages,$(METAL_ECO_EQUIV_BUDGET))
+	$(call metal_eco_differs,$(realpath $(METAL_ECO_CHECKS))/differs,$(METAL_ECO_NETLIST),$(BACKEND_BUILD)/11_eco.v,$(METAL_ECO_EQUIV_BUDGET))
 	@test "$$(cat $(METAL_ECO_CHECKS)/differs/status)" = 1 \
-	    || { echo "metal-eco-differs: the ECO netlist is not shown to differ from the unchanged RTL"; exit 1; }
+	    || { echo "metal-eco-differs: the ECO netlist is not shown to differ from the release netlist"; exit 1; }
 	@grep -q 'Verdict: NOT-EQUIVALENT' $(METAL_ECO_CHECKS)/differs/run.log \
 	    || { echo "metal-eco-differs: exit 1 without a verdict of different"; exit 1; }
 	@grep -m1 'Found difference' $(METAL_ECO_CHECKS)/differs/run.log

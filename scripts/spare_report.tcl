@@ -13,10 +13,78 @@ proc fail {message} {
     incr failures
 }
 
+# fix's edit list
+# A spare that a connect line names is used by the fix, and so is a tie cell whose net a
+# connect line takes.
+set eco_list [expr {[info exists ::env(SPARE_ECO)] ? $::env(SPARE_ECO) : ""}]
+set eco_spares {}
+set eco_nets {}
+if {$eco_list ne ""} {
+    set channel [open $eco_list]
+    set number 0
+    foreach line [split [read $channel] "\n"] {
+        incr number
+        set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+        set edit "[lindex $words 0] [llength $words]"
+        if {![llength $words] || $edit in {{net 2} {disconnect 3}}} {
+            continue
+        }
+        if {$edit ne "connect 4"} {
+            fail "$eco_list line $number is no edit: [string trim $line]"
+            continue
+        }
+        lassign $words command inst_name pin_name net_name
+        if {[regexp {^spare_c[0-9]+_} $inst_name]} {
+            dict set eco_spares $inst_name 1
+        }
+        dict set eco_nets $net_name 1
+    }
+    close $channel
+}
+
+# masters by kind, the last word of a spare's name
+set kind_masters {
+    inv INVx1 inv3 INVx3 buf BUFx2 buf4 BUFx4 nand2 NAND2x1 nand3 NAND3x1 nor2 NOR2x1
+    nor3 NOR3x1 and2 AND2x2 or2 OR2x2 xor2 XOR2x2 xnor2 XNOR2x2 aoi21 AOI21x1 oai21 OAI21x1
+    aoi22 AOI22x1 oai22 OAI22x1 ao22 AO22x1 flop SDFHx1 tie1 TIEHIx1 tie0 TIELOx1
+}
+
+# A spare flop's output takes the next scan input of its chain or a scan output, which is no
+# use, through the hold and output buffers in between. Anything else on it is a use.
+proc chain_only {output} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set next "NULL"
+        foreach load [$net getITerms] {
+            if {$load eq $output || [[$load getMTerm] getName] eq "SI"} {
+                continue
+            }
+            if {$next ne "NULL" || ![regexp {^(HB|BUF)} [[[$load getInst] getMaster] getName]]} {
+                return 0
+            }
+            set next [[$load getInst] findITerm Y]
+        }
+        if {$next eq "NULL"} {
+            foreach port [$net getBTerms] {
+                if {![string match scan_out* [$port getName]]} {
+                    return 0
+                }
+            }
+            return 1
+        }
+        set output $next
+    }
+    return 0
+}
+
 # spares by cluster
 set clusters {}
 set masters {}
 set others {}
+set used_spares {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -31,10 +99,19 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         fail "$name is [$inst getPlacementStatus], not fixed"
     }
+    regexp {^spare_c[0-9]+_([a-z0-9]+)} $name -> kind
+    if {![dict exists $kind_masters $kind]} {
+        fail "spare $name is of no known kind"
+    } elseif {$master ne "[dict get $kind_masters $kind]_ASAP7_75t_L"} {
+        fail "spare $name is $master, not [dict get $kind_masters $kind]_ASAP7_75t_L"
+    }
 
     # connections
-    # A tie cell drives only spare inputs, a spare flop sits in a chain, and every other spare
-    # has its inputs on a tie net and its output on nothing.
+    # A tie cell drives only spare inputs, a spare flop sits in a chain with its D on a tie net,
+    # and every other spare has its inputs on a tie net and its output on nothing. A spare that
+    # the fix uses must instead have an input off the tie nets or a load on its output.
+    set used [dict exists $eco_spares $name]
+    set busy 0
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -43,21 +120,32 @@ foreach inst [$block getInsts] {
         }
         if {[string match TIE* $master]} {
             if {$net ne "NULL"} {
+                if {[dict exists $eco_nets [$net getName]]} {
+                    set used 1
+                }
                 foreach load [$net getITerms] {
                     if {$load ne $iterm && ![string match spare_* [[$load getInst] getName]]} {
-                        fail "tie $name drives [[$load getInst] getName]"
+                        set busy 1
+                        if {!$used} {
+                            fail "tie $name drives [[$load getInst] getName]"
+                        }
                     }
                 }
             }
-        } elseif {[string match SDF* $master]} {
-            if {$net eq "NULL"} {
-                fail "spare flop $name has $pin open"
-            }
+        } elseif {[string match SDF* $master] && $net eq "NULL"} {
+            fail "spare flop $name has $pin open"
         } elseif {[$iterm isOutputSignal]} {
-            if {$net ne "NULL"} {
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {[string match SDF* $master] && [chain_only $iterm]} {
+                continue
+            }
+            set busy 1
+            if {!$used} {
                 fail "spare $name drives [$net getName]"
             }
-        } else {
+        } elseif {$pin ni {SI SE CLK}} {
             set driver "NULL"
             if {$net ne "NULL"} {
                 foreach other [$net getITerms] {
@@ -66,10 +154,28 @@ foreach inst [$block getInsts] {
                     }
                 }
             }
-            if {$driver eq "NULL" || ![string match TIE* [[$driver getMaster] getName]]} {
+            if {$driver ne "NULL" && [string match TIE* [[$driver getMaster] getName]]} {
+                continue
+            }
+            if {!$used} {
                 fail "spare input $name/$pin is not on a tie cell"
+            } elseif {$net eq "NULL"} {
+                fail "used spare $name has $pin open"
+            } else {
+                set busy 1
             }
         }
+    }
+    if {$used} {
+        if {!$busy} {
+            fail "spare $name is named by the edit list but not used"
+        }
+        dict lappend used_spares $cluster $inst
+    }
+}
+dict for {name _} $eco_spares {
+    if {[$block findInst $name] eq "NULL"} {
+        fail "spare $name named by the edit list is not in the database"
     }
 }
 if {![dict size $clusters]} {
@@ -128,9 +234,13 @@ dict for {cluster insts} $clusters {
     }
     set total_area [expr {$total_area + $area}]
     lappend boxes [list $x0 $y0 $x1 $y1]
-    lappend lines [format "%-8s %9.3f %9.3f %9.3f %9.3f %6d %6s %8.2f" $cluster \
+    set cells [format %6d [llength $insts]]
+    if {$eco_list ne ""} {
+        append cells [format " %6d" [expr {[dict exists $used_spares $cluster] ? [llength [dict get $used_spares $cluster]] : 0}]]
+    }
+    lappend lines [format "%-8s %9.3f %9.3f %9.3f %9.3f %s %6s %8.2f" $cluster \
         [expr {$x0 / $unit}] [expr {$y0 / $unit}] [expr {$x1 / $unit}] [expr {$y1 / $unit}] \
-        [llength $insts] $group $area]
+        $cells $group $area]
 }
 
 # reach
@@ -165,6 +275,9 @@ puts $out ""
 puts $out [format "clusters %d, cells %d, area %.1f um2" [dict size $clusters] \
     [tcl::mathop::+ {*}[dict values $masters]] $total_area]
 puts $out [format "design cells %d, farthest from a cluster %.1f um (%s)" [llength $others] $farthest $farthest_name]
+if {$eco_list ne ""} {
+    puts $out [format "used cells %d, by the fix in %s" [llength [concat {*}[dict values $used_spares]]] $eco_list]
+}
 puts $out ""
 puts $out "master                      count"
 foreach master [lsort [dict keys $masters]] {
@@ -173,9 +286,33 @@ foreach master [lsort [dict keys $masters]] {
 puts $out ""
 puts $out "The group is the shift group whose clock the cluster's spare flop takes."
 puts $out ""
-puts $out "cluster     x0 um     y0 um     x1 um     y1 um  cells  group  area um2"
+if {$eco_list eq ""} {
+    puts $out "cluster     x0 um     y0 um     x1 um     y1 um  cells  group  area um2"
+} else {
+    puts $out "cluster     x0 um     y0 um     x1 um     y1 um  cells   used  group  area um2"
+}
 foreach line [lsort $lines] {
     puts $out $line
+}
+
+# used cells
+if {$eco_list ne ""} {
+    puts $out ""
+    puts $out "Used cells and the nets on their signal pins"
+    puts $out ""
+    puts $out "cluster  cell               master               pins"
+    foreach cluster [lsort [dict keys $used_spares]] {
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $used_spares $cluster]] {
+            set pins {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ni {POWER GROUND}} {
+                    set net [$iterm getNet]
+                    lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+                }
+            }
+            puts $out [format "%-8s %-18s %-20s %s" $cluster [$inst getName] [[$inst getMaster] getName] [join [lsort $pins]]]
+        }
+    }
 }
 close $out
 puts [format "spare cells: %d clusters, %.1f um2, farthest design cell %.1f um" [dict size $clusters] $total_area $farthest]
