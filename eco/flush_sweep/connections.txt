@@ -37,18 +37,24 @@ connect _104734_ B2 eco_sweep_open
 connect _104682_ A1 eco_sweep_open
 
 # The final boundary is designated on a flush only while no slot is in INGEST or CARRY.
-# _088854_ (AOI21, output _040422_) is designate: its A2 input takes flushing, low, and the
-# change gives it flushing, low, or any slot filling. _033074_ (OR4 _081717_ of the slot states
-# only) is that "any slot filling", which the admission also reads through _081741_. Cluster
-# c06 (near (168, 55) um) is the nearest with a free OR2, 15 um east of _088854_ at
-# (153.8, 50.5) um, as c05's OR2 serves the sweep mask.
+# _088854_ (AOI21, output _040422_) is designate, the inverse of (A1 and A2) or B with A1
+# (_033118_) the window not full, A2 (_040402_) flushing, low, and B (_033108_) the final
+# slot not ready. The fix adds "not full and any slot filling" to B, so that the late
+# flushing input keeps its direct path. _033074_ (OR4 _081717_ of the slot states only) is
+# "any slot filling", which the admission also reads through _081741_. The AO22 of cluster
+# c05, 11 um west of _088854_ at (153.8, 50.5) um, takes B on both of its second pair of
+# inputs.
 
-net eco_final_wait_low
+net eco_final_hold
 
-disconnect spare_c06_or2 A
-disconnect spare_c06_or2 B
-connect spare_c06_or2 A _040402_
-connect spare_c06_or2 B _033074_
-connect spare_c06_or2 Y eco_final_wait_low
-disconnect _088854_ A2
-connect _088854_ A2 eco_final_wait_low
+disconnect spare_c05_ao22 A1
+disconnect spare_c05_ao22 A2
+disconnect spare_c05_ao22 B1
+disconnect spare_c05_ao22 B2
+connect spare_c05_ao22 A1 _033118_
+connect spare_c05_ao22 A2 _033074_
+connect spare_c05_ao22 B1 _033108_
+connect spare_c05_ao22 B2 _033108_
+connect spare_c05_ao22 Y eco_final_hold
+disconnect _088854_ B
+connect _088854_ B eco_final_hold
