@@ -2485,8 +2485,11 @@ module uaru_fec_tb;
   // 100 to 109 of the second boundary, which see four more errors in the
   // second block (column 400 to 403, or 450 to 452 behind block first+2).
   // The first boundary must not take both final sweeps before its
-  // successor is swept again.
-  task automatic run_short_chain();
+  // successor is swept again. Single errors in rows 200 on of the second
+  // block only lengthen the carry-in: with 14 of them it ends in the first
+  // cycles of a phase of the first boundary's parity, and the phase after
+  // the carry-in has that parity again.
+  task automatic run_short_chain(int singles);
     Plan plan;
     int first;
     int extra_rows [$];
@@ -2521,6 +2524,9 @@ module uaru_fec_tb;
     end
     for (int row = 450; row <= 452; row++) begin
       plan.add(first + 2, row, 200 + row - 450);
+    end
+    for (int i = 0; i < singles; i++) begin
+      plan.add(first + 1, 200 + i, 20 + 2 * i);
     end
     plan.clean = 1'b0;
     plan.index();
@@ -2753,7 +2759,8 @@ module uaru_fec_tb;
         "threshold_flush": run_threshold_flush();
         "flush_chain": run_flush_chain();
         "break_chain": run_break_chain();
-        "short_chain": run_short_chain();
+        "short_chain": run_short_chain(0);
+        "short_chain_late": run_short_chain(14);
         default: miss($sformatf("unknown test %s", run_name));
       endcase
       end_run();

@@ -16,16 +16,17 @@
                         | (carry_waiting & (3'(s) == source_slot) & changed[s]))
                      & ~((carry_running | start_carry)
                          & ((3'(s) == previous_slot(newest_slot)) | (3'(s) == newest_slot)));
-@@ -360,7 +362,11 @@
+@@ -360,7 +362,12 @@
    logic final_complete;
    logic start_retire;
  
 -  assign designate = ~final_active & is_active[final_slot] & ((resident_count == 3'd6) | flushing);
 +  // During a flush the next final boundary waits for a running or waiting
 +  // carry-in, which keeps its successor (the source) from being swept
-+  // between its two final sweeps.
++  // between its two final sweeps, and for the phase that the carry-in's end
++  // sets, which can have its parity twice in a row.
 +  assign designate = ~final_active & is_active[final_slot]
-+                   & ((resident_count == 3'd6) | (flushing & ~|is_filling));
++                   & ((resident_count == 3'd6) | (flushing & ~|is_filling & ~parity_override));
    assign final_swept = phase_end & final_active & swept[final_slot];
    assign final_complete = final_swept & (final_sweeps == 2'd1);
    assign start_retire = ~retire_busy & ~retire_start & (state[oldest_slot] == DRAIN);
