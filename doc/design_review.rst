@@ -19,7 +19,11 @@ requirements, the constraints of the 1.1 GHz grade and its plan of changes
 before the first full layout at 909 ps (S33 to S41). By then only a
 placement and a clock tree at 909 ps had been built. A sixth review read the
 requirements, the plan of the spare cells and the metal-only ECO, and the
-flow, with one placement of the spare cells built (S42 to S51).
+flow, with one placement of the spare cells built (S42 to S51). A seventh
+review read the cause of the ``threshold_flush`` miss, the specification's
+new flush rule and the RTL fix of release 1.3 (S52 to S54), and an eighth
+the second part of the fix that S52 asked for (S55 and S56). The third part,
+which S55 asked for, had no review of its own.
 
 First review
 ------------
@@ -695,12 +699,14 @@ Review of the spare cells and the metal-only ECO
        rebuild, both would differ from the masks that were made, and the
        check would still pass.
      - serious
-     - Planned: a committed digest of every base layer of the release GDS,
-       against which the base check holds the rebuilt release GDS. Not built
-       in release 1.2, so the check compares with the rebuilt release only,
-       and a rebuild is the same database only while its stage key is the
-       release's (``handoff/source.txt``).
-     - Open.
+     - A committed digest of every base layer of release 1.2's GDS and of
+       every instance's master, place and orientation
+       (``eco/release_1g2.digest``, written by ``scripts/base_digest.py``
+       from release 1.2's database). The rebuilt base and the ECO layout are
+       both held to it. Closed in release 1.3.
+     - ``make base-digest-check`` in the release run, and the planted faults
+       ``base_digest_vt`` and ``base_digest_component`` (an extra LVT shape
+       and a moved component, which the comparison with a rebuild passed).
    * - S50
      - A rerouted wire can fall in a DRC window that sign-off's draw leaves
        out (74 of 384 on release 1.1), and the stage did not stop on router
@@ -718,3 +724,57 @@ Review of the spare cells and the metal-only ECO
      - None in the flow. The spare check fails on a tie that drives anything
        but spare inputs.
      - Spare check's planted case (run 26).
+
+Seventh and eighth reviews
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - S52
+     - A flush that starts while a carry-in waits or runs, in a window of
+       three boundaries: the carry-in's source is the final boundary's
+       successor and cannot be swept, so the final boundary takes both final
+       sweeps with only an empty phase between them, and a chain through its
+       rows is left unfinished (3 misses), with the first part of the fix as
+       without it.
+     - serious
+     - During a flush no boundary is made final while a slot is in INGEST or
+       CARRY. A full window already has its final boundary, whose successor
+       is never the source.
+     - Testbench run ``short_chain``, in the sign-off bench of release 1.3.
+   * - S53
+     - The specification cited a verification section on the flush sweeps
+       that did not exist.
+     - minor
+     - Written (Verification, section Flush sweeps).
+     - None.
+   * - S54
+     - The specification said that every pair keeps alternating until the
+       older one retires, which S52's case broke.
+     - minor
+     - True with S52's fix, and the text says how.
+     - Testbench run ``short_chain``.
+   * - S55
+     - A flush in a window of three or five boundaries whose carry-in ends
+       in the first cycles of a phase of the oldest boundary's parity: the
+       designation of S52 comes in that phase, which then counts as the first
+       final sweep, and the phase after it takes the target's parity, which
+       is the oldest's again. The pair stops alternating (3 misses with 14
+       single errors added to ``short_chain``).
+     - serious
+     - During a flush no boundary is made final before the phase that the
+       carry-in's end sets has started. From there the phases alternate.
+     - Testbench run ``short_chain_late``, in the sign-off bench of release
+       1.3.
+   * - S56
+     - The end records of a flush count every skipped phase of a slot
+       again, and their number grows with the carry-in's length: 274 against
+       79 in the review's case. The sentence that the count does not depend
+       on a neighbour's writes no longer holds at a flush.
+     - minor
+     - None in the RTL. The specification and the integration notes say
+       what the count means at a flush.
+     - None.
+

@@ -12,8 +12,9 @@ receives and how to use it.
 Views
 -----
 
-``make handoff`` makes every view from the ECO database that ``make backend``
-leaves, into ``build/handoff``. The abstract, the timing models and the
+``make handoff`` makes every view from the database of release 1.3, which is
+release 1.2's routed database with the metal-only fix ``eco/flush_sweep``
+(``make metal-eco``), into ``build/handoff``. The abstract, the timing models and the
 constraints are also committed in ``handoff/``, and the sign-off holds the
 committed files equal to the ones just built. ``build/handoff/MANIFEST``
 lists the checksum of every view.
@@ -283,9 +284,29 @@ The rejected-decodes field of an end record counts every decode that a unit
 rejected since the previous end record. A sweep that the window counts
 without reads (a slot unchanged since its last sweep) counts again the
 rejects of that slot's last real sweep, so the field is the same whether or
-not a neighbour wrote the slot in between. The rules are in "Window store and
+not a neighbour wrote the slot in between. At a flush every resident slot is
+counted in each phase of its parity until it retires, so the end records of
+a flush count the remaining rejects once a phase. In the review's probe a
+flush during a carry-in counted 274 where release 1.2 counted 79. The rules are in "Window store and
 control", section "Epoch rules", and the field in "Uaru-FEC interface",
 section "Retire records".
+
+Blocks of release 1.2 can end a stream with correctable errors left in the
+last two blocks. Release 1.2's flush gave the final boundary its two final
+sweeps with no sweep of its successor between them, so a chain of decodes
+that still needed the newest pair in turn was cut off (Verification, section
+Flush sweeps). No setting of the in-band configuration avoids it: EPOCH_CAP
+only cuts sweeps, and no register adds any. The syndrome generator avoids it
+by ending each stream with one boundary of a zero block before the flush
+packet or the numbering break. The newest real boundary then takes a whole
+epoch of sweeps in turn with the one before it, as every earlier boundary
+does. In simulation of release 1.2's RTL this made ``threshold_flush`` pass
+at all 201 seeds from 1 to 201, the 42 seeds that fail without it among
+them, and the directed case ``flush_chain`` pass. The zero block adds one
+block of about 2,500 cycles at the end of a stream, and it is retired with
+an end record and no flips like any other block. Waiting longer before the
+flush does not help, since no sweep runs once the epoch's sweeps are done.
+Release 1.3 needs no such rule.
 
 The frame buffer may hold off ``ret_ready`` for any time. Decoding goes on
 until a unit needs a spill that its register cannot take, and then waits, so
@@ -429,6 +450,27 @@ different from the old one. The fix is signed off at both grades with
 of the repository with the patch applied. New masks are needed from M1 up,
 and run record 27 shows what a small fix of the sweep control's
 admission changes.
+
+Release 1.3 is such a fix. Its masks differ from release 1.2's only in the
+layers of the table below, where the router redrew the 14 nets that the
+fix touched. M1 and every layer under it are unchanged, and the base check
+holds them to the committed digest of release 1.2 (``eco/release_1g2.digest``).
+
+===== ============== ===== ==============
+layer changed shapes layer changed shapes
+===== ============== ===== ==============
+M2    59             V1    34
+M3    62             V2    83
+M4    34             V3    48
+M5    17             V4    25
+M6    7              V5    12
+M7    1              V6    2
+===== ============== ===== ==============
+
+The counts are polygons of the XOR between the two GDS files, from the base
+check of run 29. M8, M9 and V7, V8 are unchanged. The fix uses four spare
+cells of cluster c05 (an OR2, an AO22, a NAND2 and an inverter), and the
+release notes give how it was checked.
 
 Known limits
 ------------

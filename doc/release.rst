@@ -5,6 +5,110 @@ Each release is named by its commit. A clean checkout of that commit, with
 ``build/`` linked to an empty folder, rebuilds every view and figure of the
 release with the commands that its section gives.
 
+Release 1.3
+-----------
+
+Release 1.3 fixes a decoding failure of release 1.2 at the end of a stream
+as a metal-only change of release 1.2's masks. The outline, floorplan,
+placement, clock tree, ports and every layer below M1 are release 1.2's,
+and the RTL change is the patch ``eco/flush_sweep/rtl.patch`` on the RTL
+frozen for release 1.2. The release commit is {COMMIT}. Its release run is
+run 30 (``runs/30_release_1g3.rst``), and the figures below are run 29's,
+whose database run 30 rebuilt (``runs/29_flush_fix.rst``).
+
+The failure, its cause and the fix
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 failed the testbench run ``threshold_flush`` at 42 of the
+generator seeds from 2 to 201, with rows of the last two blocks left wrong.
+The flush swept only the final boundary and the newest one's deferred
+sweep, so the final boundary took both final sweeps with no sweep of its
+successor between them, and a chain of decodes that still needed the two in
+turn was cut off. The specification's rule had the same fault, and the
+reference model failed the same way. During a flush every ACTIVE boundary
+is now swept in each phase of its parity, and no boundary is made final
+while a carry-in waits or runs (Window store and control, section Stream
+start, flush and BIST, and Verification, section Flush sweeps). The block
+period is unchanged, since the fix acts only during a flush.
+
+For blocks built from release 1.2 the syndrome generator ends each stream
+with one boundary of a zero block before the flush (integration notes,
+section Syndrome generator and frame buffer).
+
+The metal-only ECO
+^^^^^^^^^^^^^^^^^^
+
+=============================== ==================================================================
+item                            release 1.3
+=============================== ==================================================================
+spare cells used                cluster c05 (group 0, beside the sweep control): ``spare_c05_or2``
+                                (sweep mask, flushing or admission), ``spare_c05_ao22``,
+                                ``spare_c05_nand2`` and ``spare_c05_inv`` (the final boundary held
+                                while a carry-in waits, runs or has just set the parity)
+nets added                      ``eco_sweep_open``, ``eco_final_hold``, ``eco_final_wait``,
+                                ``eco_filling_low``
+pins moved                      six mask inputs from the admission (``_104646_`` C, ``_104689_``
+                                A1, ``_104647_`` C, ``_104685_`` C, ``_104734_`` B2, ``_104682_``
+                                A1) and ``_088854_`` B, the designation's not-ready input
+nets routed again               14 (4 new, 10 existing), 0 router markers, 0 antenna violations
+wire                            486,571 to 486,689 um in the router's total (+118 um)
+cells                           171,151, each with its master, place and orientation
+changed masks                   M2 59, V1 34, V2 83, M3 62, V3 48, M4 34, V4 25, M5 17, V5 12,
+                                M6 7, V6 2, M7 1 polygons; M1 and below unchanged (digest)
+equivalence                     equal to the patched RTL; different from release 1.2's netlist
+                                register by register (``u_sweep.changed``, ``final_active``,
+                                ``final_sweeps``, ``last_rejected``)
+new logic, setup at SS          {NEWSETUP}
+new logic, hold at FF           {NEWHOLD}
+=============================== ==================================================================
+
+The sweep control's registers and the spare flops are untouched, so the
+scan chains and the clock tree are release 1.2's.
+
+Targets against the release run
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+{TARGETS}
+
+SLVT cells
+^^^^^^^^^^
+
+Release 1.2 raised the SLVT share from 4.8% to 10.2%, and release 1.3
+keeps it, since Vt layers are base layers. The delay cells of hold repair
+made none of them. Both releases reach about 10% SLVT at the clock tree
+(10.2% and 10.7%). In release 1.1 the setup repair after the tree then
+swapped cells back to LVT: it started at -16.8 ps and resized 20,442 cells,
+and on the global routes it started at +6.8 ps and resized 5,839 more in a
+whole-design sizing pass, 2,458 of them SLVT to LVT. In release 1.2 the
+setup repair after the tree started at -1.6 ps and moved slightly towards
+SLVT (+67), and on the global routes it found no violation (+18.8 ps) and
+resized nothing. The route stage gives 61% of the difference and the stage
+after the tree 27%, and placement around the spare cells 10%. The larger
+slack at global route probably comes from the delay cells, which cost less
+setup than release 1.1's hold buffers (+28.2 against +13.3 ps after hold
+repair), but no run changed the hold repair alone to show it. These counts
+come from replays of release 1.1's and 1.2's repair steps on their stage
+databases.
+
+Rebuilding
+^^^^^^^^^^
+
+From a clean checkout of commit {COMMIT} with ``build/`` linked to an empty
+folder, on 8 threads::
+
+    make signoff THREADS=8
+    signoff run signoff/uaru_fec_eco.toml --release -j 8
+    signoff run signoff/uaru_fec_eco_1g1.toml --release -j 8
+
+``make signoff`` builds release 1.2's base, holds it to the committed
+digest, makes the fix with ``make metal-eco``, checks it and signs it off at
+both grades. {REBUILD}
+
+Known limits
+^^^^^^^^^^^^
+
+{LIMITS}
+
 Release 1.2
 -----------
 

@@ -545,79 +545,222 @@ Generator seeds
 
 ``+seed=N`` seeds the bench's four generators (ingest, retire, scan and
 plan). Each run mixes it with its own name, and it is 1 when not given, as in
-sign-off's bench. Outside sign-off, each of the twelve sign-off entries of
-``design.json`` was run at seeds 2 to 9 with ``make bench-seeds``, each entry
-and seed as one simulation with ``+period_ns=1.0``, 96 runs in all. They ran
-on commit aea0417, with its RTL and testbench unchanged, in the four-state
-simulator with one thread a run and four runs at a time on four processors
-of a shared machine. The runs were built as ``make bench`` builds them, so the
-probe is bound in. The sweep took 191 s of wall time, and the runs took 1.7
-to 16.8 s each, 759 s added up. Logs and ``results.csv`` are in
+sign-off's bench. ``make bench-seeds`` runs each sign-off entry at the seeds
+of ``BENCH_SEEDS``, each entry and seed as one simulation with
+``+period_ns=1.0``, in the four-state simulator with one thread a run, and
+stops a run at ``BENCH_TIMEOUT``. The runs are built as ``make bench`` builds
+them, so the probe is bound in. Logs and ``results.csv`` go to
 ``bench/seeds`` of the build folder.
 
-94 of the 96 runs pass. ``stream, threshold_flush`` fails at seeds 3 and 5,
-where ``threshold_flush`` fails and ``stream`` passes. Both stay in as listed
-misses. For the workload entries the second line of a row is ``FIGURE
-block_cycles``.
+Release 1.2
+^^^^^^^^^^^
 
-============================================== ====== ====== ====== ====== ====== ====== ====== ======
-entry                                          seed 2 seed 3 seed 4 seed 5 seed 6 seed 7 seed 8 seed 9
-============================================== ====== ====== ====== ====== ====== ====== ====== ======
-workload                                       pass   pass   pass   pass   pass   pass   pass   pass
-                                               2,506  2,506  2,506  2,506  2,506  2,506  2,506  2,506
-three_flips, diagonal, capped_workload         pass   pass   pass   pass   pass   pass   pass   pass
-inflight, backpressure                         pass   pass   pass   pass   pass   pass   pass   pass
-stream, threshold_flush                        pass   FAIL   pass   FAIL   pass   pass   pass   pass
-zero_block, workload (case workload_b)         pass   pass   pass   pass   pass   pass   pass   pass
-                                               2,485  2,485  2,485  2,485  2,485  2,485  2,485  2,485
-malformed, spill_break                         pass   pass   pass   pass   pass   pass   pass   pass
-reset, spill_reset                             pass   pass   pass   pass   pass   pass   pass   pass
-bist, spill_bist, workload (case workload_c)   pass   pass   pass   pass   pass   pass   pass   pass
-                                               2,560  2,560  2,560  2,560  2,560  2,560  2,560  2,560
-bist, bank 7 bit 31 stuck at 1                 pass   pass   pass   pass   pass   pass   pass   pass
-test_clock, spill_flush, carry_hold            pass   pass   pass   pass   pass   pass   pass   pass
-s1_undo, threshold                             pass   pass   pass   pass   pass   pass   pass   pass
-retire_stall, end_wait                         pass   pass   pass   pass   pass   pass   pass   pass
-============================================== ====== ====== ====== ====== ====== ====== ====== ======
+The twelve entries of ``design.json`` ran at seeds 2 to 201 on commit
+d3ebbd4, whose RTL and testbench are those of release 1.2, 2,400 runs, eight
+at a time with a time-out of 180 s. The sweep took 3,287 s of wall time and
+the runs 1.9 to 32.0 s each. 2,358 pass. All 42 failures are in ``stream,
+threshold_flush``, where ``threshold_flush`` fails and ``stream`` passes, and
+they fall into two groups by their ``MISS`` lines:
 
-======================= ==== ===============================================================================
-entry                   seed first error line
-======================= ==== ===============================================================================
-stream, threshold_flush 3    ``MISS 64956 ns: block 010a is final with 3 positions where flips and injected
-                             errors differ``
-stream, threshold_flush 5    ``MISS 64917 ns: block 010a is final with 3 positions where flips and injected
-                             errors differ``
-======================= ==== ===============================================================================
+===== ============================================== ============================================
+runs  MISS lines                                     rows with wrong positions
+===== ============================================== ============================================
+40    blocks 010A and 010B final with 3 and 9        row B of the chain in 010A, and the three
+      positions where flips and errors differ        rows of 010B named by row B's own columns
+2     blocks 0108, 0109, 010A and 010B final with    as above, and 3 rows of 0108 and 3 to 4 of
+      differences (seeds 49 and 91)                  0109 (seed 49: 0108 rows 96, 196, 369)
+===== ============================================== ============================================
 
-At both failing seeds the chain that ``threshold_flush`` adds to block 010A
-drew row A 4 and row B 273. The three columns of row B that it does not share
-with row A (37, 105 and 107 at seed 3, and 77, 107 and 321 at seed 5) are
-still wrong in the final block. Block 010B ends with 9 differences, and the
-four that the bench lists lie in rows 37 and 105 at seed 3 and in rows 77 and
-107 at seed 5, the numbers of those columns. Seed 7 draws the same two rows
-the other way round, row A 273 and row B 4, and passes. The probe reports no
-miss in either run. ``threshold_flush`` alone fails at the same two seeds
-with the same positions, as it should, since a run reseeds from its own name.
-Why the sweeps leave this chain unfinished has not been traced yet.
+The chain that ``threshold_flush`` adds (rows A and B of block 010A, see
+Runs) may only use rows that hold no error of ``flush_tail`` in block 010A
+and whose column of block 0109 holds none either, and only six rows qualify: 4, 26, 273, 278, 404 and
+494. Row A was 4 in 40 of the failing runs and 273 in two (43 and 200, both
+with row B 404). Row B was 273 (12 runs), 26 (9), 494 (8), 404 (9) or 278
+(5). The workload entries gave the same block period at every seed (2,506,
+2,485 and 2,560 cycles).
 
-The workload run reads its errors from a reference model case and sends and
-retires at full rate, so the seed changes only ignored bits, idle data and
-the noise on ``scan_in``. Its block period is the same at every seed, and the
-same as at seed 1 (see Results).
+Release 1.3
+^^^^^^^^^^^
 
-Verilator 5.046, in the build of ``make bench-verilator``, ran ``workload``,
-``inflight, backpressure``, ``stream, threshold_flush`` and ``retire_stall,
-end_wait`` at all eight seeds. It failed the same two runs, and all 32 logs
-have the same ``RESULT``, ``FIGURE`` and ``MISS`` lines as the four-state
-simulator's. The other eight entries were run in the four-state simulator
-only, and no seed was run on the netlists.
+The twelve entries of ``design_eco.json`` (the ECO's RTL, and the entries
+with ``flush_chain``, ``break_chain``, ``short_chain`` and
+``short_chain_late``) ran at seeds 1 to 201 on commit 4663a2a, 2,412 runs,
+six at a time with a time-out of 300 s.
+{AFTER}
 
-The sweep's verdict was seen to fail on bad input. An unknown run
-(``+test=no_such_test``, which ends in ``MISS 1 ns: unknown test
-no_such_test``), an entry with ``+period_ns=0``, which never finished and was
-stopped at the 120 s time-out, the workload with a 1 s time-out and a
-simulator command that does not exist each counted as failed, and the sweep
-exited with an error.
+Workaround for release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``threshold_flush`` alone, with ``+flush_padding=1`` (one zero block sent
+after the case and before the flush), ran on release 1.2's RTL at seeds 1 to
+201 on commit c45d1e7, four at a time: all 201 pass, among them the 42 seeds
+above. ``flush_chain`` with ``+flush_padding=1`` and 2 passes on the same RTL
+and fails without it (section Flush sweeps).
+
+Flush sweeps
+------------
+
+Release 1.2 failed ``threshold_flush`` at seeds 3 and 5, and at 40 more seeds
+up to 201 (section Generator seeds). The cause is the flush's schedule. Once
+the epochs' sweeps are done, release 1.2's flush swept only the final
+boundary, with two final sweeps in phases of its parity, and the newest
+boundary's deferred sweep. The phase between the two final sweeps swept
+nothing, so a boundary took both of its final sweeps with no sweep of its
+successor between them, and the successor's later decodes could no longer
+reach it. The specification's flush rule itself could not decode such a
+chain: the reference model had the same rule and leaves the same blocks.
+The rule was changed in the specification, the model and the RTL (Window
+store and control, section Stream start, flush and BIST).
+
+At seed 3 the chain of ``threshold_flush`` is row A 4 of block 010A with
+columns 211, 228, 131 and 165 and row B 273 with columns 228, 37, 105 and
+107. It needs five sweeps in turn: 010B (a0 = 211), 010A (A), 010B (a1, a2,
+a3), 010A (B), 010B (b1 to b3). Two wrong three-error decodes of boundary
+0109 (components 75 and 336, each flipping position 516, that is column 4 of
+block 0109) put two more errors into component A of 010A, so A saw five
+errors in its sweep after the carry-in and was rejected. A probe copy of the
+bench (not committed) printed the sweep control's phases and the decodes of
+the chain's components. Release 1.2, seed 3, cycles:
+
+.. code-block:: text
+
+   26507 DEC slot 5 comp 211 commit n=1 pos=4              a0 fixes (A, 211)
+   27104 DEC slot 4 comp 4 reject                          A sees five errors
+   28029 FLUSH
+   28036 PSTART par=1 mask=100010                          0107 final, 010B deferred sweep
+   28745 C516 slot 3 comp 75 n=2 pos=516,616               0109's final sweep undoes 516
+   28892 C516 slot 3 comp 336 n=2 pos=516,948
+   29038 DEC slot 4 comp 4 commit n=3 pos=643,677,740      A, in 010A's first final sweep
+   29313 PSTART par=0 mask=010000 / PEND skipped=010000    010A's second final sweep, unchanged
+   29447 DEC slot 5 comp 228 commit n=3 pos=273,523,935    a1 fixes (B, 228), 010A has left
+   29607 FINAL_DONE 5                                      010B retires, B never decoded
+
+Slots 3, 4 and 5 hold boundaries 0109, 010A and 010B. Seed 7 draws the same
+two rows the other way round (A 273, B 4) and passes. Column 273 of block
+0109 holds no wrong flip, so A decodes in the epoch of 010B and a1 to a3 in
+010B's deferred sweep at the flush. Row 4 is then the last link, and it
+decodes in 010A's first final sweep, which comes after 0109's final sweeps
+have undone the flips in column 4. With A on row 4 the first link waits for
+0109's final sweep, and the chain needs two more sweeps in turn than the
+flush gave. Every failing seed of the sweep has A on row 4, or A 273 with B
+404.
+
+The reference model with two phases of the others during each carry-in
+(``carry_phases=2``) gives the same order of sweeps as the RTL for all 11
+pairs of the stream, and the same commits and rejects of A, B, the chain's
+components of 010B and components 75 and 336 of 0109. Under release 1.2's
+flush rule it leaves 010A with 3 errors and 010B with 9, as the RTL does.
+From the model run on the case ``flush_chain``, release 1.2's rule:
+
+====== ======================== =============================================
+cycle  swept                    decodes of the chain, and of 75 and 336
+====== ======================== =============================================
+24770  010A, 0106* 0108         A and B reject, then the carry-in 010A to 010B
+25196  0109, 0107               none
+25684  0106* 0108               none, 0106 retires
+26043  0109 010B, 0107*         211 of 010B fixes (A, 211), the others reject
+27084  010A                     A rejects (five errors), B rejects
+28029  flush
+28032  nothing
+28036  010B, 0107*              the deferred sweep, the chain of 010B rejects
+28356  0107*                    0107 retires
+28360  0108, then 0108*         0108 retires
+28682  0109                     75 and 336 undo position 516
+29016  0109*                    0109 retires
+29020  010A                     A commits 131, 165 and 228, B rejects
+29313  010A*                    010A retires, updates into it are dropped
+29317  010B                     a1, 131 and 165 commit, a1 fixes (B, 228)
+                                after 010A has retired, 37, 105 and 107
+                                reject
+29604  010B*                    010B retires
+====== ======================== =============================================
+
+With the new rule (the model's first flush phase set to the RTL's parity 0
+for the comparison):
+
+====== ======================== =============================================
+cycle  swept                    decodes of the chain, and of 75 and 336
+====== ======================== =============================================
+28029  flush
+28032  0108, 010A*              none
+28346  0109 010B, 0107*         75 and 336 undo position 516, the chain of
+                                010B rejects
+28676  010A, 0108               A commits 131, 165 and 228, B rejects
+28966  0109* 010B, 0107*        a1, 131 and 165 commit, a1 fixes (B, 228),
+                                0107 retires
+29249  010A, 0108*              B commits 37, 105 and 107
+29538  0109* 010B               37, 105 and 107 of 010B commit
+29822  0108* to 010B*           only final sweeps without reads, 0108 to
+                                010B retire
+====== ======================== =============================================
+
+The same cause explains the model's errors at a flush at the threshold
+rate. Of the streams of seeds 1 to 49 built like ``flush_tail``, 5 kept
+errors in the order as built and 11 with two phases during each carry-in
+under release 1.2's rule, and none keeps errors under the new rule in any
+order but the study order of commit 6833987, whose 8 failures lie in blocks
+that were final before the flush (Reference model, section Test cases).
+
+The review of the fix found a second way to the same fault. When a flush
+starts while a carry-in waits or runs, the carry-in source cannot be swept,
+and in a window of three boundaries it is the final boundary's successor.
+The run ``short_chain`` (three boundaries flushed right after the third
+payload) failed on release 1.2's RTL and on the first part of the fix alone
+with 3 misses, so a flush now makes no boundary final while a carry-in waits
+or runs (design review S52). A review of that second part found that a
+designation in the cycle after the carry-in's end falls into a running
+phase, which counts as the first final sweep, and the phase after it takes
+the target's parity, which in a window of three or five is the oldest's
+again. ``short_chain_late`` (``short_chain`` with 14 single errors in the
+second block that lengthen the carry-in) failed on the second part with 3
+misses, so the designation also waits for the phase that the carry-in's end
+sets (S55).
+
+Testbench changes
+^^^^^^^^^^^^^^^^^
+
+No check or expectation was loosened and no entry dropped.
+
+========================== ===================================================================
+change                     reason
+========================== ===================================================================
+run ``flush_chain``        The chain of ``threshold_flush`` at seed 3, fixed in the model
+                           case ``flush_chain``, so that the failure no longer depends on the
+                           generator. It fails on release 1.2's RTL (010A 3, 010B 9
+                           differences) and passes on release 1.3's.
+run ``break_chain``        ``flush_chain`` ended by a numbering break. A copy of the fix that
+                           sweeps every slot only at flush packets passed every other entry
+                           and fails here.
+run ``short_chain``        A flush during a carry-in, from the review of the fix. It fails on
+                           release 1.2's RTL and on the first part of the fix.
+run ``short_chain_late``   The same with a longer carry-in, from the review of the second part.
+                           It fails on release 1.2's RTL and on the first two parts.
+``+flush_padding=N``       Zero blocks sent before the flush in ``threshold_flush`` and
+                           ``flush_chain``, to show the workaround for release 1.2. It is 0
+                           unless given, so every sign-off run is unchanged.
+release 1.3 entries        ``design_eco.json`` adds ``flush_chain`` and ``break_chain`` to the
+                           entry ``stream, threshold_flush``, and ``short_chain`` and
+                           ``short_chain_late`` to ``malformed, spill_break``, so the sign-off
+                           bench keeps twelve entries.
+========================== ===================================================================
+
+Checks of the new logic
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each part of the fix was taken out of a copy of the RTL, and a run of the
+bench failed:
+
+========================================== ============================================
+copy of the fixed RTL                      failing run
+========================================== ============================================
+without the flush term (release 1.2)       ``threshold_flush`` seeds 3 and 5,
+                                           ``flush_chain``, ``break_chain``,
+                                           ``short_chain``
+sweeps only at a numbering break           ``flush_chain``
+sweeps only at flush packets               ``break_chain``
+without the wait for the carry-in          ``short_chain``, ``short_chain_late``
+without the wait for the parity it sets    ``short_chain_late``
+========================================== ============================================
 
 Mutants
 -------

@@ -83,7 +83,8 @@ the retire port can then delay phase ends, but it never makes the cap cut a
 sweep that it would not cut with ``ret_ready`` high.
 
 When the window holds six boundaries, or while a flush is running and no
-carry-in waits or runs, the oldest ACTIVE boundary is made final. In steady state this happens at the admission
+carry-in waits, runs or has just set the next phase's parity, the oldest
+ACTIVE boundary is made final. In steady state this happens at the admission
 that fills the window, so its final sweeps are the first two phases of its
 parity in the new epoch. When two phases that sweep it have ended after it
 was made final (the cycle after the admission or the flush that made it
@@ -178,7 +179,12 @@ sweep. Its syndrome, record and flags are as they were then, so it would be
 rejected again. The rejected count keeps its meaning, since every slot
 keeps the number of decodes that its last real sweep rejected and a skipped
 sweep counts them again. The count at the retire port is therefore the same
-whether or not a neighbour wrote the slot in between.
+whether or not a neighbour wrote the slot in between. During a flush every
+ACTIVE slot is counted in each phase of its parity, and the number of those
+phases depends on how long the carry-in and the final sweeps take, so a
+boundary that retires at a flush counts its remaining rejects once for each
+such phase. The count then tells how often a word was tried, not how many
+words failed.
 
 With these rules the sweeps of two neighbouring boundaries j and j+1
 alternate from the carry-in on. In the epoch of boundary j+1 a sweep of j
@@ -526,9 +532,13 @@ and one that has not changed since its last sweep is counted without reads
 as usual. The oldest is made final, gets its two final sweeps and retires,
 then the next, until the window is empty. While a carry-in waits or runs,
 no boundary is made final by the flush, because the source of that carry-in
-cannot be swept and may be the successor of the next final boundary. A
-window that is full when the flush starts already has its final boundary,
-whose successor is never the source. The stream then ends. Every pair
+cannot be swept and may be the successor of the next final boundary. Nor is
+one made final before the first phase after the carry-in has started, since
+that phase takes the target's parity (rule 3 of Epoch rules), which can be
+the final boundary's parity twice in a row. From there no admission and no
+carry-in can come, so the phases alternate. A window that is full when the
+flush starts already has its final boundary, whose successor is never the
+source. The stream then ends. Every pair
 of neighbours therefore keeps being swept in turn until the older one
 retires, as in the epochs before, so a chain of decodes that is still
 running when the flush starts can finish. For example, at the flush of the
