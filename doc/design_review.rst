@@ -22,8 +22,10 @@ requirements, the plan of the spare cells and the metal-only ECO, and the
 flow, with one placement of the spare cells built (S42 to S51). A seventh
 review read the cause of the ``threshold_flush`` miss, the specification's
 new flush rule and the RTL fix of release 1.3 (S52 to S54), and an eighth
-the second part of the fix that S52 asked for (S55 and S56). The third part,
-which S55 asked for, had no review of its own.
+the second part of the fix that S52 asked for (S55 and S56). A ninth read
+the whole fix with its third part, which S55 asked for (S57), and showed no
+fault with a bound monitor of its aim over 26 bench runs and 14 runs of its
+own with a short cap.
 
 First review
 ------------
@@ -777,4 +779,16 @@ Seventh and eighth reviews
      - None in the RTL. The specification and the integration notes say
        what the count means at a flush.
      - None.
+   * - S57
+     - With EPOCH_CAP set, an admission that fills the window can come while
+       a phase that sweeps the oldest boundary still runs. That phase
+       belongs to the old epoch but counts as the first final sweep, and the
+       next phase has the same parity, so the oldest retires with no sweep of
+       its successor between its final sweeps. This holds in release 1.2
+       too, outside flushes, and no run reached it.
+     - note
+     - None in release 1.3. A final sweep could leave out a phase that ran
+       at the admission (``phase_stale``).
+     - None. The review's 14 runs with caps of 300 to 1,700 cycles did not
+       reach it.
 

@@ -58,8 +58,11 @@ changed masks                   M2 59, V1 34, V2 83, M3 62, V3 48, M4 34, V4 25,
 equivalence                     equal to the patched RTL; different from release 1.2's netlist
                                 register by register (``u_sweep.changed``, ``final_active``,
                                 ``final_sweeps``, ``last_rejected``)
-new logic, setup at SS          {NEWSETUP}
-new logic, hold at FF           {NEWHOLD}
+new logic, setup at SS          +45.1 ps (1.1 GHz) and +136.1 ps (1.0 GHz) through the OR2,
+                                +93.9 / +184.9 ps through the AO22, +131.7 / +222.7 ps through
+                                the NAND2 and the inverter (flow timing, run 29)
+new logic, hold at FF           +131.3 ps (OR2), +75.3 ps (AO22), +83.0 ps (NAND2), +108.1 ps
+                                (inverter)
 =============================== ==================================================================
 
 The sweep control's registers and the spare flops are untouched, so the
