@@ -242,9 +242,14 @@ fail on:
   to the committed base digest described below.
 * ``make metal-eco-equiv`` proves the ECO netlist equal to the changed RTL
   with the equivalence checker, as ``make equiv`` does for the release.
-* ``make metal-eco-differs`` runs the same job against the unchanged RTL and
-  passes only when the checker finds them different, so the fix is shown to
-  be in the netlist.
+* ``make metal-eco-differs`` compares the ECO netlist with the release
+  netlist register by register and passes only when the checker finds them
+  different, so the fix is shown to be in the netlist. The release netlist
+  is proved equal to the unchanged RTL by the release's sign-off. Against
+  the unchanged RTL itself the checker gave no answer for release 1.3's
+  fix, because with its registers free it found no relation between them,
+  and a difference that only a long stream reaches is out of its reach from
+  reset.
 
 Base digest
 ~~~~~~~~~~~
@@ -295,7 +300,16 @@ digest fails.
 The sign-off configurations ``signoff/uaru_fec_eco.toml`` and
 ``uaru_fec_eco_1g1.toml`` read the ECO's files, with the same limits as the
 release and a ``[frozen]`` table that holds the base layers to the release
-DEF. A fix is signed off in a copy of the repository with its patch applied.
+DEF. Their design descriptions, ``design_eco.json`` and
+``design_eco_1g1.json``, are written by ``scripts/eco_design.py`` from
+``design.json`` and the fix's ``bench.json``: the RTL is the patched copy
+that ``make metal-eco-rtl`` writes into the fix's build folder, and the
+bench entries are those that the fix changes. ``make metal-eco-database``
+links the fix's results under the back end's file names, so that the
+hand-off views and the own checks read the fixed database as they read the
+release's. ``make signoff`` of release 1.3 rebuilds release 1.2's base,
+holds it to the digest, makes and checks the fix ``RELEASE_ECO``
+(``eco/flush_sweep``) and signs off both grades on it.
 
 The trial ECO in ``eco/trial`` is not a release. It shows the flow on a
 change of the sweep control's header admission with one spare flop, four

@@ -12,7 +12,8 @@ Release 1.3 fixes a decoding failure of release 1.2 at the end of a stream
 as a metal-only change of release 1.2's masks. The outline, floorplan,
 placement, clock tree, ports and every layer below M1 are release 1.2's,
 and the RTL change is the patch ``eco/flush_sweep/rtl.patch`` on the RTL
-frozen for release 1.2. The release commit is {COMMIT}. Its release run is
+frozen for release 1.2. The release commit is the one that adds this
+section, and the commit after it names it. Its release run is
 run 30 (``runs/30_release_1g3.rst``), and the figures below are run 29's,
 whose database run 30 rebuilt (``runs/29_flush_fix.rst``).
 
@@ -71,7 +72,30 @@ scan chains and the clock tree are release 1.2's.
 Targets against the release run
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-{TARGETS}
+==================================== ================================= ========================== ========================== =====================
+target                               specification                     1.0 GHz grade              1.1 GHz grade              from
+==================================== ================================= ========================== ========================== =====================
+setup at SS                          at least 0, aim +10 ps at 1.1     +121.1 ps                  +30.1 ps                   sign-off ``slack``
+                                     GHz
+hold at FF, every mode               at least 6 ps, aim 10 ps          +11.8 ps                   +11.8 ps                   sign-off ``slack``
+base layers and placement            release 1.2's                     equal to the digest, 0     same                       ``metal-eco-base``,
+                                                                       cells changed                                         sign-off ``frozen``
+insertion from ``clk``               at most 350 ps                    323.9 ps                   323.9 ps                   ``make clock-check``
+insertion through the shift path     at most 420 ps                    346.5 ps                   346.5 ps                   ``make clock-check``
+skew                                 at most 80 ps                     41.0 ps (``clk``), 31.2    same                       ``make clock-check``
+                                                                       ps (shift)
+SLVT share                           at most 35% of cells              10.2%                      10.2%                      ``make vt-mix``
+utilization                          51 to 53%, design's own cells     52.3% (52.7% with spares)  same                       ``make check-outline-final``
+spare cells                          about 1%, within about 20 um      114.8 um2, 1.18%, 15.2     same                       ``make spare-check``
+                                                                       um, 4 used
+chains                               16, within 5%                     647 to 656 flops           same                       ``make scan-shift``
+block period, three seeds            at most 2,560 cycles              2,506, 2,485 and 2,560     the same                   sign-off ``bench``
+functional IR, busiest window        2.4% per rail                     1.24% VDD, 1.51% VSS       1.30% VDD, 1.59% VSS       sign-off ``ir``
+                                                                       at 98.5 mW                 at 104.0 mW
+shift IR                             3% per rail                       0.35% VDD, 0.40% VSS       same                       ``make shift-ir``
+==================================== ================================= ========================== ========================== =====================
+
+The IR figures are estimates, since they rest on an assumed SRAM power.
 
 SLVT cells
 ^^^^^^^^^^
@@ -96,7 +120,7 @@ databases.
 Rebuilding
 ^^^^^^^^^^
 
-From a clean checkout of commit {COMMIT} with ``build/`` linked to an empty
+From a clean checkout of the release commit with ``build/`` linked to an empty
 folder, on 8 threads::
 
     make signoff THREADS=8
@@ -105,12 +129,24 @@ folder, on 8 threads::
 
 ``make signoff`` builds release 1.2's base, holds it to the committed
 digest, makes the fix with ``make metal-eco``, checks it and signs it off at
-both grades. {REBUILD}
+both grades. Run 30 gives the times.
 
 Known limits
 ^^^^^^^^^^^^
 
-{LIMITS}
+* The fix's final form came from two reviews that found cases its first
+  forms left open (design review S52 and S55). A third review showed no
+  fault. No committed assertion checks that the final boundary's successor
+  is swept between its final sweeps.
+* At a flush the end records' rejected counts grow with the number of
+  phases (S56). A cap admission in a phase that sweeps the oldest boundary
+  can still give it two final sweeps in a row (S57), as in release 1.2.
+* The ECO's new M5 to M6 vias add markers of V5.M6.AUX.2, a stock rule
+  that the deck does not judge.
+* The limits of release 1.2 below still hold, except those that this
+  section closes: ``threshold_flush`` passes at every seed from 1 to 201,
+  the base check holds a committed digest (S49), and the ECO runs the
+  sign-off bench in ``gatesim``.
 
 Release 1.2
 -----------
@@ -174,6 +210,7 @@ spare cells                          about 1%, within about 20 um      114.8 um2
 chains                               16, within 5%                     647 to 656 flops           same                       ``make check-floorplan``
 block period, three seeds            at most 2,560 cycles              2,506, 2,485 and 2,560     the same                   sign-off ``bench``
 functional IR, busiest window        2.4% per rail                     1.24% VDD, 1.51% VSS       1.30% VDD, 1.59% VSS       sign-off ``ir``
+                                                                       at 98.5 mW                 at 104.0 mW
                                                                        at 98.5 mW                 at 104.0 mW
 shift IR                             3% per rail                       0.35% VDD, 0.40% VSS       same                       ``make shift-ir``
 ==================================== ================================= ========================== ========================== =====================

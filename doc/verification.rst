@@ -586,7 +586,12 @@ The twelve entries of ``design_eco.json`` (the ECO's RTL, and the entries
 with ``flush_chain``, ``break_chain``, ``short_chain`` and
 ``short_chain_late``) ran at seeds 1 to 201 on commit 4663a2a, 2,412 runs,
 six at a time with a time-out of 300 s.
-{AFTER}
+The sweep took 3,551 s of wall time and the runs 1.1 to 27.1 s each. All
+2,412 runs pass, among them ``threshold_flush`` at the 42 seeds that failed
+on release 1.2. The workload entries gave 2,506, 2,485 and 2,560 cycles at
+every seed, as on release 1.2. A first sweep of the same entries without
+``short_chain_late`` on the fix's second part (commit 5905b53) was stopped
+after 1,341 runs, all passing, when the third part was added.
 
 Workaround for release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1003,10 +1008,17 @@ Limits
   chains hold.
 * The reset runs start from the state that traffic leaves, not from a random
   register state, which is left to the gate-level runs of sign-off.
-* Sign-off's bench runs seed 1 only. Seeds 2 to 9 were run outside sign-off
-  in the four-state simulator (section Generator seeds).
-* ``threshold_flush`` fails at seeds 3 and 5, a listed miss (section
-  Generator seeds).
+* Sign-off's bench runs seed 1 only. Seeds 1 to 201 were run outside
+  sign-off in the four-state simulator (section Generator seeds), and no
+  seed was run on the netlists.
+* ``threshold_flush`` failed at 42 seeds from 2 to 201 on release 1.2's RTL.
+  It passes at every seed on release 1.3's RTL (section Flush sweeps).
+* The directed flush runs check the blocks and the stream. Whether the final
+  boundary's successor was swept between its final sweeps was checked only
+  by reviews' monitors in copies of the bench, not by a committed
+  assertion or the probe.
+* The end records' rejected counts at a flush depend on the number of
+  phases (design review S56), and no run bounds them.
 
 Running
 -------
@@ -1015,6 +1027,6 @@ Running
 bench-verilator`` in Verilator, built with ``--binary --timing`` as the
 sign-off bench check builds it, both with the probe bound in. ``make
 bench-run RUN=+test=stream`` runs one entry in both. ``make bench-seeds``
-runs every entry at the seeds of ``BENCH_SEEDS`` (2 to 9 unless given),
+runs every entry of ``design.json`` at the seeds of ``BENCH_SEEDS`` (2 to 9 unless given),
 ``BENCH_JOBS`` at a time, and fails a run that takes longer than
 ``BENCH_TIMEOUT`` seconds. Logs go to ``build/bench/``.

@@ -1,4 +1,4 @@
-# uaru_fec abstract, made by flow/handoff_lef.tcl from run 26, commit dcebbb1 (database key 66df74a356af)
+# uaru_fec abstract, made by flow/handoff_lef.tcl from run 29, commit 4663a2a (database key 395898edfd24)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

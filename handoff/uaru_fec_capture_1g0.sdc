@@ -1,5 +1,5 @@
 # uaru_fec, capture mode: constraints for the hand-off
-# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 26, commit dcebbb1 (database key 66df74a356af).
+# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 29, commit 4663a2a (database key 395898edfd24).
 # Times are in ps and loads in fF.
 #
 # Port budgets count from the clock arrival at the -reference_pin register, the one

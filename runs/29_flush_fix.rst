@@ -83,9 +83,60 @@ V1 to V6 only (release notes, section Release 1.3).
 Sign-off
 --------
 
-{SIGNOFF}
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` ran in a clone of commit
+4663a2a with ``handoff/source.txt`` naming this database, on a build folder
+that held release 1.2's stages (key ``66df74a356af``, so the back end did
+not run again). The 1.1 GHz sign-off ran beside it in a second clone on the
+same build folder, so that the two grades took about 50 minutes together
+on a machine shared with the seed sweep. Every step of the base and the fix
+passed: the digest check of the base, the stage, its base check, its
+equivalence with the patched RTL and its difference from release 1.2's
+netlist. Both grades failed only ``rebuilt``, since the committed views were
+release 1.2's, and the views made from this database were committed next.
+
+.. code-block:: text
+
+   SIGNOFF FAIL uaru_fec_eco (not signed off): 29 passed; failed: rebuilt; not applicable: lock, antenna, levels, record
+   SIGNOFF FAIL uaru_fec_eco_1g1 (not signed off): 29 passed; failed: rebuilt; not applicable: lock, antenna, levels, record
+
+============================== ============== ============== ===============
+figure                         1.0 GHz        1.1 GHz        release 1.2
+============================== ============== ============== ===============
+setup at SS                    +121.1 ps      +30.1 ps       same
+hold at FF                     +11.8 ps       +11.8 ps       same
+power                          98.5 mW        104.0 mW       same
+functional IR, VDD / VSS       1.24 / 1.51%   1.30 / 1.59%   same
+frozen                         0 changes      0 changes      (new)
+nets routed again (sign-off)   15             15             (new)
+wire                           486,690 um     486,690 um     486,571 um
+mutants                        28/30, 19/20   28/30, 19/20   same
+============================== ============== ============== ===============
+
+The own checks all passed on the fix's database: clock insertion 323.9 ps
+from ``clk`` and 346.5 ps through the shift divider, skew 41.0 and 31.2 ps,
+16 chains of 647 to 656 flops shifting through the fix's netlist, SLVT
+10.2%, shift IR 0.35% VDD and 0.40% VSS, utilization 52.3%, the spare check
+on release 1.2's base, the spare faults, the digest faults and the hand-off
+checks. The planted faults of a plain run (10) failed their checks; the 21
+that run only at a release are judged in run 30, and two of them (a hand-off
+arc and the digest) were tried by hand on a copy of this build first.
+
+DRC draws. Sign-off's own draw checked window (15, 5), one of the four
+windows of the die's 24 x 16 grid that hold changed shapes, (14, 5),
+(15, 5), (16, 4) and (16, 5), all within (141.0, 46.1) to (156.3, 56.6) um.
+Full draws of seeds 1 and 3 (``--only drc --seed N``) on this database
+checked the other three, and both passed with no violation of a judged rule.
+The new M5 to M6 vias carry markers of V5.M6.AUX.2, a stock rule that the
+deck does not judge: 6 more than release 1.2's draw of the same windows.
 
 What did not run or failed
 --------------------------
 
-{OPEN}
+* The first sweep of the second part's RTL was stopped after 1,341 of
+  2,412 runs, all passing, when the third part was added, and the first
+  record run was stopped when the third part changed the database.
+* A DRC draw of seed 1 on the second part's database was lost (its process
+  was ended with another run's), and was run again.
+* The ECO netlist ran the sign-off bench in ``gatesim``, and no seed other
+  than 1 ran on a netlist.
+* No committed assertion checks the flush's aim; reviews' monitors did.

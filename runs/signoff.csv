@@ -65,3 +65,69 @@ uaru_fec_1g1,setup_slack_ns,0.030061
 uaru_fec_1g1,synth_cells,58582
 uaru_fec_1g1,timed_endpoints,65536
 uaru_fec_1g1,wire_length_um,486572
+uaru_fec_eco,bench_bist_cycles,5272
+uaru_fec_eco,bench_block_cycles,2506
+uaru_fec_eco,bench_block_cycles_least,2287
+uaru_fec_eco,bench_block_cycles_worst,2725
+uaru_fec_eco,bench_busy_end_ns,37017
+uaru_fec_eco,bench_busy_ingest_pct,0
+uaru_fec_eco,bench_busy_resident,6
+uaru_fec_eco,bench_busy_retire_pct,52
+uaru_fec_eco,bench_busy_start_ns,35517
+uaru_fec_eco,bench_capped_cut_sweeps,0
+uaru_fec_eco,bench_carry_hold_undone_positions,3
+uaru_fec_eco,bench_cut_sweeps,0
+uaru_fec_eco,bench_end_wait_spills,6
+uaru_fec_eco,bench_ingest_stall_worst,2491
+uaru_fec_eco,bench_malformed_counted,255
+uaru_fec_eco,bench_rejected_decodes,10619
+uaru_fec_eco,bench_repeated_positions,1394
+uaru_fec_eco,bench_retire_stalls,6
+uaru_fec_eco,bench_threshold_rejected_decodes,3389
+uaru_fec_eco,bench_undone_positions,12
+uaru_fec_eco,cell_area_um2,9871.21
+uaru_fec_eco,core_area_um2,35076.1
+uaru_fec_eco,die_area_um2,35907
+uaru_fec_eco,excepted_endpoints,18
+uaru_fec_eco,exceptions,15
+uaru_fec_eco,hold_slack_ns,0.011756
+uaru_fec_eco,max_delays_ns,1
+uaru_fec_eco,period_ns,1
+uaru_fec_eco,power_mw,98.5408
+uaru_fec_eco,setup_slack_ns,0.121061
+uaru_fec_eco,synth_cells,58430
+uaru_fec_eco,timed_endpoints,65536
+uaru_fec_eco,wire_length_um,486690
+uaru_fec_eco_1g1,bench_bist_cycles,5272
+uaru_fec_eco_1g1,bench_block_cycles,2506
+uaru_fec_eco_1g1,bench_block_cycles_least,2287
+uaru_fec_eco_1g1,bench_block_cycles_worst,2725
+uaru_fec_eco_1g1,bench_busy_end_ns,33684
+uaru_fec_eco_1g1,bench_busy_ingest_pct,0
+uaru_fec_eco_1g1,bench_busy_resident,6
+uaru_fec_eco_1g1,bench_busy_retire_pct,52
+uaru_fec_eco_1g1,bench_busy_start_ns,32320
+uaru_fec_eco_1g1,bench_capped_cut_sweeps,0
+uaru_fec_eco_1g1,bench_carry_hold_undone_positions,3
+uaru_fec_eco_1g1,bench_cut_sweeps,0
+uaru_fec_eco_1g1,bench_end_wait_spills,6
+uaru_fec_eco_1g1,bench_ingest_stall_worst,2491
+uaru_fec_eco_1g1,bench_malformed_counted,255
+uaru_fec_eco_1g1,bench_rejected_decodes,10619
+uaru_fec_eco_1g1,bench_repeated_positions,1394
+uaru_fec_eco_1g1,bench_retire_stalls,6
+uaru_fec_eco_1g1,bench_threshold_rejected_decodes,3389
+uaru_fec_eco_1g1,bench_undone_positions,12
+uaru_fec_eco_1g1,cell_area_um2,9871.21
+uaru_fec_eco_1g1,core_area_um2,35076.1
+uaru_fec_eco_1g1,die_area_um2,35907
+uaru_fec_eco_1g1,excepted_endpoints,18
+uaru_fec_eco_1g1,exceptions,15
+uaru_fec_eco_1g1,hold_slack_ns,0.011756
+uaru_fec_eco_1g1,max_delays_ns,0.909
+uaru_fec_eco_1g1,period_ns,0.909
+uaru_fec_eco_1g1,power_mw,103.965
+uaru_fec_eco_1g1,setup_slack_ns,0.030061
+uaru_fec_eco_1g1,synth_cells,58430
+uaru_fec_eco_1g1,timed_endpoints,65536
+uaru_fec_eco_1g1,wire_length_um,486690

@@ -11,74 +11,89 @@ component by read-modify-write, and streams the flips to the frame buffer. It is
 
 ![layout](doc/layout.png)
 
-## Release 1.2
+## Release 1.3
 
-**Release 1.2 is commit 3862de9.** It adds spare cells to the base layers and
-a metal-only ECO flow, with the RTL still frozen at commit 906c20b, the same
-outline and both speed grades signed off on one database. 59 clusters of
-spare cells (1,046 cells, 114.8 um2) stand on a grid over the standard-cell
-area, and `make metal-eco ECO=eco/NAME` makes a fix on the routed release
-database by changing connections alone. A trial fix that is not released
-shows the flow (run 27). Its release notes are the section Release 1.2 of
-[`doc/release.rst`](doc/release.rst), and its release run is run 28
-(`runs/28_release_1g2.rst`).
+**Release 1.3 is the commit that adds this section**, named in the commit after it. It is release 1.2's database with one
+metal-only fix: a decoding failure at the end of a stream, traced to the
+flush rule of the specification, is fixed in the specification, the
+reference model and the RTL, and the RTL change is made on release 1.2's
+routed database from four spare cells of cluster c05 and new wires on M2 to
+M7. The outline, floorplan, placement, clock tree, ports and every layer
+below M1 are release 1.2's, held to a committed digest of its base layers
+(`eco/release_1g2.digest`). The release notes are section Release 1.3 of
+[`doc/release.rst`](doc/release.rst), the fix's record is run 29
+(`runs/29_flush_fix.rst`) and the release run is run 30
+(`runs/30_release_1g3.rst`).
 
-Its release run is run 28: in a clean clone of 3862de9 with `build/` linked to an empty folder, `make signoff THREADS=8` (71.7 min, both grades SIGNOFF PASS with 31 checks and every own check passing), then `signoff run signoff/uaru_fec.toml --release` and `signoff run signoff/uaru_fec_1g1.toml --release`, run side by side at `-j 7` (38 min each). Both gave **SIGNOFF PASS under the release bars**, 31 checks each, with `lock`, `record` (35 figures) and `faults` (27) judged and `frozen`, `antenna` and `levels` not applicable with the sign-off's reasons. Nothing is open.
+The failure. Release 1.2 failed the testbench run `threshold_flush` at 42 of
+the generator seeds 2 to 201: rows of the last two blocks stayed wrong. At a
+flush, release 1.2 swept only the final boundary and the newest one's
+deferred sweep, so the final boundary took both final sweeps with no sweep
+of its successor between them, and a chain of decodes that still needed the
+two in turn was cut off. The reference model had the same rule. Now every
+ACTIVE boundary is swept in each phase of its parity during a flush, and no
+boundary is made final while a carry-in waits, runs or has just set the next
+phase's parity (verification document, section Flush sweeps). Blocks of
+release 1.2 avoid the failure when the syndrome generator sends one zero
+block before each flush (integration notes).
+
+Its release run is run 30, from a clean clone of the release commit with `build/` linked to a new empty folder: `make signoff THREADS=8`, then `signoff run --release` for `signoff/uaru_fec_eco.toml` and `signoff/uaru_fec_eco_1g1.toml`, one after the other. Its record is added in the commit after the release commit. Run 29 built the same database and signed off both grades with `--record`; every check passed but `rebuilt`, because the committed views were still release 1.2's.
 
 | grade | configuration | verdict | setup at SS | hold at FF | power |
 |---|---|---|---|---|---|
-| 1.0 GHz | `signoff/uaru_fec.toml` | SIGNOFF PASS, release bars | +121.1 ps | +11.8 ps | 98.5 mW |
-| 1.1 GHz | `signoff/uaru_fec_1g1.toml` | SIGNOFF PASS, release bars | +30.1 ps | +11.8 ps | 104.0 mW |
+| 1.0 GHz | `signoff/uaru_fec_eco.toml` | run 29: 29 of 30 judged checks pass (not `rebuilt`) | +121.1 ps | +11.8 ps | 98.5 mW |
+| 1.1 GHz | `signoff/uaru_fec_eco_1g1.toml` | run 29: 29 of 30 judged checks pass (not `rebuilt`) | +30.1 ps | +11.8 ps | 104.0 mW |
 
-The figures in this README come from run 26 (`runs/26_spare_cells.rst`), the
-spare-cell database with key 66df74a356af, built at commit dcebbb1 and
-recorded at 3862de9.
+The figures in this README come from run 29, the fix's database with key
+395898edfd24, built at commit 4663a2a, unless a row names another run.
 
-**Release 1.1 is commit bd376a1** (run 25) and **release 1.0 is commit
-ed67a86** (run 23). Each stays buildable from its commit:
+Release 1.2 is commit 3862de9 (run 28), **release 1.1 is commit bd376a1**
+(run 25) and **release 1.0 is commit ed67a86** (run 23). Each stays
+buildable from its commit:
 
-    git clone REPOSITORY uaru-1.1 && cd uaru-1.1 && git checkout bd376a1
+    git clone REPOSITORY uaru-1.2 && cd uaru-1.2 && git checkout 3862de9
     ln -s /var/cache/EMPTY_FOLDER build
     make signoff THREADS=8
     signoff run signoff/uaru_fec.toml --release -j 8
     signoff run signoff/uaru_fec_1g1.toml --release -j 8
 
-and for release 1.0 the same with `ed67a86` and the first configuration
-alone.
+and the same with `bd376a1` for release 1.1, and with `ed67a86` and the first
+configuration alone for release 1.0. Release 1.3 is built the same way from
+its commit with `signoff/uaru_fec_eco.toml` and `signoff/uaru_fec_eco_1g1.toml`.
 
-![Signal routing of the final database, one panel per metal layer from M2 to M7](doc/layout_routed.png)
+![Signal routing of release 1.2's database, which the fix changes in 14 nets, one panel per metal layer from M2 to M7](doc/layout_routed.png)
 
 ## Targets and results
 
-Both grades are judged on one database (run 26). Where the two grades differ
-the 1.1 GHz figure follows the 1.0 GHz one.
+Both grades are judged on one database, the fix's (run 29). Where the two
+grades differ the 1.1 GHz figure follows the 1.0 GHz one.
 
-| target | specification | measured (run 26) | from |
+| target | specification | measured (run 29) | from |
 |---|---|---|---|
 | clock | 1.0 and 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +121.1 ps at 1.0 GHz, +30.1 ps at 1.1 GHz (aim +10) | sign-off `slack` |
 | hold | at FF too, 8 ps uncertainty, every mode; at least 6 ps, aim 10 | +11.8 ps at FF | sign-off `slack` |
-| modes | func, shift, capture at both corners | all pass, 54 of 54 items in each grade | sign-off `slack`, `sdc`, `constrained` |
-| clock insertion from `clk` | at most 350 ps | 323.9 ps (release 1.1: 311.2) | `make clock-check` |
-| insertion through the shift divider | at most 420 ps | 346.5 ps (331.3) | `make clock-check` |
+| modes | func, shift, capture at both corners | all pass in each grade | sign-off `slack`, `sdc`, `constrained` |
+| clock insertion from `clk` | at most 350 ps | 323.9 ps | `make clock-check` |
+| insertion through the shift divider | at most 420 ps | 346.5 ps | `make clock-check` |
 | skew | at most 80 ps | 41.0 ps (`clk`), 31.2 ps (shift) | `make clock-check` |
 | outline | 232.092 x 154.710 um, 51 to 53% | 35,907.0 um2, 52.3% of the design's own cells, 52.7% with the spares | sign-off `placement`, `goals`, `make check-outline-final` |
-| spare cells | about 1% of the standard-cell area, a cluster within about 20 um of every cell | 59 clusters, 1,046 cells, 114.8 um2 (1.18%), farthest cell 15.2 um | `make spare-check`, `handoff/spare_cells.rpt` |
+| base layers | release 1.2's, for a metal-only fix | every layer below M1 and every instance equal to the committed digest; 0 cells added, removed, moved or resized | `make metal-eco-base`, sign-off `frozen` |
+| spare cells | about 1% of the standard-cell area, a cluster within about 20 um of every cell | 59 clusters, 1,046 cells, 114.8 um2 (1.18%), farthest cell 15.2 um; 4 used by the fix, all in c05 | `make spare-check`, `handoff/spare_cells.rpt` |
 | layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
-| Vt mix | SLVT at most 35% of cells | 10.2% (release 1.1: 4.8%), leakage 1.725 mW at TT (1.685) | `make vt-mix`, sign-off `power` |
-| scan | 16 chains, four per group, within 5% | 647 to 656 flops, the 59 spare flops included | `make check-floorplan`, `make scan-shift` |
-| no unknown control output after reset | four-state simulation | none | `make x-check` |
+| Vt mix | SLVT at most 35% of cells | 10.2%, leakage 1.725 mW at TT | `make vt-mix`, sign-off `power` |
+| scan | 16 chains, four per group, within 5% | 647 to 656 flops, the 59 spare flops included, shifting on the fix's netlist | `make check-floorplan`, `make scan-shift` |
+| no unknown control output after reset | four-state simulation | none, on the patched RTL and its synthesis | `make x-check` |
 | IR, shift | 3% per rail with the chain-shift activity | 0.35% VDD, 0.40% VSS (estimate) | `make shift-ir` |
 | IR, functional | 2.4% at the workload's busiest window | 1.24% / 1.51% at 98.5 mW (1.0 GHz), 1.30% / 1.59% at 104.0 mW (1.1 GHz), VDD / VSS (estimates) | sign-off `ir` |
 | decoding threshold | within 2% of the record without limit (0.00440) | 0.0045000 in the order as built (run 22, not remade) | reference model |
 | throughput | a boundary every 2,560 cycles at the threshold workload | 2,506, 2,485 and 2,560 mean for seeds 21, 22 and 24; 2,770 worst | testbench `workload`, sign-off `goals` |
 | ingest stall | (for the syndrome generator) | 2,491 cycles at most with `ing_ready` low (seed 21) | sign-off `bench` |
-| cells | about 50,000 | 58,582 synthesized, 68,737 placed | sign-off `size`, `placement` |
-| function | testbench, coverage, mutants, netlists | 27 runs in 12 entries pass; 100% lines and branches; 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
-| generator seeds 2 to 9 | (outside sign-off) | 94 of 96 runs pass; `threshold_flush` fails at seeds 3 and 5 | `make bench-seeds` |
-| equivalence, DRC, LVS, hand-off views | | pass | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt` |
-| metal-only ECO | base layers unchanged, equal to the changed RTL, different from the old | trial (run 27): every layer below M1 unchanged, no cell moved, equal to the changed RTL and different from the old (at `ing_ready`); timing, DRC, LVS, electrical and frozen pass at both grades with `--only` | run 27 |
-| planted faults of the own checks | each fails its check | 27 of 27 fail their check, in each release run | sign-off `faults` |
-| figures against the committed record | within 2% | 35 of 35 in each grade | sign-off `record` |
+| cells | about 50,000 | 58,582 synthesized (release 1.2), 68,737 placed | sign-off `size`, `placement` |
+| function | testbench, coverage, mutants, netlists | every run of the 12 entries passes, on the RTL and the fix's netlist; 100% lines and branches; 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
+| generator seeds 1 to 201 | (outside sign-off) | 2,412 of 2,412 runs pass (release 1.2: 42 of 2,400 fail, all `threshold_flush`) | `make bench-seeds` |
+| equivalence, DRC, LVS, hand-off views | | pass; the ECO netlist equal to the patched RTL and different from release 1.2's netlist; the 4 DRC windows with changed shapes drawn | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt`, `make metal-eco-equiv`, `metal-eco-differs` |
+| planted faults of the own checks | each fails its check | the 10 faults of a plain run fail their check in run 29; the 21 of a release run are judged in run 30 | sign-off `faults` |
+| figures against the committed record | within 2% | recorded by run 29 (33 figures in each grade), judged in run 30 | sign-off `record` |
 
 IR figures are estimates, because they rest on an assumed SRAM power of
 3.5 mW per macro accessed every cycle (release notes, Power and leakage).
@@ -91,6 +106,8 @@ the block period is the testbench's workload case at the rate of each run.
 
 | run | what | verdict | setup | hold | block period | die um2 |
 |---|---|---|---|---|---|---|
+| 30 | release run of release 1.3: `make signoff`, then `--release` for both grades, clean clone | see `runs/30_release_1g3.rst` | | | | 35,907.0 |
+| 29 | the flush fix as a metal-only ECO, both grades recorded | both grades pass every check but `rebuilt` (the committed views were release 1.2's until the views of run 29 were committed) | +121.1 ps (1.0 GHz), +30.1 ps (1.1 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
 | 28 | release run of release 1.2: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
 | 27 | trial metal-only ECO, not released | SIGNOFF PARTIAL at both grades (`--only` timing, drc, lvs, electrical, frozen: 11 of 11 pass) | +29.3 ps (1.1 GHz), +120.3 ps (1.0 GHz) | +11.8 ps | (not run) | 35,907.0 |
 | 26 | spare cells, both grades | SIGNOFF PASS at both grades | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
@@ -100,43 +117,48 @@ the block period is the testbench's workload case at the rate of each run.
 
 ## What is closed and what is open
 
-Closed: spare cells in the base layers at both grades with every target of
-release 1.1 held; the metal-only ECO stage with its base check and both
-equivalence checks, each seen to fail on bad inputs; the 1.1 GHz grade with
-setup +30.1 ps at 909 ps and hold +11.8 ps at FF; the block period at the
-threshold workload on three seeds, the worst 2,560 cycles against 2,560; the
-fixed outline at 52.3%; the whole sign-off of both grades in every mode at
-both corners; the project's own checks; the hand-off views.
+Closed in release 1.3: the `threshold_flush` miss, traced to the flush rule
+of the specification and fixed in it, in the reference model and in the RTL
+as a metal-only ECO of release 1.2 (every seed from 1 to 201 passes); the
+directed cases `flush_chain`, `break_chain`, `short_chain` and
+`short_chain_late` in the sign-off bench; the model's flush errors (0 of 49
+streams in every order but one study order); the committed digest of the
+base layers (design review S49); the workaround for release 1.2 blocks; the
+whole sign-off of both grades on the fix's database, with every target of
+release 1.2 held.
 
 Open, and weaknesses that stay listed:
 
-* `threshold_flush` fails at generator seeds 2 to 9 for seeds 3 and 5 (a
-  chain of block 010A is left unfinished; verification document, section
-  Generator seeds). The cause is not traced, the sign-off bench runs seed 1
-  only, and the design and testbench were not changed for it.
+* The fix changed twice after reviews found cases that its first forms left
+  (design review S52 and S55). The last review showed no fault, but no
+  committed assertion checks that a final boundary's successor is swept
+  between its final sweeps; only reviews' monitors in copies of the bench
+  did.
+* At a flush the end records' rejected counts count every skipped phase
+  again (S56), and a cap admission in a phase that sweeps the oldest
+  boundary can give it two final sweeps in a row (S57, release 1.2
+  behaviour, not reached in any run).
 * The aim of 2,432 cycles (5% in hand) is missed: 2,506 mean on the
   workload case, and the case of seed 24 runs at 2,560, the limit itself.
-* The base check compares an ECO with the release layout rebuilt in the
-  same build, not with a committed digest of the masks (design review S49).
-* The trial ECO (run 27) was not simulated: only equivalence shows its
-  behaviour. Its wires add three DRC markers of rules that the deck does not
-  judge, and its changed shapes lie in 13 DRC windows, of which the draw
-  checked 6.
 * Three mutants survive within the bars of the mutants check (verification
   plan).
-* SLVT rose from 4.8% to 10.2% of the cells with the delay cells in hold
-  repair, at 2.4% more leakage. Clock insertion rose by 12.7 ps and skew by
-  8.1 ps with the spare flops, all inside their limits.
-* At a flush at the threshold rate the reference model still leaves errors
-  in 5 of 49 streams, in the order as built.
+* SLVT stays at 10.2% (release 1.1: 4.8%), since Vt layers are base layers;
+  the release notes say which repair steps left the SLVT cells.
+* The sign-off bench runs seed 1 only, and no seed sweep ran on the
+  netlists.
 * The hand-off arc check failed on a trial database in run 21 on one
   `ing_valid` arc; the cause was not found.
 * The sign-off's layout checks leave out the SRAM's inside (no layout, a
   black box), devices (the kit has no LVS deck), antennas (no rules), and
-  part of the die in DRC: each draw checks 77 of the 384 windows, and the
-  release 1.1 layout's 74 windows that no probed seed reached were not
-  checked on the new layout either. The SRAM has a typical view only, so
+  part of the die in DRC: each draw checks 77 of the 384 windows. The four
+  windows that hold the fix's shapes were each checked by a draw (seeds 1
+  and 3 beside the release run's own), and the fix's new M5 to M6 vias add
+  markers of a stock rule that the deck does not judge (V5.M6.AUX.2); the
+  rest of the die has the coverage of release 1.1's draws. The SRAM has a typical view only, so
   its paths and the functional IR are estimates.
+* The model's flush opens with the newest boundary's parity, the RTL's with
+  whichever comes next, so the two differ in the order of the first flush
+  phases (reference model document).
 
 ## Building and testing
 
@@ -145,8 +167,8 @@ The test command, which CI runs from a clean checkout, is:
     bash .ci/run
 
 It runs `make ci`: sign-off's lock, design, bench, coverage and mutant checks
-of the 1.0 GHz configuration (the 1.1 GHz bench runs only in `make
-signoff`), then the
+of release 1.3's 1.0 GHz configuration on the patched RTL (the 1.1 GHz bench
+runs only in `make signoff`), and beside them the
 flow through detailed placement with its planted faults, the floorplan and scan
 target check, the scan shift simulation, equivalence of the placed netlist with
 the RTL, sign-off's early check of the constraints on the placed design at
@@ -165,7 +187,7 @@ Other targets:
 | `make signoff` | everything to the GDS, then the whole sign-off of both grades, one after the other, and the project's own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`) |
 | `make spare-report` | the spare-cell report of the final database, with the spare check |
 | `make metal-eco ECO=eco/NAME` | a metal-only fix on the routed release database; `metal-eco-base`, `metal-eco-equiv`, `metal-eco-differs` and `metal-eco-faults` are its checks |
-| `make bench-seeds` | every sign-off bench entry at generator seeds 2 to 9 |
+| `make bench-seeds` | every bench entry of `design.json` at generator seeds 2 to 9 (`BENCH_SEEDS`) |
 | `make grade-design` | writes `design_1g1.json`, the 1.1 GHz grade's design description, from `design.json` |
 | `make flow-recheck` | the flow from the synthesized netlist through scan stitching in a build of its own, for the planted faults |
 | `make model`, `make cases` | the protocol models (outside CI), the reference model's test cases |
@@ -178,15 +200,17 @@ kit is ASAP7 with its fakeram macros as the OpenROAD flow scripts install it.
 
 ## Hand-off
 
-`make handoff` makes the views that the chip team takes from the ECO database
-that `make backend` leaves, into `build/handoff`, and checks them: the
+`make handoff` makes the views that the chip team takes from the fix's
+database that `make metal-eco` leaves (release 1.2's routed database with
+`eco/flush_sweep`), into `build/handoff`, and checks them: the
 constraints must time every port path as the project's own do, and 168 arcs
 of the timing models must match the block's own timing of the same paths.
 `make signoff` makes them first. The abstract, the timing models and the
 constraints are also committed in `handoff/`, and each view names the run and
 commit of its database, which `handoff/source.txt` records. The views in
-`handoff/` are those of the database with key 66df74a356af, run 26's layout
-built at commit dcebbb1; they name run 26 and that commit. The constraints are written for both grades, the other
+`handoff/` are those of the fix's database with key 395898edfd24, built at
+commit 4663a2a in run 29; they name run 29 and that commit. The spare
+report marks the four spares that the fix uses. The constraints are written for both grades, the other
 views once.
 
 | view | file in `build/handoff` | committed in `handoff/` |
