@@ -469,8 +469,14 @@ M7    1              V6    2
 
 The counts are polygons of the XOR between the two GDS files, from the base
 check of run 29. M8, M9 and V7, V8 are unchanged. The fix uses four spare
-cells of cluster c05 (an OR2, an AO22, a NAND2 and an inverter), and the
-release notes give how it was checked.
+cells of cluster c05 (an OR2, an AO22, a NAND2 and an inverter). It was
+checked by the equivalence checker (the ECO netlist equal to the patched RTL
+and different from release 1.2's netlist), by the base check against the
+digest, by the sign-off of both grades on the fixed database, whose bench
+and gate-level runs include the directed flush cases, by DRC draws over
+every window that holds a changed shape, and by the testbench's twelve
+entries at generator seeds 1 to 201 on the patched RTL (release notes,
+section Release 1.3).
 
 Known limits
 ------------

@@ -12,8 +12,7 @@ Release 1.3 fixes a decoding failure of release 1.2 at the end of a stream
 as a metal-only change of release 1.2's masks. The outline, floorplan,
 placement, clock tree, ports and every layer below M1 are release 1.2's,
 and the RTL change is the patch ``eco/flush_sweep/rtl.patch`` on the RTL
-frozen for release 1.2. The release commit is the one that adds this
-section, and the commit after it names it. Its release run is
+frozen for release 1.2. The release commit is ab2e481. Its release run is
 run 30 (``runs/30_release_1g3.rst``), and the figures below are run 29's,
 whose database run 30 rebuilt (``runs/29_flush_fix.rst``).
 
@@ -120,7 +119,7 @@ databases.
 Rebuilding
 ^^^^^^^^^^
 
-From a clean checkout of the release commit with ``build/`` linked to an empty
+From a clean checkout of commit ab2e481 with ``build/`` linked to an empty
 folder, on 8 threads::
 
     make signoff THREADS=8
@@ -129,7 +128,10 @@ folder, on 8 threads::
 
 ``make signoff`` builds release 1.2's base, holds it to the committed
 digest, makes the fix with ``make metal-eco``, checks it and signs it off at
-both grades. Run 30 gives the times.
+both grades. In run 30 ``make signoff`` took 58.7 minutes with
+``SIGNOFF_JOBS=12``, and each release run 21.9 minutes at ``-j 12``, one
+after the other. Both gave SIGNOFF PASS under the release bars with
+``lock``, ``record`` (35 figures), ``faults`` (29) and ``frozen`` judged.
 
 Known limits
 ^^^^^^^^^^^^

@@ -13,7 +13,7 @@ component by read-modify-write, and streams the flips to the frame buffer. It is
 
 ## Release 1.3
 
-**Release 1.3 is the commit that adds this section**, named in the commit after it. It is release 1.2's database with one
+**Release 1.3 is commit ab2e481.** It is release 1.2's database with one
 metal-only fix: a decoding failure at the end of a stream, traced to the
 flush rule of the specification, is fixed in the specification, the
 reference model and the RTL, and the RTL change is made on release 1.2's
@@ -37,12 +37,12 @@ phase's parity (verification document, section Flush sweeps). Blocks of
 release 1.2 avoid the failure when the syndrome generator sends one zero
 block before each flush (integration notes).
 
-Its release run is run 30, from a clean clone of the release commit with `build/` linked to a new empty folder: `make signoff THREADS=8`, then `signoff run --release` for `signoff/uaru_fec_eco.toml` and `signoff/uaru_fec_eco_1g1.toml`, one after the other. Its record is added in the commit after the release commit. Run 29 built the same database and signed off both grades with `--record`; every check passed but `rebuilt`, because the committed views were still release 1.2's.
+Its release run is run 30: in a clean clone of ab2e481 with `build/` linked to a new empty folder, `make signoff THREADS=8 SIGNOFF_JOBS=12` (58.7 min: release 1.2's base rebuilt and held to the digest, the fix made and checked, both grades SIGNOFF PASS with 32 checks and every own check passing), then `signoff run signoff/uaru_fec_eco.toml --release -j 12` and `signoff run signoff/uaru_fec_eco_1g1.toml --release -j 12`, one after the other (21.9 min each). Both gave **SIGNOFF PASS under the release bars**, 32 checks each, with `lock`, `record` (35 figures), `faults` (29) and `frozen` (0 changes against release 1.2) judged, and `antenna` and `levels` not applicable with the sign-off's reasons. Nothing is open.
 
 | grade | configuration | verdict | setup at SS | hold at FF | power |
 |---|---|---|---|---|---|
-| 1.0 GHz | `signoff/uaru_fec_eco.toml` | run 29: 29 of 30 judged checks pass (not `rebuilt`) | +121.1 ps | +11.8 ps | 98.5 mW |
-| 1.1 GHz | `signoff/uaru_fec_eco_1g1.toml` | run 29: 29 of 30 judged checks pass (not `rebuilt`) | +30.1 ps | +11.8 ps | 104.0 mW |
+| 1.0 GHz | `signoff/uaru_fec_eco.toml` | SIGNOFF PASS, release bars | +121.1 ps | +11.8 ps | 98.5 mW |
+| 1.1 GHz | `signoff/uaru_fec_eco_1g1.toml` | SIGNOFF PASS, release bars | +30.1 ps | +11.8 ps | 104.0 mW |
 
 The figures in this README come from run 29, the fix's database with key
 395898edfd24, built at commit 4663a2a, unless a row names another run.
@@ -92,8 +92,8 @@ grades differ the 1.1 GHz figure follows the 1.0 GHz one.
 | function | testbench, coverage, mutants, netlists | every run of the 12 entries passes, on the RTL and the fix's netlist; 100% lines and branches; 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
 | generator seeds 1 to 201 | (outside sign-off) | 2,412 of 2,412 runs pass (release 1.2: 42 of 2,400 fail, all `threshold_flush`) | `make bench-seeds` |
 | equivalence, DRC, LVS, hand-off views | | pass; the ECO netlist equal to the patched RTL and different from release 1.2's netlist; the 4 DRC windows with changed shapes drawn | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt`, `make metal-eco-equiv`, `metal-eco-differs` |
-| planted faults of the own checks | each fails its check | the 10 faults of a plain run fail their check in run 29; the 21 of a release run are judged in run 30 | sign-off `faults` |
-| figures against the committed record | within 2% | recorded by run 29 (33 figures in each grade), judged in run 30 | sign-off `record` |
+| planted faults of the own checks | each fails its check | 29 of 29 fail their check, in each release run | sign-off `faults` |
+| figures against the committed record | within 2% | 35 of 35 in each grade (run 30) | sign-off `record` |
 
 IR figures are estimates, because they rest on an assumed SRAM power of
 3.5 mW per macro accessed every cycle (release notes, Power and leakage).
@@ -106,7 +106,7 @@ the block period is the testbench's workload case at the rate of each run.
 
 | run | what | verdict | setup | hold | block period | die um2 |
 |---|---|---|---|---|---|---|
-| 30 | release run of release 1.3: `make signoff`, then `--release` for both grades, clean clone | see `runs/30_release_1g3.rst` | | | | 35,907.0 |
+| 30 | release run of release 1.3: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
 | 29 | the flush fix as a metal-only ECO, both grades recorded | both grades pass every check but `rebuilt` (the committed views were release 1.2's until the views of run 29 were committed) | +121.1 ps (1.0 GHz), +30.1 ps (1.1 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
 | 28 | release run of release 1.2: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
 | 27 | trial metal-only ECO, not released | SIGNOFF PARTIAL at both grades (`--only` timing, drc, lvs, electrical, frozen: 11 of 11 pass) | +29.3 ps (1.1 GHz), +120.3 ps (1.0 GHz) | +11.8 ps | (not run) | 35,907.0 |
