@@ -68,9 +68,9 @@
       "+test=workload",
       "+test=three_flips,diagonal,capped_workload",
       "+test=inflight,backpressure",
-      "+test=stream,threshold_flush",
+      "+test=stream,threshold_flush,flush_chain,break_chain",
       "+test=zero_block,workload +case=workload_b",
-      "+test=malformed,spill_break",
+      "+test=malformed,spill_break,short_chain,short_chain_late",
       "+test=reset,spill_reset",
       "+test=bist,spill_bist,workload +case=workload_c",
       "+test=bist +sram_stuck_bank=7 +sram_stuck_bit=31 +sram_stuck_value=1",

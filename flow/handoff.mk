@@ -216,7 +216,7 @@ handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc
 # Pictures of both rails in both workloads, from the voltages that the sign-off run and the
 # shift IR check wrote, into doc/. A copy of one voltage file with a pin 20 mV lower must stop
 # them, because its worst drop no longer equals the one that the analysis reported.
-IR_MAP_FUNC ?= $(BUILD)/signoff/uaru_fec_eco_1g1/ir
+IR_MAP_FUNC ?= $(BUILD)/signoff/uaru_fec_1g1/ir
 IR_MAP_SHIFT ?= $(BUILD)/ir/shift
 IR_MAP_ARGS = --def $(HANDOFF_BACKEND)/11_eco.def --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 

@@ -2,28 +2,8 @@
 #
 # Each --only run gets a folder of its own, because a run empties its folder first.
 
-# Release 1.3 is release 1.2's database with one metal-only fix. Its sign-off configurations read
-# the fix's database and the patched RTL, whose design descriptions scripts/eco_design.py writes.
-RELEASE_ECO := eco/flush_sweep
-RELEASE_ECO_BUILD := $(BUILD)/eco/$(notdir $(RELEASE_ECO))
-SIGNOFF_CONFIG := signoff/uaru_fec_eco.toml
+SIGNOFF_CONFIG := signoff/uaru_fec.toml
 SIGNOFF_OUT := $(BUILD)/signoff
-
-.PHONY: eco-design check-eco-design
-eco-design:
-	python3 scripts/eco_design.py --eco $(RELEASE_ECO) --rtl $(RELEASE_ECO_BUILD)/rtl --out design_eco.json
-	python3 scripts/grade_design.py --source design_eco.json --period-ns $(GRADE_1G1_PERIOD_NS) --out design_eco_1g1.json
-
-check-eco-design:
-	python3 scripts/eco_design.py --eco $(RELEASE_ECO) --rtl $(RELEASE_ECO_BUILD)/rtl --out design_eco.json --check
-	python3 scripts/grade_design.py --source design_eco.json --period-ns $(GRADE_1G1_PERIOD_NS) --out design_eco_1g1.json --check
-	@mkdir -p $(BUILD)/grade
-	@sed 's/"+test=zero_block,workload +case=workload_b"/"+test=zero_block,stream"/' design.json > $(BUILD)/grade/changed.json
-	@if python3 scripts/eco_design.py --source $(BUILD)/grade/changed.json --eco $(RELEASE_ECO) --rtl $(RELEASE_ECO_BUILD)/rtl \
-	    --out design_eco.json --check > $(BUILD)/grade/eco_stale.log 2>&1; then \
-	    echo "the ECO description check passed a changed design.json"; exit 1; fi
-	@grep -q 'is stale' $(BUILD)/grade/eco_stale.log || { cat $(BUILD)/grade/eco_stale.log; exit 1; }
-	@echo "ECO description check: a changed design.json fails it"
 
 .PHONY: signoff-function signoff signoff-early ci grade-design check-grade-design
 
@@ -43,7 +23,7 @@ check-grade-design:
 	@grep -q 'is stale' $(BUILD)/grade/stale.log || { cat $(BUILD)/grade/stale.log; exit 1; }
 	@echo "grade check: a description of a changed design.json fails it"
 
-signoff-function: $(RELEASE_ECO_BUILD)/rtl/patched
+signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 # The whole sign-off and the project's own checks, after every stage to the GDS. SIGNOFF_RECORD=1
@@ -51,7 +31,7 @@ signoff-function: $(RELEASE_ECO_BUILD)/rtl/patched
 SIGNOFF_RECORD ?= 0
 SIGNOFF_JOBS ?= $(THREADS)
 signoff: backend
-	@bash scripts/signoff_all.sh $(THREADS) $(RELEASE_ECO) $(SIGNOFF_RECORD) $(SIGNOFF_JOBS)
+	@bash scripts/signoff_all.sh $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_JOBS)
 
 # The CI sequence: every step runs, one line each, then the count.
 ci:
