@@ -22,6 +22,8 @@ include tools/tools.mk
 -include murphi/murphi.mk
 -include tb/bench.mk
 -include tests/tests.mk
+-include tests/account.mk
+-include tests/sample.mk
 -include flow/flow.mk
 -include flow/outline.mk
 -include tools/backend.mk

@@ -43,6 +43,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 28 release 1.2              release run     +28.4    0         +11.8     0 (34)     0     18,475       68,737
 29 flush fix, metal ECO     metal ECO, GDS  +28.4    0         +11.8     not read   0     18,475       68,737
 30 release 1.3              release run     +28.4    0         +11.8     not read   0     18,475       68,737
+31 unfiltered sample        testbench       --       --        --        --         --    --           --
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -102,4 +103,7 @@ timing, DRC, LVS and frozen checks. Run 28 is release 1.2's release run, on
 the same database as run 26, in a clean clone of the release commit. Run 29 is the flush fix, a metal-only ECO on release 1.2's database with
 the stage's own timing at 909 ps as for run 27, and both grades signed off
 and recorded. Run 30 is release 1.3's release run, which rebuilt run 29's
-database in a clean clone of the release commit.
+database in a clean clone of the release commit. Run 31 measures the block
+period of release 1.3's RTL on an unfiltered sample of 100 workload draws
+and accounts for the cycles of an epoch. It ran the testbench only, so its
+row has no flow figures.
