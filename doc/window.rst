@@ -33,7 +33,8 @@ Sweep phases
 Sweeps run in phases. In a phase only ACTIVE slots of one parity are swept,
 and phases alternate between even and odd slots, except at the two points
 that section Epoch rules gives (the first phase of an epoch and the first
-phase after a carry-in). A slot is swept in a phase of its parity while it
+phase after a carry-in). One slot of the other parity can also join the
+phase that follows the carry-in target's (rule 5 of Epoch rules). A slot is swept in a phase of its parity while it
 owes sweeps to the epoch, while it is the final boundary and owes final
 sweeps, or while a flush runs. A slot whose words have not changed since its last sweep is counted
 as swept without being read (section Epoch rules). A phase ends only when every
@@ -137,8 +138,11 @@ the reference model.
 The records wait in a buffer of eight entries. A read is issued only while
 the records in the buffer, the reads in flight and the read in the request
 register leave a free entry, so a record is never refused for want of room
-and no read is reissued for it. Only a read that the bank refuses (port
-taken or in-flight hit) is issued again, together with the reads behind it.
+and no read is reissued for it. A read is not sent to a bank whose port is
+taken in the next cycle by the write of an RMW, because the bank would refuse
+it. It waits one cycle in the carry-in's request register instead. Only a
+read that the bank still refuses (an in-flight hit) is issued again,
+together with the reads behind it.
 
 Each bank of j+1 has its own post port. A port walks the buffer in
 component order, posts the entries of its bank parity one per cycle while
@@ -154,7 +158,7 @@ Epoch rules
 -----------
 
 Each epoch is one admission, one ingest, one carry-in and the sweeps that
-the window owes. Four rules set their order.
+the window owes. Five rules set their order.
 
 1. The carry-in target owes one sweep in the epoch of its carry-in. Its
    second sweep opens the next epoch, where the same boundary is the
@@ -172,6 +176,11 @@ the window owes. Four rules set their order.
 4. A slot with no write into its banks since its last sweep (crossing update,
    carry-in update or ingest), whose carried and zero-start flags are also
    unchanged, is counted as swept without being read.
+5. The phase that rule 3 gives sweeps only the target, the source's
+   predecessor and the final boundary if it has that parity. Any other
+   boundary of that parity that owes a sweep joins the next phase, which
+   has the source's parity, when neither of its neighbours is swept there.
+   Outside a flush this is the boundary three before the source.
 
 Rule 4 changes no decode. Each committed word holds a zero syndrome, which
 is never decoded, and every other word of the slot was rejected in the last
@@ -193,14 +202,23 @@ and a later phase of j's parity sweeps j again. The next epoch opens with
 j+1's second sweep, and from there both owe two sweeps an epoch in phases of
 alternating parity.
 
+Rule 5 changes no decode either. The boundary that it moves has no
+neighbour swept in the target's phase or in the next one, so its sweep
+reads the same words a phase later, and its crossing updates still reach
+both neighbours before their next sweep. It takes the source's phase,
+where the source alone leaves two of the four units idle, and leaves the
+target's phase, which is on the epoch's longest chain (section Timing of the
+carry-in and the epoch).
+
 Rules 2 and 3 can give two phases of the same parity in a row. A slot that
 the first of them swept is then unchanged in the second, so rule 4 counts it
 as swept without reads. This sweep adds no decode, and the two phases act as
 one. In the workload run an epoch has five phases. The first has the
 source's parity, and the carry-in follows the source's sweep in it. Two more
 run while the carry-in runs and sweep the other boundaries. Then comes the
-target's parity, with the target's first sweep, and last the source's
-parity, often with the source alone. Without the last rule of rule 1 the
+target's parity, with the target's first sweep and the source's
+predecessor, and last the source's parity, with the source and the boundary
+that rule 5 moves. Without the last rule of rule 1 the
 source could spend both its sweeps before its carry-in, when a neighbour had
 changed it after the first phase, and a flush then left errors in the last
 shared blocks (testbench run ``threshold_flush``). Before these rules the target's second
@@ -221,9 +239,10 @@ is the source, so the first phase sweeps the even slots 2, 4 and 0, that is
 six boundaries, and this is its first final sweep. The carry-in from 24 into
 25 in slot 1 starts once 24's halves of the phase are written and the ingest
 is done. The phases that run while the carry-in runs leave out slots 0 and
-1. Once the carry-in has ended, the next phase sweeps the odd slots with 25,
-and the epoch ends when 21, 22, 23 and 24 have their second sweep and 25 its
-first.
+1. Once the carry-in has ended, the next phase sweeps 25 and 23 (slots 1 and
+5). 21 in slot 3 joins the last phase with 24, since 20 and 22 are not
+swept there, and the epoch ends when 21, 22, 23 and 24 have their second
+sweep and 25 its first.
 
 Record spill
 ------------
