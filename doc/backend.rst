@@ -18,6 +18,8 @@ clock tree                   ``flow/cts.tcl``           ``7_cts.odb``
 repair behind the tree       ``flow/post_cts.tcl``      ``8_post_cts.odb``
 global and detailed routing  ``flow/route.tcl``         ``9_global_route.odb``, ``9_route.odb``
 fill and final views         ``flow/finish.tcl``        ``10_final.odb``, ``.def``, ``.v``, ``.spef``
+leakage recovery             ``flow/leakage_recovery``  ``10_leakage.odb``
+                             ``.tcl``
 ECO round                    ``flow/eco.tcl``           ``11_eco.odb``, ``.def``, ``.v``, ``.spef``
 GDS merge                    ``scripts/gds_merge.py``   ``uaru_fec.gds``
 ============================ ========================== ==========================================
@@ -183,12 +185,43 @@ without a layout stops the merge. The DEF is in nanometres and the layout in
 quarter nanometres, which KLayout reports with a warning and converts
 exactly.
 
+Leakage recovery
+----------------
+
+Repair after the tree and after global routing picks SLVT cells wherever a
+path is short of slack, and many of them keep far more slack once the design
+is routed and extracted. Release 1.2 ended with 10.2% SLVT cells, against
+4.8% in release 1.1. ``flow/leakage_recovery.tcl`` therefore swaps SLVT cells
+back to their LVT twins on the finished database (``10_final.odb`` with its
+SPEF). A twin has the same footprint and pins, so nothing is placed or routed
+again, and the ECO round reads the finish stage's SPEF with the recovered
+database.
+
+Every SLVT cell is a candidate, except fill, decap and tap cells, cells that
+drive a clock net (the clock cells stay SLVT for the insertion budget) and
+``dont_touch`` cells. The candidates are sorted by the worst setup slack at
+their outputs, most first, and swapped in groups of 256. After each group the
+timer is updated incrementally and the group is held to these bars:
+
+* setup in each mode at the slow corner at least +15 ps, or what the mode had
+  if that was less,
+* hold in each mode at the fast corner no worse than before,
+* the worst slew and capacitance slack no worse than before, or not negative.
+
+A group that breaks a bar is swapped back and tried again in halves, down to
+single cells, which then stay SLVT. The 15 ps are 5 ps above the ECO round's
+margin, because the round's hold repair takes setup slack from paths that
+stand at the margin. The stage writes ``reports/leakage.rpt`` with the cell
+counts, the leakage at the slow corner and the worst slack of every scene
+before and after, and ``leakage_before.rpt`` and ``leakage_after.rpt`` in the
+format of the other summaries.
+
 ECO round
 ---------
 
 ``flow/eco.tcl`` is one round on the routed database, run even when nothing
-misses so that its report shows that. It reads ``10_final.odb`` with its
-extracted SPEF, removes the fill, opens an incremental global route, runs
+misses so that its report shows that. It reads ``10_leakage.odb`` with the
+finish stage's extracted SPEF, removes the fill, opens an incremental global route, runs
 ``repair_design`` and setup and hold repair with 10 ps of margin each,
 legalizes, fills the rows again, closes the incremental route, routes
 in detail and extracts again. ``reports/eco_before.rpt`` and
@@ -257,10 +290,13 @@ Base digest
 The release GDS that the base check reads is a rebuild, and it is the
 database that the masks were made from only while its stage key is the
 release's. If a tool version or a setting changed the rebuild, an ECO made on
-it would still pass the XOR. We therefore keep a digest of release 1.2's base
-in ``eco/release_1g2.digest``, written from the database with key
-66df74a356af, and hold both the ECO and any rebuilt release to it. The file
-is generated and is never edited by hand.
+it would still pass the XOR. We therefore keep a digest of the release's
+base and hold both the ECO and any rebuilt release to it. Release 1.2's is
+``eco/release_1g2.digest``, written from the database with key 66df74a356af,
+which release 1.3's ECO was held to. Release 2.0's will be
+``eco/release_2g0.digest``, written by ``make base-digest`` once its final
+database is accepted, and not written yet. The file is generated and is never
+edited by hand.
 
 ==================== ==========================================================
 line                 contents
@@ -284,11 +320,12 @@ to seconds on this layout. A change of hierarchy alone, such as a cell split
 in two, changes the hash although the masks are the same, so the check errs
 on the side of failing.
 
-``make base-digest`` writes the digest from ``$(BACKEND_BUILD)`` and stops
-unless that database's stage key is release 1.2's. ``make base-digest-check``
-holds the GDS and DEF in ``$(BACKEND_BUILD)`` to the committed digest and
-names every layer that differs, so the release flow runs it after the back
-end has rebuilt release 1.2. Neither target runs the back end. Its bad inputs
+``make base-digest BASE_DIGEST_KEY=KEY`` writes the digest from
+``$(BACKEND_BUILD)`` and stops unless that database's stage key starts with
+KEY, the key of the release's database. ``make base-digest-check`` holds the
+GDS and DEF in ``$(BACKEND_BUILD)`` to the committed digest and names every
+layer that differs, so the release flow runs it after the back end. Until
+release 2.0's digest is written it fails with "cannot read the digest". Neither target runs the back end. Its bad inputs
 (``make base-digest-faults``) are the rebuilt GDS with a cell moved by one
 site, an inverter swapped for a larger one, an LVT implant over an SLVT cell
 and a layer that the kit lacks, the DEF with a component moved, and a missing
@@ -297,19 +334,23 @@ in the ECO, and the LVT implant or the moved component in both the release
 and the ECO, which the XOR and the component compare pass and only the
 digest fails.
 
-The sign-off configurations ``signoff/uaru_fec_eco.toml`` and
-``uaru_fec_eco_1g1.toml`` read the ECO's files, with the same limits as the
-release and a ``[frozen]`` table that holds the base layers to the release
-DEF. Their design descriptions, ``design_eco.json`` and
+Release 1.3's sign-off configurations, ``signoff/uaru_fec_eco.toml`` and
+``uaru_fec_eco_1g1.toml`` in its commit, read the ECO's files, with the same
+limits as the release and a ``[frozen]`` table that holds the base layers to
+the release DEF. Their design descriptions, ``design_eco.json`` and
 ``design_eco_1g1.json``, are written by ``scripts/eco_design.py`` from
 ``design.json`` and the fix's ``bench.json``: the RTL is the patched copy
 that ``make metal-eco-rtl`` writes into the fix's build folder, and the
 bench entries are those that the fix changes. ``make metal-eco-database``
 links the fix's results under the back end's file names, so that the
 hand-off views and the own checks read the fixed database as they read the
-release's. ``make signoff`` of release 1.3 rebuilds release 1.2's base,
-holds it to the digest, makes and checks the fix ``RELEASE_ECO``
-(``eco/flush_sweep``) and signs off both grades on it.
+release's. ``make signoff`` of release 1.3 rebuilt release 1.2's base,
+held it to the digest, made and checked the fix ``eco/flush_sweep`` and
+signed off both grades on it. Release 2.0 takes that fix in its RTL, and its
+``make signoff`` runs the back end, holds it to release 2.0's digest, makes
+the hand-off views from ``build/backend`` and signs off both grades and the
+own checks on it. The metal-only ECO stage makes no fix unless
+``ECO=eco/NAME`` names one, and then takes ``build/backend`` as its base.
 
 The trial ECO in ``eco/trial`` is not a release. It shows the flow on a
 change of the sweep control's header admission with one spare flop, four

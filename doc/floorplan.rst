@@ -259,8 +259,25 @@ ports                                           side   layer     place
 ``scan_in``, ``scan_out``                       south  M5        the four gaps, never under a macro
 =============================================== ====== ========= ===================================
 
-The placer chooses the exact place of each pin within its region for the
-shortest wires. Pins keep at least 0.192 um (four M5 tracks) apart.
+Up to release 1.2 the pin placer chose the exact place of each pin within
+its region for the shortest wires, and kept pins at least 0.192 um (four M5
+tracks) apart. Release 2.0 takes release 1.3's place in the
+chip, so from release 2.0 on the floorplan places no pin. It reads the die,
+the rows, the tracks and every signal pin's shape from ``flow/die_1g3.def``,
+and the power grid stage draws the supply pins on M9 as before. On the RTL of
+commit 8c57530 the pin placer moved 134 of the 170 signal pins, because the
+new netlist's wires pulled them elsewhere. With the die DEF, the placed DEF of
+the same RTL holds the die, rows, tracks and all 172 pins exactly as release
+1.3 has them.
+
+``scripts/die_def.py`` writes the die DEF from release 1.3's final DEF
+(``make die-def DIE_SOURCE=...``), with the header, die area, rows, tracks and
+pins and nothing else, and notes the source's SHA-256 in its second comment
+line. ``make check-die-def DIE_SOURCE=...`` holds the committed file to what
+the generator gives, and ``make check-die-def-faults`` shows it failing on a
+copy with ``clk`` moved by one M5 track and on a missing source. The floorplan
+stops if the die DEF's die and core differ from the outline block, or if a
+port has no pin in it.
 
 Power grid
 ----------
@@ -443,6 +460,8 @@ The flow stops on any of these, in the stage that makes them:
 
 * a netlist whose cell area has moved more than 1% from the area that the
   outline was sized for (floorplan),
+* a die DEF whose die or core differs from the outline block, or that has no
+  pin for a port (floorplan),
 * a macro outside the core, off the site grid, overlapping another, or turned
   away from its channel (floorplan),
 * a supply pin of any instance not on its supply net, or a supply net in
@@ -468,7 +487,10 @@ buffers alone and repair adds inverter pairs to the chains after placement.
 
 The stop on a changed netlist has no planted case in ``make
 check-flow-faults``. It was seen to fail once, on a copy of the floorplan
-stage sized for 7,700 um2 of cells against the netlist's 7,875 um2.
+stage sized for 7,700 um2 of cells against the netlist's 7,875 um2. The two
+stops on the die DEF have no planted case either. Each was seen to fail once,
+on a copy of the die DEF with the die 0.054 um wider and on one without the
+pin of ``scan_in[0]``.
 
 Equivalence
 -----------

@@ -1,10 +1,13 @@
 # ECO round on the routed database: repair the last misses on extracted wires and route again
 
 source $::env(FLOW_DIR)/backend_setup.tcl
-read_db $build/10_final.odb
+read_db $build/10_leakage.odb
 source $::env(FLOW_DIR)/rc.tcl
 set ::clock_tree_built 1
 time_modes {func shift capture}
+
+# Leakage recovery swaps masters for their twins of the same footprint and no more, so the finish
+# stage's parasitics hold for its database too.
 read_spef $build/10_final.spef
 set reports $build/reports
 file mkdir $reports

@@ -48,11 +48,39 @@ set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_left $core_bottom $core_right $core_top]
-source $platform/openRoad/make_tracks.tcl
+
+# die, rows, tracks and pins of release 1.3
+# Release 2.0 replaces release 1.3 in the chip, so its die, rows, tracks and every pin shape are
+# read from the die DEF rather than made again. place_pins would order the pins by the new
+# netlist's wires and move most of them.
+set die_def $::env(FLOW_DIR)/die_1g3.def
+read_def -floorplan_initialize $die_def
 source $::env(FLOW_DIR)/rc.tcl
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set expected [list 0 0 $die_width $die_height $core_left $core_bottom $core_right $core_top]
+set found {}
+foreach box [list $die $core] {
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        lappend found [expr {double($value) / $unit}]
+    }
+}
+foreach want $expected have $found {
+    if {abs($want - $have) > 0.0005} {
+        error [format "the die DEF %s gives die and core {%s}, and the outline block {%s}" $die_def \
+            [join [lmap value $found { format %.3f $value }]] [join [lmap value $expected { format %.3f $value }]]]
+    }
+}
+set unplaced [lmap pin [$block getBTerms] {
+    if {[$pin getFirstPinPlacementStatus] ni {NONE UNPLACED}} { continue }
+    $pin getName
+}]
+if {[llength $unplaced]} {
+    error "[llength $unplaced] ports have no pin in the die DEF, such as [lindex $unplaced 0]"
+}
 
 # macros
 # Slot s holds banks 2s and 2s+1 as a facing pair: slots 0 to 2 along the south edge and 3 to 5
@@ -62,7 +90,6 @@ set macro_height 42.000
 set channel 15.000
 set pair_width [expr {2 * $macro_width + $channel}]
 set gap [expr {($core_width - 3 * $pair_width) / 4}]
-set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -71,6 +98,12 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros] != 12} {
     error "expected 12 macros, found [llength $macros]"
+}
+
+# The die DEF carries release 1.3's macros for the sign-off's frozen check. They are placed
+# again below from the floorplan's own rule, which the macro legality checks then hold.
+foreach inst $macros {
+    $inst setPlacementStatus UNPLACED
 }
 foreach inst $macros {
     set name [$inst getName]
@@ -107,8 +140,6 @@ if {[info exists ::env(FLOW_FAULT)]} {
 # macro legality
 # Each macro lies inside the core on the site grid, overlaps no other and turns its pin edge
 # to its pair's channel.
-set unit [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set boxes {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -142,32 +173,5 @@ tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
-
-# pins
-# Ingest on the west edge and retire on the east edge, both within the central band.
-# Test, scan and BIST pins sit on the south edge in the gaps between macro pairs.
-set band_bottom [expr {$core_bottom + $macro_height}]
-set band_top [expr {$core_top - $macro_height}]
-set_io_pin_constraint -region left:${band_bottom}-${band_top} \
-    -pin_names {ing_valid ing_ready ing_data[*] ing_first ing_last}
-set_io_pin_constraint -region right:${band_bottom}-${band_top} \
-    -pin_names {ret_valid ret_ready ret_data[*]}
-
-set south_excludes {}
-for {set column 0} {$column < 3} {incr column} {
-    set pair_left [expr {$core_left + $gap + $column * ($gap + $pair_width)}]
-    set pair_right [expr {$pair_left + $pair_width}]
-    lappend south_excludes -exclude bottom:[format %.3f $pair_left]-[format %.3f $pair_right]
-}
-set west_gap_right [expr {$core_left + $gap}]
-set_io_pin_constraint -region bottom:8-[format %.3f $west_gap_right] \
-    -pin_names {test_rst_n test_mode scan_en scan_phase bist_done bist_fail[*]}
-set_io_pin_constraint -region bottom:* -pin_names {scan_in[*] scan_out[*]}
-
-# The clock enters at the southwest corner, where the chip's spine ends, with test_clk beside it.
-place_pin -pin_name clk -layer M5 -location {4.008 0} -force_to_die_boundary
-place_pin -pin_name test_clk -layer M5 -location {6.024 0} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M4 -location [list 0 6.012] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192 -corner_avoidance 2 {*}$south_excludes
 
 write_db $build/1_floorplan.odb

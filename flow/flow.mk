@@ -19,7 +19,7 @@ $(1): $(3) flow-always
 endef
 
 $(eval $(call stage_key,$(FLOW_BUILD)/synth.key,$(RTL_FILES) tools/synthesis.tcl $(SDC_FILES),,LOCATORS=$(LOCATORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS)))
-$(eval $(call stage_key,$(FLOW_BUILD)/1_floorplan.key,$(FLOW_SETUP) flow/floorplan.tcl $(SDC_FILES) $(FLOW_FAULT),$(FLOW_BUILD)/synth.key,THREADS=$(THREADS) SDC=$(FLOW_SDC)))
+$(eval $(call stage_key,$(FLOW_BUILD)/1_floorplan.key,$(FLOW_SETUP) flow/floorplan.tcl flow/die_1g3.def $(SDC_FILES) $(FLOW_FAULT),$(FLOW_BUILD)/synth.key,THREADS=$(THREADS) SDC=$(FLOW_SDC)))
 $(eval $(call stage_key,$(FLOW_BUILD)/2_grid.key,$(FLOW_SETUP) flow/power_grid.tcl flow/check_supply.tcl,$(FLOW_BUILD)/1_floorplan.key,THREADS=$(THREADS)))
 $(eval $(call stage_key,$(FLOW_BUILD)/3_scan.key,$(FLOW_SETUP) flow/scan_swap.tcl,$(FLOW_BUILD)/2_grid.key,THREADS=$(THREADS)))
 $(eval $(call stage_key,$(FLOW_BUILD)/3_spare.key,$(FLOW_SETUP) flow/spare_cells.tcl,$(FLOW_BUILD)/3_scan.key,THREADS=$(THREADS)))

@@ -1,13 +1,14 @@
 # Hand-off views of the block and their checks
 #
-# The views are made from the database of the release's metal-only fix (the back end's names,
-# linked by metal-eco-database), or from the folders that HANDOFF_BACKEND and HANDOFF_FLOW name,
-# which must hold the same files as build/backend and build/flow. The fix moves no cell, so the
-# scan chains of build/flow still hold. Keys as in flow/flow.mk: a view is made again when its
-# scripts, the constraints, the database's own stage key or the record of its run change.
+# The views are made from the back end's final database, or from the folders that HANDOFF_BACKEND
+# and HANDOFF_FLOW name, which must hold the same files as build/backend and build/flow. For a
+# metal-only fix, HANDOFF_BACKEND names the fix's database as metal-eco-database links it, and
+# HANDOFF_SPARE_ECO its edit list. A fix moves no cell, so the scan chains of build/flow still
+# hold. Keys as in flow/flow.mk: a view is made again when its scripts, the constraints, the
+# database's own stage key or the record of its run change.
 
 HANDOFF_BUILD ?= $(BUILD)/handoff
-HANDOFF_BACKEND ?= $(METAL_ECO_DATABASE)
+HANDOFF_BACKEND ?= $(BACKEND_BUILD)
 HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_RAW := $(HANDOFF_BUILD)/raw
 HANDOFF_CHECK := $(HANDOFF_BUILD)/check
@@ -47,8 +48,9 @@ $(eval $(call stage_key,$(HANDOFF_BUILD)/sdc_check.key,$(HANDOFF_SETUP) flow/han
 $(eval $(call stage_key,$(HANDOFF_BUILD)/lef.key,$(HANDOFF_SETUP) flow/handoff_lef.tcl,$(HANDOFF_BUILD)/source.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/model.key,$(HANDOFF_SETUP) flow/handoff_model.tcl scripts/handoff/liberty_view.py scripts/handoff/liberty.py,$(HANDOFF_BUILD)/sdc.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/arcs.key,$(HANDOFF_SETUP) flow/handoff_arcs.tcl scripts/handoff/check_arcs.py scripts/handoff/liberty.py,$(HANDOFF_BUILD)/model.key,))
-# The spare report marks the spares that the release's fix uses, from its edit list.
-HANDOFF_SPARE_ECO ?= $(ECO)/connections.txt
+# The spare report marks the spares that a metal-only fix uses, from its edit list, and with no
+# list every spare must still be on its ties.
+HANDOFF_SPARE_ECO ?=
 $(eval $(call stage_key,$(HANDOFF_BUILD)/spare.key,scripts/spare_report.tcl $(HANDOFF_SPARE_ECO),$(HANDOFF_BUILD)/source.key,))
 $(eval $(call stage_key,$(HANDOFF_BUILD)/scan.key,scripts/handoff/scan_view.py scripts/scan_shift/netlist.py scripts/scan_shift/scan_shift.py,$(HANDOFF_BUILD)/sdc.key,))
 

@@ -12,7 +12,7 @@ METAL_ECO_EQUIV_BUDGET ?= $(EQUIV_BUDGET)
 METAL_ECO_CHECKS ?= $(METAL_ECO_BUILD)
 
 $(eval $(call stage_key,$(METAL_ECO_BUILD)/metal_eco.key,$(BACKEND_SETUP) flow/metal_eco.tcl $(SDC_FILES) \
-    $(ECO)/connections.txt $(wildcard $(BACKEND_BUILD)/11_eco.key) $(METAL_ECO_FAULT),,THREADS=$(THREADS)))
+    $(if $(ECO),$(ECO)/connections.txt) $(wildcard $(BACKEND_BUILD)/11_eco.key) $(METAL_ECO_FAULT),,THREADS=$(THREADS)))
 $(eval $(call stage_key,$(METAL_ECO_BUILD)/gds.key,scripts/gds_merge.py,$(METAL_ECO_BUILD)/metal_eco.key,))
 
 $(METAL_ECO_BUILD)/12_metal_eco.odb: $(METAL_ECO_BUILD)/metal_eco.key
@@ -21,6 +21,7 @@ $(METAL_ECO_BUILD)/uaru_fec.gds: $(METAL_ECO_BUILD)/gds.key | $(METAL_ECO_BUILD)
 # RTL of the fix
 # The patch must apply exactly, with no offset guessed.
 $(METAL_ECO_BUILD)/rtl/patched: $(ECO)/rtl.patch $(RTL_FILES)
+	@test -n "$(ECO)" || { echo "metal-eco: ECO must name the fix's folder, eco/NAME"; exit 1; }
 	@rm -rf $(@D) && mkdir -p $(@D)
 	cp $(RTL_FILES) $(@D)/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch --quiet -d $(METAL_ECO_BUILD) < $(ECO)/rtl.patch
@@ -47,13 +48,14 @@ $(addprefix $(METAL_ECO_DATABASE)/,gds.key uaru_fec.gds 11_eco.key 11_eco.odb 11
     $(METAL_ECO_DATABASE)/made
 
 # base digest
-# The committed digest of release 1.2's base layers and instances. base-digest writes it from
-# the back end's GDS and DEF and stops unless they are release 1.2's database, and
-# base-digest-check holds a rebuilt base to it. Neither makes the back end: both read
-# $(BACKEND_BUILD) as it stands, so a release run makes the back end first.
-BASE_DIGEST := eco/release_1g2.digest
-BASE_DIGEST_RELEASE := 1.2
-BASE_DIGEST_KEY := 66df74a356af
+# The committed digest of release 2.0's base layers and instances. base-digest writes it from
+# the back end's GDS and DEF and stops unless they are the release's database, whose stage key
+# (the first 12 characters of 11_eco.key) BASE_DIGEST_KEY names, and base-digest-check holds a
+# rebuilt base to it. Neither makes the back end: both read $(BACKEND_BUILD) as it stands, so a
+# release run makes the back end first.
+BASE_DIGEST := eco/release_2g0.digest
+BASE_DIGEST_RELEASE := 2.0
+BASE_DIGEST_KEY ?=
 
 # $(call base_digest,MODE,GDS,DEF[,DIGEST])
 base_digest = $(KLAYOUT_PYTHON) scripts/base_digest.py $(1) --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp \
@@ -61,6 +63,7 @@ base_digest = $(KLAYOUT_PYTHON) scripts/base_digest.py $(1) --lyp $(PLATFORM_DIR
 
 .PHONY: base-digest base-digest-check base-digest-faults
 base-digest:
+	@test -n "$(BASE_DIGEST_KEY)" || { echo "base-digest: BASE_DIGEST_KEY must name release $(BASE_DIGEST_RELEASE)'s stage key"; exit 1; }
 	$(call base_digest,write,$(BACKEND_BUILD)/uaru_fec.gds,$(BACKEND_BUILD)/11_eco.def) \
 	    --key $(BACKEND_BUILD)/11_eco.key --release $(BASE_DIGEST_RELEASE) --release-key $(BASE_DIGEST_KEY)
 

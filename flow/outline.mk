@@ -72,3 +72,40 @@ fault-plant-bump-off-strap:
 	@grep -q '\["M9", 16.25, 25.0\]' signoff/uaru_fec_common.toml || { echo "not planted in signoff/uaru_fec_common.toml"; exit 1; }
 fault-plant-low-utilization:
 	cp tests/cases/floorplan/low_utilization.def $(OUTLINE_FINAL_DEF)
+
+# Die DEF
+# Release 2.0 keeps release 1.3's die, rows, tracks and pins, which the floorplan reads from
+# flow/die_1g3.def. make die-def writes it from release 1.3's final DEF, which DIE_SOURCE names
+# (build/eco/flush_sweep/12_metal_eco.def in a build of release 1.3's commit), and check-die-def
+# holds the committed file to what the generator gives from it. The file names the SHA-256 of its
+# source, so a DEF of another layout fails the check too.
+DIE_DEF := flow/die_1g3.def
+DIE_SOURCE ?=
+DIE_BAD := $(BUILD)/die/faults
+
+.PHONY: die-def check-die-def check-die-def-faults
+die-def:
+	@test -n "$(DIE_SOURCE)" || { echo "die-def: DIE_SOURCE must name release 1.3's final DEF"; exit 1; }
+	python3 scripts/die_def.py --source $(DIE_SOURCE) --out $(DIE_DEF)
+
+check-die-def:
+	@test -n "$(DIE_SOURCE)" || { echo "FAIL check-die-def: DIE_SOURCE must name release 1.3's final DEF"; exit 1; }
+	python3 scripts/die_def.py --source $(DIE_SOURCE) --out $(DIE_DEF) --check
+
+# The check must fail on the committed file with clk moved by one M5 track, and on a missing
+# source.
+check-die-def-faults:
+	@test -n "$(DIE_SOURCE)" || { echo "FAIL check-die-def-faults: DIE_SOURCE must name release 1.3's final DEF"; exit 1; }
+	@rm -rf $(DIE_BAD) && mkdir -p $(DIE_BAD)
+	@sed '/^    - clk + NET clk /,/;$$/s/FIXED ( 3996 42 )/FIXED ( 4044 42 )/' $(DIE_DEF) > $(DIE_BAD)/moved_clk.def
+	@! cmp -s $(DIE_DEF) $(DIE_BAD)/moved_clk.def || { echo "FAIL clk not moved in the bad copy"; exit 1; }
+	@if python3 scripts/die_def.py --source $(DIE_SOURCE) --out $(DIE_BAD)/moved_clk.def --check \
+	    > $(DIE_BAD)/moved_clk.log; then echo "FAIL the die DEF check passed a moved clk pin"; exit 1; fi
+	@grep -q '^FAIL .* differs from what scripts/die_def.py gives' $(DIE_BAD)/moved_clk.log \
+	    || { echo "FAIL the die DEF check failed a moved clk pin for another reason"; cat $(DIE_BAD)/moved_clk.log; exit 1; }
+	@echo "die DEF check: the moved clk pin fails it: $$(head -1 $(DIE_BAD)/moved_clk.log | cut -c1-100)"
+	@if python3 scripts/die_def.py --source $(DIE_BAD)/missing.def --out $(DIE_DEF) --check \
+	    > $(DIE_BAD)/missing.log; then echo "FAIL the die DEF check passed a missing source"; exit 1; fi
+	@grep -q '^FAIL cannot read' $(DIE_BAD)/missing.log \
+	    || { echo "FAIL the die DEF check failed a missing source for another reason"; cat $(DIE_BAD)/missing.log; exit 1; }
+	@echo "die DEF check: the missing source fails it"

@@ -1,18 +1,17 @@
 #!/usr/bin/env bash
 # The whole sign-off and the project's own checks on the release database, one line each
 #
-# The release is release 1.2's base with a metal-only fix: the base is rebuilt and held to the
-# committed digest, the fix is made on it and checked, and the sign-off and the own checks then
-# run on the fixed database.
+# The release is the back end's layout of the RTL of record in build/backend. Its base layers are
+# held to the committed digest, the hand-off views are made from it, and the sign-off and the own
+# checks then run on it.
 set -u
 threads=${1:-8}
-eco=${2:-eco/flush_sweep}
 # With record=1 the sign-off writes its figures into runs/signoff.csv; without it, its record
 # check compares them with the committed file.
-record=${3:-0}
+record=${2:-0}
 # Sign-off's own workers, which may exceed the flow's thread count when nothing else runs
-jobs=${4:-$threads}
-database=build/eco/$(basename "$eco")/database
+jobs=${3:-$threads}
+database=build/backend
 failed=0
 mkdir -p build/signoff-all
 
@@ -25,28 +24,23 @@ check() {
         echo "FAIL $name"
         failed=1
     fi
-    grep -E '^(FIGURE|SIGNOFF|metal ECO|router|Verdict) ' "build/signoff-all/$name.log" | sed 's/^/    /'
+    grep -E '^(FIGURE|SIGNOFF|Verdict) ' "build/signoff-all/$name.log" | sed 's/^/    /'
 }
 
-# base and fix
+# base layers
 check base-digest make --no-print-directory base-digest-check THREADS="$threads"
-check metal-eco make --no-print-directory metal-eco metal-eco-database ECO="$eco" THREADS="$threads"
-check metal-eco-base make --no-print-directory metal-eco-base ECO="$eco" THREADS="$threads"
-check metal-eco-equiv make --no-print-directory metal-eco-equiv ECO="$eco" THREADS="$threads"
-check metal-eco-differs make --no-print-directory metal-eco-differs ECO="$eco" THREADS="$threads"
 # The hand-off views come before the sign-off, which holds the committed ones equal to them.
 check handoff-views make --no-print-directory handoff-views THREADS="$threads"
 
-# both speed grades on the fixed database, one whole sign-off run at a time
-check signoff signoff run signoff/uaru_fec_eco.toml -j "$jobs" $([ "$record" = 1 ] && echo --record)
-check signoff-1g1 signoff run signoff/uaru_fec_eco_1g1.toml -j "$jobs" $([ "$record" = 1 ] && echo --record)
+# both speed grades, one whole sign-off run at a time
+check signoff signoff run signoff/uaru_fec.toml -j "$jobs" $([ "$record" = 1 ] && echo --record)
+check signoff-1g1 signoff run signoff/uaru_fec_1g1.toml -j "$jobs" $([ "$record" = 1 ] && echo --record)
 
-# own checks, on the fixed database where they read one
-check grade-design make --no-print-directory check-grade-design check-eco-design
-check clock-check make --no-print-directory clock-check CLOCK_CHECK_BACKEND="$database" THREADS="$threads"
+# own checks
+check grade-design make --no-print-directory check-grade-design
+check clock-check make --no-print-directory clock-check THREADS="$threads"
 check scan-shift make --no-print-directory scan-shift SCAN_NETLIST="$database/11_eco.v"
-check x-check make --no-print-directory x-check X_RTL="build/eco/$(basename "$eco")/rtl" \
-    X_NETLIST="build/eco/$(basename "$eco")/synth/uaru_fec.v"
+check x-check make --no-print-directory x-check
 check vt-mix make --no-print-directory vt-mix VT_NETLIST="$database/11_eco.v"
 check shift-ir make --no-print-directory shift-ir IR_BACKEND_BUILD="$database" THREADS="$threads"
 check floorplan make --no-print-directory check-floorplan

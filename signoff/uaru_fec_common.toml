@@ -1,5 +1,5 @@
-# Sign-off settings of uaru_fec that both speed grades and the metal-only ECO share: port budgets,
-# macros, power, scan, crossings and the planted faults
+# Sign-off settings of uaru_fec that both speed grades share: port budgets, macros, power, scan,
+# crossings and the planted faults
 
 # Port budgets that the locked limits leave open, as the constraints give them
 [[timing.port]]
@@ -212,7 +212,7 @@ command = "python3 scripts/check_floorplan.py --def build/flow/6_place.def --cha
 says = "layer settings above M7:"
 needs = ["build/flow/6_place.def", "build/flow/scan_chains.json"]
 
-# base digest of release 1.2: an LVT implant drawn over an SLVT cell and a moved component, each
+# base digest of release 2.0: an LVT implant drawn over an SLVT cell and a moved component, each
 # written over the rebuilt base, must fail the hold to the committed digest
 [[fault]]
 name = "base_digest_vt"
@@ -311,7 +311,7 @@ name = "late_model_arc"
 build = "make fault-plant-late-arc"
 command = "make handoff-check THREADS=8"
 says = "FAIL late ret_valid rise"
-needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/eco/*/12_metal_eco.*", "build/eco/*/uaru_fec.gds", "build/eco/*/database", "build/handoff"]
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
 release = true
 
 [[fault]]
@@ -319,7 +319,7 @@ name = "slow_model_as_fast"
 build = "make fault-plant-slow-as-fast"
 command = "make handoff-check THREADS=8"
 says = "FAIL setup ing_valid rise"
-needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/eco/*/12_metal_eco.*", "build/eco/*/uaru_fec.gds", "build/eco/*/database", "build/handoff"]
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
 release = true
 
 [[fault]]
@@ -327,7 +327,7 @@ name = "view_ingest_budget"
 build = "make fault-plant-ingest-budget"
 command = "make handoff-check THREADS=8"
 says = "port paths differently"
-needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/eco/*/12_metal_eco.*", "build/eco/*/uaru_fec.gds", "build/eco/*/database", "build/handoff"]
+needs = ["build/flow/synth/uaru_fec.v", "build/flow/*.odb", "build/backend/*.odb", "build/backend/11_eco.*", "build/backend/uaru_fec.gds", "build/handoff"]
 release = true
 
 # the flow's own stops: constraints, macro legality, supplies, synchronizers
