@@ -1,4 +1,4 @@
-# Tool calls of the back end: clock tree to GDS, the ECO round, the clock check and the picture
+# Tool calls of the back end: clock tree to GDS, leakage recovery, the ECO round, the clock check and the picture
 #
 # flow/backend.mk gives every result its inputs; the rules here only run the tools.
 
@@ -31,6 +31,10 @@ $(BACKEND_BUILD)/9_route.odb:
 $(BACKEND_BUILD)/10_final.odb:
 	$(call backend_stage,finish)
 	@cat $(BACKEND_BUILD)/reports/final_summary.rpt
+
+$(BACKEND_BUILD)/10_leakage.odb:
+	$(call backend_stage,leakage_recovery)
+	@cat $(BACKEND_BUILD)/reports/leakage.rpt
 
 $(BACKEND_BUILD)/11_eco.odb:
 	$(call backend_stage,eco)

@@ -3,7 +3,8 @@
 # flow/metal_eco.mk gives every result its inputs and runs the checks; the rules here only run
 # the tools.
 
-ECO ?= eco/flush_sweep
+# No fix is made by default: a metal-only fix names its folder with ECO=eco/NAME.
+ECO ?=
 METAL_ECO_BUILD ?= $(BUILD)/eco/$(notdir $(ECO))
 METAL_ECO_FAULT ?=
 METAL_ECO_NAME_MAP ?= $(wildcard $(ECO)/registers.txt)
@@ -11,6 +12,7 @@ METAL_ECO_NAME_MAP ?= $(wildcard $(ECO)/registers.txt)
 # The release database is read where the back end left it and never made again here: a fix
 # goes onto the masks that were made, not onto a rebuild.
 $(METAL_ECO_BUILD)/12_metal_eco.odb:
+	@test -n "$(ECO)" || { echo "metal-eco: ECO must name the fix's folder, eco/NAME"; exit 1; }
 	@mkdir -p $(METAL_ECO_BUILD)/logs
 	@test -f $(BACKEND_BUILD)/11_eco.odb || { echo "metal-eco: no release database $(BACKEND_BUILD)/11_eco.odb"; exit 1; }
 	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) BACKEND_BUILD=$(BACKEND_BUILD) METAL_ECO_BUILD=$(METAL_ECO_BUILD) \
