@@ -184,6 +184,11 @@ option                       steps
                              phase of its parity.
 ``flush_sweeps_all=False``   release 1.2's flush, which sweeps only the final
                              boundary and the boundaries that still owe sweeps.
+``target_phase_pair=True``   rule 5 of Epoch rules. The phase of n's parity after
+                             the carry-in sweeps only n, n-2 and the final
+                             boundary, and the others of that parity that owe a
+                             sweep join the next phase when neither neighbour
+                             is swept there.
 ============================ =====================================================
 
 The sweep control does not keep the default order. The model gives the
@@ -236,6 +241,45 @@ sweeps every boundary it matches the trace of the fixed sweep control once
 its first flush phase is given the parity that the RTL's empty phases left,
 and both correct every block. The measured effect of each order is given
 under Threshold and Test cases.
+
+Rule 5 of Epoch rules (``target_phase_pair=True``) is written for the order
+with two phases during the carry-in. With the window full, epoch n then runs
+these steps, and release 1.3's order differs only in that n-4 is swept in
+the target's phase:
+
+========== ========================================================
+step       boundaries
+========== ========================================================
+phase 1    n-1, n-3 and n-5 (final)
+carry-in   n-1 into n, while phases 2 and 3 run
+phase 2    n-2 and n-4
+phase 3    n-3 and n-5, which then retires
+phase 4    n and n-2
+phase 5    n-1 and n-4
+========== ========================================================
+
+n-3 and n-5 have no sweep left after phase 3, so n-4 reads the same words in
+phase 5 as it would in phase 4, and every decode is that of release 1.3's
+order. ``sample.py`` runs this order as schedule ``release_2g0``. Release
+1.3's order stays the model's default, because rule 5 does not fit the
+default steps. There no phase runs during the carry-in, so phase 3 sweeps
+n-3 and n-5 and n-4 can never join it. n-4 then takes both sweeps of the
+epoch after phase 3 with no neighbour swept between, so the second reads
+nothing, and the model leaves errors in 81 of the 100 sample draws that release 1.3's order leaves in 4
+(run 31's seeds 1001 to 1100).
+
+A copy of the sweep control with rule 5 was given a trace of every phase
+start (its swept and skipped slots) and of the carry-ins, and was run on
+the workload case and those 100 draws. With ``carry_phases=2`` the model
+gives the same order of real sweeps and carry-ins for every pair of
+neighbours in all 101 runs. Three phases give the same pair orders with fewer
+phases alike, and one phase gives neither. Of the 2,323 epochs before the
+last, 2,230 have the same real sweeps in every phase. In
+90 the carry-in was long enough for a third phase, which swept n-2 on its
+own before the target's phase, so a phase of the model is split in two. In
+3 that phase also swept n-4, which the model sweeps in phase 5, with no
+sweep of a neighbour between the two places. The last epoch differs only
+in that the RTL's flush starts while its carry-in waits.
 
 The model does not know when a unit's spill register is free, so the
 ``spill`` option says how it is taken:
@@ -346,6 +390,11 @@ reject as many decodes as the last real sweep. The cycle model must start
 the carry-in after the ingest and phase 1 and the walk after the second final
 sweep. ``flush_chain`` must be corrected, also with two phases during each
 carry-in, and must keep errors in both orders under release 1.2's flush.
+With rule 5 and two phases during each carry-in, the stream of the kind of
+``flush_tail`` must sweep only the target and n-2 in the target's phase,
+every boundary left out that owes a sweep must join the next phase unless a
+neighbour is swept there, and the decodes, rejects and flips must equal
+those of release 1.3's order.
 
 For the spill they check rule 2 and the spill on 14 words whose outcome is
 written out by hand (held and free entries, carried or not, register free or
@@ -370,8 +419,10 @@ the sweeps after each carry-in with ``source_owes_one=False``, the sweep
 count with the oldest-first steps, the turns at the flush with release
 1.2's flush, the correction of ``flush_chain`` with release 1.2's flush, and
 the unchanged sweeps with a window that forgets every change after each
-phase. The other checks, the 3,000 random words, the cap
-and the cycle model's timeline among them, have no such run.
+phase. The check of rule 5 must fail on release 1.3's order and on a window
+whose left-out boundaries never join the next phase. The other checks, the
+3,000 random words, the cap and the cycle model's timeline among them, have
+no such run.
 
 Test cases
 ----------
@@ -510,7 +561,12 @@ one phase during the carry-in       none           tail,     none               
 two phases during the carry-in      none           chain     none                 11
 a phase during the ingest, source   none           tail,     8 (1 to 3 blocks     49 (2 to 9
 not swept after its carry-in                       chain     each)                blocks each)
+rule 5, two phases during the       none           chain     none                 11
+carry-in
 =================================== ============== ========= ==================== ===========
+
+Rule 5 with two phases during the carry-in leaves the same blocks as release
+1.3's order with two phases, case by case and seed by seed.
 
 Under release 1.2's flush ``flush_tail`` (tail) keeps block 0109 without
 the deferred sweep, 0107 and 0108 with one phase during the carry-in and
@@ -620,6 +676,9 @@ two or three phases during the carry-in     0.0044863 (1,176)         0.0045000
 (study)
 phase during the ingest, source not swept   0.0043906 (1,151)         0.0044043
 after its carry-in (study)
+rule 5, two phases during the carry-in      0.0044863 (1,176)         0.0045000
+rule 5, no phase during the carry-in        0.0043359 (1,137)         0.0043496
+(study)
 =========================================== ========================= =============
 
 The study rows below the record without limit use the spill rule, and each
@@ -636,6 +695,14 @@ With the source-first steps the spill rule reaches the record without
 limit, at 0.0044317, which is 0.6% above the figure of both with the
 oldest-first steps (0.0044043). With one phase of the others during the
 carry-in the figure stays, and with two or three it rises by 1.2%.
+
+Rule 5 with two phases during the carry-in, the order that the sweep
+control runs with it, gives 0.0044863 as release 1.3's order with two
+phases does, and every step of the two bisections left as many blocks per
+seed. Without a phase during the carry-in the rule falls to 0.0043359, 2.2% below
+the source-first steps and below the workload rate. The two rule 5 rows come
+from one run of ``make model-report`` at commit f89a549 with the
+``target_phase_pair`` option added.
 
 With the three-entry record the failure is a floor, not a waterfall: at
 0.00275, 0.0025312 and 0.0024218 one block of seed 2 is left with errors. In

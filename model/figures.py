@@ -67,6 +67,9 @@ SCHEDULE_STUDIES = (
     ("three phases of the others while the carry-in runs (study)", {"carry_phases": 3}),
     ("a phase during the ingest, the source owing no sweep after its carry-in (study)",
      {"ingest_phase": True, "source_owes_one": False}),
+    ("rule 5, two phases of the others while the carry-in runs (study)",
+     {"target_phase_pair": True, "carry_phases": 2}),
+    ("rule 5, no phase while the carry-in runs (study)", {"target_phase_pair": True}),
 )
 AS_BUILT = {"ingest_phase": True}
 
@@ -143,6 +146,7 @@ ORDER_STUDIES = (
     ("as built, a phase during the ingest and the source swept after its carry-in", AS_BUILT),
     ("a phase during the ingest, the source not swept after its carry-in", {"ingest_phase": True,
                                                                           "source_owes_one": False}),
+    ("rule 5, two phases during the carry-in", {"target_phase_pair": True, "carry_phases": 2}),
 )
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 

@@ -15,6 +15,7 @@ import cases  # noqa: E402
 # Sweep schedules of the model by name, each a set of window.run_stream options
 SCHEDULES = {
     "release_1g3": {},
+    "release_2g0": {"target_phase_pair": True, "carry_phases": 2},
 }
 
 

@@ -472,6 +472,40 @@ def epoch_order():
     expect_failure(check_epoch_sweeps, old.events)
 
 
+def check_target_phase(events):
+    """Rule 5: the target's phase after a carry-in sweeps only the target and the source's predecessor, and
+    every other boundary of that parity still owing a sweep joins the next phase unless a neighbour is in it."""
+    epochs = []
+    resident = []
+    for event in events:
+        if event[0] in ("header", "flush"):
+            if event[0] == "header":
+                resident.append(event[1])
+            epochs.append((event, list(resident), None, []))
+        elif event[0] == "retire":
+            resident.remove(event[1])
+        elif event[0] == "carry":
+            epochs[-1] = epochs[-1][:2] + (event, [])
+        elif event[0] == "phase" and epochs and epochs[-1][2] is not None:
+            epochs[-1][3].append(set(event[2]))
+    for _, present, carry, swept in epochs:
+        if carry is None:
+            continue
+        _, source, target = carry
+        entered = next((index for index, members in enumerate(swept) if target in members), None)
+        if entered is None or entered + 1 == len(swept):
+            continue
+        target_phase, following = swept[entered], swept[entered + 1]
+        assert target_phase <= {target, source - 1}, \
+            f"epoch {target:#x}: the target's phase sweeps {sorted(target_phase)}"
+        for boundary in present:
+            if (boundary - target) % 2 or boundary in target_phase or boundary - 1 in following \
+                    or boundary + 1 in following:
+                continue
+            later = any(boundary in members for members in swept[entered + 1:])
+            assert not later or boundary in following, f"epoch {target:#x}: {boundary:#x} did not join the next phase"
+
+
 def check_corrected(errors, count, **options):
     result = window.run_stream(errors, cases.FIRST, count, check=True, **options)
     left = [block for block in sorted(errors) if result.residual(block).any()]
@@ -488,6 +522,32 @@ def flush_chain_corrected():
     expect_failure(check_corrected, errors, cases.FLUSH_BOUNDARIES, flush_sweeps_all=False)
     expect_failure(check_corrected, errors, cases.FLUSH_BOUNDARIES, flush_sweeps_all=False,
                    carry_phases=cases.CHAIN_CARRY_PHASES)
+
+
+@test
+def rule_five_order():
+    # with two phases of the others during each carry-in, rule 5 moves the boundary three before the source from
+    # the target's phase to the next one and changes no decode
+    errors, result = flush_stream(target_phase_pair=True, carry_phases=2)
+    check_target_phase(result.events)
+    check_epoch_sweeps(result.events)
+    phases = [event[2] for event in result.events if event[0] == "phase"]
+    assert any(len({boundary & 1 for boundary in members}) == 2 for members in phases), \
+        "no boundary joined the source's phase"
+    _, release = flush_stream(carry_phases=2)
+    assert stream_outcome(result) == stream_outcome(release), "rule 5 changed a decode"
+    expect_failure(check_target_phase, release.events)
+    run = NoJoin(errors, check=True, target_phase_pair=True, carry_phases=2)
+    for boundary in range(cases.FIRST, cases.FIRST + 12):
+        run.offer(boundary, boundary == cases.FIRST)
+    expect_failure(check_target_phase, run.events)
+
+
+class NoJoin(window.Window):
+    """A window whose boundaries left out of the target's phase wait for their own parity."""
+
+    def _epoch_phase(self, *arguments, only=None, join=False):
+        return super()._epoch_phase(*arguments, only=only, join=False)
 
 
 class LostChange(window.Window):

@@ -66,12 +66,21 @@ class Window:
     flush_sweeps_all sweeps every resident boundary in each flush phase of
     its parity (the default). False gives release 1.2's flush, which sweeps
     only the final boundary and those that still owe sweeps.
+
+    target_phase_pair keeps the first phase after a carry-in to the target,
+    the source's predecessor and the final boundary (rule 5 of the epoch
+    rules). The others of that parity that owe a sweep join the next phase
+    when neither neighbour is swept there, and wait for a later phase of
+    their parity otherwise. The default False is release 1.3's order. The
+    rule needs carry_phases=2, as the sweep control runs it. Without phases
+    during the carry-in the boundary three before the source can never join,
+    and its two sweeps of the epoch come with no neighbour swept between.
     """
 
     def __init__(self, errors, units=6, depth=None, cap=None, sweeps=2, timing_on=False,
                  skip=None, check=False, rule=component.RULE_SPILL, spill=None, spill_seed=0, watch=(),
                  schedule="source_first", carry_phases=0, ingest_phase=False, flush_deferred=True,
-                 source_owes_one=True, flush_sweeps_all=True):
+                 source_owes_one=True, flush_sweeps_all=True, target_phase_pair=False):
         if schedule not in SCHEDULES:
             raise ValueError(f"unknown schedule {schedule!r}")
         self.schedule = schedule
@@ -80,6 +89,7 @@ class Window:
         self.flush_deferred = flush_deferred
         self.source_owes_one = source_owes_one
         self.flush_sweeps_all = flush_sweeps_all
+        self.target_phase_pair = target_phase_pair
         self.errors = errors
         self.units = units
         self.depth = depth
@@ -244,8 +254,12 @@ class Window:
             parity = newest & 1
 
         # phases alternate until every sweep owed is done
+        after_carry = 0 if previous is None or not self.target_phase_pair else 2
         while any(owed.values()):
-            self._epoch_phase(parity, owed, taken, accepting, final, newest, set(), deadline, clock, step)
+            only = {newest, previous - 1, final} if after_carry == 2 else None
+            self._epoch_phase(parity, owed, taken, accepting, final, newest, set(), deadline, clock, step,
+                              only=only, join=after_carry == 1)
+            after_carry = max(after_carry - 1, 0)
             parity ^= 1
         self.next_parity = parity
 
@@ -265,10 +279,22 @@ class Window:
             self.check_syndromes()
         return step
 
-    def _epoch_phase(self, parity, owed, taken, accepting, final, newest, excluded, deadline, clock, step):
-        """One phase of an epoch: every boundary of the parity that owes a sweep, the final one included."""
+    def _epoch_phase(self, parity, owed, taken, accepting, final, newest, excluded, deadline, clock, step,
+                     only=None, join=False):
+        """One phase of an epoch: every boundary of the parity that owes a sweep, the final one included.
+
+        only limits the phase to those boundaries. With join, a boundary of the other parity that owes a sweep
+        is swept too when neither of its neighbours is.
+        """
         members = [boundary for boundary in self.resident
                    if boundary & 1 == parity and owed.get(boundary) and boundary not in excluded]
+        if only is not None:
+            members = [boundary for boundary in members if boundary in only]
+        if join:
+            members = [boundary for boundary in self.resident
+                       if boundary in members or (boundary & 1 != parity and owed.get(boundary)
+                                                  and boundary not in excluded and boundary - 1 not in members
+                                                  and boundary + 1 not in members)]
         if deadline is not None and clock["now"] >= deadline:
             # the cap: only the final boundary's sweeps go on, since its retire frees the next slot
             for boundary in members:
@@ -354,6 +380,7 @@ class Window:
 
     def _sweep(self, members, accepting, limit, kind):
         """Sweep members in one phase; a boundary unchanged since its last sweep is counted without decoding."""
+        self.events.append(("phase", kind, tuple(members)))
         real = [boundary for boundary in members if boundary in self.changed]
         unchanged = [boundary for boundary in members if boundary not in self.changed]
         if unchanged and self.check:
