@@ -25,7 +25,13 @@ new flush rule and the RTL fix of release 1.3 (S52 to S54), and an eighth
 the second part of the fix that S52 asked for (S55 and S56). A ninth read
 the whole fix with its third part, which S55 asked for (S57), and showed no
 fault with a bound monitor of its aim over 26 bench runs and 14 runs of its
-own with a short cap.
+own with a short cap. A tenth review read the requirements, the window
+chapter with epoch rule 5 and the carry-in's wait for a reserved port, the
+cycle account of run 31 and the first RTL of that change (S58 to S65). It
+ran the 12 sign-off entries and run 31's 100 sample draws with and without
+EPOCH_CAP, with retire stalls timed to the carry-in and with late flushes,
+on release 1.3, on that RTL and on it with each fix, with a bound monitor of
+the final sweeps and of rule 5's joins.
 
 First review
 ------------
@@ -778,7 +784,13 @@ Seventh and eighth reviews
      - minor
      - None in the RTL. The specification and the integration notes say
        what the count means at a flush.
-     - None.
+     - The probe's check of every end record's rejected count (rejects at
+       the unit outputs plus the repeats of skipped sweeps) covers records
+       formed at a flush: 5 of 12 in ``threshold_flush`` and in
+       ``flush_chain`` at seed 1, one of them with repeats of skipped flush
+       phases. A copy of the RTL that does not count skipped phases during a
+       flush fails it once in each of those runs and three times in
+       ``stream``. The probe is in the project's bench builds only.
    * - S57
      - With EPOCH_CAP set, an admission that fills the window can come while
        a phase that sweeps the oldest boundary still runs. That phase
@@ -786,9 +798,125 @@ Seventh and eighth reviews
        next phase has the same parity, so the oldest retires with no sweep of
        its successor between its final sweeps. This holds in release 1.2
        too, outside flushes, and no run reached it.
+     - serious
+     - Release 2.0: a phase that ran at the admission (``phase_stale``) is
+       no final sweep, and an admission while a boundary is final (after a
+       malformed packet) restarts its count of final sweeps. The RTL asserts
+       that the final boundary's ACTIVE successor is swept between its two
+       final sweeps.
+     - ``capped_workload`` with EPOCH_CAP at its reset value on the sample
+       draw of seed 1020 (``+case=sample_1020``, in the sign-off bench of
+       release 2.0) reaches it on release 1.3, as do draws 1049, 1066, 1073
+       and 1085 (S63); the bounded check of the sweep control
+       (``make sweep-formal``) fails at step 39 on release 1.3's rule and at
+       step 40 with the first part of the fix alone (the malformed packet),
+       and finds no violation in 60 steps on release 2.0. It is bounded, not
+       a proof for all depths. The assertion fires on release 1.2's flush
+       rule in ``threshold_flush`` at seed 3 and in ``flush_chain``.
+
+Tenth review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - S58
+     - The join mask was formed in the same ``always_comb`` loop as the
+       parity mask and read a neighbour's bit before the loop had written it,
+       so slot 0 joined the phase after the target's although slots 5 (the
+       final boundary) and 1 were swept. The assertion that neighbours are
+       never swept together failed (sample draw 1002, retire stall in
+       epoch 11). Synthesis would have built the intended logic, so RTL
+       simulation and the netlist differed.
+     - serious
+     - The join mask has its own ``always_comb`` after the parity mask.
+     - Workload run of draw 1002 with ``ret_ready`` held low from the
+       carry-in start in epoch 11 (``tb/uaru_fec_retire_stall.sv``): fails
+       on the first RTL, passes with the fix. With the stall in epochs 6 to
+       18, 92 of the 100 draws hit the assertion on the first RTL and none
+       with the fix.
+   * - S59
+     - The carry-in started and ended inside the epoch's first phase,
+       because a retire stall held units for mandatory spills, and the
+       final boundary took its first final sweep there. The target's phase
+       left out the final boundary's successor, which the next phase could
+       not take since it swept the final boundary, so the final boundary
+       retired with no sweep of its successor between its final sweeps
+       (draw 1001, stall in epochs 6 to 18, block 0108 left with 4 errors).
+     - serious
+     - Rule 5 leaves a boundary out of the target's phase only when neither
+       neighbour owes a sweep or final sweeps to the next phase, so it always
+       joins (``due_next``).
+     - Draw 1001 with the stall in epochs 6 to 18: the final-sweep monitor
+       (``tb/uaru_fec_final_monitor.sv``) fires and 0108 keeps errors on the
+       first RTL; passes with the fix. Over the 100 draws with that stall the
+       monitor fires in 82 with only S58's fix and in none with both.
+   * - S60
+     - The joined phase is the last of an epoch, so with EPOCH_CAP at its
+       reset value an admission often came while it ran (97 of 100 draws in
+       ``capped_workload``). The joined boundary, now the oldest, was made
+       final, the joined phase counted as its first final sweep and the next
+       phase had its parity. S57's case, which left blocks with errors in
+       draws 1035, 1049, 1064, 1073 and 1097.
+     - serious
+     - As S57: a phase that runs at the admission is no final sweep.
+     - ``capped_workload`` on the 100 draws: five leave blocks with errors on
+       the first RTL, none with the fix (99 pass, draw 1073 cuts 2 sweeps,
+       S64).
+   * - S61
+     - A flush that arrived while the joined phase ran (``flush_chain`` with
+       its flush 2,050 to 2,600 cycles after the last payload) made the
+       joined boundary final at once. The joined phase counted as its first
+       final sweep and the next phase, of its parity, as its second, so
+       0107 retired with its successor last swept two phases before. No
+       block was left with errors.
+     - serious
+     - A final sweep is a phase of the final boundary's own parity
+       (``final_slot[0] == parity`` in ``final_swept``).
+     - ``flush_chain`` with the flush delay from 1,000 to 3,000 cycles in
+       steps of 50, in a scratch copy of the testbench with the delay as a
+       plusarg: the monitor fired at 12 delays without the fix and at none
+       with it. The testbench is locked, so this run is not committed; the
+       RTL assertion of S57 covers the rule in every bench run, and no
+       committed run reaches this case.
+   * - S62
+     - Rule 5 did not say what happens to a boundary that cannot join, that
+       it does not apply in a flush, or that an admission in the target's
+       phase ends it, so "rule 5 changes no decode" was not true as written.
+     - minor
+     - Rule 5 rewritten. The RTL clears ``target_phase`` at an admission.
+     - Monitor counts over the 100 draws: 1,546 boundaries left out, all
+       1,546 joined.
+   * - S63
+     - S57's case on release 1.3: ``capped_workload`` at EPOCH_CAP's reset
+       value reaches it in draws 1020, 1049, 1066, 1073 and 1085, with no
+       block left with errors. Release 1.3 also cuts sweeps in 18 of the 100
+       draws, where the sign-off run on the workload case cuts none.
      - note
-     - None in release 1.3. A final sweep could leave out a phase that ran
-       at the admission (``phase_stale``).
-     - None. The review's 14 runs with caps of 300 to 1,700 cycles did not
-       reach it.
+     - Closed by S60's fix. With release 2.0, 99 of the 100 draws cut
+       nothing.
+     - ``capped_workload`` on the 100 draws, release 1.3 and 2.0.
+   * - S64
+     - EPOCH_CAP's reset value (2,560 cycles) still cuts 2 sweeps in draw
+       1073 of the sample under release 2.0, whose slowest epochs exceed it.
+       With ``ret_ready`` held low from each carry-in start to its end in
+       epochs 6 to 18, release 1.3 leaves blocks with errors in 15 of the
+       100 draws and release 2.0 in 14, with the final sweeps paired in
+       both. The decoding margin at the threshold depends on the retire
+       port's stalls.
+     - note
+     - None in this change. The threshold is specified with ``ret_ready``
+       high, and the cap is the integrator's.
+     - Stall and capped runs on the 100 draws.
+   * - S65
+     - Looked at without a fault: the carry-in's wait for a reserved port
+       (a read waits at most two cycles and only in-flight hits are still
+       refused), the repeat sum of a joined phase, unit classes from six
+       units on, and ring adjacency of the oldest and newest slots, which
+       only blocks a join.
+     - note
+     - None.
+     - The 12 sign-off entries with the probe, and the 100 draws with the
+       same period on every draw as the first RTL.
 

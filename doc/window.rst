@@ -93,6 +93,17 @@ final), it moves to DRAIN and the next boundary can be made final. The retire wa
 takes the oldest slot when it is in DRAIN and the walk is idle, and it runs
 while the other boundaries are swept.
 
+A final sweep must be a phase of the final boundary's own parity. A phase that runs at an admission belongs
+to the old epoch (rule 2 of Epoch rules) and is never a final sweep, because
+the next phase can have the final boundary's parity again and would then
+give it both final sweeps with no sweep of its successor between them. This
+happens when EPOCH_CAP admits a header during such a phase. Nor is a phase
+that the final boundary joined under rule 5 of Epoch rules, since the next
+phase has its parity. For the same reason an admission while a boundary is
+final, which only follows a malformed packet, starts its count of final
+sweeps again. The final boundary's ACTIVE successor is therefore
+always swept between its two final sweeps, outside a flush as during one.
+
 The window admits the header of the next syndrome packet when all of these
 hold:
 
@@ -176,11 +187,13 @@ the window owes. Five rules set their order.
 4. A slot with no write into its banks since its last sweep (crossing update,
    carry-in update or ingest), whose carried and zero-start flags are also
    unchanged, is counted as swept without being read.
-5. The phase that rule 3 gives sweeps only the target, the source's
-   predecessor and the final boundary if it has that parity. Any other
-   boundary of that parity that owes a sweep joins the next phase, which
-   has the source's parity, when neither of its neighbours is swept there.
-   Outside a flush this is the boundary three before the source.
+5. The phase that rule 3 gives leaves out a boundary of its parity, other
+   than the target and the source's predecessor, when that boundary owes a
+   sweep and neither of its neighbours owes a sweep or final sweeps. The
+   boundary then joins the next phase, which has the source's parity.
+   Outside a flush this is the boundary three before the source, once the
+   final boundary has had both of its final sweeps. The rule does not apply
+   during a flush, and an admission in the target's phase ends it.
 
 Rule 4 changes no decode. Each committed word holds a zero syndrome, which
 is never decoded, and every other word of the slot was rejected in the last
@@ -205,7 +218,10 @@ alternating parity.
 Rule 5 changes no decode either. The boundary that it moves has no
 neighbour swept in the target's phase or in the next one, so its sweep
 reads the same words a phase later, and its crossing updates still reach
-both neighbours before their next sweep. It takes the source's phase,
+both neighbours before their next sweep. The reference model with two phases
+of the others during each carry-in, the order that the sweep control runs,
+gives the same decodes with and without the rule on the workload case and
+on every draw of the sample of run 31. It takes the source's phase,
 where the source alone leaves two of the four units idle, and leaves the
 target's phase, which is on the epoch's longest chain (section Timing of the
 carry-in and the epoch).
@@ -611,6 +627,8 @@ The RTL checks these in simulation:
 * No header is admitted while a carry-in runs or is about to start, only an
   ACTIVE boundary is made final, and while a carry-in runs its target is in
   CARRY and its source ACTIVE (rules 2 and 3).
+* The final boundary's ACTIVE successor is swept, or counted as swept,
+  between its two final sweeps.
 * While a carry-in runs, no half of its source is left to take, and no unit
   reads a bank of its source or has a decode of it in flight (rule 2).
 * The carry-in never has more records in its buffer and reads in flight

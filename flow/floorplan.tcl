@@ -12,7 +12,7 @@ foreach sdc $::env(FLOW_SDC) {
 # generated outline
 # Written by scripts/size_outline.py (make outline). The rows and sites are the outline
 # fixed at the RTL freeze; the cell area is the synthesized netlist's. Do not edit.
-set outline_cell_area 8235.0
+set outline_cell_area 8274.1
 set core_rows 565
 set core_sites 4258
 # end of generated outline

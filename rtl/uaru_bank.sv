@@ -28,6 +28,7 @@ module uaru_bank #(
   input  logic [7:0]              update_address,
   input  logic [30:0]             update_delta,
   output logic                    update_room,
+  output logic                    port_reserved,
 
   // Ingest writes
   input  logic                    ingest_write,
@@ -149,6 +150,9 @@ module uaru_bank #(
   assign grant_read = ~bist_active & ~grant_rmw_write & ~ingest_write & ~grant_rmw_read
                     & request_valid & ~request_write & ~read_hit;
   assign head_pop = grant_rmw_read;
+
+  // The RMW at the macro inputs writes in the next cycle
+  assign port_reserved = rmw_read[1];
 
   // Macro input registers
 

@@ -88,6 +88,7 @@ module uaru_crossbar #(
   output logic [11:0][7:0]                     bank_update_address,
   output logic [11:0][30:0]                    bank_update_delta,
   input  logic [11:0]                          bank_update_room,
+  input  logic [11:0]                          bank_port_reserved,
   input  logic [11:0][63:0]                    bank_read_data,
   input  logic [11:0]                          bank_response_valid,
   input  logic [11:0]                          bank_response_refused,
@@ -405,7 +406,7 @@ module uaru_crossbar #(
           bank_access_generation[b] = unit_request_generation[u];
         end
       end
-      if (!busy && carry_request_valid && carry_request_bank == 4'(b)) begin
+      if (!busy && carry_request_valid && carry_request_bank == 4'(b) && !bank_port_reserved[b]) begin
         busy = 1'b1;
         carry_taken[b] = 1'b1;
         bank_access_valid[b] = 1'b1;

@@ -439,6 +439,7 @@ module uaru_fec #(
   logic [11:0][7:0]              bank_update_address;
   logic [11:0][30:0]             bank_update_delta;
   logic [11:0]                   bank_update_room;
+  logic [11:0]                   bank_port_reserved;
   logic [11:0][63:0]             bank_read_data;
   logic [11:0]                   bank_response_valid;
   logic [11:0]                   bank_response_refused;
@@ -527,6 +528,7 @@ module uaru_fec #(
     .bank_update_address(bank_update_address),
     .bank_update_delta(bank_update_delta),
     .bank_update_room(bank_update_room),
+    .bank_port_reserved(bank_port_reserved),
     .bank_read_data(bank_read_data),
     .bank_response_valid(bank_response_valid),
     .bank_response_refused(bank_response_refused),
@@ -594,6 +596,7 @@ module uaru_fec #(
       .update_address(bank_update_address[b]),
       .update_delta(bank_update_delta[b]),
       .update_room(bank_update_room[b]),
+      .port_reserved(bank_port_reserved[b]),
       .ingest_write(ingest_write),
       .ingest_address(write_address),
       .ingest_syndrome(ingest_syndrome),

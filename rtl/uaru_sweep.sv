@@ -224,6 +224,7 @@ module uaru_sweep #(
   logic               carry_end;
   logic               carry_idle_held;
   logic [5:0]         sweep_mask;
+  logic               target_override;
   logic               start_carry;
 
   always_comb begin
@@ -271,14 +272,54 @@ module uaru_sweep #(
 
   // A slot is swept while it owes sweeps to the epoch, or final sweeps.
   // During a flush every ACTIVE slot is swept in each phase of its parity,
-  // so that a pair keeps alternating until the older one retires.
+  // so that a pair keeps alternating until the older one retires. The phase
+  // that a carry-in's end sets leaves out a slot of its parity whose
+  // neighbours the next phase does not sweep, and the slot joins that phase,
+  // which sweeps the source with two units otherwise idle.
+  logic       target_phase_next;
+  logic       target_phase;
+  logic [5:0] parity_mask;
+  logic [5:0] join_mask;
+
+  assign target_phase_next = parity_override & target_override & ~admit_now;
+
   always_comb begin
     for (int s = 0; s < 6; s++) begin
-      sweep_mask[s] = is_active[s] & (s[0] == phase_parity)
-                    & (owes[s] | admit_now | flushing | ((final_active | designate) & (3'(s) == final_slot))
-                       | (carry_waiting & (3'(s) == source_slot) & changed[s]))
-                    & ~((carry_running | start_carry)
-                        & ((3'(s) == previous_slot(newest_slot)) | (3'(s) == newest_slot)));
+      parity_mask[s] = is_active[s] & (s[0] == phase_parity)
+                     & (owes[s] | admit_now | flushing | ((final_active | designate) & (3'(s) == final_slot))
+                        | (carry_waiting & (3'(s) == source_slot) & changed[s]))
+                     & ~((carry_running | start_carry)
+                         & ((3'(s) == previous_slot(newest_slot)) | (3'(s) == newest_slot)));
+    end
+  end
+
+  // A join reads the whole parity mask, so it is formed in a block of its own
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      join_mask[s] = target_phase & ~flushing & is_active[s] & (s[0] != phase_parity) & owes[s]
+                   & ~parity_mask[previous_slot(3'(s))] & ~parity_mask[next_slot(3'(s))]
+                   & ~(carry_running | start_carry);
+    end
+  end
+
+  // Slots of the other parity that the next phase sweeps in any case
+  logic [5:0] due_next;
+
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      due_next[s] = is_active[s] & (s[0] != phase_parity)
+                  & (owes[s] | ((final_active | designate) & (3'(s) == final_slot)));
+    end
+  end
+
+  // The target's phase leaves a slot out only when it can join the next phase
+  always_comb begin
+    for (int s = 0; s < 6; s++) begin
+      sweep_mask[s] = target_phase_next & ~flushing
+                    ? parity_mask[s] & ((3'(s) == carry_target) | (3'(s) == previous_slot(carry_source))
+                                        | ((final_active | designate) & (3'(s) == final_slot))
+                                        | due_next[previous_slot(3'(s))] | due_next[next_slot(3'(s))])
+                    : parity_mask[s] | join_mask[s];
     end
   end
 
@@ -292,6 +333,8 @@ module uaru_sweep #(
       source_swept <= 1'b0;
       parity_override <= 1'b0;
       override_parity <= 1'b0;
+      target_override <= 1'b0;
+      target_phase <= 1'b0;
     end else begin
       case (phase_state)
         PHASE_START: begin
@@ -316,8 +359,12 @@ module uaru_sweep #(
       if (phase_state == PHASE_START) begin
         parity_override <= 1'b0;
         phase_stale <= 1'b0;
+        target_override <= 1'b0;
+        target_phase <= target_phase_next;
       end
       if (admit_now && phase_state != PHASE_START) begin
+        target_override <= 1'b0;
+        target_phase <= 1'b0;
         parity_override <= 1'b1;
         override_parity <= newest_slot[0];
         phase_stale <= 1'b1;
@@ -325,6 +372,7 @@ module uaru_sweep #(
       if (carry_end) begin
         parity_override <= 1'b1;
         override_parity <= carry_target[0];
+        target_override <= 1'b1;
       end
 
       // The source's sweep in this epoch, for a carry-in that starts later
@@ -368,7 +416,11 @@ module uaru_sweep #(
   // sets, which can have its parity twice in a row.
   assign designate = ~final_active & is_active[final_slot]
                    & ((resident_count == 3'd6) | (flushing & ~|is_filling & ~parity_override));
-  assign final_swept = phase_end & final_active & swept[final_slot];
+  // A phase that ran at the admission belongs to the old epoch and is no
+  // final sweep, since the next phase can have the same parity. Nor is a
+  // phase that the final boundary joined, since the next phase has its parity.
+  assign final_swept = phase_end & final_active & swept[final_slot] & ~phase_stale
+                     & (final_slot[0] == parity);
   assign final_complete = final_swept & (final_sweeps == 2'd1);
   assign start_retire = ~retire_busy & ~retire_start & (state[oldest_slot] == DRAIN);
 
@@ -487,6 +539,10 @@ module uaru_sweep #(
         final_active <= 1'b0;
         state[final_slot] <= DRAIN;
         final_slot <= next_slot(final_slot);
+      end else if (admit_now) begin
+        // A header admitted after a malformed packet opens a new epoch,
+        // whose first phase has the final boundary's parity again
+        final_sweeps <= '0;
       end else if (final_swept) begin
         final_sweeps <= final_sweeps + 2'd1;
       end
@@ -889,6 +945,22 @@ module uaru_sweep #(
   // Headers wait for the carry-in, and only an ACTIVE boundary is made final
   assert property (@(posedge clk) disable iff (rst !== 1'b0) admit_now |-> ~carry_running & ~start_carry);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) designate |-> (state[final_slot] == ACTIVE));
+
+  // An ACTIVE successor of the final boundary is swept, or counted as swept,
+  // between the two final sweeps, so a chain through their shared rows can
+  // still reach the final boundary
+  logic successor_swept;
+
+  always_ff @(posedge clk) begin
+    if (rst || final_swept) begin
+      successor_swept <= 1'b0;
+    end else if (phase_end && swept[next_slot(final_slot)]) begin
+      successor_swept <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (final_complete & (final_slot != newest_slot) & is_active[next_slot(final_slot)]) |-> successor_swept);
 
   // A phase starts only on a drained window
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
