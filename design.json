@@ -65,17 +65,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=three_flips,diagonal,capped_workload",
-      "+test=inflight,backpressure",
+      "+test=workload +case=sample_1073",
+      "+test=three_flips,diagonal,capped_workload +case=sample_1020",
+      "+test=inflight,backpressure,workload",
       "+test=stream,threshold_flush,flush_chain,break_chain",
-      "+test=zero_block,workload +case=workload_b",
+      "+test=zero_block,workload +case=sample_1093",
       "+test=malformed,spill_break,short_chain,short_chain_late",
-      "+test=reset,spill_reset",
-      "+test=bist,spill_bist,workload +case=workload_c",
+      "+test=reset,spill_reset,workload +case=workload_b",
+      "+test=bist,spill_bist,workload +case=sample_1064",
       "+test=bist +sram_stuck_bank=7 +sram_stuck_bit=31 +sram_stuck_value=1",
       "+test=test_clock,spill_flush,carry_hold",
-      "+test=s1_undo,threshold",
+      "+test=s1_undo,threshold,workload +case=workload_c",
       "+test=retire_stall,end_wait"
     ]
   },

@@ -23,7 +23,7 @@ step() {
     grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' "build/ci/$name.log" | sed 's/^/    /' >> "build/ci/$name.result"
 }
 
-step grade-design make --no-print-directory check-grade-design
+step grade-design make --no-print-directory check-grade-design check-sample-bench-cases
 step function make --no-print-directory signoff-function THREADS="$threads" &
 step flow make --no-print-directory ci-flow-all THREADS="$threads" &
 wait

@@ -37,7 +37,7 @@ check signoff signoff run signoff/uaru_fec.toml -j "$jobs" $([ "$record" = 1 ] &
 check signoff-1g1 signoff run signoff/uaru_fec_1g1.toml -j "$jobs" $([ "$record" = 1 ] && echo --record)
 
 # own checks
-check grade-design make --no-print-directory check-grade-design
+check grade-design make --no-print-directory check-grade-design check-sample-bench-cases
 check clock-check make --no-print-directory clock-check THREADS="$threads"
 check scan-shift make --no-print-directory scan-shift SCAN_NETLIST="$database/11_eco.v"
 check x-check make --no-print-directory x-check

@@ -16,7 +16,7 @@ grade-design:
 check-grade-design:
 	python3 scripts/grade_design.py --period-ns $(GRADE_1G1_PERIOD_NS) --out design_1g1.json --check
 	@mkdir -p $(BUILD)/grade
-	@sed 's/"+test=zero_block,workload +case=workload_b"/"+test=zero_block,stream"/' design.json > $(BUILD)/grade/changed.json
+	@sed 's/"+test=zero_block,workload +case=sample_1093"/"+test=zero_block,stream"/' design.json > $(BUILD)/grade/changed.json
 	@if python3 scripts/grade_design.py --source $(BUILD)/grade/changed.json --period-ns $(GRADE_1G1_PERIOD_NS) \
 	    --out design_1g1.json --check > $(BUILD)/grade/stale.log 2>&1; then \
 	    echo "the grade check passed a description of a changed design.json"; exit 1; fi

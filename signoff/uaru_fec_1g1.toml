@@ -34,5 +34,5 @@ figure = "period_ns"
 max = 0.909
 
 [[goal]]
-figure = "bench_max_block_cycles"  # worst mean block period of the three workload seeds
+figure = "bench_max_block_cycles"  # worst mean block period of the workload runs: three sample draws and three cases
 max = 2560

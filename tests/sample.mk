@@ -55,3 +55,21 @@ sample: $(SAMPLE_BUILD)/verilator/uaru_fec_tb
 
 sample-heldout:
 	$(MAKE) sample SAMPLE_SEEDS=$(SAMPLE_HELDOUT_SEEDS) SAMPLE_NAME=$(SAMPLE_NAME)_heldout
+
+# Draws of the sample that the sign-off bench runs: the three slowest under release 2.0 and the
+# one whose capped run reached S57 on release 1.3. They are written into tests/cases by the
+# sample's own generator, and the check holds the committed files to it.
+SAMPLE_BENCH_SEEDS := 1020 1064 1073 1093
+
+.PHONY: sample-bench-cases check-sample-bench-cases
+sample-bench-cases:
+	for seed in $(SAMPLE_BENCH_SEEDS); do $(SAMPLE_ENV) $(SAMPLE_PYTHON) model/sample.py --out . --seeds $$seed || exit 1; done
+
+check-sample-bench-cases:
+	@rm -rf $(BUILD)/sample/bench_cases && mkdir -p $(BUILD)/sample/bench_cases
+	@for seed in $(SAMPLE_BENCH_SEEDS); do \
+	  $(SAMPLE_ENV) $(SAMPLE_PYTHON) model/sample.py --out $(BUILD)/sample/bench_cases --seeds $$seed > /dev/null || exit 1; \
+	  cmp tests/cases/sample_$$seed.err $(BUILD)/sample/bench_cases/tests/cases/sample_$$seed.err \
+	    || { echo "FAIL tests/cases/sample_$$seed.err is not what model/sample.py gives"; exit 1; }; \
+	done
+	@echo "PASS the sample cases of the bench are what model/sample.py gives"
