@@ -24,6 +24,7 @@ include tools/tools.mk
 -include tests/tests.mk
 -include tests/account.mk
 -include tests/sample.mk
+-include tests/review.mk
 -include flow/flow.mk
 -include flow/outline.mk
 -include tools/backend.mk

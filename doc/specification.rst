@@ -287,22 +287,26 @@ Sizing and RTL freeze
 ---------------------
 
 LOCATORS is 4. One unit synthesizes to about 8,150 cells, and four units
-give 58,200 cells or so for the whole block with the epoch rules (Window
-store and control, section Epoch rules). The threshold workload has a rate
+give 58,951 cells (10,392 registers) for the whole block in the flow's first
+synthesis of release 2.0, with the epoch rules and rule 5 (Window store and
+control, section Epoch rules). The threshold workload has a rate
 of 0.004418, the first rate at which the reference model failed with the
 record spill and the schedule before the epoch rules (threshold 0.0044043,
 the same as with a record without limit). In the order of the epoch rules
 as built the model corrects every block up to 0.0045000 (Reference model).
-At the threshold workload the workload run accepts a boundary every 2,506 cycles on average and every
-2,725 at most, against the limit of 2,560. Two more cases at the same rate
-(seeds 22 and 24), which the sign-off's bench also runs, give 2,485 and
-2,560 on average and 2,770 and 2,708 at most. An epoch is set by the source's sweep, the carry-in, the target's
+At the threshold workload, over 100 unfiltered draws (generator seeds 1001
+to 1100), release 2.0 accepts a boundary every 2,416 cycles on average, and
+the slowest draw every 2,507, against the limit of 2,560 (Window store and
+control, section Rule 5 and the carry-in's wait). The sign-off's bench runs
+the three slowest draws and the three workload cases of earlier releases. An epoch is set by the source's sweep, the carry-in, the target's
 first sweep and the source's sweep after it, and the phase of the other
 boundaries overlaps the ingest. The RTL frozen at 435cade, before
 the epoch rules, took 2,910 cycles, because the carry-in target's second
 sweep closed each epoch as a phase of that boundary alone and the next epoch
 swept it again first. More units did not help there (3,140 cycles at five,
-3,062 at six and 3,062 at eight), so we keep four.
+3,062 at six and 3,062 at eight), so we keep four. The cycle account of
+release 1.3 (run 31) found the units held for crossing updates, never
+short, so release 2.0 keeps four as well.
 
 The RTL was frozen at commit 435cade, after the record spill (design review
 S1) and the two changes to the carry-in that followed its measured block

@@ -970,6 +970,8 @@ display copy of run 22, which measured 2,491, 2,513 and 2,533 cycles on the
 workload cases of seeds 21, 22 and 24; the testbench gives the same three
 figures in Verilator.
 
+``make review-runs REVIEW_RTL=<folder> REVIEW_NAME=<label>`` builds the bench in Verilator from the RTL in that folder with the probe, the final-sweep monitor (``tb/uaru_fec_final_monitor.sv``) and the retire stall (``tb/uaru_fec_retire_stall.sv``) bound in, and runs the cases of design review S57 to S60 three at a time with a time-out of 600 s. The monitor prints an error when the final boundary takes its second final sweep with its successor not swept since its first, or when two neighbouring slots are swept in one phase. The stall holds ``ret_ready`` low from a carry-in start in an epoch's first phase until that carry-in ends, only in the epochs given by ``+stall_epochs_first`` and ``+stall_epochs_last``. The runs are the workload on draw 1002 with the stall in epoch 11 (S58) and on draw 1001 with the stall in epochs 6 to 18 (S59), and ``capped_workload`` on draws 1035, 1049, 1064 and 1097 (S60) and 1020 (S57). Draw 1073 is left out because EPOCH_CAP's reset value cuts 2 of its sweeps on release 2.0 (S64). Run on commit 227ece1's RTL with Verilator 5.046, all seven pass on release 2.0's RTL. On the first RTL of epoch rule 5 all seven fail. Draw 1002 stops at the RTL assertion that neighbours are never swept together, draw 1001 leaves block 0108 with 4 differences, and every capped run shows the monitor's error, four of them with a block left with errors. On release 1.3's RTL the run of draw 1020 fails with ``capped_cut_sweeps 1`` and the monitor's error for boundary 010F. There the S60 runs of draws 1035 and 1097 fail on one cut sweep alone and that of 1049 on the monitor's error as well, while the S58 and S59 runs and draw 1064 pass.
+
 Limits
 ------
 
@@ -1013,12 +1015,15 @@ Limits
   seed was run on the netlists.
 * ``threshold_flush`` failed at 42 seeds from 2 to 201 on release 1.2's RTL.
   It passes at every seed on release 1.3's RTL (section Flush sweeps).
-* The directed flush runs check the blocks and the stream. Whether the final
-  boundary's successor was swept between its final sweeps was checked only
-  by reviews' monitors in copies of the bench, not by a committed
-  assertion or the probe.
+* From release 2.0 the RTL asserts that the final boundary's ACTIVE
+  successor is swept between its two final sweeps, in every run. The late
+  flush of design review S61 was reached only in a copy of the bench with
+  the flush delay as a plusarg, since the bench is locked.
 * The end records' rejected counts at a flush depend on the number of
-  phases (design review S56), and no run bounds them.
+  phases (design review S56). The probe checks each count against the unit
+  rejects and the repeats of skipped sweeps, and no run bounds them.
+* The bounded check of the sweep control (``make sweep-formal``) covers 60
+  steps from reset with two units, not every depth.
 
 Running
 -------

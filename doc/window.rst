@@ -773,6 +773,41 @@ cycles, and 2,472 when a slot unchanged since its last sweep is also counted
 without reads. That copy still fails two tests and a review of its rules,
 as the run record lists.
 
+Rule 5 and the carry-in's wait
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 met the limit on three workload cases only. On 100 unfiltered
+draws of the workload (run 31) its mean block period was 2,517.5 cycles, 14
+draws were above 2,560 and the slowest was at 2,612.3. A probe that accounts
+for every cycle of an epoch showed one serial chain with no slack: the
+source's sweep (406 cycles on the workload case), the carry-in (787), the
+rest of the phase running at its end (142), the target's phase (590) and the
+source's sweep after it (582). The ingest ends while the source is still
+swept, so it is not on the chain, and the units are never the bound.
+
+Two changes act on that chain. A carry-in read that would meet the write of
+an RMW waits a cycle instead of being refused, since each refusal dropped
+the reads behind it and cost about five cycles. And rule 5 moves the
+boundary three before the source out of the target's phase into the
+source's phase after it, where the source alone left two of the four units
+idle. Each was measured on its own on the same 100 draws (run 32):
+
+=============================== ======== ========== ======== =============
+mean block period over draws    mean     90th pct.  worst    above 2,560
+=============================== ======== ========== ======== =============
+release 1.3                     2,517.5  2,566.4    2,612.3  14
+carry-in wait                   2,452.8  2,523.4    2,581.5  4
+rule 5                          2,483.0  2,518.9    2,562.7  2
+both (release 2.0)              2,416.0  2,464.4    2,506.8  0
+=============================== ======== ========== ======== =============
+
+On the workload case the epoch falls from 2,506.0 to 2,365.4 cycles, with
+the carry-in at 694 and the phase tail at 115. On the slowest draw, 1073,
+the chain is 425, 660, 256, 586 and 580 cycles. What is left is the
+crossing updates, which the RMW of a bank drains at one every two cycles,
+so the phases on the chain are held while their updates wait, and the tail,
+which depends on where in a phase the carry-in ends.
+
 Area
 ----
 
