@@ -19,6 +19,29 @@ timing_summary $reports/eco_before.rpt
 # round runs even when nothing misses, so that its report shows that.
 remove_fillers
 global_route -start_incremental
+
+# scan enable tree
+# Every mode holds scan_en by case analysis, so the flow's timing gives its tree no slew, while
+# the sign-off checks that slew too, with a driving cell at the port (run 32: a BUFx2 on a
+# 150 um branch gave 322 ps against 320). Design rules are repaired once with scan_en free,
+# then the case analysis of each mode comes back.
+set scan_enable_free $build/eco_scan_enable_free.sdc
+set scan_enable_sdc [open $scan_enable_free w]
+puts $scan_enable_sdc "unset_case_analysis \[get_ports scan_en\]"
+puts $scan_enable_sdc "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[get_ports scan_en\]"
+close $scan_enable_sdc
+foreach mode {func shift capture} {
+    read_sdc -mode $mode $scan_enable_free
+}
+repair_design
+foreach {mode value} {func 0 shift 1 capture 0} {
+    set scan_enable_held $build/eco_scan_enable_$mode.sdc
+    set scan_enable_sdc [open $scan_enable_held w]
+    puts $scan_enable_sdc "set_case_analysis $value \[get_ports scan_en\]"
+    close $scan_enable_sdc
+    read_sdc -mode $mode $scan_enable_held
+}
+
 repair_design
 repair_timing -setup -setup_margin 10
 repair_hold 10

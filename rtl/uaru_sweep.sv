@@ -942,6 +942,17 @@ module uaru_sweep #(
       swept[s] |-> carried[s] == ((3'(s) != newest_slot) & is_active[next_slot(3'(s))]));
   end
 
+  // The phase that a carry-in's end sets sweeps its target, and leaves out
+  // only slots that the next phase can take (rules 3 and 5)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ((phase_state == PHASE_START) & target_phase_next & ~flushing & is_active[carry_target])
+      |-> sweep_mask[carry_target]);
+  for (genvar s = 0; s < 6; s++) begin : g_left_out_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      ((phase_state == PHASE_START) & target_phase_next & ~flushing & parity_mask[s] & ~sweep_mask[s])
+        |-> ~due_next[previous_slot(3'(s))] & ~due_next[next_slot(3'(s))]);
+  end
+
   // Headers wait for the carry-in, and only an ACTIVE boundary is made final
   assert property (@(posedge clk) disable iff (rst !== 1'b0) admit_now |-> ~carry_running & ~start_carry);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) designate |-> (state[final_slot] == ACTIVE));
