@@ -4,7 +4,7 @@
 # committed files, and a stage reruns when the content of its inputs changes.
 
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 LOCATORS ?= 4
 
 # Speed grade that the flow closes at: the clk period in ps, which the constraints read from the

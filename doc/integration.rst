@@ -79,7 +79,9 @@ Outline and pins
 ----------------
 
 In run 24 the die is 232.092 x 154.710 um, with its origin at the southwest
-corner, and the core is 229.932 x 152.550 um. Every signal pin is a box on
+corner, and the core is 229.932 x 152.550 um. Release 2.0 keeps release
+1.3's die, rows and every pin shape, read from ``flow/die_1g3.def``, and the
+sign-off's frozen check holds them (ports, pins, pin order and outline). Every signal pin is a box on
 the die edge, 0.024 um wide and 0.084 um deep. ``uaru_fec_pins.txt`` gives
 the side, layer and centre of each.
 
@@ -253,19 +255,34 @@ alone it leaves the flag clear, so that the first boundary can still correct
 the block before it.
 
 The syndrome generator must also hold its next beat while ``ing_ready`` is
-low. At the threshold workload, run 24's workload case (seed 21) took a
-boundary every 2,506 cycles on average, 2,287 at least and 2,725 at most,
-against the specification's 2,560 for the average. The longest time that an
-offered beat waited with ``ing_ready`` low was 2,491 cycles
-(``bench_ingest_stall_worst`` in the sign-off's bench figures), so the
-syndrome generator must absorb a stall of at least that length. Two more
-cases at the same rate, seeds 22 and 24 (``+case=workload_b`` and
-``+case=workload_c``), are sign-off bench runs since release 1.1 and gave
-2,485 and 2,560 cycles on average and 2,770 at most over the three seeds.
-Their stalls, 2,513 and 2,533 cycles, come from Verilator runs with the
-testbench of release 1.0, since the sign-off reports the stall of the first
-workload case only. The period is counted in cycles and is the same at both
-grades.
+low. At the threshold workload release 2.0 takes a boundary every 2,416
+cycles on average over 100 unfiltered draws of the workload (generator
+seeds 1001 to 1100), every 2,464 at the 90th percentile and every 2,507 in
+the slowest draw, against the specification's 2,560. A second sample of 100
+draws (seeds 2001 to 2100), which no change was measured or tuned on until
+the schedule was final, gave 2,412, 2,458 and 2,510. No draw of either
+sample is above 2,560, where release 1.3 had 14 and 13.
+
+==================== ============= =========== =========== =========== ============
+sample               RTL           mean        90th pct.   worst       above 2,560
+==================== ============= =========== =========== =========== ============
+seeds 1001 to 1100   release 1.3   2,517.5     2,566.4     2,612.3     14
+seeds 1001 to 1100   release 2.0   2,416.0     2,464.4     2,506.8     0
+seeds 2001 to 2100   release 1.3   2,519.4     2,562.9     2,610.0     13
+seeds 2001 to 2100   release 2.0   2,411.9     2,458.1     2,509.5     0
+==================== ============= =========== =========== =========== ============
+
+Single blocks take longer than the mean: up to 2,732 cycles in the first
+sample and 2,693 in the second. The longest run of cycles with ``ing_ready``
+low between the seventh admission and the end of the last loaded ingest was
+2,475 cycles, and the longest wait of an offered beat over a whole run,
+which includes the first zero boundary after the last loaded one, 2,973
+cycles. The syndrome generator therefore needs room for the packet that
+waits and for what its lane delivers in 2,973 cycles. At one boundary per
+2,560 cycles of line, that is less than two packets of 256 beats, so a
+buffer of two packets is enough. The period is counted in cycles and is the
+same at both grades. The figures come from run 32 (``runs/32_epoch_schedule.rst``)
+and the tables beside it in ``runs/sample/``.
 
 The frame buffer must hold every block that is not yet final, which is up to
 seven blocks: the six resident boundaries' blocks and the block before the
@@ -446,12 +463,21 @@ writes a new GDS, netlist and SPEF with timing at both grades. The base
 check then shows every layer below M1 unchanged against the release, and the
 equivalence checker shows the new netlist equal to the changed RTL and
 different from the old one. The fix is signed off at both grades with
-``signoff/uaru_fec_eco.toml`` and ``signoff/uaru_fec_eco_1g1.toml`` in a copy
-of the repository with the patch applied. New masks are needed from M1 up,
+configurations of its own that read the fixed database and hold it to the
+release with a ``[frozen]`` table, as release 1.3's did
+(``signoff/uaru_fec_eco.toml`` and ``signoff/uaru_fec_eco_1g1.toml`` at its
+commit). New masks are needed from M1 up,
 and run record 27 shows what a small fix of the sweep control's
 admission changes.
 
-Release 1.3 is such a fix. Its masks differ from release 1.2's only in the
+Release 2.0 is a new layout of the RTL of record, so every mask layer is
+new, the base layers included. It keeps release 1.3's outline, rows, pin
+shapes and pin order, which the sign-off holds to a DEF of release 1.3's die
+(``flow/die_1g3.def``), so it drops into release 1.3's place in the chip.
+Its base layers are held to the committed digest ``eco/release_2g0.digest``,
+and a later metal-only fix takes release 2.0's database as its base.
+
+Release 1.3 was such a fix. Its masks differ from release 1.2's only in the
 layers of the table below, where the router redrew the 14 nets that the
 fix touched. M1 and every layer under it are unchanged, and the base check
 holds them to the committed digest of release 1.2 (``eco/release_1g2.digest``).

@@ -5,6 +5,135 @@ Each release is named by its commit. A clean checkout of that commit, with
 ``build/`` linked to an empty folder, rebuilds every view and figure of the
 release with the commands that its section gives.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the RTL of record, placed in release 1.3's
+die with its rows, pin shapes and pin order, so it takes release 1.3's place
+in the chip. Every mask layer is new. Its RTL holds release 1.3's flush fix
+and a change of the epoch schedule that keeps the block period under the
+specification's limit on unfiltered workloads. Its record is run 32
+(``runs/32_epoch_schedule.rst``), and run 31 measured release 1.3 first
+(``runs/31_throughput_sample.rst``).
+
+Block period at the threshold workload
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 met the goal on three workload cases, the first seeds that the
+reference model decodes with a sweep to spare. Run 31 drew 100 workloads the
+same way at generator seeds 1001 to 1100 and kept every draw: 14 were above
+2,560 cycles. A probe that accounts for every cycle of an epoch found one
+serial chain of the source's sweep, the carry-in, the rest of the phase in
+which the carry-in ends, the target's phase and the source's phase after
+it. Two changes act on that chain (Window store and control, section
+Epoch rules and Carry-in):
+
+* A carry-in read that would meet the write of an RMW on a source bank
+  waits a cycle in the carry-in's request register, where the bank used to
+  refuse it and the carry-in dropped every read behind it.
+* Epoch rule 5: the target's phase leaves out the boundary three before the
+  source, which joins the source's phase after it, where two of the four
+  units were idle. That boundary has no neighbour swept in either phase, so
+  no decode changes.
+
+================================== ============= ========== =========== ========== ============
+sample                             RTL           mean       90th pct.   worst      above 2,560
+================================== ============= ========== =========== ========== ============
+seeds 1001 to 1100                 release 1.3   2,517.5    2,566.4     2,612.3    14
+seeds 1001 to 1100                 release 2.0   2,416.0    2,464.4     2,506.8    0
+seeds 2001 to 2100 (held out)      release 1.3   2,519.4    2,562.9     2,610.0    13
+seeds 2001 to 2100 (held out)      release 2.0   2,411.9    2,458.1     2,509.5    0
+================================== ============= ========== =========== ========== ============
+
+The second sample was generated and run only once the schedule was final,
+once on each RTL. The RTL decodes every draw of both samples, where the
+reference model with release 1.3's order in its default steps leaves errors
+in 4 and 8, and with release 2.0's order (rule 5, two phases during each
+carry-in) in none. With two phases of the others during each carry-in, the
+order that the sweep control runs, the model's threshold is 0.0044863 with
+rule 5 as without it, within 2% of the specification's 0.00440. The aim of 2,432 cycles for the
+slowest draw is missed by 75 cycles. The longest time with ``ing_ready`` low
+in the steady part of a run fell from 2,588 to 2,475 cycles (integration
+notes, section Syndrome generator and frame buffer). The sign-off's bench
+now runs the three slowest draws of the first sample (1073, 1093 and 1064)
+beside the three workload cases of earlier releases, and the 1.1 GHz grade's
+goal takes the worst of them.
+
+Function
+^^^^^^^^
+
+* The flush fix of release 1.3 (``eco/flush_sweep``, which stays as release
+  1.3's record) is in ``rtl/``.
+* Design review S57: a phase that runs at an admission is no final sweep, an
+  admission while a boundary is final restarts its final sweeps, and a final
+  sweep must be a phase of the final boundary's own parity (S60, S61). The
+  capped run of sample draw 1020 reaches S57 on release 1.3 and is in the
+  sign-off bench, and the bounded check of the sweep control finds the fault
+  on release 1.3's rule and none in 60 steps on release 2.0's.
+* An RTL assertion checks in every run that the final boundary's ACTIVE
+  successor is swept between its two final sweeps. It fires on release
+  1.2's flush rule.
+* S56: the probe checks every end record's rejected count at a flush too,
+  and a copy that drops the repeats of skipped flush phases fails it.
+* The tenth design review (S58 to S65) found four serious faults in the
+  first RTL of rule 5, each fixed, three of them with a run in ``make
+  review-runs`` that fails without the fix.
+* The twelve entries pass at generator seeds 1 to 201 (2,412 runs), lines
+  and branches are covered to 100%, and the mutant bars are met.
+
+Layout and sign-off
+^^^^^^^^^^^^^^^^^^^
+
+The floorplan reads release 1.3's die, rows, tracks and pins from
+``flow/die_1g3.def`` (written by ``scripts/die_def.py`` from release 1.3's
+final DEF, with its macros, which the frozen check needs), so ports, pins,
+pin order and outline are release 1.3's, and the sign-off judges them with
+``[frozen]`` in both grade configurations. The cell area leaves the
+utilization in its band, so the outline was not drawn again. Spare cells are
+placed as in release 1.2. A new stage after routing, leakage recovery,
+returns SLVT cells with setup slack to their LVT twins while setup at SS
+keeps 15 ps at 909 ps and hold does not get worse, and the ECO round now
+also repairs the design rules of the scan enable tree, which the case
+analysis of every mode hid from the flow (run 32).
+
+==================================== ================================= ========================== ==========================
+target                               specification                     1.0 GHz grade              1.1 GHz grade
+==================================== ================================= ========================== ==========================
+setup at SS                          at least 0, aim +10 ps at 1.1     +110.3 ps                  +19.3 ps
+                                     GHz
+hold at FF, every mode               at least 6 ps, aim 10 ps          +11.7 ps                   +11.7 ps
+insertion from ``clk``               at most 350 ps                    309.9 ps                   same
+insertion through the shift path     at most 420 ps                    329.3 ps                   same
+skew                                 at most 80 ps                     30.5 ps (``clk``), 27.5    same
+                                                                       ps (shift)
+chains                               16, within 5%                     647 to 658 flops           same
+utilization                          51 to 53%                         52.5% of the core          same
+SLVT share                           at most 35%, aim 4.8%             3.0% (7.3% before the      same
+                                                                       recovery)
+leakage at TT                                                          1.668 mW (release 1.3:     same
+                                                                       1.725 mW)
+power, busiest window                                                  99.6 mW                    105.2 mW
+functional IR, busiest window        2.4% per rail                     1.26% VDD, 1.52% VSS       1.33% VDD, 1.60% VSS
+shift IR                             3% per rail                       0.35% VDD, 0.46% VSS       same
+==================================== ================================= ========================== ==========================
+
+The flow's own reports of the leakage recovery give 4,952 SLVT cells
+before and 2,060 after, leakage at SS of 2.631 and 2.474 mW (of the cells
+alone 1.084 and 0.927 mW) and setup at SS of +23.2 and +15.0 ps at 909 ps.
+The IR figures are estimates, since they rest on an assumed SRAM power.
+Both grades gave SIGNOFF PASS in run 32 with 31 checks each, in the
+project's checkout, and ``make signoff`` passed every own check but the
+hand-off arc check, where 3 of 46 func SS arcs are 1.7 ps more pessimistic
+than the block's own timing against the check's 1.5 ps (open item
+``handoff_arcs``). The release run has not run.
+
+From a clean checkout of the release commit with ``build/`` linked to an
+empty folder, on 8 threads, the release run will be::
+
+    make signoff THREADS=8
+    signoff run signoff/uaru_fec.toml --release -j 8
+    signoff run signoff/uaru_fec_1g1.toml --release -j 8
+
 Release 1.3
 -----------
 

@@ -593,6 +593,19 @@ every seed, as on release 1.2. A first sweep of the same entries without
 ``short_chain_late`` on the fix's second part (commit 5905b53) was stopped
 after 1,341 runs, all passing, when the third part was added.
 
+Release 2.0
+^^^^^^^^^^^
+
+The twelve entries of ``design.json`` at commit da0511b (the three slowest
+sample draws and the capped run of draw 1020 among them) ran at seeds 1 to
+201 on that commit's RTL in Verilator with the probe, 2,412 runs, five at a
+time with a time-out of 600 s. All 2,412 pass. The sweep took 1,987 s of
+wall time and the runs 0.6 to 9.2 s each. The workload run of draw 1073 and
+the entry ``s1_undo,threshold,workload`` on ``workload_c`` give the same log
+at every seed, since their stimulus comes from the case files alone, so for
+them the sweep repeats one run. A later commit added only assertions to the
+RTL.
+
 Workaround for release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 

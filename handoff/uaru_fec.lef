@@ -1,4 +1,4 @@
-# uaru_fec abstract, made by flow/handoff_lef.tcl from run 29, commit 4663a2a (database key 395898edfd24)
+# uaru_fec abstract, made by flow/handoff_lef.tcl from run 32, commit 2573bc5 (database key 352a209a6e9b)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

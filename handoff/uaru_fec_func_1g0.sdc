@@ -1,13 +1,13 @@
 # uaru_fec, func mode: constraints for the hand-off
-# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 29, commit 4663a2a (database key 395898edfd24).
+# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 32, commit 2573bc5 (database key 352a209a6e9b).
 # Times are in ps and loads in fF.
 #
 # Port budgets count from the clock arrival at the -reference_pin register, the one
 # nearest the mean arrival over its clock's registers. Arrivals in ps, midway between
 # early and late:
 #
-#   clk: g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK
-#     SS 277.7 (mean 277.7), FF 172.9 (mean 172.9)
+#   clk: g_bank[7].u_bank.read_data[43]$_DFF_P_/CLK
+#     SS 274.1 (mean 274.0), FF 171.7 (mean 171.7)
 
 current_design uaru_fec
 
@@ -20,12 +20,12 @@ create_clock -name test_clk -period 1250 [get_ports {test_clk}]
 set_clock_uncertainty -setup 30 test_clk
 set_clock_uncertainty -hold 8 test_clk
 set_propagated_clock [get_clocks {test_clk}]
-set_input_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready scan_in[*]}]
-set_input_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid scan_in[*]}]
-set_input_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {ret_ready}]
-set_output_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_out[*]}]
-set_output_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_out[*]}]
-set_output_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_delta[2][20]$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
+set_input_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[43]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready scan_in[*]}]
+set_input_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[43]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid scan_in[*]}]
+set_input_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[43]$_DFF_P_/CLK}] [get_ports {ret_ready}]
+set_output_delay 0 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[43]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_out[*]}]
+set_output_delay 450 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[43]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_out[*]}]
+set_output_delay 550 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {g_bank[7].u_bank.read_data[43]$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
 set_max_delay -ignore_clock_latency -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]] 1000
 set_false_path -hold -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]]
 

@@ -1,21 +1,21 @@
 # uaru_fec, shift mode: constraints for the hand-off
-# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 29, commit 4663a2a (database key 395898edfd24).
+# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 32, commit 2573bc5 (database key 352a209a6e9b).
 # Times are in ps and loads in fF.
 #
 # Port budgets count from the clock arrival at the -reference_pin register, the one
 # nearest the mean arrival over its clock's registers. Arrivals in ps, midway between
 # early and late:
 #
-#   shift_clk0: g_bank[1].u_bank.rmw_address[2][3]$_DFF_P_/CLK
-#     SS 302.2 (mean 302.2), FF 188.4 (mean 188.4)
-#   shift_clk1: g_bank[5].u_bank.request_record[18]$_DFF_P_/CLK
-#     SS 296.2 (mean 296.6), FF 186.7 (mean 186.6)
-#   shift_clk2: g_bank[7].u_bank.u_queue.body_delta[0][0]$_DFF_P_/CLK
-#     SS 303.7 (mean 303.6), FF 186.3 (mean 186.5)
-#   shift_clk3: g_locator[3].u_locator.record[7][1]$_DFFE_PP_/CLK
-#     SS 299.1 (mean 299.1), FF 185.5 (mean 185.6)
-#   test_clk: u_shift_clock_divider.u_reset_sync.q$_DFF_P_/CLK
-#     SS 298.3 (mean 298.2), FF 191.7 (mean 191.7)
+#   shift_clk0: g_locator[0].u_locator.record[1][29]$_DFFE_PP_/CLK
+#     SS 289.1 (mean 289.2), FF 181.9 (mean 181.9)
+#   shift_clk1: u_crossbar.g_return[1].word[63]$_DFF_P_/CLK
+#     SS 289.0 (mean 289.0), FF 181.5 (mean 181.5)
+#   shift_clk2: g_locator[2].u_locator.syndrome[1][12]$_DFFE_PP_/CLK
+#     SS 294.4 (mean 294.4), FF 184.9 (mean 184.9)
+#   shift_clk3: g_locator[3].u_locator.valid[5]$_SDFFE_PP0P_/CLK
+#     SS 296.3 (mean 296.2), FF 183.8 (mean 183.8)
+#   test_clk: u_shift_clock_divider.ring[2]$_DFF_P_/CLK
+#     SS 294.5 (mean 294.4), FF 187.2 (mean 187.2)
 
 current_design uaru_fec
 
@@ -44,28 +44,28 @@ create_generated_clock -name shift_clk3 -source [get_pins {g_group[3].u_group_cl
 set_clock_uncertainty -setup 30 shift_clk3
 set_clock_uncertainty -hold 8 shift_clk3
 set_propagated_clock [get_clocks {shift_clk3}]
-set_input_delay 0 -clock [get_clocks {test_clk}] -min -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.q$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready}]
-set_input_delay 450 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.q$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid}]
-set_input_delay 550 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.q$_DFF_P_/CLK}] [get_ports {ret_ready}]
-set_input_delay 0 -clock [get_clocks {shift_clk0}] -min -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_address[2][3]$_DFF_P_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay 2000 -clock [get_clocks {shift_clk0}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_address[2][3]$_DFF_P_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay 0 -clock [get_clocks {shift_clk2}] -min -add_delay -reference_pin [get_pins {g_bank[7].u_bank.u_queue.body_delta[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay 2000 -clock [get_clocks {shift_clk2}] -max -add_delay -reference_pin [get_pins {g_bank[7].u_bank.u_queue.body_delta[0][0]$_DFF_P_/CLK}] [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
-set_input_delay 0 -clock [get_clocks {shift_clk3}] -min -add_delay -reference_pin [get_pins {g_locator[3].u_locator.record[7][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay 2000 -clock [get_clocks {shift_clk3}] -max -add_delay -reference_pin [get_pins {g_locator[3].u_locator.record[7][1]$_DFFE_PP_/CLK}] [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay 0 -clock [get_clocks {shift_clk1}] -min -add_delay -reference_pin [get_pins {g_bank[5].u_bank.request_record[18]$_DFF_P_/CLK}] [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay 2000 -clock [get_clocks {shift_clk1}] -max -add_delay -reference_pin [get_pins {g_bank[5].u_bank.request_record[18]$_DFF_P_/CLK}] [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay 0 -clock [get_clocks {test_clk}] -min -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.q$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_phase}]
-set_output_delay 450 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.q$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_phase}]
-set_output_delay 550 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.u_reset_sync.q$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
-set_output_delay 0 -clock [get_clocks {shift_clk0}] -min -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_address[2][3]$_DFF_P_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay 2000 -clock [get_clocks {shift_clk0}] -max -add_delay -reference_pin [get_pins {g_bank[1].u_bank.rmw_address[2][3]$_DFF_P_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay 0 -clock [get_clocks {shift_clk2}] -min -add_delay -reference_pin [get_pins {g_bank[7].u_bank.u_queue.body_delta[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay 2000 -clock [get_clocks {shift_clk2}] -max -add_delay -reference_pin [get_pins {g_bank[7].u_bank.u_queue.body_delta[0][0]$_DFF_P_/CLK}] [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
-set_output_delay 0 -clock [get_clocks {shift_clk3}] -min -add_delay -reference_pin [get_pins {g_locator[3].u_locator.record[7][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay 2000 -clock [get_clocks {shift_clk3}] -max -add_delay -reference_pin [get_pins {g_locator[3].u_locator.record[7][1]$_DFFE_PP_/CLK}] [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_output_delay 0 -clock [get_clocks {shift_clk1}] -min -add_delay -reference_pin [get_pins {g_bank[5].u_bank.request_record[18]$_DFF_P_/CLK}] [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay 2000 -clock [get_clocks {shift_clk1}] -max -add_delay -reference_pin [get_pins {g_bank[5].u_bank.request_record[18]$_DFF_P_/CLK}] [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay 0 -clock [get_clocks {test_clk}] -min -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[2]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid ret_ready}]
+set_input_delay 450 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[2]$_DFF_P_/CLK}] [get_ports {ing_data[*] ing_first ing_last ing_valid}]
+set_input_delay 550 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[2]$_DFF_P_/CLK}] [get_ports {ret_ready}]
+set_input_delay 0 -clock [get_clocks {shift_clk0}] -min -add_delay -reference_pin [get_pins {g_locator[0].u_locator.record[1][29]$_DFFE_PP_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay 2000 -clock [get_clocks {shift_clk0}] -max -add_delay -reference_pin [get_pins {g_locator[0].u_locator.record[1][29]$_DFFE_PP_/CLK}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay 0 -clock [get_clocks {shift_clk2}] -min -add_delay -reference_pin [get_pins {g_locator[2].u_locator.syndrome[1][12]$_DFFE_PP_/CLK}] [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay 2000 -clock [get_clocks {shift_clk2}] -max -add_delay -reference_pin [get_pins {g_locator[2].u_locator.syndrome[1][12]$_DFFE_PP_/CLK}] [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay 0 -clock [get_clocks {shift_clk3}] -min -add_delay -reference_pin [get_pins {g_locator[3].u_locator.valid[5]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay 2000 -clock [get_clocks {shift_clk3}] -max -add_delay -reference_pin [get_pins {g_locator[3].u_locator.valid[5]$_SDFFE_PP0P_/CLK}] [get_ports {scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay 0 -clock [get_clocks {shift_clk1}] -min -add_delay -reference_pin [get_pins {u_crossbar.g_return[1].word[63]$_DFF_P_/CLK}] [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay 2000 -clock [get_clocks {shift_clk1}] -max -add_delay -reference_pin [get_pins {u_crossbar.g_return[1].word[63]$_DFF_P_/CLK}] [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay 0 -clock [get_clocks {test_clk}] -min -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[2]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready ret_data[*] ret_valid scan_phase}]
+set_output_delay 450 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[2]$_DFF_P_/CLK}] [get_ports {bist_done bist_fail[*] ing_ready scan_phase}]
+set_output_delay 550 -clock [get_clocks {test_clk}] -max -add_delay -reference_pin [get_pins {u_shift_clock_divider.ring[2]$_DFF_P_/CLK}] [get_ports {ret_data[*] ret_valid}]
+set_output_delay 0 -clock [get_clocks {shift_clk0}] -min -add_delay -reference_pin [get_pins {g_locator[0].u_locator.record[1][29]$_DFFE_PP_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay 2000 -clock [get_clocks {shift_clk0}] -max -add_delay -reference_pin [get_pins {g_locator[0].u_locator.record[1][29]$_DFFE_PP_/CLK}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay 0 -clock [get_clocks {shift_clk2}] -min -add_delay -reference_pin [get_pins {g_locator[2].u_locator.syndrome[1][12]$_DFFE_PP_/CLK}] [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay 2000 -clock [get_clocks {shift_clk2}] -max -add_delay -reference_pin [get_pins {g_locator[2].u_locator.syndrome[1][12]$_DFFE_PP_/CLK}] [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay 0 -clock [get_clocks {shift_clk3}] -min -add_delay -reference_pin [get_pins {g_locator[3].u_locator.valid[5]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay 2000 -clock [get_clocks {shift_clk3}] -max -add_delay -reference_pin [get_pins {g_locator[3].u_locator.valid[5]$_SDFFE_PP0P_/CLK}] [get_ports {scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay 0 -clock [get_clocks {shift_clk1}] -min -add_delay -reference_pin [get_pins {u_crossbar.g_return[1].word[63]$_DFF_P_/CLK}] [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay 2000 -clock [get_clocks {shift_clk1}] -max -add_delay -reference_pin [get_pins {u_crossbar.g_return[1].word[63]$_DFF_P_/CLK}] [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_max_delay -ignore_clock_latency -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]] 909
 set_false_path -hold -from [list [get_ports {rst_n}] [get_ports {test_rst_n}]]
 
