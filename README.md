@@ -11,45 +11,62 @@ component by read-modify-write, and streams the flips to the frame buffer. It is
 
 ![layout](doc/layout.png)
 
-## Release 1.3
+## Release 2.0
 
-**Release 1.3 is commit ab2e481.** It is release 1.2's database with one
-metal-only fix: a decoding failure at the end of a stream, traced to the
-flush rule of the specification, is fixed in the specification, the
-reference model and the RTL, and the RTL change is made on release 1.2's
-routed database from four spare cells of cluster c05 and new wires on M2 to
-M7. The outline, floorplan, placement, clock tree, ports and every layer
-below M1 are release 1.2's, held to a committed digest of its base layers
-(`eco/release_1g2.digest`). The release notes are section Release 1.3 of
-[`doc/release.rst`](doc/release.rst), the fix's record is run 29
-(`runs/29_flush_fix.rst`) and the release run is run 30
-(`runs/30_release_1g3.rst`).
+**Release 2.0 is the commit that adds this section**, named in the commit
+after it. It is a new layout of the RTL of record, a drop-in for release
+1.3: release 1.3's outline, rows, pin shapes and pin order are kept and
+judged by the sign-off's frozen check against `flow/die_1g3.def`, and every
+mask layer is new. Three things changed:
 
-The failure. Release 1.2 failed the testbench run `threshold_flush` at 42 of
-the generator seeds 2 to 201: rows of the last two blocks stayed wrong. At a
-flush, release 1.2 swept only the final boundary and the newest one's
-deferred sweep, so the final boundary took both final sweeps with no sweep
-of its successor between them, and a chain of decodes that still needed the
-two in turn was cut off. The reference model had the same rule. Now every
-ACTIVE boundary is swept in each phase of its parity during a flush, and no
-boundary is made final while a carry-in waits, runs or has just set the next
-phase's parity (verification document, section Flush sweeps). Blocks of
-release 1.2 avoid the failure when the syndrome generator sends one zero
-block before each flush (integration notes).
+* **Throughput at the threshold workload.** Release 1.3 met the block period
+  goal on three chosen workload cases only. On 100 unfiltered draws it was
+  above the limit of 2,560 cycles in 14 (run 31). A cycle account of the
+  epoch traced the period to one serial chain, and two changes act on it: a
+  carry-in read waits a cycle for a port that an RMW write takes instead of
+  being refused, and epoch rule 5 moves the boundary three before the source
+  out of the target's phase into the source's phase after it, where units
+  were idle (Window store and control, section Epoch rules; run 32). No
+  decode changes, and the reference model's threshold stays 0.0044863.
+* **Release 1.3's flush fix is in the RTL of record**, with a fix of design
+  review S57 (a phase that ran at an admission is no final sweep), the
+  fixes of a fresh review of the change (S58 to S61), and an RTL assertion
+  that the final boundary's successor is swept between its two final sweeps.
+* **Leakage recovery.** A stage after routing returns SLVT cells with slack
+  to LVT, which takes the SLVT share from 7.3% to 3.0%.
 
-Its release run is run 30: in a clean clone of ab2e481 with `build/` linked to a new empty folder, `make signoff THREADS=8 SIGNOFF_JOBS=12` (58.7 min: release 1.2's base rebuilt and held to the digest, the fix made and checked, both grades SIGNOFF PASS with 32 checks and every own check passing), then `signoff run signoff/uaru_fec_eco.toml --release -j 12` and `signoff run signoff/uaru_fec_eco_1g1.toml --release -j 12`, one after the other (21.9 min each). Both gave **SIGNOFF PASS under the release bars**, 32 checks each, with `lock`, `record` (35 figures), `faults` (29) and `frozen` (0 changes against release 1.2) judged, and `antenna` and `levels` not applicable with the sign-off's reasons. Nothing is open.
-
-| grade | configuration | verdict | setup at SS | hold at FF | power |
+| block period, cycles | RTL | mean | 90th percentile | worst | above 2,560 |
 |---|---|---|---|---|---|
-| 1.0 GHz | `signoff/uaru_fec_eco.toml` | SIGNOFF PASS, release bars | +121.1 ps | +11.8 ps | 98.5 mW |
-| 1.1 GHz | `signoff/uaru_fec_eco_1g1.toml` | SIGNOFF PASS, release bars | +30.1 ps | +11.8 ps | 104.0 mW |
+| draws 1001 to 1100 | release 1.3 | 2,517.5 | 2,566.4 | 2,612.3 | 14 |
+| draws 1001 to 1100 | release 2.0 | 2,416.0 | 2,464.4 | 2,506.8 | 0 |
+| draws 2001 to 2100, held out | release 1.3 | 2,519.4 | 2,562.9 | 2,610.0 | 13 |
+| draws 2001 to 2100, held out | release 2.0 | 2,411.9 | 2,458.1 | 2,509.5 | 0 |
 
-The figures in this README come from run 29, the fix's database with key
-395898edfd24, built at commit 4663a2a, unless a row names another run.
+The aim of 2,432 cycles for the slowest draw is missed (2,506.8). The
+release notes are section Release 2.0 of [`doc/release.rst`](doc/release.rst),
+the change's record is run 32 (`runs/32_epoch_schedule.rst`) and the
+measurement before it run 31 (`runs/31_throughput_sample.rst`).
 
-Release 1.2 is commit 3862de9 (run 28), **release 1.1 is commit bd376a1**
-(run 25) and **release 1.0 is commit ed67a86** (run 23). Each stays
-buildable from its commit:
+Run 32 signed release 2.0's database (key 352a209a6e9b) off with `make
+signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_RECORD=1` in the project's checkout:
+**SIGNOFF PASS at both grades**, 31 checks each, with `frozen` judged against
+release 1.3's die DEF, and every own check but the hand-off arc check
+passing (open item `handoff_arcs`, below). The release run (a clean
+checkout of the release commit, `make signoff`, then `--release` for each
+grade) has not run yet, so release 2.0 is not yet released under the release
+bars.
+
+| grade | configuration | verdict (run 32) | setup at SS | hold at FF | power |
+|---|---|---|---|---|---|
+| 1.0 GHz | `signoff/uaru_fec.toml` | SIGNOFF PASS | +110.3 ps | +11.7 ps | 99.6 mW |
+| 1.1 GHz | `signoff/uaru_fec_1g1.toml` | SIGNOFF PASS | +19.3 ps | +11.7 ps | 105.2 mW |
+
+The figures in this README come from run 32, release 2.0's database with
+key 352a209a6e9b, built at commit 2573bc5, unless a row names another run.
+
+Release 1.3 is commit ab2e481 (run 30), release 1.2 is commit 3862de9
+(run 28), **release 1.1 is commit bd376a1** (run 25) and **release 1.0 is
+commit ed67a86** (run 23). Each stays buildable from its commit:
 
     git clone REPOSITORY uaru-1.2 && cd uaru-1.2 && git checkout 3862de9
     ln -s /var/cache/EMPTY_FOLDER build
@@ -61,39 +78,35 @@ and the same with `bd376a1` for release 1.1, and with `ed67a86` and the first
 configuration alone for release 1.0. Release 1.3 is built the same way from
 its commit with `signoff/uaru_fec_eco.toml` and `signoff/uaru_fec_eco_1g1.toml`.
 
-![Signal routing of release 1.2's database, which the fix changes in 14 nets, one panel per metal layer from M2 to M7](doc/layout_routed.png)
-
 ## Targets and results
 
-Both grades are judged on one database, the fix's (run 29). Where the two
-grades differ the 1.1 GHz figure follows the 1.0 GHz one.
+Both grades are judged on one database (run 32). Where the two grades
+differ the 1.1 GHz figure follows the 1.0 GHz one.
 
-| target | specification | measured (run 29) | from |
+| target | specification | measured (run 32) | from |
 |---|---|---|---|
-| clock | 1.0 and 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +121.1 ps at 1.0 GHz, +30.1 ps at 1.1 GHz (aim +10) | sign-off `slack` |
-| hold | at FF too, 8 ps uncertainty, every mode; at least 6 ps, aim 10 | +11.8 ps at FF | sign-off `slack` |
+| clock | 1.0 and 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +110.3 ps at 1.0 GHz, +19.3 ps at 1.1 GHz (aim +10) | sign-off `slack` |
+| hold | at FF too, 8 ps uncertainty, every mode; at least 6 ps, aim 10 | +11.7 ps at FF | sign-off `slack` |
 | modes | func, shift, capture at both corners | all pass in each grade | sign-off `slack`, `sdc`, `constrained` |
-| clock insertion from `clk` | at most 350 ps | 323.9 ps | `make clock-check` |
-| insertion through the shift divider | at most 420 ps | 346.5 ps | `make clock-check` |
-| skew | at most 80 ps | 41.0 ps (`clk`), 31.2 ps (shift) | `make clock-check` |
-| outline | 232.092 x 154.710 um, 51 to 53% | 35,907.0 um2, 52.3% of the design's own cells, 52.7% with the spares | sign-off `placement`, `goals`, `make check-outline-final` |
-| base layers | release 1.2's, for a metal-only fix | every layer below M1 and every instance equal to the committed digest; 0 cells added, removed, moved or resized | `make metal-eco-base`, sign-off `frozen` |
-| spare cells | about 1% of the standard-cell area, a cluster within about 20 um of every cell | 59 clusters, 1,046 cells, 114.8 um2 (1.18%), farthest cell 15.2 um; 4 used by the fix, all in c05 | `make spare-check`, `handoff/spare_cells.rpt` |
+| clock insertion from `clk` | at most 350 ps | 309.9 ps | `make clock-check` |
+| insertion through the shift divider | at most 420 ps | 329.3 ps | `make clock-check` |
+| skew | at most 80 ps | 30.5 ps (`clk`), 27.5 ps (shift) | `make clock-check` |
+| outline | 232.092 x 154.710 um, 51 to 53%, release 1.3's die and pins | 35,907.0 um2, 52.5% of the core; ports, pins, pin order and outline equal to release 1.3's | sign-off `frozen`, `goals`, `make check-outline-final` |
+| spare cells | about 1% of the standard-cell area, a cluster within about 20 um of every cell | 59 clusters, 1,046 cells, 114.8 um2, farthest cell 15.1 um | `make spare-check`, `handoff/spare_cells.rpt` |
 | layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
-| Vt mix | SLVT at most 35% of cells | 10.2%, leakage 1.725 mW at TT | `make vt-mix`, sign-off `power` |
-| scan | 16 chains, four per group, within 5% | 647 to 656 flops, the 59 spare flops included, shifting on the fix's netlist | `make check-floorplan`, `make scan-shift` |
-| no unknown control output after reset | four-state simulation | none, on the patched RTL and its synthesis | `make x-check` |
-| IR, shift | 3% per rail with the chain-shift activity | 0.35% VDD, 0.40% VSS (estimate) | `make shift-ir` |
-| IR, functional | 2.4% at the workload's busiest window | 1.24% / 1.51% at 98.5 mW (1.0 GHz), 1.30% / 1.59% at 104.0 mW (1.1 GHz), VDD / VSS (estimates) | sign-off `ir` |
-| decoding threshold | within 2% of the record without limit (0.00440) | 0.0045000 in the order as built (run 22, not remade) | reference model |
-| throughput | a boundary every 2,560 cycles at the threshold workload | 2,506, 2,485 and 2,560 mean for seeds 21, 22 and 24; 2,770 worst | testbench `workload`, sign-off `goals` |
-| ingest stall | (for the syndrome generator) | 2,491 cycles at most with `ing_ready` low (seed 21) | sign-off `bench` |
-| cells | about 50,000 | 58,582 synthesized (release 1.2), 68,737 placed | sign-off `size`, `placement` |
-| function | testbench, coverage, mutants, netlists | every run of the 12 entries passes, on the RTL and the fix's netlist; 100% lines and branches; 28 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
-| generator seeds 1 to 201 | (outside sign-off) | 2,412 of 2,412 runs pass (release 1.2: 42 of 2,400 fail, all `threshold_flush`) | `make bench-seeds` |
-| equivalence, DRC, LVS, hand-off views | | pass; the ECO netlist equal to the patched RTL and different from release 1.2's netlist; the 4 DRC windows with changed shapes drawn | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt`, `make metal-eco-equiv`, `metal-eco-differs` |
-| planted faults of the own checks | each fails its check | 29 of 29 fail their check, in each release run | sign-off `faults` |
-| figures against the committed record | within 2% | 35 of 35 in each grade (run 30) | sign-off `record` |
+| Vt mix | SLVT at most 35% of cells; aim of release 1.1's 4.8% or below | 3.0% after leakage recovery (7.3% before); leakage 1.668 mW at TT (release 1.3: 1.725) | `make vt-mix`, sign-off `power` |
+| scan | 16 chains, four per group, within 5% | 647 to 658 flops, shifting on the final netlist | `make check-floorplan`, `make scan-shift` |
+| no unknown control output after reset | four-state simulation | none | `make x-check` |
+| IR, shift | 3% per rail with the chain-shift activity | 0.35% VDD, 0.46% VSS (estimate) | `make shift-ir` |
+| IR, functional | 2.4% at the workload's busiest window | 1.26% / 1.52% at 99.6 mW (1.0 GHz), 1.33% / 1.60% at 105.2 mW (1.1 GHz), VDD / VSS (estimates) | sign-off `ir` |
+| decoding threshold | within 2% of the record without limit (0.00440) | 0.0044863 in the order as built, with rule 5 as without | reference model |
+| throughput | a boundary every 2,560 cycles at the threshold workload | 2,416 mean over 100 unfiltered draws, 2,507 in the slowest (1073); held-out draws 2,412 and 2,510; none above 2,560 | `make sample`, sign-off `bench`, `goals` |
+| ingest stall | (for the syndrome generator) | 2,475 cycles at most with `ing_ready` low in the steady part, 2,973 over a whole run (first sample) | `make sample` |
+| cells | about 50,000 | 58,951 at the first synthesis, 69,663 placed | sign-off `size`, `placement` |
+| function | testbench, coverage, mutants, netlists | every run of the 12 entries passes, on the RTL and the netlists; 100% lines and branches; 27 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
+| generator seeds 1 to 201 | (outside sign-off) | 2,412 of 2,412 runs pass | Verilator sweep, run 32 |
+| equivalence, DRC, LVS, hand-off views | | pass | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt` |
+| planted faults of the own checks | each fails its check | 10 of 10 outside a release run, and the base digest's own faults | sign-off `faults`, `make base-digest-faults` |
 
 IR figures are estimates, because they rest on an assumed SRAM power of
 3.5 mW per macro accessed every cycle (release notes, Power and leakage).
@@ -102,10 +115,12 @@ IR figures are estimates, because they rest on an assumed SRAM power of
 
 The whole-design sign-off runs, from `runs/README.rst`, where every run has
 its row and record. Setup is at SS and hold at FF, both the sign-off's own;
-the block period is the testbench's workload case at the rate of each run.
+the block period is the testbench's workload case at the rate of each run
+(from run 32, the sample of 100 unfiltered draws).
 
 | run | what | verdict | setup | hold | block period | die um2 |
 |---|---|---|---|---|---|---|
+| 32 | release 2.0's layout and schedule, `make signoff`, both grades recorded | SIGNOFF PASS at both grades | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,416 mean of 100 draws, 2,507 slowest | 35,907.0 |
 | 30 | release run of release 1.3: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
 | 29 | the flush fix as a metal-only ECO, both grades recorded | both grades pass every check but `rebuilt` (the committed views were release 1.2's until the views of run 29 were committed) | +121.1 ps (1.0 GHz), +30.1 ps (1.1 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
 | 28 | release run of release 1.2: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
@@ -117,48 +132,54 @@ the block period is the testbench's workload case at the rate of each run.
 
 ## What is closed and what is open
 
-Closed in release 1.3: the `threshold_flush` miss, traced to the flush rule
-of the specification and fixed in it, in the reference model and in the RTL
-as a metal-only ECO of release 1.2 (every seed from 1 to 201 passes); the
-directed cases `flush_chain`, `break_chain`, `short_chain` and
-`short_chain_late` in the sign-off bench; the model's flush errors (0 of 49
-streams in every order but one study order); the committed digest of the
-base layers (design review S49); the workaround for release 1.2 blocks; the
-whole sign-off of both grades on the fix's database, with every target of
-release 1.2 held.
+Closed in release 2.0: the block period on unfiltered workload draws (no
+draw of either sample above 2,560), traced by a cycle account and fixed in
+the specification, the reference model and the RTL; release 1.3's flush fix
+in the RTL of record; design review S57 (fixed, with a run that reaches it
+and a bounded check), S56 (the probe checks the count at a flush) and the
+tenth review's S58 to S61; the flush aim as an RTL assertion in every run;
+leakage recovery (3.0% SLVT); a drop-in layout judged by the frozen check;
+the committed digest of release 2.0's base layers (`eco/release_2g0.digest`);
+generator seeds 1 to 201 of every entry (2,412 of 2,412 pass).
 
 Open, and weaknesses that stay listed:
 
-* The fix changed twice after reviews found cases that its first forms left
-  (design review S52 and S55). The last review showed no fault, but no
-  committed assertion checks that a final boundary's successor is swept
-  between its final sweeps; only reviews' monitors in copies of the bench
-  did.
-* At a flush the end records' rejected counts count every skipped phase
-  again (S56), and a cap admission in a phase that sweeps the oldest
-  boundary can give it two final sweeps in a row (S57, release 1.2
-  behaviour, not reached in any run).
-* The aim of 2,432 cycles (5% in hand) is missed: 2,506 mean on the
-  workload case, and the case of seed 24 runs at 2,560, the limit itself.
-* Three mutants survive within the bars of the mutants check (verification
-  plan).
-* SLVT stays at 10.2% (release 1.1: 4.8%), since Vt layers are base layers;
-  the release notes say which repair steps left the SLVT cells.
-* The sign-off bench runs seed 1 only, and no seed sweep ran on the
-  netlists.
-* The hand-off arc check failed on a trial database in run 21 on one
-  `ing_valid` arc; the cause was not found.
+* The release run of release 2.0 has not run: a clean checkout of the
+  release commit, `make signoff THREADS=8`, then `signoff run --release` for
+  each grade, with `lock`, `record`, `faults` (19 more faults are planted
+  only at a release) and `frozen` judged. Run 32's sign-off is in the
+  project's checkout, not under the release bars.
+* The aim of 2,432 cycles for the slowest draw is missed: 2,506.8 in the
+  first sample and 2,509.5 in the held-out one. The crossing updates, which
+  a bank drains at one every two cycles, and where the carry-in ends in a
+  phase now set the period (run 32).
+* EPOCH_CAP's reset value (2,560 cycles) cuts 2 sweeps in the capped run of
+  draw 1073, whose slowest epochs exceed it, and retire stalls timed to the
+  carry-in leave errors in 14 of the 100 draws (15 on release 1.3) (design
+  review S64). The threshold is specified with `ret_ready` high.
+* S61's late flush was reached only in a copy of the locked testbench; the
+  RTL assertion covers the rule in every run. The bounded check of the
+  sweep control covers 60 steps, not every depth.
+* Three mutants survive within the bars (27 of 30 and the control bar met).
+  Survivor 26 is in the new target-phase mask and changes nothing that any
+  run can see, since the source, a neighbour of the target, always owes the
+  next phase a sweep (by reasoning, not by a proof).
+* DRC: each sign-off draw checks 77 of the die's 384 windows, chosen by its
+  seed. Run 32's draw passed; further draws over the rest of release 2.0's
+  die were running when this section was written, and run 32's record
+  gives the windows they reached.
 * The sign-off's layout checks leave out the SRAM's inside (no layout, a
-  black box), devices (the kit has no LVS deck), antennas (no rules), and
-  part of the die in DRC: each draw checks 77 of the 384 windows. The four
-  windows that hold the fix's shapes were each checked by a draw (seeds 1
-  and 3 beside the release run's own), and the fix's new M5 to M6 vias add
-  markers of a stock rule that the deck does not judge (V5.M6.AUX.2); the
-  rest of the die has the coverage of release 1.1's draws. The SRAM has a typical view only, so
-  its paths and the functional IR are estimates.
+  black box), devices (the kit has no LVS deck) and antennas (no rules). The
+  SRAM has a typical view only, so its paths and the functional IR are
+  estimates.
+* The hand-off arc check fails on 3 of 46 func SS arcs of `ing_*` inputs, whose
+  model is 1.7 ps more pessimistic than the block's own timing against the
+  check's 1.5 ps (open item `handoff_arcs` in `signoff/pending`), as it did
+  on one `ing_valid` arc of a trial database in run 21. The cause was not
+  found.
 * The model's flush opens with the newest boundary's parity, the RTL's with
-  whichever comes next, so the two differ in the order of the first flush
-  phases (reference model document).
+  whichever comes next (reference model document), and the model matches
+  the RTL sweep by sweep in 42 of the 101 runs compared, pair by pair in all.
 
 ## Building and testing
 
@@ -167,12 +188,13 @@ The test command, which CI runs from a clean checkout, is:
     bash .ci/run
 
 It runs `make ci`: sign-off's lock, design, bench, coverage and mutant checks
-of release 1.3's 1.0 GHz configuration on the patched RTL (the 1.1 GHz bench
-runs only in `make signoff`), and beside them the
+of the 1.0 GHz configuration (the 1.1 GHz bench runs only in
+`make signoff`), and beside them the
 flow through detailed placement with its planted faults, the floorplan and scan
 target check, the scan shift simulation, equivalence of the placed netlist with
 the RTL, sign-off's early check of the constraints on the placed design at
-both grades, the check that `design_1g1.json` is current, and the outline
+both grades, the checks that `design_1g1.json` and the sample cases of the
+bench are current, and the outline
 checks (committed outline and bump sources against the netlist
 and the placed straps, with their planted faults).
 
@@ -183,11 +205,15 @@ Other targets:
 | `make bench` | the testbench runs in the simulator (`make bench-verilator` in Verilator) |
 | `make unit-test` | unit tests of the locator and the clock, BIST and SRAM wrapper units |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching |
-| `make backend` | clock tree, repair in every mode and corner, routing, fill, ECO round, GDS |
+| `make backend` | clock tree, repair in every mode and corner, routing, fill, leakage recovery, ECO round, GDS |
 | `make signoff` | everything to the GDS, then the whole sign-off of both grades, one after the other, and the project's own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`) |
 | `make spare-report` | the spare-cell report of the final database, with the spare check |
 | `make metal-eco ECO=eco/NAME` | a metal-only fix on the routed release database; `metal-eco-base`, `metal-eco-equiv`, `metal-eco-differs` and `metal-eco-faults` are its checks |
 | `make bench-seeds` | every bench entry of `design.json` at generator seeds 2 to 9 (`BENCH_SEEDS`) |
+| `make sample SAMPLE_RTL=DIR SAMPLE_NAME=NAME` | the workload at generator seeds 1001 to 1100 on an RTL folder, 8 at a time, with a table of the block period; `make sample-heldout` the seeds 2001 to 2100 |
+| `make account ACCOUNT_RTL=DIR ACCOUNT_CASES=...` | the cycle account of every steady epoch of a workload case |
+| `make review-runs REVIEW_RTL=DIR` | the runs of design review S57 to S60, with a final-sweep monitor and a retire stall |
+| `make sweep-formal` | the bounded check of the final boundary's successor sweep on the sweep control (60 steps, about 18 minutes) |
 | `make grade-design` | writes `design_1g1.json`, the 1.1 GHz grade's design description, from `design.json` |
 | `make flow-recheck` | the flow from the synthesized netlist through scan stitching in a build of its own, for the planted faults |
 | `make model`, `make cases` | the protocol models (outside CI), the reference model's test cases |
@@ -200,18 +226,16 @@ kit is ASAP7 with its fakeram macros as the OpenROAD flow scripts install it.
 
 ## Hand-off
 
-`make handoff` makes the views that the chip team takes from the fix's
-database that `make metal-eco` leaves (release 1.2's routed database with
-`eco/flush_sweep`), into `build/handoff`, and checks them: the
+`make handoff` makes the views that the chip team takes from the back end's
+database, into `build/handoff`, and checks them: the
 constraints must time every port path as the project's own do, and 168 arcs
 of the timing models must match the block's own timing of the same paths.
 `make signoff` makes them first. The abstract, the timing models and the
 constraints are also committed in `handoff/`, and each view names the run and
 commit of its database, which `handoff/source.txt` records. The views in
-`handoff/` are those of the fix's database with key 395898edfd24, built at
-commit 4663a2a in run 29; they name run 29 and that commit. The spare
-report marks the four spares that the fix uses. The constraints are written for both grades, the other
-views once.
+`handoff/` are those of release 2.0's database with key 352a209a6e9b, built
+at commit 2573bc5 in run 32; they name run 32 and that commit. No spare is
+used. The constraints are written for both grades, the other views once.
 
 | view | file in `build/handoff` | committed in `handoff/` |
 |---|---|---|
