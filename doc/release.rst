@@ -125,10 +125,15 @@ Both grades gave SIGNOFF PASS in run 32 with 31 checks each, in the
 project's checkout, and ``make signoff`` passed every own check but the
 hand-off arc check, where 3 of 46 func SS arcs are 1.7 ps more pessimistic
 than the block's own timing against the check's 1.5 ps (open item
-``handoff_arcs``). The release run has not run.
+``handoff_arcs``). The release run (run 33, ``runs/33_release_2g0.rst``)
+rebuilt the same layout and ``make signoff`` passed both grades with the
+record compared, but the 1.0 GHz ``--release`` run failed ``faults``, since
+the three planted faults of the hand-off arc check cannot be judged while
+that check fails on a clean copy. Release 2.0 is therefore not released,
+and release 1.3 (ab2e481) stays the released block.
 
 From a clean checkout of the release commit with ``build/`` linked to an
-empty folder, on 8 threads, the release run will be::
+empty folder, on 8 threads, the release run is::
 
     make signoff THREADS=8
     signoff run signoff/uaru_fec.toml --release -j 8

@@ -45,6 +45,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 30 release 1.3              release run     +28.4    0         +11.8     not read   0     18,475       68,737
 31 unfiltered sample        testbench       --       --        --        --         --    --           --
 32 rule 5, release 2.0       sign-off, GDS   +15.0    0         +11.8     0 (78)     0     18,529       69,663
+33 release 2.0 candidate     release run     +15.0    0         +11.8     0 (78)     0     18,529       69,663
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -109,4 +110,6 @@ period of release 1.3's RTL on an unfiltered sample of 100 workload draws
 and accounts for the cycles of an epoch. It ran the testbench only, so its
 row has no flow figures. Run 32 is the
 schedule change of release 2.0 and its new layout, signed off at both grades
-and recorded, with the flow's own timing at 909 ps as for run 24.
+and recorded, with the flow's own timing at 909 ps as for run 24. Run 33 is the
+release run of release 2.0's candidate, which rebuilt run 32's database and
+failed the 1.0 GHz grade's planted faults under the release bars.

@@ -13,8 +13,8 @@ component by read-modify-write, and streams the flips to the frame buffer. It is
 
 ## Release 2.0
 
-**Release 2.0 is the commit that adds this section**, named in the commit
-after it. It is a new layout of the RTL of record, a drop-in for release
+**Release 2.0's candidate is commit a1f78a8**, whose release run did not
+pass (run 33). It is a new layout of the RTL of record, a drop-in for release
 1.3: release 1.3's outline, rows, pin shapes and pin order are kept and
 judged by the sign-off's frozen check against `flow/die_1g3.def`, and every
 mask layer is new. Three things changed:
@@ -51,10 +51,10 @@ Run 32 signed release 2.0's database (key 352a209a6e9b) off with `make
 signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_RECORD=1` in the project's checkout:
 **SIGNOFF PASS at both grades**, 31 checks each, with `frozen` judged against
 release 1.3's die DEF, and every own check but the hand-off arc check
-passing (open item `handoff_arcs`, below). The release run (a clean
-checkout of the release commit, `make signoff`, then `--release` for each
-grade) has not run yet, so release 2.0 is not yet released under the release
-bars.
+passing (open item `handoff_arcs`, below). Its release run (run 33) failed
+the 1.0 GHz grade's `faults` under the release bars because of that arc
+check, so **release 2.0 is not released** and release 1.3 stays the
+released block.
 
 | grade | configuration | verdict (run 32) | setup at SS | hold at FF | power |
 |---|---|---|---|---|---|
@@ -120,6 +120,7 @@ the block period is the testbench's workload case at the rate of each run
 
 | run | what | verdict | setup | hold | block period | die um2 |
 |---|---|---|---|---|---|---|
+| 33 | release run of release 2.0's candidate a1f78a8: `make signoff`, then `--release`, clean clone | `make signoff`: SIGNOFF PASS at both grades; 1.0 GHz `--release`: FAIL on `faults` (hand-off arc check); 1.1 GHz stopped | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,507 slowest draw | 35,907.0 |
 | 32 | release 2.0's layout and schedule, `make signoff`, both grades recorded | SIGNOFF PASS at both grades | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,416 mean of 100 draws, 2,507 slowest | 35,907.0 |
 | 30 | release run of release 1.3: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
 | 29 | the flush fix as a metal-only ECO, both grades recorded | both grades pass every check but `rebuilt` (the committed views were release 1.2's until the views of run 29 were committed) | +121.1 ps (1.0 GHz), +30.1 ps (1.1 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
@@ -144,11 +145,14 @@ generator seeds 1 to 201 of every entry (2,412 of 2,412 pass).
 
 Open, and weaknesses that stay listed:
 
-* The release run of release 2.0 has not run: a clean checkout of the
-  release commit, `make signoff THREADS=8`, then `signoff run --release` for
-  each grade, with `lock`, `record`, `faults` (19 more faults are planted
-  only at a release) and `frozen` judged. Run 32's sign-off is in the
-  project's checkout, not under the release bars.
+* **Release 2.0 is not released.** Its release run (run 33, clean clone of
+  a1f78a8) rebuilt the same layout (base digest PASS) and `make signoff`
+  gave SIGNOFF PASS at both grades with the record compared, but the 1.0 GHz
+  `--release` run failed `faults`: the three planted faults of the hand-off
+  arc check cannot be judged while that check fails on the clean copy
+  (`handoff_arcs`). The 1.1 GHz `--release` run was stopped without a
+  verdict. Mending the arc miss is the next step; release 1.3 (ab2e481)
+  stays the released block.
 * The aim of 2,432 cycles for the slowest draw is missed: 2,506.8 in the
   first sample and 2,509.5 in the held-out one. The crossing updates, which
   a bank drains at one every two cycles, and where the carry-in ends in a
@@ -165,9 +169,11 @@ Open, and weaknesses that stay listed:
   run can see, since the source, a neighbour of the target, always owes the
   next phase a sweep (by reasoning, not by a proof).
 * DRC: each sign-off draw checks 77 of the die's 384 windows, chosen by its
-  seed. Run 32's draw passed; further draws over the rest of release 2.0's
-  die were running when this section was written, and run 32's record
-  gives the windows they reached.
+  seed. Ten passing draws (the default and nine more seeds) checked 263 of
+  the 384 windows of release 2.0's layout; 121 were reached by no draw after
+  121 probed seeds, and run 33's record lists them by place.
+  `scripts/drc_windows.py` misplaces some clips with few shapes of their
+  own (255 by the script), which also affects run 25's figures.
 * The sign-off's layout checks leave out the SRAM's inside (no layout, a
   black box), devices (the kit has no LVS deck) and antennas (no rules). The
   SRAM has a typical view only, so its paths and the functional IR are
