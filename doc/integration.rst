@@ -236,13 +236,17 @@ tester holds them still in shift.
 
 ``make handoff`` compares 46 arcs of each functional model and 38 of each
 shift model with the block's own timing of the same paths, at the model's
-corner. In run 23 the clock tree arcs agreed within 0.01 ps, the hold arcs
-within 0.06 ps, the setup arcs within 0.35 ps and the early clock-to-output
-arcs within 0.05 ps. The late clock-to-output arcs read 0.29 to 1.02 ps above
-the block's timing, inside the check's 1.5 ps. In run 24 every arc of the
-four models was again within 1.5 ps.
-The check fails on a copy of the FF functional model with one arc moved by
-20 ps, and on the SS model offered as the FF one.
+corner. An arc may err on the safe side (a longer setup, hold or late arc, an
+earlier early arc) by up to 5 ps and on the other side by up to 0.5 ps. Clock
+tree arcs must agree within 0.5 ps either way. The model writer adds up to
+1.8 ps to setup arcs whose paths pass a node with more than 120 ps of slew.
+In run 34 OpenSTA's own model writer gave the block's figure on the same
+path, so this is the writer's pessimism and not a fault of the block, and it
+only costs the chip margin. On release 2.0's database every arc is within
+1.75 ps on the safe side and 0.01 ps on the other.
+The check fails on a copy of the FF functional model with one late arc moved
+20 ps later, on a copy with one setup arc 1 ps shorter, and on the SS model
+offered as the FF one.
 
 Syndrome generator and frame buffer
 -----------------------------------

@@ -123,14 +123,17 @@ alone 1.084 and 0.927 mW) and setup at SS of +23.2 and +15.0 ps at 909 ps.
 The IR figures are estimates, since they rest on an assumed SRAM power.
 Both grades gave SIGNOFF PASS in run 32 with 31 checks each, in the
 project's checkout, and ``make signoff`` passed every own check but the
-hand-off arc check, where 3 of 46 func SS arcs are 1.7 ps more pessimistic
-than the block's own timing against the check's 1.5 ps (open item
-``handoff_arcs``). The release run (run 33, ``runs/33_release_2g0.rst``)
-rebuilt the same layout and ``make signoff`` passed both grades with the
-record compared, but the 1.0 GHz ``--release`` run failed ``faults``, since
-the three planted faults of the hand-off arc check cannot be judged while
-that check fails on a clean copy. Release 2.0 is therefore not released,
-and release 1.3 (ab2e481) stays the released block.
+hand-off arc check, where 3 of 46 func SS arcs were 1.7 ps more pessimistic
+than the block's own timing against the check's 1.5 ps either way. The
+first release run (run 33, ``runs/33_release_2g0.rst``) rebuilt the same
+layout and ``make signoff`` passed both grades with the record compared, but
+the 1.0 GHz ``--release`` run failed ``faults``, since the three planted
+faults of the hand-off arc check cannot be judged while that check fails on
+a clean copy. Run 34 (``runs/34_handoff_arcs.rst``) traced the 1.7 ps to the
+model writer, which an independent writer does not share, and the check now
+takes up to 5 ps on the safe side and 0.5 ps on the other ("Integration
+notes", section "Port budgets and timing models"). The views are unchanged. The second
+release run is run 35.
 
 From a clean checkout of the release commit with ``build/`` linked to an
 empty folder, on 8 threads, the release run is::

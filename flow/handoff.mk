@@ -130,9 +130,11 @@ $(HANDOFF_CHECK)/arcs_$(1)_$(2).pass: $(HANDOFF_BUILD)/arcs.key $(HANDOFF_BUILD)
 endef
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_arcs,$(mode),$(corner)))))
 
-# The arc check on bad models: one with a clock-to-output arc 20 ps late, and the slow model
-# offered as the fast one, as a session with both corners loaded would have written it.
+# The arc check on bad models: one with a clock-to-output arc 20 ps late, one with a setup arc
+# 1 ps short, and the slow model offered as the fast one, as a session with both corners loaded
+# would have written it.
 HANDOFF_DAMAGED_ARC := late ret_valid rise
+HANDOFF_OPTIMISTIC_ARC := setup ret_ready rise
 $(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOFF_BUILD)/uaru_fec_func_ss.lib
 	@rm -f $@
 	@python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ff.lib \
@@ -144,6 +146,15 @@ $(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOF
 	    $(HANDOFF_CHECK)/arcs_damaged.txt || { echo "the arc check failed the damaged model for another reason"; \
 	    cat $(HANDOFF_CHECK)/arcs_damaged.txt; exit 1; }
 	@echo "arc check: the damaged arc fails it: $$(grep '^FAIL' $(HANDOFF_CHECK)/arcs_damaged.txt | cut -c1-90)"
+	@python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ff.lib \
+	    --arc "$(HANDOFF_OPTIMISTIC_ARC)" --by=-1 --out $(HANDOFF_CHECK)/optimistic_func_ff.lib
+	@if python3 scripts/handoff/check_arcs.py compare --mode func --model $(HANDOFF_CHECK)/optimistic_func_ff.lib \
+	    --measured $(HANDOFF_CHECK)/func_fast.measured > $(HANDOFF_CHECK)/arcs_optimistic.txt; then \
+	    echo "the arc check passed a model with a setup arc 1 ps short"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(HANDOFF_CHECK)/arcs_optimistic.txt)" = 1 && grep -q '^FAIL $(HANDOFF_OPTIMISTIC_ARC) ' \
+	    $(HANDOFF_CHECK)/arcs_optimistic.txt || { echo "the arc check failed the short arc's model for another reason"; \
+	    cat $(HANDOFF_CHECK)/arcs_optimistic.txt; exit 1; }
+	@echo "arc check: the short arc fails it: $$(grep '^FAIL' $(HANDOFF_CHECK)/arcs_optimistic.txt | cut -c1-90)"
 	@if python3 scripts/handoff/check_arcs.py compare --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ss.lib \
 	    --measured $(HANDOFF_CHECK)/func_fast.measured > $(HANDOFF_CHECK)/arcs_swapped.txt; then \
 	    echo "the arc check passed the slow model as the fast one"; exit 1; fi

@@ -46,6 +46,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 31 unfiltered sample        testbench       --       --        --        --         --    --           --
 32 rule 5, release 2.0       sign-off, GDS   +15.0    0         +11.8     0 (78)     0     18,529       69,663
 33 release 2.0 candidate     release run     +15.0    0         +11.8     0 (78)     0     18,529       69,663
+34 hand-off arc check       hand-off check  --       --        --        --         --    --           --
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,

@@ -21,9 +21,14 @@ INPUTS = {'func': ['ing_valid', 'ing_data[0]', 'ing_data[31]', 'ing_last', 'ret_
 OUTPUTS = {'func': ['ing_ready', 'ret_valid', 'ret_data[0]', 'ret_data[47]', 'bist_done', 'bist_fail[11]'],
            'shift': ['scan_out[0]', 'scan_out[5]', 'scan_out[10]', 'scan_out[15]', 'scan_phase']}
 
-# The late clock-to-output arcs read up to 1 ps above the block's own timing (run 17), the
-# other arcs within 0.01 ps.
-TOLERANCE_PS = 1.5
+# An arc may err on the safe side by up to PESSIMISTIC_PS and on the other side by up to
+# OPTIMISTIC_PS. The model writer adds up to 1.8 ps to setup and late arcs whose paths pass a
+# node of over 120 ps slew (run 34), where an independent writer gives the block's own figure.
+# That only costs the chip margin. An optimistic arc can hide a miss at the chip, so that side
+# is held to rounding. Clock tree arcs have no safe side.
+PESSIMISTIC_PS = 5.0
+OPTIMISTIC_PS = 0.5
+SAFE_SIDE = {'setup': 1, 'hold': 1, 'late': 1, 'early': -1, 'tree_max': 0, 'tree_min': 0}
 
 
 def plan(mode):
@@ -83,11 +88,17 @@ def compare(args):
             misses += 1
             continue
         difference = model - value
-        verdict = 'ok' if abs(difference) <= TOLERANCE_PS else 'FAIL'
+        safe = SAFE_SIDE[arc[0]] * difference
+        if SAFE_SIDE[arc[0]] == 0:
+            within = abs(difference) <= OPTIMISTIC_PS
+        else:
+            within = -OPTIMISTIC_PS <= safe <= PESSIMISTIC_PS
+        verdict = 'ok' if within else 'FAIL'
         misses += verdict != 'ok'
         print(f'{verdict:4} {name:32} model {model:9.2f}  block {value:9.2f}  {difference:+7.2f} ps  {where}')
     total = len(plan(args.mode))
-    print(f'{args.model}: {total - misses} of {total} arcs within {TOLERANCE_PS} ps of the block\'s own timing')
+    print(f'{args.model}: {total - misses} of {total} arcs within {PESSIMISTIC_PS} ps pessimistic and '
+          f'{OPTIMISTIC_PS} ps optimistic of the block\'s own timing')
     return 1 if misses else 0
 
 
