@@ -172,8 +172,9 @@ Open, and weaknesses that stay listed:
   seed. Ten passing draws (the default and nine more seeds) checked 263 of
   the 384 windows of release 2.0's layout; 121 were reached by no draw after
   121 probed seeds, and run 33's record lists them by place.
-  `scripts/drc_windows.py` misplaces some clips with few shapes of their
-  own (255 by the script), which also affects run 25's figures.
+  `scripts/drc_windows.py` now places each clip by its shapes and counts
+  the same 263; its earlier rule gave 255, and run 25's figures came from
+  that rule.
 * The sign-off's layout checks leave out the SRAM's inside (no layout, a
   black box), devices (the kit has no LVS deck) and antennas (no rules). The
   SRAM has a typical view only, so its paths and the functional IR are
