@@ -132,8 +132,12 @@ faults of the hand-off arc check cannot be judged while that check fails on
 a clean copy. Run 34 (``runs/34_handoff_arcs.rst``) traced the 1.7 ps to the
 model writer, which an independent writer does not share, and the check now
 takes up to 5 ps on the safe side and 0.5 ps on the other ("Integration
-notes", section "Port budgets and timing models"). The views are unchanged. The second
-release run is run 35.
+notes", section "Port budgets and timing models"). The views are unchanged.
+The second release run (run 35, ``runs/35_release_2g0.rst``), of commit
+b491638, rebuilt the same database, passed every step and own check of
+``make signoff``, and gave SIGNOFF PASS at both grades under the release
+bars, with ``lock``, ``rebuilt``, ``frozen``, ``faults`` (29 of 29) and
+``record`` (35 of 35) judged. Release 2.0 is commit b491638.
 
 From a clean checkout of the release commit with ``build/`` linked to an
 empty folder, on 8 threads, the release run is::

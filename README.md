@@ -13,8 +13,7 @@ component by read-modify-write, and streams the flips to the frame buffer. It is
 
 ## Release 2.0
 
-**Release 2.0's candidate is commit a1f78a8**, whose release run did not
-pass (run 33). It is a new layout of the RTL of record, a drop-in for release
+**Release 2.0 is commit b491638** (release run 35). It is a new layout of the RTL of record, a drop-in for release
 1.3: release 1.3's outline, rows, pin shapes and pin order are kept and
 judged by the sign-off's frozen check against `flow/die_1g3.def`, and every
 mask layer is new. Three things changed:
@@ -47,24 +46,24 @@ release notes are section Release 2.0 of [`doc/release.rst`](doc/release.rst),
 the change's record is run 32 (`runs/32_epoch_schedule.rst`) and the
 measurement before it run 31 (`runs/31_throughput_sample.rst`).
 
-Run 32 signed release 2.0's database (key 352a209a6e9b) off with `make
-signoff THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_RECORD=1` in the project's checkout:
-**SIGNOFF PASS at both grades**, 31 checks each, with `frozen` judged against
-release 1.3's die DEF, and every own check but the hand-off arc check
-passing. Its first release run (run 33) failed the 1.0 GHz grade's `faults`
-under the release bars because of that arc check. Run 34 traced the arc
-miss to the model writer's pessimism, and the check now allows 5 ps on the
-safe side and 0.5 ps on the other, so every own check passes on run 32's
-views. The second release run is run 35; until it passes, **release 2.0 is
-not released** and release 1.3 stays the released block.
+Run 32 signed release 2.0's database (key 352a209a6e9b) off in the
+project's checkout, and release run 35 rebuilt it from a clean clone of
+b491638: `make signoff THREADS=8` passed every step and own check, and
+**SIGNOFF PASS at both grades under the release bars** (`signoff run
+--release`, 32 checks each, with `lock`, `rebuilt`, `frozen` against release
+1.3's die DEF, `faults` 29 of 29 and `record` 35 of 35 judged). The first
+release run (run 33, of a1f78a8) had failed `faults` because the hand-off
+arc check failed on three arcs. Run 34 traced that miss to the model
+writer's pessimism and changed the check, and the views stayed the same.
 
-| grade | configuration | verdict (run 32) | setup at SS | hold at FF | power |
+| grade | configuration | verdict (run 35, `--release`) | setup at SS | hold at FF | power |
 |---|---|---|---|---|---|
 | 1.0 GHz | `signoff/uaru_fec.toml` | SIGNOFF PASS | +110.3 ps | +11.7 ps | 99.6 mW |
 | 1.1 GHz | `signoff/uaru_fec_1g1.toml` | SIGNOFF PASS | +19.3 ps | +11.7 ps | 105.2 mW |
 
 The figures in this README come from run 32, release 2.0's database with
 key 352a209a6e9b, built at commit 2573bc5, unless a row names another run.
+Release run 35 rebuilt that database from b491638 and read the same figures.
 
 Release 1.3 is commit ab2e481 (run 30), release 1.2 is commit 3862de9
 (run 28), **release 1.1 is commit bd376a1** (run 25) and **release 1.0 is
@@ -76,7 +75,7 @@ commit ed67a86** (run 23). Each stays buildable from its commit:
     signoff run signoff/uaru_fec.toml --release -j 8
     signoff run signoff/uaru_fec_1g1.toml --release -j 8
 
-and the same with `bd376a1` for release 1.1, and with `ed67a86` and the first
+and the same with `b491638` for release 2.0, `bd376a1` for release 1.1, and with `ed67a86` and the first
 configuration alone for release 1.0. Release 1.3 is built the same way from
 its commit with `signoff/uaru_fec_eco.toml` and `signoff/uaru_fec_eco_1g1.toml`.
 
@@ -122,6 +121,7 @@ the block period is the testbench's workload case at the rate of each run
 
 | run | what | verdict | setup | hold | block period | die um2 |
 |---|---|---|---|---|---|---|
+| 35 | release run of release 2.0 (b491638): `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,507 slowest draw | 35,907.0 |
 | 33 | release run of release 2.0's candidate a1f78a8: `make signoff`, then `--release`, clean clone | `make signoff`: SIGNOFF PASS at both grades; 1.0 GHz `--release`: FAIL on `faults` (hand-off arc check); 1.1 GHz stopped | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,507 slowest draw | 35,907.0 |
 | 32 | release 2.0's layout and schedule, `make signoff`, both grades recorded | SIGNOFF PASS at both grades | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,416 mean of 100 draws, 2,507 slowest | 35,907.0 |
 | 30 | release run of release 1.3: `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +30.1 ps (1.1 GHz), +121.1 ps (1.0 GHz) | +11.8 ps | 2,506; 2,560 worst seed | 35,907.0 |
@@ -143,16 +143,11 @@ and a bounded check), S56 (the probe checks the count at a flush) and the
 tenth review's S58 to S61; the flush aim as an RTL assertion in every run;
 leakage recovery (3.0% SLVT); a drop-in layout judged by the frozen check;
 the committed digest of release 2.0's base layers (`eco/release_2g0.digest`);
-generator seeds 1 to 201 of every entry (2,412 of 2,412 pass).
+generator seeds 1 to 201 of every entry (2,412 of 2,412 pass); the hand-off
+arc check's miss, traced to the model writer (run 34).
 
 Open, and weaknesses that stay listed:
 
-* **Release 2.0 is not released.** Its first release run (run 33, clean
-  clone of a1f78a8) rebuilt the same layout (base digest PASS) and `make
-  signoff` gave SIGNOFF PASS at both grades with the record compared, but
-  the 1.0 GHz `--release` run failed `faults`, because the hand-off arc
-  check failed on the clean copy. Run 34 changed that check (below). The
-  second release run is run 35.
 * The aim of 2,432 cycles for the slowest draw is missed: 2,506.8 in the
   first sample and 2,509.5 in the held-out one. The crossing updates, which
   a bank drains at one every two cycles, and where the carry-in ends in a
