@@ -61,3 +61,58 @@ b491638 (872 s, beside the release run). A first try of that CI run failed
 in synthesis because it was started with an emptied environment, which
 dropped the flow's installation path; that was a fault of how it was
 started, not of the checkout.
+
+DRC draws
+---------
+
+Each DRC draw checks 77 of the die's 384 windows, chosen by its seed. The
+draws ran on a copy of run 32's GDS and DEF (the same files that this run
+rebuilt, sha256 d012933e... and 667305e7...), from 10:53 to 15:20, beside
+the release run. Seeds 121 to 420 were probed as in run 33: each draw was
+started and stopped once its clips were written, so 421 seeds (1 to 420 and
+the default) have known clips. Seeds that added the most windows not yet
+checked were then run in full with ``signoff run signoff/uaru_fec.toml
+--only drc --seed N -j 2``, six at a time. Each took 20 to 26 minutes, and
+every one passed (``PASS drc 3 of 3 items passed``).
+
+``scripts/drc_windows.py --map`` on the release run's own draw (default
+seed) and the 45 seeds run in full (run 33's nine, then 83, 93, 110, 113,
+122, 129, 218, 234, 229, 34, 1, 2, 347, 4, 86, 21, 160, 164, 209, 211, 260,
+231, 242, 403, 13, 66, 35, 91, 56, 125, 169, 191, 144, 263, 277 and 408)::
+
+   distinct windows: 356 of 384
+   ###.###.###.####.#######
+   ##########.##.###.##.###
+   ###.##.#############.###
+   ######.######.##########
+   ########################
+   ########################
+   ########################
+   ########################
+   ########################
+   ########################
+   ########################
+   ########################
+   ###.#########.###.##.###
+   ###.##.######.##########
+   #######.#####.######.###
+   ######.###.##.##.###.###
+
+The 28 windows that no draw checked all lie over an SRAM, 18 wholly (S) and
+10 partly (s), those on the die's north or south edge marked e. They are
+listed by lower-left corner in um, each window 9.67 um square. A ``*``
+marks a window that no probed seed chose either. Probes were placed with
+the script's earlier rule, which errs next to the SRAMs, so that mark is
+approximate::
+
+   y 145.0: 29.0se* 67.7se 106.4se 154.7se
+   y 135.4: 96.7S* 125.7S* 164.4S* 193.4S*
+   y 125.7: 29.0S* 58.0S* 193.4S*
+   y 116.0: 58.0S* 125.7S*
+   y  29.0: 29.0S* 125.7S* 164.4S* 193.4S*
+   y  19.3: 29.0S* 58.0S* 125.7S*
+   y   9.7: 67.7s 125.7S* 193.4S*
+   y   0.0: 58.0se* 96.7se* 125.7se* 154.7se 193.4se*
+
+So not every window was checked. The 28 were listed after 421 probed
+seeds and 46 full draws.

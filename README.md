@@ -164,12 +164,11 @@ Open, and weaknesses that stay listed:
   run can see, since the source, a neighbour of the target, always owes the
   next phase a sweep (by reasoning, not by a proof).
 * DRC: each sign-off draw checks 77 of the die's 384 windows, chosen by its
-  seed. Ten passing draws (the default and nine more seeds) checked 263 of
-  the 384 windows of release 2.0's layout; 121 were reached by no draw after
-  121 probed seeds, and run 33's record lists them by place.
-  `scripts/drc_windows.py` now places each clip by its shapes and counts
-  the same 263; its earlier rule gave 255, and run 25's figures came from
-  that rule.
+  seed. 46 passing draws on release 2.0's layout (the release run's default
+  draw and 45 seeds) checked 356 of the 384 windows (run 35). The other 28
+  all lie over an SRAM, 18 wholly and 10 partly on the die's north or south
+  edge, and no draw checked them after 421 seeds were probed. Run 35's
+  record lists them by place.
 * The sign-off's layout checks leave out the SRAM's inside (no layout, a
   black box), devices (the kit has no LVS deck) and antennas (no rules). The
   SRAM has a typical view only, so its paths and the functional IR are
