@@ -137,7 +137,9 @@ The second release run (run 35, ``runs/35_release_2g0.rst``), of commit
 b491638, rebuilt the same database, passed every step and own check of
 ``make signoff``, and gave SIGNOFF PASS at both grades under the release
 bars, with ``lock``, ``rebuilt``, ``frozen``, ``faults`` (29 of 29) and
-``record`` (35 of 35) judged. Release 2.0 is commit b491638.
+``record`` (35 of 35) judged. Release 2.0 is commit b491638. Beside it, 46
+passing DRC draws on the release layout checked 356 of the die's 384
+windows. The other 28 all lie over an SRAM, and run 35's record lists them.
 
 From a clean checkout of the release commit with ``build/`` linked to an
 empty folder, on 8 threads, the release run is::
