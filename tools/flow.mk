@@ -3,6 +3,7 @@
 # flow/flow.mk gives every result its inputs; the rules here only run the tools.
 
 FLOW_BUILD ?= $(BUILD)/flow
+SYNTH_BUILD ?= $(FLOW_BUILD)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_FAULT ?=
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -17,15 +18,15 @@ UNMATCHED := not found\.|does nothing|is left out
 # $(call pnr_stage,STAGE_SCRIPT,LOG): one stage in a fresh session, from the project's root
 define pnr_stage
 	@mkdir -p $(FLOW_BUILD)/logs
-	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(FLOW_BUILD)/synth/uaru_fec.v \
-	    FLOW_SDC="$(FLOW_SDC)" THREADS=$(THREADS) $(if $(FLOW_FAULT),FLOW_FAULT=$(FLOW_FAULT)) \
+	FLOW_DIR=flow FLOW_BUILD=$(FLOW_BUILD) FLOW_NETLIST=$(SYNTH_BUILD)/synth/uaru_fec.v \
+	    FLOW_SDC="$(FLOW_SDC)" THREADS=$(THREADS) $(if $(FLOW_FAULT),FLOW_FAULT=$(FLOW_FAULT)) $(FLOW_OUTLINE_ENV) \
 	    $(LAYPNR) -exit flow/$(1).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 	@if grep -E 'STA-[0-9]+.*($(UNMATCHED))' $(FLOW_BUILD)/logs/$(1).log; then \
 	    echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-$(FLOW_BUILD)/synth/uaru_fec.v:
+$(SYNTH_BUILD)/synth/uaru_fec.v:
 	@mkdir -p $(@D)
 	$(GATESYN) tools/synthesis.tcl $(@D) $(LOCATORS) $(THREADS) $(FLOW_SDC) $(RTL_FILES) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -72,7 +73,7 @@ define equiv_run
 	    --remove-port scan_out --findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL_FILES) \
 	    > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	python3 scripts/strip_ports.py $(FLOW_BUILD)/6_place.v $(1)/in/net.v scan_out $(3)
-	cp -r $(FLOW_BUILD)/synth/stages $(1)/in/stages
+	cp -r $(SYNTH_BUILD)/synth/stages $(1)/in/stages
 	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 	    "verilog_design1_top: uaru_fec" "verilog_design2_top: uaru_fec" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
@@ -96,3 +97,21 @@ $(FLOW_BUILD)/equiv/pass: $(FLOW_BUILD)/6_place.odb
 $(FLOW_BUILD)/equiv_rtl_groups/pass: $(FLOW_BUILD)/6_place.odb
 	$(call equiv_run,$(realpath $(FLOW_BUILD))/equiv_rtl_groups,$(EQUIV_GROUPS_BUDGET),--take-back $(FLOW_BUILD)/group_moves.txt)
 	@touch $@
+
+# die of the portrait outline, from the pin plan
+DIE_PORTRAIT_BUILD ?= $(if $(filter portrait,$(OUTLINE)),$(BUILD),$(BUILD)/portrait)/die
+PIN_PLAN ?= flow/pins_portrait.txt
+$(DIE_PORTRAIT_BUILD)/session.def: $(SYNTH_BUILD)/synth/uaru_fec.v flow/die_portrait.tcl flow/portrait.tcl $(PIN_PLAN) flow-always
+	@mkdir -p $(@D)
+	FLOW_DIR=flow FLOW_BUILD=$(@D) FLOW_NETLIST=$(SYNTH_BUILD)/synth/uaru_fec.v THREADS=$(THREADS) \
+	    PIN_PLAN=$(PIN_PLAN) DIE_OUT=$@ $(LAYPNR) -exit flow/die_portrait.tcl > $(@D)/die.log 2>&1 \
+	    || { tail -20 $(@D)/die.log; exit 1; }
+	@grep '^die:' $(@D)/die.log
+
+# places of the logic behind each port of a placed database, for the pin plan
+PIN_LOGIC_DB ?= $(FLOW_BUILD)/6_place.odb
+.PHONY: pin-logic
+pin-logic:
+	PIN_LOGIC_DB=$(PIN_LOGIC_DB) PIN_LOGIC_OUT=$(FLOW_BUILD)/pin_logic.txt \
+	    $(LAYPNR) -exit scripts/pin_logic.tcl > $(FLOW_BUILD)/pin_logic.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/pin_logic.log; exit 1; }
