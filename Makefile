@@ -13,6 +13,27 @@ LOCATORS ?= 4
 CLK_PERIOD_PS ?= 909
 export CLK_PERIOD_PS
 
+# Outline of the layout. landscape is release 2.0's. portrait is its derivative for a chip that
+# stands the slices in a row, built from the same synthesized netlist into a folder of its own.
+OUTLINE ?= landscape
+BUILD_ROOT := $(BUILD)
+ifeq ($(OUTLINE),portrait)
+SYNTH_BUILD := $(BUILD)/flow
+override BUILD := $(BUILD)/portrait
+OUTLINE_FILES := flow/portrait.tcl flow/die_portrait.def
+OUTLINE_SUFFIX := _portrait
+OUTLINE_SETTING = $(space)OUTLINE=portrait
+FLOW_OUTLINE_ENV := FLOW_OUTLINE=portrait
+else ifeq ($(OUTLINE),landscape)
+OUTLINE_FILES := flow/die_1g3.def
+OUTLINE_SUFFIX :=
+OUTLINE_SETTING :=
+FLOW_OUTLINE_ENV :=
+else
+$(error OUTLINE must be landscape or portrait)
+endif
+OUTLINE_SIGNOFF := signoff/uaru_fec_outline_$(OUTLINE).toml
+
 .PHONY: all
 all: place
 

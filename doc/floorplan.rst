@@ -453,6 +453,218 @@ group   shift clock   rising edge   flops       chains
 The chains are 1.8% apart (642 to 654 flops), against the 5% of the
 specification.
 
+Portrait outline
+----------------
+
+A second chip floorplan stands the slices side by side in a row, with the
+syndrome generators along the south and the frame buffer along the north.
+For that chip the block comes in a portrait outline whose data flows from
+south to north. It has the same RTL, the same synthesized netlist, function,
+constraints and corners as release 2.0, and a layout of its own. The flow
+builds it with ``OUTLINE=portrait`` (build folder ``build/portrait``), and
+release 2.0's layout is built and judged as before.
+
+Targets
+~~~~~~~
+
+These are the targets of the portrait outline. Where they are silent, the
+targets of the landscape outline hold at both grades: constraints, I/O
+budgets and corners, signal layers M1 to M7 with power on M8 and M9 from
+bumps on the 50 um grid over the block, insertion at most 350 ps from
+``clk`` and 420 ps through the shift divider, skew within 80 ps, 16 chains
+of four per group within 5%, IR in both modes and SLVT at most 35% of cells.
+
+================================= ==============================================
+item                              target
+================================= ==============================================
+outline                           2:3, width to height
+die area                          35,900 to 35,910 um2, the window of the
+                                  landscape outline
+utilization                       51 to 53% of the final database, the same
+                                  cells as release 2.0
+``ing_*``, ``rst_n``              south edge
+``ret_*``                         north edge
+``test_*``, ``scan_*``,           west edge
+``bist_*``, ``scan_phase``
+``clk``, ``test_clk``             within 10 um of the southwest corner
+pin order                         chosen from the placement of the logic behind
+                                  each interface, then fixed in the die DEF
+netlist                           release 2.0's synthesized netlist, no RTL or
+                                  testbench change
+================================= ==============================================
+
+Outline
+~~~~~~~
+
+The core keeps release 2.0's area, so the same cells give the same
+utilization. With the 1.08 um margins of the landscape outline, 2,827 sites
+by 851 rows give
+
+================= ===================== ==================================
+item              portrait              landscape (release 2.0)
+================= ===================== ==================================
+die               154.818 x 231.930 um  232.092 x 154.710 um
+die area          35,906.9 um2          35,907.0 um2
+width to height   1 : 1.4981            1.5002 : 1
+core              152.658 x 229.770 um  229.932 x 152.550 um
+core area         35,076.2 um2          35,076.1 um2
+================= ===================== ==================================
+
+Of the row counts whose die lands in the window with whole sites and these
+margins, 851 comes closest to 2:3. Its neighbours are 850 rows (2,830
+sites, 1 : 1.4948) and 853 rows (2,820 sites, 1 : 1.5052), and 852 rows
+fit no whole number of sites.
+
+Macros
+~~~~~~
+
+The twelve 16.72 x 42 um macros keep their pins on the 42 um edge, on M4,
+so they cannot turn on their side without putting their pins across the
+preferred direction of M4. Upright they fit neither of the obvious
+arrangements:
+
+* Two rows of six along the short edges. Three facing pairs are
+  3 x 48.44 = 145.32 um of the 152.658 um core, which leaves 7.3 um. The
+  pairs' backs would have to abut, with a strip too narrow for a tap at the
+  end of each row, and the ingest and retire pins would sit behind 42 um of
+  macro.
+* A column of six along a long edge takes 6 x 42 = 252 um of a 229.77 um
+  core.
+
+So the pairs stand in two columns of three, along the west and east edges,
+flush with the core. Each pair keeps its form from release 2.0: bank 2s on
+the west (MY, pins east) and bank 2s+1 on the east (R0, pins west), both pin
+edges facing a 15 um channel that holds the two bank controllers. Slots 0
+to 2 are the west column and slots 3 to 5 the east column, south to north.
+
+================== ================================================
+item               size
+================== ================================================
+pair               2 x 16.72 + 15 = 48.44 um wide, 42 um tall
+two columns        96.9 um of the core width
+central band       152.658 - 2 x 48.44 = 55.8 um wide, full height
+gaps               (229.77 - 3 x 42) / 4 = 25.94 um, south end,
+                   between pairs, north end
+================== ================================================
+
+A channel now runs north to south, parallel to the die edge, and opens into
+the gaps at both ends. Its macros' M4 pins point into it as before, so pin
+access does not change. Wires from the band reach a channel over the inner
+macro on M5 to M7 (16.72 um) or through the gaps. Pair rows start 25.94 um
+above the core's bottom edge and repeat every 67.94 um, each snapped to a
+multiple of 48 nm so that the macro pins land on M4 tracks. Keep-outs are
+release 2.0's: rows stop 1.0 um short of a macro's side and 1.08 um short of
+its top and bottom.
+
+Units
+~~~~~
+
+No unit is fenced. The placer puts each cell near what it connects to, and
+the pins and macros steer it:
+
+* ingest at the south end of the band, next to its pins,
+* the four locators along the band, with the sweep control and the
+  crossbar's shared logic in the middle,
+* retire at the north end of the band, next to its pins,
+* the bank controllers in the channels, at their macro pins,
+* the shift ring, capture controller, synchronizers and BIST near the
+  southwest corner, where the clock, reset and test pins enter.
+
+The crossbar's request and return paths are registered at the unit and at
+the bank (locator loop, cycles 10 and 11), so a crossbar wire gets a whole
+cycle. The bank check and the grant stay inside the bank controller at the
+macro pins, between registers, and never see it.
+
+=================================== ============ ============
+distance (Manhattan)                portrait     landscape
+=================================== ============ ============
+die centre to the farthest channel  120 um       125 um
+band end to the farthest channel    221 um       225 um
+``clk`` pin to the die centre       189 um       192 um
+die centre to the farthest corner   193 um       193 um
+=================================== ============ ============
+
+The crossbar wires and the clock tree therefore meet the same distances as
+in release 2.0, where the 1.1 GHz grade closed with +19.3 ps (run 32) and
+insertion was 309.9 ps from ``clk``.
+
+Pins
+~~~~
+
+Signal pins keep release 2.0's shapes: M5 on the south and north edges and
+M4 on the west edge, centred on a track. A west pin stands only beside a
+gap, because a macro blocks M1 to M4 up to the core edge.
+
+=============================================== ====== ====== ==================================
+ports                                           side   layer  place
+=============================================== ====== ====== ==================================
+``clk``, ``test_clk``                           south  M5     4.0 and 6.0 um from the corner
+``rst_n``                                       south  M5     8.0 um from the corner
+``ing_*``                                       south  M5     52 to 103 um, within the band
+``ret_*``                                       north  M5     52 to 103 um, within the band
+``test_rst_n``, ``test_mode``, ``scan_en``,     west   M4     south gap
+``scan_phase``, ``bist_*``
+``scan_in[k]``, ``scan_out[k]``                 west   M4     gap k mod 4, counted from the
+                                                              south
+=============================================== ====== ====== ==================================
+
+The first placement took the pins in bit order. The order within each
+interface was then taken from where that placement put the logic behind
+each pin (the cells past its port buffer), and written into the pin plan
+``flow/pins_portrait.txt``. ``flow/die_portrait.tcl`` writes the die DEF
+``flow/die_portrait.def`` from the plan, and the floorplan reads die, rows,
+tracks and pins from it. Both sign-off configurations of the portrait
+outline judge ``frozen`` against it, so the layout keeps the pin plan that
+the chip is built to.
+
+At 1.1 GHz the retire outputs keep 909 - 550 - 30 = 329 ps from the mean
+clock arrival for clock to output, the port buffer and the wire, and the
+ingest inputs 909 - 450 - 30 = 429 ps to their first register. Ingest and
+retire sit at the ends of the band next to their pins, so these wires are
+as short as on release 2.0's west and east edges.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 2.0's, straps and pitches unchanged. The bump grid
+from (25, 25) um gives three columns (x = 25, 75 and 125 um) and five rows
+(y = 25 to 225 um), 8 VDD and 7 VSS bumps. The north row spans 215 to 235
+um and overhangs the top edge (231.93 um). The M9 straps run north to south,
+so every bump still lies over four whole straps of its net: 32 sources for
+VDD and 28 for VSS. A source lies on the bump's centre line, or for the north
+row at the middle of the part of the bump that is over the core (y = 222.925
+um), as for the landscape outline's east column. ``make outline
+OUTLINE=portrait`` writes them into the portrait outline's sign-off settings.
+East of the last column (135 to 154.8 um) the M8 straps carry the current,
+as they do north of the top row in release 2.0 (135 to 154.7 um), so the
+drop at the point farthest from a bump should be close to release 2.0's
+(1.26% and 1.52% at 1.0 GHz, run 32). Sign-off's ``ir`` judges it.
+
+Clock
+~~~~~
+
+The clock stage is the same script. ``clk`` and ``test_clk`` enter at the
+southwest corner, their trunks run on M6 and M7 at double width and space
+to the four group cells at the die centre, and every cell on a clock path
+is SLVT. The budget of 100 ps of trunk, 40 ps of group cell and 190 ps of
+tree holds, because the distances above match release 2.0's.
+
+Scan
+~~~~
+
+Groups come from the RTL's units as before. Each group's flops are cut by y
+into four strips of equal count, and chain 4g + j of group g runs its strip
+j east and west in rows of about 5 um, starting and ending at the west edge,
+where its pins stand in gap j.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters follow the same rule, turned with the band: a grid of 3 x 9
+logic clusters over the band, four more around its middle for the crossbar,
+two small clusters in each channel at a quarter and three quarters of its
+height, and two in each gap beside each column, 59 in all.
+
 Checks
 ------
 

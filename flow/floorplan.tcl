@@ -35,6 +35,16 @@ if {abs($cell_area - $outline_cell_area) > 0.01 * $outline_cell_area} {
         $outline_cell_area $cell_area]
 }
 
+# The portrait outline has rows and sites of its own, and a die DEF with its own pins.
+set die_def $::env(FLOW_DIR)/die_1g3.def
+set portrait [expr {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "portrait"}]
+if {$portrait} {
+    source $::env(FLOW_DIR)/portrait.tcl
+    set core_rows $portrait_rows
+    set core_sites $portrait_sites
+    set die_def $::env(FLOW_DIR)/die_portrait.def
+}
+
 set row_height 0.270
 set site_width 0.054
 set margin 1.080
@@ -49,11 +59,10 @@ set core_top [expr {$margin + $core_height}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
-# die, rows, tracks and pins of release 1.3
+# die, rows, tracks and pins
 # Release 2.0 replaces release 1.3 in the chip, so its die, rows, tracks and every pin shape are
 # read from the die DEF rather than made again. place_pins would order the pins by the new
-# netlist's wires and move most of them.
-set die_def $::env(FLOW_DIR)/die_1g3.def
+# netlist's wires and move most of them. The portrait outline's die DEF holds its pin plan.
 read_def -floorplan_initialize $die_def
 source $::env(FLOW_DIR)/rc.tcl
 
@@ -100,12 +109,15 @@ if {[llength $macros] != 12} {
     error "expected 12 macros, found [llength $macros]"
 }
 
-# The die DEF carries release 1.3's macros for the sign-off's frozen check. They are placed
-# again below from the floorplan's own rule, which the macro legality checks then hold.
+# The die DEF carries macros for the sign-off's frozen check. They are placed again below from
+# the floorplan's own rule, which the macro legality checks then hold.
 foreach inst $macros {
     $inst setPlacementStatus UNPLACED
 }
-foreach inst $macros {
+if {$portrait} {
+    place_portrait_macros $block $core_left $core_bottom $core_right $core_top
+}
+foreach inst [expr {$portrait ? {} : $macros}] {
     set name [$inst getName]
     if {![regexp {bank[^0-9]*([0-9]+)} $name -> bank]} {
         error "no bank number in macro name $name"

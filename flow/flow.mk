@@ -18,8 +18,8 @@ $(1): $(3) flow-always
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_key,$(FLOW_BUILD)/synth.key,$(RTL_FILES) tools/synthesis.tcl $(SDC_FILES),,LOCATORS=$(LOCATORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS)))
-$(eval $(call stage_key,$(FLOW_BUILD)/1_floorplan.key,$(FLOW_SETUP) flow/floorplan.tcl flow/die_1g3.def $(SDC_FILES) $(FLOW_FAULT),$(FLOW_BUILD)/synth.key,THREADS=$(THREADS) SDC=$(FLOW_SDC)))
+$(eval $(call stage_key,$(SYNTH_BUILD)/synth.key,$(RTL_FILES) tools/synthesis.tcl $(SDC_FILES),,LOCATORS=$(LOCATORS) CLK_PERIOD_PS=$(CLK_PERIOD_PS)))
+$(eval $(call stage_key,$(FLOW_BUILD)/1_floorplan.key,$(FLOW_SETUP) flow/floorplan.tcl $(OUTLINE_FILES) $(SDC_FILES) $(FLOW_FAULT),$(SYNTH_BUILD)/synth.key,THREADS=$(THREADS) SDC=$(FLOW_SDC)$(OUTLINE_SETTING)))
 $(eval $(call stage_key,$(FLOW_BUILD)/2_grid.key,$(FLOW_SETUP) flow/power_grid.tcl flow/check_supply.tcl,$(FLOW_BUILD)/1_floorplan.key,THREADS=$(THREADS)))
 $(eval $(call stage_key,$(FLOW_BUILD)/3_scan.key,$(FLOW_SETUP) flow/scan_swap.tcl,$(FLOW_BUILD)/2_grid.key,THREADS=$(THREADS)))
 $(eval $(call stage_key,$(FLOW_BUILD)/3_spare.key,$(FLOW_SETUP) flow/spare_cells.tcl,$(FLOW_BUILD)/3_scan.key,THREADS=$(THREADS)))
@@ -28,8 +28,8 @@ $(eval $(call stage_key,$(FLOW_BUILD)/5_stitch.key,$(FLOW_SETUP) flow/scan_stitc
 $(eval $(call stage_key,$(FLOW_BUILD)/6_place.key,$(FLOW_SETUP) flow/detail_place.tcl $(SDC_FILES),$(FLOW_BUILD)/5_stitch.key,THREADS=$(THREADS)))
 
 # results
-$(FLOW_BUILD)/synth/uaru_fec.v: $(FLOW_BUILD)/synth.key
-$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.key | $(FLOW_BUILD)/synth/uaru_fec.v
+$(SYNTH_BUILD)/synth/uaru_fec.v: $(SYNTH_BUILD)/synth.key
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.key | $(SYNTH_BUILD)/synth/uaru_fec.v
 $(FLOW_BUILD)/2_grid.odb: $(FLOW_BUILD)/2_grid.key | $(FLOW_BUILD)/1_floorplan.odb
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.key | $(FLOW_BUILD)/2_grid.odb
 $(FLOW_BUILD)/3_spare.odb: $(FLOW_BUILD)/3_spare.key | $(FLOW_BUILD)/3_scan.odb
@@ -38,7 +38,7 @@ $(FLOW_BUILD)/5_stitch.odb: $(FLOW_BUILD)/5_stitch.key | $(FLOW_BUILD)/4_global.
 $(FLOW_BUILD)/6_place.odb: $(FLOW_BUILD)/6_place.key | $(FLOW_BUILD)/5_stitch.odb
 
 .PHONY: synth floorplan grid scan spare global stitch place
-synth: $(FLOW_BUILD)/synth/uaru_fec.v
+synth: $(SYNTH_BUILD)/synth/uaru_fec.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 grid: $(FLOW_BUILD)/2_grid.odb
 scan: $(FLOW_BUILD)/3_scan.odb
@@ -50,7 +50,7 @@ place: $(FLOW_BUILD)/6_place.odb
 # floorplan and scan targets
 .PHONY: check-floorplan
 check-floorplan: $(FLOW_BUILD)/6_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/6_place.def \
+	python3 scripts/check_floorplan.py --outline $(OUTLINE) --def $(FLOW_BUILD)/6_place.def \
 	    --chains $(FLOW_BUILD)/scan_chains.json --flow flow
 
 # equivalence, early sign-off and CI

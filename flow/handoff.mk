@@ -12,7 +12,9 @@ HANDOFF_BACKEND ?= $(BACKEND_BUILD)
 HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_RAW := $(HANDOFF_BUILD)/raw
 HANDOFF_CHECK := $(HANDOFF_BUILD)/check
-HANDOFF_RECORD := handoff/source.txt
+HANDOFF_RECORD := handoff/source$(OUTLINE_SUFFIX).txt
+# The views of each outline are named for it, so that both can stand in handoff/.
+HANDOFF_NAME := uaru_fec$(OUTLINE_SUFFIX)
 HANDOFF_SETUP := flow/handoff_setup.tcl flow/rc.tcl scripts/handoff/views.py
 
 HANDOFF_MODES := func shift capture
@@ -23,16 +25,16 @@ HANDOFF_GRADES := 1g0 1g1
 HANDOFF_PERIOD_1g0 := 1000
 HANDOFF_PERIOD_1g1 := 909
 HANDOFF_GRADE := 1g1
-HANDOFF_SDC_OF = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/uaru_fec_$(mode)_$(1).sdc)
+HANDOFF_SDC_OF = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(HANDOFF_NAME)_$(mode)_$(1).sdc)
 HANDOFF_SDC := $(foreach grade,$(HANDOFF_GRADES),$(call HANDOFF_SDC_OF,$(grade)))
 HANDOFF_TAG_slow := ss
 HANDOFF_TAG_fast := ff
-HANDOFF_MODELS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_BUILD)/uaru_fec_$(mode)_$(HANDOFF_TAG_$(corner)).lib))
-HANDOFF_SPEF := $(foreach corner,SS TT FF,$(HANDOFF_BUILD)/uaru_fec_$(corner).spef)
-HANDOFF_SCAN := $(HANDOFF_BUILD)/uaru_fec_chains.txt $(HANDOFF_BUILD)/uaru_fec_groups.txt
-HANDOFF_COPIES := $(HANDOFF_BUILD)/uaru_fec.gds $(HANDOFF_BUILD)/uaru_fec.v $(HANDOFF_SPEF)
-HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_BUILD)/uaru_fec.lef $(HANDOFF_BUILD)/uaru_fec_pins.txt \
-    $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_SCAN) $(HANDOFF_BUILD)/spare_cells.rpt
+HANDOFF_MODELS := $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_BUILD)/$(HANDOFF_NAME)_$(mode)_$(HANDOFF_TAG_$(corner)).lib))
+HANDOFF_SPEF := $(foreach corner,SS TT FF,$(HANDOFF_BUILD)/$(HANDOFF_NAME)_$(corner).spef)
+HANDOFF_SCAN := $(HANDOFF_BUILD)/$(HANDOFF_NAME)_chains.txt $(HANDOFF_BUILD)/$(HANDOFF_NAME)_groups.txt
+HANDOFF_COPIES := $(HANDOFF_BUILD)/$(HANDOFF_NAME).gds $(HANDOFF_BUILD)/$(HANDOFF_NAME).v $(HANDOFF_SPEF)
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_BUILD)/$(HANDOFF_NAME).lef $(HANDOFF_BUILD)/$(HANDOFF_NAME)_pins.txt \
+    $(HANDOFF_MODELS) $(HANDOFF_SDC) $(HANDOFF_SCAN) $(HANDOFF_BUILD)/spare_cells$(OUTLINE_SUFFIX).rpt
 HANDOFF_CHECKS := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_CHECK)/sdc_$(grade).pass) $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_CHECK)/arcs_$(mode)_$(corner).pass)) \
     $(HANDOFF_CHECK)/arcs_faults.pass
 
@@ -65,8 +67,8 @@ $(HANDOFF_BUILD)/source.txt: $(HANDOFF_BUILD)/source.key | $(HANDOFF_BACKEND)/ua
 # GDS, netlist and parasitics as the back end wrote them
 # One set of extraction rules serves every corner, so the three SPEF files are one extraction.
 $(HANDOFF_COPIES) &: $(HANDOFF_BUILD)/source.txt
-	cp $(HANDOFF_BACKEND)/uaru_fec.gds $(HANDOFF_BUILD)/uaru_fec.gds
-	cp $(HANDOFF_BACKEND)/11_eco.v $(HANDOFF_BUILD)/uaru_fec.v
+	cp $(HANDOFF_BACKEND)/uaru_fec.gds $(HANDOFF_BUILD)/$(HANDOFF_NAME).gds
+	cp $(HANDOFF_BACKEND)/11_eco.v $(HANDOFF_BUILD)/$(HANDOFF_NAME).v
 	@for spef in $(HANDOFF_SPEF); do cp $(HANDOFF_BACKEND)/11_eco.spef $$spef; done
 
 # constraints, one set for each grade
@@ -77,14 +79,14 @@ $$(call HANDOFF_SDC_OF,$(1)) &: $(HANDOFF_BUILD)/sdc.key $(HANDOFF_BUILD)/source
 	    HANDOFF_OUT=$(HANDOFF_RAW)/$(1) CLK_PERIOD_PS=$(HANDOFF_PERIOD_$(1)))
 	@for mode in $(HANDOFF_MODES); do python3 scripts/handoff/sdc_view.py --raw $(HANDOFF_RAW)/$(1)/$$$$mode.sdc \
 	    --ports $(HANDOFF_RAW)/$(1)/ports.txt --references $(HANDOFF_RAW)/$(1)/references.txt --mode $$$$mode \
-	    --source $(HANDOFF_BUILD)/source.txt --out $(HANDOFF_BUILD)/uaru_fec_$$$${mode}_$(1).sdc || exit 1; done
+	    --source $(HANDOFF_BUILD)/source.txt --out $(HANDOFF_BUILD)/$(HANDOFF_NAME)_$$$${mode}_$(1).sdc || exit 1; done
 
 # The views must time every port path as the project's constraints do at the same grade, and a
 # copy of the func view with one ingest budget changed must be seen to differ.
 $(HANDOFF_CHECK)/sdc_$(1).pass: $(HANDOFF_BUILD)/sdc_check.key $$(call HANDOFF_SDC_OF,$(1))
 	@rm -f $$@ && mkdir -p $$(@D) $(HANDOFF_RAW)/$(1)
 	@sed '/^set_input_delay 450 .*ing_first/s/^set_input_delay 450 /set_input_delay 400 /' \
-	    $(HANDOFF_BUILD)/uaru_fec_func_$(1).sdc > $(HANDOFF_RAW)/$(1)/func_bad.sdc
+	    $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_$(1).sdc > $(HANDOFF_RAW)/$(1)/func_bad.sdc
 	@grep -q '^set_input_delay 400 ' $(HANDOFF_RAW)/$(1)/func_bad.sdc || { echo "no ingest budget to change in the func view"; exit 1; }
 	$$(call handoff_session,handoff_sdc_check,$(HANDOFF_BUILD)/logs/sdc_check_$(1).log,HANDOFF_CORNERS="slow fast" \
 	    HANDOFF_VIEWS=$(HANDOFF_BUILD) HANDOFF_GRADE=$(1) CLK_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) \
@@ -95,15 +97,16 @@ endef
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_sdc,$(grade))))
 
 # abstract
-$(HANDOFF_BUILD)/uaru_fec.lef $(HANDOFF_BUILD)/uaru_fec_pins.txt &: $(HANDOFF_BUILD)/lef.key $(HANDOFF_BUILD)/source.txt
+$(HANDOFF_BUILD)/$(HANDOFF_NAME).lef $(HANDOFF_BUILD)/$(HANDOFF_NAME)_pins.txt &: $(HANDOFF_BUILD)/lef.key $(HANDOFF_BUILD)/source.txt
 	@rm -f $(HANDOFF_RAW)/uaru_fec.lef $(HANDOFF_RAW)/uaru_fec_pins.txt
 	$(call handoff_session,handoff_lef,$(HANDOFF_BUILD)/logs/lef.log,HANDOFF_CORNERS= HANDOFF_SOURCE=$(HANDOFF_BUILD)/source.txt)
 	@tail -1 $(HANDOFF_BUILD)/logs/lef.log
-	mv $(HANDOFF_RAW)/uaru_fec.lef $(HANDOFF_RAW)/uaru_fec_pins.txt $(HANDOFF_BUILD)/
+	mv $(HANDOFF_RAW)/uaru_fec.lef $(HANDOFF_BUILD)/$(HANDOFF_NAME).lef
+	mv $(HANDOFF_RAW)/uaru_fec_pins.txt $(HANDOFF_BUILD)/$(HANDOFF_NAME)_pins.txt
 
 # timing models, each in a session with one corner
 define handoff_model
-$(HANDOFF_BUILD)/uaru_fec_$(1)_$(HANDOFF_TAG_$(2)).lib: $(HANDOFF_BUILD)/model.key $(HANDOFF_BUILD)/uaru_fec_$(1)_$(HANDOFF_GRADE).sdc \
+$(HANDOFF_BUILD)/$(HANDOFF_NAME)_$(1)_$(HANDOFF_TAG_$(2)).lib: $(HANDOFF_BUILD)/model.key $(HANDOFF_BUILD)/$(HANDOFF_NAME)_$(1)_$(HANDOFF_GRADE).sdc \
     $(HANDOFF_BUILD)/source.txt
 	@rm -f $(HANDOFF_RAW)/$(1)_$(2).lib
 	$$(call handoff_session,handoff_model,$(HANDOFF_BUILD)/logs/model_$(1)_$(2).log,HANDOFF_MODE=$(1) \
@@ -115,14 +118,14 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_model
 
 # Arc check of each model against the block's own timing of the same paths
 define handoff_arcs
-$(HANDOFF_CHECK)/arcs_$(1)_$(2).pass: $(HANDOFF_BUILD)/arcs.key $(HANDOFF_BUILD)/uaru_fec_$(1)_$(HANDOFF_TAG_$(2)).lib
+$(HANDOFF_CHECK)/arcs_$(1)_$(2).pass: $(HANDOFF_BUILD)/arcs.key $(HANDOFF_BUILD)/$(HANDOFF_NAME)_$(1)_$(HANDOFF_TAG_$(2)).lib
 	@rm -f $$@ && mkdir -p $$(@D)
 	@python3 scripts/handoff/check_arcs.py plan $(1) > $(HANDOFF_CHECK)/$(1)_$(2).arcs
 	$$(call handoff_session,handoff_arcs,$(HANDOFF_BUILD)/logs/arcs_$(1)_$(2).log,HANDOFF_MODE=$(1) \
 	    HANDOFF_CORNERS=$(2) HANDOFF_VIEWS=$(HANDOFF_BUILD) HANDOFF_GRADE=$(HANDOFF_GRADE) \
 	    HANDOFF_ARCS=$(HANDOFF_CHECK)/$(1)_$(2).arcs \
 	    HANDOFF_MEASURED=$(HANDOFF_CHECK)/$(1)_$(2).measured)
-	@python3 scripts/handoff/check_arcs.py compare --mode $(1) --model $(HANDOFF_BUILD)/uaru_fec_$(1)_$(HANDOFF_TAG_$(2)).lib \
+	@python3 scripts/handoff/check_arcs.py compare --mode $(1) --model $(HANDOFF_BUILD)/$(HANDOFF_NAME)_$(1)_$(HANDOFF_TAG_$(2)).lib \
 	    --measured $(HANDOFF_CHECK)/$(1)_$(2).measured > $(HANDOFF_CHECK)/arcs_$(1)_$(2).txt; \
 	    status=$$$$?; grep -E '^FAIL' $(HANDOFF_CHECK)/arcs_$(1)_$(2).txt; tail -1 $(HANDOFF_CHECK)/arcs_$(1)_$(2).txt; \
 	    exit $$$$status
@@ -135,9 +138,9 @@ $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_arcs,
 # would have written it.
 HANDOFF_DAMAGED_ARC := late ret_valid rise
 HANDOFF_OPTIMISTIC_ARC := setup ret_ready rise
-$(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOFF_BUILD)/uaru_fec_func_ss.lib
+$(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ss.lib
 	@rm -f $@
-	@python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ff.lib \
+	@python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ff.lib \
 	    --arc "$(HANDOFF_DAMAGED_ARC)" --by 20 --out $(HANDOFF_CHECK)/damaged_func_ff.lib
 	@if python3 scripts/handoff/check_arcs.py compare --mode func --model $(HANDOFF_CHECK)/damaged_func_ff.lib \
 	    --measured $(HANDOFF_CHECK)/func_fast.measured > $(HANDOFF_CHECK)/arcs_damaged.txt; then \
@@ -146,7 +149,7 @@ $(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOF
 	    $(HANDOFF_CHECK)/arcs_damaged.txt || { echo "the arc check failed the damaged model for another reason"; \
 	    cat $(HANDOFF_CHECK)/arcs_damaged.txt; exit 1; }
 	@echo "arc check: the damaged arc fails it: $$(grep '^FAIL' $(HANDOFF_CHECK)/arcs_damaged.txt | cut -c1-90)"
-	@python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ff.lib \
+	@python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ff.lib \
 	    --arc "$(HANDOFF_OPTIMISTIC_ARC)" --by=-1 --out $(HANDOFF_CHECK)/optimistic_func_ff.lib
 	@if python3 scripts/handoff/check_arcs.py compare --mode func --model $(HANDOFF_CHECK)/optimistic_func_ff.lib \
 	    --measured $(HANDOFF_CHECK)/func_fast.measured > $(HANDOFF_CHECK)/arcs_optimistic.txt; then \
@@ -155,7 +158,7 @@ $(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOF
 	    $(HANDOFF_CHECK)/arcs_optimistic.txt || { echo "the arc check failed the short arc's model for another reason"; \
 	    cat $(HANDOFF_CHECK)/arcs_optimistic.txt; exit 1; }
 	@echo "arc check: the short arc fails it: $$(grep '^FAIL' $(HANDOFF_CHECK)/arcs_optimistic.txt | cut -c1-90)"
-	@if python3 scripts/handoff/check_arcs.py compare --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ss.lib \
+	@if python3 scripts/handoff/check_arcs.py compare --mode func --model $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ss.lib \
 	    --measured $(HANDOFF_CHECK)/func_fast.measured > $(HANDOFF_CHECK)/arcs_swapped.txt; then \
 	    echo "the arc check passed the slow model as the fast one"; exit 1; fi
 	@echo "arc check: the slow model as the fast one fails it on $$(grep -c '^FAIL' $(HANDOFF_CHECK)/arcs_swapped.txt) arcs"
@@ -168,27 +171,27 @@ $(HANDOFF_CHECK)/arcs_faults.pass: $(HANDOFF_CHECK)/arcs_func_fast.pass $(HANDOF
 # 400 ps in place of 450, in the view of the grade that the flow closes at.
 .PHONY: fault-plant-late-arc fault-plant-slow-as-fast fault-plant-ingest-budget
 fault-plant-late-arc:
-	python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/uaru_fec_func_ff.lib \
-	    --arc "$(HANDOFF_DAMAGED_ARC)" --by 20 --out $(HANDOFF_BUILD)/uaru_fec_func_ff.lib.planted
-	mv $(HANDOFF_BUILD)/uaru_fec_func_ff.lib.planted $(HANDOFF_BUILD)/uaru_fec_func_ff.lib
+	python3 scripts/handoff/check_arcs.py damage --mode func --model $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ff.lib \
+	    --arc "$(HANDOFF_DAMAGED_ARC)" --by 20 --out $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ff.lib.planted
+	mv $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ff.lib.planted $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ff.lib
 
 fault-plant-slow-as-fast:
-	cp $(HANDOFF_BUILD)/uaru_fec_func_ss.lib $(HANDOFF_BUILD)/uaru_fec_func_ff.lib
+	cp $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ss.lib $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_ff.lib
 
 fault-plant-ingest-budget:
-	sed -i '/^set_input_delay 450 .*ing_first/s/^set_input_delay 450 /set_input_delay 400 /' $(HANDOFF_BUILD)/uaru_fec_func_$(HANDOFF_GRADE).sdc
-	@grep -q '^set_input_delay 400 .*ing_first' $(HANDOFF_BUILD)/uaru_fec_func_$(HANDOFF_GRADE).sdc || { echo "not planted"; exit 1; }
+	sed -i '/^set_input_delay 450 .*ing_first/s/^set_input_delay 450 /set_input_delay 400 /' $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_$(HANDOFF_GRADE).sdc
+	@grep -q '^set_input_delay 400 .*ing_first' $(HANDOFF_BUILD)/$(HANDOFF_NAME)_func_$(HANDOFF_GRADE).sdc || { echo "not planted"; exit 1; }
 
 # chain and shift-group definitions, traced through the final netlist
-$(HANDOFF_SCAN) &: $(HANDOFF_BUILD)/scan.key $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc $(HANDOFF_BUILD)/source.txt
+$(HANDOFF_SCAN) &: $(HANDOFF_BUILD)/scan.key $(HANDOFF_BUILD)/$(HANDOFF_NAME)_shift_$(HANDOFF_GRADE).sdc $(HANDOFF_BUILD)/source.txt
 	python3 scripts/handoff/scan_view.py --netlist $(HANDOFF_BACKEND)/11_eco.v --chains $(HANDOFF_FLOW)/scan_chains.json \
-	    --sdc $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
-	    --chains-out $(HANDOFF_BUILD)/uaru_fec_chains.txt --groups-out $(HANDOFF_BUILD)/uaru_fec_groups.txt
+	    --sdc $(HANDOFF_BUILD)/$(HANDOFF_NAME)_shift_$(HANDOFF_GRADE).sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
+	    --chains-out $(HANDOFF_BUILD)/$(HANDOFF_NAME)_chains.txt --groups-out $(HANDOFF_BUILD)/$(HANDOFF_NAME)_groups.txt
 
 # spare cells: clusters, places and masters, with the spare check
 .PHONY: spare-report
-spare-report: $(HANDOFF_BUILD)/spare_cells.rpt
-$(HANDOFF_BUILD)/spare_cells.rpt: $(HANDOFF_BUILD)/spare.key $(HANDOFF_BUILD)/source.txt
+spare-report: $(HANDOFF_BUILD)/spare_cells$(OUTLINE_SUFFIX).rpt
+$(HANDOFF_BUILD)/spare_cells$(OUTLINE_SUFFIX).rpt: $(HANDOFF_BUILD)/spare.key $(HANDOFF_BUILD)/source.txt
 	$(call spare_report,$(HANDOFF_BACKEND)/11_eco.odb,$@,$(HANDOFF_BUILD)/logs/spare_report.log,$(HANDOFF_SPARE_ECO))
 
 # checksums of the views
@@ -209,7 +212,7 @@ handoff: handoff-views handoff-check
 # The chain views on bad chain files: two flops of chain 5 swapped, and group 1 given the
 # rise of group 2. Each must stop the views with the chain or group named.
 .PHONY: handoff-test
-handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc
+handoff-test: $(HANDOFF_BUILD)/$(HANDOFF_NAME)_shift_$(HANDOFF_GRADE).sdc
 	@mkdir -p $(HANDOFF_CHECK)/bad
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); f = d["chains"][5]["flops"]; \
 	    f[10], f[11] = f[11], f[10]; json.dump(d, open(sys.argv[2], "w"))' \
@@ -218,7 +221,7 @@ handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc
 	    json.dump(d, open(sys.argv[2], "w"))' $(HANDOFF_FLOW)/scan_chains.json $(HANDOFF_CHECK)/bad/moved_group.json
 	@failed=0; for case in swapped_flops:'chain 5' moved_group:'group 1'; do name=$${case%%:*}; says=$${case#*:}; \
 	    if python3 scripts/handoff/scan_view.py --netlist $(HANDOFF_BACKEND)/11_eco.v --chains $(HANDOFF_CHECK)/bad/$$name.json \
-	        --sdc $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
+	        --sdc $(HANDOFF_BUILD)/$(HANDOFF_NAME)_shift_$(HANDOFF_GRADE).sdc --liberty $(HANDOFF_LIBERTY) --source $(HANDOFF_BUILD)/source.txt \
 	        --chains-out $(HANDOFF_CHECK)/bad/$$name.chains --groups-out $(HANDOFF_CHECK)/bad/$$name.groups \
 	        > $(HANDOFF_CHECK)/bad/$$name.log 2>&1; then echo "FAIL chain views passed $$name"; failed=1; \
 	    elif grep -q "^FAIL $$says" $(HANDOFF_CHECK)/bad/$$name.log; then echo "pass chain views stop on $$name: $$(grep -m1 '^FAIL' $(HANDOFF_CHECK)/bad/$$name.log | cut -c1-100)"; \
@@ -229,7 +232,7 @@ handoff-test: $(HANDOFF_BUILD)/uaru_fec_shift_$(HANDOFF_GRADE).sdc
 # Pictures of both rails in both workloads, from the voltages that the sign-off run and the
 # shift IR check wrote, into doc/. A copy of one voltage file with a pin 20 mV lower must stop
 # them, because its worst drop no longer equals the one that the analysis reported.
-IR_MAP_FUNC ?= $(BUILD)/signoff/uaru_fec_1g1/ir
+IR_MAP_FUNC ?= $(BUILD_ROOT)/signoff/uaru_fec$(OUTLINE_SUFFIX)_1g1/ir
 IR_MAP_SHIFT ?= $(BUILD)/ir/shift
 IR_MAP_ARGS = --def $(HANDOFF_BACKEND)/11_eco.def --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 

@@ -11,7 +11,7 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNERS)
 set mode_clock [dict get {func clk shift test_clk} $mode]
 read_spef $backend/11_eco.spef
-read_view_sdc $::env(HANDOFF_VIEWS)/uaru_fec_${mode}_$::env(HANDOFF_GRADE).sdc $out/arcs_${mode}_$corner.sdc \
+read_view_sdc $::env(HANDOFF_VIEWS)/$::env(HANDOFF_NAME)_${mode}_$::env(HANDOFF_GRADE).sdc $out/arcs_${mode}_$corner.sdc \
     {set_driving_cell set_load set_input_delay set_output_delay}
 
 proc ps {seconds} {

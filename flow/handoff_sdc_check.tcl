@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/handoff_setup.tcl
 set modes {func shift capture}
 set versions {}
 foreach mode $modes {
-    lappend versions [list $mode constraints/$mode.sdc] [list ${mode}_view $::env(HANDOFF_VIEWS)/uaru_fec_${mode}_$::env(HANDOFF_GRADE).sdc]
+    lappend versions [list $mode constraints/$mode.sdc] [list ${mode}_view $::env(HANDOFF_VIEWS)/$::env(HANDOFF_NAME)_${mode}_$::env(HANDOFF_GRADE).sdc]
 }
 lappend versions [list func_bad $::env(HANDOFF_BAD_SDC)]
 foreach version $versions {

@@ -3,7 +3,7 @@
 # make outline sizes the die from the synthesized netlist and rewrites the outline block of
 # flow/floorplan.tcl and the sources of the sign-off configuration.
 
-OUTLINE_NETLIST ?= $(FLOW_BUILD)/synth/uaru_fec.v
+OUTLINE_NETLIST ?= $(SYNTH_BUILD)/synth/uaru_fec.v
 OUTLINE_FINAL_DEF ?= $(BACKEND_BUILD)/11_eco.def
 GROWTH_BUILD ?= $(BUILD)
 
@@ -11,20 +11,20 @@ GROWTH_BUILD ?= $(BUILD)
 .PHONY: fault-plant-stale-outline fault-plant-doubled-netlist fault-plant-bump-off-strap fault-plant-low-utilization
 
 outline: $(OUTLINE_NETLIST)
-	python3 scripts/size_outline.py write --netlist $(OUTLINE_NETLIST)
+	python3 scripts/size_outline.py --outline $(OUTLINE) write --netlist $(OUTLINE_NETLIST)
 
 # The committed outline and sources are what the netlist gives, and every source lies on a strap
 # of its net in the placed grid.
 check-outline: $(FLOW_BUILD)/6_place.odb
-	python3 scripts/size_outline.py write --check --netlist $(OUTLINE_NETLIST)
-	python3 scripts/size_outline.py verify --def $(FLOW_BUILD)/6_place.def
+	python3 scripts/size_outline.py --outline $(OUTLINE) write --check --netlist $(OUTLINE_NETLIST)
+	python3 scripts/size_outline.py --outline $(OUTLINE) verify --def $(FLOW_BUILD)/6_place.def
 
 # Utilization band of the final database. Only the outline and utilization lines count here,
 # because the chain trace follows buffers alone and repair puts inverter pairs into the chains
 # after placement. The scan shift simulation checks the chains of the final netlist instead.
 check-outline-final:
 	@mkdir -p $(FLOW_BUILD)
-	@python3 scripts/check_floorplan.py --final --def $(OUTLINE_FINAL_DEF) \
+	@python3 scripts/check_floorplan.py --outline $(OUTLINE) --final --def $(OUTLINE_FINAL_DEF) \
 	    --chains $(FLOW_BUILD)/scan_chains.json --flow flow > $(FLOW_BUILD)/outline_final.log || true
 	@grep -E '^(PASS|FAIL) (outline|utilization)' $(FLOW_BUILD)/outline_final.log
 	@grep -q '^PASS outline' $(FLOW_BUILD)/outline_final.log && grep -q '^PASS utilization' $(FLOW_BUILD)/outline_final.log
@@ -46,7 +46,7 @@ check-outline-faults: $(OUTLINE_NETLIST) $(FLOW_BUILD)/6_place.odb
 	@grep -q 'FAIL utilization' $(OUTLINE_FAULTS)/utilization.log || { echo "missed: final utilization"; exit 1; }
 	@cp flow/power_grid.tcl $(OUTLINE_FAULTS)/flow/
 	@sed 's/^set core_rows \([0-9]*\)/set core_rows 1\1/' flow/floorplan.tcl > $(OUTLINE_FAULTS)/flow/floorplan.tcl
-	@sed 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec_common.toml > $(OUTLINE_FAULTS)/signoff/uaru_fec_common.toml
+	@sed 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec_outline_landscape.toml > $(OUTLINE_FAULTS)/signoff/uaru_fec_outline_landscape.toml
 	@if python3 scripts/size_outline.py --root $(OUTLINE_FAULTS) write --check --netlist $(OUTLINE_NETLIST) \
 	    > $(OUTLINE_FAULTS)/stale.log; then echo "outline check passed a changed outline"; exit 1; fi
 	@grep -q 'FAIL flow/floorplan.tcl' $(OUTLINE_FAULTS)/stale.log || { echo "missed: stale outline"; exit 1; }
@@ -68,8 +68,8 @@ fault-plant-doubled-netlist:
 	awk '{ print } /^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ / { print }' $(OUTLINE_NETLIST) > $(OUTLINE_NETLIST).planted
 	mv $(OUTLINE_NETLIST).planted $(OUTLINE_NETLIST)
 fault-plant-bump-off-strap:
-	sed -i 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec_common.toml
-	@grep -q '\["M9", 16.25, 25.0\]' signoff/uaru_fec_common.toml || { echo "not planted in signoff/uaru_fec_common.toml"; exit 1; }
+	sed -i 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec_outline_landscape.toml
+	@grep -q '\["M9", 16.25, 25.0\]' signoff/uaru_fec_outline_landscape.toml || { echo "not planted in signoff/uaru_fec_outline_landscape.toml"; exit 1; }
 fault-plant-low-utilization:
 	cp tests/cases/floorplan/low_utilization.def $(OUTLINE_FINAL_DEF)
 
@@ -109,3 +109,17 @@ check-die-def-faults:
 	@grep -q '^FAIL cannot read' $(DIE_BAD)/missing.log \
 	    || { echo "FAIL the die DEF check failed a missing source for another reason"; cat $(DIE_BAD)/missing.log; exit 1; }
 	@echo "die DEF check: the missing source fails it"
+
+# Die DEF of the portrait outline
+# make die-portrait writes flow/die_portrait.def from the pin plan flow/pins_portrait.txt, and
+# check-die-portrait holds the committed file to what the generator gives. The session's DEF holds
+# the whole netlist, so the die DEF names no digest of it.
+DIE_PORTRAIT := flow/die_portrait.def
+DIE_PORTRAIT_NAME := the pin plan flow/pins_portrait.txt by flow/die_portrait.tcl
+
+.PHONY: die-portrait check-die-portrait check-die-portrait-faults
+die-portrait: $(DIE_PORTRAIT_BUILD)/session.def
+	python3 scripts/die_def.py --source $< --name "$(DIE_PORTRAIT_NAME)" --no-digest --out $(DIE_PORTRAIT)
+
+check-die-portrait: $(DIE_PORTRAIT_BUILD)/session.def
+	python3 scripts/die_def.py --source $< --name "$(DIE_PORTRAIT_NAME)" --no-digest --out $(DIE_PORTRAIT) --check

@@ -379,6 +379,9 @@ close $moves
 puts "group flops after balance: $counts, $moved_units units and $moved_clusters clusters moved"
 
 # chain units by group
+# The portrait outline has its scan pins on the west edge, so there the chains are cut by y and run
+# along rows: x and y trade places below.
+set portrait [expr {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "portrait"}]
 # Both stages of a synchronizer make one unit of the chain, and they must share a group clock.
 set flops {{} {} {} {}}
 dict for {name inst} $scan_flops {
@@ -396,6 +399,9 @@ dict for {name inst} $scan_flops {
         lappend members $second
     }
     lassign [$inst getLocation] x y
+    if {$portrait} {
+        lassign [list $y $x] x y
+    }
     lset flops $group [linsert [lindex $flops $group] end [list $x $y $members]]
 }
 

@@ -30,64 +30,70 @@ set core_bottom [$core yMin]
 set core_top [$core yMax]
 set core_width [expr {$core_right - $core_left}]
 
-set south {}
-set north {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+# The portrait outline turns the band and the macro columns, and has a rule of its own.
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "portrait"} {
+    source $::env(FLOW_DIR)/portrait.tcl
+    set points [portrait_spare_points $block]
+} else {
+    set south {}
+    set north {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set entry [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        if {[$box yMin] - $core_bottom < $core_top - [$box yMax]} {
+            lappend south $entry
+        } else {
+            lappend north $entry
+        }
     }
-    set box [$inst getBBox]
-    set entry [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-    if {[$box yMin] - $core_bottom < $core_top - [$box yMax]} {
-        lappend south $entry
-    } else {
-        lappend north $entry
+    if {[llength $south] != 6 || [llength $north] != 6} {
+        error "expected six macros in each row, found [llength $south] and [llength $north]"
     }
-}
-if {[llength $south] != 6 || [llength $north] != 6} {
-    error "expected six macros in each row, found [llength $south] and [llength $north]"
-}
-set south [lsort -integer -index 0 $south]
-set north [lsort -integer -index 0 $north]
-set band_bottom [tcl::mathfunc::max {*}[lmap entry $south {lindex $entry 3}]]
-set band_top [tcl::mathfunc::min {*}[lmap entry $north {lindex $entry 2}]]
-set band_height [expr {$band_top - $band_bottom}]
-set depth [expr {$band_bottom - $core_bottom}]
+    set south [lsort -integer -index 0 $south]
+    set north [lsort -integer -index 0 $north]
+    set band_bottom [tcl::mathfunc::max {*}[lmap entry $south {lindex $entry 3}]]
+    set band_top [tcl::mathfunc::min {*}[lmap entry $north {lindex $entry 2}]]
+    set band_height [expr {$band_top - $band_bottom}]
+    set depth [expr {$band_bottom - $core_bottom}]
 
-# cluster points
-# A point is x, y and the mix. The central band gets a 3 x 9 grid of logic clusters and four
-# more around its middle, where the crossbar is placed. Each macro channel and each gap beside
-# a pair gets two small clusters, a quarter and three quarters of the macro depth in.
-set points {}
-set pitch [expr {$core_width / 9.0}]
-for {set row 0} {$row < 3} {incr row} {
-    for {set column 0} {$column < 9} {incr column} {
-        lappend points [list [expr {$core_left + ($column + 0.5) * $pitch}] \
-            [expr {$band_bottom + ($row + 0.5) * $band_height / 3.0}] logic]
+    # cluster points
+    # A point is x, y and the mix. The central band gets a 3 x 9 grid of logic clusters and four
+    # more around its middle, where the crossbar is placed. Each macro channel and each gap beside
+    # a pair gets two small clusters, a quarter and three quarters of the macro depth in.
+    set points {}
+    set pitch [expr {$core_width / 9.0}]
+    for {set row 0} {$row < 3} {incr row} {
+        for {set column 0} {$column < 9} {incr column} {
+            lappend points [list [expr {$core_left + ($column + 0.5) * $pitch}] \
+                [expr {$band_bottom + ($row + 0.5) * $band_height / 3.0}] logic]
+        }
     }
-}
-set middle [expr {$core_left + $core_width / 2.0}]
-foreach dx {-0.5 0.5} {
-    foreach fraction {0.333 0.667} {
-        lappend points [list [expr {$middle + $dx * $pitch}] [expr {$band_bottom + $fraction * $band_height}] logic]
+    set middle [expr {$core_left + $core_width / 2.0}]
+    foreach dx {-0.5 0.5} {
+        foreach fraction {0.333 0.667} {
+            lappend points [list [expr {$middle + $dx * $pitch}] [expr {$band_bottom + $fraction * $band_height}] logic]
+        }
     }
-}
-foreach macros [list $south $north] side {south north} {
-    set spans {}
-    set left $core_left
-    foreach pair {0 1 2} {
-        set first [lindex $macros [expr {2 * $pair}]]
-        set second [lindex $macros [expr {2 * $pair + 1}]]
-        lappend spans [list $left [lindex $first 0]]
-        lappend spans [list [lindex $first 1] [lindex $second 0]]
-        set left [lindex $second 1]
-    }
-    lappend spans [list $left $core_right]
-    foreach span $spans {
-        set x [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
-        foreach fraction {0.25 0.75} {
-            set y [expr {$side eq "south" ? $core_bottom + $fraction * $depth : $core_top - $fraction * $depth}]
-            lappend points [list $x $y small]
+    foreach macros [list $south $north] side {south north} {
+        set spans {}
+        set left $core_left
+        foreach pair {0 1 2} {
+            set first [lindex $macros [expr {2 * $pair}]]
+            set second [lindex $macros [expr {2 * $pair + 1}]]
+            lappend spans [list $left [lindex $first 0]]
+            lappend spans [list [lindex $first 1] [lindex $second 0]]
+            set left [lindex $second 1]
+        }
+        lappend spans [list $left $core_right]
+        foreach span $spans {
+            set x [expr {([lindex $span 0] + [lindex $span 1]) / 2.0}]
+            foreach fraction {0.25 0.75} {
+                set y [expr {$side eq "south" ? $core_bottom + $fraction * $depth : $core_top - $fraction * $depth}]
+                lappend points [list $x $y small]
+            }
         }
     }
 }

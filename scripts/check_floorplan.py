@@ -8,7 +8,8 @@ import os
 import re
 import sys
 
-ASPECT = 1.5
+# width over height of each outline
+ASPECT = {'landscape': 1.5, 'portrait': 2 / 3}
 UTILIZATION = (0.40, 0.52)
 FINAL_UTILIZATION = (0.51, 0.53)
 MACRO = 'fakeram_256x64'
@@ -25,6 +26,10 @@ CLOCK_CONTROL = ('u_shift_clock_divider.', 'u_capture_clock.')
 WEST_PINS = re.compile(r'^(ing_.*|rst_n)$')
 EAST_PINS = re.compile(r'^ret_.*$')
 SOUTH_PINS = re.compile(r'^(clk|test_.*|scan_.*|bist_.*)$')
+# The portrait outline's sides (Floorplan, section Portrait outline)
+PORTRAIT_SOUTH_PINS = re.compile(r'^(ing_.*|rst_n|clk|test_clk)$')
+PORTRAIT_NORTH_PINS = re.compile(r'^ret_.*$')
+PORTRAIT_WEST_PINS = re.compile(r'^(test_rst_n|test_mode|scan_.*|bist_.*)$')
 
 
 def read_lef_sizes(paths):
@@ -111,11 +116,13 @@ class Report:
             self.failures += 1
 
 
-def check_outline(report, design, sizes, final=False):
+def check_outline(report, design, sizes, final=False, outline='landscape'):
     x0, y0, x1, y1 = design['die']
     width, height = x1 - x0, y1 - y0
-    report.check(abs(width / height - ASPECT) < 0.005 * ASPECT,
-                 f'outline {width:.3f} x {height:.3f} um, aspect {width / height:.4f} (3:2)')
+    aspect = ASPECT[outline]
+    report.check(abs(width / height - aspect) < 0.005 * aspect,
+                 f'outline {width:.3f} x {height:.3f} um, aspect {width / height:.4f} '
+                 f'({"3:2" if outline == "landscape" else "2:3"})')
     core = (min(r[0] for r in design['rows']), min(r[1] for r in design['rows']),
             max(r[2] for r in design['rows']), max(r[1] for r in design['rows']) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -163,7 +170,7 @@ def macro_bank(name):
     return int(match.group(1)) if match else None
 
 
-def check_macros(report, design, sizes, core):
+def check_macros(report, design, sizes, core, outline='landscape'):
     macros = {name: value for name, value in design['components'].items() if value[0] == MACRO}
     report.check(len(macros) == 12, f'{len(macros)} macros of {MACRO} (12)')
     boxes = {}
@@ -178,8 +185,25 @@ def check_macros(report, design, sizes, core):
     # stands on the track grid of its pins.
     south = [b for b in boxes.values() if -0.001 < b[1] - core[1] < 0.048]
     north = [b for b in boxes.values() if -0.001 < core[3] - b[3] < 0.048]
-    report.check(len(south) == 6 and len(north) == 6,
-                 f'{len(south)} macros flush with the south core edge and {len(north)} with the north (6 each)')
+    if outline == 'landscape':
+        report.check(len(south) == 6 and len(north) == 6,
+                     f'{len(south)} macros flush with the south core edge and {len(north)} with the north (6 each)')
+    else:
+        # Columns stand flush within one site (54 nm) of the west and east core edges, each pair row
+        # on its own y, and the backs of pairs in a column keep the gap apart.
+        west = [b for b in boxes.values() if -0.001 < b[0] - core[0] < 0.054]
+        east = [b for b in boxes.values() if -0.001 < core[2] - b[2] < 0.054]
+        report.check(len(west) == 3 and len(east) == 3,
+                     f'{len(west)} macros flush with the west core edge and {len(east)} with the east (3 each)')
+        middle = (core[0] + core[2]) / 2
+        for side, column in (('west', [b for b in boxes.values() if b[0] < middle]),
+                             ('east', [b for b in boxes.values() if b[0] >= middle])):
+            rows = sorted({round(b[1], 3) for b in column})
+            report.check(len(column) == 6 and len(rows) == 3,
+                         f'{side} column holds {len(column)} macros in {len(rows)} pair rows (6 in 3)')
+            for low, high in zip(rows, rows[1:]):
+                gap = high - (low + MACRO_SIZE[1])
+                report.check(gap >= BACK_GAP, f'{side} column pair rows {gap:.3f} um apart ({BACK_GAP} um or more)')
     # DEF orientations: N is R0, FN is MY, FS is MX, S is R180. The pins lie on the R0 west edge.
     for bank, (x0, y0, x1, y1, orient, name) in sorted(boxes.items()):
         pins_east = orient in ('FN', 'S')
@@ -192,7 +216,7 @@ def check_macros(report, design, sizes, core):
         channel = east[0] - west[2]
         report.check(abs(channel - CHANNEL) < 0.06 and abs(west[1] - east[1]) < 0.01,
                      f'slot {slot} pair faces a {channel:.3f} um channel ({CHANNEL} um)')
-    for row in (south, north):
+    for row in (south, north) if outline == 'landscape' else ():
         row = sorted(row)
         for left, right in zip(row, row[1:]):
             gap = right[0] - left[2]
@@ -214,7 +238,28 @@ def check_macros(report, design, sizes, core):
                  + (f', such as {intruders[0]}' if intruders else ''))
 
 
-def check_pins(report, design, core):
+def portrait_pin_side(name, layer, x, y, design):
+    """Whether a pin of the portrait outline stands on its side and in its place."""
+    x0, y0, x1, y1 = design['die']
+    macros = [(mx, my, mx + MACRO_SIZE[0], my + MACRO_SIZE[1])
+              for master, mx, my, orient in design['components'].values() if master == MACRO and mx is not None]
+    middle = (x0 + x1) / 2
+    band = (max([m[2] for m in macros if m[0] < middle], default=x0),
+            min([m[0] for m in macros if m[0] >= middle], default=x1))
+    if PORTRAIT_SOUTH_PINS.match(name):
+        if name in ('clk', 'test_clk'):
+            return abs(y - y0) < 0.5 and x - x0 < 10.0
+        return abs(y - y0) < 0.5 and (band[0] <= x <= band[1] if name.startswith('ing_') else x - x0 < 10.0)
+    if PORTRAIT_NORTH_PINS.match(name):
+        return abs(y - y1) < 0.5 and band[0] <= x <= band[1]
+    if PORTRAIT_WEST_PINS.match(name):
+        # M1 to M4 are blocked over a macro up to the core edge, so a west pin stands beside a gap.
+        beside = any(m[0] < middle and m[1] - HALO[1] <= y <= m[3] + HALO[1] for m in macros)
+        return abs(x - x0) < 0.5 and not beside
+    return False
+
+
+def check_pins(report, design, core, outline='landscape'):
     x0, y0, x1, y1 = design['die']
     band = (core[1] + MACRO_SIZE[1], core[3] - MACRO_SIZE[1])
     wrong = []
@@ -227,7 +272,9 @@ def check_pins(report, design, core):
             continue
         if layer and (layer_number(layer) or 99) > TOP_LAYER:
             wrong.append(f'{name} on {layer}')
-        if WEST_PINS.match(base):
+        if outline == 'portrait':
+            ok = portrait_pin_side(base, layer, x, y, design)
+        elif WEST_PINS.match(base):
             ok = abs(x - x0) < 0.5 and (band[0] <= y <= band[1] if base != 'rst_n' else y < band[0])
         elif EAST_PINS.match(base):
             ok = abs(x - x1) < 0.5 and band[0] <= y <= band[1]
@@ -352,6 +399,7 @@ def main():
     parser.add_argument('--flow', required=True, help='folder of the flow stages')
     parser.add_argument('--lef', action='append', default=[], help='LEF files, default the kit\'s')
     parser.add_argument('--final', action='store_true', help='the DEF is the final database')
+    parser.add_argument('--outline', choices=sorted(ASPECT), default='landscape', help='outline of the layout')
     args = parser.parse_args()
     lefs = args.lef
     if not lefs:
@@ -365,9 +413,9 @@ def main():
     report = Report()
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_path)
-    core = check_outline(report, design, sizes, args.final)
-    check_macros(report, design, sizes, core)
-    check_pins(report, design, core)
+    core = check_outline(report, design, sizes, args.final, args.outline)
+    check_macros(report, design, sizes, core, args.outline)
+    check_pins(report, design, core, args.outline)
     check_chains(report, design, args.chains)
     check_settings(report, args.flow)
     print(f'{report.failures} failed')

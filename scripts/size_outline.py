@@ -11,7 +11,10 @@ import check_floorplan  # noqa: E402
 
 FLOORPLAN = 'flow/floorplan.tcl'
 POWER_GRID = 'flow/power_grid.tcl'
-SIGNOFF = 'signoff/uaru_fec_common.toml'
+PORTRAIT = 'flow/portrait.tcl'
+# Sign-off settings of each outline, which hold its bump sources
+SIGNOFF = {'landscape': 'signoff/uaru_fec_outline_landscape.toml',
+           'portrait': 'signoff/uaru_fec_outline_portrait.toml'}
 BLOCK_BEGIN = '# generated outline'
 BLOCK_END = '# end of generated outline'
 SOURCES_NOTE = '# Sources written by scripts/size_outline.py (make outline) from the die and the M9 straps.'
@@ -81,24 +84,24 @@ def netlist_area(path, sizes):
     return {'cells': cells, 'scan': scan, 'macros': macros, 'count': count, 'flops': flops}
 
 
-def tcl_number(text, name):
+def tcl_number(text, name, path=FLOORPLAN):
     match = re.search(rf'^set {name} ([\d.]+)\s*$', text, re.M)
     if not match:
-        raise SystemExit(f'{FLOORPLAN} sets no {name}')
+        raise SystemExit(f'{path} sets no {name}')
     return float(match.group(1))
 
 
-def size(netlist, site, margin):
+def size(netlist, site, margin, rows=FIXED_ROWS, sites=FIXED_SITES, outline='landscape'):
     site_width, row_height = site
     logic = (netlist['cells'] + netlist['scan']) * (1 + LOGIC_GROWTH)
     target = (logic + netlist['macros']) / (UTILIZATION - TAP_SHARE)
-    core = FIXED_ROWS * row_height * FIXED_SITES * site_width
+    core = rows * row_height * sites * site_width
     predicted = (logic + netlist['macros']) / core + TAP_SHARE
     low, high = check_floorplan.FINAL_UTILIZATION
     if not low <= predicted <= high:
         raise SystemExit(f'the fixed outline gives {100 * predicted:.2f}% utilization for this netlist, '
                          f'outside {100 * low:.0f} to {100 * high:.0f}%')
-    best = {'rows': FIXED_ROWS, 'sites': FIXED_SITES, 'utilization': predicted}
+    best = {'rows': rows, 'sites': sites, 'utilization': predicted}
     best['core_width'] = best['sites'] * site_width
     best['core_height'] = best['rows'] * row_height
     best['die_width'] = best['core_width'] + 2 * margin
@@ -109,11 +112,16 @@ def size(netlist, site, margin):
     # macro rules of the floorplan stage
     macro_width, macro_height = check_floorplan.MACRO_SIZE
     pair = 2 * macro_width + check_floorplan.CHANNEL
-    gap = (best['core_width'] - 3 * pair) / 4
+    if outline == 'landscape':
+        gap = (best['core_width'] - 3 * pair) / 4
+        band = best['core_height'] - 2 * macro_height
+    else:
+        gap = (best['core_height'] - 3 * macro_height) / 4
+        band = best['core_width'] - 2 * pair
     if gap < check_floorplan.BACK_GAP:
         raise SystemExit(f'gaps of {gap:.2f} um between macro pairs, below {check_floorplan.BACK_GAP} um')
-    if best['core_height'] - 2 * macro_height < 2 * check_floorplan.HALO[1]:
-        raise SystemExit('no central band between the macro rows')
+    if band < 2 * check_floorplan.HALO[1]:
+        raise SystemExit('no central band between the macro rows or columns')
     best['gap'] = gap
     return best
 
@@ -208,10 +216,10 @@ def replace_sources(text, new):
         start = text.find('sources.VDD = [')
     vss = text.find('sources.VSS = [', start)
     if start < 0 or vss < 0:
-        raise SystemExit(f'{SIGNOFF} has no sources.VDD and sources.VSS lists')
+        raise SystemExit('the sign-off settings have no sources.VDD and sources.VSS lists')
     stop = text.find('\n]', vss)
     if stop < 0:
-        raise SystemExit(f'{SIGNOFF}: sources.VSS is not closed')
+        raise SystemExit('the sign-off settings do not close sources.VSS')
     return text[:start] + new + text[stop + 2:]
 
 
@@ -221,9 +229,15 @@ def write_outline(args):
     site = read_site(lefs)
     root = args.root
     floorplan_text = open(os.path.join(root, FLOORPLAN)).read()
-    margin = tcl_number(floorplan_text, 'margin')
     netlist = netlist_area(args.netlist, sizes)
-    outline = size(netlist, site, margin)
+    if args.outline == 'portrait':
+        portrait = open(os.path.join(root, PORTRAIT)).read()
+        margin = tcl_number(portrait, 'portrait_margin', PORTRAIT)
+        outline = size(netlist, site, margin, int(tcl_number(portrait, 'portrait_rows', PORTRAIT)),
+                       int(tcl_number(portrait, 'portrait_sites', PORTRAIT)), 'portrait')
+    else:
+        margin = tcl_number(floorplan_text, 'margin')
+        outline = size(netlist, site, margin)
     straps = m9_straps(open(os.path.join(root, POWER_GRID)).read())
     feeds, bumps = sources(outline, margin, straps)
     print(f"netlist: {netlist['count']} cells of {netlist['cells']:.1f} um2, {netlist['flops']} flops "
@@ -240,11 +254,13 @@ def write_outline(args):
         print(f'bump {net} at ({x:g}, {y:g}) um over {count} straps of its net'
               + (', over the die edge' if overhang else ''))
 
-    files = {
-        FLOORPLAN: replace_block(floorplan_text, BLOCK_BEGIN, BLOCK_END,
-                                 outline_block(netlist, outline), FLOORPLAN),
-        SIGNOFF: replace_sources(open(os.path.join(root, SIGNOFF)).read(), sources_text(feeds, bumps)),
-    }
+    signoff = SIGNOFF[args.outline]
+    files = {signoff: replace_sources(open(os.path.join(root, signoff)).read(), sources_text(feeds, bumps))}
+    # The floorplan's outline block is the landscape outline's; the portrait outline's rows and
+    # sites stand in its own file.
+    if args.outline == 'landscape':
+        files[FLOORPLAN] = replace_block(floorplan_text, BLOCK_BEGIN, BLOCK_END, outline_block(netlist, outline),
+                                         FLOORPLAN)
     stale = []
     for path, text in files.items():
         full = os.path.join(root, path)
@@ -311,7 +327,8 @@ def verify(args):
             if x0 == x1:
                 straps.setdefault(net, []).append((x0, width, min(y0, y1), max(y0, y1)))
     configured = {}
-    body = open(os.path.join(args.root, SIGNOFF)).read()
+    signoff = SIGNOFF[args.outline]
+    body = open(os.path.join(args.root, signoff)).read()
     for name in ('VDD', 'VSS'):
         match = re.search(rf'^sources\.{name} = \[(.*?)^\]', body, re.M | re.S)
         configured[name] = [(float(x), float(y)) for x, y in
@@ -319,7 +336,7 @@ def verify(args):
     report = check_floorplan.Report()
     for name in ('VDD', 'VSS'):
         report.check(bool(straps.get(name)), f'{len(straps.get(name, []))} M9 straps of {name} in the DEF')
-        report.check(bool(configured[name]), f'{len(configured[name])} {name} sources in {SIGNOFF}')
+        report.check(bool(configured[name]), f'{len(configured[name])} {name} sources in {signoff}')
         off = [(x, y) for x, y in configured[name]
                if not any(abs(x - sx) <= w / 2 and y0 <= y <= y1 for sx, w, y0, y1 in straps.get(name, []))]
         report.check(not off, f'{len(off)} {name} sources off the M9 straps of {name}'
@@ -347,6 +364,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--root', default='.', help='project root')
     parser.add_argument('--lef', action='append', default=[], help="LEF files, default the kit's")
+    parser.add_argument('--outline', choices=sorted(SIGNOFF), default='landscape', help='outline of the layout')
     commands = parser.add_subparsers(dest='command', required=True)
     write = commands.add_parser('write', help='write the outline and the sources')
     write.add_argument('--netlist', required=True, help='synthesized netlist')

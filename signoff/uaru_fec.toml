@@ -1,5 +1,5 @@
 # Sign-off of uaru_fec at the 1.0 GHz grade
-include = ["signoff/uaru_fec.limits.toml", "signoff/uaru_fec_common.toml"]
+include = ["signoff/uaru_fec.limits.toml", "signoff/uaru_fec_common.toml", "signoff/uaru_fec_outline_landscape.toml"]
 design = "design.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Sign-off of uaru_fec at the 1.1 GHz grade, on the same database as the 1.0 GHz grade
-include = ["signoff/uaru_fec.limits.toml", "signoff/uaru_fec_common.toml"]
+include = ["signoff/uaru_fec.limits.toml", "signoff/uaru_fec_common.toml", "signoff/uaru_fec_outline_landscape.toml"]
 design = "design_1g1.json"
 
 [files]

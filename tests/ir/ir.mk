@@ -11,7 +11,7 @@ IR_DB ?= $(IR_BACKEND_BUILD)/11_eco.odb
 IR_SPEF ?= $(IR_BACKEND_BUILD)/11_eco.spef
 IR_NETLIST ?= $(IR_BACKEND_BUILD)/11_eco.v
 IR_CHAINS ?= $(or $(FLOW_BUILD),$(BUILD)/flow)/scan_chains.json
-IR_CONFIG ?= signoff/uaru_fec_common.toml
+IR_CONFIG ?= $(OUTLINE_SIGNOFF)
 SHIFT_VCD ?= $(IR_BUILD)/shift/shift.vcd
 
 # shift settings
