@@ -157,4 +157,5 @@ layout-picture:
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BACKEND_BUILD)/11_eco.def \
 	    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --gds $(BACKEND_BUILD)/uaru_fec.gds \
-	    --out doc/layout.png --routed-out doc/layout_routed.png --spare-out doc/spare_cells.png
+	    --out doc/layout$(OUTLINE_SUFFIX).png --routed-out doc/layout_routed$(OUTLINE_SUFFIX).png \
+	    --spare-out doc/spare_cells$(OUTLINE_SUFFIX).png
