@@ -22,6 +22,8 @@ SYNTH_BUILD := $(BUILD)/flow
 override BUILD := $(BUILD)/portrait
 OUTLINE_FILES := flow/portrait.tcl flow/die_portrait.def
 OUTLINE_SUFFIX := _portrait
+BASE_DIGEST := eco/release_2g1_portrait.digest
+BASE_DIGEST_RELEASE := 2.1
 OUTLINE_SETTING = $(space)OUTLINE=portrait
 FLOW_OUTLINE_ENV := FLOW_OUTLINE=portrait
 else ifeq ($(OUTLINE),landscape)

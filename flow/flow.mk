@@ -64,8 +64,8 @@ equiv-rtl-groups: $(FLOW_BUILD)/equiv_rtl_groups/pass
 
 # The early runs get folders of their own, so they never empty that of a whole sign-off run.
 early: $(FLOW_BUILD)/6_place.odb
-	signoff run signoff/uaru_fec.toml --early $(FLOW_BUILD)/6_place.def --out $(FLOW_BUILD)/early -j $(THREADS)
-	signoff run signoff/uaru_fec_1g1.toml --early $(FLOW_BUILD)/6_place.def --out $(FLOW_BUILD)/early_1g1 -j $(THREADS)
+	signoff run signoff/uaru_fec$(OUTLINE_SUFFIX).toml --early $(FLOW_BUILD)/6_place.def --out $(FLOW_BUILD)/early -j $(THREADS)
+	signoff run signoff/uaru_fec$(OUTLINE_SUFFIX)_1g1.toml --early $(FLOW_BUILD)/6_place.def --out $(FLOW_BUILD)/early_1g1 -j $(THREADS)
 
 ci-flow: place check-flow-faults check-floorplan-faults
 
@@ -120,6 +120,25 @@ check-floorplan-faults:
 	    grep -q "$$expected" $(FLOW_BUILD)/floorplan_faults.log || { echo "missed: $$expected"; exit 1; }; done
 	@echo "floorplan check: every planted fault found"
 
+# The portrait outline's floorplan check on bad copies of its own placed DEF: the landscape die,
+# a macro off the west edge, two pair rows closer than 14 um, an upright north row, a scan pin
+# beside a macro and test_clk on the south edge. Each must fail with its own message.
+PORTRAIT_FAULTS := $(FLOW_BUILD)/portrait_faults
+.PHONY: check-floorplan-portrait-faults
+check-floorplan-portrait-faults: $(FLOW_BUILD)/6_place.odb
+	@test "$(OUTLINE)" = portrait || { echo "check-floorplan-portrait-faults needs OUTLINE=portrait"; exit 1; }
+	@rm -rf $(PORTRAIT_FAULTS)
+	@python3 tests/cases/floorplan/portrait_faults.py --def $(FLOW_BUILD)/6_place.def --out $(PORTRAIT_FAULTS) \
+	    > $(PORTRAIT_FAULTS).list
+	@failed=0; while IFS="$$(printf '\t')" read -r name says; do \
+	    if python3 scripts/check_floorplan.py --outline portrait --def $(PORTRAIT_FAULTS)/$$name.def \
+	        --chains $(FLOW_BUILD)/scan_chains.json --flow flow > $(PORTRAIT_FAULTS)/$$name.log; then \
+	        echo "FAIL the floorplan check passed $$name"; failed=1; \
+	    elif ! grep -qF "$$says" $(PORTRAIT_FAULTS)/$$name.log; then \
+	        echo "FAIL the floorplan check failed $$name for another reason"; grep '^FAIL' $(PORTRAIT_FAULTS)/$$name.log; failed=1; \
+	    else echo "floorplan check: $$name fails it: $$(grep -m1 -F "$$says" $(PORTRAIT_FAULTS)/$$name.log | cut -c1-90)"; fi; \
+	    done < $(PORTRAIT_FAULTS).list; exit $$failed
+
 # Planted faults for the sign-off's fault check
 # The sign-off plants each in a copy of the project and runs the check there. The flow's own
 # stops are seen by flow-recheck, which runs the flow from the synthesized netlist through scan
@@ -128,9 +147,9 @@ check-floorplan-faults:
 # sources a test case's script, at the floorplan and at global placement.
 FLOW_RECHECK := $(FLOW_BUILD)/recheck
 .PHONY: flow-recheck
-flow-recheck: $(FLOW_BUILD)/synth/uaru_fec.v
+flow-recheck: $(SYNTH_BUILD)/synth/uaru_fec.v
 	@rm -rf $(FLOW_RECHECK) && mkdir -p $(FLOW_RECHECK)
-	@cp -rp $(FLOW_BUILD)/synth $(FLOW_BUILD)/synth.key $(FLOW_RECHECK)/
+	@cp -rp $(SYNTH_BUILD)/synth $(SYNTH_BUILD)/synth.key $(FLOW_RECHECK)/
 	$(MAKE) --no-print-directory FLOW_BUILD=$(FLOW_RECHECK) stitch
 
 FLOW_PLANTS := macro-overlap supply-cut split-synchronizer split-synchronizer-renamed
@@ -152,6 +171,16 @@ fault-plant-unconstrained:
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/synth.key
 	touch $(FLOW_BUILD)/synth/uaru_fec.v
 
+# The portrait outline's own placed DEF with a west pin moved to the east edge, and with a scan
+# flop moved into bank 0's keep-out
+.PHONY: fault-plant-pin-east fault-plant-keep-out
+fault-plant-pin-east:
+	sed -i '/^    - scan_in\[0\] + NET /,/;$$/s/FIXED ( 42 /FIXED ( 154776 /' $(FLOW_BUILD)/6_place.def
+	@grep -q 'FIXED ( 154776 ' $(FLOW_BUILD)/6_place.def || { echo "not planted in $(FLOW_BUILD)/6_place.def"; exit 1; }
+fault-plant-keep-out:
+	sed -i '0,/ SDFHx1_ASAP7_75t_L + PLACED ( [0-9]* [0-9]* )/s// SDFHx1_ASAP7_75t_L + PLACED ( 5000 40000 )/' $(FLOW_BUILD)/6_place.def
+	@grep -q 'PLACED ( 5000 40000 )' $(FLOW_BUILD)/6_place.def || { echo "not planted in $(FLOW_BUILD)/6_place.def"; exit 1; }
+
 .PHONY: fault-plant-broken-placement fault-plant-broken-chains fault-plant-high-layers
 fault-plant-broken-placement:
 	cp tests/cases/floorplan/broken_placement.def $(FLOW_BUILD)/6_place.def
@@ -165,9 +194,16 @@ fault-plant-high-layers:
 # One line a step. Every step runs even when one before it has failed, so the summary is whole;
 # a step whose input is missing fails by itself, and a target joined by + builds its input first.
 # The logs stay in the ci folder.
+# The portrait outline's steps place it from the same synthesized netlist and hold it to its die
+# DEF, its floorplan and scan targets, its bump sources and the early sign-off.
 CI_STEPS := synthesis:synth placement:place flow-faults:check-flow-faults \
     floorplan-check:check-floorplan floorplan-check-faults:check-floorplan-faults \
-    scan-shift:place+scan-shift equivalence-rtl-groups:equiv-rtl-groups equivalence:equiv early-signoff:early
+    scan-shift:place+scan-shift equivalence-rtl-groups:equiv-rtl-groups equivalence:equiv early-signoff:early \
+    portrait-die:check-die-portrait+check-die-portrait-faults portrait-placement:place+OUTLINE=portrait \
+    portrait-floorplan-check:check-floorplan+OUTLINE=portrait \
+    portrait-floorplan-check-faults:check-floorplan-portrait-faults+OUTLINE=portrait \
+    portrait-outline:check-outline+OUTLINE=portrait \
+    portrait-early-signoff:early+OUTLINE=portrait
 CI_EQUIV_BUDGET ?= 300
 
 .PHONY: ci-flow-all

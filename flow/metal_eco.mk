@@ -53,8 +53,8 @@ $(addprefix $(METAL_ECO_DATABASE)/,gds.key uaru_fec.gds 11_eco.key 11_eco.odb 11
 # (the first 12 characters of 11_eco.key) BASE_DIGEST_KEY names, and base-digest-check holds a
 # rebuilt base to it. Neither makes the back end: both read $(BACKEND_BUILD) as it stands, so a
 # release run makes the back end first.
-BASE_DIGEST := eco/release_2g0.digest
-BASE_DIGEST_RELEASE := 2.0
+BASE_DIGEST ?= eco/release_2g0.digest
+BASE_DIGEST_RELEASE ?= 2.0
 BASE_DIGEST_KEY ?=
 
 # $(call base_digest,MODE,GDS,DEF[,DIGEST])

@@ -123,3 +123,21 @@ die-portrait: $(DIE_PORTRAIT_BUILD)/session.def
 
 check-die-portrait: $(DIE_PORTRAIT_BUILD)/session.def
 	python3 scripts/die_def.py --source $< --name "$(DIE_PORTRAIT_NAME)" --no-digest --out $(DIE_PORTRAIT) --check
+
+# The check must fail on the committed file with clk moved by one M5 track.
+check-die-portrait-faults: $(DIE_PORTRAIT_BUILD)/session.def
+	@mkdir -p $(DIE_PORTRAIT_BUILD)/faults
+	@sed '/^    - clk + NET clk /,/;$$/s/FIXED ( 3996 42 )/FIXED ( 4044 42 )/' $(DIE_PORTRAIT) > $(DIE_PORTRAIT_BUILD)/faults/moved_clk.def
+	@! cmp -s $(DIE_PORTRAIT) $(DIE_PORTRAIT_BUILD)/faults/moved_clk.def || { echo "FAIL clk not moved in the bad copy"; exit 1; }
+	@if python3 scripts/die_def.py --source $< --name "$(DIE_PORTRAIT_NAME)" --no-digest \
+	    --out $(DIE_PORTRAIT_BUILD)/faults/moved_clk.def --check > $(DIE_PORTRAIT_BUILD)/faults/moved_clk.log; then \
+	    echo "FAIL the portrait die DEF check passed a moved clk pin"; exit 1; fi
+	@grep -q '^FAIL .* differs from what scripts/die_def.py gives' $(DIE_PORTRAIT_BUILD)/faults/moved_clk.log \
+	    || { echo "FAIL the portrait die DEF check failed a moved clk pin for another reason"; exit 1; }
+	@echo "portrait die DEF check: the moved clk pin fails it"
+
+# The same moved pin written over the committed file, for the sign-off's fault check
+.PHONY: fault-plant-die-portrait-pin
+fault-plant-die-portrait-pin:
+	sed -i '/^    - clk + NET clk /,/;$$/s/FIXED ( 3996 42 )/FIXED ( 4044 42 )/' $(DIE_PORTRAIT)
+	@grep -q 'FIXED ( 4044 42 )' $(DIE_PORTRAIT) || { echo "not planted in $(DIE_PORTRAIT)"; exit 1; }

@@ -9,7 +9,9 @@ set portrait_margin 1.080
 # Slot s holds banks 2s and 2s+1 as a facing pair: slots 0 to 2 in the west column and 3 to 5 in
 # the east column, south to north. Bank 2s is the pair's west macro with its pins east (MY), bank
 # 2s+1 the east macro with its pins west (R0). The columns stand flush with the core's west and
-# east edges, and the pair rows split the core height into four equal gaps.
+# east edges, and the pair rows split the core height into four equal gaps. The north row is
+# flipped (R180 and MX), so that its clock pins, at the top of an upright macro's pin edge, face
+# the group cells at the die centre.
 proc place_portrait_macros {block core_left core_bottom core_right core_top} {
     set macro_width 16.720
     set macro_height 42.000
@@ -34,12 +36,13 @@ proc place_portrait_macros {block core_left core_bottom core_right core_top} {
             set east_x [expr {$core_right - $macro_width}]
             set west_x [expr {$east_x - $channel - $macro_width}]
         }
+        set north [expr {$row == 2}]
         if {$bank % 2 == 0} {
             set x $west_x
-            set orientation MY
+            set orientation [expr {$north ? "R180" : "MY"}]
         } else {
             set x $east_x
-            set orientation R0
+            set orientation [expr {$north ? "MX" : "R0"}]
         }
 
         # The east column's outer macro rounds down, so that it stays inside the core.
@@ -49,9 +52,10 @@ proc place_portrait_macros {block core_left core_bottom core_right core_top} {
 
         # Every macro pin is an M4 stripe at 60 nm plus a multiple of 48 nm from the macro's
         # bottom edge, and the M4 tracks start at 12 nm with the same pitch, so an upright macro
-        # stands on a multiple of 48 nm.
+        # stands on a multiple of 48 nm and a flipped one 24 nm more.
         set y [expr {$core_bottom + $gap + $row * ($macro_height + $gap)}]
-        set y [expr {round($y / 0.048) * 0.048}]
+        set offset [expr {$north ? 0.024 : 0.0}]
+        set y [expr {round(($y - $offset) / 0.048) * 0.048 + $offset}]
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         lappend placed $inst

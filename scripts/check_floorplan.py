@@ -27,9 +27,9 @@ WEST_PINS = re.compile(r'^(ing_.*|rst_n)$')
 EAST_PINS = re.compile(r'^ret_.*$')
 SOUTH_PINS = re.compile(r'^(clk|test_.*|scan_.*|bist_.*)$')
 # The portrait outline's sides (Floorplan, section Portrait outline)
-PORTRAIT_SOUTH_PINS = re.compile(r'^(ing_.*|rst_n|clk|test_clk)$')
+PORTRAIT_SOUTH_PINS = re.compile(r'^(ing_.*|rst_n|clk)$')
 PORTRAIT_NORTH_PINS = re.compile(r'^ret_.*$')
-PORTRAIT_WEST_PINS = re.compile(r'^(test_rst_n|test_mode|scan_.*|bist_.*)$')
+PORTRAIT_WEST_PINS = re.compile(r'^(test_.*|scan_.*|bist_.*)$')
 
 
 def read_lef_sizes(paths):
@@ -201,6 +201,11 @@ def check_macros(report, design, sizes, core, outline='landscape'):
             rows = sorted({round(b[1], 3) for b in column})
             report.check(len(column) == 6 and len(rows) == 3,
                          f'{side} column holds {len(column)} macros in {len(rows)} pair rows (6 in 3)')
+            # The north row is flipped, so that its clock pins face the die centre.
+            north = [b for b in column if rows and round(b[1], 3) == rows[-1]]
+            report.check(all(b[4] in ('S', 'FS') for b in north) and all(b[4] in ('N', 'FN') for b in column
+                                                                          if b not in north),
+                         f'{side} column flips its north pair row only ({", ".join(b[4] for b in north)} north)')
             for low, high in zip(rows, rows[1:]):
                 gap = high - (low + MACRO_SIZE[1])
                 report.check(gap >= BACK_GAP, f'{side} column pair rows {gap:.3f} um apart ({BACK_GAP} um or more)')
@@ -247,15 +252,14 @@ def portrait_pin_side(name, layer, x, y, design):
     band = (max([m[2] for m in macros if m[0] < middle], default=x0),
             min([m[0] for m in macros if m[0] >= middle], default=x1))
     if PORTRAIT_SOUTH_PINS.match(name):
-        if name in ('clk', 'test_clk'):
-            return abs(y - y0) < 0.5 and x - x0 < 10.0
         return abs(y - y0) < 0.5 and (band[0] <= x <= band[1] if name.startswith('ing_') else x - x0 < 10.0)
     if PORTRAIT_NORTH_PINS.match(name):
         return abs(y - y1) < 0.5 and band[0] <= x <= band[1]
     if PORTRAIT_WEST_PINS.match(name):
         # M1 to M4 are blocked over a macro up to the core edge, so a west pin stands beside a gap.
         beside = any(m[0] < middle and m[1] - HALO[1] <= y <= m[3] + HALO[1] for m in macros)
-        return abs(x - x0) < 0.5 and not beside
+        near_corner = y - y0 < 10.0 if name == 'test_clk' else True
+        return abs(x - x0) < 0.5 and not beside and near_corner
     return False
 
 

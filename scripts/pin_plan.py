@@ -9,11 +9,12 @@ import sys
 # The west spans lie in the gaps beside the macro columns (Floorplan, section Portrait outline).
 WEST_GAPS = ((17.0, 25.0), (71.0, 93.0), (139.0, 161.0), (207.0, 229.0))
 INTERFACES = [
-    ('clock', 'south', 'M5', 3.0, 7.0, lambda port: port in ('clk', 'test_clk')),
+    ('clock', 'south', 'M5', 3.0, 5.0, lambda port: port == 'clk'),
     ('reset', 'south', 'M5', 7.0, 9.0, lambda port: port == 'rst_n'),
     ('ingest', 'south', 'M5', 52.0, 103.0, lambda port: port.startswith('ing_')),
     ('retire', 'north', 'M5', 52.0, 103.0, lambda port: port.startswith('ret_')),
-    ('test', 'west', 'M4', 2.0, 16.0,
+    ('test_clock', 'west', 'M4', 4.0, 6.0, lambda port: port == 'test_clk'),
+    ('test', 'west', 'M4', 7.0, 16.0,
      lambda port: port in ('test_rst_n', 'test_mode', 'scan_en', 'scan_phase') or port.startswith('bist_')),
 ] + [
     (f'scan_gap{gap}', 'west', 'M4', low, high,

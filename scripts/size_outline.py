@@ -137,8 +137,11 @@ def m9_straps(grid_text):
     return width, pitch, {'VSS': offset, 'VDD': offset + pitch / 2}
 
 
-def sources(outline, margin, straps):
-    """Feed points of each net: the straps of its net beneath each bump, within the core."""
+def sources(outline, margin, straps, origin_x=BUMP_ORIGIN):
+    """Feed points of each net: the straps of its net beneath each bump, within the core.
+
+    origin_x moves the bump grid along x, as the chip's grid falls on a slice whose origin is off
+    its 100 um period; a column left of the die then counts too, and the checkerboard follows it."""
     width, pitch, first = straps
     die_width, die_height = outline['die_width'], outline['die_height']
     core_right = margin + outline['core_width']
@@ -146,11 +149,11 @@ def sources(outline, margin, straps):
     half = BUMP_SIZE / 2
     feeds = {'VDD': [], 'VSS': []}
     bumps = []
-    column = 0
-    while BUMP_ORIGIN + column * BUMP_PITCH - half < die_width:
+    column = -int((origin_x + half) // BUMP_PITCH)
+    while origin_x + column * BUMP_PITCH - half < die_width:
         row = 0
         while BUMP_ORIGIN + row * BUMP_PITCH - half < die_height:
-            x = BUMP_ORIGIN + column * BUMP_PITCH
+            x = origin_x + column * BUMP_PITCH
             y = BUMP_ORIGIN + row * BUMP_PITCH
             net = 'VDD' if (column + row) % 2 == 0 else 'VSS'
             bottom, top = max(y - half, core_bottom), min(y + half, core_top)
@@ -164,7 +167,7 @@ def sources(outline, margin, straps):
                 strap += pitch
             if under:
                 feeds[net].append(under)
-            overhang = x + half > die_width or y + half > die_height
+            overhang = x + half > die_width or y + half > die_height or x - half < 0
             bumps.append((x, y, net, len(under), overhang))
             row += 1
         column += 1
@@ -239,7 +242,7 @@ def write_outline(args):
         margin = tcl_number(floorplan_text, 'margin')
         outline = size(netlist, site, margin)
     straps = m9_straps(open(os.path.join(root, POWER_GRID)).read())
-    feeds, bumps = sources(outline, margin, straps)
+    feeds, bumps = sources(outline, margin, straps, args.bump_x)
     print(f"netlist: {netlist['count']} cells of {netlist['cells']:.1f} um2, {netlist['flops']} flops "
           f"growing {netlist['scan']:.1f} um2 as scan twins, macros {netlist['macros']:.1f} um2")
     print(f"final cells {outline['logic']:.1f} um2 at {100 * LOGIC_GROWTH:.2f}% growth, "
@@ -254,7 +257,7 @@ def write_outline(args):
         print(f'bump {net} at ({x:g}, {y:g}) um over {count} straps of its net'
               + (', over the die edge' if overhang else ''))
 
-    signoff = SIGNOFF[args.outline]
+    signoff = args.config or SIGNOFF[args.outline]
     files = {signoff: replace_sources(open(os.path.join(root, signoff)).read(), sources_text(feeds, bumps))}
     # The floorplan's outline block is the landscape outline's; the portrait outline's rows and
     # sites stand in its own file.
@@ -369,6 +372,9 @@ def main():
     write = commands.add_parser('write', help='write the outline and the sources')
     write.add_argument('--netlist', required=True, help='synthesized netlist')
     write.add_argument('--check', action='store_true', help='only compare with the committed files')
+    write.add_argument('--bump-x', type=float, default=BUMP_ORIGIN,
+                       help='x of the first bump column in um, for a slice off the chip grid')
+    write.add_argument('--config', help='sign-off settings to write the sources into, in place of the outline\'s')
     growth = commands.add_parser('measure', help="a run's growth")
     growth.add_argument('--netlist', required=True, help='synthesized netlist')
     growth.add_argument('--placed', required=True, help='placed DEF')

@@ -26,12 +26,18 @@ check-grade-design:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
-# The whole sign-off and the project's own checks, after every stage to the GDS. SIGNOFF_RECORD=1
-# writes the run's figures into runs/signoff.csv, to be committed after a change that moves them.
+# The whole sign-off and the project's own checks of both outlines, after every stage to the GDS.
+# SIGNOFF_RECORD=1 writes the run's figures into runs/signoff.csv, to be committed after a change
+# that moves them. SIGNOFF_OUTLINES=portrait, for example, leaves the other outline out.
 SIGNOFF_RECORD ?= 0
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: backend
-	@bash scripts/signoff_all.sh $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_JOBS)
+SIGNOFF_OUTLINES ?= landscape portrait
+signoff:
+	@for outline in $(SIGNOFF_OUTLINES); do \
+	    $(MAKE) --no-print-directory backend OUTLINE=$$outline THREADS=$(THREADS) || exit 1; done
+	@status=0; for outline in $(SIGNOFF_OUTLINES); do \
+	    bash scripts/signoff_all.sh $(THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_JOBS) $$outline || status=1; done; \
+	    exit $$status
 
 # The CI sequence: every step runs, one line each, then the count.
 ci:

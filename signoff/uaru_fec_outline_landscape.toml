@@ -38,13 +38,26 @@ sources.VSS = [
 committed = "handoff/uaru_fec.lef"
 built = "build/handoff/uaru_fec.lef"
 
+# The patterns leave out the portrait outline's views, which stand beside these.
 [[rebuilt]]
-committed = "handoff/uaru_fec_*.lib"
-built = "build/handoff/uaru_fec_*.lib"
+committed = "handoff/uaru_fec_func_*.lib"
+built = "build/handoff/uaru_fec_func_*.lib"
 
 [[rebuilt]]
-committed = "handoff/uaru_fec_*.sdc"
-built = "build/handoff/uaru_fec_*.sdc"
+committed = "handoff/uaru_fec_shift_*.lib"
+built = "build/handoff/uaru_fec_shift_*.lib"
+
+[[rebuilt]]
+committed = "handoff/uaru_fec_func_*.sdc"
+built = "build/handoff/uaru_fec_func_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/uaru_fec_shift_*.sdc"
+built = "build/handoff/uaru_fec_shift_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/uaru_fec_capture_*.sdc"
+built = "build/handoff/uaru_fec_capture_*.sdc"
 
 [[rebuilt]]
 committed = "handoff/spare_cells.rpt"
