@@ -874,12 +874,14 @@ Tenth review
      - serious
      - A final sweep is a phase of the final boundary's own parity
        (``final_slot[0] == parity`` in ``final_swept``).
-     - ``flush_chain`` with the flush delay from 1,000 to 3,000 cycles in
-       steps of 50, in a scratch copy of the testbench with the delay as a
-       plusarg: the monitor fired at 12 delays without the fix and at none
-       with it. The testbench is locked, so this run is not committed; the
-       RTL assertion of S57 covers the rule in every bench run, and no
-       committed run reaches this case.
+     - ``make review-late-flush``: ``flush_chain`` with its flush 1,000 to
+       2,950 cycles after the last payload beat in steps of 50
+       (``tb/uaru_fec_late_flush.sv``, bound into the locked testbench). At
+       2,050 to 2,600 cycles the flush comes in the joined phase of the next
+       final boundary. On a copy of the RTL without the fix these 12 delays
+       fail with the final-sweep monitor's error and the RTL assertion of
+       S57, and with the fix all 40 pass (runs, record 36). The bench's own
+       checks pass in both, and the sign-off bench does not run the case.
    * - S62
      - Rule 5 did not say what happens to a boundary that cannot join, that
        it does not apply in a flush, or that an admission in the target's

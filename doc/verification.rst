@@ -847,6 +847,57 @@ changes only the order of spilled flips, which is free at the port, and the
 port does not show which unit a flip comes from. The draw of commit 38e9491
 does not contain it.
 
+Release 2.0
+^^^^^^^^^^^
+
+In run 32's sign-off the check caught 27 of 30 mutants over all modules and
+19 of 20 in control logic. Two of the three survivors over all modules are
+the ones above, the ``grant_bank`` loop condition stuck at 1 and bit 0 of
+unit 2's set size stuck at 1, and so is the one in control logic, unit 3's
+term of entry 2. The third over all modules, number 26 of that draw, is new
+and was looked into (runs, record 36).
+
+Mutant 26 inverts bit 2 of ``carry_target`` in slot 5's compare with the
+target, where the target's phase forms its mask (``3'(s) == carry_target``
+in ``sweep_mask``). Slot 5 then counts as the target when the target is
+slot 1, where the term of the slot before the source keeps it anyway. When
+the target is slot 5, the mutant leaves it out of its own phase unless a
+neighbour is due in the next phase or the target is final. The source is
+not due once it has both its sweeps, which happens when its carry-in starts
+and ends inside a phase that sweeps the source and that phase ends after
+it. Slot 0 is not due once its boundary has taken its second final sweep.
+Run 32's reasoning, that the source is always due, misses this case. No
+sign-off entry reaches it (slot 4 was due in all 45 target's phases of slot
+5), and in the runs below a carry-in ended inside the phase that swept its
+source only with retire stalls.
+
+==================================================== ==========================================
+check                                                result
+==================================================== ==========================================
+``make sweep-miter-mask``: the mutant's mask block   fails at step 56: slot 5 is the target,
+beside the original in one copy, in the environment  its carry-in starts and ends in a phase
+of the bounded check, two units                      that sweeps slot 4, and slot 0 has retired
+``make sweep-miter``: both copies, every output      no difference through step 28, stopped
+compared                                             after 43 minutes
+the inputs of that counterexample replayed on the    ``swept`` is 101000 in the original and
+full miter                                           001000 in the mutant at step 57
+workload on draws 1001 to 1100 with ``ret_ready``    37 draws reach the case; in each the
+low over every carry-in of epochs 6 to 18            mutant gives the same verdict and misses,
+                                                     and a block period 2 cycles shorter to 77
+                                                     cycles longer
+``make review-runs REVIEW_FINDINGS=M26``             both runs pass on the RTL and fail on the
+                                                     mutant at the RTL assertion that the
+                                                     target's phase sweeps the target
+==================================================== ==========================================
+
+The mutant is not equivalent to the RTL. It only moves the target's sweep
+to the next phase, and no run was found whose ports show that. The M26
+runs catch it in the make builds, with a retire stall timed to each
+carry-in from inside the design (``tb/uaru_fec_carry_stall.sv``) and the
+RTL assertion. Sign-off's mutants check simulates without
+assertions and its bench may not reach inside the design, so the mutant
+stays a survivor there.
+
 Seen to fail
 ------------
 
@@ -1030,8 +1081,17 @@ Limits
   It passes at every seed on release 1.3's RTL (section Flush sweeps).
 * From release 2.0 the RTL asserts that the final boundary's ACTIVE
   successor is swept between its two final sweeps, in every run. The late
-  flush of design review S61 was reached only in a copy of the bench with
-  the flush delay as a plusarg, since the bench is locked.
+  flush of design review S61 is reached by ``make review-late-flush``, which
+  moves the flush of ``flush_chain`` to 1,000 to 2,950 cycles after the last
+  payload beat, in steps of 50. The testbench itself is locked, so
+  ``tb/uaru_fec_late_flush.sv`` is bound into it and offers the flush packet
+  in its place. At 2,050 to 2,600 cycles the flush comes while the next
+  final boundary runs joined to a phase of the other parity. All 40 delays
+  pass on release 2.0's RTL, and those 12 fail on a copy without S61's term
+  (runs, record 36). The bench's own checks pass on that copy too, since no
+  block is left with errors, so only the final-sweep monitor and the RTL
+  assertion see the fault. Sign-off's bench does not run the case, and its
+  mutants check, which simulates without assertions, would not see it.
 * The end records' rejected counts at a flush depend on the number of
   phases (design review S56). The probe checks each count against the unit
   rejects and the repeats of skipped sweeps, and no run bounds them.

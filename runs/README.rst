@@ -48,6 +48,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 33 release 2.0 candidate     release run     +15.0    0         +11.8     0 (78)     0     18,529       69,663
 34 hand-off arc check       hand-off check  --       --        --        --         --    --           --
 35 release 2.0              release run     +15.0    0         +11.8     0 (78)     0     18,529       69,663
+36 late flush, mutant 26    bench, formal   --       --        --        --         --    --           --
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
