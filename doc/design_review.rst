@@ -33,6 +33,12 @@ EPOCH_CAP, with retire stalls timed to the carry-in and with late flushes,
 on release 1.3, on that RTL and on it with each fix, with a bound monitor of
 the final sweeps and of rule 5's joins.
 
+An eleventh review read the requirements and the plan of the portrait
+outline (floorplan document, section "Portrait outline") before its second
+layout, with run 37's first layout and release 2.0's database to measure on
+(S66 to S72). It recomputed the outline, pins, distances, bumps and IR with
+scripts of its own and ran no flow or sign-off.
+
 First review
 ------------
 
@@ -740,6 +746,11 @@ Seventh and eighth reviews
    :header-rows: 1
    :widths: 5 35 8 27 25
 
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
    * - S52
      - A flush that starts while a carry-in waits or runs, in a window of
        three boundaries: the carry-in's source is the final boundary's
@@ -821,6 +832,11 @@ Tenth review
    :header-rows: 1
    :widths: 5 35 8 27 25
 
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
    * - S58
      - The join mask was formed in the same ``always_comb`` loop as the
        parity mask and read a neighbour's bit before the loop had written it,
@@ -922,3 +938,95 @@ Tenth review
      - The 12 sign-off entries with the probe, and the 100 draws with the
        same period on every draw as the first RTL.
 
+Eleventh review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S66
+     - Every macro stood upright, and a macro's ``clk`` pin sits at the top
+       of its pin edge, so the north pair row's clock pins were at the far
+       end of their macros from the group cells at the die centre. In run
+       37 the farthest macro clock pin (bank 11) lay 150.9 um from the group
+       cells against 114.1 um in release 2.0, and insertion from ``clk``
+       was 335.8 ps against 309.9 ps, over the plan's budget of 330 ps,
+       which the plan said would hold.
+     - serious
+     - The north row is flipped (R180 and MX, on a multiple of 48 nm plus
+       24 nm), as release 2.0's north row is. The farthest macro clock pin
+       is now 109.5 um away. Insertion stayed at 335.1 ps, because every
+       sink is about 25 ps later than in release 2.0, the nearest too. The
+       extra delay sits in the ``clk`` trunk ahead of the group cells, where
+       the tree builder stacked more small buffers (floorplan document,
+       section "Units"). It meets the limit of 350 ps, and the plan now says
+       that it misses the budget.
+     - Run 38: ``make clock-check OUTLINE=portrait``, 335.1 ps from
+       ``clk`` and 348.0 ps through the divider. The floorplan check holds
+       the north row flipped and fails on a copy with it upright.
+   * - S67
+     - The targets put ``test_*`` on the west edge and ``test_clk`` within
+       10 um of the southwest corner. The plan put ``test_clk`` on the south
+       edge, and the floorplan check accepted it only there.
+     - serious
+     - ``test_clk`` stands on the west edge on M4, 5.0 um from the corner,
+       and the test pins start at 7 um. The die DEF was written again from
+       the pin plan before the second layout.
+     - Run 38, with ``frozen`` against the new die DEF in both portrait
+       configurations. The floorplan check fails on a copy with
+       ``test_clk`` on the south edge.
+   * - S68
+     - The IR verdict holds for a slice whose origin lies on the chip's
+       bump grid. Slices side by side at a pitch of 154.818 um see the grid
+       moved along x by 54.818 um a slice, with VDD and VSS swapped every
+       50 um. A sheet model of the grid gave up to 1.91% on VSS at other
+       offsets against 1.58% at the sign-off's.
+     - serious
+     - The integration notes state the offset that the sign-off covers and
+       the figures at the offsets measured. Sign-off's IR at moved bump
+       grids (``make ir-offsets OUTLINE=portrait``) is run 39.
+     - Run 39.
+   * - S69
+     - The abstract closes M1 to M7 over the die, and all 49 test, BIST and
+       scan pins stand on the west edge. Slices abutted side by side would
+       leave them no way in.
+     - minor
+     - The integration notes ask the chip for a routing channel along each
+       slice's west edge.
+     - None. No chip top with two slices was routed.
+   * - S70
+     - The portrait branches of the floorplan check (2:3 die, macro
+       columns, pair rows and their spacing, the portrait's pin sides) were
+       never seen to fail, and the Checks section described only the 3:2
+       outline.
+     - minor
+     - ``make check-floorplan-portrait-faults OUTLINE=portrait`` makes six
+       bad copies of the placed DEF, each of which must fail with its own
+       message, and CI runs it. The Checks section describes the portrait
+       checks.
+     - Run 38 and CI.
+   * - S71
+     - The plan's distance table gave no end points and two of its figures
+       could not be reproduced, and the power section named M8 where
+       release 2.0's M9 carries the current.
+     - note
+     - The table gives its end points and figures measured on run 38's and
+       release 2.0's databases. The layers are named correctly.
+     - None.
+   * - S72
+     - Looked at without a fault: the outline arithmetic (851 rows, 2,827
+       sites, 35,906.9 um2), utilization, pin counts and pitches, macro
+       snapping (channels 14.98 um, gaps 25.92 to 25.97 um, pins on M4
+       tracks), taps, spare reach (14.4 um against a limit of 20 um), chain
+       balance, port wires, macro read-data wires, SLVT share, routing and
+       the flow's timing at 909 ps, bumps at the sign-off's offset, and the
+       time of CI with the portrait steps.
+     - note
+     - None.
+     - Sign-off of both portrait configurations (run 38).

@@ -533,9 +533,13 @@ arrangements:
 
 So the pairs stand in two columns of three, along the west and east edges,
 flush with the core. Each pair keeps its form from release 2.0: bank 2s on
-the west (MY, pins east) and bank 2s+1 on the east (R0, pins west), both pin
-edges facing a 15 um channel that holds the two bank controllers. Slots 0
-to 2 are the west column and slots 3 to 5 the east column, south to north.
+the west (pins east) and bank 2s+1 on the east (pins west), both pin edges
+facing a 15 um channel that holds the two bank controllers. Slots 0 to 2 are
+the west column and slots 3 to 5 the east column, south to north. A macro's
+clock pin sits at the top of its pin edge, so the two lower rows stand
+upright (MY and R0) and the north row is flipped (R180 and MX), as release
+2.0's north row is. Every clock pin then faces the group cells at the die
+centre.
 
 ================== ================================================
 item               size
@@ -551,8 +555,9 @@ A channel now runs north to south, parallel to the die edge, and opens into
 the gaps at both ends. Its macros' M4 pins point into it as before, so pin
 access does not change. Wires from the band reach a channel over the inner
 macro on M5 to M7 (16.72 um) or through the gaps. Pair rows start 25.94 um
-above the core's bottom edge and repeat every 67.94 um, each snapped to a
-multiple of 48 nm so that the macro pins land on M4 tracks. Keep-outs are
+above the core's bottom edge and repeat every 67.94 um. An upright row is
+snapped to a multiple of 48 nm and the flipped row to a multiple of 48 nm
+plus 24 nm, so that the macro pins land on M4 tracks. Keep-outs are
 release 2.0's: rows stop 1.0 um short of a macro's side and 1.08 um short of
 its top and bottom.
 
@@ -575,18 +580,28 @@ the bank (locator loop, cycles 10 and 11), so a crossbar wire gets a whole
 cycle. The bank check and the grant stay inside the bank controller at the
 macro pins, between registers, and never see it.
 
-=================================== ============ ============
-distance (Manhattan)                portrait     landscape
-=================================== ============ ============
-die centre to the farthest channel  120 um       125 um
-band end to the farthest channel    221 um       225 um
-``clk`` pin to the die centre       189 um       192 um
-die centre to the farthest corner   193 um       193 um
-=================================== ============ ============
+============================================= ============ ============
+distance (Manhattan)                          portrait     landscape
+============================================= ============ ============
+die centre to the farthest channel centre     120.0 um     124.9 um
+band end to the farthest channel centre       234.9 um     238.6 um
+``clk`` pin to the die centre                 189.3 um     189.4 um
+group cells to the farthest macro clock pin   109.5 um     114.1 um
+============================================= ============ ============
 
-The crossbar wires and the clock tree therefore meet the same distances as
-in release 2.0, where the 1.1 GHz grade closed with +19.3 ps (run 32) and
-insertion was 309.9 ps from ``clk``.
+The band end is the middle of the band on the core edge next to the ingest
+pins (south in the portrait, west in the landscape outline). The last two
+rows are measured on run 38's database and on release 2.0's. The crossbar
+wires and the clock tree therefore meet the distances of release 2.0, where
+the 1.1 GHz grade closed with +19.3 ps (run 32).
+
+Insertion is not the same, though. Run 38 measures 335.1 ps from ``clk``
+against release 2.0's 309.9 ps, within the limit of 350 ps but over the
+budget of 330 ps. Every sink is about 25 ps later, the nearest as much as
+the farthest, and the difference sits ahead of the group cells. The tree
+builder stacks six to eight small buffers on the ``clk`` trunk next to the
+group cells, where release 2.0 has three, so the group cells' inputs see
+``clk`` 91 to 122 ps after the pin against 90 to 105 ps (run 38's record).
 
 Pins
 ~~~~
@@ -598,12 +613,13 @@ gap, because a macro blocks M1 to M4 up to the core edge.
 =============================================== ====== ====== ==================================
 ports                                           side   layer  place
 =============================================== ====== ====== ==================================
-``clk``, ``test_clk``                           south  M5     4.0 and 6.0 um from the corner
+``clk``                                         south  M5     4.0 um from the corner
+``test_clk``                                    west   M4     5.0 um from the corner
 ``rst_n``                                       south  M5     8.0 um from the corner
 ``ing_*``                                       south  M5     52 to 103 um, within the band
 ``ret_*``                                       north  M5     52 to 103 um, within the band
 ``test_rst_n``, ``test_mode``, ``scan_en``,     west   M4     south gap
-``scan_phase``, ``bist_*``
+``scan_phase``, ``bist_*``                                    7 to 16 um
 ``scan_in[k]``, ``scan_out[k]``                 west   M4     gap k mod 4, counted from the
                                                               south
 =============================================== ====== ====== ==================================
@@ -635,10 +651,11 @@ VDD and 28 for VSS. A source lies on the bump's centre line, or for the north
 row at the middle of the part of the bump that is over the core (y = 222.925
 um), as for the landscape outline's east column. ``make outline
 OUTLINE=portrait`` writes them into the portrait outline's sign-off settings.
-East of the last column (135 to 154.8 um) the M8 straps carry the current,
-as they do north of the top row in release 2.0 (135 to 154.7 um), so the
-drop at the point farthest from a bump should be close to release 2.0's
-(1.26% and 1.52% at 1.0 GHz, run 32). Sign-off's ``ir`` judges it.
+East of the last column (135 to 154.8 um) the M8 and M6 straps carry the
+current across. In release 2.0 the M9 straps carry it north of the top row
+(135 to 154.7 um). The drop at the point farthest from a bump should still
+be close to release 2.0's (1.26% and 1.52% at 1.0 GHz, run 32), and
+sign-off's ``ir`` judges it.
 
 Clock
 ~~~~~
@@ -646,8 +663,9 @@ Clock
 The clock stage is the same script. ``clk`` and ``test_clk`` enter at the
 southwest corner, their trunks run on M6 and M7 at double width and space
 to the four group cells at the die centre, and every cell on a clock path
-is SLVT. The budget of 100 ps of trunk, 40 ps of group cell and 190 ps of
-tree holds, because the distances above match release 2.0's.
+is SLVT. The distances above match release 2.0's, but the trunk comes out
+longer (Units), so the tree meets the limit of 350 ps and not the budget of
+330 ps.
 
 Scan
 ~~~~
@@ -686,7 +704,10 @@ The flow stops on any of these, in the stage that makes them:
   structure rule finds.
 
 ``make check-floorplan`` holds the placed design and the flow's settings to
-the targets above: the 3:2 outline, placed utilization from 40 to 52%, the
+the targets above (with ``OUTLINE=portrait``, those of the portrait outline:
+the 2:3 die, the two macro columns flush with the core edge, three pair rows
+a column at least 14 um apart with only the north row flipped, and the
+portrait's pin sides): the 3:2 outline, placed utilization from 40 to 52%, the
 macro rows, orientations, channels, gaps and keep-outs, the pin sides, 16
 chains within 5% of each other in their groups with no clock-control flop,
 unbroken chain connections from each ``scan_in`` to its ``scan_out``, and no
@@ -703,6 +724,15 @@ stage sized for 7,700 um2 of cells against the netlist's 7,875 um2. The two
 stops on the die DEF have no planted case either. Each was seen to fail once,
 on a copy of the die DEF with the die 0.054 um wider and on one without the
 pin of ``scan_in[0]``.
+
+The portrait outline's branches of the check fail on six bad copies of its
+own placed DEF that ``tests/cases/floorplan/portrait_faults.py`` makes, each
+with its own message (``make check-floorplan-portrait-faults
+OUTLINE=portrait``): the landscape die, bank 0's macro 1 um off the west
+edge, the middle west pair row 12 um closer to the south one, the north row
+upright, ``scan_in[1]`` beside bank 2 and ``test_clk`` on the south edge.
+``make check-die-portrait-faults`` shows the die DEF check failing on a copy
+with ``clk`` moved by one M5 track.
 
 Equivalence
 -----------
@@ -746,4 +776,11 @@ scan-shift                  ``scan-shift`` on the placed netlist
 equivalence-rtl-groups      ``equiv-rtl-groups``
 equivalence                 ``equiv``, with a budget of 300 s
 early-signoff               ``early``
+portrait-die                ``check-die-portrait`` and its bad input
+portrait-placement          ``place`` with ``OUTLINE=portrait``
+portrait-floorplan-check    ``check-floorplan`` with ``OUTLINE=portrait``
+portrait-floorplan-check-   ``check-floorplan-portrait-faults``
+faults
+portrait-outline            ``check-outline`` with ``OUTLINE=portrait``
+portrait-early-signoff      ``early`` with ``OUTLINE=portrait``, both grades
 =========================== =================================================

@@ -108,6 +108,89 @@ their pins, so the chip reaches each pin from outside the die edge. The M8
 straps are obstructions and the M9 straps are the block's ``VDD`` and ``VSS``
 pins. M8 and M9 are otherwise open.
 
+Portrait outline
+----------------
+
+A chip that stands the slices side by side, with the syndrome generators
+along the south and the frame buffer along the north, takes the portrait
+outline of the same block: the same RTL and synthesized netlist, the same
+function, budgets and grades, in a layout of its own (floorplan document,
+section "Portrait outline"). ``make handoff OUTLINE=portrait`` makes its
+views into ``build/portrait/handoff``, named for the outline, and its
+abstract, timing models, constraints and spare report are committed in
+``handoff/`` beside the landscape outline's. Both sets describe one cell,
+``uaru_fec``, so a chip reads the set of the outline that it places.
+
+=================== ====================================== ==========================================
+view                landscape outline (release 2.0)        portrait outline
+=================== ====================================== ==========================================
+layout              ``uaru_fec.gds``                       ``uaru_fec_portrait.gds``
+abstract            ``uaru_fec.lef``                       ``uaru_fec_portrait.lef``
+pin map             ``uaru_fec_pins.txt``                  ``uaru_fec_portrait_pins.txt``
+timing models       ``uaru_fec_func_ss.lib`` and the       ``uaru_fec_portrait_func_ss.lib`` and the
+                    other three                            other three
+constraints         ``uaru_fec_func_1g0.sdc`` and the      ``uaru_fec_portrait_func_1g0.sdc`` and the
+                    other five                             other five
+netlist, SPEF       ``uaru_fec.v``, ``uaru_fec_SS.spef``   ``uaru_fec_portrait.v``,
+                    and the others                         ``uaru_fec_portrait_SS.spef`` and the others
+scan chains, groups ``uaru_fec_chains.txt``,               ``uaru_fec_portrait_chains.txt``,
+                    ``uaru_fec_groups.txt``                ``uaru_fec_portrait_groups.txt``
+spare report        ``spare_cells.rpt``                    ``spare_cells_portrait.rpt``
+database record     ``handoff/source.txt``                 ``handoff/source_portrait.txt``
+die DEF             ``flow/die_1g3.def``                   ``flow/die_portrait.def``
+sign-off            ``signoff/uaru_fec.toml``,             ``signoff/uaru_fec_portrait.toml``,
+                    ``signoff/uaru_fec_1g1.toml``          ``signoff/uaru_fec_portrait_1g1.toml``
+=================== ====================================== ==========================================
+
+The die is 154.818 x 231.930 um, with its origin at the southwest corner, and
+the core 152.658 x 229.770 um. The die DEF holds every pin, and the sign-off
+of both portrait configurations holds the layout to it (ports, pins, pin
+order and outline). Pins keep the landscape outline's shapes.
+
+======================================= ====== ====== =====================================
+ports                                   side   layer  place in run 38 (um)
+======================================= ====== ====== =====================================
+``clk``                                 south  M5     x = 4.0
+``rst_n``                               south  M5     x = 8.0
+``ing_*``                               south  M5     x = 52.4 to 102.6
+``ret_*``                               north  M5     x = 52.5 to 102.5
+``test_clk``                            west   M4     y = 5.0
+``test_rst_n``, ``test_mode``,          west   M4     y = 7.3 to 15.8
+``scan_en``, ``scan_phase``, ``bist_*``
+``scan_in[k]``, ``scan_out[k]``         west   M4     in the gap k mod 4 from the south,
+                                                      y = 17.5 to 227.6
+``VDD``, ``VSS``                        over   M9     30 and 31 straps, 1.5 um wide
+======================================= ====== ====== =====================================
+
+Every west pin stands beside a gap between the macro pairs, and none beside a
+macro. A chip that stands the slices side by side must therefore leave a
+routing channel along each slice's west edge, since the abstract closes M1
+to M7 over the die and the 49 test, BIST and scan pins are reached only from
+outside it. We have not routed such a channel at a chip's top.
+
+Port timing differs from release 2.0's as follows, in the SS functional
+models (run 38 against run 32). The clock-to-output arcs count the clock's
+insertion, which is 22 ps longer in the portrait outline.
+
+=============================== ============================ ============================
+ports                           arc                          portrait minus landscape
+=============================== ============================ ============================
+``clk`` tree                    latest, earliest             +22.1, +20.7 ps
+ingest inputs                   setup; hold                  -85.8 to +18.4 ps; +6.9 to +79.8 ps
+``ing_ready``                   late clock to output         +99.1 ps
+``ret_ready``                   setup; hold                  -31.4 to -24.3 ps; +9.3 to +20.7 ps
+retire outputs                  late clock to output         -1.1 to +29.6 ps
+BIST outputs                    late clock to output         +16.7 to +35.9 ps
+=============================== ============================ ============================
+
+The constraints of both outlines hold the same budgets, and sign-off meets
+them in both. A chip that moves from one outline to the other must still
+time its own side of each port with the new models.
+
+The sign-off's functional IR drop assumes that the chip's bump grid lies on
+the slice's origin, so that a bump column stands at x = 25 um. Slices side by
+side see the grid moved along x by their pitch.
+
 Clocks
 ------
 

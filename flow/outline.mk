@@ -68,8 +68,8 @@ fault-plant-doubled-netlist:
 	awk '{ print } /^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ / { print }' $(OUTLINE_NETLIST) > $(OUTLINE_NETLIST).planted
 	mv $(OUTLINE_NETLIST).planted $(OUTLINE_NETLIST)
 fault-plant-bump-off-strap:
-	sed -i 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' signoff/uaru_fec_outline_landscape.toml
-	@grep -q '\["M9", 16.25, 25.0\]' signoff/uaru_fec_outline_landscape.toml || { echo "not planted in signoff/uaru_fec_outline_landscape.toml"; exit 1; }
+	sed -i 's/\["M9", 18.75, 25.0\]/["M9", 16.25, 25.0]/' $(OUTLINE_SIGNOFF)
+	@grep -q '\["M9", 16.25, 25.0\]' $(OUTLINE_SIGNOFF) || { echo "not planted in $(OUTLINE_SIGNOFF)"; exit 1; }
 fault-plant-low-utilization:
 	cp tests/cases/floorplan/low_utilization.def $(OUTLINE_FINAL_DEF)
 

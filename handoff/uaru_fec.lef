@@ -1,4 +1,4 @@
-# uaru_fec abstract, made by flow/handoff_lef.tcl from run 32, commit 2573bc5 (database key 352a209a6e9b)
+# uaru_fec abstract, made by flow/handoff_lef.tcl from run 32, commit aaad382 (database key 8cd0452addb0)
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,5 +1,5 @@
 # uaru_fec, func mode: constraints for the hand-off
-# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 32, commit 2573bc5 (database key 352a209a6e9b).
+# Made by flow/handoff_sdc.tcl and scripts/handoff/sdc_view.py from run 32, commit aaad382 (database key 8cd0452addb0).
 # Times are in ps and loads in fF.
 #
 # Port budgets count from the clock arrival at the -reference_pin register, the one

@@ -106,3 +106,31 @@ fault-plant-cut-vias:
 fault-plant-unparsed-config:
 	sed -i '/^\[power\]/a volts.VDD = 0.6' $(IR_CONFIG)
 	@grep -q '^volts.VDD = 0.6' $(IR_CONFIG) || { echo "not planted in $(IR_CONFIG)"; exit 1; }
+
+# IR with the chip's bump grid off the slice's origin
+# The sign-off's sources hold for a slice whose origin lies on the chip's bump grid, at (0, 0)
+# modulo 100 um. Slices side by side at another pitch see the grid moved along x. For each
+# offset in IR_OFFSETS (um, the slice origin's x modulo 100 on the chip grid) ir-offsets writes
+# the outline's sign-off settings with the bump grid moved, runs sign-off's power and IR checks
+# of the 1.1 GHz grade with them, and the shift IR check. Every run must pass.
+IR_OFFSETS ?= 0 32 64.454 86
+IR_OFFSET_BUILD := $(IR_BUILD)/offsets
+.PHONY: ir-offsets
+ir-offsets: $(SHIFT_VCD)
+	@failed=0; for offset in $(IR_OFFSETS); do \
+	    folder=$(IR_OFFSET_BUILD)/$$offset; rm -rf $$folder; mkdir -p $$folder/shift; \
+	    bump_x=$$(python3 -c "print(round((25 - $$offset) % 100, 3))"); \
+	    cp $(OUTLINE_SIGNOFF) $$folder/outline.toml; \
+	    python3 scripts/size_outline.py --outline $(OUTLINE) write --netlist $(SYNTH_BUILD)/synth/uaru_fec.v \
+	        --bump-x $$bump_x --config $$folder/outline.toml > $$folder/sources.log || { cat $$folder/sources.log; exit 1; }; \
+	    sed -e "s|signoff/uaru_fec_outline_$(OUTLINE).toml|$$folder/outline.toml|" \
+	        -e "1a name = \"uaru_fec$(OUTLINE_SUFFIX)_bump_$$offset\"" signoff/uaru_fec$(OUTLINE_SUFFIX)_1g1.toml \
+	        | sed 's/\(_bump_[0-9]*\)\.\([0-9]*\)"/\1_\2"/' > $$folder/config.toml; \
+	    signoff run $$folder/config.toml --only power,ir --out $$folder/signoff -j $(THREADS) > $$folder/signoff.log 2>&1; \
+	    $(call ir_analysis,$(call ir_shift_settings,$(IR_DB),$$folder/outline.toml,$$folder/shift),$$folder/shift.log); \
+	    shift=$$?; \
+	    figures=$$(grep -o 'ir_drop_pct=[0-9.]*' $$folder/signoff.log | head -1); \
+	    verdict=$$(tail -1 $$folder/signoff.log | cut -c1-40); \
+	    echo "offset $$offset um (first bump column at x = $$bump_x um): $$verdict $$figures; shift: $$(grep -E '^FIGURE shift_ir_v' $$folder/shift.log | tr '\n' ' ')"; \
+	    grep -q 'SIGNOFF PARTIAL' $$folder/signoff.log && grep -q '^PASS  ir' $$folder/signoff.log && [ $$shift = 0 ] || failed=1; \
+	    done; exit $$failed
