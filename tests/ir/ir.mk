@@ -129,7 +129,9 @@ ir-offsets: $(SHIFT_VCD)
 	    signoff run $$folder/config.toml --only power,ir --out $$folder/signoff -j $(THREADS) > $$folder/signoff.log 2>&1; \
 	    $(call ir_analysis,$(call ir_shift_settings,$(IR_DB),$$folder/outline.toml,$$folder/shift),$$folder/shift.log); \
 	    shift=$$?; \
-	    figures=$$(grep -o 'ir_drop_pct=[0-9.]*' $$folder/signoff.log | head -1); \
+	    figures=$$(python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	        print(" ".join(i["name"] + " " + i["text"].split(" (")[0] for i in r["checks"]["ir"]["items"]))' \
+	        $$folder/signoff/report.json 2>/dev/null); \
 	    verdict=$$(tail -1 $$folder/signoff.log | cut -c1-40); \
 	    echo "offset $$offset um (first bump column at x = $$bump_x um): $$verdict $$figures; shift: $$(grep -E '^FIGURE shift_ir_v' $$folder/shift.log | tr '\n' ' ')"; \
 	    grep -q 'SIGNOFF PARTIAL' $$folder/signoff.log && grep -q '^PASS  ir' $$folder/signoff.log && [ $$shift = 0 ] || failed=1; \
