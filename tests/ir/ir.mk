@@ -132,7 +132,7 @@ ir-offsets: $(SHIFT_VCD)
 	    figures=$$(python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
 	        print(" ".join(i["name"] + " " + i["text"].split(" (")[0] for i in r["checks"]["ir"]["items"]))' \
 	        $$folder/signoff/report.json 2>/dev/null); \
-	    verdict=$$(tail -1 $$folder/signoff.log | cut -c1-40); \
+	    verdict=$$(tail -1 $$folder/signoff.log | cut -d" " -f1-3); \
 	    echo "offset $$offset um (first bump column at x = $$bump_x um): $$verdict $$figures; shift: $$(grep -E '^FIGURE shift_ir_v' $$folder/shift.log | tr '\n' ' ')"; \
 	    grep -q 'SIGNOFF PARTIAL' $$folder/signoff.log && grep -q '^PASS  ir' $$folder/signoff.log && [ $$shift = 0 ] || failed=1; \
 	    done; exit $$failed

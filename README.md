@@ -79,35 +79,64 @@ and the same with `b491638` for release 2.0, `bd376a1` for release 1.1, and with
 configuration alone for release 1.0. Release 1.3 is built the same way from
 its commit with `signoff/uaru_fec_eco.toml` and `signoff/uaru_fec_eco_1g1.toml`.
 
+## Portrait outline (release 2.1, in preparation)
+
+![portrait layout](doc/layout_portrait.png)
+
+A second chip stands the slices side by side, with the syndrome generators
+along the south and the frame buffer along the north. For it the same
+netlist is laid out in a portrait outline (2:3, 154.818 x 231.930 um, the
+same 35,906.9 um2): the twelve macros stand as two columns of three facing
+pairs along the west and east edges, ingest enters on the south edge and
+retire leaves on the north, and the test and scan pins stand on the west edge
+beside the gaps between the pairs (floorplan document, section "Portrait
+outline", and its design review S66 to S72). `make OUTLINE=portrait` builds
+it into `build/portrait` from the synthesized netlist of `build/flow`;
+release 2.0's layout is built as before and stays byte for byte as released.
+
+Run 38 signed the portrait database (key 5c97d45f9de0, commit aaad382)
+off in the project's checkout. The 1.0 GHz configuration gave **SIGNOFF
+PASS** (31 checks). The 1.1 GHz run passed every check but `faults`, where
+one planted fault edited the landscape outline's settings; with the plant
+mended, `--only faults` passes 6 of 6, and the whole 1.1 GHz run has not been
+repeated yet. No release run has been made, so release 2.1 is not
+released.
+
+| grade | configuration | verdict (run 38) | setup at SS | hold at FF | power |
+|---|---|---|---|---|---|
+| 1.0 GHz | `signoff/uaru_fec_portrait.toml` | SIGNOFF PASS | +111.1 ps | +11.8 ps | 99.6 mW |
+| 1.1 GHz | `signoff/uaru_fec_portrait_1g1.toml` | FAIL on `faults` only, which passes alone since | +20.1 ps | +11.8 ps | 105.2 mW |
+
 ## Targets and results
 
-Both grades are judged on one database (run 32). Where the two grades
-differ the 1.1 GHz figure follows the 1.0 GHz one.
+Both grades of an outline are judged on one database: release 2.0's
+landscape outline in run 32, the portrait outline in run 38. Where the two
+grades differ the 1.1 GHz figure follows the 1.0 GHz one.
 
-| target | specification | measured (run 32) | from |
-|---|---|---|---|
-| clock | 1.0 and 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +110.3 ps at 1.0 GHz, +19.3 ps at 1.1 GHz (aim +10) | sign-off `slack` |
-| hold | at FF too, 8 ps uncertainty, every mode; at least 6 ps, aim 10 | +11.7 ps at FF | sign-off `slack` |
-| modes | func, shift, capture at both corners | all pass in each grade | sign-off `slack`, `sdc`, `constrained` |
-| clock insertion from `clk` | at most 350 ps | 309.9 ps | `make clock-check` |
-| insertion through the shift divider | at most 420 ps | 329.3 ps | `make clock-check` |
-| skew | at most 80 ps | 30.5 ps (`clk`), 27.5 ps (shift) | `make clock-check` |
-| outline | 232.092 x 154.710 um, 51 to 53%, release 1.3's die and pins | 35,907.0 um2, 52.5% of the core; ports, pins, pin order and outline equal to release 1.3's | sign-off `frozen`, `goals`, `make check-outline-final` |
-| spare cells | about 1% of the standard-cell area, a cluster within about 20 um of every cell | 59 clusters, 1,046 cells, 114.8 um2, farthest cell 15.1 um | `make spare-check`, `handoff/spare_cells.rpt` |
-| layers | signals M1 to M7, power M8 and M9 | met | sign-off `routing`, `make check-floorplan` |
-| Vt mix | SLVT at most 35% of cells; aim of release 1.1's 4.8% or below | 3.0% after leakage recovery (7.3% before); leakage 1.668 mW at TT (release 1.3: 1.725) | `make vt-mix`, sign-off `power` |
-| scan | 16 chains, four per group, within 5% | 647 to 658 flops, shifting on the final netlist | `make check-floorplan`, `make scan-shift` |
-| no unknown control output after reset | four-state simulation | none | `make x-check` |
-| IR, shift | 3% per rail with the chain-shift activity | 0.35% VDD, 0.46% VSS (estimate) | `make shift-ir` |
-| IR, functional | 2.4% at the workload's busiest window | 1.26% / 1.52% at 99.6 mW (1.0 GHz), 1.33% / 1.60% at 105.2 mW (1.1 GHz), VDD / VSS (estimates) | sign-off `ir` |
-| decoding threshold | within 2% of the record without limit (0.00440) | 0.0044863 in the order as built, with rule 5 as without | reference model |
-| throughput | a boundary every 2,560 cycles at the threshold workload | 2,416 mean over 100 unfiltered draws, 2,507 in the slowest (1073); held-out draws 2,412 and 2,510; none above 2,560 | `make sample`, sign-off `bench`, `goals` |
-| ingest stall | (for the syndrome generator) | 2,475 cycles at most with `ing_ready` low in the steady part, 2,973 over a whole run (first sample) | `make sample` |
-| cells | about 50,000 | 58,951 at the first synthesis, 69,663 placed | sign-off `size`, `placement` |
-| function | testbench, coverage, mutants, netlists | every run of the 12 entries passes, on the RTL and the netlists; 100% lines and branches; 27 of 30 and 19 of 20 mutants | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
-| generator seeds 1 to 201 | (outside sign-off) | 2,412 of 2,412 runs pass | Verilator sweep, run 32 |
-| equivalence, DRC, LVS, hand-off views | | pass | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt` |
-| planted faults of the own checks | each fails its check | 10 of 10 outside a release run, and the base digest's own faults | sign-off `faults`, `make base-digest-faults` |
+| target | specification | landscape, release 2.0 (run 32) | portrait (run 38) | from |
+|---|---|---|---|---|
+| clock | 1.0 and 1.1 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup slack +110.3 ps at 1.0 GHz, +19.3 ps at 1.1 GHz (aim +10) | +111.1 ps at 1.0 GHz, +20.1 ps at 1.1 GHz | sign-off `slack` |
+| hold | at FF too, 8 ps uncertainty, every mode; at least 6 ps, aim 10 | +11.7 ps at FF | +11.8 ps at FF | sign-off `slack` |
+| modes | func, shift, capture at both corners | all pass in each grade | all pass in each grade | sign-off `slack`, `sdc`, `constrained` |
+| clock insertion from `clk` | at most 350 ps | 309.9 ps | 335.1 ps (over the plan's budget of 330 ps) | `make clock-check` |
+| insertion through the shift divider | at most 420 ps | 329.3 ps | 348.0 ps | `make clock-check` |
+| skew | at most 80 ps | 30.5 ps (`clk`), 27.5 ps (shift) | 30.0 ps, 27.0 ps | `make clock-check` |
+| outline | landscape: 232.092 x 154.710 um and release 1.3's die and pins; portrait: 2:3 and its die DEF; both 35,900 to 35,910 um2 and 51 to 53% | 35,907.0 um2, 52.5% of the core; ports, pins, pin order and outline equal to release 1.3's | 154.818 x 231.930 um, 35,906.9 um2, 52.4%; ports, pins, pin order and outline equal to its die DEF | sign-off `frozen`, `goals`, `make check-outline-final` |
+| spare cells | about 1% of the standard-cell area, a cluster within about 20 um of every cell | 59 clusters, 1,046 cells, 114.8 um2, farthest cell 15.1 um | 59 clusters, 1,046 cells, 114.8 um2, farthest cell 14.5 um | `make spare-check`, `handoff/spare_cells*.rpt` |
+| layers | signals M1 to M7, power M8 and M9 | met | met | sign-off `routing`, `make check-floorplan` |
+| Vt mix | SLVT at most 35% of cells; aim of release 1.1's 4.8% or below | 3.0% after leakage recovery (7.3% before); leakage 1.668 mW at TT (release 1.3: 1.725) | 2.9% after leakage recovery (6.5% before); leakage 1.669 mW at TT | `make vt-mix`, sign-off `power` |
+| scan | 16 chains, four per group, within 5% | 647 to 658 flops, shifting on the final netlist | 646 to 657 flops, shifting on the final netlist | `make check-floorplan`, `make scan-shift` |
+| no unknown control output after reset | four-state simulation | none | the same netlist | `make x-check` |
+| IR, shift | 3% per rail with the chain-shift activity | 0.35% VDD, 0.46% VSS (estimate) | 0.44% VDD, 0.41% VSS; at most 0.55% with the bump grid moved (estimates, run 39) | `make shift-ir`, `make ir-offsets` |
+| IR, functional | 2.4% at the workload's busiest window | 1.26% / 1.52% at 99.6 mW (1.0 GHz), 1.33% / 1.60% at 105.2 mW (1.1 GHz), VDD / VSS (estimates) | 1.25% / 1.51% at 99.6 mW, 1.31% / 1.59% at 105.2 mW; at 1.1 GHz with the bump grid moved, up to 1.95% (estimates, run 39) | sign-off `ir`, `make ir-offsets` |
+| decoding threshold | within 2% of the record without limit (0.00440) | 0.0044863 in the order as built, with rule 5 as without | the same RTL | reference model |
+| throughput | a boundary every 2,560 cycles at the threshold workload | 2,416 mean over 100 unfiltered draws, 2,507 in the slowest (1073); held-out draws 2,412 and 2,510; none above 2,560 | the same RTL; sign-off's bench gives 2,507 as for release 2.0 | `make sample`, sign-off `bench`, `goals` |
+| ingest stall | (for the syndrome generator) | 2,475 cycles at most with `ing_ready` low in the steady part, 2,973 over a whole run (first sample) | the same RTL | `make sample` |
+| cells | about 50,000 | 58,951 at the first synthesis, 69,663 placed | the same netlist, 69,455 placed | sign-off `size`, `placement` |
+| function | testbench, coverage, mutants, netlists | every run of the 12 entries passes, on the RTL and the netlists; 100% lines and branches; 27 of 30 and 19 of 20 mutants | every run passes on the portrait netlists; the RTL checks as for release 2.0 | sign-off `bench`, `coverage`, `mutants`, `gatesim` |
+| generator seeds 1 to 201 | (outside sign-off) | 2,412 of 2,412 runs pass | the same RTL | Verilator sweep, run 32 |
+| equivalence, DRC, LVS, hand-off views |  | pass | pass | sign-off `equiv`, `rtl`, `drc`, `lvs`, `rebuilt` |
+| planted faults of the own checks | each fails its check | 10 of 10 outside a release run, and the base digest's own faults | 6 of 6 outside a release run, and the base digest's own faults | sign-off `faults`, `make base-digest-faults` |
 
 IR figures are estimates, because they rest on an assumed SRAM power of
 3.5 mW per macro accessed every cycle (release notes, Power and leakage).
