@@ -49,6 +49,8 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 34 hand-off arc check       hand-off check  --       --        --        --         --    --           --
 35 release 2.0              release run     +15.0    0         +11.8     0 (78)     0     18,529       69,663
 36 late flush, mutant 26    bench, formal   --       --        --        --         --    --           --
+37 portrait, first layout   sign-off, GDS   +15.0    0         +12.2     0 (9)      0     18,475       --
+38 portrait, reviewed       sign-off, GDS   +14.5    0         +11.9     0 (12)     0     18,509       69,455
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -116,3 +118,7 @@ schedule change of release 2.0 and its new layout, signed off at both grades
 and recorded, with the flow's own timing at 909 ps as for run 24. Run 33 is the
 release run of release 2.0's candidate, which rebuilt run 32's database and
 failed the 1.0 GHz grade's planted faults under the release bars.
+
+Runs 37 and 38 are the portrait outline's layouts, with the flow's own timing
+at 909 ps after the ECO round as for run 24, and run 39 its IR with the
+chip's bump grid moved. Run 36 changed no layout.

@@ -150,6 +150,8 @@ the block period is the testbench's workload case at the rate of each run
 
 | run | what | verdict | setup | hold | block period | die um2 |
 |---|---|---|---|---|---|---|
+| 38 | portrait outline after its review (aaad382), both grades recorded | 1.0 GHz SIGNOFF PASS; 1.1 GHz every check but `faults` (a plant edited the landscape settings; mended, then 6 of 6) | +111.1 ps (1.0 GHz), +20.1 ps (1.1 GHz) | +11.8 ps | 2,507 (bench) | 35,906.9 |
+| 37 | first layout of the portrait outline, 1.1 GHz only | 29 checks pass, `record` without a row yet | +14.3 ps (1.1 GHz) | +12.1 ps | 2,507 (bench) | 35,906.9 |
 | 35 | release run of release 2.0 (b491638): `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,507 slowest draw | 35,907.0 |
 | 33 | release run of release 2.0's candidate a1f78a8: `make signoff`, then `--release`, clean clone | `make signoff`: SIGNOFF PASS at both grades; 1.0 GHz `--release`: FAIL on `faults` (hand-off arc check); 1.1 GHz stopped | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,507 slowest draw | 35,907.0 |
 | 32 | release 2.0's layout and schedule, `make signoff`, both grades recorded | SIGNOFF PASS at both grades | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,416 mean of 100 draws, 2,507 slowest | 35,907.0 |
@@ -185,13 +187,29 @@ Open, and weaknesses that stay listed:
   draw 1073, whose slowest epochs exceed it, and retire stalls timed to the
   carry-in leave errors in 14 of the 100 draws (15 on release 1.3) (design
   review S64). The threshold is specified with `ret_ready` high.
-* S61's late flush was reached only in a copy of the locked testbench; the
-  RTL assertion covers the rule in every run. The bounded check of the
-  sweep control covers 60 steps, not every depth.
-* Three mutants survive within the bars (27 of 30 and the control bar met).
-  Survivor 26 is in the new target-phase mask and changes nothing that any
-  run can see, since the source, a neighbour of the target, always owes the
-  next phase a sweep (by reasoning, not by a proof).
+* S61's late flush is now reached by a bench file beside the locked
+  testbench (`make review-late-flush`, run 36): the 12 delays that bring the
+  flush into the joined phase fail on the RTL before the fix and pass on
+  release 2.0's. Only the RTL assertion and the final-sweep monitor see the
+  fault, so sign-off's bench never will. The bounded check of the sweep
+  control covers 60 steps, not every depth.
+* Three mutants survive sign-off's check within the bars (27 of 30 and the
+  control bar met). Survivor 26 is not equivalent to the RTL: a miter of the
+  sweep control's mask differs at step 56 (run 36), and two review runs with
+  retire stalled over every carry-in kill it, through the RTL assertion that
+  the target's phase sweeps the target (`make review-runs
+  REVIEW_FINDINGS=M26`). Sign-off's mutants check can use neither, so it
+  stays a survivor there. Run 32's reasoning that the source always owes the
+  next phase a sweep was wrong.
+* Portrait outline: no release run yet, and the whole 1.1 GHz sign-off has
+  not been repeated since the planted fault was mended (run 38). Insertion
+  from `clk` is 335.1 ps, within 350 ps but over the plan's budget of
+  330 ps; the clock trunk ahead of the group cells is about 25 ps longer
+  than release 2.0's, and no attempt was made on it. The DRC windows that
+  sign-off draws on the portrait layout have not been mapped beyond the
+  default draw (77 of 384). The functional IR holds only for the bump-grid
+  offsets measured in run 39, and no chip top with slices side by side was
+  routed to show the west edge's channel (design review S68, S69).
 * DRC: each sign-off draw checks 77 of the die's 384 windows, chosen by its
   seed. 46 passing draws on release 2.0's layout (the release run's default
   draw and 45 seeds) checked 356 of the 384 windows (run 35). The other 28
@@ -227,7 +245,10 @@ the RTL, sign-off's early check of the constraints on the placed design at
 both grades, the checks that `design_1g1.json` and the sample cases of the
 bench are current, and the outline
 checks (committed outline and bump sources against the netlist
-and the placed straps, with their planted faults).
+and the placed straps, with their planted faults). For the portrait outline
+it places the same netlist, holds the committed die DEF to its generator,
+runs the floorplan and scan target check with its six bad inputs and the
+bump source check, and the early sign-off at both grades.
 
 Other targets:
 
@@ -235,9 +256,9 @@ Other targets:
 |---|---|
 | `make bench` | the testbench runs in the simulator (`make bench-verilator` in Verilator) |
 | `make unit-test` | unit tests of the locator and the clock, BIST and SRAM wrapper units |
-| `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching |
+| `make place` | synthesis, floorplan, power grid, scan swap, placement, scan stitching (`OUTLINE=portrait` for the portrait outline, here and in the targets below) |
 | `make backend` | clock tree, repair in every mode and corner, routing, fill, leakage recovery, ECO round, GDS |
-| `make signoff` | everything to the GDS, then the whole sign-off of both grades, one after the other, and the project's own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`) |
+| `make signoff` | everything to the GDS for both outlines, then the whole sign-off of both grades of each, one run after the other, and the project's own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`, `SIGNOFF_OUTLINES=portrait` takes one outline) |
 | `make spare-report` | the spare-cell report of the final database, with the spare check |
 | `make metal-eco ECO=eco/NAME` | a metal-only fix on the routed release database; `metal-eco-base`, `metal-eco-equiv`, `metal-eco-differs` and `metal-eco-faults` are its checks |
 | `make bench-seeds` | every bench entry of `design.json` at generator seeds 2 to 9 (`BENCH_SEEDS`) |
@@ -258,14 +279,18 @@ kit is ASAP7 with its fakeram macros as the OpenROAD flow scripts install it.
 ## Hand-off
 
 `make handoff` makes the views that the chip team takes from the back end's
-database, into `build/handoff`, and checks them: the
+database, into `build/handoff` (with `OUTLINE=portrait`, the portrait
+outline's, named `uaru_fec_portrait*`, into `build/portrait/handoff`), and
+checks them: the
 constraints must time every port path as the project's own do, and 168 arcs
 of the timing models must match the block's own timing of the same paths.
 `make signoff` makes them first. The abstract, the timing models and the
 constraints are also committed in `handoff/`, and each view names the run and
 commit of its database, which `handoff/source.txt` records. The views in
-`handoff/` are those of release 2.0's database with key 352a209a6e9b, built
-at commit 2573bc5 in run 32; they name run 32 and that commit. No spare is
+`handoff/` are those of release 2.0's database of run 32 as rebuilt byte for
+byte at commit aaad382, whose stage key is 8cd0452addb0, and those of the
+portrait database of run 38 (key 5c97d45f9de0, commit aaad382), recorded in
+`handoff/source_portrait.txt`. No spare is
 used. The constraints are written for both grades, the other views once.
 
 | view | file in `build/handoff` | committed in `handoff/` |
