@@ -988,10 +988,14 @@ Eleventh review
        50 um. A sheet model of the grid gave up to 1.91% on VSS at other
        offsets against 1.58% at the sign-off's.
      - serious
-     - The integration notes state the offset that the sign-off covers and
-       the figures at the offsets measured. Sign-off's IR at moved bump
-       grids (``make ir-offsets OUTLINE=portrait``) is run 39.
-     - Run 39.
+     - Sign-off's IR was run with the bump grid moved (``make ir-offsets
+       OUTLINE=portrait``). Every offset measured meets 2.4%, the worst
+       being VSS at 2.07% for the fourth slice of an abutted row. The
+       integration notes give these figures, the chip's smaller share that
+       follows from them, and the placement on the grid's period that keeps
+       the sign-off's figure.
+     - Run 39, five offsets. The other five offsets of an abutted row were
+       not run.
    * - S69
      - The abstract closes M1 to M7 over the die, and all 49 test, BIST and
        scan pins stand on the west edge. Slices abutted side by side would

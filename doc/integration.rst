@@ -189,7 +189,27 @@ time its own side of each port with the new models.
 
 The sign-off's functional IR drop assumes that the chip's bump grid lies on
 the slice's origin, so that a bump column stands at x = 25 um. Slices side by
-side see the grid moved along x by their pitch.
+side see the grid moved along x by their pitch, 54.818 um a slice when they
+abut. Run 39 measured the drop with the grid moved (``make ir-offsets
+OUTLINE=portrait``), at the 1.1 GHz workload and in shift:
+
+=================================== ============ ============ ============
+offset of the slice on the grid     VDD          VSS          shift, worst
+=================================== ============ ============ ============
+0 um (sign-off)                     1.31%        1.59%        0.44%
+32 um                               1.95%        1.44%        0.50%
+54.818 um (second slice of a row)   1.67%        1.65%        0.42%
+64.454 um (fourth slice of a row)   1.94%        2.07%        0.49%
+86 um                               1.58%        1.75%        0.55%
+=================================== ============ ============ ============
+
+All meet the block's limits, but the chip's share shrinks. At 64.454 um the
+block takes 2.59% of the 3% at 1.25 times the workload's power, which leaves
+the chip 0.41% against 1.01% at the sign-off's offset. The other offsets of
+a row of abutted slices were not measured. A chip that keeps its own drop
+within 0.41% may abut the slices. Otherwise it should place each slice's
+origin on the grid's 100 um period, for example at a pitch of 200 um, which
+also leaves the west edge's channel 45.2 um wide.
 
 Clocks
 ------

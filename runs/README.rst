@@ -51,6 +51,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 36 late flush, mutant 26    bench, formal   --       --        --        --         --    --           --
 37 portrait, first layout   sign-off, GDS   +15.0    0         +12.2     0 (9)      0     18,475       --
 38 portrait, reviewed       sign-off, GDS   +14.5    0         +11.9     0 (12)     0     18,509       69,455
+39 portrait, bump offsets   IR only         --       --        --        --         --    --           --
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,

@@ -128,7 +128,7 @@ grades differ the 1.1 GHz figure follows the 1.0 GHz one.
 | scan | 16 chains, four per group, within 5% | 647 to 658 flops, shifting on the final netlist | 646 to 657 flops, shifting on the final netlist | `make check-floorplan`, `make scan-shift` |
 | no unknown control output after reset | four-state simulation | none | the same netlist | `make x-check` |
 | IR, shift | 3% per rail with the chain-shift activity | 0.35% VDD, 0.46% VSS (estimate) | 0.44% VDD, 0.41% VSS; at most 0.55% with the bump grid moved (estimates, run 39) | `make shift-ir`, `make ir-offsets` |
-| IR, functional | 2.4% at the workload's busiest window | 1.26% / 1.52% at 99.6 mW (1.0 GHz), 1.33% / 1.60% at 105.2 mW (1.1 GHz), VDD / VSS (estimates) | 1.25% / 1.51% at 99.6 mW, 1.31% / 1.59% at 105.2 mW; at 1.1 GHz with the bump grid moved, up to 1.95% (estimates, run 39) | sign-off `ir`, `make ir-offsets` |
+| IR, functional | 2.4% at the workload's busiest window | 1.26% / 1.52% at 99.6 mW (1.0 GHz), 1.33% / 1.60% at 105.2 mW (1.1 GHz), VDD / VSS (estimates) | 1.25% / 1.51% at 99.6 mW, 1.31% / 1.59% at 105.2 mW; at 1.1 GHz with the bump grid moved, up to 1.95% / 2.07% (estimates, run 39) | sign-off `ir`, `make ir-offsets` |
 | decoding threshold | within 2% of the record without limit (0.00440) | 0.0044863 in the order as built, with rule 5 as without | the same RTL | reference model |
 | throughput | a boundary every 2,560 cycles at the threshold workload | 2,416 mean over 100 unfiltered draws, 2,507 in the slowest (1073); held-out draws 2,412 and 2,510; none above 2,560 | the same RTL; sign-off's bench gives 2,507 as for release 2.0 | `make sample`, sign-off `bench`, `goals` |
 | ingest stall | (for the syndrome generator) | 2,475 cycles at most with `ing_ready` low in the steady part, 2,973 over a whole run (first sample) | the same RTL | `make sample` |
@@ -207,9 +207,10 @@ Open, and weaknesses that stay listed:
   330 ps; the clock trunk ahead of the group cells is about 25 ps longer
   than release 2.0's, and no attempt was made on it. The DRC windows that
   sign-off draws on the portrait layout have not been mapped beyond the
-  default draw (77 of 384). The functional IR holds only for the bump-grid
-  offsets measured in run 39, and no chip top with slices side by side was
-  routed to show the west edge's channel (design review S68, S69).
+  default draw (77 of 384). With the chip's bump grid moved, as on abutted
+  slices, the functional drop rises to 2.07% (run 39, five of the offsets),
+  which leaves the chip 0.41% of the 3%; no chip top with slices side by
+  side was routed to show the west edge's channel (design review S68, S69).
 * DRC: each sign-off draw checks 77 of the die's 384 windows, chosen by its
   seed. 46 passing draws on release 2.0's layout (the release run's default
   draw and 45 seeds) checked 356 of the 384 windows (run 35). The other 28
