@@ -88,7 +88,7 @@ variable             default                                       input
 ``IR_SPEF``          ``$(IR_BACKEND_BUILD)/11_eco.spef``           its parasitics
 ``IR_NETLIST``       ``$(IR_BACKEND_BUILD)/11_eco.v``              netlist that is shifted
 ``IR_CHAINS``        ``build/flow/scan_chains.json``               chain file
-``IR_CONFIG``        ``signoff/uaru_fec_common.toml``              corner and sources
+``IR_CONFIG``        the outline's sign-off settings               corner and sources
 ``SHIFT_MACRO_MW``   0.7                                           power added to each macro
 ==================== ============================================= ==========================
 
@@ -214,6 +214,20 @@ worst VDD pin was a single clock buffer just north of the south macro row
 (2.89 mV). In run 24 the tree is placed differently and the worst VDD pin is
 a macro (bank 4). The VSS map in shift looks like the functional one, with
 its worst pin at the same macro.
+
+Bump grid offsets
+-----------------
+
+Both the sign-off and ``make shift-ir`` take the chip's bump grid at (25, 25)
+um of the slice's origin. ``make ir-offsets IR_OFFSETS="..."`` moves the grid
+along x by each offset (the slice origin's x on the chip grid, modulo
+100 um), writes the moved sources into a copy of the outline's sign-off
+settings with ``scripts/size_outline.py --bump-x``, and runs sign-off's
+power and IR checks of the 1.1 GHz grade and the shift check with them. Run
+39 ran it on the portrait outline at five offsets: every one met both
+limits, and the worst functional drop was 2.07% on VSS at 64.454 um, the
+fourth slice of a row of abutted slices. The integration notes give the
+table. The landscape outline was not run with a moved grid.
 
 Not covered
 -----------
