@@ -109,3 +109,20 @@ at the head in 7 min 38 s. Its final DEF is byte-identical to release run
 views, made again, differ from the committed ones only in the line that
 names their database. The landscape configurations were not run again in
 this run.
+
+Metal-only ECO stage on the portrait base
+-----------------------------------------
+
+The trial ECO of release 1.2 (``eco/trial``) names that release's netlist
+and stops on the portrait base at its first edit of a synthesized gate
+(``_081547_ (AO32x1_ASAP7_75t_L) has no pin A``), so it was not used. A
+test edit list, ``tests/cases/eco/spare_load``, takes one spare inverter
+off its tie and loads it on ``scan_en`` with its output open, a metal change
+that changes no logic. ``make metal-eco ECO=tests/cases/eco/spare_load
+OUTLINE=portrait`` made it on run 38's database with no router violation,
+and ``make metal-eco-base`` held it to the portrait digest (37 of 37 base
+layers and every instance equal, PASS). The stage's planted faults then
+failed with their own messages on the portrait base: the four bad edit lists
+and the moved cell, and the eight bad layouts of the base check. The two
+equivalence faults were not run, because this edit list has no RTL change
+for them to be proved against.
