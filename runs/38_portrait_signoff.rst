@@ -53,8 +53,9 @@ same for ``signoff/uaru_fec_portrait.toml``, one after the other:
 ======================== ========================= =========================
 figure                   1.0 GHz                   1.1 GHz
 ======================== ========================= =========================
-verdict                  SIGNOFF PASS, 31 checks   30 checks pass, ``faults``
+first run                SIGNOFF PASS, 31 checks   30 checks pass, ``faults``
                                                    fails (below)
+repeated run             --                        SIGNOFF PASS, 32 checks
 setup at SS              +111.1 ps                 +20.1 ps
 hold at FF               +11.8 ps                  +11.8 ps
 power, busiest window    99.64 mW                  105.18 mW
@@ -70,7 +71,11 @@ moved a source in the landscape outline's settings, so the portrait's check
 still passed. The plant now edits the settings of the outline that it is
 given, and ``signoff run signoff/uaru_fec_portrait_1g1.toml --only faults``
 then passed 6 of 6. The 1.0 GHz run, started after that change, passed its
-six. The seven faults planted only at a release did not run. ``frozen``
+six. The whole 1.1 GHz run was then repeated on the same database at
+commit 45797f8 (``signoff run signoff/uaru_fec_portrait_1g1.toml -j 12``)
+and gave SIGNOFF PASS with 32 checks, ``faults`` 6 of 6 and ``record`` 35 of
+35 against the figures recorded by the first run. The seven faults planted
+only at a release did not run. ``frozen``
 passed against the new die DEF at both grades. ``drc`` ran the default draw,
 77 of the 384 windows.
 

@@ -95,17 +95,17 @@ it into `build/portrait` from the synthesized netlist of `build/flow`;
 release 2.0's layout is built as before and stays byte for byte as released.
 
 Run 38 signed the portrait database (key 5c97d45f9de0, commit aaad382)
-off in the project's checkout. The 1.0 GHz configuration gave **SIGNOFF
-PASS** (31 checks). The 1.1 GHz run passed every check but `faults`, where
-one planted fault edited the landscape outline's settings; with the plant
-mended, `--only faults` passes 6 of 6, and the whole 1.1 GHz run has not been
-repeated yet. No release run has been made, so release 2.1 is not
-released.
+off in the project's checkout: **SIGNOFF PASS at both grades** (31 and 32
+checks, `frozen` against the portrait die DEF). The first 1.1 GHz run had
+failed `faults`, where one planted fault edited the landscape outline's
+settings. With the plant mended, the whole 1.1 GHz run was repeated at
+commit 45797f8 on the same database and passed. No release run has been
+made, so release 2.1 is not released.
 
 | grade | configuration | verdict (run 38) | setup at SS | hold at FF | power |
 |---|---|---|---|---|---|
 | 1.0 GHz | `signoff/uaru_fec_portrait.toml` | SIGNOFF PASS | +111.1 ps | +11.8 ps | 99.6 mW |
-| 1.1 GHz | `signoff/uaru_fec_portrait_1g1.toml` | FAIL on `faults` only, which passes alone since | +20.1 ps | +11.8 ps | 105.2 mW |
+| 1.1 GHz | `signoff/uaru_fec_portrait_1g1.toml` | SIGNOFF PASS (repeated after the plant was mended) | +20.1 ps | +11.8 ps | 105.2 mW |
 
 ## Targets and results
 
@@ -150,7 +150,7 @@ the block period is the testbench's workload case at the rate of each run
 
 | run | what | verdict | setup | hold | block period | die um2 |
 |---|---|---|---|---|---|---|
-| 38 | portrait outline after its review (aaad382), both grades recorded | 1.0 GHz SIGNOFF PASS; 1.1 GHz every check but `faults` (a plant edited the landscape settings; mended, then 6 of 6) | +111.1 ps (1.0 GHz), +20.1 ps (1.1 GHz) | +11.8 ps | 2,507 (bench) | 35,906.9 |
+| 38 | portrait outline after its review (aaad382), both grades recorded | SIGNOFF PASS at both grades (1.1 GHz repeated after a planted fault was mended) | +111.1 ps (1.0 GHz), +20.1 ps (1.1 GHz) | +11.8 ps | 2,507 (bench) | 35,906.9 |
 | 37 | first layout of the portrait outline, 1.1 GHz only | 29 checks pass, `record` without a row yet | +14.3 ps (1.1 GHz) | +12.1 ps | 2,507 (bench) | 35,906.9 |
 | 35 | release run of release 2.0 (b491638): `make signoff`, then `--release` for both grades, clean clone | SIGNOFF PASS at both grades, release bars | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,507 slowest draw | 35,907.0 |
 | 33 | release run of release 2.0's candidate a1f78a8: `make signoff`, then `--release`, clean clone | `make signoff`: SIGNOFF PASS at both grades; 1.0 GHz `--release`: FAIL on `faults` (hand-off arc check); 1.1 GHz stopped | +110.3 ps (1.0 GHz), +19.3 ps (1.1 GHz) | +11.7 ps | 2,507 slowest draw | 35,907.0 |
@@ -201,8 +201,8 @@ Open, and weaknesses that stay listed:
   REVIEW_FINDINGS=M26`). Sign-off's mutants check can use neither, so it
   stays a survivor there. Run 32's reasoning that the source always owes the
   next phase a sweep was wrong.
-* Portrait outline: no release run yet, and the whole 1.1 GHz sign-off has
-  not been repeated since the planted fault was mended (run 38). Insertion
+* Portrait outline: no release run yet, so the faults planted only at a
+  release have not run on it. Insertion
   from `clk` is 335.1 ps, within 350 ps but over the plan's budget of
   330 ps; the clock trunk ahead of the group cells is about 25 ps longer
   than release 2.0's, and no attempt was made on it. The DRC windows that
