@@ -131,3 +131,45 @@ failed with their own messages on the portrait base: the four bad edit lists
 and the moved cell, and the eight bad layouts of the base check. The two
 equivalence faults were not run, because this edit list has no RTL change
 for them to be proved against.
+
+DRC windows
+-----------
+
+Each sign-off draw runs the deck on 77 of the die's 384 windows (16 by 24 on
+the portrait die), chosen by its seed. Besides the default draw of the 1.0
+GHz run, ``signoff run signoff/uaru_fec_portrait.toml --only drc --seed N
+-j 2`` ran seeds 2 to 6 on run 38's layout, 18 to 20 minutes each, and every
+draw passed. ``scripts/drc_windows.py --map`` joins them: 212 of the 384
+windows were checked, and 172 were not. In the map below north is at the
+top and ``#`` marks a checked window. 145 of the 172 windows left lie in
+the five window columns at each side, over the macro columns and their
+channels, as on release 2.0's layout, where
+46 draws still left 28 windows over SRAMs. No seed was probed or chosen for
+its windows in this run.
+
+::
+
+   ......##.##.....
+   #.....#.###..#..
+   ......#####....#
+   ......#####..#..
+   .#...######.##..
+   ...#.#####..###.
+   ..#..##.##...#..
+   ####.####.###.##
+   .###############
+   .##########.##..
+   .###.######.##..
+   #.##.####.#.....
+   .###.###.#####..
+   ...#.######.#...
+   .#############..
+   .#####.######..#
+   .##########.##..
+   ..##..#####.##..
+   ..##.#########..
+   ..#..######.####
+   ..#...###.#....#
+   .###.#####.#....
+   ##.#..#.#.......
+   ................

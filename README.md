@@ -205,9 +205,10 @@ Open, and weaknesses that stay listed:
   release have not run on it. Insertion
   from `clk` is 335.1 ps, within 350 ps but over the plan's budget of
   330 ps; the clock trunk ahead of the group cells is about 25 ps longer
-  than release 2.0's, and no attempt was made on it. The DRC windows that
-  sign-off draws on the portrait layout have not been mapped beyond the
-  default draw (77 of 384). With the chip's bump grid moved, as on abutted
+  than release 2.0's, and no attempt was made on it. Six passing DRC draws
+  on the portrait layout (the default and seeds 2 to 6) checked 212 of its
+  384 windows; 145 of the 172 left lie over the macro columns (run 38's
+  record has the map). With the chip's bump grid moved, as on abutted
   slices, the functional drop rises to 2.07% (run 39, five of the offsets),
   which leaves the chip 0.41% of the 3%; no chip top with slices side by
   side was routed to show the west edge's channel (design review S68, S69).
