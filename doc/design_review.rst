@@ -65,12 +65,17 @@ First review
      - The chain after a header (drain, retire, ingest, carry-in, two sweeps)
        takes 2,500 to 3,100 cycles near threshold, against 2,560.
      - serious
-     - The oldest boundary is swept first and retires before the next header,
-       own commits are one-cycle writes, and the worst case relies on the
-       epoch cap.
+     - The epoch schedule bounds the period (Window store and control,
+       section Epoch rules): the oldest boundary is swept first and retires
+       before the next header, own commits are one-cycle writes, and the
+       other boundaries' phase overlaps the ingest. At the threshold
+       workload the slowest of 100 draws (seeds 1001 to 1100) takes 2,507
+       cycles a boundary, and of a second 100 (seeds 2001 to 2100) 2,510
+       (run 32).
      - Reference model epoch timeline at four, six and eight units; testbench
-       ``workload`` (FIGURE block_cycles at most 2,560) and ``three_flips``
-       (cap and its count).
+       ``workload`` (FIGURE block_cycles at most 2,560) with the three
+       slowest draws in the sign-off bench; ``make sample`` and ``make
+       sample-heldout`` for the two samples.
    * - R3
      - Decodes of j in flight when the ingest of j+1 ends apply their update
        to j+1, and the carry-in posts the same entry again, so both cancel.

@@ -387,7 +387,10 @@ which includes the first zero boundary after the last loaded one, 2,973
 cycles. The syndrome generator therefore needs room for the packet that
 waits and for what its lane delivers in 2,973 cycles. At one boundary per
 2,560 cycles of line, that is less than two packets of 256 beats, so a
-buffer of two packets is enough. The period is counted in cycles and is the
+buffer of two packets is enough. This holds with EPOCH_CAP at 0 or at 2,560
+and above (see "Uaru-FEC interface", section "Configuration registers").
+Above the threshold workload the block period can exceed 2,560 cycles
+whatever EPOCH_CAP holds, and a buffer of two packets is then not enough. The period is counted in cycles and is the
 same at both grades. The figures come from run 32 (``runs/32_epoch_schedule.rst``)
 and the tables beside it in ``runs/sample/``.
 
@@ -420,7 +423,8 @@ last two blocks. Release 1.2's flush gave the final boundary its two final
 sweeps with no sweep of its successor between them, so a chain of decodes
 that still needed the newest pair in turn was cut off (Verification, section
 Flush sweeps). No setting of the in-band configuration avoids it: EPOCH_CAP
-only cuts sweeps, and no register adds any. The syndrome generator avoids it
+only lets the next header in before the sweeps still owed are done, and no
+register adds any. The syndrome generator avoids it
 by ending each stream with one boundary of a zero block before the flush
 packet or the numbering break. The newest real boundary then takes a whole
 epoch of sweeps in turn with the one before it, as every earlier boundary

@@ -35,8 +35,8 @@ bist_fail      out 12    a macro failed in the last BIST run        south
 ============== === ===== ========================================== ==========
 
 Both handshakes are valid/ready: a beat or record moves in a cycle where valid
-and ready are both high. The block holds ``ret_data`` while ``ret_valid`` is
-high and ``ret_ready`` low.
+and ready are both high. The block holds ``ret_valid`` and ``ret_data`` until
+the record is taken.
 
 Ingest packets
 --------------
@@ -54,21 +54,33 @@ bits     field
 63:32    register value (configuration write)
 ======== ==================================================================
 
-Other bits are ignored. A syndrome packet has 256 payload beats, beat i
-holding component 2i in bits 31:0 and component 2i+1 in bits 63:32 (only the
-syndrome half of a word). The other types are one beat long.
+Other bits are ignored. A field that the packet's type does not use is
+ignored. A syndrome packet has 256 payload beats, beat i holding component 2i
+in bits 31:0 and component 2i+1 in bits 63:32 (only the syndrome half of a
+word). The other types are one beat long. The source may hold ``ing_valid``
+low between any two beats of a packet, and ``ing_ready`` stays high through a
+payload.
 
 A packet is malformed, dropped whole and counted when its type is unknown, its
 length is wrong, a register address is unknown, or ``ing_first`` is high on a
-payload beat. In the last case the beat with ``ing_first`` starts a new packet.
-A beat with ``ing_first`` low outside a packet is discarded without a count,
-which is how the parser finds the next header after a reset.
+payload beat. In the last case the beat with ``ing_first`` starts a new
+packet. A beat with ``ing_first`` low outside a packet is discarded without a
+count, which is how the parser finds the next header after a reset. A
+malformed syndrome packet leaves the newest boundary as it was, so a packet
+that repeats its number continues the stream.
 
 Boundary numbers count modulo 2^16, so 0x0000 follows 0xFFFF. A syndrome
 header is judged when it is taken: a number that is not the newest plus one
 flushes the window at once, and the flush stands even when the payload later
-turns out malformed. The zero-block flag is read only on the first boundary
-of a stream and ignored on the others.
+turns out malformed. A syndrome header with ``ing_last`` is malformed at once:
+it waits for no admission and flushes nothing. The zero-block flag is read
+only on the first boundary of a stream and ignored on the others. A malformed
+syndrome packet starts no stream. The flag of the first packet that arrives
+whole counts.
+
+``ing_ready`` is low from the cycle after a flush or BIST header until the
+window is empty and the BIST run has ended. After a flush header on an empty
+window it is low for one cycle.
 
 A BIST packet taken on an empty window starts the run at once, and
 ``bist_done`` rises at most 2,574 cycles after the packet was taken. On a
@@ -80,7 +92,16 @@ Configuration registers
 ======= ============ ======== ===============================================
 address name         reset    meaning
 ======= ============ ======== ===============================================
-0x00    EPOCH_CAP    2560     cycles after which an epoch is cut, 0 for never
+0x00    EPOCH_CAP    2560     cycles after which the sweeps still owed no
+                              longer hold back the next header, 0 for never.
+                              The header still waits for the oldest
+                              boundary's end record and for the carry-in, so
+                              the cap does not bound the block period. The
+                              block period of 2,560 cycles at the threshold
+                              workload holds with EPOCH_CAP at 0 or at 2,560
+                              and above. A lower value still cuts sweeps, but
+                              their decodes move to later phases, and the
+                              period can then exceed 2,560.
 ======= ============ ======== ===============================================
 
 Only bits 15:0 of the value are used.

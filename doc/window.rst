@@ -466,8 +466,8 @@ Ingest port
 
 The parser takes a header whenever it is outside a packet, so ``ing_ready``
 is high for every header. After a syndrome header ``ing_ready`` is low from
-the next cycle until the window admits the boundary, and then the 256 payload
-beats are taken at one per cycle without a pause. Each beat writes two
+the next cycle until the window admits the boundary, and then it stays high
+through the 256 payload beats, which the source may send with gaps. Each beat writes two
 words, {zero record, bits 30:0 of the syndrome}, into the two banks of the
 slot. A numbering break (a boundary number that is not the newest plus one)
 first flushes the window, and the boundary starts a new stream. A flush
