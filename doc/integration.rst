@@ -205,9 +205,12 @@ offset of the slice on the grid     VDD          VSS          shift, worst
 
 All meet the block's limits, but the chip's share shrinks. At 64.454 um the
 block takes 2.59% of the 3% at 1.25 times the workload's power, which leaves
-the chip 0.41% against 1.01% at the sign-off's offset. The other offsets of
-a row of abutted slices were not measured. A chip that keeps its own drop
-within 0.41% may abut the slices. Otherwise it should place each slice's
+the chip 0.41% against 1.01% at the sign-off's offset. At the peak load of
+the specification ("Static IR drop", section "Functional drop at the peak
+load") the block takes 2.75% at 64.454 um (VSS) and 2.69% at 32 um (VDD),
+which leaves the chip 0.25%, against 0.69% at the sign-off's offset (run 40).
+The other offsets of a row of abutted slices were not measured. A chip that
+keeps its own drop within 0.25% may abut the slices. Otherwise it should place each slice's
 origin on the grid's 100 um period, for example at a pitch of 200 um, which
 also leaves the west edge's channel 45.2 um wide.
 
@@ -529,11 +532,22 @@ functional at 1.0 GHz,     1.53% (VSS)    3% at 1.25     1.91% of 3%, 64%
 functional at 1.1 GHz,     1.61% (VSS)    3% at 1.25     2.01% of 3%, 67%
 103.7 mW                                  times power
 chain shift, 29.0 mW       0.42% (VSS)    3%             14%
+peak bound at 1.0 GHz,     2.05% (VSS)    3%             68%
+landscape, run 40, at
+1.25 times 108.8 mW
+peak bound at 1.1 GHz,     2.26% (VSS)    3%             75%
+landscape, run 40, at
+1.25 times 119.6 mW
+peak bound at 1.1 GHz,     2.31% (VSS)    3%             77%
+portrait, run 40, at
+1.25 times 119.4 mW
 ========================== ============== ============== ==================================
 
-The functional drop scales with power, so at 1.25 times the workload's power
-the block uses 2.01% of the 3% at 1.1 GHz, and the chip's own drop may be at
-most 0.99% there (1.09% at 1.0 GHz). In shift it may be at most 2.58%.
+The functional drop scales with power. At 1.25 times the bound of the peak
+power the block uses 2.26% of the 3% at 1.1 GHz on the landscape outline and
+2.31% on the portrait outline, so the chip's own drop may be at most 0.74%
+and 0.69% there (0.95% and 0.90% at 1.0 GHz). In shift it may be at most
+2.58%.
 
 Most of the functional power is the SRAMs' assumed power. The sign-off adds
 3.5 mW to each macro, the requirement's figure for an access every 1.0 GHz

@@ -2,11 +2,15 @@ Static IR drop
 ==============
 
 The specification limits the static IR drop to 3% of the supply on each rail
-in two workloads. In functional mode sign-off measures it at the power of the
-testbench's workload, against 2.4%, which is the 3% at 1.25 times that power.
-In scan shift the limit is 3% with the toggle activity of the chain-shift
-simulation, and sign-off does not measure it. ``make shift-ir`` does, with
-the same method as sign-off's functional check.
+in two workloads. In functional mode the limit holds at 1.25 times the peak
+power, with input just above the decoding threshold and every unit and
+update queue busy. Sign-off measures a lighter load, the busiest window of
+the testbench's workload at the threshold workload, against 2.4%, which is
+the 3% at 1.25 times that window's power. ``make peak-ir`` judges the
+required load, with a bound of its power (section "Functional drop at the
+peak load"). In scan shift the limit is 3% with the toggle activity of the
+chain-shift simulation, and sign-off does not measure it. ``make shift-ir``
+does, with the same method as sign-off's functional check.
 
 Every IR figure here is an estimate, because it rests on an assumed SRAM
 power and on a macro model that is only a typical view.
@@ -165,6 +169,91 @@ window. On the first grid it read 4.35% on VDD and 2.69% on VSS, which showed
 that the straps of M8 and M9 carried about 90% of the drop, and led to the
 grid of run 16 ("Floorplan, power grid and clock plan", section "Power
 grid").
+
+Functional drop at the peak load
+--------------------------------
+
+Sign-off's workload runs below the decoding threshold, and in its busiest
+window the units issue in about 72% of the cycles and 8 to 10 of the 12
+update queues take updates (Verification). ``make peak-ir`` takes the load
+that the specification names instead.
+
+The input is the case ``peak``: independent errors at a rate of 0.0045, the
+first rate of the threshold bisection at which the model, in the sweep order
+that the RTL runs, leaves a block with errors (Reference model, section
+Threshold). Of the 100 draws at that rate with seeds 1001 to 1100, seed 1090
+has the highest sum over the four units and twelve queues of each one's
+busiest 1,500 cycles in the RTL, and ``make peak-screen`` ranks them. 22 of
+the 100 draws leave a block with errors. Seed 1090 is corrected in full, so
+the testbench passes on it.
+
+No window of that run has every update queue busy, because a phase sends
+crossing updates only into the banks of the other parity. Each queue is
+busiest in a window of its own, taking updates in 17% to 26% of its cycles,
+while in every window of 1,500 cycles some queue takes at most one update
+(``make peak-activity-report``). The units reach 80% to 84% in their busiest windows.
+We therefore bound the peak rather than measure it:
+
+1. The testbench's workload run drives the final netlist with the case, at
+   the grade's period, with cells without timing, and dumps every net of the
+   block. The run must pass.
+2. ``scripts/peak_activity.cpp`` counts each net's toggles in steps of 50
+   cycles from cycle 100 to the end of the run (about 55,600 cycles), and finds
+   each net's own busiest window of 1,500 cycles.
+3. It writes a dump of one window in which every net toggles that many times,
+   evenly spaced. Every unit and queue is then at least as busy as in its own
+   busiest window, all at the same time. The dump has about 1.66 times the
+   toggles of the run's busiest single window. Windows and steps count
+   rising edges of ``clk``, and the run must reach its last cycle.
+4. ``scripts/shift_ir.tcl`` computes the power of that dump and solves the
+   grid as for shift, fed at the sign-off's sources. Each macro gets the
+   specification's 3.5 mW for an access every cycle at 1 GHz, scaled with the
+   clock (3.85 mW at 1.1 GHz), on top of its Liberty power.
+5. The drop is judged at 1.25 times that power against 3%. The grid is solved
+   at the power itself and the drops are scaled by 1.25, which is exact,
+   because the static solution is linear in the currents.
+
+The bound is pessimistic by construction. As a check of the method, the
+same script on the raw dump of the netlist run of the sign-off's workload
+(draw 1073), over the window that the testbench marks, gives 100.06 mW, VDD
+1.35% and VSS 1.58% at 1 GHz on the landscape database, against sign-off's
+99.62 mW, 1.26% and 1.52%.
+
+Results of ``make peak-ir`` on the databases of runs 35 and 38 (run 40),
+estimates:
+
+=========== ======= ============ ============= ============= ======
+outline     grade   power bound  judged power  VDD, VSS      limit
+=========== ======= ============ ============= ============= ======
+landscape   1.0 GHz 108.83 mW    136.04 mW     1.75%, 2.05%  3%
+landscape   1.1 GHz 119.55 mW    149.44 mW     1.93%, 2.26%  3%
+portrait    1.0 GHz 108.73 mW    135.91 mW     1.80%, 2.10%  3%
+portrait    1.1 GHz 119.43 mW    149.29 mW     1.98%, 2.31%  3%
+=========== ======= ============ ============= ============= ======
+
+The worst pins are macro supply pins, bank 4 on VDD and bank 9 on VSS on the
+landscape outline. With the chip's bump grid moved (section "Bump grid
+offsets") the portrait outline at 1.1 GHz reads VDD 2.69% at 32 um and VSS
+2.75% at 64.454 um, which leaves the chip 0.25% of the 3%.
+
+``make peak-ir-test`` makes three bad inputs and expects the check to fail on
+each:
+
+================ ============================================== ===========================
+bad input        made by                                        the check must
+================ ============================================== ===========================
+bad-case         ``tests/cases/ir/bad_peak.err``, a case with a fail on the testbench's
+                 word out of range                              verdict of the netlist run
+short-dump       the first tenth of the 1 GHz run's dump        fail on a dump shorter than
+                                                                a window
+cut-vias         ``tests/cases/ir/cut_vias.tcl`` on the final   fail on VDD and not on VSS
+                 database, with the 1 GHz peak dump
+================ ============================================== ===========================
+
+Each grade takes about 2 minutes on 4 threads: the netlist run about 40 s,
+the count 30 s and the solve 25 s. ``make peak-ir`` and ``make peak-ir-test``
+run within ``make signoff`` for each outline. ``PEAK_PERIODS_PS`` picks the
+grades.
 
 Maps
 ----

@@ -4,7 +4,7 @@ MODEL_PYTHON ?= python3
 MODEL_ENV = OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1
 MODEL_BUILD = $(BUILD)/model
 MODEL_WORKERS = 4
-MODEL_CASES = workload workload_b workload_c light three_flips diagonal threshold s1_undo carry_hold retire_stall flush_tail flush_chain
+MODEL_CASES = workload workload_b workload_c peak light three_flips diagonal threshold s1_undo carry_hold retire_stall flush_tail flush_chain
 
 .PHONY: cases model-check model-report
 

@@ -52,6 +52,7 @@ run                         stage reached   WNS ps   TNS ps    hold ps   overflo
 37 portrait, first layout   sign-off, GDS   +15.0    0         +12.2     0 (9)      0     18,475       --
 38 portrait, reviewed       sign-off, GDS   +14.5    0         +11.9     0 (12)     0     18,509       69,455
 39 portrait, bump offsets   IR only         --       --        --        --         --    --           --
+40 peak-load IR             IR only         --       --        --        --         --    --           --
 =========================== =============== ======== ========= ========= ========== ===== ============ ========
 
 Synthesis slacks are the synthesis tool's own estimate before layout repair,
@@ -122,4 +123,6 @@ failed the 1.0 GHz grade's planted faults under the release bars.
 
 Runs 37 and 38 are the portrait outline's layouts, with the flow's own timing
 at 909 ps after the ECO round as for run 24, and run 39 its IR with the
-chip's bump grid moved. Run 36 changed no layout.
+chip's bump grid moved. Run 36 changed no layout. Run 40 judged the
+functional IR of the databases of runs 35 and 38 at the specification's peak
+load and changed no layout.

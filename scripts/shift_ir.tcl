@@ -191,6 +191,21 @@ puts [format "FIGURE ${prefix}_power_mw %.2f" $total_mw]
 puts [format "power %.2f mW from the activity, %d macros with %.2f mW added to each, supply %.2f V at %s" \
     [expr {1e3 * $cell_power}] $macros $::env(IR_MACRO_MW) $supply $corner]
 
+# The drop is judged at IR_POWER_SCALE times this power. The grid is solved at the power
+# itself and its drops are scaled, which is exact, because the static solution is linear in
+# the currents and the sources hold their voltage.
+set power_scale 1.0
+if {[info exists ::env(IR_POWER_SCALE)]} {
+    set power_scale $::env(IR_POWER_SCALE)
+    if {![string is double -strict $power_scale] || $power_scale < 1.0} {
+        fail "IR_POWER_SCALE $power_scale is not a number of 1 or more"
+    }
+}
+if {$power_scale != 1.0} {
+    puts [format "FIGURE ${prefix}_judged_power_mw %.2f" [expr {$power_scale * $total_mw}]]
+    puts [format "power judged: %.2f mW, %g times the above" [expr {$power_scale * $total_mw}] $power_scale]
+}
+
 # wire resistance
 # The kit gives M8 and M9 no resistance, so sign-off's 0.01 per um is set for both.
 source $platform/setRC.tcl
@@ -245,6 +260,11 @@ foreach {net level} [list VDD $supply VSS 0] {
         fail "no pin voltages for $net"
     }
     lassign $worst drop inst pin layer x y
+    if {$power_scale != 1.0} {
+        puts [format "%s: %.2f mV, %.3f%% at the power from the activity" $net [expr {1e3 * $drop}] \
+            [expr {100.0 * $drop / $supply}]]
+        set drop [expr {$power_scale * $drop}]
+    }
     set pct [expr {100.0 * $drop / $supply}]
     set name [string tolower $net]
     puts [format "FIGURE ${prefix}_${name}_pct %.3f" $pct]

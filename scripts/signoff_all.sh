@@ -58,6 +58,8 @@ check clock-check $make clock-check THREADS="$threads"
 check scan-shift $make scan-shift SCAN_NETLIST="$database/11_eco.v"
 check vt-mix $make vt-mix VT_NETLIST="$database/11_eco.v"
 check shift-ir $make shift-ir IR_BACKEND_BUILD="$database" THREADS="$threads"
+check peak-ir $make peak-ir IR_BACKEND_BUILD="$database" THREADS="$threads"
+check peak-ir-test $make peak-ir-test IR_BACKEND_BUILD="$database" THREADS="$threads"
 check floorplan $make check-floorplan
 check utilization $make check-outline-final OUTLINE_FINAL_DEF="$database/11_eco.def"
 check spare-cells $make spare-check THREADS="$threads"

@@ -128,7 +128,8 @@ grades differ the 1.1 GHz figure follows the 1.0 GHz one.
 | scan | 16 chains, four per group, within 5% | 647 to 658 flops, shifting on the final netlist | 646 to 657 flops, shifting on the final netlist | `make check-floorplan`, `make scan-shift` |
 | no unknown control output after reset | four-state simulation | none | the same netlist | `make x-check` |
 | IR, shift | 3% per rail with the chain-shift activity | 0.35% VDD, 0.46% VSS (estimate) | 0.44% VDD, 0.41% VSS; at most 0.55% with the bump grid moved (estimates, run 39) | `make shift-ir`, `make ir-offsets` |
-| IR, functional | 2.4% at the workload's busiest window | 1.26% / 1.52% at 99.6 mW (1.0 GHz), 1.33% / 1.60% at 105.2 mW (1.1 GHz), VDD / VSS (estimates) | 1.25% / 1.51% at 99.6 mW, 1.31% / 1.59% at 105.2 mW; at 1.1 GHz with the bump grid moved, up to 1.95% / 2.07% (estimates, run 39) | sign-off `ir`, `make ir-offsets` |
+| IR, functional, peak load | 3% per rail at 1.25 times the peak power, input just above the decoding threshold, every unit and update queue busy | bound of the peak power (every net at its own busiest window of the draw at 0.0045 whose units and queues are busiest) 108.8 mW at 1.0 GHz and 119.6 mW at 1.1 GHz; at 1.25 times that, 1.75% / 2.05% and 1.93% / 2.26% VDD / VSS (estimates, run 40) | 108.7 mW and 119.4 mW; 1.80% / 2.10% and 1.98% / 2.31%; at 1.1 GHz with the bump grid moved, up to 2.69% / 2.75% (estimates, run 40) | `make peak-ir` |
+| IR, functional, sign-off's load | 2.4% (3% at 1.25 times the power) at the busiest window of the workload at the threshold workload, a lighter load than the peak | 1.26% / 1.52% at 99.6 mW (1.0 GHz), 1.33% / 1.60% at 105.2 mW (1.1 GHz), VDD / VSS (estimates) | 1.25% / 1.51% at 99.6 mW, 1.31% / 1.59% at 105.2 mW; at 1.1 GHz with the bump grid moved, up to 1.95% / 2.07% (estimates, run 39) | sign-off `ir`, `make ir-offsets` |
 | decoding threshold | within 2% of the record without limit (0.00440) | 0.0044863 in the order as built, with rule 5 as without | the same RTL | reference model |
 | throughput | a boundary every 2,560 cycles at the threshold workload | 2,416 mean over 100 unfiltered draws, 2,507 in the slowest (1073); held-out draws 2,412 and 2,510; none above 2,560 | the same RTL; sign-off's bench gives 2,507 as for release 2.0 | `make sample`, sign-off `bench`, `goals` |
 | ingest stall | (for the syndrome generator) | 2,475 cycles at most with `ing_ready` low in the steady part, 2,973 over a whole run (first sample) | the same RTL | `make sample` |
@@ -209,9 +210,17 @@ Open, and weaknesses that stay listed:
   on the portrait layout (the default and seeds 2 to 6) checked 212 of its
   384 windows; 145 of the 172 left lie over the macro columns (run 38's
   record has the map). With the chip's bump grid moved, as on abutted
-  slices, the functional drop rises to 2.07% (run 39, five of the offsets),
-  which leaves the chip 0.41% of the 3%; no chip top with slices side by
-  side was routed to show the west edge's channel (design review S68, S69).
+  slices, the functional drop at the peak load rises to 2.75% at 1.25 times
+  the bound (run 40, two of the offsets), which leaves the chip 0.25% of
+  the 3%; no chip top with slices side by side was routed to show the west
+  edge's channel (design review S68, S69).
+* The functional IR at the specification's peak load is judged by the
+  project's own check (`make peak-ir`), not by sign-off, whose `ir` check
+  takes the workload's busiest window at the threshold workload. The peak
+  is a bound from one draw of 24 boundaries, the busiest in the RTL of 100
+  draws at a rate of 0.0045, with every net at its own busiest window of
+  1,500 cycles, because no window has every update queue busy (run 40). It
+  has not run within a release run.
 * DRC: each sign-off draw checks 77 of the die's 384 windows, chosen by its
   seed. 46 passing draws on release 2.0's layout (the release run's default
   draw and 45 seeds) checked 356 of the 384 windows (run 35). The other 28
@@ -268,6 +277,8 @@ Other targets:
 | `make account ACCOUNT_RTL=DIR ACCOUNT_CASES=...` | the cycle account of every steady epoch of a workload case |
 | `make review-runs REVIEW_RTL=DIR` | the runs of design review S57 to S60, with a final-sweep monitor and a retire stall |
 | `make sweep-formal` | the bounded check of the final boundary's successor sweep on the sweep control (60 steps, about 18 minutes) |
+| `make peak-ir` | the functional IR at the peak load, both grades (`PEAK_PERIODS_PS`): the workload run on the final netlist with the case `peak`, every net at its own busiest window, the drop at 1.25 times that power against 3%; `make peak-ir-test` its three bad inputs |
+| `make peak-screen`, `make peak-activity-report` | the draws at the peak rate ranked by how busy their units and queues are in the RTL; each unit's and queue's busiest window in the peak case |
 | `make grade-design` | writes `design_1g1.json`, the 1.1 GHz grade's design description, from `design.json` |
 | `make flow-recheck` | the flow from the synthesized netlist through scan stitching in a build of its own, for the planted faults |
 | `make model`, `make cases` | the protocol models (outside CI), the reference model's test cases |
