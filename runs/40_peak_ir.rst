@@ -13,7 +13,9 @@ databases of both outlines, with ``make peak-ir`` and its bad inputs.
 The landscape database is release 2.0's layout rebuilt in this session
 (stage key 8cd0452addb0, as in ``handoff/source.txt``), the portrait one run
 38's (key 5c97d45f9de0). Both were built with ``make backend THREADS=8`` from
-commit e757399, before this run's changes, which touch no flow script.
+commit e757399, before this run's changes, which touch no flow script. The
+base layers of both equal their committed digests (``make base-digest-check``,
+PASS for each outline).
 
 Input
 -----
