@@ -468,6 +468,7 @@ flush_chain  1    0.004418   12         140,390 corrects every block, also with
                                                 0109, 010A and 010B, with two
                                                 phases during the carry-in
                                                 010A and 010B
+peak         1090 0.0045     24         248,051 corrects every block
 threshold    1    0.0035     24         193,542 corrects every block, also with
                                                 one sweep less; the three-entry
                                                 record leaves block 0108
@@ -515,6 +516,15 @@ gives what the model does with the current flush, and release 1.2's where
 it differs. Every case was run with both flushes, with one sweep less, with
 the three-entry record and without the deferred sweep, and only
 ``flush_tail`` and ``flush_chain`` came out differently.
+
+``peak`` is the input of the functional IR at the peak load ("Static IR
+drop", section "Functional drop at the peak load"). It is built as
+``workload`` at 0.0045, the first rate of the threshold bisection at which
+the model in the RTL's order leaves a block with errors, and its seed is the
+draw of 1001 to 1100 whose units and update queues are busiest in the RTL
+(``make peak-screen``). Unlike the other cases, the generator does not
+require it to be corrected, since it lies above the threshold. It is not one
+of the testbench's sign-off runs.
 
 ``flush_tail`` ends with a flush while errors remain in its newest blocks. It
 has errors on blocks 0100 to 010A, and only its last block is zero. Its seed

@@ -178,6 +178,12 @@ the committed digest of release 2.0's base layers (`eco/release_2g0.digest`);
 generator seeds 1 to 201 of every entry (2,412 of 2,412 pass); the hand-off
 arc check's miss, traced to the model writer (run 34).
 
+Closed since release 2.0, at the head of the repository: the functional IR
+at the specification's peak load, judged at both outlines and grades by
+`make peak-ir` (run 40); the interface's account of EPOCH_CAP, which does
+not bound the block period, of the period above the threshold workload, and
+of seven port rules that it had left open.
+
 Open, and weaknesses that stay listed:
 
 * The aim of 2,432 cycles for the slowest draw is missed: 2,506.8 in the
