@@ -191,14 +191,15 @@ No window of that run has every update queue busy, because a phase sends
 crossing updates only into the banks of the other parity. Each queue is
 busiest in a window of its own, taking updates in 17% to 26% of its cycles,
 while in every window of 1,500 cycles some queue takes at most one update
-(``make peak-activity-report``). The units reach 80% to 84% in their busiest windows.
-We therefore bound the peak rather than measure it:
+(``make peak-activity-report``). The units issue in 80% to 84% of the
+cycles of their busiest windows. We therefore bound the peak rather than
+measure it:
 
 1. The testbench's workload run drives the final netlist with the case, at
    the grade's period, with cells without timing, and dumps every net of the
    block. The run must pass.
 2. ``scripts/peak_activity.cpp`` counts each net's toggles in steps of 50
-   cycles from cycle 100 to the end of the run (about 55,600 cycles), and finds
+   cycles from cycle 100 to the end of the run (55,858 cycles), and finds
    each net's own busiest window of 1,500 cycles.
 3. It writes a dump of one window in which every net toggles that many times,
    evenly spaced. Every unit and queue is then at least as busy as in its own
@@ -244,8 +245,8 @@ bad input        made by                                        the check must
 ================ ============================================== ===========================
 bad-case         ``tests/cases/ir/bad_peak.err``, a case with a fail on the testbench's
                  word out of range                              verdict of the netlist run
-short-dump       the first tenth of the 1 GHz run's dump        fail on a dump shorter than
-                                                                a window
+short-dump       the first tenth of the 1 GHz run's dump        fail on a dump that ends
+                                                                before the run
 cut-vias         ``tests/cases/ir/cut_vias.tcl`` on the final   fail on VDD and not on VSS
                  database, with the 1 GHz peak dump
 ================ ============================================== ===========================
