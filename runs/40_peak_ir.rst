@@ -60,7 +60,8 @@ window of 1,500 cycles, from cycle 100 to the end of the netlist run.
 Results
 -------
 
-``make -j2 peak-ir`` and ``make -j2 peak-ir OUTLINE=portrait``, estimates:
+``make -j2 peak-ir`` and ``make -j2 peak-ir OUTLINE=portrait``, with the
+check as committed in eaa7731, estimates:
 
 =========== ======= =========== ============ ======= =======
 outline     grade   power bound judged power VDD     VSS
